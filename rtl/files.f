@@ -1,0 +1,5 @@
+rtl/bank.sv
+rtl/clock_gate.sv
+rtl/sync_2ff.sv
+rtl/reset_sync.sv
+rtl/roir.sv
