@@ -153,16 +153,20 @@ lifetime            An entry is live from its header until it has aged past the 
                     a fragment from an earlier turn of the 12-bit BCID.
 ==================  ==================================================================================
 
-An accept compares against every entry whose header transferred at least two cycles before the
-accept. Headers that transfer later are checked against the outstanding accepts, including the
-accepts that are still being compared, so no offset between the two is missed.
+An accept's compare sees every entry whose header transferred at least 2 cycles before the accept,
+and no entry whose header transferred 3 or more cycles after it. Headers that are not seen by the
+compare are checked against the outstanding accepts, including the accepts that are still being
+compared, so no offset between the two is missed. Where a stored entry and a new header of the same
+BCID and channel both qualify, and the new header transfers between 2 cycles before and 3 cycles
+after the accept, either may be taken.
 
 5.3 Entry lifetime
 ------------------
 
 A free-running age counter ticks once every ``AGE_PERIOD`` cycles. Each entry counts ticks from its
 header up to 3. An entry is live while its count is below 3, so its lifetime lies between two and
-three age periods. With the reset value of 2048 cycles the lifetime is 4,096 to 6,144 cycles
+three age periods. The phase of the ticks is not part of the interface. The age counter restarts at
+core reset, and a write to ``AGE_PERIOD`` takes effect within one old period. With the reset value of 2048 cycles the lifetime is 4,096 to 6,144 cycles
 (38 to 57 us), well inside one turn of the BCID (4,096 crossings at 25 ns, 102 us). An
 ``AGE_PERIOD`` of 0 stops the age counter, so that entries never age.
 
