@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# tools.mk: command lines of synthesis, layout and sign-off tools
+# ----------------------------------------------------------------------------
+
+SYNTH_THREADS  ?= 4
+LAYOUT_THREADS ?= 8
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# gatesyn reads its inputs from the environment that the Makefile exports.
+SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# laypnr runs the flow's OpenROAD scripts as they are; openroad itself draws the pictures,
+# which laypnr cannot.
+LAYOUT_RUN  = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF_EARLY = signoff run signoff/roir.toml --early
