@@ -1,0 +1,777 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst: implementation specification of the readout router
+.. ----------------------------------------------------------------------------
+
+============================================================================
+Glacier-ROIR Region-of-Interest Readout Router: Implementation Specification
+============================================================================
+
+1 Design
+========
+
+The region-of-interest readout router (``roir``) stores fragments from 24 front-end channels in
+ring buffers, matches each level-one accept against the fragment index of every channel, and
+sends each accepted event on one of four 32-bit AXI4-Stream lanes. It is one flat block in
+sky130_fd_sc_hd with twelve sky130_sram_2kbyte_1rw1r_32x512_8 banks, about 80,000 cells and at
+most 7 mm². The core clock runs at 108 MHz (9.26 ns). A 25 MHz register clock, asynchronous to
+it, serves the register port alone. What is seen at the ports and registers is given in the
+Glacier-ROIR Interface Specification and is not repeated here.
+
+At about 80,000 cells the block fits one sign-off level, so it is not partitioned. It is built
+in two steppings. The first, for test-beam modules, closes at the base limits. The second, for
+the radiation-qualified modules, is an ECO on the routed first-stepping database with a wider
+hold margin and a tighter transition limit (section 12).
+
+Two kinds of figure are marked *estimate*. Cell counts, cell area, net counts and the outline
+rest on early estimates until the first synthesized netlist exists, and are replaced by the
+measured figures at RTL freeze. SRAM timing rests on a typical-only view, so every figure derived
+from it stays an estimate.
+
+2 Units and sizing
+==================
+
+2.1 Units
+---------
+
+The design is built from the units below, one module per file. Cell counts are given for groups
+of units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 52 20
+
+   * - Unit
+     - Copies
+     - Function
+     - Cells (estimate)
+   * - ``ingest_channel``
+     - 24
+     - input register, header parse, ``ing_ready``, enable and drop
+     - 18,000 with the writers and the trigger table
+   * - ``bank_writer``
+     - 12
+     - one holding word per channel, alternating writes to one bank's RW port
+     -
+   * - ``trigger_table``
+     - 1
+     - outstanding accepts with each found channel's claimed entry, header check, timers, engine
+       assignment
+     -
+   * - ``channel_index``
+     - 24
+     - ``INDEX_DEPTH`` entries in flops with claim counts and ages, accept compare, pick,
+       eviction
+     - 42,000 with ``l1a_port``
+   * - ``l1a_port``
+     - 1
+     - accept input register, table allocation, BCID broadcast registers
+     -
+   * - ``gather_engine``
+     - 4
+     - two event contexts, fragment headers, trailer, 4-word output FIFO
+     - 8,000 with the crossbar
+   * - ``read_crossbar``
+     - 1
+     - oldest-first arbiter for each bank, per-engine address buses, AND-OR read data bus
+     -
+   * - ``bank``
+     - 12
+     - SRAM wrapper and read capture register
+     -
+   * - ``reg_port``, ``reg_file``
+     - 1
+     - request/acknowledge crossing, registers, counters, age tick
+     - 12,000
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - many
+     - wrappers of the clock gate, synchronizer and reset synchronizer cells
+     -
+
+2.2 Sizing parameters
+---------------------
+
+``INDEX_DEPTH`` moves the size most. It is planned at 16 and may be set from 6 to 20. It sets how
+far back an accept can reach, not the throughput. Cells are counted at the first synthesis, and
+``INDEX_DEPTH`` is then set within its range to bring the block nearest 80,000 cells. One step of
+``INDEX_DEPTH`` adds or removes 24 entries with their comparators, about 2,600 cells (estimate).
+The value chosen also stands in the Glacier-ROIR Interface Specification, section 5.1.
+
+``TRIGGER_ENTRIES`` is 8. In the throughput case an accept holds its table entry for about 266
+cycles, 7 to its first payload word and 259 on its lane, so about four entries are in use at one
+accept every 65 cycles. The other four absorb late fragments and held lanes. The claim count of
+an index entry has 4 bits, enough for all eight.
+
+3 Operation
+===========
+
+3.1 Ingest and storage
+----------------------
+
+Each channel's words enter through the input register of its ``ingest_channel``. A header makes
+an entry in the channel's index with its BCID, length, ring start and age, and is checked against
+the trigger table. The payload goes to the channel's 256-word ring. Channels 2b and 2b+1 share
+bank b, at addresses 0 to 255 and 256 to 511. The RW port carries writes only and all reads use
+the R port. Both channels of a bank may present a word in the same cycle while each keeps to one
+word every other cycle, so ``bank_writer`` holds one word per channel and alternates the port
+between them.
+
+A new header needs one index entry and ring space for its payload. Where either is in use, the
+oldest entry is evicted (rule R2).
+
+3.2 Matching
+------------
+
+An accept takes a trigger-table entry at its transfer edge. Its BCID is registered at the west
+port and copied in the next cycle to twelve broadcast registers, one beside each bank site. All
+24 x ``INDEX_DEPTH`` comparators and each channel's pick then run in one cycle, and a channel with
+a hit claims that entry. The table entry holds the L1 ID, the BCID, the region (``l1a_mask`` AND
+the enables at the transfer), the found and closed masks, the timer, and the claimed index entry
+of every found channel. Start and length are copied with that entry number or fetched through
+it. Channels still missing are found by later headers through the header check, or closed
+by the timer.
+
+3.3 Gather
+----------
+
+The oldest waiting table entry goes to the lowest-numbered free engine. An engine is free when it
+holds no event or has issued the last payload read of its current event, since it keeps two event
+contexts. It sends the event header, then for each channel of the region in ascending order a
+fragment header rebuilt from the index and the payload read through the crossbar, then the two
+trailer words. Each claim is released after its fragment's last read, or when its channel is
+closed. The entry itself stays stored (rule R2).
+
+3.4 Design rules
+----------------
+
+The rules below hold between the units. Each has a directed test, listed in the Glacier-ROIR
+Design Review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Rule
+     - Statement
+   * - R1 exactly once
+     - An accept and a header of the same BCID and channel are matched exactly once, at every
+       cycle offset between them. The accept's compare sees every entry written before its compare
+       cycle, which holds every header that transferred at or before the accept's own edge
+       (section 4.2). The header check compares against the table entries and against accepts that
+       have passed the compare but are not yet in the table.
+   * - R2 ring ownership
+     - A ring word is overwritten only after its entry has left the index. An entry stays stored
+       after it is read. It leaves only by eviction, oldest first, when a new header needs an index
+       entry or ring space, or when its channel is disabled (R8). An entry with a claim is never
+       evicted, and a claim made in the cycle of the eviction counts. While the oldest entry is
+       claimed, the channel holds ``ing_ready`` low until that claim is read or closed.
+   * - R3 claim count
+     - Each entry counts its claims in 4 bits, up to ``TRIGGER_ENTRIES``. The compare and the
+       header check raise the count. The last read of the fragment for an accept, or the close of
+       that accept's channel, lowers it. A second accept of the same BCID therefore still finds a
+       fragment that an earlier accept has read.
+   * - R4 progress
+     - Each table entry's timer runs from the accept's transfer, on an engine or not. At expiry
+       every channel of the region that is not found, or is found but not complete, is closed with
+       an empty flagged fragment, and its claim is released. A front end that stops in mid-fragment
+       cannot hang an engine or hold other channels' rings, and a ring held by claims clears within
+       the timeout plus one event's gather time. Expiry and the header check are decided in one
+       place. In the cycle that the timer expires, a missing channel is closed and no header is
+       claimed for it.
+   * - R5 whole fragments
+     - An engine reads a claimed fragment only once the writer has stored its last word.
+   * - R6 pick
+     - Of several live entries with the accept's BCID, the newest is taken. A channel of an accept
+       is found once, and a later header of the same BCID is stored but not claimed by that accept.
+   * - R7 table full
+     - ``l1a_ready`` is a register. It is high only while a table entry stays free after this
+       cycle's transfer, and the accept takes its entry at its transfer edge.
+   * - R8 enables
+     - A change of a channel enable takes effect at the channel's next header, so a fragment in
+       progress is stored whole or dropped whole. An accept latches the enables at its transfer,
+       so a later change never strands a claim. While a channel's enable is 0, each of its complete
+       entries without a claim is freed.
+   * - R9 reset
+     - ``ing_ready``, ``l1a_ready``, ``lane_tvalid`` and ``reg_ack`` come from registers that are
+       0 in reset, so no port accepts a transfer while the logic behind it is in reset.
+   * - R10 back-pressure
+     - Each engine issues a bank read only while its 4-word output FIFO has a free place for the
+       word, so a held ``lane_tready`` loses no word. The FIFO is bypassed when empty.
+   * - R11 lifetime
+     - Each entry counts age ticks from its header in 2 bits, up to 3, with one tick every
+       ``AGE_PERIOD`` cycles. An entry three ticks old is not matched, so an accept never takes a
+       fragment from an earlier turn of the 12-bit BCID. A claim already made is read whatever the
+       entry's age.
+   * - R12 framing after core reset
+     - A core reset makes every channel expect a header. Senders abandon any fragment in progress
+       when ``core_rst_n`` is asserted, because the chip resets the front-end channel logic with
+       the same reset.
+   * - R13 register-port reset
+     - Address, write data and direction are held in ``reg_clk`` flops without reset, loaded only
+       at the start of an access. A write cut by ``reg_rst_n`` therefore lands whole or not at all.
+
+3.5 Lifetime and the BCID turn
+------------------------------
+
+An entry is live for two to three age periods after its header. One turn of the 12-bit BCID is
+4,096 crossings of 25 ns, 102.4 us or 11,059 core cycles, so ``AGE_PERIOD`` must stay at or below
+3,686 cycles for the lifetime to end within one turn. It must also be at least half the longest
+trigger latency, so that a fragment is still live when its accept arrives. The reset value of
+2,048 cycles gives a lifetime of 4,096 to 6,144 cycles (38 to 57 us). An ``AGE_PERIOD`` of 0
+stops the age counter and serves in test only.
+
+4 Pipeline and throughput
+=========================
+
+4.1 Accept to first payload word
+--------------------------------
+
+The pipeline from an accept to its first payload word is given below, with the accept's transfer
+at edge 0, the first channel of the region stored complete, and no contention for its lane or
+bank.
+
+======  ================================================================================
+Edge    Stage
+======  ================================================================================
+1       BCID in the broadcast registers, one copy for each bank site
+2       compare and pick in every index, hit registers, claims raised
+3       table entry written, first channel chosen, engine context loaded
+4       bank arbitration, address register at the east end
+5       address at the SRAM pins, sampled
+6       SRAM read after the falling edge, captured beside the bank
+7       read data bus to the lane register, first payload word on the lane
+======  ================================================================================
+
+The event header leaves at edge 4 or 5 and the fragment header at edge 6. That meets the limit of
+7 cycles with no spare stage, so a stage that misses timing is split in the RTL before placement
+and the cycle is recovered elsewhere. The testbench reports the latency as ``bench_l1a_latency``.
+
+4.2 Header-check edges
+----------------------
+
+A header that transfers at edge h writes its index entry at edge h+1 and is checked against the
+table in the cycle after, from edge h+1 to h+2. The table below shows which path matches it
+against an accept that transferred at edge 0.
+
+==============  ==============  ======================================================
+Header edge h   Entry written   Matched by
+==============  ==============  ======================================================
+0 or earlier    1 or earlier    the accept's compare, from edge 1 to 2
+1               2               the header check from edge 2 to 3, against the hit
+                                registers
+2 or later      3 or later      the header check, against the table entry written at
+                                edge 3
+==============  ==============  ======================================================
+
+The header check therefore ignores accepts that are still in the broadcast registers, and the
+compare ignores entries written after edge 1, so no offset is matched twice or missed. The header
+check's claim is raised at edge h+2. Near a timer's expiry the header check and the timer are
+decided in the same place, within the window that the Glacier-ROIR Interface Specification,
+section 5.5, allows.
+
+4.3 Throughput
+--------------
+
+The throughput case is an 8-channel region of 32-word fragments, each a header and 31 payload
+words. An event is then 1 + 8 x 32 + 2 = 259 words, and four lanes at one accept every 65 cycles
+give 4 x 65 = 260 lane cycles per accept. An engine may therefore idle at most one cycle per
+event.
+
+With one context, an engine loaded at edge 3 sends its headers at edges 4 or 5 and 6 and its
+first payload word at edge 7, so one of edges 4 and 5 is empty and each event takes 261 lane
+cycles. Each engine therefore holds two event contexts. It loads the next waiting entry when it
+issues its last payload read, so that the trailer and the next event's headers cover the read
+latency and an event takes exactly 259 lane cycles.
+
+Bank b holds channels 2b and 2b+1, so an engine makes 62 reads of each bank and spends 64 lane
+cycles there. In the throughput case each bank is busy 62 of every 65 cycles. Each bank grants its
+read port to the oldest event by accept order. A late fragment then delays the older engine, and
+the younger one waits behind it and follows it from bank to bank, one bank apart. Round robin
+fails here. A late fragment on channel 0 holds one engine on bank 0 until the next engine
+arrives, and alternating grants then halve both engines on every bank for the rest of their
+regions.
+
+Each channel delivers its 32 words in 64 cycles at one word every other cycle, within the
+65-cycle interval. The testbench reports the interval as ``bench_accept_interval``.
+
+4.4 SRAM read budget
+--------------------
+
+The banks are read through their R port, and the read takes half a cycle. The figures below come
+from the SRAM's typical-only view and are estimates.
+
+==================================================================  =============
+Step                                                                Time (ns)
+==================================================================  =============
+address setup to the rising edge                                    0.10
+falling edge of the read cycle                                      4.63
+data after the falling edge, typical view                           0.38 to 0.53
+data after the falling edge, with the 10% derate                    0.58
+data at the SRAM pins, into the cycle                               about 5.2
+left for the wire and capture setup, after 0.28 ns of uncertainty   about 3.8
+==================================================================  =============
+
+The capture register sits beside its bank, so its wire takes a small part of the 3.8 ns. The rest
+is margin for the slow-corner SRAM delay that the typical view cannot show.
+
+The address and the read data cross up to 2.6 mm of the die in one cycle each. The address leaves
+its register at the east end at edge 4 and must reach the farthest bank by edge 5, which leaves
+about 8.2 ns after 0.7 ns of clock-to-output, 0.28 ns of uncertainty and the SRAM's setup. The
+read data leaves the capture register at edge 6 and reaches the lane register by edge 7 within
+the same 8.2 ns. Both buses are buffered along the middle band.
+
+The SRAM's address and mask pins carry a slew limit of 0.04 ns that no cell meets. They are held
+to the block's own transition limit and listed with that reason. The write mask is tied.
+
+4.5 Match cycle
+---------------
+
+The match cycle holds a 12-bit compare, a 16-to-1 pick and a 16-to-1 select of start and length,
+about 5.5 ns at the slow corner (estimate). It has about 8.2 ns after clock-to-output, setup and
+uncertainty. The accept's BCID fans out to 384 comparators through its twelve broadcast copies,
+32 entries of two channels for each copy. Each arriving header fans out to the eight table
+entries in the same way, and is compared in the cycle after its entry is written.
+
+5 Clocks, resets and modes
+==========================
+
+The block has two clocks, listed below with their periods in each mode.
+
+============  ==========  =========================================  ============  ============
+Clock         Port        Source                                     func          shift
+============  ==========  =========================================  ============  ============
+``core_clk``  south edge  clock spine of the front-end block         9.26 ns       40 ns
+``reg_clk``   west edge   register master of the chip                40 ns         40 ns
+============  ==========  =========================================  ============  ============
+
+The two modes are set by ``test_mode`` and ``scan_en`` as below.
+
+=========  =============  ===========  ==============================================
+Mode       ``test_mode``  ``scan_en``  Use
+=========  =============  ===========  ==============================================
+func       0              0            operation
+shift      1              1            scan shift at 25 MHz on both clocks
+=========  =============  ===========  ==============================================
+
+Each domain has its own reset, listed below. Both are asserted asynchronously and released
+through a ``reset_sync`` of two stages in their own domain. ``test_mode`` bypasses the
+synchronizers, so that the resets are controlled from their pins in test. The minimum lengths and
+the behaviour of each reset alone are given in the Glacier-ROIR Interface Specification,
+section 8.
+
+==============  ============  ======================  ================================
+Reset           Domain        Minimum length          Clears
+==============  ============  ======================  ================================
+``core_rst_n``  ``core_clk``  4 ``core_clk`` cycles   the whole core and its registers
+``reg_rst_n``   ``reg_clk``   4 ``reg_clk`` cycles    the register-port handshake only
+==============  ============  ======================  ================================
+
+The register port is a four-phase request/acknowledge handshake. ``reg_req`` is synchronized into
+the core domain and the acknowledge back into the register domain, each by a ``sync_2ff``.
+Address, write data and direction are held in register-domain flops loaded at the start of an
+access (rule R13), and the read data is held by the protocol while sampled. Each crossing is
+bounded by a maximum delay of one core period, without clock latency, and has no hold check.
+
+6 Ports and budgets
+===================
+
+The ports are grouped by interface and edge below. A budget is the time used outside the block,
+counted from the mean clock arrival at the registers, and it also applies to the handshake signal
+in the other direction. The time left inside is the period less the budget, 0.28 ns of
+uncertainty, and either about 0.1 ns of setup (inputs) or about 0.7 ns of clock-to-output
+(outputs), both taken from the kit's slow library.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 40 14 24
+
+   * - Interface
+     - Edge
+     - Ports
+     - Budget in / out (ns)
+     - Left inside, in / out (ns)
+   * - Ingest
+     - south
+     - ``ing_valid[23:0]``, ``ing_ready[23:0]``, ``ing_data[767:0]``
+     - 3.5 / 3.5
+     - 5.4 / 4.8
+   * - L1 accept
+     - west
+     - ``l1a_valid``, ``l1a_ready``, ``l1a_id[15:0]``, ``l1a_bcid[11:0]``, ``l1a_mask[23:0]``
+     - 5.0 / 5.0
+     - 3.9 / 3.3
+   * - Register
+     - west
+     - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``, on ``reg_clk``
+     - 16 / 16
+     - 23.6 / 23.0
+   * - Lanes
+     - east
+     - ``lane_tvalid[3:0]``, ``lane_tready[3:0]``, ``lane_tlast[3:0]``, ``lane_tdata[127:0]``
+     - 4.0 / 4.0
+     - 4.9 / 4.3
+   * - Clock, reset
+     - south
+     - ``core_clk``, ``core_rst_n``
+     -
+     -
+   * - Clock, reset
+     - west
+     - ``reg_clk``, ``reg_rst_n``
+     -
+     -
+   * - Test
+     - north
+     - ``test_mode``, ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - 16 / 16 in shift
+     - 23.6 / 23.0
+
+The L1 input leaves 3.9 ns from pin to register, so the accept input registers and the
+``l1a_ready`` register sit within 200 um of the west pins. The ingest registers have 5.4 ns and
+sit under their writers. In shift mode every port is held to 16 ns in and out of the 40 ns
+period. Minimum delays are 0. Inputs are driven by sky130_fd_sc_hd__buf_4 and outputs load 20 fF,
+since the neighbours are on-chip blocks. Because the budgets count from the mean clock arrival,
+the clock of each port register is kept close to that mean, and its skew from it is taken from
+the time left inside.
+
+7 Scan and clock gating
+=======================
+
+Every flop is a scan flop. There are 16 chains on ``core_clk`` (``scan_in[15:0]``) and one on
+``reg_clk`` (``scan_in[16]``), each chain in one domain, so no lockup latch is needed. Flops are
+replaced by scan flops after the floorplan, and the chains are stitched by location after the
+first global placement and balanced to within one flop. No chain ends on the first stage of a
+synchronizer. ``scan_en`` is distributed by a buffer tree.
+
+Clock gates are ``clock_gate`` wrappers of sky130_fd_sc_hd__sdlclkp_4, one for each index entry
+(384 at an ``INDEX_DEPTH`` of 16), each counter group and each engine, with the test enable on
+``scan_en``. The clock network is built to 1.0 ns of transition from the first stepping
+(section 9). An sdlclkp_1 driving one index entry's 31 flops, about 75 fF with their wire, gives
+about 1.3 ns at the slow corner, over that limit, where the sdlclkp_4 gives about 0.4 ns.
+
+The sign-off clock check also holds every clock pin to 150 ps of slew at the typical corner. An
+sdlclkp_4 meets that up to about 47 fF and gives about 0.23 ns at an entry's 75 fF, so the clock
+tree step buffers every gated net that is over it, about one clkbuf_8 for each index entry
+(estimate).
+
+8 Floorplan
+===========
+
+8.1 Area and outline
+--------------------
+
+The area follows from the banks and the estimated cell area, as below.
+
+=================================================================  ===============
+Item                                                               Area (mm²)
+=================================================================  ===============
+twelve banks of 683.1 x 416.54 um                                  3.414
+their 10 um halos                                                  0.269
+cells, 0.9 mm² and 1.0 mm² after scan replacement, at 55%          1.818 (estimate)
+core                                                               5.50 (estimate)
+=================================================================  ===============
+
+A scan flop is about 6.3 um² larger than a plain flop, which gives the 0.1 mm² of scan
+replacement. A 1.6:1 outline of 5.50 mm², long along the south edge, is about 2,967 x 1,854 um
+(estimate). The 7 mm² ceiling at the same shape is 3,346 x 2,091 um. The outline is fixed at RTL
+freeze from the measured cell area.
+
+Utilization is the standard-cell area, taps included, over the core area less the banks and their
+halos. The starting target is 55%, measured by the project's own script. This is not the
+utilization that the sign-off placement check reports, which counts the banks as well.
+
+8.2 Banks
+---------
+
+Four banks in a row of R0 need 2,732 um plus their channels, more than the width of the die, so
+the banks are turned 90 degrees to 416.54 um wide and 683.1 um tall and placed as two rows of
+six. In R0 a bank has its write data (``din0``) on the south edge, its read data (``dout1``) on
+the north edge, the RW port's address and controls on the west edge, and the R port's on the east
+edge. Turned, the write and read data lie on the two long edges, and the address and controls on
+the short edges.
+Every edge carries some pins, so no bank abuts another bank or the core edge.
+
+The banks are mirrored in pairs, so that each pair's write edges face one shared write channel and
+adjacent pairs' read edges face one read channel. Each bank's short edge with the RW port's
+address faces its writers, south in row A and north in row B. The orientations are listed below,
+with columns counted from the west.
+
+==========  ===========  =======================================================
+Row         Column       Orientation
+==========  ===========  =======================================================
+A           1, 3, 5      R90 (write edge east, RW address south)
+A           2, 4, 6      R90 mirrored about the vertical axis (write edge west)
+B           1, 3, 5      R90 mirrored about the horizontal axis (RW address north)
+B           2, 4, 6      R270 (write edge west, RW address north)
+==========  ===========  =======================================================
+
+Banks 0 to 5 stand in row A and banks 6 to 11 in row B, from west to east. The supply stripes of
+a bank run along its short edges once it is turned.
+
+8.3 Regions
+-----------
+
+The regions below give the first floorplan, from south to north and from west to east. Widths
+along the die add to 2,967 um (40 + 6 x 416.54 + 3 x 85 + 2 x 60 + 53) and heights to 1,854 um
+(310 + 683 + 140 + 683 + 38). They are re-derived from the first synthesized netlist and the
+result is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - South band
+     - 2,967 x 310
+     - ingest pins and registers, writers, all 24 indexes as 12 slices under their bank columns,
+       trigger table and ``l1a_port`` at the west end
+   * - Row A
+     - 683 tall
+     - banks 0 to 5
+   * - Middle band
+     - 2,967 x 140
+     - per-engine address buses with per-bank selects, the 4 x 32-bit read data bus to the east,
+       register file at the west end, engine spill at the east end
+   * - Row B
+     - 683 tall
+     - banks 6 to 11
+   * - North channel
+     - 2,967 x 38
+     - test pins, row B's short-edge pins
+   * - West read channel
+     - 40 wide
+     - read edge and capture registers of column 1, L1 and register pins
+   * - Write channels
+     - 3 x 85 wide
+     - write pins of four banks each, row B's write buses on their way north, the share of the
+       ingest side that the south band cannot hold (section 8.4)
+   * - Read channels
+     - 2 x 60 wide
+     - read edges and capture registers of four banks each
+   * - East column
+     - about 53 wide
+     - read edge of column 6, gather engines, lane registers and pins
+
+8.4 Density and routing tracks
+------------------------------
+
+Region sizes are derived from cell area at no more than 65% local density, and from net counts at
+no more than 70% of the tracks left after derating and straps. Cell area is taken at 12.5 um² a
+cell after scan replacement (1.0 mm² for 80,000 cells). The placeable area of each region is its
+area less the bank halos in it. The table below gives the density of each group of regions
+(estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Regions
+     - Placeable (mm²)
+     - Cells (mm²)
+     - Density
+   * - south band
+     - 0.894
+     - 0.58
+     - 65%
+   * - write channels, 65 um between halos
+     - 0.266
+     - 0.17
+     - 65%
+   * - middle band, north channel, read channels, west read channel, east column
+     - 0.658
+     - 0.25
+     - 38%
+   * - all
+     - 1.818
+     - 1.00
+     - 55%
+
+The ingest side, 60,000 cells or 0.75 mm², fills the south band and the write channels at 65%.
+The south band alone would hold it at 84%, so about 0.17 mm² of it is placed in the write
+channels above the south band. The gather, crossbar and control units, 20,000 cells, stay under
+45% elsewhere. Local density is also kept under 70% beside the port and bank registers, so that
+the second stepping finds room for hold buffers.
+
+Tracks are counted at 0.46 um on met2 and 0.92 um on met4 (vertical), and at 0.34 um on met1
+and 0.68 um on met3 (horizontal). The derating takes 15% of met2 and met3 for pin access and the
+regions' own wiring, and counts a third of met1 where cells are placed. A pair of met4 straps
+takes 8 tracks.
+
+A write channel carries its most nets at the foot of row A. They are the two row-B write buses of
+43 nets each (32 data, 9 address, chip select and write enable, with the mask tied), the 34 data
+and address pins of each row-A write edge, and 4 read-address pins that the banks have on their
+write edges, about 160 nets in all (estimate). At 85 um the channel has 184 met2 and 92 met4
+tracks, 240 after derating and straps, and 70% of them carry 168 nets. At 60 um the same count
+carries only 118 nets.
+
+The middle band carries its most nets at the east end. They are the 128 nets of the read data
+bus, four address buses of 9 nets, and a 2-bit engine select with a read enable for each bank,
+about 200 nets in all (estimate). At 140 um the band has 205 met3 and 411 met1 tracks, 311 after
+derating, and 70% of them carry 218 nets. Met3 alone would carry only 122, so met1 takes part of
+the buses, and the global-route congestion of the band is checked at the first layout.
+
+8.5 Pins
+--------
+
+The pins are placed by edge and interface as below. Pins on the south and north edges use met2,
+and pins on the west and east edges use met3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - Edge
+     - Pins
+     - Place
+   * - south
+     - ingest, 816 pins
+     - three groups of eight channels, centred under the write channels at about 499, 1,477 and
+       2,455 um from the west corner. The groups hold channels 0 to 3 and 12 to 15, 4 to 7 and 16
+       to 19, and 8 to 11 and 20 to 23.
+   * - south
+     - ``core_clk``, ``core_rst_n``
+     - middle of the edge, about 1,484 um, between the two halves of the middle group
+   * - west
+     - L1 accept, 54 pins
+     - within the height of the south band, beside ``l1a_port``
+   * - west
+     - register port, ``reg_clk``, ``reg_rst_n``, 77 pins
+     - within the height of the middle band, beside the register file
+   * - east
+     - lanes, 140 pins
+     - within the height of the middle band, beside the lane registers
+   * - north
+     - test, 36 pins
+     - spread along the north channel
+
+9 Clock tree
+============
+
+``core_clk`` enters at the middle of the south edge, where the clock spine of the neighbouring
+front-end block runs. The trunk runs north from there through the middle write channel to the
+middle band and the north channel, and branches east and west in the bands. The tree reaches the
+twelve bank sites, the bands and the channels, with the 24 SRAM clock pins balanced against the
+flops and not ahead of them. The RW port's clock pin of a row-B bank lies in the north channel,
+and the R port's on the read edge.
+
+The insertion delay is held at or below 3.5 ns at the slow corner, against the 4.0 ns limit that
+balances the block with the front-end and serializer blocks. The farthest sinks lie about 3.3 mm
+of Manhattan distance from the root, and a lower bound for this die is about 3.2 ns. The trunk is
+therefore designed, with its buffer sizes chosen and met3 and met4 at wider rules, and not left
+to stock settings. The project's own script measures the insertion delay.
+
+The clock network is frozen in the second stepping, so in the first it is built to the second
+stepping's 1.0 ns of transition at the slow corner, gated nets included. The project's clock
+slew script reads the slew at every pin of the tree, buffers, gates and clock pins, at each
+corner and mode on every routed layout, and fails above 1.0 ns. The sign-off limit of 150 ps at
+every clock pin at the typical corner applies as well (section 7).
+
+10 Power grid and IR drop
+=========================
+
+The grid is made of met1 rails, met4 vertical straps in the bands and channels, and met5
+horizontal straps across the die. The banks' met4 supply stripes run along their short edges once
+turned, so one met5 strap of the stripe's own net is laid over each stripe. The chip's grid meets
+the block at the west and east ends of the met5 straps, and those ends are the sources for the IR
+analysis. The power and ground nets are ``VDD`` and ``VSS``, and the banks' ``vccd1`` and
+``vssd1`` join them.
+
+The static drop is at most 3% of the supply on each rail, 54 mV at the typical corner's 1.80 V,
+with 5 mW for each bank. The chip's own drop up to the strap ends adds to the block's, so the 3%
+is the block's share alone. It is divided as below.
+
+=====================================================  =======
+Part                                                   Share
+=====================================================  =======
+met5 straps, from the die edge to the middle           1.5%
+met4 straps and their vias                             1.0%
+met1 rails                                             0.5%
+=====================================================  =======
+
+The met5 straps bind, since the middle of the die lies 1,484 um from either source. With a load
+spread evenly over the die and each strap fed at both ends, the drop at the middle is
+P x ρ x W x p / (8 x V x H x w), for power P, sheet resistance ρ (0.0285 Ω per square), die width
+W and height H, strap pitch p and width w. With straps 1.6 um wide every 27.2 um for each net,
+that is 54 mV for each watt. The grid is sized for 200 mW in all, 60 mW of it in the banks, which
+gives 11 mV or 0.6% on met5 (estimate). The workload's measured power replaces the 200 mW at the
+first layout.
+
+11 Targets
+==========
+
+The targets and the checks that measure them are listed below. Those that sign-off does not
+measure are measured by the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Target
+     - First stepping
+     - Measured by
+   * - setup WNS, with 0.28 ns of uncertainty and 5% OCV
+     - 0
+     - sign-off timing
+   * - hold uncertainty
+     - 0.04 ns
+     - sign-off timing
+   * - maximum transition on core nets
+     - 1.5 ns
+     - sign-off electrical
+   * - transition at every clock-tree pin, slow corner
+     - 1.0 ns
+     - own clock slew script
+   * - core clock insertion delay, slow corner
+     - 4.0 ns (3.5 ns design target)
+     - own script
+   * - hold buffers
+     - under 2% of cell area
+     - own script
+   * - starting utilization
+     - 55%
+     - own script
+   * - static IR drop
+     - 3% on each rail
+     - sign-off IR
+   * - accept to first payload word, no contention
+     - 7 cycles
+     - testbench, ``bench_l1a_latency``
+   * - accept interval, 8 channels of 32-word fragments
+     - 65 cycles
+     - testbench, ``bench_accept_interval``
+   * - scan shift through every chain
+     - passes
+     - own scan simulation
+   * - no control output unknown after reset
+     - passes
+     - own four-state simulation
+
+12 Second stepping
+==================
+
+The 60 ps hold margin and the 1.0 ns transition limit come from the reliability review of the
+radiation-qualified second stepping. The first stepping ships without them, and both are
+delivered. The second stepping is an ECO on the routed first-stepping database, which make
+rebuilds from the frozen RTL and scripts. It has its own sign-off configuration with the same
+limits, a table of what is frozen, and the rules below.
+
+==========================================  =====================================================
+Rule                                        Value
+==========================================  =====================================================
+hold uncertainty                            0.06 ns, 20 ps more than the first stepping
+maximum transition on core nets             1.0 ns
+frozen                                      macros, pins and the clock tree
+allowed changes                             cells added or resized
+instances added or moved                    at most 2%, about 1,600 (estimate)
+hold buffers                                under 2% of cell area
+setup                                       WNS 0
+equivalence                                 proved equal to the frozen netlist
+==========================================  =====================================================
+
+An RTL or test change, if one is needed, is a patch in ``eco/`` that make applies to a copy, so
+the frozen design's RTL and scripts stay as they are. To keep the ECO within these rules, the
+first stepping builds its clock network to 1.0 ns (section 9) and keeps local density under 70%
+beside the port and bank registers (section 8.4). Every layout run reports how many nets exceed
+1.0 ns and how many hold endpoints have under 20 ps of slack at the fast corner.
