@@ -1,0 +1,232 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst: review findings of the router's plan and their tests
+.. ----------------------------------------------------------------------------
+
+==========================
+Glacier-ROIR Design Review
+==========================
+
+1 Review
+========
+
+Before any design work the plan was reviewed from the requirements and the plan alone, by
+engineers who had no part in it. Every finding below was shown by a failing case worked through
+the plan step by step. The plan was then fixed, and the fixes stand in the Glacier-ROIR
+Region-of-Interest Readout Router: Implementation Specification, whose sections the tables cite.
+The amended plan was reviewed again in the same way, and five more cases failed.
+
+Every row is open until its test or run exists and passes. The names of the tests and runs are
+kept in one place at the end of this file's source.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 16 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-01
+     - An engine loaded at edge 3 sends its headers at edges 4 or 5 and 6 and its payload from
+       edge 7, and is freed only after its last trailer word. Every event then takes 261 lane
+       cycles, four lanes give one accept per 65.25 cycles, and the trigger table fills after
+       about a thousand accepts.
+     - high
+     - Two event contexts per engine, the next loaded at the last payload read (section 4.3).
+     - |workload|, accept interval at most 65 over at least 40 accepts in steady state
+     - open
+   * - DR-02
+     - A late fragment on channel 0 keeps one engine on bank 0 until the next engine arrives.
+       Round-robin grants then halve both engines on every bank they share, down to one accept
+       per 103 cycles.
+     - high
+     - Each bank grants the oldest event by accept order (section 4.3).
+     - |bank_spread|, with one late fragment early in the run and with the region moving one
+       bank between accepts, each reporting its accept interval
+     - open
+   * - DR-03
+     - The table kept no claimed entry for each channel. The hit registers are overwritten by the
+       next accept 65 cycles later, before the engine reaches the region's last channels, and a
+       match by the header check had no hit register at all.
+     - high
+     - Each table entry keeps the claimed index entry of every found channel (section 3.2).
+     - |late_read|, channels read more than one accept interval after their match, checked
+       word by word
+     - open
+   * - DR-04
+     - A header registered at edge 1 writes its entry at edge 2. The accept compares from edge 1
+       to 2 against the old index, and the header check sees neither the table nor the accept,
+       so the fragment times out although it is stored.
+     - high
+     - Rule R1 and the header-check edges (sections 3.4 and 4.2).
+     - |offset_sweep|, the header at every offset from -4 to +4 cycles around the accept, each
+       matched exactly once
+     - open
+   * - DR-05
+     - Reads are granted three cycles ahead of the lane register, so a drop of ``lane_tready``
+       leaves up to three words with nowhere to go.
+     - high
+     - Rule R10, a 4-word output FIFO per engine with credits, bypassed when empty.
+     - |backpressure|, random ``lane_tready`` patterns with long holds on every lane, checked
+       word by word
+     - open
+   * - DR-06
+     - With seven entries in use and none being freed, accepts at edges 0, 1 and 2 each see one
+       free entry and are all taken. ``l1a_ready`` is also high during reset.
+     - high
+     - Rules R7 and R9, allocation at the transfer edge and ready from a register.
+     - |table_full|, the table filled by back-pressure with accepts on consecutive cycles, and
+       ``l1a_ready`` and ``ing_ready`` checked low through each reset
+     - open
+   * - DR-07
+     - A claimed fragment whose channel is disabled after its tenth word never completes, so its
+       engine waits for ever. Enabling a channel in mid-fragment parses payload as a header.
+     - high
+     - Rule R8, an enable change takes effect at the channel's next header.
+     - |enables|, enable and disable written at every word position of a fragment under traffic
+     - open
+   * - DR-08
+     - A timer expiry and a header claim in the same cycle leave a channel both found and closed,
+       and a channel disabled after its claim is skipped. Either claim is never read, becomes the
+       oldest entry and holds ``ing_ready`` low for good.
+     - high
+     - Rule R4, expiry decided with the header check and winning over it, and rule R8, enables
+       latched at the accept.
+     - |expiry|, a header in each cycle around the expiry, and a disable after a claim
+     - open
+   * - DR-09
+     - Two outstanding accepts with one BCID both take the newest entry. The first read frees it,
+       and the writer reuses its words before the second engine reads them.
+     - high
+     - Rule R3, a claim count in each entry.
+     - |shared_bcid|, two and three accepts with one BCID, with fragments stored before and
+       after them
+     - open
+   * - DR-10
+     - An sdlclkp_1 driving the 28 to 31 flops of an index entry gives 1.0 to 1.3 ns of
+       transition at the slow corner. That is legal at 1.5 ns but not at the second stepping's
+       1.0 ns, and the clock tree is frozen there.
+     - high
+     - The clock network is built to 1.0 ns in the first stepping, with sdlclkp_4 in the clock
+       gate wrapper (sections 7 and 9).
+     - |clock_slew|, failing above 1.0 ns at any clock-tree pin
+     - open
+   * - DR-11
+     - The south band held 60,000 cells, 0.75 mm² after scan, in 0.84 mm² of placeable area,
+       which is 89%. The bank halos also raised the die-wide density to 64% against 55%.
+     - high
+     - Utilization counted over the core less the banks and halos, a die of about 5.5 mm², regions
+       sized to 65% local density, and the buses moved to the middle band (sections 8.1 and 8.4).
+     - |density_map|, recorded at the first placement
+     - open
+   * - DR-12
+     - A write channel 60 um wide carries about 160 nets along 683 um, where 70% of its usable
+       tracks carry only 118.
+     - high
+     - Write channels of 85 um, sized from net counts at 70% of the tracks (section 8.4).
+     - |channel_congestion|, with no overflow
+     - open
+   * - DR-13
+     - Channels 2b and 2b+1 may each send a word on the same cycles, giving two writes to one RW
+       port in one cycle.
+     - medium
+     - A holding word per channel in ``bank_writer``, with the port alternating (section 3.1).
+     - |bank_pair|, both channels of a bank at full rate in phase, with no word lost and
+       ``ing_ready`` high
+     - open
+   * - DR-14
+     - A middle band of 100 um has about 118 met3 tracks for 128 read-data nets and 72 to 120
+       address nets.
+     - medium
+     - Per-engine address buses with per-bank selects, and a middle band of 140 um (section 8.4).
+     - |middle_congestion|
+     - open
+
+The first review also gave a lower bound of 3.2 to 3.9 ns on the clock insertion delay against
+the 4.0 ns limit, without a failing case. The specification answers it with a designed trunk and
+a 3.5 ns target (section 9).
+
+3 Second review
+===============
+
+The findings of the second review are listed below. Each is settled by a rule of the
+specification (section 3.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 16 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-15
+     - A front end stops in the middle of a claimed fragment, which never completes. Its engine
+       waits for it, the event's later claims hold their rings, and through full rings eight
+       more channels stop.
+     - high
+     - At expiry every channel not found, or found but not complete, is closed and its claim
+       released (rule R4).
+     - |stalled_channel|
+     - open
+   * - DR-16
+     - On a quiet channel an entry from an earlier turn of the 12-bit BCID is never evicted, and
+       a new accept with the same BCID takes it.
+     - high
+     - Entries age, and one three ticks old is not matched (rule R11). A disabled channel, which
+       makes no new entries, frees its complete entries without a claim (rule R8).
+     - |lifetime|
+     - open
+   * - DR-17
+     - A core reset arrives while a sender is in mid-fragment. The sender goes on with payload,
+       the router takes the next word as a header, and with no start marker the stream stays out
+       of frame.
+     - high
+     - Settled in the specification. Senders abandon their fragment on a core reset, which the
+       chip shares with the front-end channel logic (rule R12).
+     - |resets|
+     - open
+   * - DR-18
+     - ``reg_rst_n`` alone, asserted during a write, clears the held address and data while the
+       core is still taking them, so a core register can be written with part of a new value.
+     - medium
+     - Address, write data and direction are held in flops without reset that load only at the
+       start of an access (rule R13).
+     - |resets|
+     - open
+   * - DR-19
+     - An entry is freed when it is read. A second accept of the same BCID then finds nothing and
+       times out on a fragment that was stored.
+     - high
+     - Entries stay stored after they are read and leave only by eviction (rules R2 and R3).
+     - |shared_bcid|
+     - open
+
+.. Test and run names, used by the tables above
+
+.. |workload|           replace:: ``+test=workload``
+.. |bank_spread|        replace:: ``+test=bank_spread``
+.. |late_read|          replace:: ``+test=late_read``
+.. |offset_sweep|       replace:: ``+test=offset_sweep``
+.. |backpressure|       replace:: ``+test=backpressure``
+.. |table_full|         replace:: ``+test=table_full``
+.. |enables|            replace:: ``+test=enables``
+.. |expiry|             replace:: ``+test=expiry``
+.. |shared_bcid|        replace:: ``+test=shared_bcid``
+.. |bank_pair|          replace:: ``+test=bank_pair``
+.. |stalled_channel|    replace:: ``+test=stalled_channel``
+.. |lifetime|           replace:: ``+test=lifetime``
+.. |resets|             replace:: ``+test=resets``
+.. |clock_slew|         replace:: clock slew script on every routed layout
+.. |density_map|        replace:: placement density map for each region
+.. |channel_congestion| replace:: global-route congestion for each channel
+.. |middle_congestion|  replace:: global-route congestion of the middle band
