@@ -128,7 +128,7 @@ The findings of the first review are listed below.
      - open
    * - DR-12
      - A write channel 60 um wide carries about 160 nets along 683 um, where 70% of its usable
-       tracks carry only 118.
+       tracks carry only 115.
      - high
      - Write channels of 85 um, sized from net counts at 70% of the tracks (section 8.4).
      - |channel_congestion|, with no overflow

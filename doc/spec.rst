@@ -264,9 +264,11 @@ Header edge h   Entry written   Matched by
 
 The header check therefore ignores accepts that are still in the broadcast registers, and the
 compare ignores entries written after edge 1, so no offset is matched twice or missed. The header
-check's claim is raised at edge h+2. Near a timer's expiry the header check and the timer are
-decided in the same place, within the window that the Glacier-ROIR Interface Specification,
-section 5.5, allows.
+check's claim is raised at edge h+2. The Glacier-ROIR Interface Specification, section 5.2,
+leaves free which path takes a header from 1 cycle before to 2 cycles after the accept, and the
+design draws the line between edges 0 and 1. Near a timer's expiry the header check and the
+timer are decided in the same place, within the window that the same specification, section 5.5,
+allows.
 
 4.3 Throughput
 --------------
@@ -446,11 +448,11 @@ synchronizer. ``scan_en`` is distributed by a buffer tree.
 Clock gates are ``clock_gate`` wrappers of sky130_fd_sc_hd__sdlclkp_4, one for each index entry
 (384 at an ``INDEX_DEPTH`` of 16), each counter group and each engine, with the test enable on
 ``scan_en``. The clock network is built to 1.0 ns of transition from the first stepping
-(section 9). An sdlclkp_1 driving one index entry's 31 flops, about 75 fF with their wire, gives
+(section 9). An sdlclkp_1 driving one index entry's 31 flops, about 85 fF with their wire, gives
 about 1.3 ns at the slow corner, over that limit, where the sdlclkp_4 gives about 0.4 ns.
 
 The sign-off clock check also holds every clock pin to 150 ps of slew at the typical corner. An
-sdlclkp_4 meets that up to about 47 fF and gives about 0.23 ns at an entry's 75 fF, so the clock
+sdlclkp_4 meets that up to about 47 fF and gives about 0.26 ns at an entry's 85 fF, so the clock
 tree step buffers every gated net that is over it, about one clkbuf_8 for each index entry
 (estimate).
 
@@ -488,8 +490,7 @@ the banks are turned 90 degrees to 416.54 um wide and 683.1 um tall and placed a
 six. In R0 a bank has its write data (``din0``) on the south edge, its read data (``dout1``) on
 the north edge, the RW port's address and controls on the west edge, and the R port's on the east
 edge. Turned, the write and read data lie on the two long edges, and the address and controls on
-the short edges.
-Every edge carries some pins, so no bank abuts another bank or the core edge.
+the short edges. Every edge carries some pins, so no bank abuts another bank or the core edge.
 
 The banks are mirrored in pairs, so that each pair's write edges face one shared write channel and
 adjacent pairs' read edges face one read channel. Each bank's short edge with the RW port's
@@ -545,8 +546,8 @@ result is recorded.
      - read edge and capture registers of column 1, L1 and register pins
    * - Write channels
      - 3 x 85 wide
-     - write pins of four banks each, row B's write buses on their way north, the share of the
-       ingest side that the south band cannot hold (section 8.4)
+     - write pins of four banks each, row B's write buses on their way north, and part of the
+       ingest side while the south band stays at 310 um (section 8.4)
    * - Read channels
      - 2 x 60 wide
      - read edges and capture registers of four banks each
@@ -560,8 +561,8 @@ result is recorded.
 Region sizes are derived from cell area at no more than 65% local density, and from net counts at
 no more than 70% of the tracks left after derating and straps. Cell area is taken at 12.5 um² a
 cell after scan replacement (1.0 mm² for 80,000 cells). The placeable area of each region is its
-area less the bank halos in it. The table below gives the density of each group of regions
-(estimate).
+area less the bank halos in it. The table below sets what each group of regions holds at the
+first floorplan's sizes against the cells planned there (estimate).
 
 .. list-table::
    :header-rows: 1
@@ -569,42 +570,45 @@ area less the bank halos in it. The table below gives the density of each group 
 
    * - Regions
      - Placeable (mm²)
-     - Cells (mm²)
-     - Density
+     - Holds at its limit (mm²)
+     - Planned there (mm²)
    * - south band
      - 0.894
-     - 0.58
-     - 65%
+     - 0.58 at 65%
+     - 0.75
    * - write channels, 65 um between halos
      - 0.266
-     - 0.17
-     - 65%
+     - 0.17 at 65%
+     -
    * - middle band, north channel, read channels, west read channel, east column
      - 0.658
+     - 0.30 at 45%
      - 0.25
-     - 38%
    * - all
      - 1.818
-     - 1.00
-     - 55%
+     - 1.05
+     - 1.00, or 55%
 
-The ingest side, 60,000 cells or 0.75 mm², fills the south band and the write channels at 65%.
-The south band alone would hold it at 84%, so about 0.17 mm² of it is placed in the write
-channels above the south band. The gather, crossbar and control units, 20,000 cells, stay under
-45% elsewhere. Local density is also kept under 70% beside the port and bank registers, so that
-the second stepping finds room for hold buffers.
+The ingest side, 60,000 cells or 0.75 mm², would fill a 310 um south band to 84%. It keeps to
+65% only if about 0.17 mm² of it stands in the write channels above the south band, whose
+placeable area holds just that, or if the south band grows to about 400 um at the expense of the
+middle band and the channels. The floorplan takes the choice from the measured cell area at RTL
+freeze and records it. The gather, crossbar and control units, 20,000 cells, stay under 45%
+elsewhere. Local density is also kept under 70% beside the port and bank registers, so that the
+second stepping finds room for hold buffers.
 
 Tracks are counted at 0.46 um on met2 and 0.92 um on met4 (vertical), and at 0.34 um on met1
-and 0.68 um on met3 (horizontal). The derating takes 15% of met2 and met3 for pin access and the
-regions' own wiring, and counts a third of met1 where cells are placed. A pair of met4 straps
-takes 8 tracks.
+and 0.68 um on met3 (horizontal), across the full width of a channel, since the halos bar cells
+and not wires. The derating takes 15% of met2 and met3 for pin access and the regions' own
+wiring, and counts a third of met1 where cells are placed. Each met4 strap takes its width and a
+track on either side, about 4 tracks, with a strap of each net every 40 um (section 10).
 
 A write channel carries its most nets at the foot of row A. They are the two row-B write buses of
 43 nets each (32 data, 9 address, chip select and write enable, with the mask tied), the 34 data
 and address pins of each row-A write edge, and 4 read-address pins that the banks have on their
 write edges, about 160 nets in all (estimate). At 85 um the channel has 184 met2 and 92 met4
-tracks, 240 after derating and straps, and 70% of them carry 168 nets. At 60 um the same count
-carries only 118 nets.
+tracks, 232 after derating and straps, and 70% of them carry 162 nets. At 60 um the same count
+carries only 115 nets.
 
 The middle band carries its most nets at the east end. They are the 128 nets of the read data
 bus, four address buses of 9 nets, and a 2-bit engine select with a read enable for each bank,
@@ -627,12 +631,12 @@ and pins on the west and east edges use met3.
      - Place
    * - south
      - ingest, 816 pins
-     - three groups of eight channels, centred under the write channels at about 499, 1,477 and
-       2,455 um from the west corner. The groups hold channels 0 to 3 and 12 to 15, 4 to 7 and 16
-       to 19, and 8 to 11 and 20 to 23.
+     - three groups of eight channels, each under its pair of bank columns and its write channel.
+       The groups hold channels 0 to 3 and 12 to 15, 4 to 7 and 16 to 19, and 8 to 11 and 20 to
+       23. In each group row A's channels take the outer quarters and row B's the inner ones.
    * - south
      - ``core_clk``, ``core_rst_n``
-     - middle of the edge, about 1,484 um, between the two halves of the middle group
+     - middle of the edge, about 1,484 um from the west corner, inside the middle group
    * - west
      - L1 accept, 54 pins
      - within the height of the south band, beside ``l1a_port``
@@ -672,7 +676,8 @@ every clock pin at the typical corner applies as well (section 7).
 =========================
 
 The grid is made of met1 rails, met4 vertical straps in the bands and channels, and met5
-horizontal straps across the die. The banks' met4 supply stripes run along their short edges once
+horizontal straps across the die. The straps are 1.6 um wide, with one of each net every 40 um on
+met4 and every 60 um on met5. The banks' met4 supply stripes run along their short edges once
 turned, so one met5 strap of the stripe's own net is laid over each stripe. The chip's grid meets
 the block at the west and east ends of the met5 straps, and those ends are the sources for the IR
 analysis. The power and ground nets are ``VDD`` and ``VSS``, and the banks' ``vccd1`` and
@@ -693,10 +698,11 @@ met1 rails                                             0.5%
 The met5 straps bind, since the middle of the die lies 1,484 um from either source. With a load
 spread evenly over the die and each strap fed at both ends, the drop at the middle is
 P x ρ x W x p / (8 x V x H x w), for power P, sheet resistance ρ (0.0285 Ω per square), die width
-W and height H, strap pitch p and width w. With straps 1.6 um wide every 27.2 um for each net,
-that is 54 mV for each watt. The grid is sized for 200 mW in all, 60 mW of it in the banks, which
-gives 11 mV or 0.6% on met5 (estimate). The workload's measured power replaces the 200 mW at the
-first layout.
+W and height H, strap pitch p and width w. With straps 1.6 um wide every 60 um for each net, that
+is 119 mV for each watt. The grid is sized for 200 mW in all, 60 mW of it in the banks, which
+gives 24 mV or 1.3% on met5 (estimate), and the straps over the bank stripes lower it further.
+The met1 rails between met4 straps 40 um apart drop well under 0.1%. The workload's measured
+power replaces the 200 mW at the first layout.
 
 11 Targets
 ==========
