@@ -41,9 +41,17 @@ module roir #(
   // test
   input  logic         test_mode,
   input  logic         scan_en,
+  // scan chains are stitched in layout
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [16:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [16:0]  scan_out
 );
+
+  localparam int SLOT_BITS  = $clog2(INDEX_DEPTH);
+  localparam int CLAIM_BITS = $clog2(TRIGGER_ENTRIES + 1);
+  localparam int ENTRY_BITS = $clog2(TRIGGER_ENTRIES);
+  localparam int SEQ_BITS   = ENTRY_BITS + 1;
 
   logic core_reset_n;
   logic reg_reset_n;
@@ -66,15 +74,417 @@ module roir #(
     .rst_n_out (reg_reset_n)
   );
 
-  // Scan chains are stitched in layout
   assign scan_out = '0;
 
-  assign ing_ready   = '0;
-  assign l1a_ready   = 1'b0;
-  assign lane_tvalid = '0;
-  assign lane_tlast  = '0;
-  assign lane_tdata  = '0;
-  assign reg_ack     = 1'b0;
-  assign reg_rdata   = '0;
+  // ==========================================================================
+  // Signals between units
+  // ==========================================================================
+
+  // configuration
+  logic [15:0] timeout_value;
+  logic [23:0] channel_enable;
+  logic        age_tick;
+
+  // accepts
+  logic              free_one;
+  logic              free_two;
+  logic              accept_valid;
+  logic [15:0]       accept_id;
+  logic [11:0]       accept_bcid;
+  logic [23:0]       accept_region;
+  logic [11:0]       compare_valid;
+  logic [11:0][11:0] compare_bcid;
+  logic [23:0]       compare_region;
+  logic [ENTRY_BITS:0] entries_used;
+
+  // ingest to index and writers
+  logic [23:0]       alloc_request;
+  logic [23:0][11:0] alloc_bcid;
+  logic [23:0][7:0]  alloc_length;
+  logic [23:0]       alloc_grant;
+  logic [23:0][7:0]  alloc_start;
+  logic [23:0]       word_valid;
+  logic [23:0][31:0] word_data;
+  logic [23:0][7:0]  word_address;
+  logic [23:0]       word_last;
+  logic [23:0]       last_stored;
+  logic [23:0]       header_pulse;
+  logic [23:0]       drop_pulse;
+
+  // index to trigger table
+  logic [23:0]                  hit;
+  logic [23:0][SLOT_BITS-1:0]   hit_slot;
+  logic [23:0][7:0]             hit_start;
+  logic [23:0][7:0]             hit_length;
+  logic [23:0]                  hit_complete;
+  logic [23:0]                  new_valid;
+  logic [23:0][11:0]            new_bcid;
+  logic [23:0][SLOT_BITS-1:0]   new_slot;
+  logic [23:0][7:0]             new_start;
+  logic [23:0][7:0]             new_length;
+  logic [23:0][CLAIM_BITS-1:0]  claim_count;
+  logic [23:0]                  open_valid;
+  logic [23:0][SLOT_BITS-1:0]   open_slot;
+  logic [23:0]                  evict_pulse;
+  logic [23:0]                  release_valid;
+  logic [23:0][SLOT_BITS-1:0]   release_slot;
+
+  // banks
+  logic [11:0]       write_enable;
+  logic [11:0][8:0]  write_address;
+  logic [11:0][31:0] write_data;
+  logic [11:0]       read_enable;
+  logic [11:0][8:0]  read_address;
+  logic [11:0][31:0] bank_data;
+
+  // engines
+  logic [3:0]                  engine_free;
+  logic [3:0]                  assign_load;
+  logic [ENTRY_BITS-1:0]       assign_entry;
+  logic [SEQ_BITS-1:0]         assign_seq;
+  logic [15:0]                 assign_id;
+  logic [11:0]                 assign_bcid;
+  logic [23:0]                 assign_region;
+  logic                        assign_info_valid;
+  logic                        assign_info_found;
+  logic                        assign_info_complete;
+  logic [SLOT_BITS-1:0]        assign_info_slot;
+  logic [7:0]                  assign_info_start;
+  logic [7:0]                  assign_info_length;
+  logic [3:0]                  fetch_request;
+  logic [3:0][ENTRY_BITS-1:0]  fetch_entry;
+  logic [3:0][4:0]             fetch_channel;
+  logic [3:0]                  fetch_grant;
+  logic                        result_valid;
+  logic [1:0]                  result_engine;
+  logic [ENTRY_BITS-1:0]       result_entry;
+  logic [4:0]                  result_channel;
+  logic                        result_found;
+  logic                        result_timeout;
+  logic                        result_complete;
+  logic [SLOT_BITS-1:0]        result_slot;
+  logic [7:0]                  result_start;
+  logic [7:0]                  result_length;
+  logic [3:0]                  request;
+  logic [3:0]                  request_read;
+  logic [3:0][3:0]             request_bank;
+  logic [3:0][8:0]             request_address;
+  logic [3:0]                  request_release;
+  logic [3:0][SLOT_BITS-1:0]   request_slot;
+  logic [3:0][SEQ_BITS-1:0]    request_seq;
+  logic [3:0]                  grant;
+  logic [3:0][31:0]            engine_data;
+  logic [3:0]                  event_done;
+  logic [3:0][ENTRY_BITS-1:0]  event_done_entry;
+  logic [3:0]                  timeout_pulse;
+
+  // register access
+  logic        request_level;
+  logic        hold_we;
+  logic [7:0]  hold_addr;
+  logic [23:0] hold_wdata;
+  logic        ack_level;
+  logic [31:0] core_rdata;
+
+  // ==========================================================================
+  // Accept port
+  // ==========================================================================
+
+  l1a_port u_l1a_port (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .l1a_valid      (l1a_valid),
+    .l1a_ready      (l1a_ready),
+    .l1a_id         (l1a_id),
+    .l1a_bcid       (l1a_bcid),
+    .l1a_mask       (l1a_mask),
+    .channel_enable (channel_enable),
+    .free_one       (free_one),
+    .free_two       (free_two),
+    .accept_valid   (accept_valid),
+    .accept_id      (accept_id),
+    .accept_bcid    (accept_bcid),
+    .accept_region  (accept_region),
+    .compare_valid  (compare_valid),
+    .compare_bcid   (compare_bcid),
+    .compare_region (compare_region)
+  );
+
+  // ==========================================================================
+  // Ingest channels and indexes
+  // ==========================================================================
+
+  for (genvar c = 0; c < 24; c++) begin : g_channel
+    ingest_channel u_ingest (
+      .clk           (core_clk),
+      .rst_n         (core_reset_n),
+      .enable        (channel_enable[c]),
+      .ing_valid     (ing_valid[c]),
+      .ing_ready     (ing_ready[c]),
+      .ing_data      (ing_data[32*c +: 32]),
+      .alloc_request (alloc_request[c]),
+      .alloc_bcid    (alloc_bcid[c]),
+      .alloc_length  (alloc_length[c]),
+      .alloc_grant   (alloc_grant[c]),
+      .alloc_start   (alloc_start[c]),
+      .word_valid    (word_valid[c]),
+      .word_data     (word_data[c]),
+      .word_address  (word_address[c]),
+      .word_last     (word_last[c]),
+      .header_pulse  (header_pulse[c]),
+      .drop_pulse    (drop_pulse[c])
+    );
+
+    channel_index #(
+      .INDEX_DEPTH     (INDEX_DEPTH),
+      .TRIGGER_ENTRIES (TRIGGER_ENTRIES)
+    ) u_index (
+      .clk           (core_clk),
+      .rst_n         (core_reset_n),
+      .scan_en       (scan_en),
+      .enable        (channel_enable[c]),
+      .age_tick      (age_tick),
+      .compare_valid (compare_valid[c / 2] && compare_region[c]),
+      .compare_bcid  (compare_bcid[c / 2]),
+      .hit           (hit[c]),
+      .hit_slot      (hit_slot[c]),
+      .hit_start     (hit_start[c]),
+      .hit_length    (hit_length[c]),
+      .hit_complete  (hit_complete[c]),
+      .alloc_request (alloc_request[c]),
+      .alloc_bcid    (alloc_bcid[c]),
+      .alloc_length  (alloc_length[c]),
+      .alloc_grant   (alloc_grant[c]),
+      .alloc_start   (alloc_start[c]),
+      .last_stored   (last_stored[c]),
+      .new_valid     (new_valid[c]),
+      .new_bcid      (new_bcid[c]),
+      .new_slot      (new_slot[c]),
+      .new_start     (new_start[c]),
+      .new_length    (new_length[c]),
+      .claim_count   (claim_count[c]),
+      .release_valid (release_valid[c]),
+      .release_slot  (release_slot[c]),
+      .open_valid    (open_valid[c]),
+      .open_slot     (open_slot[c]),
+      .evict_pulse   (evict_pulse[c])
+    );
+  end
+
+  // ==========================================================================
+  // Banks and their writers
+  // ==========================================================================
+
+  for (genvar b = 0; b < 12; b++) begin : g_bank
+    bank_writer u_writer (
+      .clk           (core_clk),
+      .rst_n         (core_reset_n),
+      .word_valid    (word_valid[2*b +: 2]),
+      .word_data     (word_data[2*b +: 2]),
+      .word_address  (word_address[2*b +: 2]),
+      .word_last     (word_last[2*b +: 2]),
+      .write_enable  (write_enable[b]),
+      .write_address (write_address[b]),
+      .write_data    (write_data[b]),
+      .last_stored   (last_stored[2*b +: 2])
+    );
+
+    bank u_bank (
+      .clk           (core_clk),
+      .write_enable  (write_enable[b]),
+      .write_address (write_address[b]),
+      .write_data    (write_data[b]),
+      .read_enable   (read_enable[b]),
+      .read_address  (read_address[b]),
+      .read_data     (bank_data[b])
+    );
+  end
+
+  // ==========================================================================
+  // Trigger table
+  // ==========================================================================
+
+  trigger_table #(
+    .INDEX_DEPTH     (INDEX_DEPTH),
+    .TRIGGER_ENTRIES (TRIGGER_ENTRIES)
+  ) u_trigger_table (
+    .clk                  (core_clk),
+    .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
+    .accept_valid         (accept_valid),
+    .accept_id            (accept_id),
+    .accept_bcid          (accept_bcid),
+    .accept_region        (accept_region),
+    .timeout_value        (timeout_value),
+    .free_one             (free_one),
+    .free_two             (free_two),
+    .entries_used         (entries_used),
+    .hit                  (hit),
+    .hit_slot             (hit_slot),
+    .hit_start            (hit_start),
+    .hit_length           (hit_length),
+    .hit_complete         (hit_complete),
+    .new_valid            (new_valid),
+    .new_bcid             (new_bcid),
+    .new_slot             (new_slot),
+    .new_start            (new_start),
+    .new_length           (new_length),
+    .claim_count          (claim_count),
+    .open_valid           (open_valid),
+    .open_slot            (open_slot),
+    .engine_free          (engine_free),
+    .assign_load          (assign_load),
+    .assign_entry         (assign_entry),
+    .assign_seq           (assign_seq),
+    .assign_id            (assign_id),
+    .assign_bcid          (assign_bcid),
+    .assign_region        (assign_region),
+    .assign_info_valid    (assign_info_valid),
+    .assign_info_found    (assign_info_found),
+    .assign_info_complete (assign_info_complete),
+    .assign_info_slot     (assign_info_slot),
+    .assign_info_start    (assign_info_start),
+    .assign_info_length   (assign_info_length),
+    .fetch_request        (fetch_request),
+    .fetch_entry          (fetch_entry),
+    .fetch_channel        (fetch_channel),
+    .fetch_grant          (fetch_grant),
+    .result_valid         (result_valid),
+    .result_engine        (result_engine),
+    .result_entry         (result_entry),
+    .result_channel       (result_channel),
+    .result_found         (result_found),
+    .result_timeout       (result_timeout),
+    .result_complete      (result_complete),
+    .result_slot          (result_slot),
+    .result_start         (result_start),
+    .result_length        (result_length),
+    .event_done           (event_done),
+    .event_done_entry     (event_done_entry)
+  );
+
+  // ==========================================================================
+  // Read crossbar and gather engines
+  // ==========================================================================
+
+  read_crossbar #(
+    .SLOT_BITS (SLOT_BITS),
+    .SEQ_BITS  (SEQ_BITS)
+  ) u_read_crossbar (
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .request         (request),
+    .request_read    (request_read),
+    .request_bank    (request_bank),
+    .request_address (request_address),
+    .request_release (request_release),
+    .request_slot    (request_slot),
+    .request_seq     (request_seq),
+    .grant           (grant),
+    .read_enable     (read_enable),
+    .read_address    (read_address),
+    .bank_data       (bank_data),
+    .engine_data     (engine_data),
+    .release_valid   (release_valid),
+    .release_slot    (release_slot)
+  );
+
+  for (genvar n = 0; n < 4; n++) begin : g_engine
+    gather_engine #(
+      .SLOT_BITS  (SLOT_BITS),
+      .ENTRY_BITS (ENTRY_BITS),
+      .SEQ_BITS   (SEQ_BITS)
+    ) u_engine (
+      .clk                  (core_clk),
+      .rst_n                (core_reset_n),
+      .assign_load          (assign_load[n]),
+      .assign_entry         (assign_entry),
+      .assign_seq           (assign_seq),
+      .assign_id            (assign_id),
+      .assign_bcid          (assign_bcid),
+      .assign_region        (assign_region),
+      .assign_info_valid    (assign_info_valid),
+      .assign_info_found    (assign_info_found),
+      .assign_info_complete (assign_info_complete),
+      .assign_info_slot     (assign_info_slot),
+      .assign_info_start    (assign_info_start),
+      .assign_info_length   (assign_info_length),
+      .engine_free          (engine_free[n]),
+      .fetch_request        (fetch_request[n]),
+      .fetch_entry          (fetch_entry[n]),
+      .fetch_channel        (fetch_channel[n]),
+      .fetch_grant          (fetch_grant[n]),
+      .result_valid         (result_valid && (result_engine == 2'(n))),
+      .result_entry         (result_entry),
+      .result_channel       (result_channel),
+      .result_found         (result_found),
+      .result_timeout       (result_timeout),
+      .result_complete      (result_complete),
+      .result_slot          (result_slot),
+      .result_start         (result_start),
+      .result_length        (result_length),
+      .request              (request[n]),
+      .request_read         (request_read[n]),
+      .request_bank         (request_bank[n]),
+      .request_address      (request_address[n]),
+      .request_release      (request_release[n]),
+      .request_slot         (request_slot[n]),
+      .request_seq          (request_seq[n]),
+      .grant                (grant[n]),
+      .read_data            (engine_data[n]),
+      .lane_tvalid          (lane_tvalid[n]),
+      .lane_tready          (lane_tready[n]),
+      .lane_tlast           (lane_tlast[n]),
+      .lane_tdata           (lane_tdata[32*n +: 32]),
+      .event_done           (event_done[n]),
+      .event_done_entry     (event_done_entry[n]),
+      .timeout_pulse        (timeout_pulse[n])
+    );
+  end
+
+  // ==========================================================================
+  // Register port and registers
+  // ==========================================================================
+
+  reg_port u_reg_port (
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_reset_n),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .request_level (request_level),
+    .hold_we       (hold_we),
+    .hold_addr     (hold_addr),
+    .hold_wdata    (hold_wdata),
+    .ack_level     (ack_level),
+    .core_rdata    (core_rdata)
+  );
+
+  reg_file #(
+    .USED_BITS (ENTRY_BITS + 1)
+  ) u_reg_file (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
+    .request_level  (request_level),
+    .hold_we        (hold_we),
+    .hold_addr      (hold_addr),
+    .hold_wdata     (hold_wdata),
+    .ack_level      (ack_level),
+    .read_data      (core_rdata),
+    .timeout_value  (timeout_value),
+    .channel_enable (channel_enable),
+    .age_tick       (age_tick),
+    .entries_used   (entries_used),
+    .accept_pulse   (accept_valid),
+    .event_done     (event_done),
+    .timeout_pulse  (timeout_pulse),
+    .evict_pulse    (evict_pulse),
+    .drop_pulse     (drop_pulse),
+    .header_pulse   (header_pulse)
+  );
 
 endmodule

@@ -1,0 +1,322 @@
+// ----------------------------------------------------------------------------
+// channel_index.sv: fragment index of one ingest channel
+// ----------------------------------------------------------------------------
+
+module channel_index #(
+  parameter int INDEX_DEPTH     = 16,
+  parameter int TRIGGER_ENTRIES = 8,
+  parameter int SLOT_BITS       = $clog2(INDEX_DEPTH),
+  parameter int CLAIM_BITS      = $clog2(TRIGGER_ENTRIES + 1)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  enable,
+  input  logic                  age_tick,
+
+  // accept compare
+  input  logic                  compare_valid,
+  input  logic [11:0]           compare_bcid,
+  output logic                  hit,
+  output logic [SLOT_BITS-1:0]  hit_slot,
+  output logic [7:0]            hit_start,
+  output logic [7:0]            hit_length,
+  output logic                  hit_complete,
+
+  // entry allocation for a new header
+  input  logic                  alloc_request,
+  input  logic [11:0]           alloc_bcid,
+  input  logic [7:0]            alloc_length,
+  output logic                  alloc_grant,
+  output logic [7:0]            alloc_start,
+  input  logic                  last_stored,
+
+  // new entry for the header check
+  output logic                  new_valid,
+  output logic [11:0]           new_bcid,
+  output logic [SLOT_BITS-1:0]  new_slot,
+  output logic [7:0]            new_start,
+  output logic [7:0]            new_length,
+  input  logic [CLAIM_BITS-1:0] claim_count,
+
+  // claim release after a read
+  input  logic                  release_valid,
+  input  logic [SLOT_BITS-1:0]  release_slot,
+
+  // entry still being written
+  output logic                  open_valid,
+  output logic [SLOT_BITS-1:0]  open_slot,
+
+  output logic                  evict_pulse
+);
+
+  localparam int DEPTH = INDEX_DEPTH;
+
+  // entry state, on the core clock
+  logic [DEPTH-1:0]                 entry_valid;
+  logic [DEPTH-1:0]                 entry_complete;
+  logic [DEPTH-1:0][CLAIM_BITS-1:0] entry_claims;
+  logic [DEPTH-1:0][1:0]            entry_age;
+
+  // entry contents, on one gated clock per entry
+  logic [DEPTH-1:0][11:0] entry_bcid;
+  logic [DEPTH-1:0][7:0]  entry_start;
+  logic [DEPTH-1:0][7:0]  entry_length;
+
+  // ring and slot pointers
+  logic [SLOT_BITS-1:0] head;
+  logic [SLOT_BITS-1:0] tail;
+  logic [SLOT_BITS:0]   occupancy;
+  logic [8:0]           used_words;
+  logic [7:0]           write_pointer;
+  logic [DEPTH-1:0]     below_tail;
+  logic [1:0]           fresh_count;
+  logic                 tick;
+
+  // ==========================================================================
+  // Accept compare and newest pick
+  // ==========================================================================
+
+  logic [DEPTH-1:0] match;
+  logic [DEPTH-1:0] match_new;
+  logic [DEPTH-1:0] match_old;
+  logic [DEPTH-1:0] pick;
+  logic [DEPTH-1:0] pick_new;
+  logic [DEPTH-1:0] pick_old;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      match[i] = compare_valid && entry_valid[i] && (entry_age[i] != 2'd3)
+                 && (entry_bcid[i] == compare_bcid);
+    end
+  end
+
+  // Slots below the tail were written after those at or above it, so the
+  // newest match is the highest one below the tail, else the highest above.
+  assign match_new = match & below_tail;
+  assign match_old = match & ~below_tail;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      pick_new[i] = match_new[i] && ((match_new >> (i + 1)) == '0);
+      pick_old[i] = match_old[i] && ((match_old >> (i + 1)) == '0);
+    end
+  end
+
+  assign pick = (match_new != '0) ? pick_new : pick_old;
+
+  // hit registers
+  logic [SLOT_BITS-1:0] pick_slot;
+  logic [7:0]           pick_start;
+  logic [7:0]           pick_length;
+  logic                 pick_complete;
+
+  always_comb begin
+    pick_slot     = '0;
+    pick_start    = '0;
+    pick_length   = '0;
+    pick_complete = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (pick[i]) begin
+        pick_slot     = pick_slot | SLOT_BITS'(i);
+        pick_start    = pick_start | entry_start[i];
+        pick_length   = pick_length | entry_length[i];
+        pick_complete = pick_complete | entry_complete[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit          <= match != '0;
+    hit_slot     <= pick_slot;
+    hit_start    <= pick_start;
+    hit_length   <= pick_length;
+    hit_complete <= pick_complete;
+  end
+
+  // ==========================================================================
+  // Space for a new header and eviction
+  // ==========================================================================
+
+  logic                 space_ok;
+  logic                 fresh;
+  logic                 evict;
+  logic                 head_advance;
+  logic [DEPTH-1:0]     free_candidate;
+  logic [DEPTH-1:0]     free_pick;
+  logic [SLOT_BITS-1:0] head_next;
+  logic [SLOT_BITS-1:0] tail_next;
+
+  assign space_ok    = (occupancy < (SLOT_BITS + 1)'(DEPTH))
+                       && ((used_words + {1'b0, alloc_length}) <= 9'd256);
+  assign alloc_grant = alloc_request && space_ok;
+  assign alloc_start = write_pointer;
+
+  // The table's claims of a new entry arrive two edges after it is written,
+  // so that entry is kept from eviction and freeing until then.
+  assign fresh = fresh_count != 2'd0;
+
+  assign evict = alloc_request && !space_ok && (occupancy != '0)
+                 && entry_valid[head] && (entry_claims[head] == '0) && !pick[head]
+                 && !(fresh && (head == new_slot))
+                 && !(open_valid && (head == open_slot));
+
+  assign head_advance = (occupancy != '0) && (!entry_valid[head] || evict);
+
+  // disabled channel frees its complete unclaimed entries, one a cycle
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      free_candidate[i] = !enable && !alloc_request && entry_valid[i] && entry_complete[i]
+                          && (entry_claims[i] == '0) && !pick[i]
+                          && !(fresh && (new_slot == SLOT_BITS'(i)))
+                          && !(open_valid && (open_slot == SLOT_BITS'(i)));
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      free_pick[i] = free_candidate[i] && ((free_candidate & ((DEPTH'(1) << i) - DEPTH'(1))) == '0);
+    end
+  end
+
+  assign head_next = (head == SLOT_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
+  assign tail_next = (tail == SLOT_BITS'(DEPTH - 1)) ? '0 : tail + 1'b1;
+
+  // ==========================================================================
+  // Pointers
+  // ==========================================================================
+
+  logic [SLOT_BITS-1:0] tail_after;
+
+  assign tail_after = alloc_grant ? tail_next : tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head          <= '0;
+      tail          <= '0;
+      occupancy     <= '0;
+      used_words    <= '0;
+      write_pointer <= '0;
+      below_tail    <= '0;
+      fresh_count   <= '0;
+      open_valid    <= 1'b0;
+      new_valid     <= 1'b0;
+      evict_pulse   <= 1'b0;
+      tick          <= 1'b0;
+    end else begin
+      tick        <= age_tick;
+      new_valid   <= alloc_grant;
+      evict_pulse <= evict || (free_pick != '0);
+
+      if (head_advance) begin
+        head <= head_next;
+      end
+      tail <= tail_after;
+
+      occupancy <= occupancy + (SLOT_BITS + 1)'(alloc_grant) - (SLOT_BITS + 1)'(head_advance);
+
+      used_words <= used_words
+                    + (alloc_grant ? {1'b0, alloc_length} : 9'd0)
+                    - (head_advance ? {1'b0, entry_length[head]} : 9'd0);
+
+      if (alloc_grant) begin
+        write_pointer <= write_pointer + alloc_length;
+      end
+
+      for (int i = 0; i < DEPTH; i++) begin
+        below_tail[i] <= SLOT_BITS'(i) < tail_after;
+      end
+
+      // entry taking payload words
+      if (alloc_grant && (alloc_length != 8'd0)) begin
+        open_valid <= 1'b1;
+      end else if (last_stored) begin
+        open_valid <= 1'b0;
+      end
+
+      if (alloc_grant) begin
+        fresh_count <= 2'd2;
+      end else if (fresh) begin
+        fresh_count <= fresh_count - 1'b1;
+      end
+    end
+  end
+
+  // new entry, held for the header check and its claims
+  always_ff @(posedge clk) begin
+    if (alloc_grant) begin
+      new_bcid   <= alloc_bcid;
+      new_slot   <= tail;
+      new_start  <= write_pointer;
+      new_length <= alloc_length;
+    end
+    if (alloc_grant && (alloc_length != 8'd0)) begin
+      open_slot <= tail;
+    end
+  end
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic                  write;
+    logic                  clear;
+    logic                  claim_add;
+    logic                  claim_release;
+    logic [CLAIM_BITS-1:0] claim_increase;
+    logic                  entry_clk;
+    logic [11:0]           bcid;
+    logic [7:0]            start;
+    logic [7:0]            length;
+
+    assign write         = alloc_grant && (tail == SLOT_BITS'(i));
+    assign clear         = (evict && (head == SLOT_BITS'(i))) || free_pick[i];
+    assign claim_add     = new_slot == SLOT_BITS'(i);
+    assign claim_release = release_valid && (release_slot == SLOT_BITS'(i));
+    assign claim_increase = (claim_add ? claim_count : '0) + CLAIM_BITS'(pick[i]);
+
+    // state
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid[i] <= 1'b0;
+      end else if (write) begin
+        entry_valid[i] <= 1'b1;
+      end else if (clear) begin
+        entry_valid[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write) begin
+        entry_complete[i] <= alloc_length == 8'd0;
+        entry_claims[i]   <= '0;
+        entry_age[i]      <= 2'd0;
+      end else begin
+        if (last_stored && open_valid && (open_slot == SLOT_BITS'(i))) begin
+          entry_complete[i] <= 1'b1;
+        end
+        entry_claims[i] <= entry_claims[i] + claim_increase - CLAIM_BITS'(claim_release);
+        if (tick && (entry_age[i] != 2'd3)) begin
+          entry_age[i] <= entry_age[i] + 1'b1;
+        end
+      end
+    end
+
+    // contents
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bcid   <= alloc_bcid;
+      start  <= write_pointer;
+      length <= alloc_length;
+    end
+
+    assign entry_bcid[i]   = bcid;
+    assign entry_start[i]  = start;
+    assign entry_length[i] = length;
+  end
+
+endmodule

@@ -1,0 +1,70 @@
+// ----------------------------------------------------------------------------
+// l1a_port.sv: accept input register and BCID broadcast copies
+// ----------------------------------------------------------------------------
+
+module l1a_port (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // west pins
+  input  logic        l1a_valid,
+  output logic        l1a_ready,
+  input  logic [15:0] l1a_id,
+  input  logic [11:0] l1a_bcid,
+  input  logic [23:0] l1a_mask,
+
+  input  logic [23:0] channel_enable,
+  input  logic        free_one,
+  input  logic        free_two,
+
+  // accept, one edge after its transfer
+  output logic        accept_valid,
+  output logic [15:0] accept_id,
+  output logic [11:0] accept_bcid,
+  output logic [23:0] accept_region,
+
+  // broadcast, one copy for each bank site
+  output logic [11:0]       compare_valid,
+  output logic [11:0][11:0] compare_bcid,
+  output logic [23:0]       compare_region
+);
+
+  logic transfer;
+
+  assign transfer = l1a_valid && l1a_ready;
+
+  // ready stays high only while an entry is left after this transfer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l1a_ready    <= 1'b0;
+      accept_valid <= 1'b0;
+    end else begin
+      l1a_ready    <= transfer ? free_two : free_one;
+      accept_valid <= transfer;
+    end
+  end
+
+  // input register
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      accept_id     <= l1a_id;
+      accept_bcid   <= l1a_bcid;
+      accept_region <= l1a_mask & channel_enable;
+    end
+  end
+
+  // broadcast copies
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_valid <= '0;
+    end else begin
+      compare_valid <= {12{accept_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_bcid   <= {12{accept_bcid}};
+    compare_region <= accept_region;
+  end
+
+endmodule

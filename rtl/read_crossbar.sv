@@ -1,0 +1,156 @@
+// ----------------------------------------------------------------------------
+// read_crossbar.sv: bank read arbitration and engine read buses
+// ----------------------------------------------------------------------------
+
+module read_crossbar #(
+  parameter int SLOT_BITS = 4,
+  parameter int SEQ_BITS  = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // engine requests
+  input  logic [3:0]                    request,
+  input  logic [3:0]                    request_read,
+  input  logic [3:0][3:0]               request_bank,
+  input  logic [3:0][8:0]               request_address,
+  input  logic [3:0]                    request_release,
+  input  logic [3:0][SLOT_BITS-1:0]     request_slot,
+  input  logic [3:0][SEQ_BITS-1:0]      request_seq,
+  output logic [3:0]                    grant,
+
+  // bank read ports
+  output logic [11:0]                   read_enable,
+  output logic [11:0][8:0]              read_address,
+  input  logic [11:0][31:0]             bank_data,
+
+  // read data to each engine
+  output logic [3:0][31:0]              engine_data,
+
+  // claim releases to the indexes
+  output logic [23:0]                   release_valid,
+  output logic [23:0][SLOT_BITS-1:0]    release_slot
+);
+
+  // ==========================================================================
+  // Arbitration, oldest event first
+  // ==========================================================================
+
+  logic [3:0][3:0] older;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      for (int j = 0; j < 4; j++) begin
+        older[e][j] = (e != j) && ((request_seq[e] - request_seq[j]) >> (SEQ_BITS - 1)) != '0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      grant[e] = request[e];
+      for (int j = 0; j < 4; j++) begin
+        if ((j != e) && request[j] && (request_bank[j] == request_bank[e]) && !older[e][j]) begin
+          grant[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Engine address buses
+  // ==========================================================================
+
+  logic [3:0][8:0]  address_bus;
+  logic [3:0][11:0] bank_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_select <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        bank_select[e] <= '0;
+        if (grant[e] && request_read[e]) begin
+          bank_select[e][request_bank[e]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (grant[e] && request_read[e]) begin
+        address_bus[e] <= request_address[e];
+      end
+    end
+  end
+
+  // per-bank select
+  always_comb begin
+    for (int b = 0; b < 12; b++) begin
+      read_enable[b]  = 1'b0;
+      read_address[b] = '0;
+      for (int e = 0; e < 4; e++) begin
+        read_enable[b]  = read_enable[b] | bank_select[e][b];
+        read_address[b] = read_address[b] | (address_bus[e] & {9{bank_select[e][b]}});
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read data buses
+  // ==========================================================================
+
+  // owner of each bank's read, aligned with its capture register
+  logic [11:0][3:0] owner_sampled;
+  logic [11:0][3:0] owner_captured;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner_sampled  <= '0;
+      owner_captured <= '0;
+    end else begin
+      for (int b = 0; b < 12; b++) begin
+        for (int e = 0; e < 4; e++) begin
+          owner_sampled[b][e] <= bank_select[e][b];
+        end
+      end
+      owner_captured <= owner_sampled;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      engine_data[e] = '0;
+      for (int b = 0; b < 12; b++) begin
+        engine_data[e] = engine_data[e] | (bank_data[b] & {32{owner_captured[b][e]}});
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Claim releases
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= '0;
+    end else begin
+      release_valid <= '0;
+      for (int e = 0; e < 4; e++) begin
+        if (grant[e] && request_release[e]) begin
+          release_valid[{request_bank[e], request_address[e][8]}] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (grant[e] && request_release[e]) begin
+        release_slot[{request_bank[e], request_address[e][8]}] <= request_slot[e];
+      end
+    end
+  end
+
+endmodule

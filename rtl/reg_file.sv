@@ -1,0 +1,204 @@
+// ----------------------------------------------------------------------------
+// reg_file.sv: configuration registers and event counters
+// ----------------------------------------------------------------------------
+
+module reg_file #(
+  parameter int USED_BITS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // access from the register port
+  input  logic        request_level,
+  input  logic        hold_we,
+  input  logic [7:0]  hold_addr,
+  input  logic [23:0] hold_wdata,
+  output logic        ack_level,
+  output logic [31:0] read_data,
+
+  // configuration
+  output logic [15:0] timeout_value,
+  output logic [23:0] channel_enable,
+  output logic        age_tick,
+
+  // status and events
+  input  logic [USED_BITS-1:0] entries_used,
+  input  logic        accept_pulse,
+  input  logic [3:0]  event_done,
+  input  logic [3:0]  timeout_pulse,
+  input  logic [23:0] evict_pulse,
+  input  logic [23:0] drop_pulse,
+  input  logic [23:0] header_pulse
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h524F4952;
+
+  localparam int COUNTERS = 29;
+  localparam int ACCEPT   = 24;
+  localparam int EVENT    = 25;
+  localparam int TIMEOUTS = 26;
+  localparam int EVICT    = 27;
+  localparam int DROP     = 28;
+
+  logic        request_seen;
+  logic        access;
+  logic        write;
+  logic        clear;
+  logic [15:0] age_period;
+  logic [15:0] age_count;
+
+  sync_2ff u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request_level),
+    .q     (request_seen)
+  );
+
+  assign access = request_seen && !ack_level;
+  assign write  = access && hold_we;
+  assign clear  = write && (hold_addr == 8'h04) && hold_wdata[0];
+
+  // ==========================================================================
+  // Configuration registers
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_level      <= 1'b0;
+      timeout_value  <= 16'h0800;
+      channel_enable <= 24'hFFFFFF;
+      age_period     <= 16'h0800;
+    end else begin
+      if (access) begin
+        ack_level <= 1'b1;
+      end else if (!request_seen) begin
+        ack_level <= 1'b0;
+      end
+      if (write && (hold_addr == 8'h01)) begin
+        timeout_value <= hold_wdata[15:0];
+      end
+      if (write && (hold_addr == 8'h02)) begin
+        channel_enable <= hold_wdata[23:0];
+      end
+      if (write && (hold_addr == 8'h03)) begin
+        age_period <= hold_wdata[15:0];
+      end
+    end
+  end
+
+  // age ticks, stopped by a period of 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_count <= '0;
+      age_tick  <= 1'b0;
+    end else begin
+      age_tick <= 1'b0;
+      if (age_period != 16'd0) begin
+        if ((age_count + 1'b1) >= age_period) begin
+          age_count <= '0;
+          age_tick  <= 1'b1;
+        end else begin
+          age_count <= age_count + 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  logic [4:0] evict_sum;
+  logic [4:0] drop_sum;
+  logic [2:0] event_sum;
+  logic [2:0] timeout_sum;
+
+  always_comb begin
+    evict_sum   = '0;
+    drop_sum    = '0;
+    event_sum   = '0;
+    timeout_sum = '0;
+    for (int c = 0; c < 24; c++) begin
+      evict_sum = evict_sum + 5'(evict_pulse[c]);
+      drop_sum  = drop_sum + 5'(drop_pulse[c]);
+    end
+    for (int n = 0; n < 4; n++) begin
+      event_sum   = event_sum + 3'(event_done[n]);
+      timeout_sum = timeout_sum + 3'(timeout_pulse[n]);
+    end
+  end
+
+  // Events from across the block are registered once before they are added.
+  logic [COUNTERS-1:0][4:0]  increment;
+  logic [COUNTERS-1:0][31:0] counter;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment <= '0;
+    end else begin
+      for (int c = 0; c < 24; c++) begin
+        increment[c] <= 5'(header_pulse[c]);
+      end
+      increment[ACCEPT]   <= 5'(accept_pulse);
+      increment[EVENT]    <= 5'(event_sum);
+      increment[TIMEOUTS] <= 5'(timeout_sum);
+      increment[EVICT]    <= evict_sum;
+      increment[DROP]     <= drop_sum;
+    end
+  end
+
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] count;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (clear || (increment[k] != 5'd0)),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (clear) begin
+        count <= '0;
+      end else begin
+        count <= count + 32'(increment[k]);
+      end
+    end
+
+    assign counter[k] = count;
+  end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data <= '0;
+      if (!hold_we) begin
+        case (hold_addr)
+          8'h00:   read_data <= BLOCK_ID;
+          8'h01:   read_data <= {16'h0000, timeout_value};
+          8'h02:   read_data <= {8'h00, channel_enable};
+          8'h03:   read_data <= {16'h0000, age_period};
+          8'h05:   read_data <= 32'(entries_used);
+          8'h08:   read_data <= counter[ACCEPT];
+          8'h09:   read_data <= counter[EVENT];
+          8'h0A:   read_data <= counter[TIMEOUTS];
+          8'h0B:   read_data <= counter[EVICT];
+          8'h0C:   read_data <= counter[DROP];
+          default: begin
+            if ((hold_addr >= 8'h20) && (hold_addr < 8'h38)) begin
+              read_data <= counter[hold_addr[4:0]];
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,500 @@
+// ----------------------------------------------------------------------------
+// trigger_table.sv: outstanding accepts, header check, timers, engine choice
+// ----------------------------------------------------------------------------
+
+module trigger_table #(
+  parameter int INDEX_DEPTH     = 16,
+  parameter int TRIGGER_ENTRIES = 8,
+  parameter int SLOT_BITS       = $clog2(INDEX_DEPTH),
+  parameter int CLAIM_BITS      = $clog2(TRIGGER_ENTRIES + 1),
+  parameter int ENTRY_BITS      = $clog2(TRIGGER_ENTRIES),
+  parameter int SEQ_BITS        = ENTRY_BITS + 1
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+
+  // accept, one edge after its transfer
+  input  logic                            accept_valid,
+  input  logic [15:0]                     accept_id,
+  input  logic [11:0]                     accept_bcid,
+  input  logic [23:0]                     accept_region,
+  input  logic [15:0]                     timeout_value,
+  output logic                            free_one,
+  output logic                            free_two,
+  output logic [ENTRY_BITS:0]             entries_used,
+
+  // hit registers of the indexes
+  input  logic [23:0]                     hit,
+  input  logic [23:0][SLOT_BITS-1:0]      hit_slot,
+  input  logic [23:0][7:0]                hit_start,
+  input  logic [23:0][7:0]                hit_length,
+  input  logic [23:0]                     hit_complete,
+
+  // new index entries for the header check
+  input  logic [23:0]                     new_valid,
+  input  logic [23:0][11:0]               new_bcid,
+  input  logic [23:0][SLOT_BITS-1:0]      new_slot,
+  input  logic [23:0][7:0]                new_start,
+  input  logic [23:0][7:0]                new_length,
+  output logic [23:0][CLAIM_BITS-1:0]     claim_count,
+
+  // entries still being written
+  input  logic [23:0]                     open_valid,
+  input  logic [23:0][SLOT_BITS-1:0]      open_slot,
+
+  // engine assignment
+  input  logic [3:0]                      engine_free,
+  output logic [3:0]                      assign_load,
+  output logic [ENTRY_BITS-1:0]           assign_entry,
+  output logic [SEQ_BITS-1:0]             assign_seq,
+  output logic [15:0]                     assign_id,
+  output logic [11:0]                     assign_bcid,
+  output logic [23:0]                     assign_region,
+  output logic                            assign_info_valid,
+  output logic                            assign_info_found,
+  output logic                            assign_info_complete,
+  output logic [SLOT_BITS-1:0]            assign_info_slot,
+  output logic [7:0]                      assign_info_start,
+  output logic [7:0]                      assign_info_length,
+
+  // channel fetch for the engines
+  input  logic [3:0]                      fetch_request,
+  input  logic [3:0][ENTRY_BITS-1:0]      fetch_entry,
+  input  logic [3:0][4:0]                 fetch_channel,
+  output logic [3:0]                      fetch_grant,
+  output logic                            result_valid,
+  output logic [1:0]                      result_engine,
+  output logic [ENTRY_BITS-1:0]           result_entry,
+  output logic [4:0]                      result_channel,
+  output logic                            result_found,
+  output logic                            result_timeout,
+  output logic                            result_complete,
+  output logic [SLOT_BITS-1:0]            result_slot,
+  output logic [7:0]                      result_start,
+  output logic [7:0]                      result_length,
+
+  // events whose last word has left the lane
+  input  logic [3:0]                      event_done,
+  input  logic [3:0][ENTRY_BITS-1:0]      event_done_entry
+);
+
+  localparam int ENTRIES = TRIGGER_ENTRIES;
+
+  // entry state
+  logic [ENTRIES-1:0]         entry_valid;
+  logic [ENTRIES-1:0]         entry_compared;
+  logic [ENTRIES-1:0]         entry_closed;
+  logic [ENTRIES-1:0][15:0]   entry_timer;
+  logic [ENTRIES-1:0][23:0]   entry_found;
+  logic [ENTRIES-1:0][23:0]   entry_timeout;
+
+  // accept fields, gated per entry
+  logic [ENTRIES-1:0][SEQ_BITS-1:0]        entry_seq;
+  logic [ENTRIES-1:0][15:0]                entry_id;
+  logic [ENTRIES-1:0][11:0]                entry_bcid;
+  logic [ENTRIES-1:0][23:0]                entry_region;
+
+  // claimed index entry, gated per entry and channel
+  logic [ENTRIES-1:0][23:0][SLOT_BITS-1:0] entry_slot;
+  logic [ENTRIES-1:0][23:0][7:0]           entry_start;
+  logic [ENTRIES-1:0][23:0][7:0]           entry_length;
+
+  // accept pipeline
+  logic                  compare_stage_valid;
+  logic [ENTRY_BITS-1:0] compare_stage_entry;
+  logic                  hit_stage_valid;
+  logic [ENTRY_BITS-1:0] hit_stage_entry;
+  logic [SEQ_BITS-1:0]   next_seq;
+
+  // ==========================================================================
+  // Allocation
+  // ==========================================================================
+
+  logic [ENTRY_BITS-1:0] alloc_entry;
+  logic [ENTRY_BITS:0]   used_count;
+  logic [ENTRIES-1:0]    alloc_write;
+  logic [ENTRIES-1:0]    done_clear;
+
+  always_comb begin
+    alloc_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        alloc_entry = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    used_count = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      used_count = used_count + (ENTRY_BITS + 1)'(entry_valid[e]);
+    end
+  end
+
+  assign entries_used = used_count;
+
+  // The accept registered last edge is not in the table yet, so it counts as used.
+  assign free_one = (used_count + (ENTRY_BITS + 1)'(accept_valid)) <= (ENTRY_BITS + 1)'(ENTRIES - 1);
+  assign free_two = (used_count + (ENTRY_BITS + 1)'(accept_valid)) <= (ENTRY_BITS + 1)'(ENTRIES - 2);
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      alloc_write[e] = accept_valid && (alloc_entry == ENTRY_BITS'(e));
+      done_clear[e]  = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        done_clear[e] = done_clear[e] || (event_done[n] && (event_done_entry[n] == ENTRY_BITS'(e)));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Header check
+  // ==========================================================================
+
+  // A header is claimed for entries already compared and for the accept in
+  // its hit stage, whose compare ran before the header's entry was written.
+  // The accept still in its compare stage sees that entry itself.
+  logic [ENTRIES-1:0]        hit_write;
+  logic [ENTRIES-1:0][23:0]  claim;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      hit_write[e] = hit_stage_valid && (hit_stage_entry == ENTRY_BITS'(e));
+      for (int c = 0; c < 24; c++) begin
+        claim[e][c] = new_valid[c] && entry_valid[e] && entry_region[e][c]
+                      && (entry_timer[e] != 16'd0)
+                      && (entry_bcid[e] == new_bcid[c])
+                      && (entry_compared[e] ? !entry_found[e][c] : (hit_write[e] && !hit[c]));
+      end
+    end
+  end
+
+  // claims to each channel's newest entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim_count <= '0;
+    end else begin
+      for (int c = 0; c < 24; c++) begin
+        claim_count[c] <= claim_count_sum(claim, 5'(c));
+      end
+    end
+  end
+
+  function automatic logic [CLAIM_BITS-1:0] claim_count_sum(
+    input logic [ENTRIES-1:0][23:0] claims,
+    input logic [4:0]               channel
+  );
+    claim_count_sum = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      claim_count_sum = claim_count_sum + CLAIM_BITS'(claims[e][channel]);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Timers and closing
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]       close_now;
+  logic [ENTRIES-1:0][23:0] closed_channels;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      close_now[e] = entry_valid[e] && entry_compared[e] && !entry_closed[e]
+                     && (entry_timer[e] == 16'd0);
+      for (int c = 0; c < 24; c++) begin
+        closed_channels[e][c] = entry_region[e][c]
+                                && !(entry_found[e][c]
+                                     && !(open_valid[c] && (open_slot[c] == entry_slot[e][c])));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry state
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid    <= '0;
+      entry_compared <= '0;
+      entry_closed   <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (alloc_write[e]) begin
+          entry_valid[e]    <= 1'b1;
+          entry_compared[e] <= 1'b0;
+          entry_closed[e]   <= 1'b0;
+        end else begin
+          if (done_clear[e]) begin
+            entry_valid[e] <= 1'b0;
+          end
+          if (hit_write[e]) begin
+            entry_compared[e] <= 1'b1;
+          end
+          if (close_now[e]) begin
+            entry_closed[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (alloc_write[e]) begin
+        entry_timer[e]   <= timeout_value;
+        entry_found[e]   <= '0;
+        entry_timeout[e] <= '0;
+      end else begin
+        if (entry_timer[e] != 16'd0) begin
+          entry_timer[e] <= entry_timer[e] - 1'b1;
+        end
+        if (hit_write[e]) begin
+          entry_found[e] <= hit | claim[e];
+        end else begin
+          entry_found[e] <= entry_found[e] | claim[e];
+        end
+        if (close_now[e]) begin
+          entry_timeout[e] <= closed_channels[e];
+        end
+      end
+    end
+  end
+
+  // accept fields
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                entry_clk;
+    logic [SEQ_BITS-1:0] seq;
+    logic [15:0]         id;
+    logic [11:0]         bcid;
+    logic [23:0]         region;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (alloc_write[e]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      seq    <= next_seq;
+      id     <= accept_id;
+      bcid   <= accept_bcid;
+      region <= accept_region;
+    end
+
+    assign entry_seq[e]    = seq;
+    assign entry_id[e]     = id;
+    assign entry_bcid[e]   = bcid;
+    assign entry_region[e] = region;
+
+    // claimed index entry of each channel
+    for (genvar c = 0; c < 24; c++) begin : g_channel
+      logic                 claim_clk;
+      logic                 from_hit;
+      logic [SLOT_BITS-1:0] slot;
+      logic [7:0]           start;
+      logic [7:0]           length;
+
+      assign from_hit = hit_write[e] && hit[c];
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (from_hit || claim[e][c]),
+        .scan_en   (scan_en),
+        .gated_clk (claim_clk)
+      );
+
+      always_ff @(posedge claim_clk) begin
+        slot   <= from_hit ? hit_slot[c]   : new_slot[c];
+        start  <= from_hit ? hit_start[c]  : new_start[c];
+        length <= from_hit ? hit_length[c] : new_length[c];
+      end
+
+      assign entry_slot[e][c]   = slot;
+      assign entry_start[e][c]  = start;
+      assign entry_length[e][c] = length;
+    end
+  end
+
+  // accept pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_stage_valid <= 1'b0;
+      hit_stage_valid     <= 1'b0;
+      next_seq            <= '0;
+    end else begin
+      compare_stage_valid <= accept_valid;
+      hit_stage_valid     <= compare_stage_valid;
+      if (accept_valid) begin
+        next_seq <= next_seq + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_stage_entry <= alloc_entry;
+    hit_stage_entry     <= compare_stage_entry;
+  end
+
+  // ==========================================================================
+  // Engine assignment
+  // ==========================================================================
+
+  // accepts waiting for an engine, oldest first
+  logic [ENTRY_BITS-1:0] wait_queue [ENTRIES];
+  logic [ENTRY_BITS-1:0] wait_head;
+  logic [ENTRY_BITS-1:0] wait_tail;
+  logic [ENTRY_BITS:0]   wait_count;
+
+  logic [ENTRY_BITS-1:0] oldest;
+  logic                  oldest_ready;
+  logic                  oldest_in_hit_stage;
+  logic                  assign_any;
+  logic [1:0]            assign_engine;
+  logic [23:0]           oldest_region;
+  logic [4:0]            first_channel;
+
+  assign oldest              = wait_queue[wait_head];
+  assign oldest_in_hit_stage = hit_write[oldest];
+  assign oldest_ready        = (wait_count != '0) && (entry_compared[oldest] || oldest_in_hit_stage);
+  assign assign_any          = oldest_ready && (engine_free != 4'b0000);
+  assign oldest_region       = entry_region[oldest];
+
+  always_comb begin
+    assign_engine = 2'd0;
+    for (int n = 3; n >= 0; n--) begin
+      if (engine_free[n]) begin
+        assign_engine = 2'(n);
+      end
+    end
+    first_channel = 5'd0;
+    for (int c = 23; c >= 0; c--) begin
+      if (oldest_region[c]) begin
+        first_channel = 5'(c);
+      end
+    end
+  end
+
+  always_comb begin
+    assign_load = '0;
+    if (assign_any) begin
+      assign_load[assign_engine] = 1'b1;
+    end
+  end
+
+  assign assign_entry  = oldest;
+  assign assign_seq    = entry_seq[oldest];
+  assign assign_id     = entry_id[oldest];
+  assign assign_bcid   = entry_bcid[oldest];
+  assign assign_region = oldest_region;
+
+  // An accept taken straight from its hit stage brings its first channel
+  // from the hit registers, since the table is written at this edge.
+  assign assign_info_valid    = oldest_in_hit_stage && (oldest_region != '0);
+  assign assign_info_found    = hit[first_channel];
+  assign assign_info_complete = hit_complete[first_channel];
+  assign assign_info_slot     = hit_slot[first_channel];
+  assign assign_info_start    = hit_start[first_channel];
+  assign assign_info_length   = hit_length[first_channel];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_head  <= '0;
+      wait_tail  <= '0;
+      wait_count <= '0;
+    end else begin
+      if (accept_valid) begin
+        wait_tail <= wait_tail + 1'b1;
+      end
+      if (assign_any) begin
+        wait_head <= wait_head + 1'b1;
+      end
+      wait_count <= wait_count + (ENTRY_BITS + 1)'(accept_valid) - (ENTRY_BITS + 1)'(assign_any);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_valid) begin
+      wait_queue[wait_tail] <= alloc_entry;
+    end
+  end
+
+  // ==========================================================================
+  // Channel fetch
+  // ==========================================================================
+
+  logic                  fetch_valid;
+  logic [1:0]            fetch_engine;
+  logic [ENTRY_BITS-1:0] fetch_stage_entry;
+  logic [4:0]            fetch_stage_channel;
+  logic [1:0]            round_robin;
+  logic [1:0]            fetch_pick;
+  logic                  fetch_any;
+
+  // round robin from the engine after the last one served
+  always_comb begin
+    fetch_pick = round_robin;
+    fetch_any  = 1'b0;
+    for (int k = 3; k >= 0; k--) begin
+      if (fetch_request[2'(round_robin + 2'(k))]) begin
+        fetch_pick = 2'(round_robin + 2'(k));
+        fetch_any  = 1'b1;
+      end
+    end
+  end
+
+  // an assignment fetches its first channel ahead of the engines' requests
+  always_comb begin
+    fetch_grant = '0;
+    if (!assign_any && fetch_any) begin
+      fetch_grant[fetch_pick] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid  <= 1'b0;
+      result_valid <= 1'b0;
+      round_robin  <= '0;
+    end else begin
+      fetch_valid  <= assign_any || fetch_any;
+      result_valid <= fetch_valid;
+      if (!assign_any && fetch_any) begin
+        round_robin <= fetch_pick + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (assign_any) begin
+      fetch_engine        <= assign_engine;
+      fetch_stage_entry   <= oldest;
+      fetch_stage_channel <= first_channel;
+    end else begin
+      fetch_engine        <= fetch_pick;
+      fetch_stage_entry   <= fetch_entry[fetch_pick];
+      fetch_stage_channel <= fetch_channel[fetch_pick];
+    end
+  end
+
+  // result, with the entry's completion from the channel's open slot
+  logic [SLOT_BITS-1:0] fetched_slot;
+
+  assign fetched_slot = entry_slot[fetch_stage_entry][fetch_stage_channel];
+
+  always_ff @(posedge clk) begin
+    result_engine   <= fetch_engine;
+    result_entry    <= fetch_stage_entry;
+    result_channel  <= fetch_stage_channel;
+    result_found    <= entry_found[fetch_stage_entry][fetch_stage_channel];
+    result_timeout  <= entry_timeout[fetch_stage_entry][fetch_stage_channel];
+    result_complete <= !(open_valid[fetch_stage_channel]
+                         && (open_slot[fetch_stage_channel] == fetched_slot));
+    result_slot     <= fetched_slot;
+    result_start    <= entry_start[fetch_stage_entry][fetch_stage_channel];
+    result_length   <= entry_length[fetch_stage_entry][fetch_stage_channel];
+  end
+
+endmodule
