@@ -156,8 +156,10 @@ module channel_index #(
   // so that entry is kept from eviction and freeing until then.
   assign fresh = fresh_count != 2'd0;
 
-  assign evict = alloc_request && !space_ok && (occupancy != '0)
-                 && entry_valid[head] && (entry_claims[head] == '0) && !pick[head]
+  // Eviction and freeing wait out a compare of this channel, so that no
+  // entry is claimed and removed at one edge.
+  assign evict = alloc_request && !space_ok && (occupancy != '0) && !compare_valid
+                 && entry_valid[head] && (entry_claims[head] == '0)
                  && !(fresh && (head == new_slot))
                  && !(open_valid && (head == open_slot));
 
@@ -166,8 +168,8 @@ module channel_index #(
   // disabled channel frees its complete unclaimed entries, one a cycle
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      free_candidate[i] = !enable && !alloc_request && entry_valid[i] && entry_complete[i]
-                          && (entry_claims[i] == '0) && !pick[i]
+      free_candidate[i] = !enable && !alloc_request && !compare_valid
+                          && entry_valid[i] && entry_complete[i] && (entry_claims[i] == '0)
                           && !(fresh && (new_slot == SLOT_BITS'(i)))
                           && !(open_valid && (open_slot == SLOT_BITS'(i)));
     end

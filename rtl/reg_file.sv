@@ -192,8 +192,10 @@ module reg_file #(
           8'h0B:   read_data <= counter[EVICT];
           8'h0C:   read_data <= counter[DROP];
           default: begin
-            if ((hold_addr >= 8'h20) && (hold_addr < 8'h38)) begin
-              read_data <= counter[hold_addr[4:0]];
+            for (int c = 0; c < 24; c++) begin
+              if (hold_addr == 8'(8'h20 + c)) begin
+                read_data <= counter[c];
+              end
             end
           end
         endcase

@@ -480,21 +480,42 @@ module trigger_table #(
   end
 
   // result, with the entry's completion from the channel's open slot
+  logic                 fetched_found;
+  logic                 fetched_timeout;
   logic [SLOT_BITS-1:0] fetched_slot;
+  logic [7:0]           fetched_start;
+  logic [7:0]           fetched_length;
+  logic                 fetched_open;
 
-  assign fetched_slot = entry_slot[fetch_stage_entry][fetch_stage_channel];
+  always_comb begin
+    fetched_found   = 1'b0;
+    fetched_timeout = 1'b0;
+    fetched_slot    = '0;
+    fetched_start   = '0;
+    fetched_length  = '0;
+    fetched_open    = 1'b0;
+    for (int c = 0; c < 24; c++) begin
+      if (fetch_stage_channel == 5'(c)) begin
+        fetched_found   = entry_found[fetch_stage_entry][c];
+        fetched_timeout = entry_timeout[fetch_stage_entry][c];
+        fetched_slot    = entry_slot[fetch_stage_entry][c];
+        fetched_start   = entry_start[fetch_stage_entry][c];
+        fetched_length  = entry_length[fetch_stage_entry][c];
+        fetched_open    = open_valid[c] && (open_slot[c] == entry_slot[fetch_stage_entry][c]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     result_engine   <= fetch_engine;
     result_entry    <= fetch_stage_entry;
     result_channel  <= fetch_stage_channel;
-    result_found    <= entry_found[fetch_stage_entry][fetch_stage_channel];
-    result_timeout  <= entry_timeout[fetch_stage_entry][fetch_stage_channel];
-    result_complete <= !(open_valid[fetch_stage_channel]
-                         && (open_slot[fetch_stage_channel] == fetched_slot));
+    result_found    <= fetched_found;
+    result_timeout  <= fetched_timeout;
+    result_complete <= !fetched_open;
     result_slot     <= fetched_slot;
-    result_start    <= entry_start[fetch_stage_entry][fetch_stage_channel];
-    result_length   <= entry_length[fetch_stage_entry][fetch_stage_channel];
+    result_start    <= fetched_start;
+    result_length   <= fetched_length;
   end
 
 endmodule
