@@ -138,14 +138,31 @@ module channel_index #(
   // Space for a new header and eviction
   // ==========================================================================
 
-  logic                 space_ok;
-  logic                 fresh;
-  logic                 evict;
-  logic                 head_advance;
-  logic [DEPTH-1:0]     free_candidate;
-  logic [DEPTH-1:0]     free_pick;
-  logic [SLOT_BITS-1:0] head_next;
-  logic [SLOT_BITS-1:0] tail_next;
+  logic                  head_valid;
+  logic [CLAIM_BITS-1:0] head_claims;
+  logic [7:0]            head_length;
+  logic                  space_ok;
+  logic                  fresh;
+  logic                  evict;
+  logic                  head_advance;
+  logic [DEPTH-1:0]      free_candidate;
+  logic [DEPTH-1:0]      free_pick;
+  logic [SLOT_BITS-1:0]  head_next;
+  logic [SLOT_BITS-1:0]  tail_next;
+
+  // oldest slot
+  always_comb begin
+    head_valid  = 1'b0;
+    head_claims = '0;
+    head_length = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (head == SLOT_BITS'(i)) begin
+        head_valid  = entry_valid[i];
+        head_claims = entry_claims[i];
+        head_length = entry_length[i];
+      end
+    end
+  end
 
   assign space_ok    = (occupancy < (SLOT_BITS + 1)'(DEPTH))
                        && ((used_words + {1'b0, alloc_length}) <= 9'd256);
@@ -159,11 +176,11 @@ module channel_index #(
   // Eviction and freeing wait out a compare of this channel, so that no
   // entry is claimed and removed at one edge.
   assign evict = alloc_request && !space_ok && (occupancy != '0) && !compare_valid
-                 && entry_valid[head] && (entry_claims[head] == '0)
+                 && head_valid && (head_claims == '0)
                  && !(fresh && (head == new_slot))
                  && !(open_valid && (head == open_slot));
 
-  assign head_advance = (occupancy != '0) && (!entry_valid[head] || evict);
+  assign head_advance = (occupancy != '0) && (!head_valid || evict);
 
   // disabled channel frees its complete unclaimed entries, one a cycle
   always_comb begin
@@ -216,7 +233,7 @@ module channel_index #(
 
       used_words <= used_words
                     + (alloc_grant ? {1'b0, alloc_length} : 9'd0)
-                    - (head_advance ? {1'b0, entry_length[head]} : 9'd0);
+                    - (head_advance ? {1'b0, head_length} : 9'd0);
 
       if (alloc_grant) begin
         write_pointer <= write_pointer + alloc_length;

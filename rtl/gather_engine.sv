@@ -135,15 +135,27 @@ module gather_engine #(
   // ==========================================================================
 
   logic [2:0] in_flight;
+  logic [2:0] in_flight_next;
   logic       local_ok;
+  logic       two_free;
   logic       read_with_local_ok;
   logic [1:0] local_position;
 
-  assign in_flight = 3'(lane_tvalid) + fifo_count
-                     + 3'(stage_valid[1]) + 3'(stage_valid[2]) + 3'(stage_valid[3]);
+  // Words in the pipeline, the FIFO and the lane register are counted as
+  // they are issued and sent, and the credit flags are registered.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      local_ok  <= 1'b1;
+      two_free  <= 1'b1;
+    end else begin
+      in_flight <= in_flight_next;
+      local_ok  <= in_flight_next <= 3'(CAPACITY - 1);
+      two_free  <= in_flight_next <= 3'(CAPACITY - 2);
+    end
+  end
 
-  assign local_ok           = in_flight <= 3'(CAPACITY - 1);
-  assign read_with_local_ok = !stage_valid[3] && (in_flight <= 3'(CAPACITY - 2));
+  assign read_with_local_ok = !stage_valid[3] && two_free;
 
   // A local word goes right behind the last word in the pipeline, so words
   // leave in order while reads are issued three cycles ahead of the lane.
@@ -295,6 +307,9 @@ module gather_engine #(
   end
 
   assign read_granted = request && request_read && grant;
+
+  assign in_flight_next = in_flight + 3'(local_issue) + 3'(read_granted)
+                          - 3'(lane_tvalid && lane_tready);
   assign request_seq  = current_seq;
 
   assign engine_free = !pending_valid
