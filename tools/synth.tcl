@@ -54,7 +54,13 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 
-read_rtl -top [setting SYNTH_TOP] {*}$includes -ignore_assertions {*}$files
+# Top parameters from the command line, such as INDEX_DEPTH=12, for sizing runs
+set parameters {}
+foreach assignment [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : ""}] {
+    lappend parameters -parameter $assignment
+}
+
+read_rtl -top [setting SYNTH_TOP] {*}$includes {*}$parameters -ignore_assertions {*}$files
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
 # ----------------------------------------------------------------------------
