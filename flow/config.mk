@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# config.mk: settings of synthesis and layout, by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+# Barred everywhere: probe, power-gating and tri-state cells, latches, and enable flops, whose
+# scan twin is 0.2 ns slower than a plain scan flop on every path through it.
+DONT_USE_CELLS = \
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+    sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__einvn_* sky130_fd_sc_hd__einvp_* \
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* \
+    sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__macro_sparecell
+
+# Synthesis also leaves scan flops and clock gates to scan replacement and the clock_gate
+# wrapper, and clock and delay cells to the clock tree and hold repair.
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) \
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sdlclkp_* \
+    sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv* sky130_fd_sc_hd__clkdlybuf* \
+    sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Utilization counts cells and taps over the core less the banks and their halos.
+FLOOR_UTILIZATION   = 0.55
+FLOOR_ASPECT        = 1.6
+FLOOR_MAX_AREA_UM2  = 7000000
+FLOOR_MARGIN_X_UM   = 4.6
+FLOOR_MARGIN_Y_UM   = 5.44
+FLOOR_HALO_UM       = 10
+FLOOR_ROW_MIN_UM    = 14
+FLOOR_TRACK_SHARE   = 0.70
+FLOOR_LOCAL_DENSITY = 0.65
+FLOOR_TAP_DISTANCE  = 14
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+POWER_STRAP_WIDTH   = 1.6
+POWER_MET4_PITCH    = 40
+POWER_MET5_PITCH    = 60
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+PLACE_DENSITY       = 0.60
+PLACE_ROUTABILITY   = 1
+SCAN_CORE_CHAINS    = 16
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+ROUTE_LAYERS        = met1-met4

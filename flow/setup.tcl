@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# setup.tcl: libraries, constraints and stage files of the layout flow
+# ----------------------------------------------------------------------------
+
+proc setting {name} {
+    if {![info exists ::env($name)]} { error "setup.tcl: $name is not set" }
+    return $::env($name)
+}
+
+set flow_dir    [setting FLOW_DIR]
+set reports_dir $flow_dir/reports
+file mkdir $reports_dir
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The SRAM comes from run-time copies: its LEF with antenna gate areas, its Liberty without the
+# 0.04 ns pin slew limit that no cell meets.
+proc read_lefs {} {
+    read_lef [setting TECH_LEF]
+    read_lef [setting CELL_LEF]
+    read_lef [setting SRAM_LEF_RUN]
+}
+
+proc read_libraries {} {
+    read_liberty [setting CELL_LIB_SLOW]
+    read_liberty [setting SRAM_LIB_RUN]
+}
+
+# ----------------------------------------------------------------------------
+# Wires and constraints
+# ----------------------------------------------------------------------------
+# The test ports are left free here, unlike in the sign-off modes, so that scan_en is buffered
+# as a net of its own and the shift paths are timed and repaired along with the functional ones.
+proc read_constraints {} {
+    read_sdc [setting SDC_FUNC]
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    set_wire_rc -signal -layers {met2 met3}
+    set_wire_rc -clock  -layers {met3 met4}
+    set_dont_use [setting DONT_USE_CELLS]
+}
+
+# ----------------------------------------------------------------------------
+# Stage files
+# ----------------------------------------------------------------------------
+proc load_stage {name} {
+    read_db $::flow_dir/$name.odb
+    read_libraries
+    read_constraints
+}
+
+proc save_stage {name} {
+    write_db  $::flow_dir/$name.odb
+    write_def $::flow_dir/$name.def
+}
