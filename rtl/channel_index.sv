@@ -67,7 +67,7 @@ module channel_index #(
   logic [SLOT_BITS-1:0] head;
   logic [SLOT_BITS-1:0] tail;
   logic [SLOT_BITS:0]   occupancy;
-  logic [8:0]           used_words;
+  logic [8:0]           free_words;
   logic [7:0]           write_pointer;
   logic [DEPTH-1:0]     below_tail;
   logic [1:0]           fresh_count;
@@ -165,7 +165,7 @@ module channel_index #(
   end
 
   assign space_ok    = (occupancy < (SLOT_BITS + 1)'(DEPTH))
-                       && ((used_words + {1'b0, alloc_length}) <= 9'd256);
+                       && ({1'b0, alloc_length} <= free_words);
   assign alloc_grant = alloc_request && space_ok;
   assign alloc_start = write_pointer;
 
@@ -211,7 +211,7 @@ module channel_index #(
       head          <= '0;
       tail          <= '0;
       occupancy     <= '0;
-      used_words    <= '0;
+      free_words    <= 9'd256;
       write_pointer <= '0;
       below_tail    <= '0;
       fresh_count   <= '0;
@@ -231,9 +231,9 @@ module channel_index #(
 
       occupancy <= occupancy + (SLOT_BITS + 1)'(alloc_grant) - (SLOT_BITS + 1)'(head_advance);
 
-      used_words <= used_words
-                    + (alloc_grant ? {1'b0, alloc_length} : 9'd0)
-                    - (head_advance ? {1'b0, head_length} : 9'd0);
+      free_words <= free_words
+                    - (alloc_grant ? {1'b0, alloc_length} : 9'd0)
+                    + (head_advance ? {1'b0, head_length} : 9'd0);
 
       if (alloc_grant) begin
         write_pointer <= write_pointer + alloc_length;

@@ -131,7 +131,6 @@ module reg_file #(
 
   // Events from across the block are registered once before they are added.
   logic [COUNTERS-1:0][4:0]  increment;
-  logic [COUNTERS-1:0][31:0] counter;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,57 +147,109 @@ module reg_file #(
     end
   end
 
+  // Each counter adds into its low byte, and a carry out of it reaches the
+  // upper bits one edge later. An increment is at most 24, so no second
+  // carry can arrive before the first is taken, and reads add it back in.
+  logic [COUNTERS-1:0][23:0] counter_high;
+  logic [COUNTERS-1:0]       counter_carry;
+  logic [COUNTERS-1:0][7:0]  counter_low;
+
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic        counter_clk;
-    logic [31:0] count;
+    logic [7:0]  low;
+    logic [23:0] high;
+    logic        carry;
+    logic [8:0]  low_sum;
+
+    assign low_sum = {1'b0, low} + 9'(increment[k]);
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (clear || (increment[k] != 5'd0)),
+      .enable    (clear || carry || (increment[k] != 5'd0)),
       .scan_en   (scan_en),
       .gated_clk (counter_clk)
     );
 
     always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
-        count <= '0;
+        low   <= '0;
+        high  <= '0;
+        carry <= 1'b0;
       end else if (clear) begin
-        count <= '0;
+        low   <= '0;
+        high  <= '0;
+        carry <= 1'b0;
       end else begin
-        count <= count + 32'(increment[k]);
+        low   <= low_sum[7:0];
+        carry <= low_sum[8];
+        high  <= high + 24'(carry);
       end
     end
 
-    assign counter[k] = count;
+    assign counter_high[k]  = high;
+    assign counter_carry[k] = carry;
+    assign counter_low[k]   = low;
   end
 
   // ==========================================================================
   // Read data
   // ==========================================================================
 
+  logic                counter_read;
+  logic [4:0]          counter_index;
+  logic [31:0]         register_value;
+  logic [23:0]         read_high;
+  logic                read_carry;
+  logic [7:0]          read_low;
+
+  always_comb begin
+    counter_read   = 1'b0;
+    counter_index  = 5'd0;
+    register_value = '0;
+    case (hold_addr)
+      8'h00:   register_value = BLOCK_ID;
+      8'h01:   register_value = {16'h0000, timeout_value};
+      8'h02:   register_value = {8'h00, channel_enable};
+      8'h03:   register_value = {16'h0000, age_period};
+      8'h05:   register_value = 32'(entries_used);
+      8'h08:   counter_index  = 5'(ACCEPT);
+      8'h09:   counter_index  = 5'(EVENT);
+      8'h0A:   counter_index  = 5'(TIMEOUTS);
+      8'h0B:   counter_index  = 5'(EVICT);
+      8'h0C:   counter_index  = 5'(DROP);
+      default: begin
+        for (int c = 0; c < 24; c++) begin
+          if (hold_addr == 8'(8'h20 + c)) begin
+            counter_read  = 1'b1;
+            counter_index = 5'(c);
+          end
+        end
+      end
+    endcase
+    if ((hold_addr >= 8'h08) && (hold_addr <= 8'h0C)) begin
+      counter_read = 1'b1;
+    end
+
+    read_high  = '0;
+    read_carry = 1'b0;
+    read_low   = '0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (counter_index == 5'(k)) begin
+        read_high  = counter_high[k];
+        read_carry = counter_carry[k];
+        read_low   = counter_low[k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (access) begin
-      read_data <= '0;
-      if (!hold_we) begin
-        case (hold_addr)
-          8'h00:   read_data <= BLOCK_ID;
-          8'h01:   read_data <= {16'h0000, timeout_value};
-          8'h02:   read_data <= {8'h00, channel_enable};
-          8'h03:   read_data <= {16'h0000, age_period};
-          8'h05:   read_data <= 32'(entries_used);
-          8'h08:   read_data <= counter[ACCEPT];
-          8'h09:   read_data <= counter[EVENT];
-          8'h0A:   read_data <= counter[TIMEOUTS];
-          8'h0B:   read_data <= counter[EVICT];
-          8'h0C:   read_data <= counter[DROP];
-          default: begin
-            for (int c = 0; c < 24; c++) begin
-              if (hold_addr == 8'(8'h20 + c)) begin
-                read_data <= counter[c];
-              end
-            end
-          end
-        endcase
+      if (hold_we) begin
+        read_data <= '0;
+      end else if (counter_read) begin
+        read_data <= {read_high + 24'(read_carry), read_low};
+      end else begin
+        read_data <= register_value;
       end
     end
   end
