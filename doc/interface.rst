@@ -234,7 +234,9 @@ with the second trailer word only.
 --------------------------
 
 An accept that transfers at edge 0, whose first region channel is stored complete and whose lane and
-bank are free, gives its first payload word at edge 7 at the latest with ``tready`` high. With an
+bank are free, presents its first payload word on the lane at edge 7 at the latest. The word is then
+on ``lane_tdata`` with ``lane_tvalid`` high from edge 7, and transfers at edge 8 with ``tready`` high.
+The accept latency is counted to the edge at which the word is presented, so it is at most 7 cycles. With an
 8-channel region of 32-word fragments (header and 31 payload words), the router sustains one accept
 every 65 cycles on the four lanes with ``tready`` high.
 
