@@ -78,5 +78,22 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # ----------------------------------------------------------------------------
 # Test ports
 # ----------------------------------------------------------------------------
+# The scan ports keep their shift budget on the clock of their chain. No path starts at a scan
+# input here, since scan_en holds every flop on its data input.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend core_scan_in  scan_in\[$chain\]
+    lappend core_scan_out scan_out\[$chain\]
+}
+set_input_delay  {*}$core_outside -max 16.0 [get_ports $core_scan_in]
+set_input_delay  {*}$core_outside -min 0.0  [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 16.0 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0.0  [get_ports $core_scan_out]
+set_input_delay  {*}$reg_outside  -max 16.0 [get_ports scan_in[16]]
+set_input_delay  {*}$reg_outside  -min 0.0  [get_ports scan_in[16]]
+set_output_delay {*}$reg_outside  -max 16.0 [get_ports scan_out[16]]
+set_output_delay {*}$reg_outside  -min 0.0  [get_ports scan_out[16]]
+
 # The scan outputs carry the last flop of each chain, which no neighbour samples outside shift.
 set_false_path -to [get_ports scan_out*]
