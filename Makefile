@@ -1,0 +1,154 @@
+# ----------------------------------------------------------------------------
+# Makefile: synthesis and layout of the router
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+include flow/config.mk
+
+# Other parts of the build keep their make includes beside their sources
+-include $(filter-out tools/tools.mk flow/config.mk,$(wildcard */*.mk))
+
+TOP        := roir
+BUILD      := build
+SYNTH_DIR  := $(BUILD)/synth
+FLOW_DIR   := $(BUILD)/flow
+KIT_DIR    := $(FLOW_DIR)/kit
+STAMPS     := $(FLOW_DIR)/stamps
+LOGS       := $(FLOW_DIR)/logs
+NETLIST    := $(SYNTH_DIR)/$(TOP).v
+UNITS_MAP  := $(SYNTH_DIR)/units.tsv
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+KIT          := $(PDK_ROOT)/sky130A/libs.ref
+SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
+TECH_LEF     := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF     := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CELL_LIB_SLOW:= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LEF     := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_LIB     := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF_RUN := $(KIT_DIR)/$(SRAM).lef
+SRAM_LIB_RUN := $(KIT_DIR)/$(SRAM).lib
+
+SDC_FUNC     := constraints/roir_func.sdc
+SDC_FILES    := $(wildcard constraints/*.sdc)
+RTL_FILES     = $(shell sed -e 's/[#].*//' rtl/files.f)
+
+export TOP FLOW_DIR NETLIST UNITS_MAP SDC_FUNC TECH_LEF CELL_LEF CELL_LIB_SLOW SRAM_LEF SRAM_LIB
+export SRAM_LEF_RUN SRAM_LIB_RUN DONT_USE_CELLS
+
+.PHONY: all synth floorplan scan power place groute picture early check check-negative clean-flow FORCE
+.DEFAULT_GOAL := all
+all: groute
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the checksums of a step's inputs and the values of its settings, and is
+# rewritten only when they change, so a step reruns only when what it reads has changed.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(foreach name,$(1),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_SETTINGS := SYNTH_DONT_USE_CELLS
+
+synth: $(NETLIST)
+
+$(STAMPS)/synth.sum: rtl/files.f $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES=rtl/files.f SYNTH_SDC=$(SDC_FUNC) \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
+
+# ----------------------------------------------------------------------------
+# Run-time copies of the SRAM views
+# ----------------------------------------------------------------------------
+# The LEF gets an antenna gate area on every input pin, so that the router protects the nets
+# into the banks, and the Liberty loses the 0.04 ns pin slew limit, which no cell meets.
+$(SRAM_LEF_RUN): $(SRAM_LEF)
+	@mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(SRAM_LIB_RUN): $(SRAM_LIB)
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+KIT_COPIES := $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage reads the one before and writes its database, DEF, reports and log.
+FLOOR_SETTINGS := DONT_USE_CELLS FLOOR_UTILIZATION FLOOR_ASPECT FLOOR_MAX_AREA_UM2 \
+                  FLOOR_MARGIN_X_UM FLOOR_MARGIN_Y_UM FLOOR_HALO_UM FLOOR_ROW_MIN_UM \
+                  FLOOR_TRACK_SHARE FLOOR_LOCAL_DENSITY FLOOR_TAP_DISTANCE \
+                  POWER_STRAP_WIDTH POWER_MET4_PITCH
+POWER_SETTINGS := POWER_STRAP_WIDTH POWER_MET4_PITCH POWER_MET5_PITCH
+PLACE_SETTINGS := DONT_USE_CELLS PLACE_DENSITY PLACE_ROUTABILITY SCAN_CORE_CHAINS ROUTE_LAYERS
+ROUTE_SETTINGS := ROUTE_LAYERS
+
+export $(FLOOR_SETTINGS) $(POWER_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS)
+
+LIBRARY := flow/setup.tcl flow/regions.tcl flow/reports.tcl $(SDC_FILES) $(KIT_COPIES)
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan:      $(FLOW_DIR)/2_scan.odb
+power:     $(FLOW_DIR)/3_power.odb
+place:     $(FLOW_DIR)/4_place.odb
+groute:    $(FLOW_DIR)/5_groute.odb
+
+$(STAMPS)/1_floorplan.sum: $(NETLIST) $(UNITS_MAP) flow/floorplan.tcl flow/scan_chains.tcl $(LIBRARY) FORCE
+	$(call stamp,$(FLOOR_SETTINGS))
+$(STAMPS)/2_scan.sum: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl flow/scan_chains.tcl $(LIBRARY) FORCE
+	$(call stamp,)
+$(STAMPS)/3_power.sum: $(FLOW_DIR)/2_scan.odb flow/power.tcl $(LIBRARY) FORCE
+	$(call stamp,$(POWER_SETTINGS))
+$(STAMPS)/4_place.sum: $(FLOW_DIR)/3_power.odb flow/place.tcl flow/scan_chains.tcl $(LIBRARY) FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+$(STAMPS)/5_groute.sum: $(FLOW_DIR)/4_place.odb flow/groute.tcl $(LIBRARY) FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(FLOW_DIR)/%.odb: $(STAMPS)/%.sum
+	@mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/$(word 2,$(subst _, ,$*)).tcl > $(LOGS)/$*.log 2>&1 || { tail -30 $(LOGS)/$*.log; exit 1; }
+	@grep -h "^stage " $(LOGS)/$*.log || true
+
+# ----------------------------------------------------------------------------
+# Picture, early sign-off and floorplan check
+# ----------------------------------------------------------------------------
+picture: $(FLOW_DIR)/roir_placed.png
+
+$(FLOW_DIR)/roir_placed.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_FILE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+early: $(FLOW_DIR)/4_place.odb
+	$(SIGNOFF_EARLY) $(FLOW_DIR)/4_place.def --out $(FLOW_DIR)/early
+
+CHECK_FLOORPLAN = python3 flow/check_floorplan.py flow/config.mk
+
+check: $(FLOW_DIR)/4_place.odb flow/check_floorplan.py
+	$(CHECK_FLOORPLAN) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/4_place.def $(CELL_LEF) $(SRAM_LEF_RUN)
+
+# The check must fail on a layout whose bank 1 is turned like bank 0, its write edge away from
+# its write channel.
+check-negative: $(FLOW_DIR)/4_place.odb flow/check_floorplan.py
+	@mkdir -p $(FLOW_DIR)/check
+	sed -e '/^    - g_bank\\\[1\\\]\.u_bank\.u_sram /s/ FW ;$$/ W ;/' $(FLOW_DIR)/4_place.def > $(FLOW_DIR)/check/turned_bank.def
+	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/check/turned_bank.def $(CELL_LEF) $(SRAM_LEF_RUN) \
+	    > $(FLOW_DIR)/check/turned_bank.log; then \
+	    echo "check-negative: the floorplan check passed a turned bank"; exit 1; fi
+	@grep "FAIL  bank orientation" $(FLOW_DIR)/check/turned_bank.log
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
