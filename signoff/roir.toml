@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/roir.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/roir.gds"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -27,8 +27,9 @@ sdc  = ["constraints/roir_shift.sdc"]
 # The layout is made with a run-time copy of the SRAM's LEF that gives each input pin an antenna
 # gate area, so that the nets into the banks are protected.
 [[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name   = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
