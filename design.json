@@ -63,7 +63,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/setup.tcl",
+    "config": "flow/config.mk",
     "sdc": [
       "constraints/roir_func.sdc"
     ]
