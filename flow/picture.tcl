@@ -7,12 +7,8 @@ read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF_RUN)
 read_def $::env(PICTURE_DEF)
 
-# Cells and banks with their pins and the power straps; signal routing, when there is any, stays off
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Pin Markers" visible true
-save_image -resolution 2.0 $::env(PICTURE_FILE)
+# The supply straps would hide the cells, so they go from this session's copy before drawing
+foreach name {VDD VSS} {
+    foreach wire [[[ord::get_db_block] findNet $name] getSWires] { odb::dbSWire_destroy $wire }
+}
+save_image -resolution 2.4 $::env(PICTURE_FILE)
