@@ -90,13 +90,20 @@ proc overlap {a b} {
 # ----------------------------------------------------------------------------
 # Stage summary
 # ----------------------------------------------------------------------------
+# Setup at the slow corner and hold at the fast one, with what the second stepping will need: the
+# hold endpoints under 20 ps of slack and the pins over 1.0 ns of transition. The tighter limit
+# is set last, since it would steer any repair after it.
 proc report_stage {stage} {
     report_timing_files $stage
     report_paths_by_unit $stage
     set placed [expr {[[ord::get_db_block] getRows] ne "" && [llength [banks]] == 12}]
     if {$placed} { report_density $stage }
-    puts [format "stage %-12s WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns" $stage \
-        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+    set narrow [llength [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+                             -endpoint_path_count 1 -slack_max 0.020]]
+    set_max_transition 1.0 [current_design]
+    set slow_pins [sta::max_slew_violation_count]
+    puts [format "stage %-12s WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  hold under 20 ps %d  over 1.0 ns %d" \
+        $stage [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $narrow $slow_pins]
 }
 
 # ----------------------------------------------------------------------------

@@ -22,9 +22,14 @@ proc read_lefs {} {
     read_lef [setting SRAM_LEF_RUN]
 }
 
+# Setup is timed at the slow corner and hold at the fast one. The SRAM has a typical view alone,
+# which serves both.
 proc read_libraries {} {
-    read_liberty [setting CELL_LIB_SLOW]
-    read_liberty [setting SRAM_LIB_RUN]
+    define_corners slow fast
+    read_liberty -corner slow [setting CELL_LIB_SLOW]
+    read_liberty -corner fast [setting CELL_LIB_FAST]
+    read_liberty -corner slow [setting SRAM_LIB_RUN]
+    read_liberty -corner fast [setting SRAM_LIB_RUN]
 }
 
 # ----------------------------------------------------------------------------
