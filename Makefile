@@ -26,6 +26,7 @@ SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
 TECH_LEF     := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF     := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 CELL_LIB_SLOW:= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LIB_FAST:= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_LEF     := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_LIB     := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF_RUN := $(KIT_DIR)/$(SRAM).lef
@@ -35,7 +36,7 @@ SDC_FUNC     := constraints/roir_func.sdc
 SDC_FILES    := $(wildcard constraints/*.sdc)
 RTL_FILES     = $(shell sed -e 's/[#].*//' rtl/files.f)
 
-export TOP FLOW_DIR NETLIST UNITS_MAP SDC_FUNC TECH_LEF CELL_LEF CELL_LIB_SLOW SRAM_LEF SRAM_LIB
+export TOP FLOW_DIR NETLIST UNITS_MAP SDC_FUNC TECH_LEF CELL_LEF CELL_LIB_SLOW CELL_LIB_FAST SRAM_LEF SRAM_LIB
 export SRAM_LEF_RUN SRAM_LIB_RUN DONT_USE_CELLS
 
 .PHONY: all synth floorplan scan power place groute picture early check check-negative clean-flow FORCE
