@@ -49,3 +49,28 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 name     = ["scan_in*"]
 modes    = ["func"]
 input_ns = [0.0, 16.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted at its pin and released through a two-stage reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_level", "u_reg_file.ack_level"]
+reason = "the four-phase request and acknowledge levels, each taken into the other domain by a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+reason = "loaded at the start of an access and held until its acknowledge; the core takes them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_file.read_data"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "held by the core while the acknowledge is high; the register port loads it only once the synchronized acknowledge is seen"
