@@ -109,14 +109,13 @@ proc layer_tracks {direction} {
         if {[$layer getType] ne "ROUTING"} continue
         if {[$layer getName] eq $lowest} { set inside 1 }
         if {$inside && [$layer getDirection] eq $direction} {
-            set share 1.0
-            # the met4 straps take their width and a track on each side
+            # pin access and the regions' own wiring take 15% of met2 and met3, the rails and the
+            # cells' pins two thirds of met1, and each met4 strap its width and a track on each side
+            set share [dict get {met1 0.333 met2 0.85 met3 0.85 met4 1.0} [$layer getName]]
             if {[$layer getName] eq "met4"} {
                 set share [expr {1 - 2 * ([setting POWER_STRAP_WIDTH] + 2 * [um [$layer getPitch]]) \
                                  / [setting POWER_MET4_PITCH]}]
             }
-            # the rails and the cells' own pins take half of met1
-            if {[$layer getName] eq "met1"} { set share 0.5 }
             set tracks [expr {$tracks + $share / [um [$layer getPitch]]}]
         }
         if {[$layer getName] eq $highest} { set inside 0 }

@@ -32,6 +32,86 @@ foreach name {west_a west_b write_1_a write_1_b read_1_a read_1_b write_2_a writ
 }
 
 # ----------------------------------------------------------------------------
+# Read capture registers
+# ----------------------------------------------------------------------------
+# The SRAM's read data settles half a cycle after the edge, so each bank's capture register
+# stands beside its read edge, every bit in the row of its own pin, at the first free site out
+# from the halo. They stay fixed, and the placer arranges the rest around them.
+proc rows_at {y} {
+    set found {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax]} { lappend found $row }
+    }
+    return $found
+}
+
+# The piece of row at this height that reaches nearest to the given x
+proc row_beside {y x} {
+    set best {}
+    foreach row [rows_at $y] {
+        set box [$row getBBox]
+        set gap [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0)}]
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $row] }
+    }
+    return [lindex $best 1]
+}
+
+proc free_site {row x width step} {
+    set box [$row getBBox]
+    for {set tries 0} {$tries < 40} {incr tries} {
+        set clear 1
+        foreach {left right} [dict get $::taken $row] {
+            if {$x < $right && $x + $width > $left} { set clear 0; break }
+        }
+        if {$clear && $x >= [$box xMin] && $x + $width <= [$box xMax]} { return $x }
+        set x [expr {$x + $step}]
+    }
+    error "place.tcl: no free site beside the read edge in [$row getName]"
+}
+
+set halo_dbu [expr {round([setting FLOOR_HALO_UM] * $dbu)}]
+set taken [dict create]
+foreach row [$block getRows] { dict set taken $row {} }
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    foreach row [rows_at [$box yMin]] { dict lappend taken $row [$box xMin] [$box xMax] }
+}
+
+set captured 0
+foreach bank [banks] {
+    set body [$bank getBBox]
+    for {set bit 0} {$bit < 32} {incr bit} {
+        set pin [[$bank findITerm dout1\[$bit\]] getBBox]
+        foreach load [[[$bank findITerm dout1\[$bit\]] getNet] getITerms] {
+            if {[[$load getMTerm] getName] ne "D"} continue
+            set flop [$load getInst]
+            set width [[$flop getMaster] getWidth]
+            set site  [[[$flop getMaster] getSite] getWidth]
+            set east  [expr {[$pin xMin] > ([$body xMin] + [$body xMax]) / 2}]
+            set row   [row_beside [expr {([$pin yMin] + [$pin yMax]) / 2}] \
+                                  [expr {$east ? [$body xMax] + $halo_dbu : [$body xMin] - $halo_dbu}]]
+            if {$east} {
+                set origin [[$row getBBox] xMin]
+                set x [free_site $row [expr {$origin + $site * int(ceil(double([$body xMax] + $halo_dbu - $origin) / $site))}] \
+                           $width $site]
+            } else {
+                set origin [[$row getBBox] xMin]
+                set x [free_site $row [expr {$origin + $site * int(floor(double([$body xMin] - $halo_dbu - $width - $origin) / $site))}] \
+                           $width [expr {-$site}]]
+            }
+            $flop setOrient [$row getOrient]
+            $flop setLocation $x [[$row getBBox] yMin]
+            $flop setPlacementStatus FIRM
+            dict lappend taken $row $x [expr {$x + $width}]
+            incr captured
+        }
+    }
+}
+puts "place: $captured read capture flops beside their banks"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # A first placement, by wire length alone, gives the places by which the chains are ordered.
