@@ -11,6 +11,9 @@ LAYOUT_THREADS ?= 8
 # gatesyn reads its inputs from the environment that the Makefile exports.
 SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 
+# The log's lines on cells, area and the clock's slack
+SYNTH_SUMMARY = grep -h -e "FLOW-040" -e "FLOW-042"
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
