@@ -61,15 +61,18 @@ SYNTH_SETTINGS := SYNTH_DONT_USE_CELLS
 
 synth: $(NETLIST)
 
-$(STAMPS)/synth.sum: rtl/files.f $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+$(SYNTH_DIR)/synth.sum: rtl/files.f $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(SYNTH_SETTINGS))
 
-$(NETLIST): $(STAMPS)/synth.sum
+$(NETLIST): $(SYNTH_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES=rtl/files.f SYNTH_SDC=$(SDC_FUNC) \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log || true
+
+# The unit map comes out of the same run
+$(UNITS_MAP): $(NETLIST) ;
 
 # ----------------------------------------------------------------------------
 # Run-time copies of the SRAM views
