@@ -348,31 +348,25 @@ module trigger_table #(
   logic [ENTRY_BITS-1:0] wait_tail;
   logic [ENTRY_BITS:0]   wait_count;
 
+  // The oldest waiting entry, the first channel of its region and whether it has passed its
+  // compare are kept in registers, set up one edge ahead for either outcome of this cycle's
+  // assignment. The hit select and the engine's load then start from flops.
   logic [ENTRY_BITS-1:0] oldest;
+  logic [23:0]           oldest_first;
+  logic [4:0]            oldest_first_channel;
   logic                  oldest_ready;
   logic                  oldest_in_hit_stage;
+
   logic                  assign_any;
   logic [1:0]            assign_engine;
-  logic [23:0]           oldest_region;
-  logic [4:0]            first_channel;
 
-  assign oldest              = wait_queue[wait_head];
-  assign oldest_in_hit_stage = hit_write[oldest];
-  assign oldest_ready        = (wait_count != '0) && (entry_compared[oldest] || oldest_in_hit_stage);
-  assign assign_any          = oldest_ready && (engine_free != 4'b0000);
-  assign oldest_region       = entry_region[oldest];
+  assign assign_any = oldest_ready && (engine_free != 4'b0000);
 
   always_comb begin
     assign_engine = 2'd0;
     for (int n = 3; n >= 0; n--) begin
       if (engine_free[n]) begin
         assign_engine = 2'(n);
-      end
-    end
-    first_channel = 5'd0;
-    for (int c = 23; c >= 0; c--) begin
-      if (oldest_region[c]) begin
-        first_channel = 5'(c);
       end
     end
   end
@@ -388,28 +382,96 @@ module trigger_table #(
   assign assign_seq    = entry_seq[oldest];
   assign assign_id     = entry_id[oldest];
   assign assign_bcid   = entry_bcid[oldest];
-  assign assign_region = oldest_region;
+  assign assign_region = entry_region[oldest];
 
   // An accept taken straight from its hit stage brings its first channel
   // from the hit registers, since the table is written at this edge.
-  assign assign_info_valid    = oldest_in_hit_stage && (oldest_region != '0);
-  assign assign_info_found    = hit[first_channel];
-  assign assign_info_complete = hit_complete[first_channel];
-  assign assign_info_slot     = hit_slot[first_channel];
-  assign assign_info_start    = hit_start[first_channel];
-  assign assign_info_length   = hit_length[first_channel];
+  always_comb begin
+    assign_info_valid    = oldest_in_hit_stage && (oldest_first != '0);
+    assign_info_found    = 1'b0;
+    assign_info_complete = 1'b0;
+    assign_info_slot     = '0;
+    assign_info_start    = '0;
+    assign_info_length   = '0;
+    for (int c = 0; c < 24; c++) begin
+      assign_info_found    = assign_info_found    | (hit[c]          & oldest_first[c]);
+      assign_info_complete = assign_info_complete | (hit_complete[c] & oldest_first[c]);
+      assign_info_slot     = assign_info_slot     | (hit_slot[c]     & {SLOT_BITS{oldest_first[c]}});
+      assign_info_start    = assign_info_start    | (hit_start[c]    & {8{oldest_first[c]}});
+      assign_info_length   = assign_info_length   | (hit_length[c]   & {8{oldest_first[c]}});
+    end
+  end
+
+  // oldest entry after this edge, staying or advanced by an assignment
+  logic [ENTRY_BITS-1:0] head_after;
+  logic                  head_written;
+  logic                  after_written;
+  logic [ENTRY_BITS-1:0] stay_entry;
+  logic [ENTRY_BITS-1:0] advance_entry;
+  logic [23:0]           accept_first;
+  logic [23:0]           advance_region;
+  logic [23:0]           stay_first;
+  logic [23:0]           advance_first;
+  logic [23:0]           next_first;
+  logic [4:0]            next_first_channel;
+  logic [ENTRY_BITS-1:0] next_oldest;
+  logic [ENTRIES-1:0]    compared_after;
+  logic [ENTRIES-1:0]    in_hit_after;
+  logic                  stay_waiting;
+  logic                  advance_waiting;
+
+  assign head_after    = wait_head + 1'b1;
+  assign head_written  = accept_valid && (wait_tail == wait_head);
+  assign after_written = accept_valid && (wait_tail == head_after);
+  assign stay_entry    = head_written  ? alloc_entry : oldest;
+  assign advance_entry = after_written ? alloc_entry : wait_queue[head_after];
+
+  assign advance_region = entry_region[wait_queue[head_after]];
+  assign accept_first   = accept_region & ~(accept_region - 24'd1);
+  assign stay_first     = head_written  ? accept_first : oldest_first;
+  assign advance_first  = after_written ? accept_first : (advance_region & ~(advance_region - 24'd1));
+
+  assign next_oldest = assign_any ? advance_entry : stay_entry;
+  assign next_first  = assign_any ? advance_first : stay_first;
+
+  always_comb begin
+    next_first_channel = 5'd0;
+    for (int c = 0; c < 24; c++) begin
+      if (next_first[c]) begin
+        next_first_channel = next_first_channel | 5'(c);
+      end
+    end
+  end
+
+  // compare state of every entry after this edge
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      compared_after[e] = !alloc_write[e] && (entry_compared[e] || hit_write[e]);
+      in_hit_after[e]   = compare_stage_valid && (compare_stage_entry == ENTRY_BITS'(e));
+    end
+  end
+
+  assign stay_waiting    = (wait_count != '0) || accept_valid;
+  assign advance_waiting = (wait_count > (ENTRY_BITS + 1)'(1)) || accept_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_head  <= '0;
-      wait_tail  <= '0;
-      wait_count <= '0;
+      wait_head           <= '0;
+      wait_tail           <= '0;
+      wait_count          <= '0;
+      oldest_ready        <= 1'b0;
+      oldest_in_hit_stage <= 1'b0;
     end else begin
       if (accept_valid) begin
         wait_tail <= wait_tail + 1'b1;
       end
       if (assign_any) begin
-        wait_head <= wait_head + 1'b1;
+        wait_head           <= head_after;
+        oldest_ready        <= advance_waiting && (compared_after[advance_entry] || in_hit_after[advance_entry]);
+        oldest_in_hit_stage <= in_hit_after[advance_entry];
+      end else begin
+        oldest_ready        <= stay_waiting && (compared_after[stay_entry] || in_hit_after[stay_entry]);
+        oldest_in_hit_stage <= in_hit_after[stay_entry];
       end
       wait_count <= wait_count + (ENTRY_BITS + 1)'(accept_valid) - (ENTRY_BITS + 1)'(assign_any);
     end
@@ -419,6 +481,9 @@ module trigger_table #(
     if (accept_valid) begin
       wait_queue[wait_tail] <= alloc_entry;
     end
+    oldest               <= next_oldest;
+    oldest_first         <= next_first;
+    oldest_first_channel <= next_first_channel;
   end
 
   // ==========================================================================
@@ -471,7 +536,7 @@ module trigger_table #(
     if (assign_any) begin
       fetch_engine        <= assign_engine;
       fetch_stage_entry   <= oldest;
-      fetch_stage_channel <= first_channel;
+      fetch_stage_channel <= oldest_first_channel;
     end else begin
       fetch_engine        <= fetch_pick;
       fetch_stage_entry   <= fetch_entry[fetch_pick];
