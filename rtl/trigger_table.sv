@@ -544,43 +544,75 @@ module trigger_table #(
     end
   end
 
-  // result, with the entry's completion from the channel's open slot
-  logic                 fetched_found;
-  logic                 fetched_timeout;
-  logic [SLOT_BITS-1:0] fetched_slot;
-  logic [7:0]           fetched_start;
-  logic [7:0]           fetched_length;
-  logic                 fetched_open;
+  // The claimed entry is selected in two steps, within each group of four channels at the end of
+  // the fetch stage and between the groups on the way to the engine, so that neither cycle
+  // spans the whole table. The entry's completion comes from the channel's open slot.
+  localparam int GROUPS = 6;
+
+  logic [GROUPS-1:0]                selected_found;
+  logic [GROUPS-1:0]                selected_timeout;
+  logic [GROUPS-1:0]                selected_open;
+  logic [GROUPS-1:0][SLOT_BITS-1:0] selected_slot;
+  logic [GROUPS-1:0][7:0]           selected_start;
+  logic [GROUPS-1:0][7:0]           selected_length;
+
+  logic [GROUPS-1:0]                group_found;
+  logic [GROUPS-1:0]                group_timeout;
+  logic [GROUPS-1:0]                group_open;
+  logic [GROUPS-1:0][SLOT_BITS-1:0] group_slot;
+  logic [GROUPS-1:0][7:0]           group_start;
+  logic [GROUPS-1:0][7:0]           group_length;
 
   always_comb begin
-    fetched_found   = 1'b0;
-    fetched_timeout = 1'b0;
-    fetched_slot    = '0;
-    fetched_start   = '0;
-    fetched_length  = '0;
-    fetched_open    = 1'b0;
-    for (int c = 0; c < 24; c++) begin
-      if (fetch_stage_channel == 5'(c)) begin
-        fetched_found   = entry_found[fetch_stage_entry][c];
-        fetched_timeout = entry_timeout[fetch_stage_entry][c];
-        fetched_slot    = entry_slot[fetch_stage_entry][c];
-        fetched_start   = entry_start[fetch_stage_entry][c];
-        fetched_length  = entry_length[fetch_stage_entry][c];
-        fetched_open    = open_valid[c] && (open_slot[c] == entry_slot[fetch_stage_entry][c]);
+    for (int g = 0; g < GROUPS; g++) begin
+      selected_found[g]   = 1'b0;
+      selected_timeout[g] = 1'b0;
+      selected_open[g]    = 1'b0;
+      selected_slot[g]    = '0;
+      selected_start[g]   = '0;
+      selected_length[g]  = '0;
+      for (int c = 4 * g; c < 4 * g + 4; c++) begin
+        if (fetch_stage_channel == 5'(c)) begin
+          selected_found[g]   = entry_found[fetch_stage_entry][c];
+          selected_timeout[g] = entry_timeout[fetch_stage_entry][c];
+          selected_open[g]    = open_valid[c] && (open_slot[c] == entry_slot[fetch_stage_entry][c]);
+          selected_slot[g]    = entry_slot[fetch_stage_entry][c];
+          selected_start[g]   = entry_start[fetch_stage_entry][c];
+          selected_length[g]  = entry_length[fetch_stage_entry][c];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    result_engine   <= fetch_engine;
-    result_entry    <= fetch_stage_entry;
-    result_channel  <= fetch_stage_channel;
-    result_found    <= fetched_found;
-    result_timeout  <= fetched_timeout;
-    result_complete <= !fetched_open;
-    result_slot     <= fetched_slot;
-    result_start    <= fetched_start;
-    result_length   <= fetched_length;
+    result_engine  <= fetch_engine;
+    result_entry   <= fetch_stage_entry;
+    result_channel <= fetch_stage_channel;
+    group_found    <= selected_found;
+    group_timeout  <= selected_timeout;
+    group_open     <= selected_open;
+    group_slot     <= selected_slot;
+    group_start    <= selected_start;
+    group_length   <= selected_length;
+  end
+
+  always_comb begin
+    result_found    = 1'b0;
+    result_timeout  = 1'b0;
+    result_complete = 1'b1;
+    result_slot     = '0;
+    result_start    = '0;
+    result_length   = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (result_channel[4:2] == 3'(g)) begin
+        result_found    = group_found[g];
+        result_timeout  = group_timeout[g];
+        result_complete = !group_open[g];
+        result_slot     = group_slot[g];
+        result_start    = group_start[g];
+        result_length   = group_length[g];
+      end
+    end
   end
 
 endmodule
