@@ -48,6 +48,7 @@ module gather_engine #(
   output logic                  request_release,
   output logic [SLOT_BITS-1:0]  request_slot,
   output logic [SEQ_BITS-1:0]   request_seq,
+  output logic                  request_young,
   input  logic                  grant,
   input  logic [31:0]           read_data,
 
@@ -340,8 +341,10 @@ module gather_engine #(
       pending_valid     <= 1'b0;
       info_valid        <= 1'b0;
       fetch_outstanding <= 1'b0;
+      request_young     <= 1'b0;
     end else begin
-      state <= state_next;
+      state         <= state_next;
+      request_young <= load_current && (state == IDLE);
 
       if (take_pending) begin
         pending_valid <= 1'b0;

@@ -17,6 +17,7 @@ module read_crossbar #(
   input  logic [3:0]                    request_release,
   input  logic [3:0][SLOT_BITS-1:0]     request_slot,
   input  logic [3:0][SEQ_BITS-1:0]      request_seq,
+  input  logic [3:0]                    request_young,
   output logic [3:0]                    grant,
 
   // bank read ports
@@ -36,12 +37,24 @@ module read_crossbar #(
   // Arbitration, oldest event first
   // ==========================================================================
 
+  // The order of the engines' events is compared one edge ahead. An engine that loaded its
+  // event straight into the head at the last edge holds the youngest event of all, since
+  // events go to the engines in acceptance order, and the others' events keep their order.
+  logic [3:0][3:0] order;
   logic [3:0][3:0] older;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      for (int j = 0; j < 4; j++) begin
+        order[e][j] <= (e != j) && ((request_seq[e] - request_seq[j]) >> (SEQ_BITS - 1)) != '0;
+      end
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       for (int j = 0; j < 4; j++) begin
-        older[e][j] = (e != j) && ((request_seq[e] - request_seq[j]) >> (SEQ_BITS - 1)) != '0;
+        older[e][j] = (e != j) && !request_young[e] && (request_young[j] || order[e][j]);
       end
     end
   end

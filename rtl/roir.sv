@@ -172,6 +172,7 @@ module roir #(
   logic [3:0]                  request_release;
   logic [3:0][SLOT_BITS-1:0]   request_slot;
   logic [3:0][SEQ_BITS-1:0]    request_seq;
+  logic [3:0]                  request_young;
   logic [3:0]                  grant;
   logic [3:0][31:0]            engine_data;
   logic [3:0]                  event_done;
@@ -380,6 +381,7 @@ module roir #(
     .request_release (request_release),
     .request_slot    (request_slot),
     .request_seq     (request_seq),
+    .request_young   (request_young),
     .grant           (grant),
     .read_enable     (read_enable),
     .read_address    (read_address),
@@ -430,6 +432,7 @@ module roir #(
       .request_release      (request_release[n]),
       .request_slot         (request_slot[n]),
       .request_seq          (request_seq[n]),
+      .request_young        (request_young[n]),
       .grant                (grant[n]),
       .read_data            (engine_data[n]),
       .lane_tvalid          (lane_tvalid[n]),
