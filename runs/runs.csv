@@ -2,5 +2,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2
 synth_first,2026-12-25,623edef,synthesis,-1.41,-4595.97,,,,107294,1119713
 layout_first,2026-12-25,623edef,global route,-2.294,-328.023,0.243,44631,,107294,1119713
 layout_free_channels,2026-12-25,7fe62c1,global route,-1.859,-124.485,0.235,5724,,105336,1105025
-layout_capture,2026-12-25,3afdf52,global route,-1.452,-5.480,0.069,2276,,106016,1108810
+layout_capture,2026-12-25,3afdf52,global route,-0.225,-0.379,0.065,1056,,105448,1109671
 layout_depth8,2026-12-25,3afdf52,global route,-0.970,-17.192,0.111,1876,,77363,815975
