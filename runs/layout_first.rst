@@ -69,7 +69,8 @@ free channels (15f6cb7)                    -1.859     5,724      31%    13.2    
 =========================================  =========  =========  =====  ========  ====
 
 Figures in brackets count gcell edges short of free tracks rather than tracks, where the run gave
-no sum. The south units were held in the south band and all six write channels, which made them
+no sum. The RTL was being edited during these runs, so the rows marked 623edef may rest on
+netlists that differ a little; the two rows of 15f6cb7 were checked to share one netlist. The south units were held in the south band and all six write channels, which made them
 denser still, and
 the detailed placer took the regions as fences, so the idea was dropped. Placement that looks at
 routes lowered the worst gcell from 1,116% to 378% but cost placement slack, and is kept because
