@@ -17,6 +17,7 @@ module gather_engine #(
   input  logic [15:0]           assign_id,
   input  logic [11:0]           assign_bcid,
   input  logic [23:0]           assign_region,
+  input  logic [4:0]            assign_first,
   input  logic                  assign_info_valid,
   input  logic                  assign_info_found,
   input  logic                  assign_info_complete,
@@ -86,6 +87,7 @@ module gather_engine #(
   logic [15:0]           current_id;
   logic [11:0]           current_bcid;
   logic [23:0]           region_left;
+  logic [4:0]            next_channel;
   logic [15:0]           word_count;
   logic [23:0]           timeout_mask;
 
@@ -96,6 +98,7 @@ module gather_engine #(
   logic [15:0]           pending_id;
   logic [11:0]           pending_bcid;
   logic [23:0]           pending_region;
+  logic [4:0]            pending_first;
 
   // state of the next channel to start
   logic                  info_valid;
@@ -166,24 +169,16 @@ module gather_engine #(
   // Walk through the event
   // ==========================================================================
 
-  logic [4:0]  next_channel;
   logic [23:0] next_channel_bit;
+  logic [23:0] region_rest;
   logic        info_ready;
   logic        acting_head;
   logic [15:0] head_id;
   logic [11:0] head_bcid;
   logic [23:0] head_region;
 
-  always_comb begin
-    next_channel = 5'd0;
-    for (int c = 23; c >= 0; c--) begin
-      if (region_left[c]) begin
-        next_channel = 5'(c);
-      end
-    end
-  end
-
   assign next_channel_bit = 24'(1) << next_channel;
+  assign region_rest      = region_left & ~next_channel_bit;
   assign info_ready       = info_valid && (info_timeout || (info_found && info_complete));
 
   // an idle engine starts its event header in the cycle it is assigned
@@ -230,7 +225,7 @@ module gather_engine #(
         if (info_ready && local_ok) begin
           local_issue   = 1'b1;
           channel_start = 1'b1;
-          region_after  = region_left & ~next_channel_bit;
+          region_after  = region_rest;
           local_word    = {4'hB, info_timeout, next_channel, 2'b00,
                            info_timeout ? 8'd0 : info_length, current_bcid};
           request_bank  = next_channel[4:1];
@@ -322,6 +317,23 @@ module gather_engine #(
   // Event and channel registers
   // ==========================================================================
 
+  // The lowest channel left in the region is kept in a register beside the region, loaded with
+  // the first channel that the table found for the event, so that the bank request starts from
+  // flops.
+  logic [23:0] after_first;
+  logic [4:0]  after_channel;
+
+  assign after_first = region_rest & ~(region_rest - 24'd1);
+
+  always_comb begin
+    after_channel = 5'd0;
+    for (int c = 0; c < 24; c++) begin
+      if (after_first[c]) begin
+        after_channel = after_channel | 5'(c);
+      end
+    end
+  end
+
   logic switch_event;
   logic load_current;
   logic take_pending;
@@ -375,6 +387,7 @@ module gather_engine #(
       current_id    <= assign_id;
       current_bcid  <= assign_bcid;
       region_left   <= assign_region;
+      next_channel  <= assign_first;
       word_count    <= 16'd3;
       timeout_mask  <= '0;
     end else if (take_pending) begin
@@ -383,11 +396,13 @@ module gather_engine #(
       current_id    <= pending_id;
       current_bcid  <= pending_bcid;
       region_left   <= pending_region;
+      next_channel  <= pending_first;
       word_count    <= 16'd3;
       timeout_mask  <= '0;
     end else if (channel_start) begin
-      region_left <= region_after;
-      word_count  <= word_count + 16'd1 + (info_timeout ? 16'd0 : {8'd0, info_length});
+      region_left  <= region_after;
+      next_channel <= after_channel;
+      word_count   <= word_count + 16'd1 + (info_timeout ? 16'd0 : {8'd0, info_length});
       if (info_timeout) begin
         timeout_mask <= timeout_mask | next_channel_bit;
       end
@@ -399,6 +414,7 @@ module gather_engine #(
       pending_id     <= assign_id;
       pending_bcid   <= assign_bcid;
       pending_region <= assign_region;
+      pending_first  <= assign_first;
     end
 
     if (load_current) begin

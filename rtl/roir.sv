@@ -145,6 +145,7 @@ module roir #(
   logic [15:0]                 assign_id;
   logic [11:0]                 assign_bcid;
   logic [23:0]                 assign_region;
+  logic [4:0]                  assign_first;
   logic                        assign_info_valid;
   logic                        assign_info_found;
   logic                        assign_info_complete;
@@ -340,6 +341,7 @@ module roir #(
     .assign_id            (assign_id),
     .assign_bcid          (assign_bcid),
     .assign_region        (assign_region),
+    .assign_first         (assign_first),
     .assign_info_valid    (assign_info_valid),
     .assign_info_found    (assign_info_found),
     .assign_info_complete (assign_info_complete),
@@ -405,6 +407,7 @@ module roir #(
       .assign_id            (assign_id),
       .assign_bcid          (assign_bcid),
       .assign_region        (assign_region),
+      .assign_first         (assign_first),
       .assign_info_valid    (assign_info_valid),
       .assign_info_found    (assign_info_found),
       .assign_info_complete (assign_info_complete),

@@ -51,6 +51,7 @@ module trigger_table #(
   output logic [15:0]                     assign_id,
   output logic [11:0]                     assign_bcid,
   output logic [23:0]                     assign_region,
+  output logic [4:0]                      assign_first,
   output logic                            assign_info_valid,
   output logic                            assign_info_found,
   output logic                            assign_info_complete,
@@ -348,10 +349,14 @@ module trigger_table #(
   logic [ENTRY_BITS-1:0] wait_tail;
   logic [ENTRY_BITS:0]   wait_count;
 
-  // The oldest waiting entry, the first channel of its region and whether it has passed its
-  // compare are kept in registers, set up one edge ahead for either outcome of this cycle's
-  // assignment. The hit select and the engine's load then start from flops.
+  // The oldest waiting entry, its accept fields, the first channel of its region and whether it
+  // has passed its compare are kept in registers, set up one edge ahead for either outcome of
+  // this cycle's assignment. The hit select and the engine's load then start from flops.
   logic [ENTRY_BITS-1:0] oldest;
+  logic [SEQ_BITS-1:0]   oldest_seq;
+  logic [15:0]           oldest_id;
+  logic [11:0]           oldest_bcid;
+  logic [23:0]           oldest_region;
   logic [23:0]           oldest_first;
   logic [4:0]            oldest_first_channel;
   logic                  oldest_ready;
@@ -379,10 +384,11 @@ module trigger_table #(
   end
 
   assign assign_entry  = oldest;
-  assign assign_seq    = entry_seq[oldest];
-  assign assign_id     = entry_id[oldest];
-  assign assign_bcid   = entry_bcid[oldest];
-  assign assign_region = entry_region[oldest];
+  assign assign_seq    = oldest_seq;
+  assign assign_id     = oldest_id;
+  assign assign_bcid   = oldest_bcid;
+  assign assign_region = oldest_region;
+  assign assign_first  = oldest_first_channel;
 
   // An accept taken straight from its hit stage brings its first channel
   // from the hit registers, since the table is written at this edge.
@@ -408,6 +414,7 @@ module trigger_table #(
   logic                  after_written;
   logic [ENTRY_BITS-1:0] stay_entry;
   logic [ENTRY_BITS-1:0] advance_entry;
+  logic [ENTRY_BITS-1:0] advance_slot_entry;
   logic [23:0]           accept_first;
   logic [23:0]           advance_region;
   logic [23:0]           stay_first;
@@ -423,10 +430,11 @@ module trigger_table #(
   assign head_after    = wait_head + 1'b1;
   assign head_written  = accept_valid && (wait_tail == wait_head);
   assign after_written = accept_valid && (wait_tail == head_after);
-  assign stay_entry    = head_written  ? alloc_entry : oldest;
-  assign advance_entry = after_written ? alloc_entry : wait_queue[head_after];
+  assign advance_slot_entry = wait_queue[head_after];
+  assign stay_entry         = head_written  ? alloc_entry : oldest;
+  assign advance_entry      = after_written ? alloc_entry : advance_slot_entry;
 
-  assign advance_region = entry_region[wait_queue[head_after]];
+  assign advance_region = entry_region[advance_slot_entry];
   assign accept_first   = accept_region & ~(accept_region - 24'd1);
   assign stay_first     = head_written  ? accept_first : oldest_first;
   assign advance_first  = after_written ? accept_first : (advance_region & ~(advance_region - 24'd1));
@@ -484,6 +492,19 @@ module trigger_table #(
     oldest               <= next_oldest;
     oldest_first         <= next_first;
     oldest_first_channel <= next_first_channel;
+
+    // accept fields of the oldest entry
+    if (assign_any ? after_written : head_written) begin
+      oldest_seq    <= next_seq;
+      oldest_id     <= accept_id;
+      oldest_bcid   <= accept_bcid;
+      oldest_region <= accept_region;
+    end else if (assign_any) begin
+      oldest_seq    <= entry_seq[advance_slot_entry];
+      oldest_id     <= entry_id[advance_slot_entry];
+      oldest_bcid   <= entry_bcid[advance_slot_entry];
+      oldest_region <= advance_region;
+    end
   end
 
   // ==========================================================================
