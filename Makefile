@@ -57,7 +57,7 @@ endef
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-SYNTH_SETTINGS := SYNTH_DONT_USE_CELLS
+SYNTH_SETTINGS := SYNTH_DONT_USE_CELLS SYNTH_PARAMETERS
 
 synth: $(NETLIST)
 
