@@ -1504,8 +1504,8 @@ module roir_tb;
       case (test_name)
         "latency":         test_latency();
         "workload":        test_workload(0);
-        "workload_late":   test_workload(1);
-        "workload_moving": test_workload(2);
+        "late_fragment":   test_workload(1);
+        "moving_region":   test_workload(2);
         "match":           test_match();
         "flow":            test_flow();
         "enable":          test_enable();
