@@ -18,7 +18,7 @@ TB_FILES     := tb/roir_tb_pkg.sv tb/roir_ingest_source.sv tb/roir_reg_master.sv
 TB_SOURCES    = $(TB_RTL) $(TB_MODELS) $(TB_FILES)
 
 # The runs of the bench, as design.json lists them
-TB_RUNS      := test=latency test=workload test=workload_late test=workload_moving \
+TB_RUNS      := test=latency test=workload test=late_fragment test=moving_region \
                 test=match test=flow test=enable test=storage test=registers test=resets \
                 test=random,seed=1 test=random,seed=2
 
