@@ -329,16 +329,14 @@ tapcell -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -distance [setting FLOOR_
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# The south units' density counts the rows of the south band and of the write channels.
+# The south units' density counts the rows of the south band alone, since placement keeps the
+# channels free.
 set taps 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { set taps [expr {$taps + [master_area [$inst getMaster]]}] }
 }
 set free [expr {$core_width * $core_height - $bank_area - $halo_area}]
 set south_rows [expr {$core_width * ([dict get $band_size south] - $halo)}]
-foreach name {write_1 write_2 write_3} {
-    set south_rows [expr {$south_rows + ([dict get $column_size $name] - 2 * $halo) * 2 * $bank_height}]
-}
 set south_cells [expr {[dict get $region_area south] + [dict get $region_area spread]}]
 
 set report [open $reports_dir/1_floorplan_regions.txt w]
@@ -346,7 +344,7 @@ puts $report "die          [format %.2f $die_width] x [format %.2f $die_height] 
 puts $report "core         [format %.2f $core_width] x [format %.2f $core_height] um"
 puts $report "cells        [format %.0f $cell_area] um2 with scan twins, taps [format %.0f $taps] um2"
 puts $report "utilization  [format %.1f [expr {100 * ($cell_area + $taps) / $free}]] % of [format %.0f $free] um2"
-puts $report "south units  [format %.1f [expr {100 * $south_cells / $south_rows}]] % of the south band and write channels"
+puts $report "south units  [format %.1f [expr {100 * $south_cells / $south_rows}]] % of the south band"
 puts $report ""
 puts $report [format "%-10s %8s %10s %10s %10s" region nets cells_um2 least_um size_um]
 foreach name $channel_names {
