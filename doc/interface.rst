@@ -175,9 +175,15 @@ core reset, and a write to ``AGE_PERIOD`` takes effect within one old period. Wi
 
 An entry stays stored after it is read, and may be matched again by a later accept while it is
 live. Entries leave the index only by eviction, oldest first, when a new header needs an index
-entry or ring space that is in use. An entry whose claim count is not zero is never evicted, and
-while the oldest entry is claimed the channel holds ``ing_ready`` low until the claim has been read
-or closed. While a channel's enable bit is 0, each of its complete entries that is not claimed is
+entry or ring space that is in use. An entry that gives up its index place leaves when the new
+header is indexed. An entry that gives up ring words may stay matchable until the new fragment's
+words overwrite its own. An entry whose claim count is not zero is never evicted.
+
+A header is always taken at its transfer, since its length is needed to know the space. When the
+space is held by a claimed entry, the channel then holds ``ing_ready`` low until the claim has been
+read or closed, and the header is indexed once the space is free. Until it is indexed, the header
+is not seen by an accept's compare, so an accept of its BCID takes an older live entry of the same
+BCID if there is one, and is otherwise matched by the header check when the header is indexed. While a channel's enable bit is 0, each of its complete entries that is not claimed is
 freed. A fragment in progress is still stored whole, and may be claimed by an outstanding accept
 that was taken while the channel was enabled.
 
@@ -266,8 +272,11 @@ Addr     Name                Acc   Reset         Function
 0x20+c   ``FRAGMENT_COUNT``  RO    0             headers transferred on channel c (c = 0 to 23)
 =======  ==================  ====  ============  ==================================================
 
-Unused bits read 0. Counters are 32 bits and wrap. A counter clear and an event counted in the same
-core cycle leave the counter at 0. Counters count while their channel is disabled.
+Unused bits read 0. Counters are 32 bits and wrap. Each counter counts its event within 4 core
+cycles of the event, where the event is the port transfer (``ACCEPT_COUNT``, ``EVENT_COUNT``,
+``DROP_COUNT``, ``FRAGMENT_COUNT``), the expiry (``TIMEOUT_COUNT``) or the index change
+(``EVICT_COUNT``). A counter clear and an event counted in the same core cycle leave the counter at
+0. Counters count while their channel is disabled. ``COUNTER_CLEAR`` reads 0.
 
 7.2 Access protocol
 -------------------
@@ -302,8 +311,10 @@ counting in the same window returns either value.
 reset values) and counters. While it is low ``ing_ready``, ``l1a_ready`` and ``lane_tvalid`` are 0.
 An event in progress on a lane is cut off without ``tlast``, so a receiver must drop a partial event
 when the router's core is reset. Accepts taken and fragments stored before the reset are lost.
-Senders abandon their fragments (section 3.3). A register access in progress is completed after the
-reset ends, so a write may land in the cleared registers and a read returns post-reset values.
+Senders abandon their fragments (section 3.3). A register access in progress is completed either
+before the reset or after it ends, and ``reg_ack`` rises once for it. A read then returns the value
+from before or after the reset, and a write is either lost in the reset or lands in the cleared
+registers.
 ``core_rst_n`` must be held low for at least 4 ``core_clk`` cycles, with the clock running. The
 first ingest, accept and lane transfers may happen at the first edge after the reset ends at which
 the registered ready or valid is high.
