@@ -129,7 +129,7 @@ trailer alone.
 
 Each enabled header makes one entry in its channel's index, holding the header's BCID and length and
 the fragment's place in the channel's 256-word ring. An entry is complete once its last payload word
-is stored. Each channel has ``INDEX_DEPTH`` entries (16 in this revision).
+is stored. Each channel has ``INDEX_DEPTH`` entries (8 in this revision).
 
 5.2 Match rules
 ---------------

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module roir #(
-  parameter int INDEX_DEPTH     = 16,
+  parameter int INDEX_DEPTH     = 8,
   parameter int TRIGGER_ENTRIES = 8
 ) (
   // clock and reset
