@@ -44,6 +44,10 @@
   "bench": {
     "top": "roir_tb",
     "files": [
+      "tb/roir_tb_pkg.sv",
+      "tb/roir_ingest_source.sv",
+      "tb/roir_reg_master.sv",
+      "tb/roir_scoreboard.sv",
       "tb/roir_tb.sv"
     ],
     "inc": [],
@@ -51,9 +55,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=latency",
-      "+test=workload"
+      "+test=workload",
+      "+test=late_fragment",
+      "+test=moving_region",
+      "+test=match",
+      "+test=flow",
+      "+test=enable",
+      "+test=storage",
+      "+test=registers",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
