@@ -280,7 +280,7 @@ module channel_index #(
     logic                  clear;
     logic                  claim_add;
     logic                  claim_release;
-    logic [CLAIM_BITS-1:0] claim_increase;
+    logic [CLAIM_BITS-1:0] claim_base;
     logic                  entry_clk;
     logic [11:0]           bcid;
     logic [7:0]            start;
@@ -290,7 +290,9 @@ module channel_index #(
     assign clear         = (evict && (head == SLOT_BITS'(i))) || free_pick[i];
     assign claim_add     = new_slot == SLOT_BITS'(i);
     assign claim_release = release_valid && (release_slot == SLOT_BITS'(i));
-    assign claim_increase = (claim_add ? claim_count : '0) + CLAIM_BITS'(pick[i]);
+
+    // The accept's pick settles last, so the other claim changes are summed ahead of it.
+    assign claim_base    = entry_claims[i] + (claim_add ? claim_count : '0) - CLAIM_BITS'(claim_release);
 
     // state
     always_ff @(posedge clk or negedge rst_n) begin
@@ -312,7 +314,7 @@ module channel_index #(
         if (last_stored && open_valid && (open_slot == SLOT_BITS'(i))) begin
           entry_complete[i] <= 1'b1;
         end
-        entry_claims[i] <= entry_claims[i] + claim_increase - CLAIM_BITS'(claim_release);
+        entry_claims[i] <= pick[i] ? claim_base + 1'b1 : claim_base;
         if (tick && (entry_age[i] != 2'd3)) begin
           entry_age[i] <= entry_age[i] + 1'b1;
         end

@@ -23,10 +23,9 @@ module l1a_port (
   output logic [11:0] accept_bcid,
   output logic [23:0] accept_region,
 
-  // broadcast, one copy for each bank site
-  output logic [11:0]       compare_valid,
-  output logic [11:0][11:0] compare_bcid,
-  output logic [23:0]       compare_region
+  // broadcast, one BCID copy for each bank site and one enable for each channel
+  output logic [23:0]       compare_enable,
+  output logic [11:0][11:0] compare_bcid
 );
 
   logic transfer;
@@ -56,15 +55,14 @@ module l1a_port (
   // broadcast copies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      compare_valid <= '0;
+      compare_enable <= '0;
     end else begin
-      compare_valid <= {12{accept_valid}};
+      compare_enable <= accept_valid ? accept_region : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    compare_bcid   <= {12{accept_bcid}};
-    compare_region <= accept_region;
+    compare_bcid <= {12{accept_bcid}};
   end
 
 endmodule

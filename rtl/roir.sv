@@ -92,9 +92,8 @@ module roir #(
   logic [15:0]       accept_id;
   logic [11:0]       accept_bcid;
   logic [23:0]       accept_region;
-  logic [11:0]       compare_valid;
+  logic [23:0]       compare_enable;
   logic [11:0][11:0] compare_bcid;
-  logic [23:0]       compare_region;
   logic [ENTRY_BITS:0] entries_used;
 
   // ingest to index and writers
@@ -207,9 +206,8 @@ module roir #(
     .accept_id      (accept_id),
     .accept_bcid    (accept_bcid),
     .accept_region  (accept_region),
-    .compare_valid  (compare_valid),
-    .compare_bcid   (compare_bcid),
-    .compare_region (compare_region)
+    .compare_enable (compare_enable),
+    .compare_bcid   (compare_bcid)
   );
 
   // ==========================================================================
@@ -246,7 +244,7 @@ module roir #(
       .scan_en       (scan_en),
       .enable        (channel_enable[c]),
       .age_tick      (age_tick),
-      .compare_valid (compare_valid[c / 2] && compare_region[c]),
+      .compare_valid (compare_enable[c]),
       .compare_bcid  (compare_bcid[c / 2]),
       .hit           (hit[c]),
       .hit_slot      (hit_slot[c]),
