@@ -14,7 +14,8 @@ module channel_index #(
   input  logic                  enable,
   input  logic                  age_tick,
 
-  // accept compare
+  // accept compare, with the BCID one edge ahead as well
+  input  logic [11:0]           accept_bcid,
   input  logic                  compare_valid,
   input  logic [11:0]           compare_bcid,
   output logic                  hit,
@@ -84,10 +85,24 @@ module channel_index #(
   logic [DEPTH-1:0] pick_new;
   logic [DEPTH-1:0] pick_old;
 
+  // The stored BCIDs are compared with the accept's while it is broadcast, one cycle ahead of
+  // the match, so that the match cycle holds only the pick. The entry written at the last edge
+  // was not there yet and is compared in the match cycle itself.
+  logic [DEPTH-1:0] early_equal;
+  logic             new_equal;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      early_equal[i] <= entry_bcid[i] == accept_bcid;
+    end
+  end
+
+  assign new_equal = new_bcid == compare_bcid;
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       match[i] = compare_valid && entry_valid[i] && (entry_age[i] != 2'd3)
-                 && (entry_bcid[i] == compare_bcid);
+                 && ((new_valid && (new_slot == SLOT_BITS'(i))) ? new_equal : early_equal[i]);
     end
   end
 

@@ -244,6 +244,7 @@ module roir #(
       .scan_en       (scan_en),
       .enable        (channel_enable[c]),
       .age_tick      (age_tick),
+      .accept_bcid   (accept_bcid),
       .compare_valid (compare_enable[c]),
       .compare_bcid  (compare_bcid[c / 2]),
       .hit           (hit[c]),
