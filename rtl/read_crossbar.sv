@@ -145,23 +145,38 @@ module read_crossbar #(
   // Claim releases
   // ==========================================================================
 
+  // A granted release is registered by engine and decoded to its channel after the edge, so that
+  // the grant does not have to reach the channels' registers across the die in its own cycle.
+  logic [3:0]                release_taken;
+  logic [3:0][4:0]           release_channel;
+  logic [3:0][SLOT_BITS-1:0] release_entry;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_valid <= '0;
+      release_taken <= '0;
     end else begin
-      release_valid <= '0;
       for (int e = 0; e < 4; e++) begin
-        if (grant[e] && request_release[e]) begin
-          release_valid[{request_bank[e], request_address[e][8]}] <= 1'b1;
-        end
+        release_taken[e] <= grant[e] && request_release[e];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (grant[e] && request_release[e]) begin
-        release_slot[{request_bank[e], request_address[e][8]}] <= request_slot[e];
+      release_channel[e] <= {request_bank[e], request_address[e][8]};
+      release_entry[e]   <= request_slot[e];
+    end
+  end
+
+  always_comb begin
+    release_valid = '0;
+    release_slot  = '0;
+    for (int e = 0; e < 4; e++) begin
+      for (int c = 0; c < 24; c++) begin
+        if (release_taken[e] && (release_channel[e] == 5'(c))) begin
+          release_valid[c] = 1'b1;
+          release_slot[c]  = release_entry[e];
+        end
       end
     end
   end
