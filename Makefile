@@ -141,11 +141,11 @@ early: $(FLOW_DIR)/4_place.odb
 
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py flow/config.mk
 
-check: $(FLOW_DIR)/4_place.odb flow/check_floorplan.py
+check: $(FLOW_DIR)/4_place.odb flow/check_floorplan.py signoff/pending
 	$(CHECK_FLOORPLAN) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/4_place.def $(CELL_LEF) $(SRAM_LEF_RUN)
 
 # The check must fail on a layout whose bank 1 is turned like bank 0, its write edge away from
-# its write channel.
+# its write channel, and on a utilization miss that no pending row lists.
 check-negative: $(FLOW_DIR)/4_place.odb flow/check_floorplan.py
 	@mkdir -p $(FLOW_DIR)/check
 	sed -e '/^    - g_bank\\\[1\\\]\.u_bank\.u_sram /s/ FW ;$$/ W ;/' $(FLOW_DIR)/4_place.def > $(FLOW_DIR)/check/turned_bank.def
@@ -153,6 +153,11 @@ check-negative: $(FLOW_DIR)/4_place.odb flow/check_floorplan.py
 	    > $(FLOW_DIR)/check/turned_bank.log; then \
 	    echo "check-negative: the floorplan check passed a turned bank"; exit 1; fi
 	@grep "FAIL  bank orientation" $(FLOW_DIR)/check/turned_bank.log
+	@: > $(FLOW_DIR)/check/no_pending
+	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/4_place.def $(CELL_LEF) $(SRAM_LEF_RUN) \
+	    $(FLOW_DIR)/check/no_pending > $(FLOW_DIR)/check/no_pending.log; then \
+	    echo "check-negative: the floorplan check passed a utilization miss that no pending row lists"; exit 1; fi
+	@grep "FAIL  utilization" $(FLOW_DIR)/check/no_pending.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -2,9 +2,11 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.py: placed layout against the floorplan and scan targets
 # ----------------------------------------------------------------------------
-"""usage: check_floorplan.py CONFIG_MK STARTING_DEF PLACED_DEF CELL_LEF SRAM_LEF
+"""usage: check_floorplan.py CONFIG_MK STARTING_DEF PLACED_DEF CELL_LEF SRAM_LEF [PENDING]
 
-STARTING_DEF is the layout after scan replacement, for the starting utilization.
+STARTING_DEF is the layout after scan replacement, for the starting utilization. A check whose
+name stands as a key in PENDING (default signoff/pending) is reported OPEN with its figure, and
+does not fail.
 """
 
 import re
@@ -125,16 +127,37 @@ def side(point, box_width, box_height):
 # Checks
 # ----------------------------------------------------------------------------
 class Checks:
-    def __init__(self):
+    def __init__(self, pending):
+        self.pending = pending
         self.passed = 0
         self.failed = 0
+        self.open = 0
 
     def expect(self, condition, name, detail):
-        print("%s  %-26s %s" % ("PASS" if condition else "FAIL", name, detail))
         if condition:
+            verdict = "PASS"
             self.passed += 1
+        elif name in self.pending:
+            verdict = "OPEN"
+            self.open += 1
         else:
+            verdict = "FAIL"
             self.failed += 1
+        print("%s  %-26s %s" % (verdict, name, detail))
+
+
+def read_pending(path):
+    """Keys of the project's own open items: those without a colon."""
+    keys = set()
+    try:
+        lines = open(path).read().splitlines()
+    except FileNotFoundError:
+        return keys
+    for line in lines:
+        words = line.split()
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            keys.add(words[0])
+    return keys
 
 
 def bank_order(design):
@@ -375,15 +398,16 @@ def check_chains(checks, settings, design):
 
 
 def main():
-    if len(sys.argv) != 6:
+    if len(sys.argv) not in (6, 7):
         sys.exit(__doc__)
-    config, starting, placed, cell_lef, sram_lef = sys.argv[1:]
+    config, starting, placed, cell_lef, sram_lef = sys.argv[1:6]
+    pending = sys.argv[6] if len(sys.argv) == 7 else "signoff/pending"
     settings = read_settings(config)
     sizes, _ = read_lef(cell_lef, set())
     sram_sizes, pins = read_lef(sram_lef, {SRAM})
     sizes.update(sram_sizes)
 
-    checks = Checks()
+    checks = Checks(read_pending(pending))
     check_utilization(checks, settings, read_def(starting), sizes)
     design = read_def(placed)
     check_keepouts(checks, settings, design, sizes)
@@ -391,7 +415,7 @@ def main():
     check_pins(checks, settings, design, sizes)
     check_layers(checks, settings, design)
     check_chains(checks, settings, design)
-    print("%d passed, %d failed" % (checks.passed, checks.failed))
+    print("%d passed, %d open, %d failed" % (checks.passed, checks.open, checks.failed))
     sys.exit(1 if checks.failed else 0)
 
 

@@ -85,11 +85,33 @@ for {set column 0} {$column < 6} {incr column} {
     set read_channel  [lindex {west read_1 read_1 read_2 read_2 east} $column]
     dict incr channel_nets $write_channel [expr {[signal_nets $low $write_edge] + [signal_nets $high $write_edge] \
                                                  + [signal_nets $high $write_control]}]
-    set read [expr {max([signal_nets $low $read_edge], [signal_nets $high $read_edge])}]
+    set read [expr {max([signal_nets $low $read_edge] + [signal_nets $low $read_control], \
+                        [signal_nets $high $read_edge] + [signal_nets $high $read_control])}]
     dict set channel_nets $read_channel [expr {max([dict get $channel_nets $read_channel], 2 * $read)}]
 }
 dict set channel_nets west [expr {[dict get $channel_nets west] / 2}]
 dict set channel_nets east [expr {[dict get $channel_nets east] / 2}]
+
+# Nets between the south band's units and those of the middle band, the east column or row B's
+# banks must cross row A through its channels, and are shared among the seven alike. Cells of the
+# top level follow their nets and are left out.
+set crossing_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set south 0
+    set north 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set region [region_of_name [$inst getName]]
+        if {[[$inst getMaster] isBlock]} { set region [expr {[bank_index $inst] < 6 ? "read" : "middle"}] }
+        if {$region eq "south"} { set south 1 }
+        if {$region in {middle east}} { set north 1 }
+    }
+    if {$south && $north} { incr crossing_nets }
+}
+foreach name $channel_names {
+    dict incr channel_nets $name [expr {int(ceil($crossing_nets / 7.0))}]
+}
 
 # The middle band carries the buses between the crossbar and the gather engines along its whole
 # length; the banks' own read controls and data leave it at each bank.
@@ -155,18 +177,19 @@ set die_width [expr {($linear + sqrt($linear ** 2 - 4 * $constant / $aspect)) * 
 # Channels and bands
 # ----------------------------------------------------------------------------
 # A channel must carry its nets on at most FLOOR_TRACK_SHARE of the tracks left by the straps,
-# beside a halo on each bank, and the east column must also hold the gather engines at
-# FLOOR_LOCAL_DENSITY. The middle band must carry its buses and hold its units alike, and the
-# north channel needs rows that get taps. Where these do not fit the die of the utilization
-# target, the die grows; otherwise the width left over is shared among the channels in proportion
-# to their least sizes, and the height left over is the south band's. Its density is reported,
-# since the utilization target comes first.
+# and be at least as wide as the halos of its banks, whose tracks are free for routing. The east
+# column must also hold the gather engines at FLOOR_LOCAL_DENSITY. The middle band must carry its
+# buses and hold its units alike, the south band must hold its units and the cells of the top
+# level at that density, and the north channel needs rows that get taps. Where these do not fit
+# the die of the utilization target, the die grows; the width left over is shared among the
+# channels in proportion to their least sizes, and the height left over goes to the middle band,
+# whose horizontal tracks the engines' spill and the read data share.
 proc least_sizes {core_width core_height} {
     global halo density vertical horizontal region_area channel_names channel_nets middle_nets
     set columns [dict create]
     foreach name $channel_names {
         set banks_beside [expr {$name in {west east} ? 1 : 2}]
-        dict set columns $name [expr {$banks_beside * $halo + [dict get $channel_nets $name] / $vertical}]
+        dict set columns $name [expr {max($banks_beside * $halo, [dict get $channel_nets $name] / $vertical)}]
     }
     dict set columns east [expr {max([dict get $columns east], \
         $halo + [dict get $region_area east] / ($density * $core_height))}]
@@ -175,7 +198,8 @@ proc least_sizes {core_width core_height} {
     dict set bands middle [expr {2 * $halo + max($middle_nets / $horizontal, \
                                   [dict get $region_area middle] / ($density * $core_width))}]
     dict set bands north  [expr {$halo + [setting FLOOR_ROW_MIN_UM]}]
-    dict set bands south  [expr {$halo + [setting FLOOR_ROW_MIN_UM]}]
+    dict set bands south  [expr {$halo + ([dict get $region_area south] + [dict get $region_area spread]) \
+                                  / ($density * $core_width)}]
     return [list $columns $bands]
 }
 
@@ -199,8 +223,8 @@ if {$die_width * $die_height > [setting FLOOR_MAX_AREA_UM2]} {
 set spare [expr {$core_width - 6 * $bank_width}]
 set column_size [dict map {name size} $column_least { expr {$size * $spare / [total $column_least]} }]
 set band_size $band_least
-dict set band_size south [expr {$core_height - 2 * $bank_height - [dict get $band_least middle] \
-                                - [dict get $band_least north]}]
+dict set band_size middle [expr {$core_height - 2 * $bank_height - [dict get $band_least south] \
+                                 - [dict get $band_least north]}]
 
 # ----------------------------------------------------------------------------
 # Die, rows and tracks
@@ -345,6 +369,7 @@ puts $report "core         [format %.2f $core_width] x [format %.2f $core_height
 puts $report "cells        [format %.0f $cell_area] um2 with scan twins, taps [format %.0f $taps] um2"
 puts $report "utilization  [format %.1f [expr {100 * ($cell_area + $taps) / $free}]] % of [format %.0f $free] um2"
 puts $report "south units  [format %.1f [expr {100 * $south_cells / $south_rows}]] % of the south band"
+puts $report "across row A $crossing_nets nets, shared among the channels"
 puts $report ""
 puts $report [format "%-10s %8s %10s %10s %10s" region nets cells_um2 least_um size_um]
 foreach name $channel_names {

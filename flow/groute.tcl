@@ -12,6 +12,7 @@ read_units [setting UNITS_MAP]
 # The clocks have no tree yet, so their nets, the only ones of over a thousand sinks after repair,
 # are left out rather than routed as single nets.
 set_routing_layers -signal [setting ROUTE_LAYERS] -clock [setting ROUTE_LAYERS]
+file delete $reports_dir/5_groute_overflow.rpt
 global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_report_file $reports_dir/5_groute_overflow.rpt
 estimate_parasitics -global_routing
 

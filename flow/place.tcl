@@ -112,6 +112,63 @@ foreach bank [banks] {
 puts "place: $captured read capture flops beside their banks"
 
 # ----------------------------------------------------------------------------
+# Repair cells inside the banks
+# ----------------------------------------------------------------------------
+# Repair puts a buffer where its net's tree branches, which can lie inside a bank, and the
+# legalizer then takes the nearest row, often on the bank's far side: the net must cross the bank,
+# where no signal layer is free. Such a cell goes to the edge of the bank's halo that its driver
+# faces.
+proc driver_point {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { return [[$other getInst] getLocation] }
+        }
+        foreach port [$net getBTerms] {
+            set box [$port getBBox]
+            return [list [$box xMin] [$box yMin]]
+        }
+    }
+    return {}
+}
+
+proc move_out_of_banks {} {
+    set halo [expr {round([setting FLOOR_HALO_UM] * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach bank [banks] {
+        set body [$bank getBBox]
+        lappend boxes [list [expr {[$body xMin] - $halo}] [expr {[$body yMin] - $halo}] \
+                            [expr {[$body xMax] + $halo}] [expr {[$body yMax] + $halo}]]
+    }
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} continue
+            set driver [driver_point $inst]
+            if {$driver eq ""} break
+            lassign $driver dx dy
+            set gaps [list [expr {$x0 - $dx}] west [expr {$dx - $x1}] east [expr {$y0 - $dy}] south [expr {$dy - $y1}] north]
+            set side [lindex [lsort -stride 2 -index 0 -integer -decreasing $gaps] 1]
+            switch $side {
+                west  { set x [expr {$x0 - $width}] }
+                east  { set x $x1 }
+                south { set y [expr {$y0 - $height}] }
+                north { set y $y1 }
+            }
+            $inst setLocation $x $y
+            incr moved
+            break
+        }
+    }
+    return $moved
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # A first placement, by wire length alone, gives the places by which the chains are ordered.
@@ -127,6 +184,8 @@ set routability [expr {[setting PLACE_ROUTABILITY] ? "-routability_driven" : ""}
 global_placement -timing_driven {*}$routability -density $density -skip_initial_place
 estimate_parasitics -placement
 repair_design
+set moved [move_out_of_banks]
+puts "place: $moved repair cells moved out of the banks to their drivers' side"
 detailed_placement
 check_placement
 

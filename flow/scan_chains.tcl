@@ -93,9 +93,11 @@ proc links {flops} {
     return $links
 }
 
-# The links are cut into chains of equal length by x, and each chain runs down and up columns
-# of about 20 um, an even number of them, so that it starts and ends at the north edge where its
-# scan ports are.
+# The links are cut into chains of equal length by x. Each chain crosses the lower bank row only
+# twice, since that row is crossed in its channels alone: it runs through the west half of its
+# links above the row, then those below it, then the east half above it, each part down and up
+# columns of about 20 um, an even number of them, so that it starts and ends at the north edge
+# where its scan ports are.
 proc chain_order {links count} {
     set links [lsort -integer -index 0 $links]
     set flops 0
@@ -112,10 +114,25 @@ proc chain_order {links count} {
         }
     }
     lappend chains $chain
-    return [lmap chain $chains { serpentine $chain }]
+    return [lmap chain $chains { by_band $chain }]
+}
+
+proc by_band {chain} {
+    set body [[lindex [banks] 0] getBBox]
+    set boundary [expr {([$body yMin] + [$body yMax]) / 2}]
+    set upper {}
+    set lower {}
+    foreach link $chain {
+        if {[lindex $link 1] >= $boundary} { lappend upper $link } else { lappend lower $link }
+    }
+    set half [expr {[llength $upper] / 2}]
+    concat [serpentine [lrange $upper 0 [expr {$half - 1}]]] [serpentine $lower] \
+           [serpentine [lrange $upper $half end]]
 }
 
 proc serpentine {chain} {
+    if {[llength $chain] == 0} { return {} }
+    set chain [lsort -integer -index 0 $chain]
     set left  [lindex $chain 0 0]
     set right [lindex $chain end 0]
     set target [expr {20.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
