@@ -87,6 +87,7 @@ module trigger_table #(
   logic [ENTRIES-1:0]         entry_compared;
   logic [ENTRIES-1:0]         entry_closed;
   logic [ENTRIES-1:0][15:0]   entry_timer;
+  logic [ENTRIES-1:0]         entry_running;
   logic [ENTRIES-1:0][23:0]   entry_found;
   logic [ENTRIES-1:0][23:0]   entry_timeout;
 
@@ -164,7 +165,7 @@ module trigger_table #(
       hit_write[e] = hit_stage_valid && (hit_stage_entry == ENTRY_BITS'(e));
       for (int c = 0; c < 24; c++) begin
         claim[e][c] = new_valid[c] && entry_valid[e] && entry_region[e][c]
-                      && (entry_timer[e] != 16'd0)
+                      && entry_running[e]
                       && (entry_bcid[e] == new_bcid[c])
                       && (entry_compared[e] ? !entry_found[e][c] : (hit_write[e] && !hit[c]));
       end
@@ -202,7 +203,7 @@ module trigger_table #(
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       close_now[e] = entry_valid[e] && entry_compared[e] && !entry_closed[e]
-                     && (entry_timer[e] == 16'd0);
+                     && !entry_running[e];
       for (int c = 0; c < 24; c++) begin
         closed_channels[e][c] = entry_region[e][c]
                                 && !(entry_found[e][c]
@@ -241,15 +242,19 @@ module trigger_table #(
     end
   end
 
+  // A running timer is flagged in a register of its own, so that the header check and the close
+  // start from a flop instead of a 16-bit zero test.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (alloc_write[e]) begin
         entry_timer[e]   <= timeout_value;
+        entry_running[e] <= timeout_value != 16'd0;
         entry_found[e]   <= '0;
         entry_timeout[e] <= '0;
       end else begin
-        if (entry_timer[e] != 16'd0) begin
-          entry_timer[e] <= entry_timer[e] - 1'b1;
+        if (entry_running[e]) begin
+          entry_timer[e]   <= entry_timer[e] - 1'b1;
+          entry_running[e] <= entry_timer[e] != 16'd1;
         end
         if (hit_write[e]) begin
           entry_found[e] <= hit | claim[e];
