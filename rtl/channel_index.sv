@@ -14,10 +14,9 @@ module channel_index #(
   input  logic                  enable,
   input  logic                  age_tick,
 
-  // accept compare, with the BCID one edge ahead as well
+  // accept compare, with the BCID one edge ahead
   input  logic [11:0]           accept_bcid,
   input  logic                  compare_valid,
-  input  logic [11:0]           compare_bcid,
   output logic                  hit,
   output logic [SLOT_BITS-1:0]  hit_slot,
   output logic [7:0]            hit_start,
@@ -85,9 +84,9 @@ module channel_index #(
   logic [DEPTH-1:0] pick_new;
   logic [DEPTH-1:0] pick_old;
 
-  // The stored BCIDs are compared with the accept's while it is broadcast, one cycle ahead of
-  // the match, so that the match cycle holds only the pick. The entry written at the last edge
-  // was not there yet and is compared in the match cycle itself.
+  // The stored BCIDs, and the BCID of a header being indexed, are compared with the accept's
+  // while it is broadcast, one cycle ahead of the match, so that the match cycle holds the pick
+  // alone. The entry written at the last edge takes the header's result.
   logic [DEPTH-1:0] early_equal;
   logic             new_equal;
 
@@ -95,9 +94,8 @@ module channel_index #(
     for (int i = 0; i < DEPTH; i++) begin
       early_equal[i] <= entry_bcid[i] == accept_bcid;
     end
+    new_equal <= alloc_bcid == accept_bcid;
   end
-
-  assign new_equal = new_bcid == compare_bcid;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin

@@ -23,9 +23,11 @@ module l1a_port (
   output logic [11:0] accept_bcid,
   output logic [23:0] accept_region,
 
-  // broadcast, one BCID copy for each bank site and one enable for each channel
-  output logic [23:0]       compare_enable,
-  output logic [11:0][11:0] compare_bcid
+  // the accept's BCID again, one copy for each third of the indexes
+  output logic [2:0][11:0] index_bcid,
+
+  // compare enable of each channel
+  output logic [23:0]       compare_enable
 );
 
   logic transfer;
@@ -52,17 +54,22 @@ module l1a_port (
     end
   end
 
-  // broadcast copies
+  // The indexes compare their stored BCIDs with the accept's in the cycle after its transfer, so
+  // the BCID is registered again for each third of them, and each copy's wire runs to its own
+  // part of the die instead of past every comparator.
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      index_bcid <= {3{l1a_bcid}};
+    end
+  end
+
+  // compare enables
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_enable <= '0;
     end else begin
       compare_enable <= accept_valid ? accept_region : '0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    compare_bcid <= {12{accept_bcid}};
   end
 
 endmodule

@@ -92,8 +92,8 @@ module roir #(
   logic [15:0]       accept_id;
   logic [11:0]       accept_bcid;
   logic [23:0]       accept_region;
+  logic [2:0][11:0]  index_bcid;
   logic [23:0]       compare_enable;
-  logic [11:0][11:0] compare_bcid;
   logic [ENTRY_BITS:0] entries_used;
 
   // ingest to index and writers
@@ -206,8 +206,8 @@ module roir #(
     .accept_id      (accept_id),
     .accept_bcid    (accept_bcid),
     .accept_region  (accept_region),
-    .compare_enable (compare_enable),
-    .compare_bcid   (compare_bcid)
+    .index_bcid     (index_bcid),
+    .compare_enable (compare_enable)
   );
 
   // ==========================================================================
@@ -244,9 +244,8 @@ module roir #(
       .scan_en       (scan_en),
       .enable        (channel_enable[c]),
       .age_tick      (age_tick),
-      .accept_bcid   (accept_bcid),
+      .accept_bcid   (index_bcid[c / 8]),
       .compare_valid (compare_enable[c]),
-      .compare_bcid  (compare_bcid[c / 2]),
       .hit           (hit[c]),
       .hit_slot      (hit_slot[c]),
       .hit_start     (hit_start[c]),
