@@ -20,6 +20,7 @@ module reg_file #(
   // configuration
   output logic [15:0] timeout_value,
   output logic [23:0] channel_enable,
+  output logic [23:0] ingest_enable,
   output logic        age_tick,
 
   // status and events
@@ -84,6 +85,16 @@ module reg_file #(
       if (write && (hold_addr == 8'h03)) begin
         age_period <= hold_wdata[15:0];
       end
+    end
+  end
+
+  // The ingest channels and their indexes take the enables from a copy that the same write loads,
+  // so that each bit can sit beside its channel across the die.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingest_enable <= 24'hFFFFFF;
+    end else if (write && (hold_addr == 8'h02)) begin
+      ingest_enable <= hold_wdata[23:0];
     end
   end
 

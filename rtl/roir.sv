@@ -83,6 +83,7 @@ module roir #(
   // configuration
   logic [15:0] timeout_value;
   logic [23:0] channel_enable;
+  logic [23:0] ingest_enable;
   logic        age_tick;
 
   // accepts
@@ -218,7 +219,7 @@ module roir #(
     ingest_channel u_ingest (
       .clk           (core_clk),
       .rst_n         (core_reset_n),
-      .enable        (channel_enable[c]),
+      .enable        (ingest_enable[c]),
       .ing_valid     (ing_valid[c]),
       .ing_ready     (ing_ready[c]),
       .ing_data      (ing_data[32*c +: 32]),
@@ -242,7 +243,7 @@ module roir #(
       .clk           (core_clk),
       .rst_n         (core_reset_n),
       .scan_en       (scan_en),
-      .enable        (channel_enable[c]),
+      .enable        (ingest_enable[c]),
       .age_tick      (age_tick),
       .accept_bcid   (index_bcid[c / 8]),
       .compare_valid (compare_enable[c]),
@@ -481,6 +482,7 @@ module roir #(
     .read_data      (core_rdata),
     .timeout_value  (timeout_value),
     .channel_enable (channel_enable),
+    .ingest_enable  (ingest_enable),
     .age_tick       (age_tick),
     .entries_used   (entries_used),
     .accept_pulse   (accept_valid),
