@@ -125,14 +125,32 @@ module reg_file #(
   logic [2:0] event_sum;
   logic [2:0] timeout_sum;
 
+  // Channel events come from across the die, so they are registered as they arrive and summed
+  // after the edge.
+  logic [23:0] header_seen;
+  logic [23:0] drop_seen;
+  logic [23:0] evict_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_seen <= '0;
+      drop_seen   <= '0;
+      evict_seen  <= '0;
+    end else begin
+      header_seen <= header_pulse;
+      drop_seen   <= drop_pulse;
+      evict_seen  <= evict_pulse;
+    end
+  end
+
   always_comb begin
     evict_sum   = '0;
     drop_sum    = '0;
     event_sum   = '0;
     timeout_sum = '0;
     for (int c = 0; c < 24; c++) begin
-      evict_sum = evict_sum + 5'(evict_pulse[c]);
-      drop_sum  = drop_sum + 5'(drop_pulse[c]);
+      evict_sum = evict_sum + 5'(evict_seen[c]);
+      drop_sum  = drop_sum + 5'(drop_seen[c]);
     end
     for (int n = 0; n < 4; n++) begin
       event_sum   = event_sum + 3'(event_done[n]);
@@ -140,7 +158,7 @@ module reg_file #(
     end
   end
 
-  // Events from across the block are registered once before they are added.
+  // Each event count is registered before it is added.
   logic [COUNTERS-1:0][4:0]  increment;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,7 +166,7 @@ module reg_file #(
       increment <= '0;
     end else begin
       for (int c = 0; c < 24; c++) begin
-        increment[c] <= 5'(header_pulse[c]);
+        increment[c] <= 5'(header_seen[c]);
       end
       increment[ACCEPT]   <= 5'(accept_pulse);
       increment[EVENT]    <= 5'(event_sum);
