@@ -22,6 +22,9 @@ SYNTH_SUMMARY = grep -h -e "FLOW-040" -e "FLOW-042"
 LAYOUT_RUN  = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
+# klayout merges the final DEF with the cells' and banks' GDS, its variables given by -rd
+GDS_RUN     = klayout -zz -r
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
