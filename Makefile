@@ -27,6 +27,15 @@ TECH_LEF     := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF     := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 CELL_LIB_SLOW:= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 CELL_LIB_FAST:= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CELL_LIB_TYPICAL := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CELL_GDS     := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS     := $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
+
+# Extraction rules: the largest wires for the slow corner, the smallest for the fast one
+RCX          := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RCX_SLOW     := $(RCX).max.calibre
+RCX_FAST     := $(RCX).min.calibre
+RCX_TYPICAL  := $(RCX).nom.calibre
 SRAM_LEF     := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_LIB     := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF_RUN := $(KIT_DIR)/$(SRAM).lef
@@ -39,9 +48,10 @@ RTL_FILES     = $(shell sed -e 's/[#].*//' rtl/files.f)
 export TOP FLOW_DIR NETLIST UNITS_MAP SDC_FUNC TECH_LEF CELL_LEF CELL_LIB_SLOW CELL_LIB_FAST SRAM_LEF SRAM_LIB
 export SRAM_LEF_RUN SRAM_LIB_RUN DONT_USE_CELLS
 
-.PHONY: all synth floorplan scan power place groute picture early check check-negative clean-flow FORCE
+.PHONY: all synth floorplan scan power place cts groute route final gds clocks clocks-negative picture picture-routed \
+        early check check-negative clean-flow FORCE
 .DEFAULT_GOAL := all
-all: groute
+all: gds clocks
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -99,9 +109,12 @@ FLOOR_SETTINGS := DONT_USE_CELLS FLOOR_UTILIZATION FLOOR_ASPECT FLOOR_MAX_AREA_U
                   POWER_STRAP_WIDTH POWER_MET4_PITCH ROUTE_LAYERS
 POWER_SETTINGS := FLOOR_HALO_UM POWER_STRAP_WIDTH POWER_MET4_PITCH POWER_MET5_PITCH
 PLACE_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM PLACE_DENSITY PLACE_ROUTABILITY SCAN_CORE_CHAINS ROUTE_LAYERS
-ROUTE_SETTINGS := ROUTE_LAYERS
+CTS_SETTINGS   := DONT_USE_CELLS FLOOR_HALO_UM CLOCK_SINK_SLEW HOLD_MARGIN ROUTE_LAYERS
+ROUTE_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM HOLD_MARGIN ROUTE_LAYERS ANTENNA_MARGIN
+FINAL_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM ROUTE_LAYERS
 
-export $(FLOOR_SETTINGS) $(POWER_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS)
+export $(FLOOR_SETTINGS) $(POWER_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
+export LAYOUT_THREADS RCX_SLOW RCX_FAST RCX_TYPICAL CELL_LIB_TYPICAL
 
 LIBRARY := flow/setup.tcl flow/regions.tcl flow/reports.tcl $(SDC_FILES) $(KIT_COPIES)
 
@@ -109,7 +122,10 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan:      $(FLOW_DIR)/2_scan.odb
 power:     $(FLOW_DIR)/3_power.odb
 place:     $(FLOW_DIR)/4_place.odb
-groute:    $(FLOW_DIR)/5_groute.odb
+cts:       $(FLOW_DIR)/5_1_cts.odb
+groute:    $(FLOW_DIR)/5_2_groute.odb
+route:     $(FLOW_DIR)/5_3_route.odb
+final:     $(FLOW_DIR)/6_final.odb
 
 $(STAMPS)/1_floorplan.sum: $(NETLIST) $(UNITS_MAP) flow/floorplan.tcl flow/scan_chains.tcl $(LIBRARY) FORCE
 	$(call stamp,$(FLOOR_SETTINGS))
@@ -119,18 +135,75 @@ $(STAMPS)/3_power.sum: $(FLOW_DIR)/2_scan.odb flow/power.tcl $(LIBRARY) FORCE
 	$(call stamp,$(POWER_SETTINGS))
 $(STAMPS)/4_place.sum: $(FLOW_DIR)/3_power.odb flow/place.tcl flow/scan_chains.tcl $(LIBRARY) FORCE
 	$(call stamp,$(PLACE_SETTINGS))
-$(STAMPS)/5_groute.sum: $(FLOW_DIR)/4_place.odb flow/groute.tcl $(LIBRARY) FORCE
+$(STAMPS)/5_1_cts.sum: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(LIBRARY) FORCE
+	$(call stamp,$(CTS_SETTINGS))
+$(STAMPS)/5_2_groute.sum: $(FLOW_DIR)/5_1_cts.odb flow/groute.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
+$(STAMPS)/5_3_route.sum: $(FLOW_DIR)/5_2_groute.odb flow/route.tcl $(LIBRARY) FORCE
+	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
+$(STAMPS)/6_final.sum: $(FLOW_DIR)/5_3_route.odb flow/final.tcl $(LIBRARY) FORCE
+	$(call stamp,$(FINAL_SETTINGS) RCX_SLOW RCX_FAST RCX_TYPICAL)
 
+# The script of a stage is named by the last word of the stage
 $(FLOW_DIR)/%.odb: $(STAMPS)/%.sum
 	@mkdir -p $(LOGS)
-	$(LAYOUT_RUN) flow/$(word 2,$(subst _, ,$*)).tcl > $(LOGS)/$*.log 2>&1 || { tail -30 $(LOGS)/$*.log; exit 1; }
+	@start=$$(date +%s); \
+	$(LAYOUT_RUN) flow/$(lastword $(subst _, ,$*)).tcl > $(LOGS)/$*.log 2>&1 || { tail -30 $(LOGS)/$*.log; exit 1; }; \
+	echo "$* took $$(( $$(date +%s) - start )) s"
 	@grep -h "^stage " $(LOGS)/$*.log || true
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The kit's layer technology file for the flow's platform maps the DEF's layers.
+GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	$(GDS_RUN) flow/gds.py -rd tech=$(GDS_TECH) -rd "lefs=$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF_RUN))" \
+	    -rd design=$(FLOW_DIR)/6_final.def -rd "gds_files=$(CELL_GDS) $(SRAM_GDS)" -rd out=$@ \
+	    > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Insertion delay at every sink at the slow corner, and slew at every pin of the trees at each
+# corner and mode, for the final layout or the stage named by CLOCK_STAGE.
+CLOCK_STAGE            ?= 6_final
+CLOCK_INSERTION_LIMIT  ?= 4.0
+CLOCK_SLEW_LIMIT       ?= 1.0
+CLOCK_PIN_SLEW_TYPICAL ?= 0.15
+CLOCK_REPORT = $(LAYOUT_RUN) flow/clock_report.tcl
+export CLOCK_STAGE CLOCK_INSERTION_LIMIT CLOCK_SLEW_LIMIT CLOCK_PIN_SLEW_TYPICAL
+
+clocks: $(FLOW_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	@failed=0; \
+	for mode in func shift; do for corner in slow fast typical; do \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CLOCK_REPORT) > $(LOGS)/clocks_$${mode}_$$corner.log 2>&1 \
+	        || failed=1; \
+	    grep -h -e "^PASS" -e "^FAIL" -e "^Error" $(LOGS)/clocks_$${mode}_$$corner.log \
+	        || { echo "FAIL  no figures in $(LOGS)/clocks_$${mode}_$$corner.log"; failed=1; }; \
+	done; done; \
+	test $$failed -eq 0
+
+# The report must fail on an insertion limit set below what the tree measures.
+clocks-negative: $(FLOW_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	@mkdir -p $(FLOW_DIR)/check
+	@if CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_LIMIT=2.0 $(CLOCK_REPORT) > $(FLOW_DIR)/check/clocks_limit.log 2>&1; then \
+	    echo "clocks-negative: the clock report passed an insertion limit of 2.0 ns"; exit 1; fi
+	@grep "^FAIL  core_clk func slow insertion" $(FLOW_DIR)/check/clocks_limit.log
 
 # ----------------------------------------------------------------------------
 # Picture, early sign-off and floorplan check
 # ----------------------------------------------------------------------------
 picture: $(FLOW_DIR)/roir_placed.png
+picture-routed: $(FLOW_DIR)/roir_routed.png
+
+$(FLOW_DIR)/roir_routed.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_FILE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1 \
+	    || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 
 $(FLOW_DIR)/roir_placed.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_FILE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \

@@ -50,6 +50,16 @@ PLACE_ROUTABILITY   = 1
 SCAN_CORE_CHAINS    = 16
 
 # ----------------------------------------------------------------------------
-# Global route
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+# Clock pins aim at 4/5 of CLOCK_SINK_SLEW at the slow corner, which keeps them under the
+# sign-off's 150 ps at the typical one. Hold repair keeps HOLD_MARGIN in hand for the second
+# stepping's 20 ps of added uncertainty and the change from estimated to extracted wires.
+CLOCK_SINK_SLEW     = 0.25
+HOLD_MARGIN         = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
 # ----------------------------------------------------------------------------
 ROUTE_LAYERS        = met1-met4
+ANTENNA_MARGIN      = 30

@@ -1,21 +1,68 @@
 # ----------------------------------------------------------------------------
-# groute.tcl: global route of the placed design, for congestion and wire timing
+# groute.tcl: global route, timing repair on its wires, antenna repair
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
 source flow/regions.tcl
 source flow/reports.tcl
 
-load_stage 4_place
+load_stage 5_1_cts
 read_units [setting UNITS_MAP]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 
-# The clocks have no tree yet, so their nets, the only ones of over a thousand sinks after repair,
-# are left out rather than routed as single nets.
-set_routing_layers -signal [setting ROUTE_LAYERS] -clock [setting ROUTE_LAYERS]
-file delete $reports_dir/5_groute_overflow.rpt
-global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_report_file $reports_dir/5_groute_overflow.rpt
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Signals use met1 to met4. Clock nets that reach no register run on met3 and met4, where the
+# trunk's wide rule applies.
+set overflow_file $reports_dir/5_2_groute_overflow.rpt
+set_routing_layers -signal [setting ROUTE_LAYERS] -clock met3-met4
+global_route -allow_congestion
 estimate_parasitics -global_routing
 
-report_congestion 5_groute $reports_dir/5_groute_overflow.rpt
-report_stage 5_groute
-save_stage 5_groute
+# ----------------------------------------------------------------------------
+# Timing repair on the routes
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Diodes go where a net's ratio comes within ANTENNA_MARGIN percent of the rule, so that the
+# detailed route's own changes stay inside it.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [setting ANTENNA_MARGIN]
+check_placement
+
+# ----------------------------------------------------------------------------
+# Final global route
+# ----------------------------------------------------------------------------
+# Routed again in full, so that the guides and the overflow report are those of the cells that
+# detailed routing gets. The first route's congestion markers stay in the database and would be
+# written again, so they go first.
+file delete $overflow_file
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+global_route -allow_congestion -congestion_report_file $overflow_file
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_congestion 5_2_groute $overflow_file
+report_stage 5_2_groute
+save_stage 5_2_groute
+
+# Detailed routing starts only from a global route without overflow
+if {[file exists $overflow_file] && [file size $overflow_file] > 0} {
+    error "groute.tcl: the global route overflows, see $overflow_file"
+}

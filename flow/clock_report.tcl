@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl: insertion delay and slew of the clock trees
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+set stage  [setting CLOCK_STAGE]
+set mode   [setting CLOCK_MODE]
+set corner [setting CLOCK_CORNER]
+set insertion_limit [setting CLOCK_INSERTION_LIMIT]
+set slew_limit      [setting CLOCK_SLEW_LIMIT]
+set pin_slew_limit  [setting CLOCK_PIN_SLEW_TYPICAL]
+
+# ----------------------------------------------------------------------------
+# Design at one corner in one mode
+# ----------------------------------------------------------------------------
+# One corner a session, so that every slew and arrival is that corner's. The routed layout is
+# timed on its extracted wires, an earlier stage on estimates from its placement.
+read_db $flow_dir/$stage.odb
+define_corners $corner
+read_liberty -corner $corner [setting CELL_LIB_[string toupper $corner]]
+read_liberty -corner $corner [setting SRAM_LIB_RUN]
+set ::clock_tree_built 1
+read_sdc constraints/roir_$mode.sdc
+set_propagated_clock [all_clocks]
+set spef $flow_dir/${stage}_$corner.spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    set_wire_rc -signal -layers {met2 met3}
+    set_wire_rc -clock  -layers {met3 met4}
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+# From each clock port through buffers, inverters and clock gates, every driver and load pin of
+# the tree's nets; the clock pins of flops and banks end it.
+proc passes_clock {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]+)_} $master]} { return [expr {$pin eq "A"}] }
+    if {[string match *sdlclkp* $master]} { return [expr {$pin eq "CLK"}] }
+    return 0
+}
+
+proc tree_pins {port} {
+    set pins {}
+    set sinks {}
+    set seen [dict create]
+    set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set name [get_full_name_of $iterm]
+                lappend pins $name
+                if {![$iterm isInputSignal]} continue
+                if {[passes_clock $iterm]} {
+                    foreach output [[$iterm getInst] getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend pins [get_full_name_of $output]
+                            lappend next [$output getNet]
+                        }
+                    }
+                } else {
+                    lappend sinks $name
+                }
+            }
+        }
+        set front $next
+    }
+    return [list [lsort -unique $pins] [lsort -unique $sinks]]
+}
+
+proc get_full_name_of {iterm} {
+    return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+set failed 0
+set file [open $reports_dir/clocks_${stage}_${mode}_$corner.txt w]
+proc verdict {condition text} {
+    global failed file
+    set line "[expr {$condition ? "PASS" : "FAIL"}]  $text"
+    puts $line
+    puts $file $line
+    if {!$condition} { incr failed }
+}
+
+foreach port {core_clk reg_clk} {
+    lassign [tree_pins $port] pins sinks
+
+    # insertion delay of the rising edge at every sink
+    set delays {}
+    foreach name $sinks {
+        set pin [get_pins $name]
+        if {[get_property $pin is_register_clock]} {
+            lappend delays [list [get_property $pin arrival_max_rise] $name]
+        }
+    }
+    set delays [lsort -real -index 0 $delays]
+    set total 0.0
+    foreach delay $delays { set total [expr {$total + [lindex $delay 0]}] }
+    lassign [lindex $delays 0] earliest earliest_pin
+    lassign [lindex $delays end] latest latest_pin
+    set mean [expr {$total / max(1, [llength $delays])}]
+
+    # slew at every pin of the tree, and at the clock pins alone
+    set slews {}
+    set clock_pin_slews {}
+    foreach name $pins {
+        set slew [get_property [get_pins $name] slew_max]
+        lappend slews [list $slew $name]
+        if {$name in $sinks} { lappend clock_pin_slews [list $slew $name] }
+    }
+    set slews [lsort -real -decreasing -index 0 $slews]
+    set clock_pin_slews [lsort -real -decreasing -index 0 $clock_pin_slews]
+    set over 0
+    foreach slew $slews { if {[lindex $slew 0] > $slew_limit} { incr over } }
+
+    puts $file "$port, mode $mode, corner $corner"
+    puts $file [format "  sinks %d, insertion %.3f to %.3f ns, mean %.3f ns" [llength $delays] $earliest $latest $mean]
+    puts $file "  earliest $earliest_pin"
+    puts $file "  latest   $latest_pin"
+    puts $file [format "  tree pins %d, slew up to %.3f ns at %s" [llength $slews] {*}[lindex $slews 0]]
+    puts $file "  worst slews"
+    foreach slew [lrange $slews 0 9] { puts $file [format "    %.3f  %s" {*}$slew] }
+
+    if {$corner eq "slow"} {
+        verdict [expr {$latest <= $insertion_limit}] [format "%s %s %s insertion up to %.3f ns (%s), limit %.3f ns" \
+            $port $mode $corner $latest $latest_pin $insertion_limit]
+    }
+    verdict [expr {$over == 0}] [format "%s %s %s slew up to %.3f ns over %d tree pins (%s), %d over the %.3f ns limit" \
+        $port $mode $corner [lindex $slews 0 0] [llength $slews] [lindex $slews 0 1] $over $slew_limit]
+    if {$corner eq "typical"} {
+        verdict [expr {[lindex $clock_pin_slews 0 0] <= $pin_slew_limit}] [format "%s %s %s clock pin slew up to %.3f ns (%s), limit %.3f ns" \
+            $port $mode $corner {*}[lindex $clock_pin_slews 0] $pin_slew_limit]
+    }
+}
+close $file
+if {$failed} { exit 1 }
