@@ -50,9 +50,12 @@ model-negative: | $(MODEL_BUILD)
 	        > $(MODEL_BUILD)/negative_compare.log 2>&1; then \
 	    echo "model: compare accepted the changed listing model_basic.bad" >&2; exit 1; fi
 	@grep -q "differs first at word 8" $(MODEL_BUILD)/negative_compare.log
-	@if $(MODEL_RUN) tests/cases/model_race.illegal > $(MODEL_BUILD)/negative_model.log 2>&1; then \
+	@if $(MODEL_RUN) tests/cases/model_race.illegal > $(MODEL_BUILD)/negative_race.log 2>&1; then \
 	    echo "model: the model accepted model_race.illegal" >&2; exit 1; fi
-	@grep -q "timeout window" $(MODEL_BUILD)/negative_model.log
+	@grep -q "timeout window" $(MODEL_BUILD)/negative_race.log
+	@if $(MODEL_RUN) tests/cases/model_window.illegal > $(MODEL_BUILD)/negative_window.log 2>&1; then \
+	    echo "model: the model accepted model_window.illegal" >&2; exit 1; fi
+	@grep -q "compare window" $(MODEL_BUILD)/negative_window.log
 	@echo "model: changed listing and illegal stimulus rejected as expected"
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ from dataclasses import dataclass, field
 # ----------------------------------------------------------------------------
 
 CHANNELS        = 24
-INDEX_DEPTH     = 16
+INDEX_DEPTH     = 8
 RING_WORDS      = 256
 TABLE_ENTRIES   = 8
 LANES           = 4
@@ -31,10 +31,17 @@ FIELD_MASK      = {ADDR_TIMEOUT: 0xFFFF, ADDR_ENABLE: 0xFFFFFF, ADDR_AGE_PERIOD:
 # Limits of a legal stimulus file
 # ----------------------------------------------------------------------------
 
-WRITE_LANDING   = (3, 12)       # core cycles from a write's line to its effect
-WRITE_SETTLE    = 30            # traffic this close after a write must not depend on it
-WRITE_SPACING   = 100           # one register access at a time
+# A write lands in the core at one cycle up to its acknowledge, at most 12 register cycles of
+# 40 ns after the request, which the testbench raises at the first register edge after the line.
+REG_PERIOD_NS   = 40.0
+CORE_PERIOD_NS  = 9.26
+ACK_LIMIT       = 12
+WRITE_LANDING   = (0, int((ACK_LIMIT + 1) * REG_PERIOD_NS / CORE_PERIOD_NS) + 2)
+WRITE_SETTLE    = WRITE_LANDING[1] + 2      # traffic this close after a write must not depend on it
+WRITE_SPACING   = 100                       # one register access at a time
 EDGE_MARGIN     = 3             # eviction or age tick this close to a compare is a race
+RING_WRITE      = 4             # cycles from a payload word's transfer to its ring write
+COMPARE_WINDOW  = (-2, 3)       # header offsets from an accept at which the compare may or may not see it
 TIMEOUT_MINIMUM = 8             # the accept compare is registered by then
 GATHER_SLACK    = 32            # lane cycles added to each gather estimate
 
@@ -54,6 +61,7 @@ class Fragment:
     stored: bool = False
     start: int = 0
     gone: int | None = None
+    gone_last: int | None = None
     evicted_by: "Fragment | None" = None
     freed_by_disable: bool = False
     doubt: str = ""
@@ -144,13 +152,23 @@ class Registers:
             state = bit
         return spans
 
+    def period_edges(self, latest):
+        # A new period takes effect within one old period of the write's landing, so the
+        # earliest and the latest schedules of period changes bound the ticks
+        edges = [(-1 << 40, RESET_VALUE[ADDR_AGE_PERIOD])]
+        for written, data in self.writes[ADDR_AGE_PERIOD]:
+            begin = written + WRITE_LANDING[0]
+            if latest:
+                begin = written + WRITE_LANDING[1] + edges[-1][1]
+            edges.append((max(begin, edges[-1][0]), data))
+        return edges
+
     def age_ticks(self, first, last):
         # Least and most age ticks seen from cycle first to cycle last
         lows = []
         highs = []
-        for delay in WRITE_LANDING:
-            edges = [(-1 << 40, RESET_VALUE[ADDR_AGE_PERIOD])]
-            edges += [(written + delay, data) for written, data in self.writes[ADDR_AGE_PERIOD]]
+        for latest in (False, True):
+            edges = self.period_edges(latest)
             low = 0
             high = 0
             for number, (begin, period) in enumerate(edges):
@@ -269,7 +287,8 @@ def fill_indexes(fragments, registers, errors):
                         if entry.done < on + WRITE_SETTLE:
                             entry.doubt = "completes as its channel is enabled again"
                         continue
-                    entry.gone = max(off + WRITE_LANDING[1], entry.done)
+                    entry.gone = max(off + WRITE_LANDING[0], entry.done)
+                    entry.gone_last = max(off + WRITE_LANDING[1], entry.done)
                     entry.freed_by_disable = True
                     held.remove(entry)
             if fragment is None:
@@ -282,11 +301,16 @@ def fill_indexes(fragments, registers, errors):
             if not enabled:
                 continue
 
-            # Eviction, oldest first
+            # Eviction, oldest first. A victim of index space leaves as the new header is indexed,
+            # a victim of ring space may be matched until the new fragment's words reach its own.
             fragment.start = write_pointer
             while held and (len(held) >= INDEX_DEPTH or any(fragment.words() & e.words() for e in held)):
                 oldest = held.pop(0)
                 oldest.gone = fragment.cycle
+                oldest.gone_last = fragment.cycle
+                overlap = [(word - fragment.start) % RING_WORDS for word in oldest.words() & fragment.words()]
+                if overlap:
+                    oldest.gone_last = fragment.cycle + 2 * (min(overlap) + 1) + RING_WRITE
                 oldest.evicted_by = fragment
             fragment.stored = True
             write_pointer = (write_pointer + fragment.length) % RING_WORDS
@@ -322,7 +346,7 @@ def status(accept, fragment, registers):
     high = registers.age_ticks(fragment.cycle - EDGE_MARGIN, compare + EDGE_MARGIN)[1]
     if low >= LIFETIME_TICKS:
         return False
-    if fragment.gone is not None and fragment.gone < compare - EDGE_MARGIN:
+    if fragment.gone is not None and fragment.gone_last < compare - EDGE_MARGIN:
         if fragment.freed_by_disable and fragment.claims:
             return "was claimed when its channel was disabled, so it may still be stored"
         return False
@@ -393,6 +417,24 @@ def match(fragments, accepts, registers, errors):
             if channel not in accept.claimed:
                 accept.closed.add(channel)
 
+
+def check_window(fragments, accepts, registers, errors):
+    # A header of the accept's BCID close to the accept may or may not be seen by its compare,
+    # so where an older live entry of that BCID is stored either entry may be taken
+    for accept in accepts:
+        for channel in accept.channels():
+            same = [f for f in fragments if f.stored and f.channel == channel and f.bcid == accept.bcid]
+            for number, fragment in enumerate(same):
+                offset = fragment.cycle - accept.cycle
+                if not COMPARE_WINDOW[0] <= offset <= COMPARE_WINDOW[1]:
+                    continue
+                older = next((entry for entry in reversed(same[:number])
+                              if status(accept, entry, registers) is not False), None)
+                if older:
+                    errors.add(fragment.line, f"header {offset:+d} cycles from L1 ID {accept.l1id:04x} is inside "
+                                              f"its compare window while the entry of line {older.line} of the "
+                                              f"same BCID is live, so either may be taken")
+
 # ----------------------------------------------------------------------------
 # Lane-time estimate and back-pressure checks
 # ----------------------------------------------------------------------------
@@ -462,6 +504,7 @@ def run(path):
     fragments, accepts, registers = parse(path, errors)
     fill_indexes(fragments, registers, errors)
     match(fragments, accepts, registers, errors)
+    check_window(fragments, accepts, registers, errors)
     gather(accepts, errors)
     check_stalls(fragments, errors)
     listing = []
