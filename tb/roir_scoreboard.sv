@@ -42,7 +42,6 @@ module roir_scoreboard
   localparam int MAX_ACCEPTS   = 4096;
   localparam int MAX_CAND      = 8;
   localparam int MAX_ERRORS    = 30;
-  localparam int COUNT_SLACK   = 4;     // cycles from an event to its counter
   localparam int STATUS_SLACK  = 4;     // cycles from a transfer to the table count
 
   localparam int LIVE          = 0;
@@ -52,6 +51,11 @@ module roir_scoreboard
   localparam int MODE_STORED   = 0;
   localparam int MODE_DOUBTFUL = 1;
   localparam int MODE_DROPPED  = 2;
+
+  // How a candidate entry came to an accept's channel
+  localparam int KIND_COMPARE  = 0;     // indexed surely before the compare
+  localparam int KIND_WINDOW   = 1;     // indexed around the compare, by the compare or the header check
+  localparam int KIND_LATE     = 2;     // indexed after the compare, by the header check alone
 
   // Loop bounds held in variables, so that loops with task calls are not unrolled
   int channel_count = CHANNELS;
@@ -95,6 +99,13 @@ module roir_scoreboard
   int          entry_evictor  [MAX_ENTRIES];
   bit          entry_doubtful [MAX_ENTRIES];
   bit          entry_left     [MAX_ENTRIES];
+  bit          entry_ring     [MAX_ENTRIES];
+
+  // A header that may wait for space held by a claim is indexed at an unknown cycle, bounded by
+  // its transfer, the last cycle that its channel was seen waiting and the next word's transfer.
+  bit          entry_waited   [MAX_ENTRIES];
+  int          entry_index_lo [MAX_ENTRIES];
+  int          entry_index_hi [MAX_ENTRIES];
   logic [31:0] word_pool      [MAX_WORDS];
   int          pool_total = 0;
 
@@ -110,8 +121,8 @@ module roir_scoreboard
   int          current_entry     [CHANNELS];
   int          fragment_mode     [CHANNELS];
   int          fragment_position [CHANNELS];
-  bit          fragment_evicted  [CHANNELS];
-  int          last_eviction     [CHANNELS];
+  bit          header_waiting    [CHANNELS];
+  int          waiting_entry     [CHANNELS];
   int          last_transfer     [CHANNELS];
   bit          ready_seen        [CHANNELS];
 
@@ -137,7 +148,10 @@ module roir_scoreboard
   int          print_next = 0;
 
   int          cand       [MAX_ACCEPTS*CHANNELS][MAX_CAND];
+  int          cand_kind  [MAX_ACCEPTS*CHANNELS][MAX_CAND];
   int          cand_count [MAX_ACCEPTS*CHANNELS];
+  int          sure_entry [MAX_ACCEPTS*CHANNELS];
+  int          held_entry [MAX_ACCEPTS*CHANNELS];
   bit          settled    [MAX_ACCEPTS*CHANNELS];
   bit          resolved   [MAX_ACCEPTS*CHANNELS];
   int          outcome    [MAX_ACCEPTS*CHANNELS];
@@ -161,6 +175,7 @@ module roir_scoreboard
   int          lane_release  [LANES];
   int          lane_last_acc [LANES];
   bit          lane_held     [LANES];
+  int          lane_shown    [LANES];
   logic [31:0] lane_held_data[LANES];
   logic        lane_held_last[LANES];
 
@@ -211,7 +226,14 @@ module roir_scoreboard
   bit          access_in_reset;
   bit          access_late_reported;
   bit          after_reg_reset = 1'b0;
+  bit          access_saw_core_reset;
+  bit          before_reset_known;
+  logic [31:0] before_reset_values [$];
+  int          before_reset_lo;
+  int          before_reset_hi;
   int          req_fall_reg    = 0;
+  int          edge_cycle      = 0;
+  int          previous_edge   = 0;
   bit          release_late_reported;
   logic [31:0] ack_data;
   int          register_reads  = 0;
@@ -463,8 +485,8 @@ module roir_scoreboard
       current_entry[channel]     = -1;
       fragment_mode[channel]     = MODE_DROPPED;
       fragment_position[channel] = 0;
-      fragment_evicted[channel]  = 1'b0;
-      last_eviction[channel]     = -100;
+      header_waiting[channel]    = 1'b0;
+      waiting_entry[channel]     = -1;
       last_transfer[channel]     = -100;
       ready_seen[channel]        = 1'b0;
     end
@@ -472,6 +494,7 @@ module roir_scoreboard
       lane_acc[lane]   = -1;
       lane_phase[lane] = PHASE_EVENT;
       lane_held[lane]  = 1'b0;
+      lane_shown[lane] = 0;
     end
     for (int register = 0; register < RW_REGISTERS; register++)
       push_epoch(register, cycle, cycle, reset_value(register), 1'b1);
@@ -488,7 +511,8 @@ module roir_scoreboard
   // ==========================================================================
   // Entries
   // ==========================================================================
-  // A victim of ring space may stay until the new fragment's words reach it
+  // A victim of index space leaves when the new header is indexed. A victim of ring space may
+  // stay until the new fragment's words reach it.
   function automatic void update_gone(input int entry);
     int evictor;
     int leave;
@@ -496,10 +520,11 @@ module roir_scoreboard
       return;
     evictor = entry_evictor[entry];
     leave   = max2(entry_doom[entry], entry_release[entry]);
-    if (evictor >= 0)
+    leave   = max2(leave, entry_index_hi[evictor]);
+    if (entry_ring[entry])
       leave = max2(leave, entry_complete[evictor]);
     if (channel_uncertain[entry_channel[entry]] || entry_claims[entry] > 0
-        || (evictor >= 0 && entry_complete[evictor] < 0))
+        || entry_index_hi[evictor] >= NEVER || (entry_ring[entry] && entry_complete[evictor] < 0))
       entry_gone_hi[entry] = NEVER;
     else
       entry_gone_hi[entry] = leave + entry_slack[entry];
@@ -532,10 +557,14 @@ module roir_scoreboard
       channel_uncertain[channel] = 1'b1;
   endfunction
 
-  // Oldest entries leave for the index entry and ring words of a new header
-  function automatic void make_room(input int channel, input int length, input int entry);
+  // Oldest entries leave for the index entry and ring words of a new header. The header waits
+  // for its space when a victim may be claimed. A victim whose words the new fragment needs is
+  // taken as a victim of ring space, even when it also gives up the index place.
+  function automatic bit make_room(input int channel, input int length, input int entry);
     int victims;
-    victims = 0;
+    bit wait_possible;
+    victims       = 0;
+    wait_possible = 1'b0;
     while (index_list[channel].size() > 0) begin
       int oldest;
       int used;
@@ -543,25 +572,82 @@ module roir_scoreboard
       used   = write_pointer[channel] - entry_start[oldest];
       if (index_list[channel].size() < INDEX_DEPTH && used + length <= RING_WORDS)
         break;
-      entry_evictor[oldest] = (index_list[channel].size() < INDEX_DEPTH) ? entry : -1;
+      entry_ring[oldest]    = entry_length[oldest] > 0 && used + length > RING_WORDS;
+      entry_evictor[oldest] = entry;
       void'(index_list[channel].pop_front());
       victims++;
+      if (entry_claims[oldest] > 0)
+        wait_possible = 1'b1;
       entry_left[oldest]    = 1'b1;
       entry_doom[oldest]    = cycle;
       entry_slack[oldest]   = 8 + 2 * victims;
       entry_gone_lo[oldest] = min2(entry_gone_lo[oldest], cycle - 2);
-      update_gone(oldest);
       add_count(COUNT_EVICT, cycle, 0, oldest, !channel_uncertain[channel]);
-      fragment_evicted[channel] = 1'b1;
-      last_eviction[channel]    = cycle;
     end
     if (channel_uncertain[channel])
       for (int position = 0; position < present_list[channel].size(); position++)
         entry_gone_lo[present_list[channel][position]] =
           min2(entry_gone_lo[present_list[channel][position]], cycle - 2);
+    return wait_possible;
   endfunction
 
-  function automatic void add_candidate(input int key, input int entry);
+  // Victims whose evictor has just been indexed or completed
+  function automatic void update_victims(input int evictor);
+    int channel;
+    channel = entry_channel[evictor];
+    for (int position = 0; position < present_list[channel].size(); position++)
+      if (entry_doom[present_list[channel][position]] >= 0
+          && entry_evictor[present_list[channel][position]] == evictor)
+        update_gone(present_list[channel][position]);
+  endfunction
+
+  // A waiting header's next word bounds its indexing, which may settle the accepts it answers
+  function automatic void index_known(input int channel);
+    int entry;
+    entry = waiting_entry[channel];
+    header_waiting[channel] = 1'b0;
+    waiting_entry[channel]  = -1;
+    if (entry < 0)
+      return;
+    entry_index_hi[entry] = cycle;
+    update_victims(entry);
+    foreach (active_accepts[position]) begin
+      int accept;
+      int key;
+      accept = active_accepts[position];
+      key    = accept * CHANNELS + channel;
+      if (resolved[key] || settled[key] || entry_doubtful[entry]
+          || entry_index_hi[entry] >= acc_expiry_lo[accept] - EXPIRY_WINDOW)
+        continue;
+      for (int index = 0; index < cand_count[key]; index++)
+        if (cand[key][index] == entry)
+          settled[key] = 1'b1;
+    end
+  endfunction
+
+  // Victims of a header that waits for a claim stay until it is indexed
+  function automatic bit stall_allowed(input int channel);
+    int entry;
+    int released;
+    if (channel_uncertain[channel])
+      return 1'b1;
+    if (!header_waiting[channel])
+      return 1'b0;
+    entry    = waiting_entry[channel];
+    released = -1;
+    for (int position = 0; position < present_list[channel].size(); position++) begin
+      int victim;
+      victim = present_list[channel][position];
+      if (entry_doom[victim] < 0 || entry_evictor[victim] != entry)
+        continue;
+      if (entry_claims[victim] > 0)
+        return 1'b1;
+      released = max2(released, entry_release[victim]);
+    end
+    return released >= 0 && cycle <= released + RELEASE_SLACK;
+  endfunction
+
+  function automatic void add_candidate(input int key, input int entry, input int kind);
     for (int index = 0; index < cand_count[key]; index++)
       if (cand[key][index] == entry)
         return;
@@ -569,7 +655,8 @@ module roir_scoreboard
       fail("bench capacity: too many candidate entries for one accept and channel");
       return;
     end
-    cand[key][cand_count[key]] = entry;
+    cand[key][cand_count[key]]      = entry;
+    cand_kind[key][cand_count[key]] = kind;
     cand_count[key]++;
     entry_claims[entry]++;
   endfunction
@@ -591,8 +678,8 @@ module roir_scoreboard
       window = cycle <= acc_time[accept] + COMPARE_LATE;
       if (settled[key] && !window)
         continue;
-      add_candidate(key, entry);
-      if (!entry_doubtful[entry] && cycle < acc_expiry_lo[accept] - EXPIRY_WINDOW)
+      add_candidate(key, entry, window ? KIND_WINDOW : KIND_LATE);
+      if (!entry_doubtful[entry] && entry_index_hi[entry] < acc_expiry_lo[accept] - EXPIRY_WINDOW)
         settled[key] = 1'b1;
     end
   endfunction
@@ -607,9 +694,7 @@ module roir_scoreboard
       return;
     entry = current_entry[channel];
     entry_complete[entry] = cycle;
-    for (int position = 0; position < present_list[channel].size(); position++)
-      if (entry_evictor[present_list[channel][position]] == entry)
-        update_gone(present_list[channel][position]);
+    update_victims(entry);
     idle_check(entry, cycle);
   endfunction
 
@@ -623,7 +708,6 @@ module roir_scoreboard
       $display("trace %0d: channel %0d header BCID %03x length %0d", cycle, channel, bcid, length);
     channel_headers[channel]++;
     add_count(COUNT_FRAGMENT + channel, cycle, cycle, -1, 1'b1);
-    fragment_evicted[channel]  = 1'b0;
     fragment_position[channel] = 0;
     enable_bits(cycle - 1, cycle + 1);
 
@@ -653,13 +737,24 @@ module roir_scoreboard
       entry_release[entry]  = -1;
       entry_doubtful[entry] = !enable_sure[channel];
       entry_left[entry]     = 1'b0;
+      entry_ring[entry]     = 1'b0;
+      entry_index_lo[entry] = cycle;
+      entry_index_hi[entry] = cycle;
       pool_total += length;
       if (entry_doubtful[entry]) begin
         channel_uncertain[channel] = 1'b1;
         add_count(COUNT_DROP, cycle, cycle, -1, 1'b0);
       end
 
-      make_room(channel, length, entry);
+      entry_waited[entry] = make_room(channel, length, entry);
+      if (entry_waited[entry]) begin
+        entry_index_hi[entry]   = NEVER;
+        header_waiting[channel] = 1'b1;
+        waiting_entry[channel]  = entry;
+        if (print_trace)
+          $display("trace %0d: channel %0d header may wait for space held by a claim", cycle, channel);
+      end
+      update_victims(entry);
       entry_start[entry] = write_pointer[channel];
       write_pointer[channel] += length;
       index_list[channel].push_back(entry);
@@ -693,15 +788,6 @@ module roir_scoreboard
       finish_fragment(channel);
   endfunction
 
-  // A channel may wait only for index or ring space
-  function automatic bit stall_allowed(input int channel);
-    if (channel_uncertain[channel])
-      return 1'b1;
-    if (!in_fragment[channel])
-      return index_list[channel].size() >= INDEX_DEPTH || cycle - last_eviction[channel] < 16;
-    return fragment_evicted[channel];
-  endfunction
-
   // ==========================================================================
   // Accepts
   // ==========================================================================
@@ -712,34 +798,42 @@ module roir_scoreboard
     settled[key]    = 1'b0;
     resolved[key]   = 1'b0;
     outcome[key]    = -2;
+    sure_entry[key] = -1;
+    held_entry[key] = -1;
 
-    // compare: the newest live entry old enough to be seen for sure
+    // compare: the newest live entry indexed early enough to be seen for sure. A victim of index
+    // space whose header may still wait for a claim is seen for sure if that header is later
+    // found to have waited past the compare, which only the lane check can tell.
     for (int position = present_list[channel].size() - 1; position >= 0; position--) begin
       int entry;
       int state;
       entry = present_list[channel][position];
-      if (entry_header[entry] > cycle - COMPARE_SURE || entry_bcid[entry] != acc_bcid[accept])
+      if (entry_index_hi[entry] > cycle - COMPARE_SURE || entry_bcid[entry] != acc_bcid[accept])
         continue;
       if (cycle > entry_gone_hi[entry])
         continue;
       state = age_state(entry, cycle);
       if (state == DEAD)
         continue;
-      add_candidate(key, entry);
-      if (state == LIVE && cycle < entry_gone_lo[entry] && !entry_doubtful[entry]) begin
-        settled[key] = 1'b1;
+      add_candidate(key, entry, KIND_COMPARE);
+      if (state == LIVE && !entry_doubtful[entry] && cycle < entry_gone_lo[entry]) begin
+        settled[key]    = 1'b1;
+        sure_entry[key] = entry;
         break;
       end
+      if (state == LIVE && !entry_doubtful[entry] && !channel_uncertain[channel] && held_entry[key] < 0
+          && entry_doom[entry] >= 0 && !entry_ring[entry] && entry_waited[entry_evictor[entry]])
+        held_entry[key] = entry;
     end
 
     // headers around the accept, taken by the compare or by the header check
     for (int position = 0; position < present_list[channel].size(); position++) begin
       int entry;
       entry = present_list[channel][position];
-      if (entry_header[entry] <= cycle - COMPARE_SURE || entry_bcid[entry] != acc_bcid[accept])
+      if (entry_index_hi[entry] <= cycle - COMPARE_SURE || entry_bcid[entry] != acc_bcid[accept])
         continue;
-      add_candidate(key, entry);
-      if (!entry_doubtful[entry] && entry_header[entry] < acc_expiry_lo[accept] - EXPIRY_WINDOW)
+      add_candidate(key, entry, KIND_WINDOW);
+      if (!entry_doubtful[entry] && entry_index_hi[entry] < acc_expiry_lo[accept] - EXPIRY_WINDOW)
         settled[key] = 1'b1;
     end
   endfunction
@@ -797,15 +891,53 @@ module roir_scoreboard
     add_count(COUNT_ACCEPT, cycle, cycle, -1, 1'b1);
   endfunction
 
+  // A victim that was still waiting for its evictor's indexing after the compare was seen
+  function automatic bit held_confirmed(input int accept, input int key);
+    int entry;
+    entry = held_entry[key];
+    if (entry < 0)
+      return 1'b0;
+    return entry_index_lo[entry_evictor[entry]] > acc_time[accept] + COMPARE_LATE;
+  endfunction
+
+  // Candidates that the rules still allow, given what the ports have shown since the accept
+  function automatic int allowed_mask(input int accept, input int channel);
+    int key;
+    int sure;
+    int mask;
+    key  = accept * CHANNELS + channel;
+    sure = held_confirmed(accept, key) ? held_entry[key] : sure_entry[key];
+    mask = 0;
+    for (int index = 0; index < cand_count[key]; index++) begin
+      int entry;
+      int kind;
+      entry = cand[key][index];
+      kind  = cand_kind[key][index];
+      if (sure >= 0) begin
+        // an entry seen for sure is found first: older entries, later headers, and a waiting
+        // header indexed after the compare are not taken
+        if (kind == KIND_LATE || (kind == KIND_COMPARE && entry < sure))
+          continue;
+        if (kind == KIND_WINDOW && entry_waited[entry] && entry_index_lo[entry] > acc_time[accept] + COMPARE_LATE)
+          continue;
+      end
+      mask |= 1 << index;
+    end
+    return mask;
+  endfunction
+
   function automatic bit closed_possible(input int accept, input int channel);
     int key;
+    int mask;
     key = accept * CHANNELS + channel;
-    if (!settled[key])
+    if (!settled[key] && !held_confirmed(accept, key))
       return 1'b1;
+    mask = allowed_mask(accept, channel);
     for (int index = 0; index < cand_count[key]; index++) begin
       int entry;
       entry = cand[key][index];
-      if (entry_complete[entry] < 0 || entry_complete[entry] >= acc_expiry_lo[accept] - EXPIRY_WINDOW)
+      if (mask[index] && (entry_complete[entry] < 0
+                          || entry_complete[entry] >= acc_expiry_lo[accept] - EXPIRY_WINDOW))
         return 1'b1;
     end
     return 1'b0;
@@ -826,7 +958,7 @@ module roir_scoreboard
       idle_check(entry, since);
     end
     if (chosen < 0) begin
-      add_count(COUNT_TIMEOUT, acc_expiry_lo[accept], acc_expiry_hi[accept] + 4, -1, 1'b1);
+      add_count(COUNT_TIMEOUT, acc_expiry_lo[accept], acc_expiry_hi[accept], -1, 1'b1);
       timeout_seen++;
     end else begin
       found_seen++;
@@ -836,14 +968,21 @@ module roir_scoreboard
   function automatic string describe(input int accept, input int channel);
     int key;
     string text;
+    int mask;
     key  = accept * CHANNELS + channel;
+    mask = allowed_mask(accept, channel);
     text = $sformatf("L1 ID %04x BCID %03x accepted at %0d, channel %0d allows", acc_l1id[accept],
                      acc_bcid[accept], acc_time[accept], channel);
     for (int index = 0; index < cand_count[key]; index++) begin
       int entry;
       entry = cand[key][index];
-      text = {text, $sformatf(" [header %0d length %0d complete %0d]", entry_header[entry],
+      if (!mask[index])
+        continue;
+      text = {text, $sformatf(" [header %0d length %0d complete %0d", entry_header[entry],
                               entry_length[entry], entry_complete[entry])};
+      if (entry_waited[entry])
+        text = {text, $sformatf(" indexed %0d to %0d", entry_index_lo[entry], entry_index_hi[entry])};
+      text = {text, "]"};
     end
     if (closed_possible(accept, channel))
       text = {text, $sformatf(" [closed from %0d]", acc_expiry_lo[accept])};
@@ -916,6 +1055,7 @@ module roir_scoreboard
     int length;
     int key;
     int match;
+    int allowed;
     accept  = lane_acc[lane];
     channel = int'(word[26:22]);
     length  = int'(word[19:12]);
@@ -950,11 +1090,12 @@ module roir_scoreboard
     end
 
     // found fragment
-    match = 0;
+    allowed = allowed_mask(accept, channel);
+    match   = 0;
     for (int index = 0; index < cand_count[key]; index++) begin
       int entry;
       entry = cand[key][index];
-      if (entry_length[entry] == length && entry_bcid[entry] == int'(word[11:0])
+      if (allowed[index] && entry_length[entry] == length && entry_bcid[entry] == int'(word[11:0])
           && entry_complete[entry] >= 0 && entry_complete[entry] < acc_expiry_hi[accept]
           && entry_complete[entry] < cycle)
         match |= 1 << index;
@@ -990,8 +1131,9 @@ module roir_scoreboard
     accept = lane_acc[lane];
     key    = accept * CHANNELS + lane_channel[lane];
     match  = lane_match[lane];
+    // the word was presented at the edge before the one at which it was first seen
     if (acc_first_payload[accept] < 0)
-      acc_first_payload[accept] = cycle;
+      acc_first_payload[accept] = lane_shown[lane] - 1;
     for (int index = 0; index < cand_count[key]; index++)
       if (match[index] && word_pool[entry_base[cand[key][index]] + lane_position[lane]] != word)
         match &= ~(1 << index);
@@ -1194,79 +1336,136 @@ module roir_scoreboard
     end
   endfunction
 
-  function automatic void check_read(input logic [7:0] addr, input logic [31:0] value, input int first,
-                                     input int last);
+  // Values that a read may return, as a list for the read-write registers and as a range
+  // for the counters and the table count
+  logic [31:0] read_values [$];
+  int          read_lo;
+  int          read_hi;
+  bit          read_is_range;
+
+  function automatic int counter_of(input logic [7:0] addr);
+    case (addr)
+      ADDR_ACCEPT_COUNT:  return COUNT_ACCEPT;
+      ADDR_EVENT_COUNT:   return COUNT_EVENT;
+      ADDR_TIMEOUT_COUNT: return COUNT_TIMEOUT;
+      ADDR_EVICT_COUNT:   return COUNT_EVICT;
+      ADDR_DROP_COUNT:    return COUNT_DROP;
+      default:            return (addr >= ADDR_FRAGMENT_COUNT && addr < ADDR_FRAGMENT_COUNT + CHANNELS)
+                                 ? COUNT_FRAGMENT + int'(addr - ADDR_FRAGMENT_COUNT) : -1;
+    endcase
+  endfunction
+
+  // Returns 0 when the value cannot be judged, as for evictions on a channel of uncertain enable
+  function automatic bit read_range(input logic [7:0] addr, input int first, input int last);
     int register;
-    logic [31:0] expected;
+    int counter;
     register = register_of(addr);
-    register_reads++;
+    counter  = counter_of(addr);
+    read_values.delete();
+    read_is_range = 1'b0;
     if (register >= 0) begin
-      bit known;
       values_between(register, first - 1, last + 1);
-      known = 1'b0;
       foreach (found_values[index])
-        if (found_values[index] == value)
-          known = 1'b1;
-      if (!known) begin
-        string text;
-        text = "";
-        foreach (found_values[index])
-          text = {text, $sformatf(" %08x", found_values[index])};
-        fail($sformatf("register %02x read %08x, allowed:%s", addr, value, text));
-      end else begin
-        settle_epochs(register, value, last);
-      end
-      return;
+        read_values.push_back(found_values[index]);
+      return 1'b1;
     end
 
+    read_is_range = 1'b1;
     if (addr == ADDR_STATUS) begin
-      int low;
-      int high;
       int value_at;
-      low  = NEVER;
-      high = -1;
+      read_lo  = NEVER;
+      read_hi  = -1;
       value_at = 0;
       for (int index = 0; index < occupancy_time.size(); index++) begin
         if (occupancy_time[index] <= first - STATUS_SLACK)
           value_at = occupancy_value[index];
         else if (occupancy_time[index] <= last + STATUS_SLACK) begin
-          low  = min2(low, occupancy_value[index]);
-          high = max2(high, occupancy_value[index]);
+          read_lo = min2(read_lo, occupancy_value[index]);
+          read_hi = max2(read_hi, occupancy_value[index]);
         end
       end
-      low  = min2(low, value_at);
-      high = max2(high, value_at);
-      if (value[31:4] != 0 || int'(value[3:0]) < low || int'(value[3:0]) > high)
-        fail($sformatf("STATUS read %08x, entries in use %0d to %0d", value, low, high));
-      return;
+      read_lo = min2(read_lo, value_at);
+      read_hi = max2(read_hi, value_at);
+      return 1'b1;
     end
 
-    if (addr == ADDR_ACCEPT_COUNT || addr == ADDR_EVENT_COUNT || addr == ADDR_TIMEOUT_COUNT
-        || addr == ADDR_EVICT_COUNT || addr == ADDR_DROP_COUNT
-        || (addr >= ADDR_FRAGMENT_COUNT && addr < ADDR_FRAGMENT_COUNT + CHANNELS)) begin
-      int counter;
-      case (addr)
-        ADDR_ACCEPT_COUNT:  counter = COUNT_ACCEPT;
-        ADDR_EVENT_COUNT:   counter = COUNT_EVENT;
-        ADDR_TIMEOUT_COUNT: counter = COUNT_TIMEOUT;
-        ADDR_EVICT_COUNT:   counter = COUNT_EVICT;
-        ADDR_DROP_COUNT:    counter = COUNT_DROP;
-        default:            counter = COUNT_FRAGMENT + int'(addr - ADDR_FRAGMENT_COUNT);
-      endcase
-      if (counter == COUNT_EVICT) begin
+    if (counter >= 0) begin
+      if (counter == COUNT_EVICT)
         for (int channel = 0; channel < channel_count; channel++)
           if (channel_uncertain[channel])
-            return;
-      end
+            return 1'b0;
       count_bounds(counter, first, last);
-      if (int'(value) < bound_lo || int'(value) > bound_hi)
-        fail($sformatf("counter %02x read %0d, expected %0d to %0d", addr, value, bound_lo, bound_hi));
-      return;
+      read_lo = bound_lo;
+      read_hi = bound_hi;
+      return 1'b1;
     end
 
-    expected = (addr == ADDR_ID) ? ID_VALUE : 32'h0;
-    if (value != expected)
-      fail($sformatf("register %02x read %08x, expected %08x", addr, value, expected));
+    read_is_range = 1'b0;
+    read_values.push_back((addr == ADDR_ID) ? ID_VALUE : 32'h0);
+    return 1'b1;
+  endfunction
+
+  function automatic bit read_matches(input logic [31:0] value);
+    if (read_is_range)
+      return int'(value) >= read_lo && int'(value) <= read_hi;
+    foreach (read_values[index])
+      if (read_values[index] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string read_text();
+    string text;
+    if (read_is_range)
+      return $sformatf("%0d to %0d", read_lo, read_hi);
+    text = "";
+    foreach (read_values[index])
+      text = {text, $sformatf(" %08x", read_values[index])};
+    return text;
+  endfunction
+
+  // A read cut by a core reset may return its value from before the reset
+  function automatic void keep_before_reset(input logic [7:0] addr, input int first, input int last);
+    if (!read_range(addr, first, last)) begin
+      before_reset_lo = -1;
+      before_reset_hi = NEVER;
+    end else if (read_is_range) begin
+      before_reset_lo = before_reset_known ? min2(before_reset_lo, read_lo) : read_lo;
+      before_reset_hi = before_reset_known ? max2(before_reset_hi, read_hi) : read_hi;
+    end else begin
+      foreach (read_values[index])
+        before_reset_values.push_back(read_values[index]);
+    end
+    before_reset_known = 1'b1;
+  endfunction
+
+  function automatic void check_read(input logic [7:0] addr, input logic [31:0] value, input int first,
+                                     input int last);
+    int register;
+    bit judged;
+    bit allowed;
+    string text;
+    register = register_of(addr);
+    register_reads++;
+    judged  = read_range(addr, first, last);
+    allowed = !judged || read_matches(value);
+    text    = read_text();
+    if (!allowed && before_reset_known) begin
+      if (read_is_range)
+        allowed = int'(value) >= before_reset_lo && int'(value) <= before_reset_hi;
+      foreach (before_reset_values[index])
+        if (before_reset_values[index] == value)
+          allowed = 1'b1;
+      text = {text, " after the reset, or the value before it"};
+    end
+    if (!allowed) begin
+      if (read_is_range)
+        fail($sformatf("register %02x read %0d, allowed %s", addr, value, text));
+      else
+        fail($sformatf("register %02x read %08x, allowed:%s", addr, value, text));
+    end else if (register >= 0 && !before_reset_known) begin
+      settle_epochs(register, value, last);
+    end
   endfunction
 
   function automatic void complete_access();
@@ -1299,8 +1498,14 @@ module roir_scoreboard
     core_in_reset   = 1'b1;
     core_reset_time = cycle;
     core_resets++;
-    if (access_active && !access_acked)
+    if (access_active)
+      access_saw_core_reset = 1'b1;
+    if (access_active && !access_acked) begin
+      if (!access_we)
+        keep_before_reset(access_addr, access_core_reset ? max2(access_start_cycle, core_release_time)
+                                                         : access_start_cycle, cycle);
       access_core_reset = 1'b1;
+    end
     clear_model();
 
     // the core may see the request again after the reset and repeat a finished write
@@ -1329,13 +1534,19 @@ module roir_scoreboard
     if ($isunknown(ing_ready) || $isunknown(l1a_ready) || $isunknown(lane_tvalid))
       fail("unknown ready or valid after core reset");
 
-    // ingest readiness
+    // ingest readiness: a channel seen waiting has not yet indexed its last header
     for (int channel = 0; channel < channel_count; channel++) begin
       if (ing_ready[channel] && last_transfer[channel] == cycle - 1)
         fail($sformatf("channel %0d: ing_ready high in the cycle after a transfer", channel));
       if (ing_valid[channel] && !ing_ready[channel] && ready_seen[channel]
-          && last_transfer[channel] != cycle - 1 && !stall_allowed(channel))
-        fail($sformatf("channel %0d: ing_ready low while index and ring space are free", channel));
+          && last_transfer[channel] != cycle - 1) begin
+        if (!stall_allowed(channel))
+          fail($sformatf("channel %0d: ing_ready low while no claim holds the space of its last header",
+                         channel));
+        else if (header_waiting[channel])
+          entry_index_lo[waiting_entry[channel]] = max2(entry_index_lo[waiting_entry[channel]],
+                                                        cycle - INDEX_SLACK);
+      end
       if (ing_ready[channel])
         ready_seen[channel] = 1'b1;
     end
@@ -1348,6 +1559,8 @@ module roir_scoreboard
         continue;
       last_transfer[channel] = cycle;
       channel_words[channel]++;
+      if (header_waiting[channel])
+        index_known(channel);
       if (in_fragment[channel])
         on_payload(channel, ing_data[32*channel +: 32]);
       else
@@ -1362,10 +1575,12 @@ module roir_scoreboard
     for (int lane = 0; lane < lane_count; lane++) begin
       if (lane_held[lane]) begin
         if (!lane_tvalid[lane])
-          fail($sformatf("lane %0d: tvalid fell old_value the transfer", lane));
+          fail($sformatf("lane %0d: tvalid fell before the transfer", lane));
         else if (lane_tdata[32*lane +: 32] != lane_held_data[lane] || lane_tlast[lane] != lane_held_last[lane])
-          fail($sformatf("lane %0d: tdata or tlast changed old_value the transfer", lane));
+          fail($sformatf("lane %0d: tdata or tlast changed before the transfer", lane));
       end
+      if (lane_tvalid[lane] && !lane_held[lane])
+        lane_shown[lane] = cycle;
       lane_held[lane]      = lane_tvalid[lane] && !lane_tready[lane];
       lane_held_data[lane] = lane_tdata[32*lane +: 32];
       lane_held_last[lane] = lane_tlast[lane];
@@ -1409,6 +1624,8 @@ module roir_scoreboard
       reg_started  = 1'b1;
     end
     reg_cycles++;
+    edge_cycle      = previous_edge;
+    previous_edge   = cycle;
     if (!reg_started || !core_started) begin
       prev_req = reg_req;
       prev_ack = reg_ack;
@@ -1417,22 +1634,25 @@ module roir_scoreboard
     if ($isunknown(reg_ack))
       fail("unknown reg_ack after register-port reset");
 
-    // request rise
+    // request rise, driven at the edge before the one that sees it
     if (reg_req && !prev_req) begin
-      access_active        = 1'b1;
-      access_acked         = 1'b0;
-      access_we            = reg_we;
-      access_addr          = reg_addr;
-      access_wdata         = reg_wdata;
-      access_start_cycle   = cycle;
-      access_base_reg      = reg_cycles;
-      access_limit         = REG_ACK_LIMIT + (after_reg_reset ? REG_RELEASE_LIMIT : 0);
-      access_core_reset    = 1'b0;
-      access_in_reset      = core_in_reset;
-      access_late_reported = 1'b0;
-      after_reg_reset      = 1'b0;
+      access_active         = 1'b1;
+      access_acked          = 1'b0;
+      access_we             = reg_we;
+      access_addr           = reg_addr;
+      access_wdata          = reg_wdata;
+      access_start_cycle    = edge_cycle;
+      access_base_reg       = reg_cycles;
+      access_limit          = REG_ACK_LIMIT + (after_reg_reset ? REG_RELEASE_LIMIT : 0);
+      access_core_reset     = 1'b0;
+      access_saw_core_reset = 1'b0;
+      before_reset_known    = 1'b0;
+      before_reset_values.delete();
+      access_in_reset       = core_in_reset;
+      access_late_reported  = 1'b0;
+      after_reg_reset       = 1'b0;
       if (reg_we && !core_in_reset)
-        begin_write(reg_addr, reg_wdata, cycle);
+        begin_write(reg_addr, reg_wdata, edge_cycle);
     end
 
     // acknowledge
@@ -1447,7 +1667,7 @@ module roir_scoreboard
     end else if (reg_ack && prev_ack && !access_we && reg_rdata != ack_data) begin
       fail("reg_rdata changed while reg_ack was high");
     end
-    if (!reg_ack && prev_ack && reg_req)
+    if (!reg_ack && prev_ack && reg_req && !access_saw_core_reset)
       fail("reg_ack fell while the request was high");
 
     // limits
@@ -1469,7 +1689,7 @@ module roir_scoreboard
     prev_ack = reg_ack;
   endfunction
 
-  // Outputs are sampled old_value the design's own updates of the same edge
+  // Outputs are sampled before the design's own updates of the same edge
   always @(core_clk or reg_clk or core_rst_n or reg_rst_n) begin
     if (!core_rst_n && !core_in_reset)
       core_reset_assert();

@@ -688,8 +688,15 @@ module roir_tb;
     endcase
     $display("workload: %0d accepts, %0d measured after %0d", ACCEPTS, ACCEPTS - WARM, WARM);
     $display("FIGURE %s %0.2f", figure, interval);
+
+    // Only the fixed region is held to the specification's interval. A region that moves by
+    // one bank per accept is reported, since its events queue for the same banks.
     if (variant == 0)
       check(interval <= real'(PERIOD), $sformatf("accept interval %0.2f over %0d cycles", interval, PERIOD));
+    if (variant == 2)
+      $display("%s %s %s", "moving_region: each event reads each of its 4 banks for 2 x 32 = 64 cycles in channel",
+               "order and the next starts on its second bank, so a run of one-bank moves leaves 128 cycles apart;",
+               "the wrap to bank 0 every 9 accepts starts the next run 253 cycles early: (9 x 128 - 253) / 9 = 100");
   endtask
 
   // ==========================================================================
@@ -841,27 +848,6 @@ module roir_tb;
     drain();
     lanes_ready(100, 0, 1);
 
-    // header in each cycle around the timer's expiry, then the last word likewise
-    reg_write(ADDR_TIMEOUT, 200);
-    for (int late = 0; late < 2; late++)
-      for (int offset = -8; offset <= 3; offset++) begin
-        int at;
-        int expiry;
-        int channel;
-        int bcid;
-        channel = 14 + (offset + 8) % 8;
-        bcid    = 'h850 + 16 * late + offset + 8;
-        at = cycle + 10;
-        void'(offer_accept(bcid, 24'h1 << channel, at));
-        wait_accepts_taken();
-        accept = u_scoreboard.accept_total - 1;
-        expiry = u_scoreboard.acc_time[accept] + 200;
-        if (late)
-          send_fragment(channel, bcid, 4, expiry - 60, expiry + offset);
-        else
-          send_fragment(channel, bcid, 2, expiry + offset);
-        drain();
-      end
     reg_read(ADDR_TIMEOUT_COUNT, data);
     $display("match: %0d channels found, %0d closed by timeout", u_scoreboard.found_seen,
              u_scoreboard.timeout_seen);
@@ -912,10 +898,11 @@ module roir_tb;
   endtask
 
   // ==========================================================================
-  // Test: channel enables
+  // Test: channel enables, and the claims that disables and expiry must not strand
   // ==========================================================================
   task automatic test_enable();
     int channel;
+    int accept;
     logic [31:0] data;
     reg_write(ADDR_TIMEOUT, 300);
 
@@ -990,6 +977,31 @@ module roir_tb;
     void'(offer_accept('h8F2, 24'h000080));
     void'(offer_accept('h8F1, 24'h000080));
     drain();
+
+    // header in each cycle around the timer's expiry, then the last word likewise
+    reg_write(ADDR_TIMEOUT, 200);
+    for (int late = 0; late < 2; late++)
+      for (int offset = -8; offset <= 3; offset++) begin
+        int at;
+        int expiry;
+        int target;
+        int bcid;
+        target  = 14 + (offset + 8) % 8;
+        bcid    = 'h850 + 16 * late + offset + 8;
+        at = cycle + 10;
+        void'(offer_accept(bcid, 24'h1 << target, at));
+        wait_accepts_taken();
+        accept = u_scoreboard.accept_total - 1;
+        expiry = u_scoreboard.acc_time[accept] + 200;
+        if (late)
+          send_fragment(target, bcid, 4, expiry - 60, expiry + offset);
+        else
+          send_fragment(target, bcid, 2, expiry + offset);
+        drain();
+      end
+    reg_read(ADDR_TIMEOUT_COUNT, data);
+    $display("enable: %0d channels found, %0d closed by timeout", u_scoreboard.found_seen,
+             u_scoreboard.timeout_seen);
   endtask
 
   // ==========================================================================
@@ -1001,15 +1013,15 @@ module roir_tb;
     int events_before;
     reg_write(ADDR_TIMEOUT, 300);
 
-    // index full: the oldest four of twenty leave
-    for (int number = 0; number < 20; number++)
+    // index full: the oldest of twice the index depth leave
+    for (int number = 0; number < 2 * INDEX_DEPTH; number++)
       send_fragment(10, 'h700 + number, 2);
     wait_ingest();
     wait_cycles(20);
     void'(offer_accept('h700, 24'h000400));
-    void'(offer_accept('h703, 24'h000400));
-    void'(offer_accept('h704, 24'h000400));
-    void'(offer_accept('h713, 24'h000400));
+    void'(offer_accept('h700 + INDEX_DEPTH - 1, 24'h000400));
+    void'(offer_accept('h700 + INDEX_DEPTH, 24'h000400));
+    void'(offer_accept('h700 + 2 * INDEX_DEPTH - 1, 24'h000400));
     drain();
     reg_read(ADDR_EVICT_COUNT, data);
 
@@ -1033,25 +1045,36 @@ module roir_tb;
     drain();
     reg_read(ADDR_EVICT_COUNT, data);
 
-    // a claimed oldest entry holds the channel when the index is full
+    // A claimed oldest entry holds the next header's index place. The header is taken at its
+    // transfer and waits. Until it is indexed its victim is still matched, and an accept of its
+    // own BCID is found by the header check. Fragments are longer than an engine's output FIFO,
+    // so that held lanes keep the claims.
+    reg_write(ADDR_TIMEOUT, 1000);
     for (int number = 0; number < INDEX_DEPTH; number++)
-      send_fragment(13, 'h730 + number, 1);
+      send_fragment(13, 'h730 + number, 8);
     wait_ingest();
     lane_force_low = '1;
     void'(offer_accept('h730, 24'h002000));
     wait_accepts_taken();
     wait_cycles(20);
-    send_fragment(13, 'h740, 1);
-    wait_cycles(300);
+    start = u_scoreboard.channel_words[13];
+    send_fragment(13, 'h740, 8);
+    wait_cycles(40);
+    void'(offer_accept('h730, 24'h002000));
+    void'(offer_accept('h740, 24'h002000));
+    wait_accepts_taken();
+    wait_cycles(260);
+    check(u_scoreboard.channel_words[13] == start + 1, "channel 13 did not take the header alone at its transfer");
     check(u_ingest.waiting(13) > 0, "channel 13 evicted a claimed entry");
     lane_force_low = '0;
     drain();
     void'(offer_accept('h740, 24'h002000));
+    void'(offer_accept('h730, 24'h002000));
     void'(offer_accept('h731, 24'h002000));
     drain();
 
-    // a header that waits for ring space held by a claim is still the newest entry and counted
-    reg_write(ADDR_TIMEOUT, 1000);
+    // A header that waits for ring space held by a claim is counted at its transfer, and an accept
+    // of its BCID in the wait takes the older entry of that BCID.
     send_fragment(2, 'h7A1, 200);
     send_fragment(2, 'h7A0, 1);
     wait_ingest();
@@ -1065,6 +1088,8 @@ module roir_tb;
     reg_read(ADDR_FRAGMENT_COUNT + 2, data);
     wait_cycles(200);
     lane_force_low = '0;
+    drain();
+    void'(offer_accept('h7A0, 24'h000004));
     drain();
 
     // sender stops mid-fragment after the accept found it, other channels flow on
@@ -1173,8 +1198,10 @@ module roir_tb;
     start_traffic(1 << 30);
     for (int round = 0; round < 6; round++) begin
       read_all_counters();
-      if (round == 2)
+      if (round == 2) begin
         reg_write(ADDR_COUNTER_CLEAR, 32'h0000_0001);
+        reg_read(ADDR_COUNTER_CLEAR, data);
+      end
       if (round == 4)
         reg_write(ADDR_COUNTER_CLEAR, 32'hFFFF_FFFE);
       reg_write(ADDR_TIMEOUT, 200 + 100 * round);

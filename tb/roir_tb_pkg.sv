@@ -11,7 +11,7 @@ package roir_tb_pkg;
   // specification's value for this revision.
   localparam int CHANNELS       = 24;
   localparam int LANES          = 4;
-  localparam int INDEX_DEPTH    = 16;
+  localparam int INDEX_DEPTH    = 8;
   localparam int TABLE_ENTRIES  = 8;
   localparam int RING_WORDS     = 256;
 
@@ -77,7 +77,10 @@ package roir_tb_pkg;
   localparam int REG_ACK_LIMIT       = 12;  // register cycles from request to acknowledge
   localparam int REG_RELEASE_LIMIT   = 8;   // register cycles from request fall to acknowledge fall
   localparam int RESET_MINIMUM       = 4;   // cycles of its clock for either reset
-  localparam int LATENCY_LIMIT       = 7;   // accept to first payload word
+  localparam int LATENCY_LIMIT       = 7;   // accept to first payload word presented
+  localparam int COUNT_SLACK         = 4;   // cycles from an event to its counter
+  localparam int INDEX_SLACK         = 2;   // cycles from a waiting header's indexing to ing_ready
+  localparam int RELEASE_SLACK       = 8;   // cycles from a claim's last word on its lane to ing_ready
   localparam int NEVER               = 32'h3FFF_FFFF;
 
   // --------------------------------------------------------------------------
