@@ -47,18 +47,20 @@ $(TB_VERILATOR): $(TB_SOURCES)
 # ----------------------------------------------------------------------------
 .PHONY: sim sim-verilator sim-poppy
 
-# Every run in Verilator, each with its log and time; RUNS selects some
+# Every run in Verilator, each with its log and time, then the total that the bench check
+# holds to 40 s; RUNS selects some
 RUNS ?= $(TB_RUNS)
 sim-verilator: $(TB_VERILATOR)
-	@failed=0; for run in $(RUNS); do \
+	@failed=0; total=0; for run in $(RUNS); do \
 	    log=$(TB_BUILD)/$$(echo $$run | tr ',=' '__').log; \
 	    start=$$(date +%s.%N); \
 	    $(TB_VERILATOR) $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    total=$$(echo "$$total + $$seconds" | bc); \
 	    if grep -v '^- ' $$log | grep -v '^ *$$' | tail -1 | grep -qx 'BENCH PASS'; then verdict=pass; \
 	    else verdict=FAIL; failed=1; fi; \
 	    printf '%-22s %-5s %6.2f s  %s\n' "$$run" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
-	done; exit $$failed
+	done; printf '%-22s %-5s %6.2f s\n' total "" $$total; exit $$failed
 
 # One run in Poppy: make sim-poppy RUN=test=match
 RUN ?= test=latency
