@@ -64,8 +64,9 @@ reset, so no port accepts or offers a transfer during its reset.
 
 Each channel is a 32-bit valid/ready stream. A sender holds ``ing_valid`` and ``ing_data`` stable
 until the transfer. The router drops ``ing_ready`` in the cycle after each transfer, so a channel
-moves at most one word every other cycle. ``ing_ready`` may also be low while the channel waits for
-ring or index space (section 5.4) and during core reset. Every channel transfers whenever its sender
+moves at most one word every other cycle. ``ing_ready`` may also be low while the channel makes
+ring or index space for a header (section 5.4), and during core reset. Making space takes up to 4
+cycles plus one cycle for each entry evicted, and lasts longer only while a claim holds the space. Every channel transfers whenever its sender
 is ready and space is free, whatever the other channels and the lanes are doing.
 
 3.2 Fragment format
