@@ -138,24 +138,36 @@ module gather_engine #(
   // Credits and issue positions
   // ==========================================================================
 
-  logic [2:0] in_flight;
-  logic [2:0] in_flight_next;
-  logic       local_ok;
-  logic       two_free;
-  logic       read_with_local_ok;
-  logic [1:0] local_position;
+  logic [2:0]      in_flight;
+  logic [1:0]      credit_step;
+  logic [3:0][2:0] credit_after;
+  logic [3:0]      local_ok_after;
+  logic [3:0]      two_free_after;
+  logic            local_ok;
+  logic            two_free;
+  logic            read_with_local_ok;
+  logic [1:0]      local_position;
 
-  // Words in the pipeline, the FIFO and the lane register are counted as
-  // they are issued and sent, and the credit flags are registered.
+  // Words in the pipeline, the FIFO and the lane register are counted as they are issued and
+  // sent, and the credit flags are registered. The count and flags are worked out ahead for
+  // each step, since the read grant, the lane handshake and the assignment all settle late.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      credit_after[k]   = in_flight + 3'(k) - 3'd1;
+      local_ok_after[k] = credit_after[k] <= 3'(CAPACITY - 1);
+      two_free_after[k] = credit_after[k] <= 3'(CAPACITY - 2);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
       local_ok  <= 1'b1;
       two_free  <= 1'b1;
     end else begin
-      in_flight <= in_flight_next;
-      local_ok  <= in_flight_next <= 3'(CAPACITY - 1);
-      two_free  <= in_flight_next <= 3'(CAPACITY - 2);
+      in_flight <= credit_after[credit_step];
+      local_ok  <= local_ok_after[credit_step];
+      two_free  <= two_free_after[credit_step];
     end
   end
 
@@ -304,8 +316,8 @@ module gather_engine #(
 
   assign read_granted = request && request_read && grant;
 
-  assign in_flight_next = in_flight + 3'(local_issue) + 3'(read_granted)
-                          - 3'(lane_tvalid && lane_tready);
+  // words issued this cycle, plus one less the word sent
+  assign credit_step = 2'(local_issue) + 2'(read_granted) + 2'(!(lane_tvalid && lane_tready));
   assign request_seq  = current_seq;
 
   assign engine_free = !pending_valid
@@ -333,6 +345,16 @@ module gather_engine #(
       end
     end
   end
+
+  logic [7:0] address_held;
+  logic [7:0] address_granted;
+  logic [7:0] remaining_held;
+  logic [7:0] remaining_granted;
+
+  assign address_held      = pay_load ? info_start  : pay_address;
+  assign remaining_held    = pay_load ? info_length : pay_remaining;
+  assign address_granted   = address_held + 1'b1;
+  assign remaining_granted = remaining_held - 1'b1;
 
   logic switch_event;
   logic load_current;
@@ -433,24 +455,13 @@ module gather_engine #(
       info_length   <= result_length;
     end
 
-    // fragment reads
-    if (pay_load) begin
+    // fragment reads, with the grant choosing last between the advanced and held values
+    if (channel_start) begin
       pay_channel <= next_channel;
       pay_slot    <= info_slot;
-      if (read_granted) begin
-        pay_address   <= info_start + 1'b1;
-        pay_remaining <= info_length - 1'b1;
-      end else begin
-        pay_address   <= info_start;
-        pay_remaining <= info_length;
-      end
-    end else if (channel_start) begin
-      pay_channel <= next_channel;
-      pay_slot    <= info_slot;
-    end else if (read_granted) begin
-      pay_address   <= pay_address + 1'b1;
-      pay_remaining <= pay_remaining - 1'b1;
     end
+    pay_address   <= read_granted ? address_granted : address_held;
+    pay_remaining <= read_granted ? remaining_granted : remaining_held;
   end
 
   // fetch of the next channel's state

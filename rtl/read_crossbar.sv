@@ -82,10 +82,7 @@ module read_crossbar #(
       bank_select <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        bank_select[e] <= '0;
-        if (grant[e] && request_read[e]) begin
-          bank_select[e][request_bank[e]] <= 1'b1;
-        end
+        bank_select[e] <= (12'(1) << request_bank[e]) & {12{grant[e] && request_read[e]}};
       end
     end
   end
