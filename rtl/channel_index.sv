@@ -216,8 +216,16 @@ module channel_index #(
   // ==========================================================================
 
   logic [SLOT_BITS-1:0] tail_after;
+  logic [8:0]           words_taken;
+  logic [8:0]           words_freed;
+  logic [8:0]           words_swapped;
 
   assign tail_after = alloc_grant ? tail_next : tail;
+
+  // free words after a grant, an advance of the head or both, chosen once those settle
+  assign words_taken   = free_words - {1'b0, alloc_length};
+  assign words_freed   = free_words + {1'b0, head_length};
+  assign words_swapped = words_taken + {1'b0, head_length};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,9 +252,11 @@ module channel_index #(
 
       occupancy <= occupancy + (SLOT_BITS + 1)'(alloc_grant) - (SLOT_BITS + 1)'(head_advance);
 
-      free_words <= free_words
-                    - (alloc_grant ? {1'b0, alloc_length} : 9'd0)
-                    + (head_advance ? {1'b0, head_length} : 9'd0);
+      if (alloc_grant) begin
+        free_words <= head_advance ? words_swapped : words_taken;
+      end else if (head_advance) begin
+        free_words <= words_freed;
+      end
 
       if (alloc_grant) begin
         write_pointer <= write_pointer + alloc_length;
@@ -293,7 +303,7 @@ module channel_index #(
     logic                  clear;
     logic                  claim_add;
     logic                  claim_release;
-    logic [CLAIM_BITS-1:0] claim_base;
+    logic [CLAIM_BITS-1:0] claim_held;
     logic                  entry_clk;
     logic [11:0]           bcid;
     logic [7:0]            start;
@@ -304,8 +314,9 @@ module channel_index #(
     assign claim_add     = new_slot == SLOT_BITS'(i);
     assign claim_release = release_valid && (release_slot == SLOT_BITS'(i));
 
-    // The accept's pick settles last, so the other claim changes are summed ahead of it.
-    assign claim_base    = entry_claims[i] + (claim_add ? claim_count : '0) - CLAIM_BITS'(claim_release);
+    // The accept's pick and the engines' release settle last, so the header check's claims are
+    // added ahead of them.
+    assign claim_held    = entry_claims[i] + (claim_add ? claim_count : '0);
 
     // state
     always_ff @(posedge clk or negedge rst_n) begin
@@ -327,7 +338,13 @@ module channel_index #(
         if (last_stored && open_valid && (open_slot == SLOT_BITS'(i))) begin
           entry_complete[i] <= 1'b1;
         end
-        entry_claims[i] <= pick[i] ? claim_base + 1'b1 : claim_base;
+        if (pick[i] && !claim_release) begin
+          entry_claims[i] <= claim_held + 1'b1;
+        end else if (!pick[i] && claim_release) begin
+          entry_claims[i] <= claim_held - 1'b1;
+        end else begin
+          entry_claims[i] <= claim_held;
+        end
         if (tick && (entry_age[i] != 2'd3)) begin
           entry_age[i] <= entry_age[i] + 1'b1;
         end
