@@ -33,11 +33,10 @@ module channel_index #(
 
   // new entry for the header check
   output logic                  new_valid,
-  output logic [11:0]           new_bcid,
   output logic [SLOT_BITS-1:0]  new_slot,
   output logic [7:0]            new_start,
   output logic [7:0]            new_length,
-  input  logic [CLAIM_BITS-1:0] claim_count,
+  input  logic [TRIGGER_ENTRIES-1:0] header_claims,
 
   // claim release after a read
   input  logic                  release_valid,
@@ -284,13 +283,22 @@ module channel_index #(
   // new entry, held for the header check and its claims
   always_ff @(posedge clk) begin
     if (alloc_grant) begin
-      new_bcid   <= alloc_bcid;
       new_slot   <= tail;
       new_start  <= write_pointer;
       new_length <= alloc_length;
     end
     if (alloc_grant && (alloc_length != 8'd0)) begin
       open_slot <= tail;
+    end
+  end
+
+  // claims of the newest entry by the table
+  logic [CLAIM_BITS-1:0] claim_count;
+
+  always_comb begin
+    claim_count = '0;
+    for (int e = 0; e < TRIGGER_ENTRIES; e++) begin
+      claim_count = claim_count + CLAIM_BITS'(header_claims[e]);
     end
   end
 

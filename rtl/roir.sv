@@ -49,7 +49,6 @@ module roir #(
 );
 
   localparam int SLOT_BITS  = $clog2(INDEX_DEPTH);
-  localparam int CLAIM_BITS = $clog2(TRIGGER_ENTRIES + 1);
   localparam int ENTRY_BITS = $clog2(TRIGGER_ENTRIES);
   localparam int SEQ_BITS   = ENTRY_BITS + 1;
 
@@ -118,11 +117,10 @@ module roir #(
   logic [23:0][7:0]             hit_length;
   logic [23:0]                  hit_complete;
   logic [23:0]                  new_valid;
-  logic [23:0][11:0]            new_bcid;
   logic [23:0][SLOT_BITS-1:0]   new_slot;
   logic [23:0][7:0]             new_start;
   logic [23:0][7:0]             new_length;
-  logic [23:0][CLAIM_BITS-1:0]  claim_count;
+  logic [23:0][TRIGGER_ENTRIES-1:0] header_claims;
   logic [23:0]                  open_valid;
   logic [23:0][SLOT_BITS-1:0]   open_slot;
   logic [23:0]                  evict_pulse;
@@ -259,11 +257,10 @@ module roir #(
       .alloc_start   (alloc_start[c]),
       .last_stored   (last_stored[c]),
       .new_valid     (new_valid[c]),
-      .new_bcid      (new_bcid[c]),
       .new_slot      (new_slot[c]),
       .new_start     (new_start[c]),
       .new_length    (new_length[c]),
-      .claim_count   (claim_count[c]),
+      .header_claims (header_claims[c]),
       .release_valid (release_valid[c]),
       .release_slot  (release_slot[c]),
       .open_valid    (open_valid[c]),
@@ -325,12 +322,12 @@ module roir #(
     .hit_start            (hit_start),
     .hit_length           (hit_length),
     .hit_complete         (hit_complete),
+    .alloc_bcid           (alloc_bcid),
     .new_valid            (new_valid),
-    .new_bcid             (new_bcid),
     .new_slot             (new_slot),
     .new_start            (new_start),
     .new_length           (new_length),
-    .claim_count          (claim_count),
+    .header_claims        (header_claims),
     .open_valid           (open_valid),
     .open_slot            (open_slot),
     .engine_free          (engine_free),

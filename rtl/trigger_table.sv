@@ -6,7 +6,6 @@ module trigger_table #(
   parameter int INDEX_DEPTH     = 16,
   parameter int TRIGGER_ENTRIES = 8,
   parameter int SLOT_BITS       = $clog2(INDEX_DEPTH),
-  parameter int CLAIM_BITS      = $clog2(TRIGGER_ENTRIES + 1),
   parameter int ENTRY_BITS      = $clog2(TRIGGER_ENTRIES),
   parameter int SEQ_BITS        = ENTRY_BITS + 1
 ) (
@@ -31,13 +30,13 @@ module trigger_table #(
   input  logic [23:0][7:0]                hit_length,
   input  logic [23:0]                     hit_complete,
 
-  // new index entries for the header check
+  // headers being indexed, and the new index entries, for the header check
+  input  logic [23:0][11:0]               alloc_bcid,
   input  logic [23:0]                     new_valid,
-  input  logic [23:0][11:0]               new_bcid,
   input  logic [23:0][SLOT_BITS-1:0]      new_slot,
   input  logic [23:0][7:0]                new_start,
   input  logic [23:0][7:0]                new_length,
-  output logic [23:0][CLAIM_BITS-1:0]     claim_count,
+  output logic [23:0][TRIGGER_ENTRIES-1:0] header_claims,
 
   // entries still being written
   input  logic [23:0]                     open_valid,
@@ -105,8 +104,7 @@ module trigger_table #(
   // accept pipeline
   logic                  compare_stage_valid;
   logic [ENTRY_BITS-1:0] compare_stage_entry;
-  logic                  hit_stage_valid;
-  logic [ENTRY_BITS-1:0] hit_stage_entry;
+  logic [ENTRIES-1:0]    hit_write;
   logic [SEQ_BITS-1:0]   next_seq;
 
   // ==========================================================================
@@ -157,41 +155,43 @@ module trigger_table #(
   // A header is claimed for entries already compared and for the accept in
   // its hit stage, whose compare ran before the header's entry was written.
   // The accept still in its compare stage sees that entry itself.
-  logic [ENTRIES-1:0]        hit_write;
   logic [ENTRIES-1:0][23:0]  claim;
+  logic [ENTRIES-1:0][23:0]  header_equal;
+
+  // Each header's BCID is compared with the entries as the header is indexed, one cycle ahead of
+  // its check, with the accept that takes an entry at that edge in place of the entry's old one.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int c = 0; c < 24; c++) begin
+        header_equal[e][c] <= (alloc_write[e] ? accept_bcid : entry_bcid[e]) == alloc_bcid[c];
+      end
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      hit_write[e] = hit_stage_valid && (hit_stage_entry == ENTRY_BITS'(e));
       for (int c = 0; c < 24; c++) begin
         claim[e][c] = new_valid[c] && entry_valid[e] && entry_region[e][c]
                       && entry_running[e]
-                      && (entry_bcid[e] == new_bcid[c])
+                      && header_equal[e][c]
                       && (entry_compared[e] ? !entry_found[e][c] : (hit_write[e] && !hit[c]));
       end
     end
   end
 
-  // claims to each channel's newest entry
+  // Claims to each channel's newest entry, one bit for each table entry. The index counts them,
+  // so that the sum is not added to the path across the die.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      claim_count <= '0;
+      header_claims <= '0;
     end else begin
       for (int c = 0; c < 24; c++) begin
-        claim_count[c] <= claim_count_sum(claim, 5'(c));
+        for (int e = 0; e < ENTRIES; e++) begin
+          header_claims[c][e] <= claim[e][c];
+        end
       end
     end
   end
-
-  function automatic logic [CLAIM_BITS-1:0] claim_count_sum(
-    input logic [ENTRIES-1:0][23:0] claims,
-    input logic [4:0]               channel
-  );
-    claim_count_sum = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      claim_count_sum = claim_count_sum + CLAIM_BITS'(claims[e][channel]);
-    end
-  endfunction
 
   // ==========================================================================
   // Timers and closing
@@ -328,11 +328,13 @@ module trigger_table #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_stage_valid <= 1'b0;
-      hit_stage_valid     <= 1'b0;
+      hit_write           <= '0;
       next_seq            <= '0;
     end else begin
       compare_stage_valid <= accept_valid;
-      hit_stage_valid     <= compare_stage_valid;
+      for (int e = 0; e < ENTRIES; e++) begin
+        hit_write[e] <= compare_stage_valid && (compare_stage_entry == ENTRY_BITS'(e));
+      end
       if (accept_valid) begin
         next_seq <= next_seq + 1'b1;
       end
@@ -341,7 +343,6 @@ module trigger_table #(
 
   always_ff @(posedge clk) begin
     compare_stage_entry <= alloc_entry;
-    hit_stage_entry     <= compare_stage_entry;
   end
 
   // ==========================================================================
