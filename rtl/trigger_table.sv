@@ -559,22 +559,33 @@ module trigger_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (assign_any) begin
-      fetch_engine        <= assign_engine;
-      fetch_stage_entry   <= oldest;
-      fetch_stage_channel <= oldest_first_channel;
-    end else begin
-      fetch_engine        <= fetch_pick;
-      fetch_stage_entry   <= fetch_entry[fetch_pick];
-      fetch_stage_channel <= fetch_channel[fetch_pick];
-    end
-  end
-
   // The claimed entry is selected in two steps, within each group of four channels at the end of
   // the fetch stage and between the groups on the way to the engine, so that neither cycle
-  // spans the whole table. The entry's completion comes from the channel's open slot.
+  // spans the whole table. Each group takes the entry and channel from one-hot copies of its
+  // own. The entry's completion comes from the channel's open slot.
   localparam int GROUPS = 6;
+
+  logic [ENTRY_BITS-1:0]            next_fetch_entry;
+  logic [4:0]                       next_fetch_channel;
+  logic [GROUPS-1:0][ENTRIES-1:0]   group_entry_pick;
+  logic [GROUPS-1:0][3:0]           group_channel_pick;
+
+  assign next_fetch_entry   = assign_any ? oldest : fetch_entry[fetch_pick];
+  assign next_fetch_channel = assign_any ? oldest_first_channel : fetch_channel[fetch_pick];
+
+  always_ff @(posedge clk) begin
+    fetch_engine        <= assign_any ? assign_engine : fetch_pick;
+    fetch_stage_entry   <= next_fetch_entry;
+    fetch_stage_channel <= next_fetch_channel;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        group_entry_pick[g][e] <= next_fetch_entry == ENTRY_BITS'(e);
+      end
+      for (int k = 0; k < 4; k++) begin
+        group_channel_pick[g][k] <= next_fetch_channel == 5'(4 * g + k);
+      end
+    end
+  end
 
   logic [GROUPS-1:0]                selected_found;
   logic [GROUPS-1:0]                selected_timeout;
@@ -590,24 +601,33 @@ module trigger_table #(
   logic [GROUPS-1:0][7:0]           group_start;
   logic [GROUPS-1:0][7:0]           group_length;
 
+  logic [GROUPS-1:0]                selected_open_valid;
+  logic [GROUPS-1:0][SLOT_BITS-1:0] selected_open_slot;
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      selected_found[g]   = 1'b0;
-      selected_timeout[g] = 1'b0;
-      selected_open[g]    = 1'b0;
-      selected_slot[g]    = '0;
-      selected_start[g]   = '0;
-      selected_length[g]  = '0;
-      for (int c = 4 * g; c < 4 * g + 4; c++) begin
-        if (fetch_stage_channel == 5'(c)) begin
-          selected_found[g]   = entry_found[fetch_stage_entry][c];
-          selected_timeout[g] = entry_timeout[fetch_stage_entry][c];
-          selected_open[g]    = open_valid[c] && (open_slot[c] == entry_slot[fetch_stage_entry][c]);
-          selected_slot[g]    = entry_slot[fetch_stage_entry][c];
-          selected_start[g]   = entry_start[fetch_stage_entry][c];
-          selected_length[g]  = entry_length[fetch_stage_entry][c];
+      selected_found[g]      = 1'b0;
+      selected_timeout[g]    = 1'b0;
+      selected_slot[g]       = '0;
+      selected_start[g]      = '0;
+      selected_length[g]     = '0;
+      selected_open_valid[g] = 1'b0;
+      selected_open_slot[g]  = '0;
+      for (int k = 0; k < 4; k++) begin
+        selected_open_valid[g] = selected_open_valid[g] | (open_valid[4 * g + k] & group_channel_pick[g][k]);
+        selected_open_slot[g]  = selected_open_slot[g]
+                                 | (open_slot[4 * g + k] & {SLOT_BITS{group_channel_pick[g][k]}});
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (group_entry_pick[g][e] && group_channel_pick[g][k]) begin
+            selected_found[g]   = selected_found[g]   | entry_found[e][4 * g + k];
+            selected_timeout[g] = selected_timeout[g] | entry_timeout[e][4 * g + k];
+            selected_slot[g]    = selected_slot[g]    | entry_slot[e][4 * g + k];
+            selected_start[g]   = selected_start[g]   | entry_start[e][4 * g + k];
+            selected_length[g]  = selected_length[g]  | entry_length[e][4 * g + k];
+          end
         end
       end
+      selected_open[g] = selected_open_valid[g] && (selected_open_slot[g] == selected_slot[g]);
     end
   end
 
