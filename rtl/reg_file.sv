@@ -125,11 +125,24 @@ module reg_file #(
   logic [2:0] event_sum;
   logic [2:0] timeout_sum;
 
-  // Channel events come from across the die, so they are registered as they arrive and summed
-  // after the edge.
-  logic [23:0] header_seen;
-  logic [23:0] drop_seen;
-  logic [23:0] evict_seen;
+  // Channel events come from across the die, so they are registered as they arrive, the drops and
+  // evictions already summed by groups of six channels, and added up after the edge.
+  logic [23:0]     header_seen;
+  logic [3:0][2:0] drop_seen;
+  logic [3:0][2:0] evict_seen;
+  logic [3:0][2:0] drop_group;
+  logic [3:0][2:0] evict_group;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      drop_group[g]  = '0;
+      evict_group[g] = '0;
+      for (int c = 6 * g; c < 6 * g + 6; c++) begin
+        drop_group[g]  = drop_group[g] + 3'(drop_pulse[c]);
+        evict_group[g] = evict_group[g] + 3'(evict_pulse[c]);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,8 +151,8 @@ module reg_file #(
       evict_seen  <= '0;
     end else begin
       header_seen <= header_pulse;
-      drop_seen   <= drop_pulse;
-      evict_seen  <= evict_pulse;
+      drop_seen   <= drop_group;
+      evict_seen  <= evict_group;
     end
   end
 
@@ -148,9 +161,9 @@ module reg_file #(
     drop_sum    = '0;
     event_sum   = '0;
     timeout_sum = '0;
-    for (int c = 0; c < 24; c++) begin
-      evict_sum = evict_sum + 5'(evict_seen[c]);
-      drop_sum  = drop_sum + 5'(drop_seen[c]);
+    for (int g = 0; g < 4; g++) begin
+      evict_sum = evict_sum + 5'(evict_seen[g]);
+      drop_sum  = drop_sum + 5'(drop_seen[g]);
     end
     for (int n = 0; n < 4; n++) begin
       event_sum   = event_sum + 3'(event_done[n]);
