@@ -44,6 +44,9 @@ module reg_file #(
 
   logic        request_seen;
   logic        access;
+  logic        reading;
+  logic        read_we;
+  logic [7:0]  read_address;
   logic        write;
   logic        clear;
   logic [15:0] age_period;
@@ -56,7 +59,9 @@ module reg_file #(
     .q     (request_seen)
   );
 
-  assign access = request_seen && !ack_level;
+  // An access is taken in one cycle and its read data made in the next from the address held in a
+  // core register, so that the read select does not start from the register clock's flops.
+  assign access = request_seen && !ack_level && !reading;
   assign write  = access && hold_we;
   assign clear  = write && (hold_addr == 8'h04) && hold_wdata[0];
 
@@ -71,7 +76,7 @@ module reg_file #(
       channel_enable <= 24'hFFFFFF;
       age_period     <= 16'h0800;
     end else begin
-      if (access) begin
+      if (reading) begin
         ack_level <= 1'b1;
       end else if (!request_seen) begin
         ack_level <= 1'b0;
@@ -248,7 +253,7 @@ module reg_file #(
     counter_read   = 1'b0;
     counter_index  = 5'd0;
     register_value = '0;
-    case (hold_addr)
+    case (read_address)
       8'h00:   register_value = BLOCK_ID;
       8'h01:   register_value = {16'h0000, timeout_value};
       8'h02:   register_value = {8'h00, channel_enable};
@@ -261,14 +266,14 @@ module reg_file #(
       8'h0C:   counter_index  = 5'(DROP);
       default: begin
         for (int c = 0; c < 24; c++) begin
-          if (hold_addr == 8'(8'h20 + c)) begin
+          if (read_address == 8'(8'h20 + c)) begin
             counter_read  = 1'b1;
             counter_index = 5'(c);
           end
         end
       end
     endcase
-    if ((hold_addr >= 8'h08) && (hold_addr <= 8'h0C)) begin
+    if ((read_address >= 8'h08) && (read_address <= 8'h0C)) begin
       counter_read = 1'b1;
     end
 
@@ -284,9 +289,24 @@ module reg_file #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+    end else begin
+      reading <= access;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (access) begin
-      if (hold_we) begin
+      read_we      <= hold_we;
+      read_address <= hold_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      if (read_we) begin
         read_data <= '0;
       end else if (counter_read) begin
         read_data <= {read_high + 24'(read_carry), read_low};
