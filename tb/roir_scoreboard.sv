@@ -123,6 +123,8 @@ module roir_scoreboard
   int          fragment_position [CHANNELS];
   bit          header_waiting    [CHANNELS];
   int          waiting_entry     [CHANNELS];
+  int          space_header      [CHANNELS];
+  int          space_victims     [CHANNELS];
   int          last_transfer     [CHANNELS];
   bit          ready_seen        [CHANNELS];
 
@@ -487,6 +489,8 @@ module roir_scoreboard
       fragment_position[channel] = 0;
       header_waiting[channel]    = 1'b0;
       waiting_entry[channel]     = -1;
+      space_header[channel]      = -100;
+      space_victims[channel]     = 0;
       last_transfer[channel]     = -100;
       ready_seen[channel]        = 1'b0;
     end
@@ -557,12 +561,12 @@ module roir_scoreboard
       channel_uncertain[channel] = 1'b1;
   endfunction
 
-  // Oldest entries leave for the index entry and ring words of a new header. The header waits
-  // for its space when a victim may be claimed. A victim whose words the new fragment needs is
-  // taken as a victim of ring space, even when it also gives up the index place.
-  function automatic bit make_room(input int channel, input int length, input int entry);
+  // Oldest entries leave for the index entry and ring words of a new header, which waits for its
+  // space when a victim may be claimed. A victim whose words the new fragment needs is taken as a
+  // victim of ring space, even when it also gives up the index place.
+  function automatic int make_room(input int channel, input int length, input int entry,
+                                   output bit wait_possible);
     int victims;
-    bit wait_possible;
     victims       = 0;
     wait_possible = 1'b0;
     while (index_list[channel].size() > 0) begin
@@ -588,7 +592,7 @@ module roir_scoreboard
       for (int position = 0; position < present_list[channel].size(); position++)
         entry_gone_lo[present_list[channel][position]] =
           min2(entry_gone_lo[present_list[channel][position]], cycle - 2);
-    return wait_possible;
+    return victims;
   endfunction
 
   // Victims whose evictor has just been indexed or completed
@@ -625,11 +629,18 @@ module roir_scoreboard
     end
   endfunction
 
-  // Victims of a header that waits for a claim stay until it is indexed
+  // A channel makes space for its last header in a few cycles for each entry evicted, and for
+  // longer only while a claim holds a victim
   function automatic bit stall_allowed(input int channel);
     int entry;
     int released;
+    int making;
     if (channel_uncertain[channel])
+      return 1'b1;
+    if (space_victims[channel] == 0)
+      return 1'b0;
+    making = SPACE_CYCLES + space_victims[channel];
+    if (cycle <= space_header[channel] + making)
       return 1'b1;
     if (!header_waiting[channel])
       return 1'b0;
@@ -644,7 +655,7 @@ module roir_scoreboard
         return 1'b1;
       released = max2(released, entry_release[victim]);
     end
-    return released >= 0 && cycle <= released + RELEASE_SLACK;
+    return released >= 0 && cycle <= released + making;
   endfunction
 
   function automatic void add_candidate(input int key, input int entry, input int kind);
@@ -709,6 +720,7 @@ module roir_scoreboard
     channel_headers[channel]++;
     add_count(COUNT_FRAGMENT + channel, cycle, cycle, -1, 1'b1);
     fragment_position[channel] = 0;
+    space_header[channel]      = cycle;
     enable_bits(cycle - 1, cycle + 1);
 
     if (!enable_maybe[channel]) begin
@@ -746,7 +758,7 @@ module roir_scoreboard
         add_count(COUNT_DROP, cycle, cycle, -1, 1'b0);
       end
 
-      entry_waited[entry] = make_room(channel, length, entry);
+      space_victims[channel] = make_room(channel, length, entry, entry_waited[entry]);
       if (entry_waited[entry]) begin
         entry_index_hi[entry]   = NEVER;
         header_waiting[channel] = 1'b1;
@@ -1541,7 +1553,7 @@ module roir_scoreboard
       if (ing_valid[channel] && !ing_ready[channel] && ready_seen[channel]
           && last_transfer[channel] != cycle - 1) begin
         if (!stall_allowed(channel))
-          fail($sformatf("channel %0d: ing_ready low while no claim holds the space of its last header",
+          fail($sformatf("channel %0d: ing_ready low while no space is being made for its last header",
                          channel));
         else if (header_waiting[channel])
           entry_index_lo[waiting_entry[channel]] = max2(entry_index_lo[waiting_entry[channel]],
@@ -1559,6 +1571,7 @@ module roir_scoreboard
         continue;
       last_transfer[channel] = cycle;
       channel_words[channel]++;
+      space_victims[channel] = 0;
       if (header_waiting[channel])
         index_known(channel);
       if (in_fragment[channel])

@@ -80,7 +80,7 @@ package roir_tb_pkg;
   localparam int LATENCY_LIMIT       = 7;   // accept to first payload word presented
   localparam int COUNT_SLACK         = 4;   // cycles from an event to its counter
   localparam int INDEX_SLACK         = 2;   // cycles from a waiting header's indexing to ing_ready
-  localparam int RELEASE_SLACK       = 8;   // cycles from a claim's last word on its lane to ing_ready
+  localparam int SPACE_CYCLES        = 4;   // cycles to make space for a header, and one for each entry evicted
   localparam int NEVER               = 32'h3FFF_FFFF;
 
   // --------------------------------------------------------------------------
