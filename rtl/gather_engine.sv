@@ -61,8 +61,7 @@ module gather_engine #(
 
   // events
   output logic                  event_done,
-  output logic [ENTRY_BITS-1:0] event_done_entry,
-  output logic                  timeout_pulse
+  output logic [ENTRY_BITS-1:0] event_done_entry
 );
 
   typedef enum logic [2:0] {
@@ -323,7 +322,6 @@ module gather_engine #(
   assign engine_free = !pending_valid
                        && ((state == IDLE) || (state == TRAIL1) || (state == TRAIL2));
 
-  assign timeout_pulse = channel_start && info_timeout;
 
   // ==========================================================================
   // Event and channel registers

@@ -36,6 +36,7 @@ module ingest_channel (
   logic [7:0]  payload_address;
   logic        fragment_enabled;
   logic        waiting;
+  logic        arrived;
 
   logic transfer;
   logic is_header;
@@ -64,7 +65,8 @@ module ingest_channel (
   assign word_address = payload_address;
   assign word_last    = payload_left == 8'd1;
 
-  assign header_pulse = consume && is_header;
+  // A header counts in the cycle after its transfer, also while it waits for space
+  assign header_pulse = arrived && is_header;
   assign drop_pulse   = consume && (is_header ? !header_enabled : !fragment_enabled);
 
   // input register
@@ -77,11 +79,13 @@ module ingest_channel (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid     <= 1'b0;
+      arrived      <= 1'b0;
       ing_ready    <= 1'b0;
       payload_left <= 8'd0;
       waiting      <= 1'b0;
     end else begin
       in_valid  <= in_valid_next;
+      arrived   <= transfer;
       ing_ready <= !in_valid_next;
       waiting   <= alloc_request && !alloc_grant;
 

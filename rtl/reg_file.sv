@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module reg_file #(
-  parameter int USED_BITS = 4
+  parameter int USED_BITS       = 4,
+  parameter int TRIGGER_ENTRIES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,7 +28,7 @@ module reg_file #(
   input  logic [USED_BITS-1:0] entries_used,
   input  logic        accept_pulse,
   input  logic [3:0]  event_done,
-  input  logic [3:0]  timeout_pulse,
+  input  logic [TRIGGER_ENTRIES-1:0][4:0] closed_number,
   input  logic [23:0] evict_pulse,
   input  logic [23:0] drop_pulse,
   input  logic [23:0] header_pulse
@@ -128,7 +129,7 @@ module reg_file #(
   logic [4:0] evict_sum;
   logic [4:0] drop_sum;
   logic [2:0] event_sum;
-  logic [2:0] timeout_sum;
+  logic [7:0] timeout_sum;
 
   // Channel events come from across the die, so they are registered as they arrive, the drops and
   // evictions already summed by groups of six channels, and added up after the edge.
@@ -172,31 +173,34 @@ module reg_file #(
     end
     for (int n = 0; n < 4; n++) begin
       event_sum   = event_sum + 3'(event_done[n]);
-      timeout_sum = timeout_sum + 3'(timeout_pulse[n]);
+    end
+    for (int e = 0; e < TRIGGER_ENTRIES; e++) begin
+      timeout_sum = timeout_sum + 8'(closed_number[e]);
     end
   end
 
   // Each event count is registered before it is added.
-  logic [COUNTERS-1:0][4:0]  increment;
+  logic [COUNTERS-1:0][7:0]  increment;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       increment <= '0;
     end else begin
       for (int c = 0; c < 24; c++) begin
-        increment[c] <= 5'(header_seen[c]);
+        increment[c] <= 8'(header_seen[c]);
       end
-      increment[ACCEPT]   <= 5'(accept_pulse);
-      increment[EVENT]    <= 5'(event_sum);
-      increment[TIMEOUTS] <= 5'(timeout_sum);
-      increment[EVICT]    <= evict_sum;
-      increment[DROP]     <= drop_sum;
+      increment[ACCEPT]   <= 8'(accept_pulse);
+      increment[EVENT]    <= 8'(event_sum);
+      increment[TIMEOUTS] <= timeout_sum;
+      increment[EVICT]    <= 8'(evict_sum);
+      increment[DROP]     <= 8'(drop_sum);
     end
   end
 
   // Each counter adds into its low byte, and a carry out of it reaches the
-  // upper bits one edge later. An increment is at most 24, so no second
-  // carry can arrive before the first is taken, and reads add it back in.
+  // upper bits one edge later. An increment is below 256 (at most eight
+  // expiries of 24 channels), so the low byte carries at most once an edge,
+  // and reads add a pending carry back in.
   logic [COUNTERS-1:0][23:0] counter_high;
   logic [COUNTERS-1:0]       counter_carry;
   logic [COUNTERS-1:0][7:0]  counter_low;
@@ -208,11 +212,11 @@ module reg_file #(
     logic        carry;
     logic [8:0]  low_sum;
 
-    assign low_sum = {1'b0, low} + 9'(increment[k]);
+    assign low_sum = {1'b0, low} + {1'b0, increment[k]};
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (clear || carry || (increment[k] != 5'd0)),
+      .enable    (clear || carry || (increment[k] != 8'd0)),
       .scan_en   (scan_en),
       .gated_clk (counter_clk)
     );

@@ -176,7 +176,7 @@ module roir #(
   logic [3:0][31:0]            engine_data;
   logic [3:0]                  event_done;
   logic [3:0][ENTRY_BITS-1:0]  event_done_entry;
-  logic [3:0]                  timeout_pulse;
+  logic [TRIGGER_ENTRIES-1:0][4:0] closed_number;
 
   // register access
   logic        request_level;
@@ -359,7 +359,8 @@ module roir #(
     .result_start         (result_start),
     .result_length        (result_length),
     .event_done           (event_done),
-    .event_done_entry     (event_done_entry)
+    .event_done_entry     (event_done_entry),
+    .closed_number        (closed_number)
   );
 
   // ==========================================================================
@@ -439,8 +440,7 @@ module roir #(
       .lane_tlast           (lane_tlast[n]),
       .lane_tdata           (lane_tdata[32*n +: 32]),
       .event_done           (event_done[n]),
-      .event_done_entry     (event_done_entry[n]),
-      .timeout_pulse        (timeout_pulse[n])
+      .event_done_entry     (event_done_entry[n])
     );
   end
 
@@ -466,7 +466,8 @@ module roir #(
   );
 
   reg_file #(
-    .USED_BITS (ENTRY_BITS + 1)
+    .USED_BITS       (ENTRY_BITS + 1),
+    .TRIGGER_ENTRIES (TRIGGER_ENTRIES)
   ) u_reg_file (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
@@ -484,7 +485,7 @@ module roir #(
     .entries_used   (entries_used),
     .accept_pulse   (accept_valid),
     .event_done     (event_done),
-    .timeout_pulse  (timeout_pulse),
+    .closed_number  (closed_number),
     .evict_pulse    (evict_pulse),
     .drop_pulse     (drop_pulse),
     .header_pulse   (header_pulse)

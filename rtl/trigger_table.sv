@@ -76,7 +76,10 @@ module trigger_table #(
 
   // events whose last word has left the lane
   input  logic [3:0]                      event_done,
-  input  logic [3:0][ENTRY_BITS-1:0]      event_done_entry
+  input  logic [3:0][ENTRY_BITS-1:0]      event_done_entry,
+
+  // channels closed by each entry's expiry
+  output logic [TRIGGER_ENTRIES-1:0][4:0] closed_number
 );
 
   localparam int ENTRIES = TRIGGER_ENTRIES;
@@ -89,6 +92,7 @@ module trigger_table #(
   logic [ENTRIES-1:0]         entry_running;
   logic [ENTRIES-1:0][23:0]   entry_found;
   logic [ENTRIES-1:0][23:0]   entry_timeout;
+  logic [ENTRIES-1:0][23:0]   entry_read;
 
   // accept fields, gated per entry
   logic [ENTRIES-1:0][SEQ_BITS-1:0]        entry_seq;
@@ -198,6 +202,11 @@ module trigger_table #(
   // ==========================================================================
 
   logic [ENTRIES-1:0]       close_now;
+  logic                     read_granted;
+
+  // A channel whose fetch found its fragment complete is read by its engine, and may then lose
+  // its index slot to a new header, so it is never taken for a missing one at the expiry.
+  assign read_granted = result_valid && result_found && result_complete && !result_timeout;
   logic [ENTRIES-1:0][23:0] closed_channels;
 
   always_comb begin
@@ -205,9 +214,32 @@ module trigger_table #(
       close_now[e] = entry_valid[e] && entry_compared[e] && !entry_closed[e]
                      && !entry_running[e];
       for (int c = 0; c < 24; c++) begin
-        closed_channels[e][c] = entry_region[e][c]
+        closed_channels[e][c] = entry_region[e][c] && !entry_read[e][c]
                                 && !(entry_found[e][c]
                                      && !(open_valid[c] && (open_slot[c] == entry_slot[e][c])));
+      end
+    end
+  end
+
+  // Channels closed at an expiry are counted at the closing edge, every entry on its own, since a
+  // TIMEOUT write can make two entries expire in one cycle.
+  logic [ENTRIES-1:0][4:0] closed_sum;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      closed_sum[e] = '0;
+      for (int c = 0; c < 24; c++) begin
+        closed_sum[e] = closed_sum[e] + 5'(closed_channels[e][c]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_number <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        closed_number[e] <= close_now[e] ? closed_sum[e] : 5'd0;
       end
     end
   end
@@ -251,6 +283,7 @@ module trigger_table #(
         entry_running[e] <= timeout_value != 16'd0;
         entry_found[e]   <= '0;
         entry_timeout[e] <= '0;
+        entry_read[e]    <= '0;
       end else begin
         if (entry_running[e]) begin
           entry_timer[e]   <= entry_timer[e] - 1'b1;
@@ -263,6 +296,11 @@ module trigger_table #(
         end
         if (close_now[e]) begin
           entry_timeout[e] <= closed_channels[e];
+        end
+        for (int c = 0; c < 24; c++) begin
+          if (read_granted && (result_entry == ENTRY_BITS'(e)) && (result_channel == 5'(c))) begin
+            entry_read[e][c] <= 1'b1;
+          end
         end
       end
     end
