@@ -41,7 +41,7 @@ The findings of the first review are listed below.
      - high
      - Two event contexts per engine, the next loaded at the last payload read (section 4.3).
      - |workload|, accept interval at most 65 over at least 40 accepts in steady state
-     - open
+     - passes at 502de80
    * - DR-02
      - A late fragment on channel 0 keeps one engine on bank 0 until the next engine arrives.
        Round-robin grants then halve both engines on every bank they share, down to one accept
@@ -50,7 +50,7 @@ The findings of the first review are listed below.
      - Each bank grants the oldest event by accept order (section 4.3).
      - |bank_spread|, with one late fragment early in the run and with the region moving one
        bank between accepts, each reporting its accept interval
-     - open
+     - open: late fragment 64.79 cycles, moving region 100.51 (see section 4)
    * - DR-03
      - The table kept no claimed entry for each channel. The hit registers are overwritten by the
        next accept 65 cycles later, before the engine reaches the region's last channels, and a
@@ -59,7 +59,7 @@ The findings of the first review are listed below.
      - Each table entry keeps the claimed index entry of every found channel (section 3.2).
      - |late_read|, channels read more than one accept interval after their match, checked
        word by word
-     - open
+     - passes at 502de80
    * - DR-04
      - A header registered at edge 1 writes its entry at edge 2. The accept compares from edge 1
        to 2 against the old index, and the header check sees neither the table nor the accept,
@@ -68,7 +68,7 @@ The findings of the first review are listed below.
      - Rule R1 and the header-check edges (sections 3.4 and 4.2).
      - |offset_sweep|, the header at every offset from -4 to +4 cycles around the accept, each
        matched exactly once
-     - open
+     - passes at 502de80
    * - DR-05
      - Reads are granted three cycles ahead of the lane register, so a drop of ``lane_tready``
        leaves up to three words with nowhere to go.
@@ -76,7 +76,7 @@ The findings of the first review are listed below.
      - Rule R10, a 4-word output FIFO per engine with credits, bypassed when empty.
      - |backpressure|, random ``lane_tready`` patterns with long holds on every lane, checked
        word by word
-     - open
+     - passes at 502de80
    * - DR-06
      - With seven entries in use and none being freed, accepts at edges 0, 1 and 2 each see one
        free entry and are all taken. ``l1a_ready`` is also high during reset.
@@ -84,14 +84,14 @@ The findings of the first review are listed below.
      - Rules R7 and R9, allocation at the transfer edge and ready from a register.
      - |table_full|, the table filled by back-pressure with accepts on consecutive cycles, and
        ``l1a_ready`` and ``ing_ready`` checked low through each reset
-     - open
+     - passes at 502de80
    * - DR-07
      - A claimed fragment whose channel is disabled after its tenth word never completes, so its
        engine waits for ever. Enabling a channel in mid-fragment parses payload as a header.
      - high
      - Rule R8, an enable change takes effect at the channel's next header.
      - |enables|, enable and disable written at every word position of a fragment under traffic
-     - open
+     - passes at 502de80
    * - DR-08
      - A timer expiry and a header claim in the same cycle leave a channel both found and closed,
        and a channel disabled after its claim is skipped. Either claim is never read, becomes the
@@ -100,7 +100,7 @@ The findings of the first review are listed below.
      - Rule R4, expiry decided with the header check and winning over it, and rule R8, enables
        latched at the accept.
      - |expiry|, a header in each cycle around the expiry, and a disable after a claim
-     - open
+     - passes at 502de80
    * - DR-09
      - Two outstanding accepts with one BCID both take the newest entry. The first read frees it,
        and the writer reuses its words before the second engine reads them.
@@ -108,7 +108,7 @@ The findings of the first review are listed below.
      - Rule R3, a claim count in each entry.
      - |shared_bcid|, two and three accepts with one BCID, with fragments stored before and
        after them
-     - open
+     - passes at 502de80
    * - DR-10
      - An sdlclkp_1 driving the 28 to 31 flops of an index entry gives 1.0 to 1.3 ns of
        transition at the slow corner. That is legal at 1.5 ns but not at the second stepping's
@@ -132,7 +132,7 @@ The findings of the first review are listed below.
      - high
      - Write channels of 85 um, sized from net counts at 70% of the tracks (section 8.4).
      - |channel_congestion|, with no overflow
-     - open
+     - no overflow at global route (runs table, index depth 8)
    * - DR-13
      - Channels 2b and 2b+1 may each send a word on the same cycles, giving two writes to one RW
        port in one cycle.
@@ -140,14 +140,14 @@ The findings of the first review are listed below.
      - A holding word per channel in ``bank_writer``, with the port alternating (section 3.1).
      - |bank_pair|, both channels of a bank at full rate in phase, with no word lost and
        ``ing_ready`` high
-     - open
+     - passes at 502de80
    * - DR-14
      - A middle band of 100 um has about 118 met3 tracks for 128 read-data nets and 72 to 120
        address nets.
      - medium
      - Per-engine address buses with per-bank selects, and a middle band of 140 um (section 8.4).
      - |middle_congestion|
-     - open
+     - no overflow at global route (runs table, index depth 8)
 
 The first review also gave a lower bound of 3.2 to 3.9 ns on the clock insertion delay against
 the 4.0 ns limit, without a failing case. The specification answers it with a designed trunk and
@@ -177,7 +177,7 @@ specification (section 3.4).
      - At expiry every channel not found, or found but not complete, is closed and its claim
        released (rule R4).
      - |stalled_channel|
-     - open
+     - passes at 502de80
    * - DR-16
      - On a quiet channel an entry from an earlier turn of the 12-bit BCID is never evicted, and
        a new accept with the same BCID takes it.
@@ -185,7 +185,7 @@ specification (section 3.4).
      - Entries age, and one three ticks old is not matched (rule R11). A disabled channel, which
        makes no new entries, frees its complete entries without a claim (rule R8).
      - |lifetime|
-     - open
+     - passes at 502de80
    * - DR-17
      - A core reset arrives while a sender is in mid-fragment. The sender goes on with payload,
        the router takes the next word as a header, and with no start marker the stream stays out
@@ -194,7 +194,7 @@ specification (section 3.4).
      - Settled in the specification. Senders abandon their fragment on a core reset, which the
        chip shares with the front-end channel logic (rule R12).
      - |resets|
-     - open
+     - passes at 502de80
    * - DR-18
      - ``reg_rst_n`` alone, asserted during a write, clears the held address and data while the
        core is still taking them, so a core register can be written with part of a new value.
@@ -202,29 +202,39 @@ specification (section 3.4).
      - Address, write data and direction are held in flops without reset that load only at the
        start of an access (rule R13).
      - |resets|
-     - open
+     - passes at 502de80
    * - DR-19
      - An entry is freed when it is read. A second accept of the same BCID then finds nothing and
        times out on a fragment that was stored.
      - high
      - Entries stay stored after they are read and leave only by eviction (rules R2 and R3).
      - |shared_bcid|
-     - open
+     - passes at 502de80
+
+4 Open limits
+=============
+
+A region that moves by one bank from each accept to the next is not sustained at one accept every
+65 cycles. Each event reads its banks in channel order and each bank's read port serves one engine
+at a time, so an event must wait for the previous event to leave the bank that they share. A run of
+one-bank moves then spaces events 2 x 64 = 128 cycles apart, and the testbench measures 100.51
+cycles per accept over its mix of moves and wraps. The specification's throughput holds for a
+fixed region (65.00 cycles per accept) and with a late fragment (64.79).
 
 .. Test and run names, used by the tables above
 
 .. |workload|           replace:: ``+test=workload``
-.. |bank_spread|        replace:: ``+test=bank_spread``
-.. |late_read|          replace:: ``+test=late_read``
-.. |offset_sweep|       replace:: ``+test=offset_sweep``
-.. |backpressure|       replace:: ``+test=backpressure``
-.. |table_full|         replace:: ``+test=table_full``
-.. |enables|            replace:: ``+test=enables``
-.. |expiry|             replace:: ``+test=expiry``
-.. |shared_bcid|        replace:: ``+test=shared_bcid``
-.. |bank_pair|          replace:: ``+test=bank_pair``
-.. |stalled_channel|    replace:: ``+test=stalled_channel``
-.. |lifetime|           replace:: ``+test=lifetime``
+.. |bank_spread|        replace:: ``+test=late_fragment`` and ``+test=moving_region``
+.. |late_read|          replace:: ``+test=workload``
+.. |offset_sweep|       replace:: ``+test=match``
+.. |backpressure|       replace:: ``+test=flow`` and the random runs
+.. |table_full|         replace:: ``+test=flow`` and ``+test=resets``
+.. |enables|            replace:: ``+test=enable``
+.. |expiry|             replace:: ``+test=enable``
+.. |shared_bcid|        replace:: ``+test=match``
+.. |bank_pair|          replace:: ``+test=flow``
+.. |stalled_channel|    replace:: ``+test=storage``
+.. |lifetime|           replace:: ``+test=storage``
 .. |resets|             replace:: ``+test=resets``
 .. |clock_slew|         replace:: clock slew script on every routed layout
 .. |density_map|        replace:: placement density map for each region
