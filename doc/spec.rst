@@ -90,11 +90,28 @@ of units.
 2.2 Sizing parameters
 ---------------------
 
-``INDEX_DEPTH`` moves the size most. It is planned at 16 and may be set from 6 to 20. It sets how
-far back an accept can reach, not the throughput. Cells are counted at the first synthesis, and
-``INDEX_DEPTH`` is then set within its range to bring the block nearest 80,000 cells. One step of
-``INDEX_DEPTH`` adds or removes 24 entries with their comparators, about 2,600 cells (estimate).
-The value chosen also stands in the Glacier-ROIR Interface Specification, section 5.1.
+``INDEX_DEPTH`` moves the size most. It was planned at 16 and may be set from 6 to 20. It sets how
+far back an accept can reach, not the throughput. Cells were counted at the first synthesis, and
+``INDEX_DEPTH`` was then set within its range to bring the block nearest 80,000 cells. The counts
+of the synthesized netlist, from sizing runs of one RTL (commit 623edef with the index's free-word
+count of 15f6cb7), are listed below.
+
+===============  ==========  ======================
+INDEX_DEPTH      Cells       Index cells (24 units)
+===============  ==========  ======================
+7                74,014      28,704
+8                77,567      31,680
+9                83,851      36,552
+10               86,042      39,432
+11               88,917      42,360
+16               105,878     58,560
+===============  ==========  ======================
+
+``INDEX_DEPTH`` is therefore 8, which also matches the ring. A channel's 256 words hold eight
+fragments of 31 payload words, the throughput case, so eight entries cover what the ring can keep.
+Each entry costs about 165 cells, twice the planned share, because every entry carries its claim
+count and age, and its compare is done a cycle ahead of the pick (section 4.5). The value also
+stands in the Glacier-ROIR Interface Specification, section 5.1.
 
 ``TRIGGER_ENTRIES`` is 8. In the throughput case an accept holds its table entry for about 266
 cycles, 7 to its first payload word and 259 on its lane, so about four entries are in use at one
