@@ -109,8 +109,8 @@ INDEX_DEPTH      Cells       Index cells (24 units)
 
 ``INDEX_DEPTH`` is therefore 8, which also matches the ring. A channel's 256 words hold eight
 fragments of 31 payload words, the throughput case, so eight entries cover what the ring can keep.
-Each entry costs about 165 cells, twice the planned share, because every entry carries its claim
-count and age, and its compare is done a cycle ahead of the pick (section 4.5). The value also
+Each entry costs about 165 cells with its flops, comparator, pick and claim logic, about twice the
+plan's share. The value also
 stands in the Glacier-ROIR Interface Specification, section 5.1.
 
 ``TRIGGER_ENTRIES`` is 8. In the throughput case an accept holds its table entry for about 266
