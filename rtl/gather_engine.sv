@@ -99,11 +99,11 @@ module gather_engine #(
   logic [23:0]           pending_region;
   logic [4:0]            pending_first;
 
-  // state of the next channel to start
-  logic                  info_valid;
+  // State of the next channel to start. Whether it can start is kept in a register of its own,
+  // since the bank request starts from it.
+  logic                  info_ready;
   logic                  info_found;
   logic                  info_timeout;
-  logic                  info_complete;
   logic [SLOT_BITS-1:0]  info_slot;
   logic [7:0]            info_start;
   logic [7:0]            info_length;
@@ -182,7 +182,6 @@ module gather_engine #(
 
   logic [23:0] next_channel_bit;
   logic [23:0] region_rest;
-  logic        info_ready;
   logic        acting_head;
   logic [15:0] head_id;
   logic [11:0] head_bcid;
@@ -190,7 +189,6 @@ module gather_engine #(
 
   assign next_channel_bit = 24'(1) << next_channel;
   assign region_rest      = region_left & ~next_channel_bit;
-  assign info_ready       = info_valid && (info_timeout || (info_found && info_complete));
 
   // an idle engine starts its event header in the cycle it is assigned
   assign acting_head = (state == HEAD) || ((state == IDLE) && assign_load);
@@ -371,7 +369,7 @@ module gather_engine #(
     if (!rst_n) begin
       state             <= IDLE;
       pending_valid     <= 1'b0;
-      info_valid        <= 1'b0;
+      info_ready        <= 1'b0;
       fetch_outstanding <= 1'b0;
       request_young     <= 1'b0;
     end else begin
@@ -385,11 +383,11 @@ module gather_engine #(
       end
 
       if (load_current) begin
-        info_valid <= assign_info_valid;
+        info_ready <= assign_info_valid && assign_info_found && assign_info_complete;
       end else if (take_pending || channel_start) begin
-        info_valid <= 1'b0;
+        info_ready <= 1'b0;
       end else if (info_from_result) begin
-        info_valid <= 1'b1;
+        info_ready <= result_timeout || (result_found && result_complete);
       end
 
       if (fetch_request && fetch_grant) begin
@@ -440,14 +438,12 @@ module gather_engine #(
     if (load_current) begin
       info_found    <= assign_info_found;
       info_timeout  <= 1'b0;
-      info_complete <= assign_info_complete;
       info_slot     <= assign_info_slot;
       info_start    <= assign_info_start;
       info_length   <= assign_info_length;
     end else if (info_from_result) begin
       info_found    <= result_found;
       info_timeout  <= result_timeout;
-      info_complete <= result_complete;
       info_slot     <= result_slot;
       info_start    <= result_start;
       info_length   <= result_length;
