@@ -42,9 +42,9 @@ module channel_index #(
   input  logic                  release_valid,
   input  logic [SLOT_BITS-1:0]  release_slot,
 
-  // entry still being written
-  output logic                  open_valid,
-  output logic [SLOT_BITS-1:0]  open_slot,
+  // entry still being written, as the trigger table sees it
+  output logic                  table_open_valid,
+  output logic [SLOT_BITS-1:0]  table_open_slot,
 
   output logic                  evict_pulse
 );
@@ -70,6 +70,8 @@ module channel_index #(
   logic [7:0]           write_pointer;
   logic [DEPTH-1:0]     below_tail;
   logic [1:0]           fresh_count;
+  logic                 open_valid;
+  logic [SLOT_BITS-1:0] open_slot;
   logic                 tick;
 
   // ==========================================================================
@@ -228,17 +230,18 @@ module channel_index #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head          <= '0;
-      tail          <= '0;
-      occupancy     <= '0;
-      free_words    <= 9'd256;
-      write_pointer <= '0;
-      below_tail    <= '0;
-      fresh_count   <= '0;
-      open_valid    <= 1'b0;
-      new_valid     <= 1'b0;
-      evict_pulse   <= 1'b0;
-      tick          <= 1'b0;
+      head             <= '0;
+      tail             <= '0;
+      occupancy        <= '0;
+      free_words       <= 9'd256;
+      write_pointer    <= '0;
+      below_tail       <= '0;
+      fresh_count      <= '0;
+      open_valid       <= 1'b0;
+      table_open_valid <= 1'b0;
+      new_valid        <= 1'b0;
+      evict_pulse      <= 1'b0;
+      tick             <= 1'b0;
     end else begin
       tick        <= age_tick;
       new_valid   <= alloc_grant;
@@ -265,11 +268,14 @@ module channel_index #(
         below_tail[i] <= SLOT_BITS'(i) < tail_after;
       end
 
-      // entry taking payload words
+      // Entry taking payload words. The table's copy is loaded alike, so that it can sit beside the
+      // table's compares across the die while the index keeps its own.
       if (alloc_grant && (alloc_length != 8'd0)) begin
-        open_valid <= 1'b1;
+        open_valid       <= 1'b1;
+        table_open_valid <= 1'b1;
       end else if (last_stored) begin
-        open_valid <= 1'b0;
+        open_valid       <= 1'b0;
+        table_open_valid <= 1'b0;
       end
 
       if (alloc_grant) begin
@@ -288,7 +294,8 @@ module channel_index #(
       new_length <= alloc_length;
     end
     if (alloc_grant && (alloc_length != 8'd0)) begin
-      open_slot <= tail;
+      open_slot       <= tail;
+      table_open_slot <= tail;
     end
   end
 

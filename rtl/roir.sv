@@ -121,8 +121,8 @@ module roir #(
   logic [23:0][7:0]             new_start;
   logic [23:0][7:0]             new_length;
   logic [23:0][TRIGGER_ENTRIES-1:0] header_claims;
-  logic [23:0]                  open_valid;
-  logic [23:0][SLOT_BITS-1:0]   open_slot;
+  logic [23:0]                  table_open_valid;
+  logic [23:0][SLOT_BITS-1:0]   table_open_slot;
   logic [23:0]                  evict_pulse;
   logic [23:0]                  release_valid;
   logic [23:0][SLOT_BITS-1:0]   release_slot;
@@ -263,8 +263,8 @@ module roir #(
       .header_claims (header_claims[c]),
       .release_valid (release_valid[c]),
       .release_slot  (release_slot[c]),
-      .open_valid    (open_valid[c]),
-      .open_slot     (open_slot[c]),
+      .table_open_valid (table_open_valid[c]),
+      .table_open_slot  (table_open_slot[c]),
       .evict_pulse   (evict_pulse[c])
     );
   end
@@ -328,8 +328,8 @@ module roir #(
     .new_start            (new_start),
     .new_length           (new_length),
     .header_claims        (header_claims),
-    .open_valid           (open_valid),
-    .open_slot            (open_slot),
+    .open_valid           (table_open_valid),
+    .open_slot            (table_open_slot),
     .engine_free          (engine_free),
     .assign_load          (assign_load),
     .assign_entry         (assign_entry),
