@@ -6,8 +6,10 @@
 # Cells
 # ----------------------------------------------------------------------------
 # Barred everywhere: probe, power-gating and tri-state cells, latches, and enable flops, whose
-# scan twin is 0.2 ns slower than a plain scan flop on every path through it.
+# scan twin is 0.2 ns slower than a plain scan flop on every path through it. The clock gates
+# stay sdlclkp_4, which repair would otherwise size down on the clock's own paths.
 DONT_USE_CELLS = \
+    sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 \
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
     sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__einvn_* sky130_fd_sc_hd__einvp_* \
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* \
@@ -31,7 +33,7 @@ FLOOR_MARGIN_X_UM   = 4.6
 FLOOR_MARGIN_Y_UM   = 5.44
 FLOOR_HALO_UM       = 10
 FLOOR_ROW_MIN_UM    = 14
-FLOOR_TRACK_SHARE   = 0.70
+FLOOR_TRACK_SHARE   = 0.65
 FLOOR_LOCAL_DENSITY = 0.65
 FLOOR_TAP_DISTANCE  = 14
 
@@ -52,11 +54,20 @@ SCAN_CORE_CHAINS    = 16
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
-# Clock pins aim at 4/5 of CLOCK_SINK_SLEW at the slow corner, which keeps them under the
-# sign-off's 150 ps at the typical one. Hold repair keeps HOLD_MARGIN in hand for the second
-# stepping's 20 ps of added uncertainty and the change from estimated to extracted wires.
+# A clkbuf_8 leaf drives at most CLOCK_LEAF_SIZE flops of the core clock within CLOCK_LEAF_SPAN
+# um (width and height added), which keeps their clock pins under the sign-off's 150 ps at the
+# typical corner. The register clock's small tree
+# aims at 4/5 of CLOCK_SINK_SLEW at the slow corner for the same reason. Hold repair keeps
+# HOLD_MARGIN in hand for the second stepping's 20 ps of added uncertainty and the change from
+# estimated to extracted wires.
+CLOCK_LEAF_SIZE     = 16
+CLOCK_LEAF_SPAN     = 150
 CLOCK_SINK_SLEW     = 0.25
 HOLD_MARGIN         = 0.05
+
+# Design repair keeps every net a third under the 1.5 ns transition limit, at the second
+# stepping's 1.0 ns, which that ECO could not reach within its 2% of instances.
+SLEW_MARGIN         = 34
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -10,16 +10,79 @@ load_stage 4_place
 read_units [setting UNITS_MAP]
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # conb_1 beside some cells breaks a spacing rule of the kit, so it keeps a site free on each side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ----------------------------------------------------------------------------
-# Bank clock pins
+# Core clock tree
 # ----------------------------------------------------------------------------
-# The tree builder would put the 24 SRAM clock pins on a tree of their own and clock them ahead
-# of the flops. They leave the core clock while the tree is built, and each is hung afterwards on
-# the leaf net of the register tree nearest to it, so that it is clocked with the flops around it.
+# A stage of clkbuf_16 costs about 0.45 ns at the slow corner, and a tree that halves its loads at
+# each level needs twelve of them across this die, 4.5 ns. The core clock's tree is therefore
+# built here with four loads a trunk buffer, and every flop sits the same seven stages from the
+# pin: the root at the pin, a trunk buffer at the middle of all sinks, three levels of quarters,
+# an item stage (a clock gate, or a clkbuf_8 in place of one for ungated flops) and a clkbuf_8
+# leaf for at most CLOCK_LEAF_SIZE flops.
+set leaf_size   [setting CLOCK_LEAF_SIZE]
+set leaf_span   [expr {[setting CLOCK_LEAF_SPAN] * $dbu}]
+set item_size   [expr {3 * $leaf_size}]
+set quarterings 3
+
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+# Pins as {x y iterm}, at their cells' places
+proc pin_place {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    list $x $y $iterm
+}
+
+proc centre {places} {
+    set x 0.0
+    set y 0.0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 0]}]
+        set y [expr {$y + [lindex $place 1]}]
+    }
+    list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
+}
+
+# Halves of a list of places by x or by y, equal in count
+proc halves {places index} {
+    set places [lsort -real -index $index $places]
+    set cut [expr {[llength $places] / 2}]
+    list [lrange $places 0 [expr {$cut - 1}]] [lrange $places $cut end]
+}
+
+# Groups of at most size places within span dbu across, by halving along x and y in turn
+proc groups {places size span {index 0}} {
+    set xs [lsort -real [lmap place $places { lindex $place 0 }]]
+    set ys [lsort -real [lmap place $places { lindex $place 1 }]]
+    set across [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $places] <= 1 || ([llength $places] <= $size && $across <= $span)} { return [list $places] }
+    set found {}
+    foreach half [halves $places $index] { lappend found {*}[groups $half $size $span [expr {1 - $index}]] }
+    return $found
+}
+
+# Quarters of a list of places: halves by x, each halved by y
+proc quarters {places} {
+    set found {}
+    foreach half [halves $places 0] { lappend found {*}[halves $half 1] }
+    return [lmap quarter $found { if {[llength $quarter] == 0} continue; set quarter }]
+}
+
+# Bank clock pins leave the core clock while the tree is built and are fed afterwards
 set bank_pins {}
 foreach bank [banks] {
     foreach pin {clk0 clk1} {
@@ -29,85 +92,116 @@ foreach bank [banks] {
     }
 }
 
-# ----------------------------------------------------------------------------
-# Tree
-# ----------------------------------------------------------------------------
-# The root is a clkbuf_16 at the core clock's pin, the trunk and branches clkbuf_16 and clkbuf_8,
-# and the leaves clkbuf_4 and up. Register pins aim at CLOCK_SINK_SLEW at the slow corner, which
-# keeps them near 150 ps at the typical one. Every clock net that reaches no register or bank
-# clock pin runs on met3 and met4, at twice their width and spacing.
-set clock_cells [list sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
-set_routing_layers -signal [setting ROUTE_LAYERS] -clock met3-met4
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_cells \
-    -max_sink_slew [setting CLOCK_SINK_SLEW] -apply_ndr none
+# Sinks of the core clock's pin: ungated flops, and the clock gates with their flops behind them
+set root_net [[$block findBTerm core_clk] getNet]
+set gates {}
+set flops {}
+foreach iterm [$root_net getITerms] {
+    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [pin_place $iterm]
+    } else {
+        lappend flops [pin_place $iterm]
+    }
+    $iterm disconnect
+}
 
-# ----------------------------------------------------------------------------
-# Levels of the core clock's tree
-# ----------------------------------------------------------------------------
-# Each net of the tree by its level below the pin, following tree buffers only, so that nets
-# behind clock gates are left out.
-proc tree_levels {port} {
-    set levels [dict create]
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    set front [list $net]
-    set level 0
-    while {[llength $front] > 0} {
-        set next {}
-        foreach net $front {
-            dict set levels $net $level
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
-                    lappend next [[$inst findITerm X] getNet]
-                }
-            }
+# Leaves: every group of at most CLOCK_LEAF_SIZE flops behind one clock gate, or behind one item
+# buffer of ungated flops, gets a clkbuf_8 of its own. A gate whose flops spread over more than
+# four leaves drives them through a clkbuf_16 beside it for each four, which clocks those flops a
+# stage later than the rest.
+set leaf_count 0
+set fan_count 0
+proc add_leaves {places input} {
+    global leaf_size leaf_span leaf_count
+    set inputs {}
+    foreach group [groups $places $leaf_size $leaf_span] {
+        lassign [centre $group] x y
+        set net [clock_buffer clock_leaf_$leaf_count clkbuf_8 $x $y $input]
+        foreach place $group { [lindex $place 2] connect $net }
+        lappend inputs [list $x $y [[[ord::get_db_block] findInst clock_leaf_$leaf_count] findITerm A]]
+        incr leaf_count
+    }
+    return $inputs
+}
+
+set items {}
+foreach gate $gates {
+    set inst [[lindex $gate 2] getInst]
+    set gated [[$inst findITerm GCLK] getNet]
+    set behind {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} { lappend behind [pin_place $iterm]; $iterm disconnect }
+    }
+    set leaves [add_leaves $behind $gated]
+
+    # the gate moves to the middle of its flops, so that its own net stays short
+    lassign [centre $behind] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    lappend items [list $x $y [lindex $gate 2]]
+
+    # its fan-out buffers stand beside it, each driving one wire to its leaves
+    if {[llength $leaves] > 4} {
+        foreach leaf $leaves { [lindex $leaf 2] disconnect }
+        foreach group [groups $leaves 4 [expr {1e12}]] {
+            set net [clock_buffer clock_fan_$fan_count clkbuf_16 $x $y $gated]
+            foreach leaf $group { [lindex $leaf 2] connect $net }
+            incr fan_count
         }
-        set front $next
-        incr level
     }
-    return $levels
+}
+set item_count 0
+foreach group [groups $flops $item_size [expr {4 * $leaf_span}]] {
+    lassign [centre $group] x y
+    set name clock_item_$item_count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    add_leaves $group $net
+    lappend items [list $x $y [$inst findITerm A]]
+    incr item_count
 }
 
-proc reaches_registers {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-            && ![string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} { return 1 }
-    }
-    return 0
-}
+# Trunk: the root at the pin, one buffer at the middle of all items, then quarters down to the
+# items. A quarter's buffer stands beside its parent and drives one wire to the middle of its own
+# items, where its four children stand in turn, so that no buffer drives more than one long wire.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+lassign [lindex [lsort -integer -index 1 [lmap row [$block getRows] { list 0 [[$row getBBox] yMin] }]] 0] - lowest_row
+set root [clock_buffer clock_root clkbuf_16 [$pin_box xMin] $lowest_row $root_net]
+set trunk_nets [list $root_net $root]
+lassign [centre $items] x y
+set top [clock_buffer clock_trunk clkbuf_16 $x $y $root]
+lappend trunk_nets $top
 
-set levels [tree_levels core_clk]
-set depth [lindex [lsort -integer [dict values $levels]] end]
-puts "cts: core clock tree of [dict size $levels] nets in [expr {$depth + 1}] levels"
+proc quarter_tree {items input name depth x y} {
+    global trunk_nets
+    foreach quarter [quarters $items] index {0 1 2 3} {
+        if {$quarter eq ""} continue
+        set net [clock_buffer ${name}_$index clkbuf_16 $x $y $input]
+        if {$depth > 1} {
+            lappend trunk_nets $net
+            quarter_tree $quarter $net ${name}_$index [expr {$depth - 1}] {*}[centre $quarter]
+        } else {
+            foreach item $quarter { [lindex $item 2] connect $net }
+        }
+    }
+}
+quarter_tree $items $top clock_branch $quarterings $x $y
+puts "cts: core clock over [llength $gates] clock gates ($fan_count fan-out buffers behind them) and $item_count item buffers to $leaf_count leaves"
 
 # ----------------------------------------------------------------------------
 # Bank clock pins on the register tree
 # ----------------------------------------------------------------------------
-# Each bank clock pin is fed beside the leaf buffer of the ungated core clock tree nearest to it,
-# from that buffer's own input, through a clkbuf_8 there and a clkbuf_4 beside the pin. The pin
-# is then clocked one stage after the flops of that leaf, never ahead of them, with a sharp edge
-# however far the leaf lies (as for row B's control pins on the north edge), and the leaf's own
-# flops keep their edge.
+# Each bank clock pin is fed beside the leaf buffer nearest to it, from that buffer's own input,
+# through a clkbuf_8 there and a clkbuf_4 beside the pin. The pin is then clocked one stage after
+# the flops of that leaf, never ahead of them, with a sharp edge however far the leaf lies (as for
+# row B's control pins on the north edge).
 set leaves {}
-dict for {net level} $levels {
-    if {![reaches_registers $net]} continue
-    set driver [[$net getFirstOutput] getInst]
-    lappend leaves [list {*}[$driver getLocation] $driver]
+foreach inst [$block getInsts] {
+    if {[string match clock_leaf_* [$inst getName]]} { lappend leaves [list {*}[$inst getLocation] $inst] }
 }
-
-proc clock_buffer {name master x y input} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
-    set output [odb::dbNet_create $block ${name}_clock]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $output
-}
-
 foreach iterm $bank_pins {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -119,10 +213,10 @@ foreach iterm $bank_pins {
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $driver] }
     }
     lassign $best distance driver
-    set name [string map {\\ {}} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    set name [string map {\\ {} [ _ ] {} . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
     lassign [$driver getLocation] driver_x driver_y
-    set feed [clock_buffer ${name}_feed sky130_fd_sc_hd__clkbuf_8 $driver_x $driver_y [[$driver findITerm A] getNet]]
-    $iterm connect [clock_buffer $name sky130_fd_sc_hd__clkbuf_4 $x $y $feed]
+    set feed [clock_buffer ${name}_feed clkbuf_8 $driver_x $driver_y [[$driver findITerm A] getNet]]
+    $iterm connect [clock_buffer ${name}_buffer clkbuf_4 $x $y $feed]
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed beside [$driver getName],\
           [format %.0f [um $distance]] um away"
 }
@@ -130,18 +224,39 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Register clock tree
+# ----------------------------------------------------------------------------
+# 71 flops beside the register port: the tree builder's own small tree
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets reg_clk -root_buf sky130_fd_sc_hd__clkbuf_8 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} -max_sink_slew [setting CLOCK_SINK_SLEW]
+
+# ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
-# The pin's net and the two levels below it carry the clock to the bank sites and bands.
+# The pin's net and the trunk down to the last quarters carry the clock across the die on met3 and
+# met4, at twice their width and spacing.
+set_routing_layers -signal [setting ROUTE_LAYERS] -clock met3-met4
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-set trunk 0
-dict for {net level} $levels {
-    if {$level <= 2} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunk
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
+puts "cts: [llength $trunk_nets] trunk nets on the wide rule"
+
+# The tree is kept as built by every later repair, the gates' own nets included, which repair
+# would otherwise take for data nets and buffer
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clock_* $name] || [string match *_feed $name] || [string match *_buffer $name]
+        || [string match *sdlclkp* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL"} {
+                $net setSigType CLOCK
+                $net setDoNotTouch 1
+            }
+        }
     }
 }
-puts "cts: $trunk trunk nets on the wide rule"
+$root_net setDoNotTouch 1
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -159,7 +274,7 @@ estimate_parasitics -placement
 # Setup at the slow corner and hold at the fast one, in one pass over both. Hold keeps
 # HOLD_MARGIN in hand, so that the second stepping's 20 ps of added uncertainty leaves every
 # end met.
-repair_design
+repair_design -slew_margin [setting SLEW_MARGIN]
 repair_timing -setup
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
 detailed_placement

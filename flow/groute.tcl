@@ -27,13 +27,18 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 # Timing repair on the routes
 # ----------------------------------------------------------------------------
+# The routes of the cells that repair touches are redone at the end of the edits, and that
+# route's overflow is the one judged. The first route's congestion markers stay in the database
+# and would be written again, so they go first.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin [setting SLEW_MARGIN]
 repair_timing -setup
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
 detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+file delete $overflow_file
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+global_route -end_incremental -congestion_report_file $overflow_file
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -42,17 +47,6 @@ estimate_parasitics -global_routing
 # detailed route's own changes stay inside it.
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [setting ANTENNA_MARGIN]
 check_placement
-
-# ----------------------------------------------------------------------------
-# Final global route
-# ----------------------------------------------------------------------------
-# Routed again in full, so that the guides and the overflow report are those of the cells that
-# detailed routing gets. The first route's congestion markers stay in the database and would be
-# written again, so they go first.
-file delete $overflow_file
-set markers [[ord::get_db_block] findMarkerCategory "Global route"]
-if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
-global_route -allow_congestion -congestion_report_file $overflow_file
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------

@@ -31,6 +31,7 @@ foreach name {west_a west_b write_1_a write_1_b read_1_a read_1_b write_2_a writ
     [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
 }
 
+
 # ----------------------------------------------------------------------------
 # Read capture registers
 # ----------------------------------------------------------------------------
@@ -183,7 +184,7 @@ buffer_ports -inputs -outputs
 set routability [expr {[setting PLACE_ROUTABILITY] ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -density $density -skip_initial_place
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin [setting SLEW_MARGIN]
 set moved [move_out_of_banks]
 puts "place: $moved repair cells moved out of the banks to their drivers' side"
 detailed_placement

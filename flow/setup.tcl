@@ -35,16 +35,20 @@ proc read_libraries {} {
 # ----------------------------------------------------------------------------
 # Wires and constraints
 # ----------------------------------------------------------------------------
-# The test ports are left free here, unlike in the sign-off modes, so that scan_en is buffered
-# as a net of its own and the shift paths are timed and repaired along with the functional ones.
-# A scan input's shift budget does not fit the functional period, and shift mode times its setup.
+# The scan enable is left free here, unlike in the sign-off modes, so that it is buffered as a
+# net of its own and the shift paths are timed and repaired along with the functional ones. A
+# scan input's shift budget does not fit the functional period, and shift mode times its setup.
+# Test mode stays at 0: the reset bypass that it selects runs at the shift period alone, and
+# timed at the functional one it would send repair after paths that no mode has.
+# Wire estimates follow the extraction rules of the slow corner, which give about twice the
+# capacitance of the technology LEF's values and decide the final timing.
 proc read_constraints {} {
     read_sdc [setting SDC_FUNC]
     unset_case_analysis [get_ports scan_en]
-    unset_case_analysis [get_ports test_mode]
     set_false_path -setup -from [get_ports scan_in*]
     set_wire_rc -signal -layers {met2 met3}
     set_wire_rc -clock  -layers {met3 met4}
+    set_extraction_rules_file [setting RCX_SLOW]
     set_dont_use [setting DONT_USE_CELLS]
 }
 

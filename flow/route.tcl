@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# route.tcl: detailed route of the globally routed design
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/regions.tcl
+source flow/reports.tcl
+
+load_stage 5_2_groute
+read_units [setting UNITS_MAP]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+lassign [split [setting ROUTE_LAYERS] -] lowest highest
+set drc_file $reports_dir/5_3_route_drc.rpt
+file delete $drc_file
+detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -output_drc $drc_file -verbose 1
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# The router writes one entry a violation left, each opened by its type
+set violations 0
+if {[file exists $drc_file]} {
+    set file [open $drc_file]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" $line]} { incr violations }
+    }
+    close $file
+}
+puts "route: $violations violations left"
+save_stage 5_3_route
