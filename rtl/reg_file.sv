@@ -47,7 +47,6 @@ module reg_file #(
   logic        access;
   logic        reading;
   logic        read_we;
-  logic [7:0]  read_address;
   logic        write;
   logic        clear;
   logic [15:0] age_period;
@@ -60,8 +59,8 @@ module reg_file #(
     .q     (request_seen)
   );
 
-  // An access is taken in one cycle and its read data made in the next from the address held in a
-  // core register, so that the read select does not start from the register clock's flops.
+  // An access is taken in one cycle and its read data made in the next from the address decoded
+  // into core registers, so that the read select does not start from the register clock's flops.
   assign access = request_seen && !ack_level && !reading;
   assign write  = access && hold_we;
   assign clear  = write && (hold_addr == 8'h04) && hold_wdata[0];
@@ -246,51 +245,43 @@ module reg_file #(
   // Read data
   // ==========================================================================
 
-  logic                counter_read;
-  logic [4:0]          counter_index;
-  logic [31:0]         register_value;
-  logic [23:0]         read_high;
-  logic                read_carry;
-  logic [7:0]          read_low;
+  // The address is decoded at the access into one-hot selects, so that the read cycle only
+  // selects and adds.
+  localparam int REGISTERS        = 5;
+  localparam int ID_REGISTER      = 0;
+  localparam int TIMEOUT_REGISTER = 1;
+  localparam int ENABLE_REGISTER  = 2;
+  localparam int AGE_REGISTER     = 3;
+  localparam int STATUS_REGISTER  = 4;
+
+  logic [COUNTERS-1:0]  address_counter;
+  logic [REGISTERS-1:0] address_register;
+  logic                 read_counter;
+  logic [COUNTERS-1:0]  read_counter_pick;
+  logic [REGISTERS-1:0] read_register_pick;
 
   always_comb begin
-    counter_read   = 1'b0;
-    counter_index  = 5'd0;
-    register_value = '0;
-    case (read_address)
-      8'h00:   register_value = BLOCK_ID;
-      8'h01:   register_value = {16'h0000, timeout_value};
-      8'h02:   register_value = {8'h00, channel_enable};
-      8'h03:   register_value = {16'h0000, age_period};
-      8'h05:   register_value = 32'(entries_used);
-      8'h08:   counter_index  = 5'(ACCEPT);
-      8'h09:   counter_index  = 5'(EVENT);
-      8'h0A:   counter_index  = 5'(TIMEOUTS);
-      8'h0B:   counter_index  = 5'(EVICT);
-      8'h0C:   counter_index  = 5'(DROP);
+    address_counter  = '0;
+    address_register = '0;
+    case (hold_addr)
+      8'h00:   address_register[ID_REGISTER]      = 1'b1;
+      8'h01:   address_register[TIMEOUT_REGISTER] = 1'b1;
+      8'h02:   address_register[ENABLE_REGISTER]  = 1'b1;
+      8'h03:   address_register[AGE_REGISTER]     = 1'b1;
+      8'h05:   address_register[STATUS_REGISTER]  = 1'b1;
+      8'h08:   address_counter[ACCEPT]            = 1'b1;
+      8'h09:   address_counter[EVENT]             = 1'b1;
+      8'h0A:   address_counter[TIMEOUTS]          = 1'b1;
+      8'h0B:   address_counter[EVICT]             = 1'b1;
+      8'h0C:   address_counter[DROP]              = 1'b1;
       default: begin
         for (int c = 0; c < 24; c++) begin
-          if (read_address == 8'(8'h20 + c)) begin
-            counter_read  = 1'b1;
-            counter_index = 5'(c);
+          if (hold_addr == 8'(8'h20 + c)) begin
+            address_counter[c] = 1'b1;
           end
         end
       end
     endcase
-    if ((read_address >= 8'h08) && (read_address <= 8'h0C)) begin
-      counter_read = 1'b1;
-    end
-
-    read_high  = '0;
-    read_carry = 1'b0;
-    read_low   = '0;
-    for (int k = 0; k < COUNTERS; k++) begin
-      if (counter_index == 5'(k)) begin
-        read_high  = counter_high[k];
-        read_carry = counter_carry[k];
-        read_low   = counter_low[k];
-      end
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -303,8 +294,33 @@ module reg_file #(
 
   always_ff @(posedge clk) begin
     if (access) begin
-      read_we      <= hold_we;
-      read_address <= hold_addr;
+      read_we            <= hold_we;
+      read_counter       <= address_counter != '0;
+      read_counter_pick  <= address_counter;
+      read_register_pick <= address_register;
+    end
+  end
+
+  // read selects
+  logic [31:0] register_value;
+  logic [23:0] read_high;
+  logic        read_carry;
+  logic [7:0]  read_low;
+
+  always_comb begin
+    register_value = ({32{read_register_pick[ID_REGISTER]}}      & BLOCK_ID)
+                     | ({32{read_register_pick[TIMEOUT_REGISTER]}} & {16'h0000, timeout_value})
+                     | ({32{read_register_pick[ENABLE_REGISTER]}}  & {8'h00, channel_enable})
+                     | ({32{read_register_pick[AGE_REGISTER]}}     & {16'h0000, age_period})
+                     | ({32{read_register_pick[STATUS_REGISTER]}}  & 32'(entries_used));
+
+    read_high  = '0;
+    read_carry = 1'b0;
+    read_low   = '0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_high  = read_high  | (counter_high[k] & {24{read_counter_pick[k]}});
+      read_carry = read_carry | (counter_carry[k] & read_counter_pick[k]);
+      read_low   = read_low   | (counter_low[k] & {8{read_counter_pick[k]}});
     end
   end
 
@@ -312,7 +328,7 @@ module reg_file #(
     if (reading) begin
       if (read_we) begin
         read_data <= '0;
-      end else if (counter_read) begin
+      end else if (read_counter) begin
         read_data <= {read_high + 24'(read_carry), read_low};
       end else begin
         read_data <= register_value;
