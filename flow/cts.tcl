@@ -258,6 +258,21 @@ foreach inst [$block getInsts] {
 }
 $root_net setDoNotTouch 1
 
+# Every net of the tree above the leaves runs on met3 and met4, whose resistance is a sixth of
+# met1's and met2's: left to them, the nets from the last quarters to the items cost up to 0.9 ns
+foreach inst [$block getInsts] {
+    if {![string match clock_* [$inst getName]] && ![string match *_feed [$inst getName]]
+        && ![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    if {[string match clock_leaf_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL"} {
+            lappend upper_nets [get_nets [string map {\\ {}} [$net getName]]]
+        }
+    }
+}
+set_net_routing -layers met3-met4 $upper_nets
+puts "cts: [llength $upper_nets] tree nets above the leaves on met3 and met4"
+
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------

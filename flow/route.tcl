@@ -21,9 +21,19 @@ file delete $drc_file
 detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -output_drc $drc_file -verbose 1
 
 # ----------------------------------------------------------------------------
+# Timing repair on extracted wires
+# ----------------------------------------------------------------------------
+# Up to three rounds of repair on the slow corner's extracted wires, each routed again and taken
+# back if it loses; hold keeps its margin.
+repair_routed_timing -rounds 3 -hold_margin [setting HOLD_MARGIN] \
+    -extract_args [list -ext_model_file [setting RCX_SLOW]]
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# The router writes one entry a violation left, each opened by its type
+# The router's check writes one entry a violation left, each opened by its type
+file delete $drc_file
+detailed_route -check_only -output_drc $drc_file
 set violations 0
 if {[file exists $drc_file]} {
     set file [open $drc_file]
