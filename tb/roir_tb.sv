@@ -638,6 +638,44 @@ module roir_tb;
       measured++;
       wait_cycles(8);
     end
+
+    // Two to four accepts one or two cycles apart, each on its own bank. An accept is held to the
+    // limit when no earlier event of its group is still on its lane.
+    for (int group = 0; group < 12; group++) begin
+      int count;
+      int spacing;
+      int first_accept;
+      int at;
+      count        = 2 + group % 3;
+      spacing      = 1 + group / 6;
+      first_accept = u_scoreboard.accept_total;
+      at           = cycle + 4;
+      for (int number = 0; number < count; number++)
+        void'(offer_accept('h100 + (group + number) % 4, 24'h1 << ((2 * (group + 3 * number) + number) % CHANNELS),
+                           at + spacing * number));
+      wait_accepts_taken();
+      drain();
+      for (int accept = first_accept; accept < first_accept + count; accept++) begin
+        int latency;
+        bit lane_busy;
+        lane_busy = 1'b0;
+        for (int earlier = first_accept; earlier < accept; earlier++)
+          if (u_scoreboard.acc_lane[earlier] == u_scoreboard.acc_lane[accept]
+              && u_scoreboard.acc_done_time[earlier] >= u_scoreboard.acc_time[accept])
+            lane_busy = 1'b1;
+        if (lane_busy)
+          continue;
+        latency = u_scoreboard.acc_first_payload[accept] - u_scoreboard.acc_time[accept];
+        check(u_scoreboard.acc_first_payload[accept] >= 0, "latency accept gave no payload");
+        if (latency > LATENCY_LIMIT)
+          $display("latency: %0d cycles for accept %0d of %0d, %0d cycles apart, lane %0d", latency,
+                   accept - first_accept, count, spacing, u_scoreboard.acc_lane[accept]);
+        if (latency > worst)
+          worst = latency;
+        measured++;
+      end
+      wait_cycles(8);
+    end
     $display("latency: %0d accepts, worst %0d cycles", measured, worst);
     $display("FIGURE l1a_latency %0d", worst);
     check(worst <= LATENCY_LIMIT, $sformatf("accept to first payload word took %0d cycles", worst));
@@ -702,6 +740,14 @@ module roir_tb;
   // ==========================================================================
   // Test: matching rules
   // ==========================================================================
+  // More headers than the index holds on every channel, so that every earlier entry is evicted
+  task automatic flush_indexes(input int bcid);
+    for (int number = 0; number <= INDEX_DEPTH; number++)
+      for (int channel = 0; channel < channel_count; channel++)
+        send_fragment(channel, bcid + number, 1);
+    wait_ingest();
+  endtask
+
   task automatic test_match();
     logic [31:0] data;
     int accept;
@@ -768,6 +814,27 @@ module roir_tb;
       for (int offset = -4; offset <= 4; offset++)
         check(offset_seen.exists(16 * older + offset),
               $sformatf("header offset %0d around the accept not reached (older entry %0d)", offset, older));
+
+    // Two and three accepts of one BCID on consecutive cycles, with a header swept around them, a
+    // channel found by the compare and one that misses
+    reg_write(ADDR_TIMEOUT, 100);
+    for (int count = 2; count <= 3; count++)
+      for (int offset = -3; offset <= 5; offset++) begin
+        int channel;
+        int bcid;
+        int at;
+        channel = 4 + offset + 3;
+        bcid    = 'h9A0 + 16 * count + offset + 3;
+        send_fragment(20, bcid, 2);
+        wait_ingest();
+        wait_cycles(5);
+        at = cycle + 12;
+        for (int number = 0; number < count; number++)
+          void'(offer_accept(bcid, (24'h1 << channel) | 24'h300000, at + number));
+        send_fragment(channel, bcid, 3, at + offset);
+        drain();
+      end
+    reg_write(ADDR_TIMEOUT, 400);
 
     // shared fragments: three accepts of a stored fragment, two of a later one
     send_fragment(3, 'h830, 10);
@@ -848,6 +915,54 @@ module roir_tb;
     drain();
     lanes_ready(100, 0, 1);
 
+    // Extra claims left by the header check would keep entries from eviction: every index is
+    // refilled and each of its earlier entries evicted.
+    flush_indexes('h8B0);
+
+    // Accepts on consecutive cycles and a few cycles apart, with the engines idle, each taking
+    // stored fragments, headers that arrive around its compare, and misses. A disable first
+    // empties the indexes of the channels that take the late headers.
+    write_enables(ENABLE_RESET[23:0] & ~24'h924924);
+    wait_cycles(20);
+    write_enables(ENABLE_RESET[23:0]);
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      int at;
+      for (int channel = 0; channel < channel_count; channel++)
+        if (channel % 3 != 2)
+          send_fragment(channel, 'h8C0 + 4 * spacing + channel % 2, 3);
+      wait_ingest();
+      wait_cycles(5);
+      at = cycle + 10;
+      for (int number = 0; number < 6; number++)
+        void'(offer_accept('h8C0 + 4 * spacing + number % 2, 24'hFFFFFF, at + spacing * number));
+      for (int channel = 2; channel < channel_count; channel += 3)
+        send_fragment(channel, 'h8C0 + 4 * spacing + (channel / 3) % 2, 2, at + channel / 3 - 2);
+      drain();
+    end
+    flush_indexes('h8D0);
+
+    // Lanes held past the expiry, every channel's fragment is complete or has its last word
+    // after the expiry. Each index slot of every channel takes both kinds.
+    reg_write(ADDR_TIMEOUT, 120);
+    for (int round = 0; round < 2 * INDEX_DEPTH; round++) begin
+      int at;
+      int bcid;
+      bcid = 'h8E0 + round;
+      at   = cycle + 20;
+      for (int channel = 0; channel < channel_count; channel++)
+        if ((channel + round / INDEX_DEPTH) % 2 == 0)
+          send_fragment(channel, bcid, 3);
+        else
+          send_fragment(channel, bcid, 3, 0, at + 150);
+      lane_force_low = '1;
+      void'(offer_accept(bcid, 24'hFFFFFF, at));
+      wait_accepts_taken();
+      wait_cycles(140);
+      lane_force_low = '0;
+      drain();
+    end
+    reg_write(ADDR_TIMEOUT, 400);
+
     reg_read(ADDR_TIMEOUT_COUNT, data);
     $display("match: %0d channels found, %0d closed by timeout", u_scoreboard.found_seen,
              u_scoreboard.timeout_seen);
@@ -905,6 +1020,30 @@ module roir_tb;
     int accept;
     logic [31:0] data;
     reg_write(ADDR_TIMEOUT, 300);
+
+    // A fragment in progress when its channel is disabled is freed once its last word is stored,
+    // and not before. The complete fragments ahead of it in the first rounds, and the rounds
+    // themselves in the later ones, move it through every index slot of every channel, whether
+    // slots are taken in turn or lowest first.
+    for (int round = 0; round < 2 * INDEX_DEPTH; round++) begin
+      int at;
+      at = cycle + 10;
+      for (int number = 0; number < ((round < INDEX_DEPTH) ? round : 0); number++)
+        for (int sender = 0; sender < channel_count; sender++)
+          send_fragment(sender, 'hA50 + number, 1);
+      for (int sender = 0; sender < channel_count; sender++)
+        send_fragment(sender, 'hA60 + round, 3, 0, at + 300);
+      while (u_ingest.waiting_all() > channel_count)
+        @(posedge core_clk);
+      wait_cycles(4);
+      write_enables(24'h000000);
+      wait_cycles(20);
+      reg_read(ADDR_EVICT_COUNT, data);
+      wait_ingest();
+      wait_cycles(20);
+      reg_read(ADDR_EVICT_COUNT, data);
+      write_enables(ENABLE_RESET[23:0]);
+    end
 
     // a disabled channel drops its fragments and leaves the region
     write_enables(ENABLE_RESET[23:0] & ~24'h000200);
@@ -1130,6 +1269,22 @@ module roir_tb;
     void'(offer_accept('h760, 24'h004000));
     drain();
 
+    // Every index slot of every channel ages: entries older than three periods are closed, and
+    // a young one is found.
+    for (int number = 0; number < INDEX_DEPTH; number++)
+      for (int channel = 0; channel < channel_count; channel++)
+        send_fragment(channel, 'h768 + number, 1);
+    wait_ingest();
+    wait_cycles(3 * 64 + 40);
+    for (int channel = 0; channel < channel_count; channel += 2)
+      send_fragment(channel, 'h767, 1);
+    wait_ingest();
+    for (int number = 0; number < INDEX_DEPTH - 1; number++)
+      void'(offer_accept('h768 + number, 24'hFFFFFF));
+    wait_accepts_taken();
+    void'(offer_accept('h767, 24'hFFFFFF));
+    drain();
+
     // a period of 0 stops ageing
     reg_write(ADDR_AGE_PERIOD, 0);
     wait_cycles(100);
@@ -1152,6 +1307,78 @@ module roir_tb;
       reg_read(8'(addr), data);
     for (int channel = 0; channel < channel_count; channel += 5)
       reg_read(8'(ADDR_FRAGMENT_COUNT + channel), data);
+  endtask
+
+  task automatic read_every_counter();
+    logic [31:0] data;
+    for (int addr = ADDR_ACCEPT_COUNT; addr <= ADDR_DROP_COUNT; addr++)
+      reg_read(8'(addr), data);
+    for (int channel = 0; channel < channel_count; channel++)
+      reg_read(8'(ADDR_FRAGMENT_COUNT + channel), data);
+  endtask
+
+  // Headers alone, the same number on every channel
+  function automatic void send_headers(input int count, input int bcid);
+    for (int number = 0; number < count; number++)
+      for (int channel = 0; channel < channel_count; channel++)
+        send_fragment(channel, bcid + number % 16, 0);
+  endfunction
+
+  // Every counter is taken past 255 and 511 and read. The counters are cleared between phases and
+  // left at different upper bits, so that a read of one counter cannot pass for another's.
+  task automatic count_past_carries();
+    logic [31:0] data;
+
+    // each counter right after a core reset
+    core_reset_pulse(RESET_MINIMUM);
+    read_every_counter();
+
+    // disabled channels by bits of their number: fragment and drop counters
+    write_enables(24'h000000);
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      reg_write(ADDR_COUNTER_CLEAR, 32'h0000_0001);
+      for (int number = 0; number < 260; number++)
+        for (int channel = 0; channel < channel_count; channel++)
+          if (channel[bit_index])
+            send_fragment(channel, 'h3E0 + number % 16, 0);
+      wait_ingest();
+      read_every_counter();
+    end
+    write_enables(ENABLE_RESET[23:0]);
+
+    // headers on every channel: fragment and eviction counters
+    reg_write(ADDR_COUNTER_CLEAR, 32'h0000_0001);
+    send_headers(520, 'h300);
+    wait_ingest(40000);
+    wait_cycles(10);
+    read_every_counter();
+
+    // Empty regions: accept and event counters. The last accepts of the first 256 wait on held
+    // lanes, so that the two counters stand on either side of 256.
+    reg_write(ADDR_COUNTER_CLEAR, 32'h0000_0001);
+    for (int number = 0; number < 250; number++)
+      void'(offer_accept('h3F0, 24'h000000));
+    drain(40000);
+    lane_force_low = '1;
+    for (int number = 0; number < 6; number++)
+      void'(offer_accept('h3F0, 24'h000000));
+    wait_accepts_taken();
+    wait_cycles(10);
+    reg_read(ADDR_ACCEPT_COUNT, data);
+    reg_read(ADDR_EVENT_COUNT, data);
+    lane_force_low = '0;
+    for (int number = 0; number < 264; number++)
+      void'(offer_accept('h3F0, 24'h000000));
+    drain(40000);
+    read_every_counter();
+
+    // closed regions: timeout counter
+    reg_write(ADDR_COUNTER_CLEAR, 32'h0000_0001);
+    reg_write(ADDR_TIMEOUT, 40);
+    for (int number = 0; number < 22; number++)
+      void'(offer_accept('h3F1, 24'hFFFFFF));
+    drain(40000);
+    read_every_counter();
   endtask
 
   task automatic test_registers();
@@ -1231,6 +1458,8 @@ module roir_tb;
       reg_read(ADDR_CHANNEL_ENABLE, data);
     end
     reg_write(ADDR_AGE_PERIOD, AGE_PERIOD_RESET);
+
+    count_past_carries();
   endtask
 
   // ==========================================================================
