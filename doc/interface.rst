@@ -66,7 +66,8 @@ Each channel is a 32-bit valid/ready stream. A sender holds ``ing_valid`` and ``
 until the transfer. The router drops ``ing_ready`` in the cycle after each transfer, so a channel
 moves at most one word every other cycle. ``ing_ready`` may also be low while the channel makes
 ring or index space for a header (section 5.4), and during core reset. Making space takes up to 4
-cycles plus one cycle for each entry evicted, and lasts longer only while a claim holds the space. Every channel transfers whenever its sender
+cycles plus one cycle for each entry evicted and one for each accept compared meanwhile, and lasts
+longer only while a claim holds the space. Every channel transfers whenever its sender
 is ready and space is free, whatever the other channels and the lanes are doing.
 
 3.2 Fragment format
