@@ -4,3 +4,8 @@ layout_first,2026-12-25,623edef,global route,-2.294,-328.023,0.243,44631,,107294
 layout_free_channels,2026-12-25,7fe62c1,global route,-1.859,-124.485,0.235,5724,,105336,1105025
 layout_capture,2026-12-25,3afdf52,global route,-0.225,-0.379,0.065,1056,,105448,1109671
 layout_depth8,2026-12-25,3afdf52,global route,-0.970,-17.192,0.111,1876,,77363,815975
+layout_depth8_start,2026-12-25,03d17ca,global route,-3.910,-560.705,0.068,2090,,78220,824765
+layout_channels,2026-12-25,6bd54f9,global route,-5.462,-637.097,0.068,0,,78220,824765
+layout_stock_tree,2026-12-25,2a41010,final,-3.794,-4043.100,0.002,0,0,78220,824765
+layout_designed_tree,2026-12-25,a8711ee,final,-1.934,-45.456,0.059,0,0,78220,824765
+layout_routed_repair,2026-12-25,10cefc2,final,0.035,0.000,0.069,0,0,78220,824765
