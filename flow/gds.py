@@ -35,6 +35,11 @@ for path in gds_files.split():
         cell.copy_tree(library.cell(cell.name))
         drawn.add(cell.name)
 
+# Cells that the views held and the drawings replaced are left without a parent; they go, and with
+# them whatever only they used
+for index in [index for index in layout.each_top_cell() if index != top.cell_index()]:
+    layout.prune_cell(index, -1)
+
 # Every placed master must have a drawing; via cells come from the DEF itself
 missing = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()} - drawn)
 missing = [name for name in missing if not name.lower().startswith("via")]
@@ -56,6 +61,11 @@ for number in range(67, 73):
     for shape in top.shapes(source).each():
         top.shapes(target).insert(shape)
         copied += 1
+
+tops = list(layout.each_top_cell())
+if len(tops) != 1:
+    print("gds.py: %d top cells, %s among them" % (len(tops), layout.cell(tops[-1]).name))
+    sys.exit(1)
 
 layout.write(out)
 print("gds.py: %d masters drawn, %d pin shapes copied to drawing, %s" % (len(drawn), copied, out))
