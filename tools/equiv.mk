@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# equiv.mk: equivalence of the flow's last netlist with the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S  ?= 1800
+EQUIV_STAGE   ?= auto
+EQUIV_NET     ?= u_reg_file.read_register_pick
+
+# The netlist is the routed 6_final.v, else that of the last stage that the flow reached, else
+# the synthesized one; EQUIV_STAGE names one (synth, 4_place, 6_final ..). Scan is held off and
+# scan_out, which layout alone drives, leaves both sides. Top parameters follow synthesis.
+EQUIV_RUN = python3 tools/equiv.py --top $(TOP) --files rtl/files.f \
+                --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB) \
+                $(foreach parameter,$(SYNTH_PARAMETERS),--parameter $(parameter)) \
+                --flow-dir $(FLOW_DIR) --synth-netlist $(NETLIST) --stage $(EQUIV_STAGE) \
+                --stage-writer "$(LAYOUT_RUN) tools/equiv_stage.tcl" \
+                --clock core_clk --clock reg_clk --hold scan_en=0 --hold test_mode=0 \
+                --remove-port scan_out --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
+
+.PHONY: equiv equiv-negative
+
+equiv:
+	@$(EQUIV_RUN) --out $(BUILD)/equiv/proof
+
+# The same proof must find the difference where one AND on the register file's read select, one
+# of its named registers, is turned into an OR. EQUIV_NET names another net.
+equiv-negative:
+	@$(EQUIV_RUN) --out $(BUILD)/equiv/negative --swap-gate-on $(EQUIV_NET) --expect different

@@ -1,0 +1,295 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# equiv.py: eqcheck proof of the flow's last netlist
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+# Exit codes of eqcheck
+VERDICTS = {
+    0: "equivalent",
+    1: "not equivalent",
+    2: "no answer",
+    3: "netlist refused",
+    4: "job, library or reference refused",
+    5: "eqcheck could not run",
+}
+
+# Cells without logic, which the layout adds
+PHYSICAL = re.compile(r"^\s*sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap|diode)_\d+\s", flags=re.M)
+
+# Stages of the flow, last first; the final stage writes its own netlist
+STAGES = [
+    ("6_final",     "routed",            "6_final.v"),
+    ("6_final",     "routed",            "6_final.odb"),
+    ("5_3_route",   "detail routed",     "5_3_route.odb"),
+    ("5_2_groute",  "globally routed",   "5_2_groute.odb"),
+    ("5_1_cts",     "clock tree",        "5_1_cts.odb"),
+    ("4_place",     "placed",            "4_place.odb"),
+    ("3_power",     "power grid",        "3_power.odb"),
+    ("2_scan",      "scan replaced",     "2_scan.odb"),
+    ("1_floorplan", "floorplan",         "1_floorplan.odb"),
+]
+
+
+def say(text):
+    print(f"equiv: {text}", flush=True)
+
+
+def stamp(path):
+    return time.strftime("%Y-%m-%d %H:%M:%S", time.localtime(os.path.getmtime(path)))
+
+
+# ----------------------------------------------------------------------------
+# Netlist of the last stage
+# ----------------------------------------------------------------------------
+def choose_netlist(args):
+    stages = [(name, kind, os.path.join(args.flow_dir, file)) for name, kind, file in STAGES]
+    stages.append(("synth", "synthesized", args.synth_netlist))
+
+    if args.stage != "auto":
+        stages = [stage for stage in stages if stage[0] == args.stage]
+        if not stages:
+            sys.exit(f"equiv: FAIL  no stage {args.stage}")
+
+    for name, kind, path in stages:
+        if os.path.isfile(path):
+            return name, kind, path
+    sys.exit("equiv: FAIL  no netlist: neither the flow nor synthesis has written one "
+             f"({args.flow_dir}, {args.synth_netlist})")
+
+
+# A stage that left only its database gets its netlist written by the layout tool.
+def netlist_of_database(args, database, folder):
+    verilog = os.path.join(folder, os.path.basename(database)[:-4] + ".v")
+    environment = dict(os.environ, EQUIV_DATABASE=database, EQUIV_VERILOG=verilog)
+    with open(os.path.join(folder, "stage_netlist.log"), "w") as log:
+        status = subprocess.call(shlex.split(args.stage_writer), env=environment,
+                                 stdout=log, stderr=subprocess.STDOUT)
+    if status != 0 or not os.path.isfile(verilog):
+        sys.exit(f"equiv: FAIL  no netlist written from {database}, see {folder}/stage_netlist.log")
+    return verilog
+
+
+# ----------------------------------------------------------------------------
+# Netlist copy
+# ----------------------------------------------------------------------------
+# The removed output ports become plain wires, so that whatever drove them stays in place and
+# is no longer compared.
+def remove_ports(text, ports):
+    header_end = text.index(");")
+    header = text[:header_end]
+    body = text[header_end:]
+    for port in ports:
+        header, count = re.subn(rf",\s*{re.escape(port)}\b(?!\[)", "", header, count=1)
+        if count == 0:
+            sys.exit(f"equiv: FAIL  the netlist has no port {port}")
+        declaration = rf"^(\s*)output(\s+\[[^\]]+\])?\s+{re.escape(port)}\s*;"
+        if re.search(rf"^\s*wire(\s+\[[^\]]+\])?\s+{re.escape(port)}\s*;", body, flags=re.M):
+            body = re.sub(declaration + r"\n", "", body, count=1, flags=re.M)
+        else:
+            body = re.sub(declaration, rf"\1wire\2 {port};", body, count=1, flags=re.M)
+    return header + body
+
+
+# The first AND or NAND that reads the named net, directly or through buffers that layout added,
+# becomes the OR or NOR of the same size and drive, which has the same pins.
+SWAPS = {"and": "or", "nand": "nor"}
+CELL = re.compile(r"^(\s*)sky130_fd_sc_hd__(\w+?)_(\d+)(\s+)(\S+)(\s*\((.*?)\);)",
+                  flags=re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*([^\s)]+)\s*\)")
+
+
+def swap_gate(text, net):
+    cells = [(match, dict(PIN.findall(match.group(7)))) for match in CELL.finditer(text)]
+    buffer_input = {}
+    for match, pins in cells:
+        if re.fullmatch(r"(clk)?buf", match.group(2)) and "X" in pins:
+            buffer_input[pins["X"]] = pins["A"]
+
+    def reads_net(name):
+        for _ in range(16):
+            if re.fullmatch(rf"\\{re.escape(net)}(\[\d+\])?", name):
+                return True
+            if name not in buffer_input:
+                return False
+            name = buffer_input[name]
+        return False
+
+    for match, pins in cells:
+        family = re.fullmatch(r"(n?and)([234])", match.group(2))
+        if not family:
+            continue
+        read = [name for pin, name in pins.items() if pin in "ABCD" and reads_net(name)]
+        if not read:
+            continue
+        old = match.group(2)
+        new = SWAPS[family.group(1)] + family.group(2)
+        changed = (f"{match.group(1)}sky130_fd_sc_hd__{new}_{match.group(3)}{match.group(4)}"
+                   f"{match.group(5)}{match.group(6)}")
+        say(f"changed gate {match.group(5)}: {old}_{match.group(3)} to {new}_{match.group(3)}, "
+            f"reading {net} at {read[0]}")
+        return text[:match.start()] + changed + text[match.end():]
+    sys.exit(f"equiv: FAIL  no AND or NAND cell reads {net}")
+
+
+# ----------------------------------------------------------------------------
+# Reference and job
+# ----------------------------------------------------------------------------
+def write_reference(args, inputs, folder):
+    command = ["gatesyn", "ref", "--top", args.top, "--ignore-assertions",
+               "--threads", str(args.threads), "-o", os.path.join(inputs, "ref.v"),
+               "--findings", os.path.join(inputs, "ref.findings")]
+    for library in args.lib:
+        command += ["--lib", library]
+    for port in args.remove_port:
+        command += ["--remove-port", port]
+    for parameter in args.parameter:
+        command += ["-G", parameter]
+    command += ["-f", args.files]
+    with open(os.path.join(folder, "reference.log"), "w") as log:
+        status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
+    if status != 0:
+        sys.exit(f"equiv: FAIL  no reference written from the RTL, see {folder}/reference.log")
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+# Registers are matched by behaviour, not one to one (mode replace), since synthesis may merge
+# equal ones. With two clocks the control rule is off, so glitches and crossings are not judged
+# here; the sign-off's crossing check covers them.
+def write_job(args, folder):
+    holds = ", ".join(f"{name}: {value}" for name, value in
+                      (hold.split("=") for hold in args.hold))
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(args.lib)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {quoted(args.clock)}",
+        "control_rule: off",
+        f"constants: {{{holds}}}",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    with open(os.path.join(folder, "job.yaml"), "w") as job:
+        job.write("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Proof
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--files", required=True)
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--parameter", action="append", default=[])
+    parser.add_argument("--flow-dir", required=True)
+    parser.add_argument("--synth-netlist", required=True)
+    parser.add_argument("--stage", default="auto")
+    parser.add_argument("--stage-writer", required=True)
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--hold", action="append", default=[])
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--swap-gate-on", default=None)
+    parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--wall", type=int, default=1800)
+    args = parser.parse_args()
+
+    # eqcheck refuses paths through links and inputs in its own folder
+    folder = os.path.realpath(args.out)
+    inputs = os.path.join(folder, "in")
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(inputs)
+    args.lib = [os.path.realpath(library) for library in args.lib]
+
+    # netlist
+    begin = time.time()
+    stage, kind, netlist = choose_netlist(args)
+    chosen = "the last that the flow wrote" if args.stage == "auto" else "as asked"
+    say(f"netlist of stage {stage} ({kind}), {chosen}: {netlist}, written {stamp(netlist)}")
+    if netlist.endswith(".odb"):
+        netlist = netlist_of_database(args, os.path.realpath(netlist), folder)
+    with open(netlist) as source:
+        text = source.read()
+    text = remove_ports(text, args.remove_port)
+    if args.swap_gate_on:
+        text = swap_gate(text, args.swap_gate_on)
+    with open(os.path.join(inputs, "net.v"), "w") as copy:
+        copy.write(text)
+
+    # reference, job
+    write_reference(args, inputs, folder)
+    write_job(args, folder)
+    say(f"reference from {args.files}, outputs {' '.join(args.remove_port)} removed from both, "
+        f"{' '.join(args.hold)} held; job {folder}/job.yaml")
+
+    # eqcheck
+    start = time.time()
+    with open(os.path.join(folder, "eqcheck.out"), "w") as log:
+        status = subprocess.call(["eqcheck", "--config", "job.yaml"], cwd=folder,
+                                 stdout=log, stderr=subprocess.STDOUT)
+    seconds = time.time() - start
+    verdict = VERDICTS.get(status, "unknown exit")
+
+    points = ""
+    why = ""
+    counted = {}
+    report = os.path.join(folder, "report.json")
+    if os.path.isfile(report):
+        with open(report) as file:
+            result = json.load(file)
+        counted = result.get("counted", {})
+        why = result.get("why", "")
+        points = (f", {counted.get('outputs_compared', '?')} outputs, "
+                  f"{counted.get('box_pins_compared', '?')} bank pins, "
+                  f"registers {'/'.join(str(count) for count in counted.get('stores', []))}")
+    say(f"eqcheck exit {status} ({verdict}) after {seconds:.0f} s{points}")
+    with open(os.path.join(folder, "eqcheck.out")) as log:
+        for line in log:
+            if "Verdict:" in line:
+                print("  " + line.split("Verdict:", 1)[1].strip())
+    if why:
+        print("  " + why)
+
+    # Only a proof passes; a changed gate must give a difference, not a refusal or no answer.
+    wanted = 0 if args.expect == "equivalent" else 1
+    if status != wanted:
+        say(f"FAIL  expected {VERDICTS[wanted]}, got {verdict}; see {folder}/eqcheck.log")
+        sys.exit(1)
+
+    # A proof holds only if what eqcheck left out of the netlist is the layout's fill, tap and
+    # decap cells (dropped) and antenna diodes (loads only), never a cell with logic.
+    if status == 0:
+        dropped = counted.get("instances_dropped", [0, 0])
+        loads = counted.get("sinks_let_off", 0)
+        physical = len(PHYSICAL.findall(text))
+        if dropped[0] != 0 or dropped[1] + loads != physical:
+            say(f"FAIL  eqcheck left out {dropped[0]} reference and {dropped[1] + loads} netlist "
+                f"instances, where the netlist has {physical} fill, tap, decap and diode cells")
+            sys.exit(1)
+    say(f"PASS  {verdict}, as expected, {time.time() - begin:.0f} s in all")
+
+
+if __name__ == "__main__":
+    main()
