@@ -25,7 +25,10 @@ SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) \
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Utilization counts cells and taps over the core less the banks and their halos.
+# Utilization counts cells and taps over the core less the banks and their halos. Channels and
+# the middle band take their nets on 60% of their tracks, under the specification's 70%, since
+# the nets across row A gather at the inner channels and the middle band's mouths above the even
+# share that the sizing gives each channel.
 FLOOR_UTILIZATION   = 0.55
 FLOOR_ASPECT        = 1.6
 FLOOR_MAX_AREA_UM2  = 7000000

@@ -94,7 +94,9 @@ utilization on a die of 3,209 x 2,007 um (6.442 mm²).
 6 Open and unchecked
 ====================
 
-- Utilization is 36.9% against the specification's 55%, and stands in ``signoff/pending``.
+- Utilization is 36.9% against the specification's 55%, and stands in ``signoff/pending``. The
+  netlist of the present RTL, 84,208 cells, overflowed again at 65% in the middle band (848
+  gcells), and the share is now 60%, which gives 37.1% (record ``layout_routed``).
 - The crossing nets are shared evenly among the channels. Their real share follows the placement
   of the trigger table and crossbar, and a sizing by place could give the outer channels less.
 - Runs of columns 1 to 4 routed before the clock tree, so their slack is at ideal clocks on

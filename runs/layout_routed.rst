@@ -112,8 +112,38 @@ A few lines of the reports::
     FAIL  core_clk func slow insertion up to 5.223 ns (u_trigger_table.g_entry[7].id[5]$_DFF_P_/CLK), limit 4.000 ns
     gds.py: 387 masters drawn, 1259 pin shapes copied to drawing, build/flow/6_final.gds
 
-5 Clock report
-==============
+5 On the present RTL
+====================
+
+The flow of commit 320dcf1 was then run from synthesis on the RTL of commit e8e3eed, whose
+netlist has 84,208 cells (862,546 um² of standard cells). At 65% of the tracks its channels came
+out narrower (436 nets across row A) and its middle band lower, and global route overflowed in
+848 gcells of the middle band and 225 of the east column. At 60% the die is 3,237 x 2,024 um
+(6.550 mm², 37.1% utilization), the middle band 233 um high, and global route has no overflow.
+Its figures are listed below.
+
+=================================================  ==========================
+Figure                                             Value
+=================================================  ==========================
+router violations                                  0
+setup WNS / TNS, slow corner                       -0.054 ns / -0.074 ns
+hold WNS, slow corner                              +0.347 ns
+setup WNS, fast corner                             +2.563 ns
+hold WNS / TNS, fast corner                        +0.071 ns / 0
+hold ends under 20 ps at the fast corner           0
+nets over 1.0 ns of transition                     40
+instances without fill                             146,464
+taps, diodes, delay cells among them               36,922, 213, 294
+clock insertion, slow corner                       2.96 to 4.86 ns, mean 3.44
+clock-tree slew, every corner and mode             0.78 ns at most
+clock-pin slew, typical corner                     0.140 ns at most
+=================================================  ==========================
+
+The setup miss lies on 35 ends inside the register file's counters (``increment`` to
+``g_counter[22].low``). Detailed routing with its repair took 73 s.
+
+6 Clock report
+===============
 
 ``make clocks`` reads the final layout with its extracted wires in one session for each of the
 modes func and shift and each of the slow, fast and typical corners. It reports the insertion
@@ -124,14 +154,18 @@ typical corner against ``CLOCK_PIN_SLEW_TYPICAL`` (150 ps, the sign-off's figure
 one is over. ``make clocks-negative`` runs it with an insertion limit of 2.0 ns, below every
 sink, and passes only if the report fails there.
 
-6 Failed or unchecked
+7 Failed or unchecked
 =====================
 
-- Clock insertion after routing reaches 5.22 ns against the 4.0 ns limit, on the flops of the
-  trigger table's entries, whose flops spread over several hundred microns behind one gate, and
-  710 sinks lie over 4.0 ns. The estimates at the tree differ from extraction by about 1 ns.
-- Clock-pin slew at the typical corner reaches the 150 ps limit on a few flops.
-- 103 nets exceed 1.0 ns of transition, which the second stepping must mend.
-- Utilization is 36.9% against 55% (record ``layout_channels``).
+- Clock insertion after routing reaches 5.22 ns (4.86 ns on the present RTL) against the 4.0 ns
+  limit, on the flops of the trigger table's entries, whose flops spread over several hundred
+  microns behind one gate, and 710 sinks lie over 4.0 ns. The estimates at the tree differ from
+  extraction by about 1 ns.
+- Clock-pin slew at the typical corner reached the 150 ps limit on a few flops of the first
+  netlist (0.140 ns on the present RTL).
+- 103 nets (40 on the present RTL) exceed 1.0 ns of transition, which the second stepping must
+  mend.
+- Setup misses by 54 ps on the present RTL.
+- Utilization is 37.1% against 55% (record ``layout_channels``).
 - No sign-off run was made on this layout; KLayout's DRC and LVS, IR drop and power are
   unchecked here.

@@ -9,3 +9,5 @@ layout_channels,2026-12-25,6bd54f9,global route,-5.462,-637.097,0.068,0,,78220,8
 layout_stock_tree,2026-12-25,2a41010,final,-3.794,-4043.100,0.002,0,0,78220,824765
 layout_designed_tree,2026-12-25,a8711ee,final,-1.934,-45.456,0.059,0,0,78220,824765
 layout_routed_repair,2026-12-25,10cefc2,final,0.035,0.000,0.069,0,0,78220,824765
+layout_present_rtl_65,2026-12-25,3790dad,global route,-1.297,-49.052,0.083,1074,,84208,862546
+layout_present_rtl,2026-12-25,320dcf1,final,-0.054,-0.074,0.071,0,0,84208,862546
