@@ -152,7 +152,12 @@ delay of the rising edge at every register and bank clock pin at the slow corner
 pins) against ``CLOCK_SLEW_LIMIT`` (1.0 ns) at every corner, and the clock pins' slew at the
 typical corner against ``CLOCK_PIN_SLEW_TYPICAL`` (150 ps, the sign-off's figure), and fails where
 one is over. ``make clocks-negative`` runs it with an insertion limit of 2.0 ns, below every
-sink, and passes only if the report fails there.
+sink, and passes only if the report fails there. On the final layout of the present RTL it did,
+with this line in ``build/flow/check/clocks_limit.log``::
+
+    FAIL  core_clk func slow insertion up to 4.860 ns (u_trigger_table.g_entry[0].region[18]$_DFF_P_/CLK), limit 2.000 ns
+
+The report itself fails on that layout at the real limit of 4.0 ns, as listed below.
 
 7 Failed or unchecked
 =====================
