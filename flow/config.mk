@@ -54,6 +54,9 @@ PLACE_DENSITY       = 0.60
 PLACE_ROUTABILITY   = 1
 SCAN_CORE_CHAINS    = 16
 
+# Flops that copy another flop and stand at their loads (place.tcl)
+PLACE_AT_LOADS      = u_reg_file.increment*
+
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------

@@ -170,6 +170,51 @@ proc move_out_of_banks {} {
 }
 
 # ----------------------------------------------------------------------------
+# Pipeline flops at their loads
+# ----------------------------------------------------------------------------
+# A flop whose input comes straight from another flop has the whole period for the wire before
+# it, and the logic after it may have little. The placer leaves such a flop anywhere along the
+# wire, often beside its source: the register file's increment of a channel's header count stood
+# 2.7 mm from its counter, whose 8-bit add then missed setup. Each flop named by the pattern whose
+# input is a flop's output goes to the middle of its functional loads, and design repair buffers
+# the long wire before it.
+proc flop_output {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [expr {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "Q"}]
+        }
+    }
+    return 0
+}
+
+proc place_stages_at_loads {pattern} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+        set input  [$inst findITerm D]
+        set output [$inst findITerm Q]
+        if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {![flop_output [$input getNet]]} continue
+
+        # middle of the loads, scan inputs left out since the chains are stitched by place
+        set xs {}
+        set ys {}
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal] || [[$load getMTerm] getName] in {SCD SCE}} continue
+            lassign [[$load getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] == 0} continue
+        set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+        set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    return $moved
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # A first placement, by wire length alone, gives the places by which the chains are ordered.
@@ -183,6 +228,8 @@ puts "scan: [llength $lengths] chains of [join $lengths {, }] flops"
 buffer_ports -inputs -outputs
 set routability [expr {[setting PLACE_ROUTABILITY] ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -density $density -skip_initial_place
+set staged [place_stages_at_loads [setting PLACE_AT_LOADS]]
+puts "place: $staged pipeline flops moved to their loads"
 estimate_parasitics -placement
 repair_design -slew_margin [setting SLEW_MARGIN]
 set moved [move_out_of_banks]
