@@ -74,3 +74,11 @@ scheme = "qualified"
 from   = ["u_reg_file.read_data"]
 to     = ["u_reg_port.reg_rdata"]
 reason = "held by the core while the acknowledge is high; the register port loads it only once the synchronized acknowledge is seen"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a bit above 23, so the top byte of write data is ignored as the register map states"
