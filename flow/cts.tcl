@@ -197,10 +197,16 @@ puts "cts: core clock over [llength $gates] clock gates ($fan_count fan-out buff
 # Each bank clock pin is fed beside the leaf buffer nearest to it, from that buffer's own input,
 # through a clkbuf_8 there and a clkbuf_4 beside the pin. The pin is then clocked one stage after
 # the flops of that leaf, never ahead of them, with a sharp edge however far the leaf lies (as for
-# row B's control pins on the north edge).
+# row B's control pins on the north edge). Only leaves of ungated flops serve, since a leaf behind
+# a clock gate runs only while that gate's registers are enabled.
 set leaves {}
 foreach inst [$block getInsts] {
-    if {[string match clock_leaf_* [$inst getName]]} { lappend leaves [list {*}[$inst getLocation] $inst] }
+    if {![string match clock_leaf_* [$inst getName]]} continue
+    set ungated 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_item_* [[$iterm getInst] getName]]} { set ungated 1 }
+    }
+    if {$ungated} { lappend leaves [list {*}[$inst getLocation] $inst] }
 }
 foreach iterm $bank_pins {
     set box [$iterm getBBox]
