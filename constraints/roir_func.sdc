@@ -78,8 +78,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # ----------------------------------------------------------------------------
 # Test ports
 # ----------------------------------------------------------------------------
-# The scan ports keep their shift budget on the clock of their chain. No path starts at a scan
-# input here, since scan_en holds every flop on its data input.
+# The scan ports keep their shift budget on the clock of their chain.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -97,3 +96,8 @@ set_output_delay {*}$reg_outside  -min 0.0  [get_ports scan_out[16]]
 
 # The scan outputs carry the last flop of each chain, which no neighbour samples outside shift.
 set_false_path -to [get_ports scan_out*]
+
+# A scan input reaches only the scan data pin of its chain's first flop, which scan_en at 0
+# leaves unselected. The timer keeps that pin's setup check under the case analysis, and would
+# time the shift budget against the functional period.
+set_false_path -setup -from [get_ports scan_in*]

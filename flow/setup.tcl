@@ -36,16 +36,19 @@ proc read_libraries {} {
 # Wires and constraints
 # ----------------------------------------------------------------------------
 # The scan enable is left free here, unlike in the sign-off modes, so that it is buffered as a
-# net of its own and the shift paths are timed and repaired along with the functional ones. A
-# scan input's shift budget does not fit the functional period, and shift mode times its setup.
+# net of its own and the shift paths are timed and repaired along with the functional ones.
 # Test mode stays at 0: the reset bypass that it selects runs at the shift period alone, and
 # timed at the functional one it would send repair after paths that no mode has.
+# Shift mode times the reset ports' removal against their clocks from an outside delay of 0,
+# which functional mode leaves free, so the flow times it too and hold repair covers it.
 # Wire estimates follow the extraction rules of the slow corner, which give about twice the
 # capacitance of the technology LEF's values and decide the final timing.
 proc read_constraints {} {
     read_sdc [setting SDC_FUNC]
     unset_case_analysis [get_ports scan_en]
-    set_false_path -setup -from [get_ports scan_in*]
+    unset_path_exceptions -hold -from [get_ports {core_rst_n reg_rst_n}]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports core_rst_n]
+    set_input_delay {*}[at_mean_arrival reg_clk]  -min 0.0 [get_ports reg_rst_n]
     set_wire_rc -signal -layers {met2 met3}
     set_wire_rc -clock  -layers {met3 met4}
     set_extraction_rules_file [setting RCX_SLOW]
