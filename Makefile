@@ -49,7 +49,7 @@ export TOP FLOW_DIR NETLIST UNITS_MAP SDC_FUNC TECH_LEF CELL_LEF CELL_LIB_SLOW C
 export SRAM_LEF_RUN SRAM_LIB_RUN DONT_USE_CELLS
 
 .PHONY: all synth floorplan scan power place cts groute route final gds clocks clocks-negative picture picture-routed \
-        early check check-negative clean-flow FORCE
+        early check check-negative route-check route-check-negative clean-flow FORCE
 .DEFAULT_GOAL := all
 all: gds clocks
 
@@ -233,6 +233,52 @@ check-negative: $(FLOW_DIR)/4_place.odb flow/check_floorplan.py
 	    $(FLOW_DIR)/check/no_pending > $(FLOW_DIR)/check/no_pending.log; then \
 	    echo "check-negative: the floorplan check passed a utilization miss that no pending row lists"; exit 1; fi
 	@grep "FAIL  utilization" $(FLOW_DIR)/check/no_pending.log
+
+# ----------------------------------------------------------------------------
+# Route check
+# ----------------------------------------------------------------------------
+# The final layout in fresh sessions: macros, supplies, wiring and the router's rules once, then
+# each mode at each corner on its extracted wires with the constraints as written. A session that
+# fails leaves its figures missing, and the comparison fails on them.
+ROUTE_CHECK_DIR     := $(FLOW_DIR)/check/route
+ROUTE_CHECK_PARTS   := layout func_slow func_fast shift_slow shift_fast
+ROUTE_FIGURES       := $(ROUTE_CHECK_DIR)/figures.txt
+ROUTE_COMPARE        = python3 flow/route_check.py
+export ROUTE_CHECK_STAGE := 6_final
+
+# Extraction writes the corners' wires beside the final database
+$(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef: $(FLOW_DIR)/6_final.odb ;
+
+$(ROUTE_FIGURES): $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef \
+                  flow/route_check.tcl flow/setup.tcl $(SDC_FILES) $(KIT_COPIES)
+	@mkdir -p $(ROUTE_CHECK_DIR) $(LOGS)
+	@rm -f $(ROUTE_CHECK_DIR)/*.fig $@
+	@start=$$(date +%s); failed=0; \
+	for part in $(ROUTE_CHECK_PARTS); do \
+	    ROUTE_CHECK_PART=$$part ROUTE_CHECK_FIGURES=$(ROUTE_CHECK_DIR)/$$part.fig \
+	    $(LAYOUT_RUN) flow/route_check.tcl > $(LOGS)/route_check_$$part.log 2>&1 \
+	        || { echo "FAIL  figures of $$part not made, see $(LOGS)/route_check_$$part.log"; failed=1; }; \
+	done; \
+	cat $(ROUTE_CHECK_DIR)/*.fig > $@.new 2>/dev/null; \
+	echo "route check figures took $$(( $$(date +%s) - start )) s"; \
+	if [ $$failed -eq 0 ]; then mv $@.new $@; else $(ROUTE_COMPARE) $@.new; exit 1; fi
+
+route-check: $(ROUTE_FIGURES) flow/route_check.py signoff/pending
+	$(ROUTE_COMPARE) $(ROUTE_FIGURES)
+
+# The check must fail on a setup limit moved to 0.5 ns with no pending rows, and on figures that
+# lack the slow corner's setup slack.
+route-check-negative: $(ROUTE_FIGURES) flow/route_check.py
+	@mkdir -p $(FLOW_DIR)/check
+	@: > $(FLOW_DIR)/check/no_pending
+	@if $(ROUTE_COMPARE) $(ROUTE_FIGURES) $(FLOW_DIR)/check/no_pending --slack-limit 0.5 \
+	    > $(FLOW_DIR)/check/route_limit.log; then \
+	    echo "route-check-negative: the route check passed a setup limit of 0.5 ns"; exit 1; fi
+	@grep "^FAIL  route_setup .*func slow" $(FLOW_DIR)/check/route_limit.log
+	@grep -v "^setup_func_slow " $(ROUTE_FIGURES) > $(FLOW_DIR)/check/route_missing.txt
+	@if $(ROUTE_COMPARE) $(FLOW_DIR)/check/route_missing.txt > $(FLOW_DIR)/check/route_missing.log; then \
+	    echo "route-check-negative: the route check passed without the slow corner's setup slack"; exit 1; fi
+	@grep "^FAIL  route_setup .*cannot be read" $(FLOW_DIR)/check/route_missing.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
