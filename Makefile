@@ -177,25 +177,29 @@ CLOCK_STAGE            ?= 6_final
 CLOCK_INSERTION_LIMIT  ?= 4.0
 CLOCK_SLEW_LIMIT       ?= 1.0
 CLOCK_PIN_SLEW_TYPICAL ?= 0.15
+CLOCK_PENDING          ?= signoff/pending
 CLOCK_REPORT = $(LAYOUT_RUN) flow/clock_report.tcl
-export CLOCK_STAGE CLOCK_INSERTION_LIMIT CLOCK_SLEW_LIMIT CLOCK_PIN_SLEW_TYPICAL
+export CLOCK_STAGE CLOCK_INSERTION_LIMIT CLOCK_SLEW_LIMIT CLOCK_PIN_SLEW_TYPICAL CLOCK_PENDING
 
-clocks: $(FLOW_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+clocks: $(FLOW_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl $(CLOCK_PENDING)
 	@failed=0; \
 	for mode in func shift; do for corner in slow fast typical; do \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CLOCK_REPORT) > $(LOGS)/clocks_$${mode}_$$corner.log 2>&1 \
 	        || failed=1; \
-	    grep -h -e "^PASS" -e "^FAIL" -e "^Error" $(LOGS)/clocks_$${mode}_$$corner.log \
+	    grep -h -e "^PASS" -e "^OPEN" -e "^FAIL" -e "^Error" $(LOGS)/clocks_$${mode}_$$corner.log \
 	        || { echo "FAIL  no figures in $(LOGS)/clocks_$${mode}_$$corner.log"; failed=1; }; \
 	done; done; \
 	test $$failed -eq 0
 
-# The report must fail on an insertion limit set below what the tree measures.
+# The report must fail on an insertion limit set below what the tree measures, with a pending
+# list that lacks the insertion row.
 clocks-negative: $(FLOW_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	@mkdir -p $(FLOW_DIR)/check
-	@if CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_LIMIT=2.0 $(CLOCK_REPORT) > $(FLOW_DIR)/check/clocks_limit.log 2>&1; then \
+	@: > $(FLOW_DIR)/check/no_pending
+	@if CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_LIMIT=2.0 CLOCK_PENDING=$(FLOW_DIR)/check/no_pending \
+	    $(CLOCK_REPORT) > $(FLOW_DIR)/check/clocks_limit.log 2>&1; then \
 	    echo "clocks-negative: the clock report passed an insertion limit of 2.0 ns"; exit 1; fi
-	@grep "^FAIL  core_clk func slow insertion" $(FLOW_DIR)/check/clocks_limit.log
+	@grep "^FAIL  clock_insertion  core_clk func slow insertion" $(FLOW_DIR)/check/clocks_limit.log
 
 # ----------------------------------------------------------------------------
 # Picture, early sign-off and floorplan check

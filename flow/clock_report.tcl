@@ -84,14 +84,33 @@ proc get_full_name_of {iterm} {
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
+# Keys of the project's own open items in the pending list: those without a colon. A miss whose
+# key is listed is reported OPEN with its figure and does not fail.
+set pending {}
+if {[file exists [setting CLOCK_PENDING]]} {
+    set pending_file [open [setting CLOCK_PENDING]]
+    foreach line [split [read $pending_file] "\n"] {
+        set key [lindex [regexp -inline {^\S+} $line] 0]
+        if {$key ne "" && ![string match "#*" $key] && [string first : $key] < 0} { lappend pending $key }
+    }
+    close $pending_file
+}
+
 set failed 0
 set file [open $reports_dir/clocks_${stage}_${mode}_$corner.txt w]
-proc verdict {condition text} {
-    global failed file
-    set line "[expr {$condition ? "PASS" : "FAIL"}]  $text"
+proc verdict {key condition text} {
+    global failed file pending
+    if {$condition} {
+        set state PASS
+    } elseif {$key in $pending} {
+        set state OPEN
+    } else {
+        set state FAIL
+        incr failed
+    }
+    set line [format "%s  %-16s %s" $state $key $text]
     puts $line
     puts $file $line
-    if {!$condition} { incr failed }
 }
 
 foreach port {core_clk reg_clk} {
@@ -105,6 +124,7 @@ foreach port {core_clk reg_clk} {
             lappend delays [list [get_property $pin arrival_max_rise] $name]
         }
     }
+    if {[llength $delays] == 0} { error "clock_report.tcl: no register clock pin found on $port" }
     set delays [lsort -real -index 0 $delays]
     set total 0.0
     foreach delay $delays { set total [expr {$total + [lindex $delay 0]}] }
@@ -134,13 +154,13 @@ foreach port {core_clk reg_clk} {
     foreach slew [lrange $slews 0 9] { puts $file [format "    %.3f  %s" {*}$slew] }
 
     if {$corner eq "slow"} {
-        verdict [expr {$latest <= $insertion_limit}] [format "%s %s %s insertion up to %.3f ns (%s), limit %.3f ns" \
+        verdict clock_insertion [expr {$latest <= $insertion_limit}] [format "%s %s %s insertion up to %.3f ns (%s), limit %.3f ns" \
             $port $mode $corner $latest $latest_pin $insertion_limit]
     }
-    verdict [expr {$over == 0}] [format "%s %s %s slew up to %.3f ns over %d tree pins (%s), %d over the %.3f ns limit" \
+    verdict clock_slew [expr {$over == 0}] [format "%s %s %s slew up to %.3f ns over %d tree pins (%s), %d over the %.3f ns limit" \
         $port $mode $corner [lindex $slews 0 0] [llength $slews] [lindex $slews 0 1] $over $slew_limit]
     if {$corner eq "typical"} {
-        verdict [expr {[lindex $clock_pin_slews 0 0] <= $pin_slew_limit}] [format "%s %s %s clock pin slew up to %.3f ns (%s), limit %.3f ns" \
+        verdict clock_pin_slew [expr {[lindex $clock_pin_slews 0 0] <= $pin_slew_limit}] [format "%s %s %s clock pin slew up to %.3f ns (%s), limit %.3f ns" \
             $port $mode $corner {*}[lindex $clock_pin_slews 0] $pin_slew_limit]
     }
 }
