@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# ci.mk: checks run on every landing
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv
+
+CI_DIR      := build/ci
+CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_CHECKS   := ci-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv
+
+# Each check runs on its own, logs to build/ci and counts as passed or failed; the last line
+# gives the totals.
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$check > $(CI_DIR)/$$check.log 2>&1; then \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); tail -25 $(CI_DIR)/$$check.log; \
+	    fi; \
+	    echo "$$verdict  $$check  $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Specification lock, design description, every testbench run on the RTL, coverage and mutants
+ci-function:
+	signoff run signoff/roir.toml --only $(CI_FUNCTION) --out build/signoff/ci-function
+
+# Reference model on its hand cases and illegal inputs, then against the testbench
+ci-model:
+	$(MAKE) --no-print-directory model
+
+# Full-size flow through detailed routing, fill and extraction
+ci-flow:
+	$(MAKE) --no-print-directory final
+
+# Routed layout against its gate: router violations, slack, supplies, nets and constraints
+ci-route: ci-flow
+	$(MAKE) --no-print-directory route-check
+	$(MAKE) --no-print-directory route-check-negative
+
+# Clock insertion and tree slew of the routed layout, and the report's own failing case
+ci-clocks: ci-flow
+	$(MAKE) --no-print-directory clocks
+	$(MAKE) --no-print-directory clocks-negative
+
+# Constraints and taps of the placed layout, every mode and corner
+ci-early: ci-flow
+	$(MAKE) --no-print-directory early
+
+# Floorplan and scan targets of the placed layout, and the check's own failing cases
+ci-check: ci-flow
+	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory check-negative
+
+# Routed netlist proved equal to the RTL, and a changed gate found
+ci-equiv: ci-flow
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv-negative
