@@ -40,6 +40,13 @@ foreach {corner rules} [list slow [setting RCX_SLOW] fast [setting RCX_FAST] typ
 read_spef -corner slow $flow_dir/6_final_slow.spef
 read_spef -corner fast $flow_dir/6_final_fast.spef
 
+# The port budgets count from the mean clock arrival that the constraints measure as they are
+# read: read again on the extracted wires, they take the sign-off's reference pins, and the
+# wires again after them for the loads that they set.
+read_constraints
+read_spef -corner slow $flow_dir/6_final_slow.spef
+read_spef -corner fast $flow_dir/6_final_fast.spef
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
