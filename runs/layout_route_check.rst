@@ -97,7 +97,7 @@ Both now read the constraints on the extracted wires.
 5 Results
 =========
 
-The final layout of commit 0769b15 gives the figures listed below, from the route check, the
+The final layout of commit 0769b15, with the clock tree of commit bfe3fd8, gives the figures listed below, from the route check, the
 clock report and ``build/flow/reports/6_final_figures.txt``.
 
 =================================================  ==========================
@@ -131,20 +131,22 @@ pending list without rows at an insertion limit of 2.0 ns, where it must fail, a
 6 Runs between
 ==============
 
-The same flow gives different layouts from run to run, and the figures moved as listed below.
+The figures moved from run to run as listed below. The last two runs also carry the clock tree
+change of commit bfe3fd8, which feeds the bank clock pins only beside leaves of ungated flops.
 
-==============================  ==============  ==============  ==================
-Run                             Setup, slow     Hold, fast      Clock-pin slew
-==============================  ==============  ==============  ==================
-flops at their loads            +0.005 ns       +0.078 ns       not measured
-with the reset hold             +0.012 ns       +0.077 ns       0.1504 ns
-leaves of 130 um (dropped)      -0.038 ns       +0.065 ns       under 0.150 ns
-kept, as the second run        +0.052 ns       +0.067 ns       0.146 ns
-==============================  ==============  ==============  ==================
+==================================  ==============  ==============  ==================
+Run                                 Setup, slow     Hold, fast      Clock-pin slew
+==================================  ==============  ==============  ==================
+flops at their loads                +0.005 ns       +0.078 ns       not measured
+with the reset hold                 +0.012 ns       +0.077 ns       0.1504 ns
+with bfe3fd8, leaves of 130 um      -0.038 ns       +0.065 ns       under 0.150 ns
+with bfe3fd8, leaves of 150 um      +0.052 ns       +0.067 ns       0.146 ns
+==================================  ==============  ==============  ==================
 
 The second run missed the sign-off's 150 ps clock-pin slew at the typical corner by 0.4 ps on the
 16 flops of one leaf of ``g_counter[22].high``. Leaves of 130 um in place of 150 um met it but
-missed setup by 38 ps on the port path from ``lane_tready[3]``, and were dropped.
+missed setup by 38 ps on the port path from ``lane_tready[3]``, and were dropped. The last run is
+the one kept.
 
 7 Failed or unchecked
 =====================
