@@ -196,10 +196,11 @@ module channel_index #(
 
   assign head_advance = (occupancy != '0) && (!head_valid || evict);
 
-  // disabled channel frees its complete unclaimed entries, one a cycle
+  // Disabled channel frees its complete unclaimed entries, one a cycle, also while a header waits
+  // for space. An eviction in the same cycle goes first, and the free follows a cycle later.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      free_candidate[i] = !enable && !alloc_request && !compare_valid
+      free_candidate[i] = !enable && !compare_valid
                           && entry_valid[i] && entry_complete[i] && (entry_claims[i] == '0)
                           && !(fresh && (new_slot == SLOT_BITS'(i)))
                           && !(open_valid && (open_slot == SLOT_BITS'(i)));
@@ -325,7 +326,7 @@ module channel_index #(
     logic [7:0]            length;
 
     assign write         = alloc_grant && (tail == SLOT_BITS'(i));
-    assign clear         = (evict && (head == SLOT_BITS'(i))) || free_pick[i];
+    assign clear         = (evict && (head == SLOT_BITS'(i))) || (free_pick[i] && !evict);
     assign claim_add     = new_slot == SLOT_BITS'(i);
     assign claim_release = release_valid && (release_slot == SLOT_BITS'(i));
 
