@@ -59,11 +59,23 @@ module read_crossbar #(
     end
   end
 
+  // A request that only releases a claim, for an empty or closed fragment, uses no read and goes
+  // ahead of the reads, so that an older event reading the bank cannot hold the claim.
+  logic [3:0][3:0] first;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      for (int j = 0; j < 4; j++) begin
+        first[e][j] = (request_read[e] == request_read[j]) ? older[e][j] : !request_read[e];
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       grant[e] = request[e];
       for (int j = 0; j < 4; j++) begin
-        if ((j != e) && request[j] && (request_bank[j] == request_bank[e]) && !older[e][j]) begin
+        if ((j != e) && request[j] && (request_bank[j] == request_bank[e]) && !first[e][j]) begin
           grant[e] = 1'b0;
         end
       end
