@@ -56,6 +56,8 @@ module channel_index #(
   logic [DEPTH-1:0]                 entry_complete;
   logic [DEPTH-1:0][CLAIM_BITS-1:0] entry_claims;
   logic [DEPTH-1:0][1:0]            entry_age;
+  logic [DEPTH-1:0]                 leaving;
+  logic                             leaving_visible;
 
   // entry contents, on one gated clock per entry
   logic [DEPTH-1:0][11:0] entry_bcid;
@@ -101,6 +103,7 @@ module channel_index #(
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       match[i] = compare_valid && entry_valid[i] && (entry_age[i] != 2'd3)
+                 && (!leaving[i] || leaving_visible)
                  && ((new_valid && (new_slot == SLOT_BITS'(i))) ? new_equal : early_equal[i]);
     end
   end
@@ -158,6 +161,16 @@ module channel_index #(
   logic                  space_ok;
   logic                  fresh;
   logic                  evict;
+  logic                  ring_victim;
+  logic                  leaving_held;
+  logic [DEPTH-1:0]      claimed;
+  logic [DEPTH-1:0]      from_head;
+  logic [DEPTH-1:0]      claimed_older;
+  logic [DEPTH-1:0]      claimed_pick;
+  logic [7:0]            claimed_start;
+  logic                  claimed_head;
+  logic [7:0]            claimed_distance;
+  logic                  claimed_victim;
   logic                  head_advance;
   logic [DEPTH-1:0]      free_candidate;
   logic [DEPTH-1:0]      free_pick;
@@ -180,8 +193,70 @@ module channel_index #(
 
   assign space_ok    = (occupancy < (SLOT_BITS + 1)'(DEPTH))
                        && ({1'b0, alloc_length} <= free_words);
-  assign alloc_grant = alloc_request && space_ok;
   assign alloc_start = write_pointer;
+
+  // An entry evicted for its index place, or one without words, leaves when the new header is
+  // indexed. While the header waits for a claimed entry these leaving entries stay matchable, and
+  // a claim on one of them holds the header as well. Otherwise they are not matched, so that a
+  // header that waits for no claim is indexed within its few cycles.
+  always_comb begin
+    leaving_held = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      leaving_held = leaving_held | (leaving[i] && (entry_claims[i] != '0));
+    end
+  end
+
+  // A compare in the cycle of the grant waits for the next while leaving entries are matchable,
+  // so that no entry is claimed and removed at one edge.
+  assign alloc_grant = alloc_request && space_ok && !leaving_held
+                       && !(compare_valid && leaving_visible && (leaving != '0));
+
+  // Whether the header will wait for a claim is decided from its first cycle, before eviction
+  // reaches the claimed entry. The oldest claimed entry is taken if its index place is needed or
+  // the new fragment reaches its start. A distance of 0 is a full ring only without free words.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      claimed[i]   = entry_valid[i] && !leaving[i] && (entry_claims[i] != '0);
+      from_head[i] = SLOT_BITS'(i) >= head;
+    end
+  end
+
+  assign claimed_older = claimed & from_head;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (claimed_older != '0) begin
+        claimed_pick[i] = claimed_older[i]
+                          && ((claimed_older & ((DEPTH'(1) << i) - DEPTH'(1))) == '0);
+      end else begin
+        claimed_pick[i] = claimed[i] && ((claimed & ((DEPTH'(1) << i) - DEPTH'(1))) == '0);
+      end
+    end
+    claimed_start = '0;
+    claimed_head  = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      claimed_start = claimed_start | (entry_start[i] & {8{claimed_pick[i]}});
+      claimed_head  = claimed_head | (claimed_pick[i] && (head == SLOT_BITS'(i)));
+    end
+  end
+
+  assign claimed_distance = claimed_start - write_pointer;
+
+  assign claimed_victim = (claimed != '0)
+                          && ((claimed_head && (occupancy == (SLOT_BITS + 1)'(DEPTH)))
+                              || ((alloc_length != 8'd0)
+                                  && ((claimed_distance != 8'd0) ? (claimed_distance < alloc_length)
+                                                                 : (free_words == 9'd0))));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leaving_visible <= 1'b0;
+    end else if (!alloc_request || alloc_grant) begin
+      leaving_visible <= 1'b0;
+    end else if (claimed_victim) begin
+      leaving_visible <= 1'b1;
+    end
+  end
 
   // The table's claims of a new entry arrive two edges after it is written,
   // so that entry is kept from eviction and freeing until then.
@@ -196,11 +271,14 @@ module channel_index #(
 
   assign head_advance = (occupancy != '0) && (!head_valid || evict);
 
+  // words of the oldest entry taken by the new fragment
+  assign ring_victim = ({1'b0, alloc_length} > free_words) && (head_length != 8'd0);
+
   // Disabled channel frees its complete unclaimed entries, one a cycle, also while a header waits
   // for space. An eviction in the same cycle goes first, and the free follows a cycle later.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      free_candidate[i] = !enable && !compare_valid
+      free_candidate[i] = !enable && !compare_valid && !leaving[i]
                           && entry_valid[i] && entry_complete[i] && (entry_claims[i] == '0)
                           && !(fresh && (new_slot == SLOT_BITS'(i)))
                           && !(open_valid && (open_slot == SLOT_BITS'(i)));
@@ -326,7 +404,8 @@ module channel_index #(
     logic [7:0]            length;
 
     assign write         = alloc_grant && (tail == SLOT_BITS'(i));
-    assign clear         = (evict && (head == SLOT_BITS'(i))) || (free_pick[i] && !evict);
+    assign clear         = (evict && ring_victim && (head == SLOT_BITS'(i)))
+                           || (alloc_grant && leaving[i]) || (free_pick[i] && !evict);
     assign claim_add     = new_slot == SLOT_BITS'(i);
     assign claim_release = release_valid && (release_slot == SLOT_BITS'(i));
 
@@ -342,6 +421,16 @@ module channel_index #(
         entry_valid[i] <= 1'b1;
       end else if (clear) begin
         entry_valid[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        leaving[i] <= 1'b0;
+      end else if (alloc_grant) begin
+        leaving[i] <= 1'b0;
+      end else if (evict && !ring_victim && (head == SLOT_BITS'(i))) begin
+        leaving[i] <= 1'b1;
       end
     end
 
