@@ -4,8 +4,7 @@
 
 module gather_engine #(
   parameter int SLOT_BITS  = 4,
-  parameter int ENTRY_BITS = 3,
-  parameter int SEQ_BITS   = 4
+  parameter int ENTRY_BITS = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -13,7 +12,6 @@ module gather_engine #(
   // assignment from the trigger table
   input  logic                  assign_load,
   input  logic [ENTRY_BITS-1:0] assign_entry,
-  input  logic [SEQ_BITS-1:0]   assign_seq,
   input  logic [15:0]           assign_id,
   input  logic [11:0]           assign_bcid,
   input  logic [23:0]           assign_region,
@@ -48,7 +46,7 @@ module gather_engine #(
   output logic [8:0]            request_address,
   output logic                  request_release,
   output logic [SLOT_BITS-1:0]  request_slot,
-  output logic [SEQ_BITS-1:0]   request_seq,
+  output logic [ENTRY_BITS-1:0] request_entry,
   output logic                  request_young,
   input  logic                  grant,
   input  logic [31:0]           read_data,
@@ -82,7 +80,6 @@ module gather_engine #(
 
   // current event
   logic [ENTRY_BITS-1:0] current_entry;
-  logic [SEQ_BITS-1:0]   current_seq;
   logic [15:0]           current_id;
   logic [11:0]           current_bcid;
   logic [23:0]           region_left;
@@ -93,7 +90,6 @@ module gather_engine #(
   // next event
   logic                  pending_valid;
   logic [ENTRY_BITS-1:0] pending_entry;
-  logic [SEQ_BITS-1:0]   pending_seq;
   logic [15:0]           pending_id;
   logic [11:0]           pending_bcid;
   logic [23:0]           pending_region;
@@ -315,7 +311,7 @@ module gather_engine #(
 
   // words issued this cycle, plus one less the word sent
   assign credit_step = 2'(local_issue) + 2'(read_granted) + 2'(!(lane_tvalid && lane_tready));
-  assign request_seq  = current_seq;
+  assign request_entry = current_entry;
 
   assign engine_free = !pending_valid
                        && ((state == IDLE) || (state == TRAIL1) || (state == TRAIL2));
@@ -401,7 +397,6 @@ module gather_engine #(
   always_ff @(posedge clk) begin
     if (load_current) begin
       current_entry <= assign_entry;
-      current_seq   <= assign_seq;
       current_id    <= assign_id;
       current_bcid  <= assign_bcid;
       region_left   <= assign_region;
@@ -410,7 +405,6 @@ module gather_engine #(
       timeout_mask  <= '0;
     end else if (take_pending) begin
       current_entry <= pending_entry;
-      current_seq   <= pending_seq;
       current_id    <= pending_id;
       current_bcid  <= pending_bcid;
       region_left   <= pending_region;
@@ -428,7 +422,6 @@ module gather_engine #(
 
     if (assign_load && !load_current) begin
       pending_entry  <= assign_entry;
-      pending_seq    <= assign_seq;
       pending_id     <= assign_id;
       pending_bcid   <= assign_bcid;
       pending_region <= assign_region;

@@ -3,11 +3,15 @@
 // ----------------------------------------------------------------------------
 
 module read_crossbar #(
-  parameter int SLOT_BITS = 4,
-  parameter int SEQ_BITS  = 4
+  parameter int SLOT_BITS  = 4,
+  parameter int ENTRY_BITS = 3
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+
+  // trigger-table entry taken by each accept
+  input  logic                          order_write,
+  input  logic [ENTRY_BITS-1:0]         order_entry,
 
   // engine requests
   input  logic [3:0]                    request,
@@ -16,7 +20,7 @@ module read_crossbar #(
   input  logic [3:0][8:0]               request_address,
   input  logic [3:0]                    request_release,
   input  logic [3:0][SLOT_BITS-1:0]     request_slot,
-  input  logic [3:0][SEQ_BITS-1:0]      request_seq,
+  input  logic [3:0][ENTRY_BITS-1:0]    request_entry,
   input  logic [3:0]                    request_young,
   output logic [3:0]                    grant,
 
@@ -37,16 +41,40 @@ module read_crossbar #(
   // Arbitration, oldest event first
   // ==========================================================================
 
-  // The order of the engines' events is compared one edge ahead. An engine that loaded its
-  // event straight into the head at the last edge holds the youngest event of all, since
-  // events go to the engines in acceptance order, and the others' events keep their order.
+  localparam int ENTRIES = 1 << ENTRY_BITS;
+
+  // Accepts are ordered by the table entries they hold. An event can wait on a held lane while
+  // any number of later accepts pass it, so no count of accepts can order the live events, and
+  // an age matrix is kept instead. An entry taken by an accept is younger than every other.
+  logic [ENTRIES-1:0][ENTRIES-1:0] entry_older;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_older <= '0;
+    end else if (order_write) begin
+      for (int a = 0; a < ENTRIES; a++) begin
+        for (int b = 0; b < ENTRIES; b++) begin
+          if (a == int'(order_entry)) begin
+            entry_older[a][b] <= 1'b0;
+          end else if (b == int'(order_entry)) begin
+            entry_older[a][b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // The order of the engines' events is looked up one edge ahead, once for each pair, so that
+  // exactly one engine of a pair is the older. An engine that loaded its event straight into
+  // the head at the last edge holds the youngest event of all, since events go to the engines
+  // in acceptance order, and the others' events keep their order.
   logic [3:0][3:0] order;
   logic [3:0][3:0] older;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      for (int j = 0; j < 4; j++) begin
-        order[e][j] <= (e != j) && ((request_seq[e] - request_seq[j]) >> (SEQ_BITS - 1)) != '0;
+      for (int j = e + 1; j < 4; j++) begin
+        order[e][j] <= entry_older[request_entry[e]][request_entry[j]];
       end
     end
   end
@@ -54,7 +82,13 @@ module read_crossbar #(
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       for (int j = 0; j < 4; j++) begin
-        older[e][j] = (e != j) && !request_young[e] && (request_young[j] || order[e][j]);
+        if (e == j) begin
+          older[e][j] = 1'b0;
+        end else if (e < j) begin
+          older[e][j] = !request_young[e] && (request_young[j] || order[e][j]);
+        end else begin
+          older[e][j] = !request_young[e] && (request_young[j] || !order[j][e]);
+        end
       end
     end
   end

@@ -50,7 +50,6 @@ module roir #(
 
   localparam int SLOT_BITS  = $clog2(INDEX_DEPTH);
   localparam int ENTRY_BITS = $clog2(TRIGGER_ENTRIES);
-  localparam int SEQ_BITS   = ENTRY_BITS + 1;
 
   logic core_reset_n;
   logic reg_reset_n;
@@ -86,15 +85,17 @@ module roir #(
   logic        age_tick;
 
   // accepts
-  logic              free_one;
-  logic              free_two;
-  logic              accept_valid;
-  logic [15:0]       accept_id;
-  logic [11:0]       accept_bcid;
-  logic [23:0]       accept_region;
-  logic [2:0][11:0]  index_bcid;
-  logic [23:0]       compare_enable;
-  logic [ENTRY_BITS:0] entries_used;
+  logic                  free_one;
+  logic                  free_two;
+  logic                  accept_valid;
+  logic [15:0]           accept_id;
+  logic [11:0]           accept_bcid;
+  logic [23:0]           accept_region;
+  logic [2:0][11:0]      index_bcid;
+  logic [23:0]           compare_enable;
+  logic [ENTRY_BITS:0]   entries_used;
+  logic                  order_write;
+  logic [ENTRY_BITS-1:0] order_entry;
 
   // ingest to index and writers
   logic [23:0]       alloc_request;
@@ -139,7 +140,6 @@ module roir #(
   logic [3:0]                  engine_free;
   logic [3:0]                  assign_load;
   logic [ENTRY_BITS-1:0]       assign_entry;
-  logic [SEQ_BITS-1:0]         assign_seq;
   logic [15:0]                 assign_id;
   logic [11:0]                 assign_bcid;
   logic [23:0]                 assign_region;
@@ -170,7 +170,7 @@ module roir #(
   logic [3:0][8:0]             request_address;
   logic [3:0]                  request_release;
   logic [3:0][SLOT_BITS-1:0]   request_slot;
-  logic [3:0][SEQ_BITS-1:0]    request_seq;
+  logic [3:0][ENTRY_BITS-1:0]  request_entry;
   logic [3:0]                  request_young;
   logic [3:0]                  grant;
   logic [3:0][31:0]            engine_data;
@@ -317,6 +317,8 @@ module roir #(
     .free_one             (free_one),
     .free_two             (free_two),
     .entries_used         (entries_used),
+    .order_write          (order_write),
+    .order_entry          (order_entry),
     .hit                  (hit),
     .hit_slot             (hit_slot),
     .hit_start            (hit_start),
@@ -333,7 +335,6 @@ module roir #(
     .engine_free          (engine_free),
     .assign_load          (assign_load),
     .assign_entry         (assign_entry),
-    .assign_seq           (assign_seq),
     .assign_id            (assign_id),
     .assign_bcid          (assign_bcid),
     .assign_region        (assign_region),
@@ -368,18 +369,20 @@ module roir #(
   // ==========================================================================
 
   read_crossbar #(
-    .SLOT_BITS (SLOT_BITS),
-    .SEQ_BITS  (SEQ_BITS)
+    .SLOT_BITS  (SLOT_BITS),
+    .ENTRY_BITS (ENTRY_BITS)
   ) u_read_crossbar (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .order_write     (order_write),
+    .order_entry     (order_entry),
     .request         (request),
     .request_read    (request_read),
     .request_bank    (request_bank),
     .request_address (request_address),
     .request_release (request_release),
     .request_slot    (request_slot),
-    .request_seq     (request_seq),
+    .request_entry   (request_entry),
     .request_young   (request_young),
     .grant           (grant),
     .read_enable     (read_enable),
@@ -393,14 +396,12 @@ module roir #(
   for (genvar n = 0; n < 4; n++) begin : g_engine
     gather_engine #(
       .SLOT_BITS  (SLOT_BITS),
-      .ENTRY_BITS (ENTRY_BITS),
-      .SEQ_BITS   (SEQ_BITS)
+      .ENTRY_BITS (ENTRY_BITS)
     ) u_engine (
       .clk                  (core_clk),
       .rst_n                (core_reset_n),
       .assign_load          (assign_load[n]),
       .assign_entry         (assign_entry),
-      .assign_seq           (assign_seq),
       .assign_id            (assign_id),
       .assign_bcid          (assign_bcid),
       .assign_region        (assign_region),
@@ -431,7 +432,7 @@ module roir #(
       .request_address      (request_address[n]),
       .request_release      (request_release[n]),
       .request_slot         (request_slot[n]),
-      .request_seq          (request_seq[n]),
+      .request_entry        (request_entry[n]),
       .request_young        (request_young[n]),
       .grant                (grant[n]),
       .read_data            (engine_data[n]),

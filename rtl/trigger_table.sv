@@ -6,8 +6,7 @@ module trigger_table #(
   parameter int INDEX_DEPTH     = 16,
   parameter int TRIGGER_ENTRIES = 8,
   parameter int SLOT_BITS       = $clog2(INDEX_DEPTH),
-  parameter int ENTRY_BITS      = $clog2(TRIGGER_ENTRIES),
-  parameter int SEQ_BITS        = ENTRY_BITS + 1
+  parameter int ENTRY_BITS      = $clog2(TRIGGER_ENTRIES)
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -22,6 +21,10 @@ module trigger_table #(
   output logic                            free_one,
   output logic                            free_two,
   output logic [ENTRY_BITS:0]             entries_used,
+
+  // entry taken by each accept, for the engines' read order
+  output logic                            order_write,
+  output logic [ENTRY_BITS-1:0]           order_entry,
 
   // hit registers of the indexes
   input  logic [23:0]                     hit,
@@ -46,7 +49,6 @@ module trigger_table #(
   input  logic [3:0]                      engine_free,
   output logic [3:0]                      assign_load,
   output logic [ENTRY_BITS-1:0]           assign_entry,
-  output logic [SEQ_BITS-1:0]             assign_seq,
   output logic [15:0]                     assign_id,
   output logic [11:0]                     assign_bcid,
   output logic [23:0]                     assign_region,
@@ -95,7 +97,6 @@ module trigger_table #(
   logic [ENTRIES-1:0][23:0]   entry_read;
 
   // accept fields, gated per entry
-  logic [ENTRIES-1:0][SEQ_BITS-1:0]        entry_seq;
   logic [ENTRIES-1:0][15:0]                entry_id;
   logic [ENTRIES-1:0][11:0]                entry_bcid;
   logic [ENTRIES-1:0][23:0]                entry_region;
@@ -109,7 +110,6 @@ module trigger_table #(
   logic                  compare_stage_valid;
   logic [ENTRY_BITS-1:0] compare_stage_entry;
   logic [ENTRIES-1:0]    hit_write;
-  logic [SEQ_BITS-1:0]   next_seq;
 
   // ==========================================================================
   // Allocation
@@ -141,6 +141,20 @@ module trigger_table #(
   // The accept registered last edge is not in the table yet, so it counts as used.
   assign free_one = (used_count + (ENTRY_BITS + 1)'(accept_valid)) <= (ENTRY_BITS + 1)'(ENTRIES - 1);
   assign free_two = (used_count + (ENTRY_BITS + 1)'(accept_valid)) <= (ENTRY_BITS + 1)'(ENTRIES - 2);
+
+  // The read crossbar orders the engines' events by the entries' allocation, so each allocation
+  // is registered here and sent on to it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_write <= 1'b0;
+    end else begin
+      order_write <= accept_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_entry <= alloc_entry;
+  end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -308,11 +322,10 @@ module trigger_table #(
 
   // accept fields
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic                entry_clk;
-    logic [SEQ_BITS-1:0] seq;
-    logic [15:0]         id;
-    logic [11:0]         bcid;
-    logic [23:0]         region;
+    logic        entry_clk;
+    logic [15:0] id;
+    logic [11:0] bcid;
+    logic [23:0] region;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -322,13 +335,11 @@ module trigger_table #(
     );
 
     always_ff @(posedge entry_clk) begin
-      seq    <= next_seq;
       id     <= accept_id;
       bcid   <= accept_bcid;
       region <= accept_region;
     end
 
-    assign entry_seq[e]    = seq;
     assign entry_id[e]     = id;
     assign entry_bcid[e]   = bcid;
     assign entry_region[e] = region;
@@ -367,14 +378,10 @@ module trigger_table #(
     if (!rst_n) begin
       compare_stage_valid <= 1'b0;
       hit_write           <= '0;
-      next_seq            <= '0;
     end else begin
       compare_stage_valid <= accept_valid;
       for (int e = 0; e < ENTRIES; e++) begin
         hit_write[e] <= compare_stage_valid && (compare_stage_entry == ENTRY_BITS'(e));
-      end
-      if (accept_valid) begin
-        next_seq <= next_seq + 1'b1;
       end
     end
   end
@@ -397,7 +404,6 @@ module trigger_table #(
   // has passed its compare are kept in registers, set up one edge ahead for either outcome of
   // this cycle's assignment. The hit select and the engine's load then start from flops.
   logic [ENTRY_BITS-1:0] oldest;
-  logic [SEQ_BITS-1:0]   oldest_seq;
   logic [15:0]           oldest_id;
   logic [11:0]           oldest_bcid;
   logic [23:0]           oldest_region;
@@ -428,7 +434,6 @@ module trigger_table #(
   end
 
   assign assign_entry  = oldest;
-  assign assign_seq    = oldest_seq;
   assign assign_id     = oldest_id;
   assign assign_bcid   = oldest_bcid;
   assign assign_region = oldest_region;
@@ -539,12 +544,10 @@ module trigger_table #(
 
     // accept fields of the oldest entry
     if (assign_any ? after_written : head_written) begin
-      oldest_seq    <= next_seq;
       oldest_id     <= accept_id;
       oldest_bcid   <= accept_bcid;
       oldest_region <= accept_region;
     end else if (assign_any) begin
-      oldest_seq    <= entry_seq[advance_slot_entry];
       oldest_id     <= entry_id[advance_slot_entry];
       oldest_bcid   <= entry_bcid[advance_slot_entry];
       oldest_region <= advance_region;
