@@ -75,6 +75,7 @@ module channel_index #(
   logic                 open_valid;
   logic [SLOT_BITS-1:0] open_slot;
   logic                 tick;
+  logic [1:0]           waiting_age;
 
   // ==========================================================================
   // Accept compare and newest pick
@@ -321,6 +322,7 @@ module channel_index #(
       new_valid        <= 1'b0;
       evict_pulse      <= 1'b0;
       tick             <= 1'b0;
+      waiting_age      <= '0;
     end else begin
       tick        <= age_tick;
       new_valid   <= alloc_grant;
@@ -361,6 +363,14 @@ module channel_index #(
         fresh_count <= 2'd2;
       end else if (fresh) begin
         fresh_count <= fresh_count - 1'b1;
+      end
+
+      // A header that waits for space ages from its transfer, so its entry starts with the ticks
+      // seen while it waited. The request drops for at least a cycle after every grant.
+      if (!alloc_request) begin
+        waiting_age <= '0;
+      end else if (tick && (waiting_age != 2'd3)) begin
+        waiting_age <= waiting_age + 1'b1;
       end
     end
   end
@@ -438,7 +448,7 @@ module channel_index #(
       if (write) begin
         entry_complete[i] <= alloc_length == 8'd0;
         entry_claims[i]   <= '0;
-        entry_age[i]      <= 2'd0;
+        entry_age[i]      <= waiting_age;
       end else begin
         if (last_stored && open_valid && (open_slot == SLOT_BITS'(i))) begin
           entry_complete[i] <= 1'b1;
