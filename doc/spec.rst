@@ -180,7 +180,9 @@ Design Review.
        after it is read. It leaves only by eviction, oldest first, when a new header needs an index
        entry or ring space, or when its channel is disabled (R8). An entry with a claim is never
        evicted, and a claim made in the cycle of the eviction counts. While the oldest entry is
-       claimed, the channel holds ``ing_ready`` low until that claim is read or closed.
+       claimed, the channel holds ``ing_ready`` low until that claim is read or closed. Entries
+       that give up their place to a header waiting for a claim stay matchable until that header is
+       indexed, and a claim on one of them holds the header too.
    * - R3 claim count
      - Each entry counts its claims in 4 bits, up to ``TRIGGER_ENTRIES``. The compare and the
        header check raise the count. The last read of the fragment for an accept, or the close of
@@ -303,7 +305,10 @@ latency and an event takes exactly 259 lane cycles.
 
 Bank b holds channels 2b and 2b+1, so an engine makes 62 reads of each bank and spends 64 lane
 cycles there. In the throughput case each bank is busy 62 of every 65 cycles. Each bank grants its
-read port to the oldest event by accept order. A late fragment then delays the older engine, and
+read port to the oldest event by accept order, kept as an age matrix of the trigger-table
+entries, since an event held on its lane can be passed by any number of later accepts and a
+wrapping accept number would then misjudge the order. A request that only releases a claim, for an
+empty or closed fragment, uses no read and goes ahead of reads. A late fragment then delays the older engine, and
 the younger one waits behind it and follows it from bank to bank, one bank apart. Round robin
 fails here. A late fragment on channel 0 holds one engine on bank 0 until the next engine
 arrives, and alternating grants then halve both engines on every bank for the rest of their
