@@ -630,7 +630,9 @@ module roir_scoreboard
   endfunction
 
   // A channel makes space for its last header in a few cycles for each entry evicted, and for
-  // longer only while a claim holds a victim
+  // longer only while a claim holds a victim. An accept at or after the header's transfer may
+  // claim a victim before eviction reaches it, so the claims are checked also when the header was
+  // not expected to wait at its transfer.
   function automatic bit stall_allowed(input int channel);
     int entry;
     int released;
@@ -642,9 +644,9 @@ module roir_scoreboard
     making = SPACE_CYCLES + space_victims[channel];
     if (cycle <= space_header[channel] + making)
       return 1'b1;
-    if (!header_waiting[channel])
-      return 1'b0;
-    entry    = waiting_entry[channel];
+
+    // victims of the last header, which is still the channel's current entry
+    entry    = current_entry[channel];
     released = -1;
     for (int position = 0; position < present_list[channel].size(); position++) begin
       int victim;
