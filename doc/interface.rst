@@ -162,6 +162,11 @@ compared, so no offset between the two is missed. Where a stored entry and a new
 BCID and channel both qualify, and the new header transfers between 2 cycles before and 3 cycles
 after the accept, either may be taken.
 
+A header that must make ring or index space (section 5.4) is indexed only once the space is made,
+so the 2-cycle bound above is stretched by its making-space time (section 3.1). An accept in that
+time may take the new header or an older live entry of the same BCID, including one of the
+header's victims, and a claim on a victim then holds the header as section 5.4 says.
+
 5.3 Entry lifetime
 ------------------
 
