@@ -125,6 +125,7 @@ module roir_scoreboard
   int          waiting_entry     [CHANNELS];
   int          space_header      [CHANNELS];
   int          space_victims     [CHANNELS];
+  int          space_accepts     [CHANNELS];
   int          last_transfer     [CHANNELS];
   bit          ready_seen        [CHANNELS];
 
@@ -491,6 +492,7 @@ module roir_scoreboard
       waiting_entry[channel]     = -1;
       space_header[channel]      = -100;
       space_victims[channel]     = 0;
+      space_accepts[channel]     = 0;
       last_transfer[channel]     = -100;
       ready_seen[channel]        = 1'b0;
     end
@@ -629,10 +631,10 @@ module roir_scoreboard
     end
   endfunction
 
-  // A channel makes space for its last header in a few cycles for each entry evicted, and for
-  // longer only while a claim holds a victim. An accept at or after the header's transfer may
-  // claim a victim before eviction reaches it, so the claims are checked also when the header was
-  // not expected to wait at its transfer.
+  // A channel makes space for its last header in a few cycles for each entry evicted and each
+  // accept compared meanwhile, and for longer only while a claim holds a victim. An accept at or
+  // after the header's transfer may claim a victim before eviction reaches it, so the claims are
+  // checked also when the header was not expected to wait at its transfer.
   function automatic bit stall_allowed(input int channel);
     int entry;
     int released;
@@ -641,7 +643,7 @@ module roir_scoreboard
       return 1'b1;
     if (space_victims[channel] == 0)
       return 1'b0;
-    making = SPACE_CYCLES + space_victims[channel];
+    making = SPACE_CYCLES + space_victims[channel] + space_accepts[channel];
     if (cycle <= space_header[channel] + making)
       return 1'b1;
 
@@ -761,6 +763,11 @@ module roir_scoreboard
       end
 
       space_victims[channel] = make_room(channel, length, entry, entry_waited[entry]);
+      space_accepts[channel] = 0;
+
+      // a header that makes space is indexed once the space is made
+      if (space_victims[channel] > 0)
+        entry_index_hi[entry] = cycle + SPACE_CYCLES + space_victims[channel];
       if (entry_waited[entry]) begin
         entry_index_hi[entry]   = NEVER;
         header_waiting[channel] = 1'b1;
@@ -893,11 +900,49 @@ module roir_scoreboard
     acc_expiry_lo[accept] = cycle + timeout_lo;
     acc_expiry_hi[accept] = cycle + timeout_hi;
 
+    // each accept compared while a channel makes space delays the header's indexing
+    for (int channel = 0; channel < channel_count; channel++) begin
+      int entry;
+      entry = current_entry[channel];
+      if (space_victims[channel] == 0 || entry < 0)
+        continue;
+      if (cycle > space_header[channel] + SPACE_CYCLES + space_victims[channel] + space_accepts[channel]
+          && !entry_waited[entry])
+        continue;
+      space_accepts[channel]++;
+      if (!entry_waited[entry]) begin
+        entry_index_hi[entry]++;
+        update_victims(entry);
+      end
+    end
+
     for (int channel = 0; channel < channel_count; channel++)
       if (acc_region_maybe[accept][channel])
         compute_candidates(accept, channel);
       else
         resolved[accept * CHANNELS + channel] = 1'b1;
+
+    // a claim on a victim holds a header that is still making space
+    for (int channel = 0; channel < channel_count; channel++) begin
+      int entry;
+      entry = current_entry[channel];
+      if (space_victims[channel] == 0 || entry < 0 || entry_waited[entry] || cycle > entry_index_hi[entry])
+        continue;
+      foreach (present_list[channel][position]) begin
+        int victim;
+        victim = present_list[channel][position];
+        if (entry_doom[victim] < 0 || entry_evictor[victim] != entry || entry_claims[victim] == 0)
+          continue;
+        entry_waited[entry]     = 1'b1;
+        entry_index_hi[entry]   = NEVER;
+        header_waiting[channel] = 1'b1;
+        waiting_entry[channel]  = entry;
+        update_victims(entry);
+        if (print_trace)
+          $display("trace %0d: channel %0d header held by a claim on a victim", cycle, channel);
+        break;
+      end
+    end
 
     active_accepts.push_back(accept);
     outstanding++;
@@ -1574,6 +1619,7 @@ module roir_scoreboard
       last_transfer[channel] = cycle;
       channel_words[channel]++;
       space_victims[channel] = 0;
+      space_accepts[channel] = 0;
       if (header_waiting[channel])
         index_known(channel);
       if (in_fragment[channel])
