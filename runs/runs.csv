@@ -12,3 +12,4 @@ layout_routed_repair,2026-12-25,10cefc2,final,0.035,0.000,0.069,0,0,78220,824765
 layout_present_rtl_65,2026-12-25,3790dad,global route,-1.297,-49.052,0.083,1074,,84208,862546
 layout_present_rtl,2026-12-25,320dcf1,final,-0.054,-0.074,0.071,0,0,84208,862546
 layout_route_check,2026-12-25,0769b15,final,0.052,0.000,0.067,0,0,84208,862546
+ci_functional_fixes,2026-12-25,14f3847,final,-0.390,-52.939,0.054,0,0,90835,910698
