@@ -25,7 +25,7 @@ overflow and no router violation, and its figures are listed below beside the cl
 
 ===================================  ======================  ======================
 Figure                               layout_route_check      ci_functional_fixes
-                                     (7bd83e3)               (14f3847)
+                                     (0769b15)               (14f3847)
 ===================================  ======================  ======================
 synthesized cells                    84,208                  90,835
 setup WNS / TNS, slow corner (ns)    +0.052 / 0              -0.390 / -52.9
