@@ -2,7 +2,7 @@
 # roir.toml: sign-off configuration of the router, first stepping
 # ----------------------------------------------------------------------------
 
-include = "signoff/roir.limits.toml"
+include = ["signoff/roir.limits.toml", "signoff/roir.power.toml"]
 design  = "design.json"
 
 [files]
