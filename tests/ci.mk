@@ -2,11 +2,12 @@
 # ci.mk: checks run on every landing
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv
+.PHONY: ci ci-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv ci-hold ci-scan ci-reset
 
 CI_DIR      := build/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_CHECKS   := ci-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv
+CI_CHECKS   := ci-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv ci-hold ci-scan \
+               ci-reset
 
 # Each check runs on its own, logs to build/ci and counts as passed or failed; the last line
 # gives the totals.
@@ -60,3 +61,18 @@ ci-check: ci-flow
 ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory equiv-negative
+
+# Hold buffers' share of the routed cell area, and the check's own failing case
+ci-hold: ci-flow
+	$(MAKE) --no-print-directory hold-share
+	$(MAKE) --no-print-directory hold-share-negative
+
+# Scan shift through every chain of the routed netlist, and a broken chain found
+ci-scan: ci-flow
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory scan-shift-negative
+
+# No control output unknown after reset, on the RTL and the routed netlist, and cut resets found
+ci-reset: ci-flow
+	$(MAKE) --no-print-directory reset-x
+	$(MAKE) --no-print-directory reset-x-negative
