@@ -5,6 +5,7 @@
 .PHONY: signoff hold-share hold-share-negative power-sources
 
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
 SIGNOFF_OUT   := build/signoff/roir
 POWER_SOURCES := signoff/roir.power.toml
 
@@ -17,14 +18,15 @@ POWER_SOURCES := signoff/roir.power.toml
 # The layout is rebuilt up to the GDS where its inputs changed, then the sign-off command judges
 # every group in both modes at every corner, and the project's own checks follow, each against
 # its limit with no pending row taken into account. Every part runs whatever the others gave;
-# only a sign-off PASS with every own check passed ends with success.
+# only a sign-off PASS with every own check passed ends with success. SIGNOFF_ARGS=--record writes
+# the run's figures to runs/signoff.csv.
 SIGNOFF_CHECKS := utilization clocks hold-share scan-shift reset-x
 
 signoff: gds
 	@mkdir -p $(SIGNOFF_OUT)-own
 	@: > $(SIGNOFF_OUT)-own/no_pending
 	@failed=0; \
-	signoff run signoff/roir.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT)-own/signoff.log 2>&1; \
+	signoff run signoff/roir.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT)-own/signoff.log 2>&1; \
 	verdict=$$(grep -h "^SIGNOFF " $(SIGNOFF_OUT)-own/signoff.log | tail -1); \
 	echo "$${verdict:-SIGNOFF ERROR: no verdict, see $(SIGNOFF_OUT)-own/signoff.log}"; \
 	test "$$verdict" = "SIGNOFF PASS" || failed=1; \
