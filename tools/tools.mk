@@ -22,6 +22,10 @@ SYNTH_SUMMARY = grep -h -e "FLOW-040" -e "FLOW-042"
 LAYOUT_RUN  = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
+# Layout steps that need laypnr's own commands, which the flow's scripts call as hooks
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # klayout merges the final DEF with the cells' and banks' GDS, its variables given by -rd
 GDS_RUN     = klayout -zz -r
 
