@@ -118,7 +118,7 @@ FINAL_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM ROUTE_LAYERS
 export $(FLOOR_SETTINGS) $(POWER_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
 export LAYOUT_THREADS RCX_SLOW RCX_FAST RCX_TYPICAL CELL_LIB_TYPICAL
 
-LIBRARY := flow/setup.tcl flow/regions.tcl flow/reports.tcl $(SDC_FILES) $(KIT_COPIES)
+LIBRARY := flow/setup.tcl flow/regions.tcl flow/reports.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(KIT_COPIES)
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan:      $(FLOW_DIR)/2_scan.odb

@@ -12,9 +12,6 @@ read_units [setting UNITS_MAP]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# conb_1 beside some cells breaks a spacing rule of the kit, so it keeps a site free on each side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
 # ----------------------------------------------------------------------------
 # Core clock tree
 # ----------------------------------------------------------------------------
@@ -276,7 +273,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set_net_routing -layers met3-met4 $upper_nets
+hook tree_layers $upper_nets
 puts "cts: [llength $upper_nets] tree nets above the leaves on met3 and met4"
 
 # ----------------------------------------------------------------------------

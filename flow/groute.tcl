@@ -12,8 +12,6 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

@@ -25,8 +25,20 @@ detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -output
 # ----------------------------------------------------------------------------
 # Up to three rounds of repair on the slow corner's extracted wires, each routed again and taken
 # back if it loses; hold keeps its margin.
-repair_routed_timing -rounds 3 -hold_margin [setting HOLD_MARGIN] \
-    -extract_args [list -ext_model_file [setting RCX_SLOW]]
+hook routed_repair [setting HOLD_MARGIN] [list -ext_model_file [setting RCX_SLOW]]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Buffers that the repair adds change the nets that the global route's diodes protected, so the
+# routed nets are checked again, given diodes and routed again, up to three times.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [setting ANTENNA_MARGIN]
+    detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 0
+    incr rounds
+}
+puts "route: antenna repair took $rounds rounds"
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -7,6 +7,18 @@ proc setting {name} {
     return $::env($name)
 }
 
+# ----------------------------------------------------------------------------
+# Hooks
+# ----------------------------------------------------------------------------
+# Steps that the layout tool does with commands of its own, outside OpenROAD's set, are called
+# by name here and defined in the file that LAYOUT_HOOKS names.
+source [setting LAYOUT_HOOKS]
+
+proc hook {name args} {
+    if {[info commands hook_$name] eq ""} { error "setup.tcl: no layout hook $name" }
+    hook_$name {*}$args
+}
+
 set flow_dir    [setting FLOW_DIR]
 set reports_dir $flow_dir/reports
 file mkdir $reports_dir
@@ -58,10 +70,14 @@ proc read_constraints {} {
 # ----------------------------------------------------------------------------
 # Stage files
 # ----------------------------------------------------------------------------
+# conb_1 beside some cells breaks the kit's npc spacing rule, so every legalisation keeps a site
+# free on each side of it
 proc load_stage {name} {
     read_db $::flow_dir/$name.odb
     read_libraries
     read_constraints
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    hook settings
 }
 
 proc save_stage {name} {
