@@ -118,6 +118,36 @@ cycles, 7 to its first payload word and 259 on its lane, so about four entries a
 accept every 65 cycles. The other four absorb late fragments and held lanes. The claim count of
 an index entry has 4 bits, enough for all eight.
 
+2.3 RTL freeze
+--------------
+
+The RTL is frozen at commit 1f8e556, the last change to ``rtl/``, with ``INDEX_DEPTH`` 8 and
+``TRIGGER_ENTRIES`` 8. The first layouts, the whole sign-off run and the routed reports (timing by
+unit, clock tree, congestion by channel) called for no further RTL change that could be made
+without a new functional risk. The routed setup miss lies on wires across the die, not on a
+path that one unit holds (section 8.1 and the pending list).
+
+The frozen RTL synthesizes to the figures below, from the synthesis report of that RTL.
+
+=====================================  ===================
+Figure                                 Frozen RTL
+=====================================  ===================
+standard cells                         90,835
+registers                              21,739
+standard-cell area                     910,698 um²
+standard-cell area with scan twins     1,046,828 um²
+SRAM banks                             12
+die outline (section 8.1)              3,246.22 x 2,029.12 um, 6.587 mm²
+=====================================  ===================
+
+The block stands 14% over the planned 80,000 cells. The index takes 42,696 cells and the trigger
+table 21,289, both above the plan's shares, since the fixes of the entries' ageing, eviction and
+claims and the read crossbar's age matrix added logic after sizing. The cell ceiling of the
+specification is 160,000.
+
+After freeze an RTL change needs a reason from a report, a review finding or a failing test,
+which its commit message and the run records name.
+
 3 Operation
 ===========
 
@@ -484,21 +514,28 @@ tree step buffers every gated net that is over it, about one clkbuf_8 for each i
 8.1 Area and outline
 --------------------
 
-The area follows from the banks and the estimated cell area, as below.
+The area follows from the banks and the measured cell area of the frozen RTL, as below.
 
 =================================================================  ===============
 Item                                                               Area (mm²)
 =================================================================  ===============
 twelve banks of 683.1 x 416.54 um                                  3.414
 their 10 um halos                                                  0.269
-cells, 0.9 mm² and 1.0 mm² after scan replacement, at 55%          1.818 (estimate)
-core                                                               5.50 (estimate)
+cells, 1.047 mm² after scan replacement, at 55% less the taps      1.962
+core at 55% starting utilization                                   5.645
 =================================================================  ===============
 
-A scan flop is about 6.3 um² larger than a plain flop, which gives the 0.1 mm² of scan
-replacement. A 1.6:1 outline of 5.50 mm², long along the south edge, is about 2,967 x 1,854 um
-(estimate). The 7 mm² ceiling at the same shape is 3,346 x 2,091 um. The outline is fixed at RTL
-freeze from the measured cell area.
+Taps take 0.46 um of every 28 um of row, 1.6% of the placeable area, so the cells take 53.4% of
+it. A 1.6:1 die around that core, with the row margins of 4.6 um and 5.44 um, is
+3,018.7 x 1,886.7 um, 5.70 mm².
+
+The channels set the outline instead. Each channel between bank columns carries its nets on at
+most 60% of its tracks, under the 70% of section 8.4, which widens the channels beside row A's
+inner banks, and the east column must hold the gather engines. The floorplan grows the die at
+1.6:1 until they fit, to 3,246.22 x 2,029.12 um, 6.587 mm², within the 7 mm² ceiling. Its core
+of 3,237.02 x 2,018.24 um leaves 2.850 mm² beside the banks and halos, which the cells and taps
+fill to 38.4% at the floorplan. The 55% target is therefore not met and stands in the pending
+list.
 
 Utilization is the standard-cell area, taps included, over the core area less the banks and their
 halos. The starting target is 55%, measured by the project's own script. This is not the
