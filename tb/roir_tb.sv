@@ -941,6 +941,45 @@ module roir_tb;
     end
     flush_indexes('h8D0);
 
+    // Every channel's header transfers one cycle after an accept of its BCID, so that it is
+    // indexed while the accept is between its compare and its table entry and is found by the
+    // header check alone. With the lanes held, eight such accepts take every table entry in turn.
+    // A disable first empties the indexes, so that no header waits for space.
+    write_enables(24'h000000);
+    wait_cycles(20);
+    write_enables(ENABLE_RESET[23:0]);
+    lane_force_low = '1;
+    begin
+      int at;
+      int first_accept;
+      first_accept = u_scoreboard.accept_total;
+      at = cycle + 10;
+      for (int number = 0; number < TABLE_ENTRIES; number++) begin
+        void'(offer_accept('h8A0 + number, 24'hFFFFFF, at + 2 * number));
+        for (int channel = 0; channel < channel_count; channel++)
+          send_fragment(channel, 'h8A0 + number, 0, at + 2 * number + 1);
+      end
+      wait_accepts_taken();
+      wait_ingest();
+      wait_cycles(20);
+      lane_force_low = '0;
+      drain();
+      for (int number = 0; number < TABLE_ENTRIES; number++)
+        check(u_scoreboard.acc_time[first_accept + number] == at + 2 * number,
+              $sformatf("accept %0d of the header-check sweep transferred at %0d, planned %0d", number,
+                        u_scoreboard.acc_time[first_accept + number], at + 2 * number));
+      for (int channel = 0; channel < channel_count; channel++)
+        for (int number = 0; number < TABLE_ENTRIES; number++) begin
+          int entry;
+          int position;
+          position = u_scoreboard.present_list[channel].size() - TABLE_ENTRIES + number;
+          entry    = u_scoreboard.present_list[channel][position];
+          check(u_scoreboard.entry_header[entry] == at + 2 * number + 1,
+                $sformatf("channel %0d header %0d of the header-check sweep transferred at %0d, planned %0d",
+                          channel, number, u_scoreboard.entry_header[entry], at + 2 * number + 1));
+        end
+    end
+
     // Lanes held past the expiry, every channel's fragment is complete or has its last word
     // after the expiry. Each index slot of every channel takes both kinds.
     reg_write(ADDR_TIMEOUT, 120);
