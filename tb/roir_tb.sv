@@ -980,6 +980,20 @@ module roir_tb;
         end
     end
 
+    // An accept whose only channel is found by the compare while its fragment is still being
+    // written, with every engine free, reads the fragment only after its last word. Four channels
+    // at a time, and each index slot of every channel in turn.
+    for (int round = 0; round < INDEX_DEPTH; round++)
+      for (int group = 0; group < CHANNELS / LANES; group++) begin
+        int at;
+        at = cycle + 10;
+        for (int number = 0; number < LANES; number++) begin
+          send_fragment(LANES * group + number, 'h850 + round, 4, at, at + 40);
+          void'(offer_accept('h850 + round, 24'h1 << (LANES * group + number), at + 12 + 2 * number));
+        end
+        drain();
+      end
+
     // Lanes held past the expiry, every channel's fragment is complete or has its last word
     // after the expiry. Each index slot of every channel takes both kinds.
     reg_write(ADDR_TIMEOUT, 120);
