@@ -1199,10 +1199,91 @@ module roir_tb;
   // ==========================================================================
   // Test: storage (eviction, ring wrap, lifetime, stopped sender)
   // ==========================================================================
+  // The lane that presents the event header of an accept, or -1
+  function automatic int presenting_lane(input int l1id);
+    for (int lane = 0; lane < lane_count; lane++)
+      if (lane_tvalid[lane] && lane_tdata[32*lane+28 +: 4] == TYPE_EVENT_HEADER
+          && int'(lane_tdata[32*lane+12 +: 16]) == l1id)
+        return lane;
+    return -1;
+  endfunction
+
+  // A header that needs the words of a claimed fragment waits, and the empty fragment that it
+  // evicts on the way stays matchable until the header is indexed. After a disable has emptied
+  // the indexes, each channel holds an empty fragment, two 4-word fragments that held accepts
+  // claim and a 200-word one, and its next header needs the first claimed fragment's words. An
+  // accept of the empty fragment's BCID finds it on every channel, and its claim holds each header
+  // after the first claim is read. Later headers wrap each index past the empty fragment's place
+  // and evict every entry after it, so that a claim count left behind by an early release would
+  // keep an entry from eviction. Each round moves the fragments by three index places, so that
+  // every place takes each role, and a filler first puts each empty fragment's ring place at a
+  // multiple of 8 words.
+  task automatic victim_claims();
+    reg_write(ADDR_TIMEOUT, 1500);
+    for (int round = 0; round < INDEX_DEPTH; round++) begin
+      int first;
+      int second;
+      int holder;
+      int lane;
+      int bcid;
+      bcid = 'h7B0 + 16 * round;
+
+      // filler, then empty indexes
+      for (int channel = 0; channel < channel_count; channel++)
+        send_fragment(channel, bcid + 15, (8 - u_scoreboard.write_pointer[channel] % 8) % 8);
+      wait_ingest();
+      write_enables(24'h000000);
+      wait_cycles(20);
+      write_enables(ENABLE_RESET[23:0]);
+
+      // empty, claimed, claimed and unclaimed fragments
+      for (int channel = 0; channel < channel_count; channel++) begin
+        send_fragment(channel, bcid, 0);
+        send_fragment(channel, bcid + 1, 4);
+        send_fragment(channel, bcid + 2, 4);
+        send_fragment(channel, bcid + 3, 200);
+      end
+      wait_ingest();
+      wait_cycles(10);
+      lane_force_low = '1;
+      first  = offer_accept(bcid + 1, 24'hFFFFFF);
+      second = offer_accept(bcid + 2, 24'hFFFFFF);
+      wait_accepts_taken();
+      wait_cycles(20);
+
+      // headers that need 2 of the first claimed fragment's 4 words, then the holder's accept
+      for (int channel = 0; channel < channel_count; channel++)
+        send_fragment(channel, bcid + 4, 50);
+      wait_cycles(40);
+      holder = offer_accept(bcid, 24'hFFFFFF);
+      wait_accepts_taken();
+      wait_cycles(20);
+
+      // every lane but the holder's runs, and headers queue behind the waiting ones
+      lane = presenting_lane(holder);
+      check(lane >= 0, "the event of the accept that claims the empty fragments is not presented");
+      lane_force_low = (lane >= 0) ? LANES'(1 << lane) : '0;
+      while (!u_scoreboard.acc_done[accept_index(first)] || !u_scoreboard.acc_done[accept_index(second)])
+        @(posedge core_clk);
+      for (int number = 0; number < 5; number++)
+        for (int channel = 0; channel < channel_count; channel++)
+          send_fragment(channel, bcid + 5 + number, 0);
+      wait_cycles(200);
+
+      // the holder's event, then headers that evict every entry
+      lane_force_low = '0;
+      for (int number = 0; number < INDEX_DEPTH; number++)
+        for (int channel = 0; channel < channel_count; channel++)
+          send_fragment(channel, bcid + 5 + number, 0);
+      drain();
+    end
+  endtask
+
   task automatic test_storage();
     logic [31:0] data;
     int start;
     int events_before;
+    victim_claims();
     reg_write(ADDR_TIMEOUT, 300);
 
     // index full: the oldest of twice the index depth leave
