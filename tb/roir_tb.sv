@@ -1417,6 +1417,7 @@ module roir_tb;
       void'(offer_accept('h768 + number, 24'hFFFFFF));
     wait_accepts_taken();
     void'(offer_accept('h767, 24'hFFFFFF));
+    void'(offer_accept('h768 + INDEX_DEPTH - 1, 24'hFFFFFF));
     drain();
 
     // a period of 0 stops ageing
