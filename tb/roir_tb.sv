@@ -38,6 +38,12 @@ module roir_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
+  // register clock edges, for the register port's timing
+  int reg_edges = 0;
+
+  always @(posedge reg_clk)
+    reg_edges <= reg_edges + 1;
+
   // ==========================================================================
   // Design
   // ==========================================================================
@@ -1738,6 +1744,79 @@ module roir_tb;
       reg_read(ADDR_TIMEOUT, data);
       drain();
     end
+
+    // A read raised at the first register edge after a register-port reset of minimum length is
+    // taken at the third, since the reset is released through a two-stage synchronizer. It is
+    // then acknowledged one register cycle later than a read raised with the port idle, when both
+    // reads are taken in the same phase of the core clock. Each reference read comes a whole
+    // number of both clocks' periods before, so that the core answers both in the same number of
+    // its cycles. Three phases are taken.
+    begin
+      int repeat_edges;
+      int first_raise;
+      int reference_ack [3];
+      repeat_edges = phase_repeat();
+      check(repeat_edges > 100, "no common multiple of the two clock periods for the register port's timing");
+      wait_registers();
+      first_raise = reg_edges + 4;
+      for (int number = 0; number < 3; number++)
+        timed_read(first_raise + 30 * number, 1'b0, reference_ack[number]);
+      for (int number = 0; number < 3; number++) begin
+        int raise_edge;
+        int ack_edge;
+        int expected;
+        raise_edge = first_raise + 30 * number + repeat_edges - 1;
+        expected   = reference_ack[number] - (first_raise + 30 * number) + 1;
+        timed_read(raise_edge, 1'b1, ack_edge);
+        check(ack_edge - raise_edge == expected,
+              $sformatf("read after a register-port reset acknowledged %0d cycles after its request, %0d expected",
+                        ack_edge - raise_edge, expected));
+      end
+    end
+  endtask
+
+  // Register-clock cycles after which both clocks stand in the same phase again, or -1. The
+  // clocks' half periods are whole picoseconds.
+  function automatic int phase_repeat();
+    longint core_ps;
+    longint reg_ps;
+    core_ps = 2 * longint'($rtoi(core_period_ns * 500.0 + 0.5));
+    reg_ps  = 2 * longint'($rtoi(reg_period_ns * 500.0 + 0.5));
+    for (int count = 1; count <= 2000; count++)
+      if ((count * reg_ps) % core_ps == 0)
+        return count;
+    return -1;
+  endfunction
+
+  // A read of ID whose request rises at a given register edge, with or without a register-port
+  // reset of minimum length released in the register cycle before. Gives the edge at which the
+  // acknowledge rises. Signals are sampled at falling edges, where they are settled.
+  task automatic timed_read(input int raise_edge, input bit after_reset, output int ack_edge);
+    ack_edge = -1;
+    if (reg_edges >= raise_edge - (after_reset ? RESET_MINIMUM + 1 : 1)) begin
+      u_scoreboard.fail($sformatf("register edge %0d for a timed read already passed", raise_edge));
+      return;
+    end
+    while (reg_edges < raise_edge - (after_reset ? RESET_MINIMUM + 1 : 1))
+      @(negedge reg_clk);
+    check(!u_reg.busy() && !reg_req && !reg_ack, "register port busy before a timed read");
+    if (after_reset) begin
+      reg_rst_n = 1'b0;
+      void'(u_reg.submit(1'b0, ADDR_ID, '0));
+      while (reg_edges < raise_edge - 1)
+        @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+    end else begin
+      void'(u_reg.submit(1'b0, ADDR_ID, '0));
+    end
+    @(negedge reg_clk);
+    check(reg_req && reg_edges == raise_edge,
+          $sformatf("timed read raised at register edge %0d, planned %0d", reg_edges, raise_edge));
+    while (!reg_ack && reg_edges < raise_edge + 40)
+      @(negedge reg_clk);
+    check(reg_ack, "timed read not acknowledged");
+    ack_edge = reg_edges;
+    wait_registers();
   endtask
 
   // ==========================================================================
