@@ -13,3 +13,10 @@ layout_present_rtl_65,2026-12-25,3790dad,global route,-1.297,-49.052,0.083,1074,
 layout_present_rtl,2026-12-25,320dcf1,final,-0.054,-0.074,0.071,0,0,84208,862546
 layout_route_check,2026-12-25,0769b15,final,0.052,0.000,0.067,0,0,84208,862546
 ci_functional_fixes,2026-12-25,14f3847,final,-0.390,-52.939,0.054,0,0,90835,910698
+layout_copies_a,2026-12-25,f002506,final,-1.427,-121.006,0.079,0,0,90835,910698
+layout_quarters_b,2026-12-25,f002506,final,-0.901,-191.272,0.047,0,0,90835,910698
+layout_copies_d,2026-12-25,f002506,final,-0.140,-0.926,0.055,0,0,90835,910698
+layout_copies_e,2026-12-25,f002506,final,-0.116,-0.131,0.055,0,0,90835,910698
+layout_leaves_f,2026-12-25,f002506,final,-0.455,-24.419,0.081,0,0,90835,910698
+layout_effort_h,2026-12-25,f4a172d,final,-0.164,-0.403,0.051,0,0,90835,910698
+layout_raised_i,2026-12-25,f002506,final,-0.495,-7.619,0.056,0,0,90835,910698
