@@ -17,3 +17,14 @@ proc hook_tree_layers {nets} {
 proc hook_routed_repair {hold_margin extract_args} {
     repair_routed_timing -rounds 3 -hold_margin $hold_margin -extract_args $extract_args
 }
+
+# Last repair of narrow misses on the routed design: rounds are routed for any gain, and the
+# clocks of late registers may move
+proc hook_eco_repair {hold_margin extract_args} {
+    repair_routed_timing -rounds 3 -more_rounds -all_gains -hold_margin $hold_margin -extract_args $extract_args
+}
+
+# Extraction for timing of the routed design
+proc hook_extract {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
