@@ -127,6 +127,7 @@ place:     $(FLOW_DIR)/4_place.odb
 cts:       $(FLOW_DIR)/5_1_cts.odb
 groute:    $(FLOW_DIR)/5_2_groute.odb
 route:     $(FLOW_DIR)/5_3_route.odb
+eco:       $(FLOW_DIR)/5_4_eco.odb
 final:     $(FLOW_DIR)/6_final.odb
 
 $(STAMPS)/1_floorplan.sum: $(NETLIST) $(UNITS_MAP) flow/floorplan.tcl flow/scan_chains.tcl $(LIBRARY) FORCE
@@ -143,7 +144,9 @@ $(STAMPS)/5_2_groute.sum: $(FLOW_DIR)/5_1_cts.odb flow/groute.tcl $(LIBRARY) FOR
 	$(call stamp,$(ROUTE_SETTINGS))
 $(STAMPS)/5_3_route.sum: $(FLOW_DIR)/5_2_groute.odb flow/route.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
-$(STAMPS)/6_final.sum: $(FLOW_DIR)/5_3_route.odb flow/final.tcl $(LIBRARY) FORCE
+$(STAMPS)/5_4_eco.sum: $(FLOW_DIR)/5_3_route.odb flow/eco.tcl $(LIBRARY) FORCE
+	$(call stamp,$(ROUTE_SETTINGS) PLACE_AT_LOADS LAYOUT_THREADS)
+$(STAMPS)/6_final.sum: $(FLOW_DIR)/5_4_eco.odb flow/final.tcl $(LIBRARY) FORCE
 	$(call stamp,$(FINAL_SETTINGS) RCX_SLOW RCX_FAST RCX_TYPICAL)
 
 # The script of a stage is named by the last word of the stage

@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/regions.tcl
 source flow/reports.tcl
 
-load_stage 5_3_route
+load_stage 5_4_eco
 read_units [setting UNITS_MAP]
 set ::clock_tree_built 1
 read_constraints
@@ -34,7 +34,7 @@ write_verilog $flow_dir/6_final.v
 # the clock report's typical corner.
 foreach {corner rules} [list slow [setting RCX_SLOW] fast [setting RCX_FAST] typical [setting RCX_TYPICAL]] {
     define_process_corner -ext_model_index 0 $rules
-    extract_parasitics -for_timing -ext_model_file $rules
+    hook extract $rules
     write_spef $flow_dir/6_final_$corner.spef
 }
 read_spef -corner slow $flow_dir/6_final_slow.spef

@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------------
+# eco.tcl: last setup fixes on the routed design
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/regions.tcl
+source flow/reports.tcl
+
+load_stage 5_3_route
+read_units [setting UNITS_MAP]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+lassign [split [setting ROUTE_LAYERS] -] lowest highest
+
+define_process_corner -ext_model_index 0 [setting RCX_SLOW]
+hook extract [setting RCX_SLOW]
+
+# ----------------------------------------------------------------------------
+# Flops far from their loads
+# ----------------------------------------------------------------------------
+# A flop named by PLACE_AT_LOADS whose output was buffered before placement moved it stays beside
+# its driver, as the register file's increment of channel 21's header count, 2.7 mm from the
+# counter whose 8-bit add then misses setup. Each such flop that starts a failing path goes to
+# the middle of its loads with the buffers and inverters on its output, and its clock comes from
+# the nearest leaf of ungated flops there.
+proc functional_loads {net buffers_name} {
+    upvar $buffers_name buffers
+    set loads {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] in {SCD SCE}} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv)_[0-9]+$} $master] && ![$inst isDoNotTouch]} {
+            set output [$inst findITerm [expr {[string match *inv_* $master] ? "Y" : "X"}]]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend buffers $inst
+                lappend loads {*}[functional_loads [$output getNet] buffers]
+                continue
+            }
+        }
+        lappend loads $inst
+    }
+    return $loads
+}
+
+proc ungated_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_leaf_* [$inst getName]]} continue
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match clock_item_* [[$iterm getInst] getName]]} {
+                lappend leaves [list {*}[$inst getLocation] [[$inst findITerm X] getNet]]
+            }
+        }
+    }
+    return $leaves
+}
+
+# Source of a net through plain buffers, so that two nets of one buffer tree are known alike
+proc tree_source {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return [$net getName] }
+        set inst [$driver getInst]
+        if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# The reset and scan enable of a moved flop come from the nearest net of the same tree
+proc nearest_tree_net {pin x y} {
+    set source [tree_source [$pin getNet]]
+    set name [[$pin getMTerm] getName]
+    set best {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {$inst eq [$pin getInst] || ![[$inst getMaster] isSequential]} continue
+        set other [$inst findITerm $name]
+        if {$other eq "NULL" || [$other getNet] eq "NULL"} continue
+        lassign [$inst getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best ne "" && $distance >= [lindex $best 0]} continue
+        if {[tree_source [$other getNet]] ne $source} continue
+        set best [list $distance [$other getNet]]
+    }
+    return [lindex $best 1]
+}
+
+set far {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    if {![string match [setting PLACE_AT_LOADS] [$inst getName]]} continue
+    if {[lsearch -exact $far $inst] < 0} { lappend far $inst }
+}
+
+global_route -start_incremental
+set leaves [ungated_leaves]
+set moved 0
+foreach inst $far {
+    set buffers {}
+    set loads [functional_loads [[$inst findITerm Q] getNet] buffers]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex [$load getLocation] 0 }]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex [$load getLocation] 1 }]] / double([llength $loads]))}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) < 500 * $dbu} continue
+
+    foreach item [list $inst {*}$buffers] {
+        $item setLocation $x $y
+        $item setPlacementStatus PLACED
+    }
+
+    set best {}
+    foreach leaf $leaves {
+        set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [lindex $leaf 2]] }
+    }
+    # the tree's nets are kept from repair, so they are opened for the change alone
+    set clock [$inst findITerm CLK]
+    set old_clock [$clock getNet]
+    set new_clock [lindex $best 1]
+    foreach net [list $old_clock $new_clock] { $net setDoNotTouch 0 }
+    $clock disconnect
+    $clock connect $new_clock
+    foreach net [list $old_clock $new_clock] { $net setDoNotTouch 1 }
+    if {[$old_clock getWire] ne "NULL"} { odb::dbWire_destroy [$old_clock getWire] }
+
+    foreach name {RESET_B SET_B SCE} {
+        set pin [$inst findITerm $name]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set net [nearest_tree_net $pin $x $y]
+        if {$net eq "" || $net eq [$pin getNet]} continue
+        set old_net [$pin getNet]
+        if {[$old_net getWire] ne "NULL"} { odb::dbWire_destroy [$old_net getWire] }
+        $pin disconnect
+        $pin connect $net
+    }
+
+    # every net at the flop and its repeaters is routed again
+    foreach item [list $inst {*}$buffers] {
+        foreach iterm [$item getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    puts "eco: [$inst getName] moved [format %.0f [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]] um to its loads\
+          with [llength $buffers] repeaters"
+    incr moved
+}
+detailed_placement
+global_route -end_incremental
+puts "eco: $moved flops moved"
+if {$moved} { detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 0 }
+
+# ----------------------------------------------------------------------------
+# Repair of narrow misses
+# ----------------------------------------------------------------------------
+# Rounds that are routed for any gain, and that move the clocks of late registers at the end
+hook eco_repair [setting HOLD_MARGIN] [list -ext_model_file [setting RCX_SLOW]]
+
+# ----------------------------------------------------------------------------
+# Antennas and reports
+# ----------------------------------------------------------------------------
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [setting ANTENNA_MARGIN]
+    detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 0
+    incr rounds
+}
+puts "eco: antenna repair took $rounds rounds"
+
+set drc_file $reports_dir/5_4_eco_drc.rpt
+file delete $drc_file
+detailed_route -check_only -output_drc $drc_file
+set violations 0
+if {[file exists $drc_file]} {
+    set file [open $drc_file]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" $line]} { incr violations }
+    }
+    close $file
+}
+puts "eco: $violations violations left"
+save_stage 5_4_eco
