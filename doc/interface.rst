@@ -336,7 +336,10 @@ core with its whole address and data or not made at all, never in part, because 
 data and direction are held in register-port flops that are loaded only at the start of an access
 and are not reset. ``reg_rst_n`` must be held low for at least 4 ``reg_clk`` cycles. The master is
 reset with it and starts again with ``reg_req`` low. After the release the port takes a new request
-once the core has seen the old one end, within 8 ``reg_clk`` cycles.
+once the core has seen the old one end, within 8 ``reg_clk`` cycles. The synchronizer holds the
+port in reset for one more ``reg_clk`` edge after the release, so a read raised at the first edge
+after the release is acknowledged exactly one ``reg_clk`` cycle later than the same read raised
+at an idle port in the same phase of ``core_clk``.
 
 8.3 Both resets
 ---------------
