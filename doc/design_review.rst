@@ -117,7 +117,7 @@ The findings of the first review are listed below.
      - The clock network is built to 1.0 ns in the first stepping, with sdlclkp_4 in the clock
        gate wrapper (sections 7 and 9).
      - |clock_slew|, failing above 1.0 ns at any clock-tree pin
-     - open
+     - passes at 353f122: 0.78 ns at the slow corner
    * - DR-11
      - The south band held 60,000 cells, 0.75 mm² after scan, in 0.84 mm² of placeable area,
        which is 89%. The bank halos also raised the die-wide density to 64% against 55%.
@@ -125,14 +125,14 @@ The findings of the first review are listed below.
      - Utilization counted over the core less the banks and halos, a die of about 5.5 mm², regions
        sized to 65% local density, and the buses moved to the middle band (sections 8.1 and 8.4).
      - |density_map|, recorded at the first placement
-     - open
+     - passes at 353f122: south band 61.0%, middle band 52.1% at placement
    * - DR-12
      - A write channel 60 um wide carries about 160 nets along 683 um, where 70% of its usable
        tracks carry only 115.
      - high
      - Write channels of 85 um, sized from net counts at 70% of the tracks (section 8.4).
      - |channel_congestion|, with no overflow
-     - no overflow at global route (runs table, index depth 8)
+     - passes at 353f122: no overflow at global route
    * - DR-13
      - Channels 2b and 2b+1 may each send a word on the same cycles, giving two writes to one RW
        port in one cycle.
@@ -147,11 +147,13 @@ The findings of the first review are listed below.
      - medium
      - Per-engine address buses with per-bank selects, and a middle band of 140 um (section 8.4).
      - |middle_congestion|
-     - no overflow at global route (runs table, index depth 8)
+     - passes at 353f122: no overflow at global route
 
 The first review also gave a lower bound of 3.2 to 3.9 ns on the clock insertion delay against
 the 4.0 ns limit, without a failing case. The specification answers it with a designed trunk and
-a 3.5 ns target (section 9).
+a 3.5 ns target (section 9). The routed tree at 353f122 clocks its sinks from 3.02 to 4.97 ns at
+the slow corner, mean 3.51 ns; the latest are the trigger table's entry flops behind a stage of
+fan-out buffers, and the miss stands in the pending list.
 
 3 Second review
 ===============
