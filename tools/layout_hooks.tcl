@@ -14,14 +14,16 @@ proc hook_tree_layers {nets} {
 }
 
 # Repair on extracted wires after detailed routing, routed again each round
-proc hook_routed_repair {hold_margin extract_args} {
-    repair_routed_timing -rounds 3 -hold_margin $hold_margin -extract_args $extract_args
+proc hook_routed_repair {setup_margin hold_margin extract_args} {
+    repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args $extract_args -design_args [list -slew_margin [setting SLEW_MARGIN] -cap_margin 20]
 }
 
 # Last repair of narrow misses on the routed design: rounds are routed for any gain, and the
 # clocks of late registers may move
-proc hook_eco_repair {hold_margin extract_args} {
-    repair_routed_timing -rounds 3 -more_rounds -all_gains -hold_margin $hold_margin -extract_args $extract_args
+proc hook_eco_repair {setup_margin hold_margin extract_args} {
+    repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args $extract_args -design_args [list -slew_margin [setting SLEW_MARGIN] -cap_margin 20]
 }
 
 # Extraction for timing of the routed design

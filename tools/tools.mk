@@ -22,6 +22,9 @@ SYNTH_SUMMARY = grep -h -e "FLOW-040" -e "FLOW-042"
 LAYOUT_RUN  = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
+# openroad's own antenna check, which finds nets over the rule that laypnr's passes
+ANTENNA_CHECK_RUN = openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+
 # Layout steps that need laypnr's own commands, which the flow's scripts call as hooks
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
