@@ -46,9 +46,9 @@ SDC_FILES    := $(wildcard constraints/*.sdc)
 RTL_FILES     = $(shell sed -e 's/[#].*//' rtl/files.f)
 
 export TOP FLOW_DIR NETLIST UNITS_MAP SDC_FUNC TECH_LEF CELL_LEF CELL_LIB_SLOW CELL_LIB_FAST SRAM_LEF SRAM_LIB
-export SRAM_LEF_RUN SRAM_LIB_RUN DONT_USE_CELLS
+export SRAM_LEF_RUN SRAM_LIB_RUN DONT_USE_CELLS ROUTE_DONT_USE_CELLS
 
-.PHONY: all synth floorplan scan power place cts groute route final gds clocks clocks-negative picture picture-routed \
+.PHONY: all synth floorplan scan power place cts groute route eco final gds clocks clocks-negative picture picture-routed \
         early check check-negative route-check route-check-negative clean-flow FORCE
 .DEFAULT_GOAL := all
 all: gds clocks
@@ -112,8 +112,8 @@ PLACE_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM PLACE_DENSITY PLACE_ROUTABILITY P
                   ROUTE_LAYERS SLEW_MARGIN RCX_SLOW
 CTS_SETTINGS   := DONT_USE_CELLS FLOOR_HALO_UM CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_SINK_SLEW HOLD_MARGIN SLEW_MARGIN ROUTE_LAYERS \
                   RCX_SLOW
-ROUTE_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM HOLD_MARGIN SLEW_MARGIN ROUTE_LAYERS ANTENNA_MARGIN RCX_SLOW
-FINAL_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM ROUTE_LAYERS
+ROUTE_SETTINGS := DONT_USE_CELLS ROUTE_DONT_USE_CELLS FLOOR_HALO_UM HOLD_MARGIN ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN SLEW_MARGIN ROUTE_LAYERS ANTENNA_MARGIN RCX_SLOW
+FINAL_SETTINGS := DONT_USE_CELLS ROUTE_DONT_USE_CELLS FLOOR_HALO_UM ROUTE_LAYERS
 
 export $(FLOOR_SETTINGS) $(POWER_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
 export LAYOUT_THREADS RCX_SLOW RCX_FAST RCX_TYPICAL CELL_LIB_TYPICAL
@@ -127,7 +127,7 @@ place:     $(FLOW_DIR)/4_place.odb
 cts:       $(FLOW_DIR)/5_1_cts.odb
 groute:    $(FLOW_DIR)/5_2_groute.odb
 route:     $(FLOW_DIR)/5_3_route.odb
-eco:       $(FLOW_DIR)/5_4_eco.odb
+eco:       $(FLOW_DIR)/5_7_antenna.odb
 final:     $(FLOW_DIR)/6_final.odb
 
 $(STAMPS)/1_floorplan.sum: $(NETLIST) $(UNITS_MAP) flow/floorplan.tcl flow/scan_chains.tcl $(LIBRARY) FORCE
@@ -144,9 +144,15 @@ $(STAMPS)/5_2_groute.sum: $(FLOW_DIR)/5_1_cts.odb flow/groute.tcl $(LIBRARY) FOR
 	$(call stamp,$(ROUTE_SETTINGS))
 $(STAMPS)/5_3_route.sum: $(FLOW_DIR)/5_2_groute.odb flow/route.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
-$(STAMPS)/5_4_eco.sum: $(FLOW_DIR)/5_3_route.odb flow/eco.tcl $(LIBRARY) FORCE
+$(STAMPS)/5_4_antenna.sum: $(FLOW_DIR)/5_3_route.odb $(FLOW_DIR)/reports/5_3_route_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
+	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
+$(STAMPS)/5_5_eco.sum: $(FLOW_DIR)/5_4_antenna.odb flow/eco.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) PLACE_AT_LOADS LAYOUT_THREADS)
-$(STAMPS)/6_final.sum: $(FLOW_DIR)/5_4_eco.odb flow/final.tcl $(LIBRARY) FORCE
+$(STAMPS)/5_6_antenna.sum: $(FLOW_DIR)/5_5_eco.odb $(FLOW_DIR)/reports/5_5_eco_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
+	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
+$(STAMPS)/5_7_antenna.sum: $(FLOW_DIR)/5_6_antenna.odb $(FLOW_DIR)/reports/5_6_antenna_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
+	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
+$(STAMPS)/6_final.sum: $(FLOW_DIR)/5_7_antenna.odb flow/final.tcl $(LIBRARY) FORCE
 	$(call stamp,$(FINAL_SETTINGS) RCX_SLOW RCX_FAST RCX_TYPICAL)
 
 # The script of a stage is named by the last word of the stage
@@ -156,6 +162,28 @@ $(FLOW_DIR)/%.odb: $(STAMPS)/%.sum
 	$(LAYOUT_RUN) flow/$(lastword $(subst _, ,$*)).tcl > $(LOGS)/$*.log 2>&1 || { tail -30 $(LOGS)/$*.log; exit 1; }; \
 	echo "$* took $$(( $$(date +%s) - start )) s"
 	@grep -h "^stage " $(LOGS)/$*.log || true
+
+# The antenna stages each read OpenROAD's antenna check of the stage before: the detailed route,
+# the ECO, and the first antenna stage after it, whose new wires can break the rule again. The check takes the flow platform's technology and cell LEF, as the sign-off's
+# antenna check does: with the kit's LEF the same layout had no net over a rule where the
+# sign-off found 63.
+ANTENNA_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_RUN)
+
+$(FLOW_DIR)/5_4_antenna.odb: export ANTENNA_FROM   = 5_3_route
+$(FLOW_DIR)/5_6_antenna.odb: export ANTENNA_FROM   = 5_5_eco
+$(FLOW_DIR)/5_7_antenna.odb: export ANTENNA_FROM   = 5_6_antenna
+$(FLOW_DIR)/5_4_antenna.odb: export ANTENNA_STAGE  = 5_4_antenna
+$(FLOW_DIR)/5_6_antenna.odb: export ANTENNA_STAGE  = 5_6_antenna
+$(FLOW_DIR)/5_7_antenna.odb: export ANTENNA_STAGE  = 5_7_antenna
+
+$(FLOW_DIR)/reports/%_antenna.rpt: $(FLOW_DIR)/%.odb flow/antenna_check.tcl
+	@mkdir -p $(LOGS)
+	rm -f $@
+	ANTENNA_LEFS="$(ANTENNA_LEFS)" ANTENNA_DEF=$(FLOW_DIR)/$*.def ANTENNA_REPORT=$@ $(ANTENNA_CHECK_RUN) flow/antenna_check.tcl \
+	    > $(LOGS)/$*_antenna_check.log 2>&1 || { tail -20 $(LOGS)/$*_antenna_check.log; exit 1; }
+	@test -f $@ || : > $@
+	@grep -h "ANT-0002" $(LOGS)/$*_antenna_check.log || { echo "antenna check: no count of nets"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -15,6 +15,12 @@ DONT_USE_CELLS = \
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* \
     sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__macro_sparecell
 
+# The routed design also bars and2_0, whose implant breaks the kit's npc spacing rule beside
+# other cells: all 23 npc markers of the first whole sign-off stood at one. It is swapped for
+# and2_1 of the same size before detailed routing; barred from placement on, it moved the repairs
+# enough to overflow the middle band at global route.
+ROUTE_DONT_USE_CELLS = sky130_fd_sc_hd__and2_0
+
 # Synthesis also leaves scan flops and clock gates to scan replacement and the clock_gate
 # wrapper, and clock and delay cells to the clock tree and hold repair.
 SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) \
@@ -65,11 +71,14 @@ PLACE_AT_LOADS      = u_reg_file.increment*
 # typical corner. The register clock's small tree
 # aims at 4/5 of CLOCK_SINK_SLEW at the slow corner for the same reason. Hold repair keeps
 # HOLD_MARGIN in hand for the second stepping's 20 ps of added uncertainty and the change from
-# estimated to extracted wires.
+# estimated to extracted wires. The repairs on the routed design keep ROUTE_HOLD_MARGIN, since the
+# sign-off read 0.055 to 0.07 ns less hold than the flow on scan paths; a margin of 0.10 ns in every
+# stage overflowed the middle band at global route.
 CLOCK_LEAF_SIZE     = 16
 CLOCK_LEAF_SPAN     = 150
 CLOCK_SINK_SLEW     = 0.25
 HOLD_MARGIN         = 0.05
+ROUTE_HOLD_MARGIN   = 0.12
 
 # Design repair keeps every net a third under the 1.5 ns transition limit, at the second
 # stepping's 1.0 ns, which that ECO could not reach within its 2% of instances.
@@ -80,3 +89,7 @@ SLEW_MARGIN         = 34
 # ----------------------------------------------------------------------------
 ROUTE_LAYERS        = met1-met4
 ANTENNA_MARGIN      = 30
+
+# Repair on the routed design keeps ROUTE_SETUP_MARGIN of setup in hand, since the first whole
+# sign-off read the worst path 0.18 ns later than the flow did.
+ROUTE_SETUP_MARGIN  = 0.20

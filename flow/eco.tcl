@@ -6,11 +6,12 @@ source flow/setup.tcl
 source flow/regions.tcl
 source flow/reports.tcl
 
-load_stage 5_3_route
+load_stage 5_4_antenna
 read_units [setting UNITS_MAP]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+bar_route_cells
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 lassign [split [setting ROUTE_LAYERS] -] lowest highest
@@ -23,7 +24,8 @@ hook extract [setting RCX_SLOW]
 # ----------------------------------------------------------------------------
 # A flop named by PLACE_AT_LOADS whose output was buffered before placement moved it stays beside
 # its driver, as the register file's increment of channel 21's header count, 2.7 mm from the
-# counter whose 8-bit add then misses setup. Each such flop that starts a failing path goes to
+# counter whose 8-bit add then misses setup. Each such flop that starts a path with less than
+# ROUTE_SETUP_MARGIN of slack, which the sign-off reads up to 0.2 ns worse, goes to
 # the middle of its loads with the buffers and inverters on its output, and its clock comes from
 # the nearest leaf of ungated flops there.
 proc functional_loads {net buffers_name} {
@@ -90,7 +92,7 @@ proc nearest_tree_net {pin x y} {
 }
 
 set far {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max [setting ROUTE_SETUP_MARGIN]] {
     set start [get_property $path startpoint]
     if {[get_property $start is_port]} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
@@ -160,7 +162,7 @@ if {$moved} { detailed_route -bottom_routing_layer $lowest -top_routing_layer $h
 # Repair of narrow misses
 # ----------------------------------------------------------------------------
 # Rounds that are routed for any gain, and that move the clocks of late registers at the end
-hook eco_repair [setting HOLD_MARGIN] [list -ext_model_file [setting RCX_SLOW]]
+hook eco_repair [setting ROUTE_SETUP_MARGIN] [setting ROUTE_HOLD_MARGIN] [list -ext_model_file [setting RCX_SLOW]]
 
 # ----------------------------------------------------------------------------
 # Antennas and reports
@@ -173,7 +175,7 @@ while {[check_antennas] && $rounds < 3} {
 }
 puts "eco: antenna repair took $rounds rounds"
 
-set drc_file $reports_dir/5_4_eco_drc.rpt
+set drc_file $reports_dir/5_5_eco_drc.rpt
 file delete $drc_file
 detailed_route -check_only -output_drc $drc_file
 set violations 0
@@ -185,4 +187,4 @@ if {[file exists $drc_file]} {
     close $file
 }
 puts "eco: $violations violations left"
-save_stage 5_4_eco
+save_stage 5_5_eco

@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/regions.tcl
 source flow/reports.tcl
 
-load_stage 5_4_eco
+load_stage 5_7_antenna
 read_units [setting UNITS_MAP]
 set ::clock_tree_built 1
 read_constraints

@@ -12,8 +12,6 @@ read_units [setting UNITS_MAP]
 
 set density [setting PLACE_DENSITY]
 
-# conb_1 beside some cells breaks a spacing rule of the kit, so it keeps a site free on each side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Channels

@@ -11,6 +11,7 @@ read_units [setting UNITS_MAP]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+puts "route: [bar_route_cells] barred cells swapped for their twins"
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -24,8 +25,8 @@ detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -output
 # Timing repair on extracted wires
 # ----------------------------------------------------------------------------
 # Up to three rounds of repair on the slow corner's extracted wires, each routed again and taken
-# back if it loses; hold keeps its margin.
-hook routed_repair [setting HOLD_MARGIN] [list -ext_model_file [setting RCX_SLOW]]
+# back if it loses; setup and hold keep their margins, and design repair its slew margin.
+hook routed_repair [setting ROUTE_SETUP_MARGIN] [setting ROUTE_HOLD_MARGIN] [list -ext_model_file [setting RCX_SLOW]]
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -80,6 +80,20 @@ proc load_stage {name} {
     hook settings
 }
 
+# Cells that the routed design bars give way to their twins of the same size and pins, and no
+# later repair takes them
+proc bar_route_cells {} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni [setting ROUTE_DONT_USE_CELLS]} continue
+        $inst swapMaster [[ord::get_db] findMaster [regsub {_0$} $master _1]]
+        incr swapped
+    }
+    set_dont_use [setting ROUTE_DONT_USE_CELLS]
+    return $swapped
+}
+
 proc save_stage {name} {
     write_db  $::flow_dir/$name.odb
     write_def $::flow_dir/$name.def
