@@ -189,9 +189,12 @@ floorplan and clock balance. Both steppings are delivered.
 9 Hand-off views
 ================
 
-The views below are built by ``make handoff`` for each stepping, from a clean checkout and the
-installed tools, into the build tree (``build/handoff/``). They are build products and are never
-committed.
+The views below are to be built by ``make handoff`` for each stepping, from a clean checkout and
+the installed tools, into the build tree (``build/handoff/``). They are build products and are
+never committed. That target does not exist yet. Of the first stepping, ``make gds`` builds the GDS
+(``build/flow/6_final.gds``), the routed netlist (``build/flow/6_final.v``) and the SPEF at the
+slow, typical and fast corners (``build/flow/6_final_*.spef``), and the SDC stands in
+``constraints/``. The LEF abstract and the Liberty views are not built.
 
 =============  ==============================================================================
 View           Contents
