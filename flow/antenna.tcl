@@ -63,7 +63,7 @@ foreach pin [lsort -unique $pins] {
         $inst swapMaster [[ord::get_db] findMaster $master]
         incr resized
     } else {
-        set name   [setting ANTENNA_STAGE]_buffer_$buffered
+        set name   antenna_buffer_[regsub {_antenna$} [setting ANTENNA_STAGE] {}]_$buffered
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
         set output [odb::dbNet_create $block ${name}_net]
         $pin disconnect
