@@ -829,11 +829,17 @@ hold uncertainty                            0.06 ns, 20 ps more than the first s
 maximum transition on core nets             1.0 ns
 frozen                                      macros, pins and the clock tree
 allowed changes                             cells added or resized
-instances added or moved                    at most 2%, about 1,600 (estimate)
+instances added or moved                    at most 2%, 3,116 of the 155,813 without fill
 hold buffers                                under 2% of cell area
 setup                                       WNS 0
 equivalence                                 proved equal to the frozen netlist
 ==========================================  =====================================================
+
+The routed first stepping of commit 810282a (run record ``signoff_second``) sets the size of that
+ECO: 216 nets stand over 1.0 ns of transition at the slow corner, and no hold end has under 20 ps
+of slack at the fast corner, so the transition limit rather than the hold margin takes the
+budget. At about one repeater a net, the 216 nets take 7% of the 3,116 instances that the budget
+allows.
 
 An RTL or test change, if one is needed, is a patch in ``eco/`` that make applies to a copy, so
 the frozen design's RTL and scripts stay as they are. To keep the ECO within these rules, the

@@ -20,3 +20,5 @@ layout_copies_e,2026-12-25,f002506,final,-0.116,-0.131,0.055,0,0,90835,910698
 layout_leaves_f,2026-12-25,f002506,final,-0.455,-24.419,0.081,0,0,90835,910698
 layout_effort_h,2026-12-25,f4a172d,final,-0.164,-0.403,0.051,0,0,90835,910698
 layout_raised_i,2026-12-25,f002506,final,-0.495,-7.619,0.056,0,0,90835,910698
+layout_closure,2026-12-25,810282a,final,0.227,0.000,0.105,0,0,90835,910698
+signoff_second,2026-12-25,810282a,sign-off,0.156,0.000,0.029,0,0,90835,910698
