@@ -72,3 +72,27 @@ The own checks passed for the hold-buffer share, the scan shift through all 17 c
 reset from unknown state, and failed for the starting utilization (38.4% against 55%) and the
 clock insertion (5.01 ns against 4.0 ns), both on the pending list. ``make signoff`` therefore
 ended with a failure, as it does until every item passes.
+
+3 Mutants left
+==============
+
+The mutants that the bench does not catch at 810282a are listed below with the reason found for
+each. None is caught by a port-level check in a two-state simulation without delays.
+
+=========  =================================================================================
+Mutant     Reason
+=========  =================================================================================
+7 (all)    one index entry's clock gate inverted: the entry loads at the falling edge of its
+           write cycle, the same values, since its inputs change only on rising edges; only
+           a timing check or a simulation with delays can see it
+15 (all)   ``!ring_victim`` stuck at 1 marks an entry already cleared as leaving; a waiting
+           header is indexed one cycle later, which the Interface Specification's allowance
+           of one cycle for each accept compared covers (section 3.1)
+25 (all)   ``head[0]`` stuck at 1 in the pick from the head differs only while an even oldest
+           entry is claimed before any eviction, and then only in which victims match for a
+           cycle or two, which section 5.2 leaves free
+100        counter 19's carry without reset is cleared at the first clock edge of any legal
+(control)  core reset, whose sum is then 0
+109        ``head == new_slot`` stuck at 0 matters only for a header within two cycles of the
+(control)  last grant, which follows an empty fragment that leaves the index with free places
+=========  =================================================================================
