@@ -79,3 +79,13 @@ max = 65
 [[goal]]
 figure = "bench_l1a_latency"            # accept to first payload word, no contention
 max = 7
+
+[[goal]]
+figure = "die_area_um2"                 # outline at 55% starting utilization, fixed at RTL freeze
+max = 5700000
+
+[[goal]]
+figure = "die_aspect"                   # 1.6:1, long along the south edge
+value = "die_width_um / die_height_um"
+min = 1.592
+max = 1.608
