@@ -146,7 +146,14 @@ claims and the read crossbar's age matrix added logic after sizing. The cell cei
 specification is 160,000.
 
 After freeze an RTL change needs a reason from a report, a review finding or a failing test,
-which its commit message and the run records name.
+which its commit message and the run records name. One change has been made since. The clock
+report of the routed layout at 810282a put the latest core clock arrival, 5.01 ns at the slow
+corner against the 4.0 ns limit, on the trigger table's entry registers. Each entry's 52 accept
+registers stood behind one clock gate, but their region bits sit at the channels that read them,
+across the whole die, so the gate drove its leaves through a stage of fan-out buffers and wires
+of up to 1.5 mm. Each entry now has one gate for its accept ID and BCID and one for the region
+bits of each bank column (channels 2k, 2k+1, 2k+12 and 2k+13), 56 gates in place of 8, with no
+change of function. The synthesized netlist then has 91,122 cells.
 
 3 Operation
 ===========

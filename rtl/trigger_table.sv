@@ -325,7 +325,6 @@ module trigger_table #(
     logic        entry_clk;
     logic [15:0] id;
     logic [11:0] bcid;
-    logic [23:0] region;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -335,14 +334,36 @@ module trigger_table #(
     );
 
     always_ff @(posedge entry_clk) begin
-      id     <= accept_id;
-      bcid   <= accept_bcid;
-      region <= accept_region;
+      id   <= accept_id;
+      bcid <= accept_bcid;
     end
 
-    assign entry_id[e]     = id;
-    assign entry_bcid[e]   = bcid;
-    assign entry_region[e] = region;
+    assign entry_id[e]   = id;
+    assign entry_bcid[e] = bcid;
+
+    // The region bits stand at their channels, which span the die, so the bits of each bank
+    // column have a gate of their own: column k holds channels 2k and 2k+1 of row A's bank and
+    // 2k+12 and 2k+13 of row B's.
+    for (genvar k = 0; k < 6; k++) begin : g_region
+      logic       region_clk;
+      logic [1:0] row_a;
+      logic [1:0] row_b;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (alloc_write[e]),
+        .scan_en   (scan_en),
+        .gated_clk (region_clk)
+      );
+
+      always_ff @(posedge region_clk) begin
+        row_a <= accept_region[2 * k +: 2];
+        row_b <= accept_region[12 + 2 * k +: 2];
+      end
+
+      assign entry_region[e][2 * k +: 2]      = row_a;
+      assign entry_region[e][12 + 2 * k +: 2] = row_b;
+    end
 
     // claimed index entry of each channel
     for (genvar c = 0; c < 24; c++) begin : g_channel
