@@ -536,13 +536,18 @@ Taps take 0.46 um of every 28 um of row, 1.6% of the placeable area, so the cell
 it. A 1.6:1 die around that core, with the row margins of 4.6 um and 5.44 um, is
 3,018.7 x 1,886.7 um, 5.70 mm².
 
-The channels set the outline instead. Each channel between bank columns carries its nets on at
-most 60% of its tracks, under the 70% of section 8.4, which widens the channels beside row A's
-inner banks, and the east column must hold the gather engines. The floorplan grows the die at
-1.6:1 until they fit, to 3,246.22 x 2,029.12 um, 6.587 mm², within the 7 mm² ceiling. Its core
-of 3,237.02 x 2,018.24 um leaves 2.850 mm² beside the banks and halos, which the cells and taps
-fill to 38.4% at the floorplan. The 55% target is therefore not met and stands in the pending
-list.
+That outline fails routing. With the banks at 60% of its core, the channels beside them are
+511 um wide in all, and the nets that cross row A needed about 1,580 tracks of met2 and met4 on the
+routed layout of 810282a, as many as those channels have. The bands, 510 um tall, then hold the
+cells at 78%, so the cells that they cannot hold go into the channels and take further tracks
+there. Three floorplans of that outline, each of a different kind, overflowed global route by
+3,763 to 4,205 gcell tracks (runs/layout_outline.rst), so the 55% target and the 5.70 mm² goal
+stand in the pending list.
+
+The die is sized instead at 41% starting utilization, the least of the runs whose global route
+had no overflow: 3,200.22 x 2,001.92 um, 6.407 mm², within the 7 mm² ceiling. Its core of
+3,191.02 x 1,991.04 um leaves 2.670 mm² beside the banks and halos, which the cells and taps fill
+to 40.9% at the floorplan.
 
 Utilization is the standard-cell area, taps included, over the core area less the banks and their
 halos. The starting target is 55%, measured by the project's own script. This is not the
@@ -578,10 +583,9 @@ a bank run along its short edges once it is turned.
 8.3 Regions
 -----------
 
-The regions below give the first floorplan, from south to north and from west to east. Widths
-along the die add to 2,967 um (40 + 6 x 416.54 + 3 x 85 + 2 x 60 + 53) and heights to 1,854 um
-(310 + 683 + 140 + 683 + 38). They are re-derived from the first synthesized netlist and the
-result is recorded.
+The regions below are those of the routed floorplan, from south to north and from west to east.
+Widths along the die add to 3,191 um (6 x 416.54 um of banks and 692 um of channels) and heights
+to 1,991 um (368.5 + 683.1 + 232.4 + 683.1 + 24.0).
 
 .. list-table::
    :header-rows: 1
@@ -591,96 +595,96 @@ result is recorded.
      - Size (um)
      - Contents
    * - South band
-     - 2,967 x 310
-     - ingest pins and registers, writers, all 24 indexes as 12 slices under their bank columns,
-       trigger table and ``l1a_port`` at the west end
+     - 3,191 x 368.5
+     - ingest pins and registers, writers, all 24 indexes under their bank columns, trigger table
+       and ``l1a_port`` at the west end
    * - Row A
-     - 683 tall
+     - 683.1 tall
      - banks 0 to 5
    * - Middle band
-     - 2,967 x 140
+     - 3,191 x 232.4
      - per-engine address buses with per-bank selects, the 4 x 32-bit read data bus to the east,
-       register file at the west end, engine spill at the east end
+       the read crossbar, register file at the west end, gather engines and lane registers at the
+       east end
    * - Row B
-     - 683 tall
+     - 683.1 tall
      - banks 6 to 11
    * - North channel
-     - 2,967 x 38
+     - 3,191 x 24.0
      - test pins, row B's short-edge pins
    * - West read channel
-     - 40 wide
-     - read edge and capture registers of column 1, L1 and register pins
+     - 63.9 wide
+     - read edge and capture registers of column 1
    * - Write channels
-     - 3 x 85 wide
-     - write pins of four banks each, row B's write buses on their way north, and part of the
-       ingest side while the south band stays at 310 um (section 8.4)
+     - 120.3, 148.2 and 98.5 wide
+     - write pins of four banks each and row B's write buses on their way north
    * - Read channels
-     - 2 x 60 wide
+     - 98.0 and 99.0 wide
      - read edges and capture registers of four banks each
-   * - East column
-     - about 53 wide
-     - read edge of column 6, gather engines, lane registers and pins
+   * - East read channel
+     - 63.9 wide
+     - read edge and capture registers of column 6
+
+The channels hold no cells but the capture registers and the repair buffers that their nets
+need, so that their tracks stay free for the nets across the bank rows.
 
 8.4 Density and routing tracks
 ------------------------------
 
-Region sizes are derived from cell area at no more than 65% local density, and from net counts at
-no more than 70% of the tracks left after derating and straps. Cell area is taken at 12.5 um² a
-cell after scan replacement (1.0 mm² for 80,000 cells). The placeable area of each region is its
-area less the bank halos in it. The table below sets what each group of regions holds at the
-first floorplan's sizes against the cells planned there (estimate).
+The channels share the 692 um beside the banks in proportion to the tracks that global routing
+used in each across row A on the routed layout of 810282a, read from its congestion report as
+the share of met2 and met4 in use times the channel's tracks. The table below gives those
+figures and the widths that follow. The east channel is taken at the west one's figure, since
+the gather engines that stood in it at 810282a now stand in the middle band.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 25 25 25 25
 
-   * - Regions
-     - Placeable (mm²)
-     - Holds at its limit (mm²)
-     - Planned there (mm²)
-   * - south band
-     - 0.894
-     - 0.58 at 65%
-     - 0.75
-   * - write channels, 65 um between halos
-     - 0.266
-     - 0.17 at 65%
-     -
-   * - middle band, north channel, read channels, west read channel, east column
-     - 0.658
-     - 0.30 at 45%
-     - 0.25
-   * - all
-     - 1.818
-     - 1.05
-     - 1.00, or 55%
+   * - Channel
+     - Tracks used at 810282a
+     - Width (um)
+     - Tracks offered
+   * - west
+     - 135
+     - 63.9
+     - 196
+   * - write 1
+     - 254
+     - 120.3
+     - 370
+   * - read 1
+     - 207
+     - 98.0
+     - 301
+   * - write 2
+     - 313
+     - 148.2
+     - 456
+   * - read 2
+     - 209
+     - 99.0
+     - 304
+   * - write 3
+     - 208
+     - 98.5
+     - 303
+   * - east
+     - 135
+     - 63.9
+     - 196
 
-The ingest side, 60,000 cells or 0.75 mm², would fill a 310 um south band to 84%. It keeps to
-65% only if about 0.17 mm² of it stands in the write channels above the south band, whose
-placeable area holds just that, or if the south band grows to about 400 um at the expense of the
-middle band and the channels. The floorplan takes the choice from the measured cell area at RTL
-freeze and records it. The gather, crossbar and control units, 20,000 cells, stay under 45%
-elsewhere. Local density is also kept under 70% beside the port and bank registers, so that the
-second stepping finds room for hold buffers.
+Tracks are counted at 0.46 um on met2 and 0.92 um on met4, across the full width of a channel,
+since the halos bar cells and not wires, with each met4 strap taking its width and a track on
+either side (83% of met4 left). The widths give each channel about 1.46 times the tracks that it used at 810282a, where
+the channels were wider and the router spread its nets more.
 
-Tracks are counted at 0.46 um on met2 and 0.92 um on met4 (vertical), and at 0.34 um on met1
-and 0.68 um on met3 (horizontal), across the full width of a channel, since the halos bar cells
-and not wires. The derating takes 15% of met2 and met3 for pin access and the regions' own
-wiring, and counts a third of met1 where cells are placed. Each met4 strap takes its width and a
-track on either side, about 4 tracks, with a strap of each net every 40 um (section 10).
-
-A write channel carries its most nets at the foot of row A. They are the two row-B write buses of
-43 nets each (32 data, 9 address, chip select and write enable, with the mask tied), the 34 data
-and address pins of each row-A write edge, and 4 read-address pins that the banks have on their
-write edges, about 160 nets in all (estimate). At 85 um the channel has 184 met2 and 92 met4
-tracks, 232 after derating and straps, and 70% of them carry 162 nets. At 60 um the same count
-carries only 115 nets.
-
-The middle band carries its most nets at the east end. They are the 128 nets of the read data
-bus, four address buses of 9 nets, and a 2-bit engine select with a read enable for each bank,
-about 200 nets in all (estimate). At 140 um the band has 205 met3 and 411 met1 tracks, 311 after
-derating, and 70% of them carry 218 nets. Met3 alone would carry only 122, so met1 takes part of
-the buses, and the global-route congestion of the band is checked at the first layout.
+The middle band needs 173 um for its 205 bus nets at 60% of its met1 and met3 tracks, and the
+south band is sized for its units at 74% of its rows. The placer spreads the south units into the
+middle band's west end, so that the placed densities are 65.6% in the south band and 61.1% in
+the middle band (run F14 of runs/layout_outline.rst), and the height over these least sizes goes
+to the middle band. Local density beside the port and bank registers stays under 70%, so that
+the second stepping finds room for hold buffers.
 
 8.5 Pins
 --------

@@ -31,19 +31,31 @@ SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) \
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Utilization counts cells and taps over the core less the banks and their halos. Channels and
-# the middle band take their nets on 60% of their tracks, under the specification's 70%, since
-# the nets across row A gather at the inner channels and the middle band's mouths above the even
-# share that the sizing gives each channel.
+# Utilization counts cells and taps over the core less the banks and their halos. The
+# specification's target is FLOOR_UTILIZATION, whose outline is FLOOR_MAX_AREA_UM2 at 1.6:1; three
+# floorplans of kinds that differ overflowed global route at that outline (runs/layout_outline.rst),
+# so the die is sized at FLOOR_DIE_UTILIZATION, the least that routed, within the ceiling of
+# FLOOR_CEILING_UM2. The middle band takes its buses on 60% of its tracks, under the
+# specification's 70%. The channels share the width beside the banks in proportion to the tracks
+# that global routing used across row A in each (met2 and met4) on the routed layout of 810282a;
+# the east channel is taken at the west one's figure, since the gather engines that filled it
+# there now stand in the middle band.
 FLOOR_UTILIZATION   = 0.55
+FLOOR_DIE_UTILIZATION = 0.41
 FLOOR_ASPECT        = 1.6
-FLOOR_MAX_AREA_UM2  = 7000000
+FLOOR_MAX_AREA_UM2  = 5700000
+FLOOR_CEILING_UM2   = 7000000
+FLOOR_CHANNEL_DEMAND = west 135 write_1 254 read_1 207 write_2 313 read_2 209 write_3 208 east 135
+FLOOR_MIDDLE_UM     = 0
+FLOOR_ROW_B_CONTROL = north
+FLOOR_REGISTER_BAND = middle
+FLOOR_LANE_BAND     = middle
 FLOOR_MARGIN_X_UM   = 4.6
 FLOOR_MARGIN_Y_UM   = 5.44
 FLOOR_HALO_UM       = 10
 FLOOR_ROW_MIN_UM    = 14
 FLOOR_TRACK_SHARE   = 0.60
-FLOOR_LOCAL_DENSITY = 0.65
+FLOOR_LOCAL_DENSITY = 0.74
 FLOOR_TAP_DISTANCE  = 14
 
 # ----------------------------------------------------------------------------
@@ -58,6 +70,8 @@ POWER_MET5_PITCH    = 60
 # ----------------------------------------------------------------------------
 PLACE_DENSITY       = 0.60
 PLACE_ROUTABILITY   = 1
+PLACE_MOUTH_UM      = 40
+PLACE_CELL_ROWS     =
 SCAN_CORE_CHAINS    = 16
 
 # Flops that copy another flop and stand at their loads (place.tcl)

@@ -104,8 +104,8 @@ foreach iterm [$root_net getITerms] {
 
 # Leaves: every group of at most CLOCK_LEAF_SIZE flops behind one clock gate, or behind one item
 # buffer of ungated flops, gets a clkbuf_8 of its own. A gate whose flops spread over more than
-# four leaves drives them through a clkbuf_16 beside it for each four, which clocks those flops a
-# stage later than the rest.
+# four leaves drives them through a clkbuf_16 beside it for each four, a stage that the trunk
+# gives back below.
 set leaf_count 0
 set fan_count 0
 proc add_leaves {places input} {
@@ -134,7 +134,7 @@ foreach gate $gates {
     # the gate moves to the middle of its flops, so that its own net stays short
     lassign [centre $behind] x y
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    lappend items [list $x $y [lindex $gate 2]]
+    lappend items [list $x $y [lindex $gate 2] [expr {[llength $leaves] > 4}]]
 
     # its fan-out buffers stand beside it, each driving one wire to its leaves
     if {[llength $leaves] > 4} {
@@ -157,13 +157,15 @@ foreach group [groups $flops $item_size [expr {4 * $leaf_span}]] {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     add_leaves $group $net
-    lappend items [list $x $y [$inst findITerm A]]
+    lappend items [list $x $y [$inst findITerm A] 0]
     incr item_count
 }
 
 # Trunk: the root at the pin, one buffer at the middle of all items, then quarters down to the
 # items. A quarter's buffer stands beside its parent and drives one wire to the middle of its own
 # items, where its four children stand in turn, so that no buffer drives more than one long wire.
+# A gate with fan-out buffers behind it hangs one level higher, on the net of its last quarter's
+# parent, so that its flops are not a stage later than the rest.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 lassign [lindex [lsort -integer -index 1 [lmap row [$block getRows] { list 0 [[$row getBBox] yMin] }]] 0] - lowest_row
 set root [clock_buffer clock_root clkbuf_16 [$pin_box xMin] $lowest_row $root_net]
@@ -181,7 +183,7 @@ proc quarter_tree {items input name depth x y} {
             lappend trunk_nets $net
             quarter_tree $quarter $net ${name}_$index [expr {$depth - 1}] {*}[centre $quarter]
         } else {
-            foreach item $quarter { [lindex $item 2] connect $net }
+            foreach item $quarter { [lindex $item 2] connect [expr {[lindex $item 3] ? $input : $net}] }
         }
     }
 }

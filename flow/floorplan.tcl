@@ -160,7 +160,7 @@ set site_width  [um [$site getWidth]]
 set row_height  [um [$site getHeight]]
 set tap_master  [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
 set tap_share   [expr {[um [$tap_master getWidth]] / (2.0 * [setting FLOOR_TAP_DISTANCE])}]
-set utilization [setting FLOOR_UTILIZATION]
+set utilization [setting FLOOR_DIE_UTILIZATION]
 set placeable   [expr {$cell_area / ($utilization - $tap_share)}]
 set bank_area   [expr {12 * $bank_width * $bank_height}]
 set halo_area   [expr {12 * (($bank_width + 2 * $halo) * ($bank_height + 2 * $halo) - $bank_width * $bank_height)}]
@@ -176,14 +176,13 @@ set die_width [expr {($linear + sqrt($linear ** 2 - 4 * $constant / $aspect)) * 
 # ----------------------------------------------------------------------------
 # Channels and bands
 # ----------------------------------------------------------------------------
-# A channel must carry its nets on at most FLOOR_TRACK_SHARE of the tracks left by the straps,
-# and be at least as wide as the halos of its banks, whose tracks are free for routing. The east
-# column must also hold the gather engines at FLOOR_LOCAL_DENSITY. The middle band must carry its
-# buses and hold its units alike, the south band must hold its units and the cells of the top
-# level at that density, and the north channel needs rows that get taps. Where these do not fit
-# the die of the utilization target, the die grows; the width left over is shared among the
-# channels in proportion to their least sizes, and the height left over goes to the middle band,
-# whose horizontal tracks the engines' spill and the read data share.
+# The outline is that of FLOOR_DIE_UTILIZATION. The width beside the banks is shared among the
+# channels in proportion to the tracks that global routing used in each on the last routed
+# layout (FLOOR_CHANNEL_DEMAND), and each channel is at least as wide as the halos of its banks.
+# The north channel needs rows that get taps, the middle band its buses at FLOOR_TRACK_SHARE of
+# its tracks, and the south band its units at FLOOR_LOCAL_DENSITY. Height left over goes to the
+# middle band, which holds the crossbar and the engines beside the buses; height missing is taken
+# from the south band, whose cells then spill into the channels.
 proc least_sizes {core_width core_height} {
     global halo density vertical horizontal region_area channel_names channel_nets middle_nets
     set columns [dict create]
@@ -191,12 +190,10 @@ proc least_sizes {core_width core_height} {
         set banks_beside [expr {$name in {west east} ? 1 : 2}]
         dict set columns $name [expr {max($banks_beside * $halo, [dict get $channel_nets $name] / $vertical)}]
     }
-    dict set columns east [expr {max([dict get $columns east], \
-        $halo + [dict get $region_area east] / ($density * $core_height))}]
 
     set bands [dict create]
-    dict set bands middle [expr {2 * $halo + max($middle_nets / $horizontal, \
-                                  [dict get $region_area middle] / ($density * $core_width))}]
+    dict set bands middle [expr {[setting FLOOR_MIDDLE_UM] > 0 ? [setting FLOOR_MIDDLE_UM] \
+                                 : 2 * $halo + $middle_nets / $horizontal}]
     dict set bands north  [expr {$halo + [setting FLOOR_ROW_MIN_UM]}]
     dict set bands south  [expr {$halo + ([dict get $region_area south] + [dict get $region_area spread]) \
                                   / ($density * $core_width)}]
@@ -205,26 +202,33 @@ proc least_sizes {core_width core_height} {
 
 proc total {sizes} { tcl::mathop::+ {*}[dict values $sizes] }
 
-for {set pass 0} {$pass < 10} {incr pass} {
-    set core_width  [expr {$site_width * ceil(($die_width - 2 * $margin_x) / $site_width)}]
-    set core_height [expr {$row_height * ceil(($die_width / $aspect - 2 * $margin_y) / $row_height)}]
-    lassign [least_sizes $core_width $core_height] column_least band_least
-    set grow [expr {max((6 * $bank_width + [total $column_least]) / $core_width, \
-                        (2 * $bank_height + [total $band_least]) / $core_height)}]
-    if {$grow <= 1.0} break
-    set die_width [expr {$die_width * $grow + $site_width}]
-}
+set core_width  [expr {$site_width * ceil(($die_width - 2 * $margin_x) / $site_width)}]
+set core_height [expr {$row_height * ceil(($die_width / $aspect - 2 * $margin_y) / $row_height)}]
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-if {$die_width * $die_height > [setting FLOOR_MAX_AREA_UM2]} {
+if {$die_width * $die_height > [setting FLOOR_CEILING_UM2]} {
     error "floorplan.tcl: a die of [format %.0f $die_width] x [format %.0f $die_height] um is over the area limit"
 }
+lassign [least_sizes $core_width $core_height] column_least band_least
 
-set spare [expr {$core_width - 6 * $bank_width}]
-set column_size [dict map {name size} $column_least { expr {$size * $spare / [total $column_least]} }]
+set demand [dict create {*}[setting FLOOR_CHANNEL_DEMAND]]
+set spare  [expr {$core_width - 6 * $bank_width}]
+set column_size [dict map {name size} $column_least {
+    set floor [expr {($name in {west east} ? 1 : 2) * $halo}]
+    expr {max($floor, $spare * [dict get $demand $name] / [total $demand])}
+}]
+set excess [expr {[total $column_size] - $spare}]
+set shared [tcl::mathop::+ {*}[lmap name $channel_names {
+    expr {[dict get $column_size $name] > ($name in {west east} ? 1 : 2) * $halo ? [dict get $column_size $name] : 0}
+}]]
+set column_size [dict map {name size} $column_size {
+    expr {$size > ($name in {west east} ? 1 : 2) * $halo ? $size - $excess * $size / $shared : $size}
+}]
+
 set band_size $band_least
-dict set band_size middle [expr {$core_height - 2 * $bank_height - [dict get $band_least south] \
-                                 - [dict get $band_least north]}]
+set left_over [expr {$core_height - 2 * $bank_height - [total $band_least]}]
+dict set band_size middle [expr {[dict get $band_least middle] + max(0, $left_over)}]
+dict set band_size south  [expr {[dict get $band_least south] + min(0, $left_over)}]
 
 # ----------------------------------------------------------------------------
 # Die, rows and tracks
@@ -278,7 +282,7 @@ foreach bank $banks {
     set index  [bank_index $bank]
     set column [expr {$index % 6}]
     set write_side   [expr {$column % 2 ? "west" : "east"}]
-    set control_side [expr {$index < 6 ? "south" : "north"}]
+    set control_side [expr {$index < 6 ? "south" : [setting FLOOR_ROW_B_CONTROL]}]
     $bank setPlacementStatus PLACED
     $bank setLocation 0 0
     set orientation [bank_orientation $bank $write_side $control_side]
@@ -315,26 +319,33 @@ for {set pair 0} {$pair < 3} {incr pair} {
 }
 
 lassign [dict get $regions south]  west south_low  east south_high
-lassign [dict get $regions middle] west middle_low east middle_high
 set accept_pins   [concat l1a_valid l1a_ready [bus l1a_id 16] [bus l1a_bcid 12] [bus l1a_mask 24]]
 set register_pins [concat reg_clk reg_rst_n reg_req reg_we reg_ack [bus reg_addr 8] [bus reg_wdata 32] [bus reg_rdata 32]]
 set lane_pins     [concat [bus lane_tvalid 4] [bus lane_tready 4] [bus lane_tlast 4] [bus lane_tdata 128]]
 set test_pins     {test_mode scan_en}
 for {set chain 0} {$chain < 17} {incr chain} { lappend test_pins scan_in\[$chain\] scan_out\[$chain\] }
 
-# A group of side pins centred on the middle band takes at least the edge that its pins need at
-# two met3 tracks apart: the lanes need more than the band's height.
-proc beside_middle {pins} {
-    global middle_low middle_high
+# A group of side pins centred on a band takes at least the edge that its pins need at two met3
+# tracks apart: the lanes need more than the middle band's height.
+proc beside {band pins} {
+    lassign [dict get [regions] $band] west low east high
     set needed [expr {2 * [llength $pins] * [um [[[ord::get_db_tech] findLayer met3] getPitch]]}]
-    set half   [expr {max($middle_high - $middle_low, $needed) / 2}]
-    set centre [expr {($middle_low + $middle_high) / 2}]
+    set half   [expr {max($high - $low, $needed) / 2}]
+    set centre [expr {($low + $high) / 2}]
     format %.2f-%.2f [expr {$centre - $half}] [expr {$centre + $half}]
 }
 
-set_io_pin_constraint -pin_names $accept_pins   -group -region left:[format %.2f-%.2f $south_low $south_high]
-set_io_pin_constraint -pin_names $register_pins -group -region left:[beside_middle $register_pins]
-set_io_pin_constraint -pin_names $lane_pins     -group -region right:[beside_middle $lane_pins]
+set register_band [setting FLOOR_REGISTER_BAND]
+set lane_band     [setting FLOOR_LANE_BAND]
+if {$register_band eq "south"} {
+    set split [expr {($south_low + $south_high) / 2}]
+    set_io_pin_constraint -pin_names $accept_pins   -group -region left:[format %.2f-%.2f $south_low $split]
+    set_io_pin_constraint -pin_names $register_pins -group -region left:[format %.2f-%.2f $split $south_high]
+} else {
+    set_io_pin_constraint -pin_names $accept_pins   -group -region left:[format %.2f-%.2f $south_low $south_high]
+    set_io_pin_constraint -pin_names $register_pins -group -region left:[beside $register_band $register_pins]
+}
+set_io_pin_constraint -pin_names $lane_pins     -group -region right:[beside $lane_band $lane_pins]
 set_io_pin_constraint -pin_names $test_pins     -group -order -region top:*
 
 set middle_x [snap [expr {$die_width / 2}] 0.46]

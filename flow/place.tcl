@@ -17,17 +17,30 @@ set density [setting PLACE_DENSITY]
 # Channels
 # ----------------------------------------------------------------------------
 # The channels between the banks and the west read channel are the only ways across a bank row,
-# and the north channel the only way along row B's control edges. Cells placed in them fill
-# their tracks with wires of their own, so global placement leaves them free; legalization and
-# repair may still put cells there, such as the read capture registers beside the banks.
+# and the north channel the only way along row B's control edges. The bands cannot hold every
+# cell at this outline, so the channels take cells along their length, but their mouths, where
+# every net into the channel turns, are left free for PLACE_MOUTH_UM, and so is the north
+# channel. Only the channels of the bank rows in PLACE_CELL_ROWS (a for row A, b for row B)
+# take cells.
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set regions [regions]
-foreach name {west_a west_b write_1_a write_1_b read_1_a read_1_b write_2_a write_2_b read_2_a read_2_b \
-               write_3_a write_3_b north} {
-    lassign [lmap value [dict get $regions $name] { expr {round($value * $dbu)} }] x0 y0 x1 y1
-    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+set mouth   [setting PLACE_MOUTH_UM]
+proc soft_blockage {x0 y0 x1 y1} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]] setSoft
 }
+foreach name {west_a west_b write_1_a write_1_b read_1_a read_1_b write_2_a write_2_b read_2_a read_2_b \
+               write_3_a write_3_b east_a east_b} {
+    lassign [dict get $regions $name] x0 y0 x1 y1
+    if {[string index $name end] ni [setting PLACE_CELL_ROWS] || $mouth * 2 >= $y1 - $y0} {
+        soft_blockage $x0 $y0 $x1 $y1
+        continue
+    }
+    soft_blockage $x0 $y0 $x1 [expr {$y0 + $mouth}]
+    soft_blockage $x0 [expr {$y1 - $mouth}] $x1 $y1
+}
+soft_blockage {*}[dict get $regions north]
 
 
 # ----------------------------------------------------------------------------
