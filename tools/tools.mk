@@ -25,6 +25,10 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(
 # openroad's own antenna check, which finds nets over the rule that laypnr's passes
 ANTENNA_CHECK_RUN = openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
+# openroad extracts the final layout, one corner a session, with the sign-off's extractor, since
+# laypnr's own gives the clock trunk's double-width wires half the resistance that the sign-off reads
+EXTRACT_RUN = openroad -no_init -no_splash -threads 1 -exit
+
 # Layout steps that need laypnr's own commands, which the flow's scripts call as hooks
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
