@@ -128,7 +128,7 @@ cts:       $(FLOW_DIR)/5_1_cts.odb
 groute:    $(FLOW_DIR)/5_2_groute.odb
 route:     $(FLOW_DIR)/5_3_route.odb
 eco:       $(FLOW_DIR)/5_7_antenna.odb
-final:     $(FLOW_DIR)/6_final.odb
+final:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_figures.txt
 
 $(STAMPS)/1_floorplan.sum: $(NETLIST) $(UNITS_MAP) flow/floorplan.tcl flow/scan_chains.tcl $(LIBRARY) FORCE
 	$(call stamp,$(FLOOR_SETTINGS))
@@ -153,7 +153,7 @@ $(STAMPS)/5_6_antenna.sum: $(FLOW_DIR)/5_5_eco.odb $(FLOW_DIR)/reports/5_5_eco_a
 $(STAMPS)/5_7_antenna.sum: $(FLOW_DIR)/5_6_antenna.odb $(FLOW_DIR)/reports/5_6_antenna_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
 $(STAMPS)/6_final.sum: $(FLOW_DIR)/5_7_antenna.odb flow/final.tcl $(LIBRARY) FORCE
-	$(call stamp,$(FINAL_SETTINGS) RCX_SLOW RCX_FAST RCX_TYPICAL)
+	$(call stamp,$(FINAL_SETTINGS))
 
 # The script of a stage is named by the last word of the stage
 $(FLOW_DIR)/%.odb: $(STAMPS)/%.sum
@@ -186,6 +186,35 @@ $(FLOW_DIR)/reports/%_antenna.rpt: $(FLOW_DIR)/%.odb flow/antenna_check.tcl
 	@grep -h "ANT-0002" $(LOGS)/$*_antenna_check.log || { echo "antenna check: no count of nets"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Extraction and final timing
+# ----------------------------------------------------------------------------
+# The final layout is extracted as the sign-off extracts it: OpenROAD's extractor reads the DEF
+# with the platform's LEF and the kit's cut resistances, one corner a session with that corner's
+# rules. The router's own extractor, on the same rules and cuts, read single paths up to 0.35 ns
+# apart from it, chiefly on the clock trunk's double-width wires (run record timing_correlation).
+FINAL_SPEFS      := $(foreach corner,slow fast typical,$(FLOW_DIR)/6_final_$(corner).spef)
+EXTRACT_CORNERS  := slow:$(RCX_SLOW) fast:$(RCX_FAST) typical:$(RCX_TYPICAL)
+
+$(FINAL_SPEFS) &: $(FLOW_DIR)/6_final.odb flow/extract.tcl $(TECH_LEF) $(SRAM_LEF_RUN)
+	@mkdir -p $(LOGS)
+	@rm -f $(FINAL_SPEFS)
+	@start=$$(date +%s); failed=0; pids=; \
+	for pair in $(EXTRACT_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    EXTRACT_LEFS="$(ANTENNA_LEFS)" EXTRACT_DEF=$(FLOW_DIR)/6_final.def EXTRACT_CORNER=$$corner \
+	    EXTRACT_RULES=$${pair#*:} EXTRACT_SPEF=$(FLOW_DIR)/6_final_$$corner.spef \
+	    $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for spef in $(FINAL_SPEFS); do test -s $$spef || { echo "extraction: $$spef not written"; failed=1; }; done; \
+	if [ $$failed -ne 0 ]; then tail -20 $(LOGS)/extract_*.log; rm -f $(FINAL_SPEFS); exit 1; fi; \
+	echo "extraction took $$(( $$(date +%s) - start )) s"
+
+$(FLOW_DIR)/reports/6_final_figures.txt: $(FLOW_DIR)/6_final.odb $(FINAL_SPEFS) flow/final_timing.tcl $(LIBRARY)
+	@mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/final_timing.tcl > $(LOGS)/6_final_timing.log 2>&1 || { tail -30 $(LOGS)/6_final_timing.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 # The kit's layer technology file for the flow's platform maps the DEF's layers.
@@ -210,9 +239,10 @@ CLOCK_SLEW_LIMIT       ?= 1.0
 CLOCK_PIN_SLEW_TYPICAL ?= 0.15
 CLOCK_PENDING          ?= signoff/pending
 CLOCK_REPORT = $(LAYOUT_RUN) flow/clock_report.tcl
+CLOCK_SPEFS  = $(filter $(FLOW_DIR)/$(CLOCK_STAGE)_%,$(FINAL_SPEFS))
 export CLOCK_STAGE CLOCK_INSERTION_LIMIT CLOCK_SLEW_LIMIT CLOCK_PIN_SLEW_TYPICAL CLOCK_PENDING
 
-clocks: $(FLOW_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl $(CLOCK_PENDING)
+clocks: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEFS) flow/clock_report.tcl $(CLOCK_PENDING)
 	@failed=0; \
 	for mode in func shift; do for corner in slow fast typical; do \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CLOCK_REPORT) > $(LOGS)/clocks_$${mode}_$$corner.log 2>&1 \
@@ -224,7 +254,7 @@ clocks: $(FLOW_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl $(CLOCK_PENDING)
 
 # The report must fail on an insertion limit set below what the tree measures, with a pending
 # list that lacks the insertion row.
-clocks-negative: $(FLOW_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+clocks-negative: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEFS) flow/clock_report.tcl
 	@mkdir -p $(FLOW_DIR)/check
 	@: > $(FLOW_DIR)/check/no_pending
 	@if CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_LIMIT=2.0 CLOCK_PENDING=$(FLOW_DIR)/check/no_pending \
@@ -280,9 +310,6 @@ ROUTE_CHECK_PARTS   := layout func_slow func_fast shift_slow shift_fast
 ROUTE_FIGURES       := $(ROUTE_CHECK_DIR)/figures.txt
 ROUTE_COMPARE        = python3 flow/route_check.py
 export ROUTE_CHECK_STAGE := 6_final
-
-# Extraction writes the corners' wires beside the final database
-$(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef: $(FLOW_DIR)/6_final.odb ;
 
 $(ROUTE_FIGURES): $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef \
                   flow/route_check.tcl flow/setup.tcl $(SDC_FILES) $(KIT_COPIES)

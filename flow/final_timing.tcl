@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# final_timing.tcl: final timing and figures on the extracted wires
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/regions.tcl
+source flow/reports.tcl
+
+load_stage 6_final
+read_units [setting UNITS_MAP]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted wires
+# ----------------------------------------------------------------------------
+# The wires come from the sign-off's extractor (extract.tcl), with the largest wires at the slow
+# corner and the smallest at the fast one.
+read_spef -corner slow $flow_dir/6_final_slow.spef
+read_spef -corner fast $flow_dir/6_final_fast.spef
+
+# The port budgets count from the mean clock arrival that the constraints measure as they are
+# read: read again on the extracted wires, they take their reference pins from the routed tree,
+# and the wires are read again after them for the loads that they set.
+read_constraints
+read_spef -corner slow $flow_dir/6_final_slow.spef
+read_spef -corner fast $flow_dir/6_final_fast.spef
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+# Worst slack and total negative slack of one corner, for setup (max) or hold (min)
+proc corner_slack {corner delay} {
+    set worst 1.0
+    foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+        set worst [expr {min($worst, [$end slack])}]
+    }
+    set total 0.0
+    foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
+                     -endpoint_path_count 1 -slack_max 0.0] {
+        set total [expr {$total + [$end slack]}]
+    }
+    list [expr {$worst * 1e9}] [expr {$total * 1e9}]
+}
+
+report_timing_files 6_final
+report_paths_by_unit 6_final
+
+set figures $reports_dir/6_final_figures.txt
+set file [open $figures w]
+foreach corner {slow fast} {
+    foreach {delay label} {max setup min hold} {
+        lassign [corner_slack $corner $delay] worst total
+        puts $file [format "%-6s %-6s WNS %8.3f ns  TNS %10.3f ns" $corner $label $worst $total]
+    }
+}
+
+# Second-stepping figures: hold ends under 20 ps at the fast corner, nets over 1.0 ns
+set narrow [llength [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 \
+                         -endpoint_path_count 1 -slack_max 0.020]]
+set_max_transition 1.0 [current_design]
+report_check_types -max_slew -violators > $reports_dir/6_final_slew.txt
+set slow_nets {}
+set slew_file [open $reports_dir/6_final_slew.txt]
+foreach line [split [read $slew_file] "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pins [get_pins -quiet $name]
+    set net [expr {[llength $pins] ? [get_full_name [get_nets -of_objects $pins]] : $name}]
+    lappend slow_nets $net
+}
+close $slew_file
+
+set instances 0
+set fill 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fill } else { incr instances }
+}
+puts $file [format "hold ends under 20 ps at the fast corner  %d" $narrow]
+puts $file [format "nets over 1.0 ns of transition           %d" [llength [lsort -unique $slow_nets]]]
+puts $file [format "instances without fill                   %d" $instances]
+puts $file [format "fill cells                               %d" $fill]
+close $file
+set file [open $figures]
+puts [read $file]
+close $file
