@@ -115,6 +115,7 @@ module roir_scoreboard
   int          index_list        [CHANNEL_SLOTS][$];
   int          present_list      [CHANNEL_SLOTS][$];
   int          write_pointer     [CHANNELS];
+  int          index_places      [CHANNELS];
   bit          channel_uncertain [CHANNELS];
   bit          in_fragment       [CHANNELS];
   int          words_left        [CHANNELS];
@@ -482,6 +483,7 @@ module roir_scoreboard
       index_list[channel].delete();
       present_list[channel].delete();
       write_pointer[channel]     = 0;
+      index_places[channel]      = 0;
       channel_uncertain[channel] = 1'b0;
       in_fragment[channel]       = 1'b0;
       words_left[channel]        = 0;
@@ -778,6 +780,7 @@ module roir_scoreboard
       update_victims(entry);
       entry_start[entry] = write_pointer[channel];
       write_pointer[channel] += length;
+      index_places[channel]++;
       index_list[channel].push_back(entry);
       present_list[channel].push_back(entry);
       current_entry[channel] = entry;

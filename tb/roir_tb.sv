@@ -1285,11 +1285,69 @@ module roir_tb;
     end
   endtask
 
+  // A claim made on the oldest entry while a header evicts towards it holds the header, and the
+  // empty fragment that the header evicted before it stays matchable. After a disable has emptied
+  // the indexes, each channel holds an empty fragment at an odd index place, then an 8-word
+  // fragment that the next header needs, an 8-word fragment that a held accept claims and a
+  // 200-word one. The next header needs 44 words, so it evicts the empty fragment and the first
+  // 8-word one. An accept of the first 8-word fragment transfers in the cycle of that header, or
+  // one cycle before or after it, so that on a third of the channels its compare comes while
+  // eviction stands at that fragment and claims it there. An accept of the empty fragment's BCID
+  // then comes while the headers wait, and where they wait it must find the empty fragment. Each
+  // round moves the offsets by one channel, so that every channel takes each offset.
+  task automatic claim_at_head();
+    reg_write(ADDR_TIMEOUT, 400);
+    for (int round = 0; round < 3; round++) begin
+      int bcid;
+      int start;
+      bcid = 'h6C0 + 16 * round;
+
+      // filler to an odd index place, then empty indexes
+      for (int channel = 0; channel < channel_count; channel++)
+        if (u_scoreboard.index_places[channel] % 2 == 0)
+          send_fragment(channel, bcid + 15, 0);
+      wait_ingest();
+      write_enables(24'h000000);
+      wait_cycles(20);
+      write_enables(ENABLE_RESET[23:0]);
+
+      // empty, needed, claimed and long fragments
+      for (int channel = 0; channel < channel_count; channel++) begin
+        send_fragment(channel, bcid, 0);
+        send_fragment(channel, bcid + 1, 8);
+        send_fragment(channel, bcid + 2, 8);
+        send_fragment(channel, bcid + 3, 200);
+      end
+      wait_ingest();
+      wait_cycles(10);
+      lane_force_low = '1;
+      void'(offer_accept(bcid + 2, 24'hFFFFFF));
+      wait_accepts_taken();
+      wait_cycles(20);
+
+      // headers that need the first 8-word fragment, and the accept of it
+      start = cycle + 10;
+      for (int channel = 0; channel < channel_count; channel++)
+        send_fragment(channel, bcid + 4, 44, start + (channel + round) % 3 - 1);
+      void'(offer_accept(bcid + 1, 24'hFFFFFF, start));
+      wait_accepts_taken();
+      wait_cycles(40);
+
+      // the empty fragment's accept while the headers wait
+      void'(offer_accept(bcid, 24'hFFFFFF));
+      wait_accepts_taken();
+      wait_cycles(40);
+      lane_force_low = '0;
+      drain();
+    end
+  endtask
+
   task automatic test_storage();
     logic [31:0] data;
     int start;
     int events_before;
     victim_claims();
+    claim_at_head();
     reg_write(ADDR_TIMEOUT, 300);
 
     // index full: the oldest of twice the index depth leave
