@@ -20,7 +20,7 @@ POWER_SOURCES := signoff/roir.power.toml
 # its limit with no pending row taken into account. Every part runs whatever the others gave;
 # only a sign-off PASS with every own check passed ends with success. SIGNOFF_ARGS=--record writes
 # the run's figures to runs/signoff.csv.
-SIGNOFF_CHECKS := utilization clocks hold-share scan-shift reset-x
+SIGNOFF_CHECKS := utilization clocks hold-share scan-shift reset-x clock-gates
 
 signoff: gds
 	@mkdir -p $(SIGNOFF_OUT)-own

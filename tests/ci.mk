@@ -2,12 +2,13 @@
 # ci.mk: checks run on every landing
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv ci-hold ci-scan ci-reset
+.PHONY: ci ci-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv ci-hold ci-scan ci-reset \
+        ci-gates
 
 CI_DIR      := build/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_CHECKS   := ci-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv ci-hold ci-scan \
-               ci-reset
+               ci-reset ci-gates
 
 # Each check runs on its own, logs to build/ci and counts as passed or failed; the last line
 # gives the totals.
@@ -76,3 +77,8 @@ ci-scan: ci-flow
 ci-reset: ci-flow
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory reset-x-negative
+
+# Every gated clock of the routed netlist in phase with the core clock, and an inverted one found
+ci-gates: ci-flow
+	$(MAKE) --no-print-directory clock-gates
+	$(MAKE) --no-print-directory clock-gates-negative
