@@ -1287,24 +1287,24 @@ module roir_tb;
 
   // A claim made on the oldest entry while a header evicts towards it holds the header, and the
   // empty fragment that the header evicted before it stays matchable. After a disable has emptied
-  // the indexes, each channel holds an empty fragment at an odd index place, then an 8-word
-  // fragment that the next header needs, an 8-word fragment that a held accept claims and a
-  // 200-word one. The next header needs 44 words, so it evicts the empty fragment and the first
-  // 8-word one. An accept of the first 8-word fragment transfers in the cycle of that header, or
-  // one cycle before or after it, so that on a third of the channels its compare comes while
-  // eviction stands at that fragment and claims it there. An accept of the empty fragment's BCID
-  // then comes while the headers wait, and where they wait it must find the empty fragment. Each
-  // round moves the offsets by one channel, so that every channel takes each offset.
+  // the indexes, each channel holds an empty fragment, then an 8-word fragment that the next
+  // header needs, an 8-word fragment that a held accept claims and a 200-word one. The next
+  // header needs 44 words, so it evicts the empty fragment and the first 8-word one. An accept of
+  // the first 8-word fragment transfers in the cycle of that header, so that its compare comes
+  // while eviction stands at that fragment and claims it there. An accept of the empty fragment's
+  // BCID then comes while the headers wait, and it must find the empty fragment. Fillers before
+  // the disable put the first 8-word fragment on index place 0, 2, 4 and 6 in turn.
   task automatic claim_at_head();
     reg_write(ADDR_TIMEOUT, 400);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < INDEX_DEPTH / 2; round++) begin
       int bcid;
       int start;
       bcid = 'h6C0 + 16 * round;
 
-      // filler to an odd index place, then empty indexes
+      // fillers to the empty fragment's index place, then empty indexes
       for (int channel = 0; channel < channel_count; channel++)
-        if (u_scoreboard.index_places[channel] % 2 == 0)
+        while ((u_scoreboard.index_places[channel] + u_ingest.waiting(channel)) % INDEX_DEPTH
+               != (2 * round + INDEX_DEPTH - 1) % INDEX_DEPTH)
           send_fragment(channel, bcid + 15, 0);
       wait_ingest();
       write_enables(24'h000000);
@@ -1325,10 +1325,10 @@ module roir_tb;
       wait_accepts_taken();
       wait_cycles(20);
 
-      // headers that need the first 8-word fragment, and the accept of it
+      // headers that need the first 8-word fragment, and the accept of it in the same cycle
       start = cycle + 10;
       for (int channel = 0; channel < channel_count; channel++)
-        send_fragment(channel, bcid + 4, 44, start + (channel + round) % 3 - 1);
+        send_fragment(channel, bcid + 4, 44, start);
       void'(offer_accept(bcid + 1, 24'hFFFFFF, start));
       wait_accepts_taken();
       wait_cycles(40);
