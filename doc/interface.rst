@@ -182,9 +182,10 @@ core reset, and a write to ``AGE_PERIOD`` takes effect within one old period. Wi
 
 An entry stays stored after it is read, and may be matched again by a later accept while it is
 live. Entries leave the index only by eviction, oldest first, when a new header needs an index
-entry or ring space that is in use. An entry that gives up its index place leaves when the new
-header is indexed. An entry that gives up ring words may stay matchable until the new fragment's
-words overwrite its own. An entry whose claim count is not zero is never evicted.
+entry or ring space that is in use. An entry that gives up its index place alone, as an entry of
+length 0 always does, leaves when the new header is indexed. An entry that gives up ring words
+may stay matchable until the new fragment's words overwrite its own. An entry whose claim count
+is not zero is never evicted.
 
 A header is always taken at its transfer, since its length is needed to know the space. When the
 space is held by a claimed entry, the channel then holds ``ing_ready`` low until the claim has been
