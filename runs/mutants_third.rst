@@ -44,7 +44,7 @@ Mutant     Draw      Change                              Answer
 25         all       ``head[0]`` stuck at 1 in one       directed case in ``test=storage``,
                      place's ``i >= head`` of channel 1  caught (b1542a9, e5bb9a5)
 7          all       clock of index entry 2 of channel   own netlist check ``clock-gates``
-                     14's gate inverted                  (8cfeb33, 84ea1b1, ba03298)
+                     14's gate inverted                  (8cfeb33, 1052643, ba03298)
 15         all       ``!ring_victim`` stuck at 1 in      argued, allowed by the specification
                      channel 0's ``leaving``
 109        control   ``head == new_slot`` stuck at 0 in  argued, proved to change nothing
