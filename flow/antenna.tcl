@@ -66,8 +66,13 @@ foreach pin [lsort -unique $pins] {
         set name   antenna_buffer_[regsub {_antenna$} [setting ANTENNA_STAGE] {}]_$buffered
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
         set output [odb::dbNet_create $block ${name}_net]
+
+        # a clock gate keeps its place and cell, but its enable may take the buffer
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $pin disconnect
         $pin connect $output
+        $inst setDoNotTouch $kept
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output
         set box [$pin getBBox]
