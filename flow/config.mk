@@ -86,13 +86,14 @@ PLACE_AT_LOADS      = u_reg_file.increment*
 # aims at 4/5 of CLOCK_SINK_SLEW at the slow corner for the same reason. Hold repair keeps
 # HOLD_MARGIN in hand for the second stepping's 20 ps of added uncertainty and the change from
 # estimated to extracted wires. The repairs on the routed design keep ROUTE_HOLD_MARGIN, since the
-# sign-off read 0.055 to 0.07 ns less hold than the flow on scan paths; a margin of 0.10 ns in every
-# stage overflowed the middle band at global route.
+# router's extraction read fast-corner hold up to 0.120 ns better than the sign-off's on one end
+# of 810282a (runs/timing_correlation.rst); a margin of 0.10 ns in every stage overflowed the
+# middle band at global route.
 CLOCK_LEAF_SIZE     = 16
 CLOCK_LEAF_SPAN     = 150
 CLOCK_SINK_SLEW     = 0.25
 HOLD_MARGIN         = 0.05
-ROUTE_HOLD_MARGIN   = 0.12
+ROUTE_HOLD_MARGIN   = 0.13
 
 # Design repair keeps every net a third under the 1.5 ns transition limit, at the second
 # stepping's 1.0 ns, which that ECO could not reach within its 2% of instances.
@@ -104,6 +105,7 @@ SLEW_MARGIN         = 34
 ROUTE_LAYERS        = met1-met4
 ANTENNA_MARGIN      = 30
 
-# Repair on the routed design keeps ROUTE_SETUP_MARGIN of setup in hand, since the first whole
-# sign-off read the worst path 0.18 ns later than the flow did.
-ROUTE_SETUP_MARGIN  = 0.20
+# Repair on the routed design keeps ROUTE_SETUP_MARGIN of setup in hand, since the router's
+# extraction read slow-corner setup up to 0.212 ns better than the sign-off's on one end of
+# 810282a, most of it from the wide-rule clock trunk (runs/timing_correlation.rst).
+ROUTE_SETUP_MARGIN  = 0.22

@@ -193,11 +193,10 @@ puts "cts: core clock over [llength $gates] clock gates ($fan_count fan-out buff
 # ----------------------------------------------------------------------------
 # Bank clock pins on the register tree
 # ----------------------------------------------------------------------------
-# Each bank clock pin is fed beside the leaf buffer nearest to it, from that buffer's own input,
-# through a clkbuf_8 there and a clkbuf_4 beside the pin. The pin is then clocked one stage after
-# the flops of that leaf, never ahead of them, with a sharp edge however far the leaf lies (as for
-# row B's control pins on the north edge). Only leaves of ungated flops serve, since a leaf behind
-# a clock gate runs only while that gate's registers are enabled.
+# Each bank clock pin gets a clkbuf_8 of its own beside it, fed from the input of the leaf buffer
+# nearest to it, so that the pin is clocked at the same stage as the flops of that leaf and
+# never ahead of them. Only leaves of ungated flops serve, since a leaf behind a clock gate runs
+# only while that gate's registers are enabled.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clock_leaf_* [$inst getName]]} continue
@@ -220,9 +219,8 @@ foreach iterm $bank_pins {
     lassign $best distance driver
     set name [string map {\\ {} [ _ ] {} . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
     lassign [$driver getLocation] driver_x driver_y
-    set feed [clock_buffer ${name}_feed clkbuf_8 $driver_x $driver_y [[$driver findITerm A] getNet]]
-    $iterm connect [clock_buffer ${name}_buffer clkbuf_4 $x $y $feed]
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed beside [$driver getName],\
+    $iterm connect [clock_buffer ${name}_feed clkbuf_8 $x $y [[$driver findITerm A] getNet]]
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from [$driver getName],\
           [format %.0f [um $distance]] um away"
 }
 global_connect
