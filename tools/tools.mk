@@ -36,3 +36,9 @@ GDS_RUN     = klayout -zz -r
 # Sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF_EARLY = signoff run signoff/roir.toml --early
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# laypnr reads the abstract and Liberty views back as a chip's layout session would
+HANDOFF_ROUTER_RUN = laypnr -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
