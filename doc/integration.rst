@@ -84,9 +84,11 @@ jumper on each of 101 nets into the block's inputs of its test parent (section 2
 2.2 Building
 ------------
 
-The views and their checks are built by the targets below. The first stepping's views took 6 min
-49 s at ``-j2`` with 4 threads a session (``HANDOFF_THREADS``), the checks 5 min 27 s and the
-failing cases 47 s, on the layout of 810282a.
+The views and their checks are built by the targets below. From an empty ``build/handoff``,
+``make -j2 handoff handoff-check handoff-negative`` took 12 min 41 s for the first stepping, with
+4 threads a session (``HANDOFF_THREADS``), on the layout of 810282a and the hand-off scripts of
+fcb1837. The views took about 7 min of it, the two constraint sessions 2 min each and every other
+session about 1 min.
 
 =========================  ==========================================================================
 Target                     Result
