@@ -109,7 +109,7 @@ FLOOR_SETTINGS := DONT_USE_CELLS FLOOR_DIE_UTILIZATION FLOOR_ASPECT FLOOR_CEILIN
                   FLOOR_MIDDLE_UM FLOOR_ROW_B_CONTROL FLOOR_REGISTER_BAND FLOOR_LANE_BAND \
                   POWER_STRAP_WIDTH POWER_MET4_PITCH ROUTE_LAYERS
 POWER_SETTINGS := FLOOR_HALO_UM POWER_STRAP_WIDTH POWER_MET4_PITCH POWER_MET5_PITCH
-PLACE_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM PLACE_DENSITY PLACE_ROUTABILITY PLACE_MOUTH_UM PLACE_CELL_ROWS PLACE_AT_LOADS SCAN_CORE_CHAINS \
+PLACE_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM PLACE_DENSITY PLACE_ROUTABILITY PLACE_MOUTH_UM PLACE_CELL_CHANNELS PLACE_BANK_REACH_UM PLACE_AT_LOADS SCAN_CORE_CHAINS \
                   ROUTE_LAYERS SLEW_MARGIN RCX_SLOW
 CTS_SETTINGS   := DONT_USE_CELLS FLOOR_HALO_UM CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_SINK_SLEW HOLD_MARGIN SLEW_MARGIN ROUTE_LAYERS \
                   RCX_SLOW
@@ -147,11 +147,11 @@ $(STAMPS)/5_3_route.sum: $(FLOW_DIR)/5_2_groute.odb flow/route.tcl $(LIBRARY) FO
 	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
 $(STAMPS)/5_4_antenna.sum: $(FLOW_DIR)/5_3_route.odb $(FLOW_DIR)/reports/5_3_route_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
-$(STAMPS)/5_5_eco.sum: $(FLOW_DIR)/5_4_antenna.odb flow/eco.tcl $(LIBRARY) FORCE
-	$(call stamp,$(ROUTE_SETTINGS) PLACE_AT_LOADS LAYOUT_THREADS)
-$(STAMPS)/5_6_antenna.sum: $(FLOW_DIR)/5_5_eco.odb $(FLOW_DIR)/reports/5_5_eco_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
+$(STAMPS)/5_5_antenna.sum: $(FLOW_DIR)/5_4_antenna.odb $(FLOW_DIR)/reports/5_4_antenna_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
-$(STAMPS)/5_7_antenna.sum: $(FLOW_DIR)/5_6_antenna.odb $(FLOW_DIR)/reports/5_6_antenna_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
+$(STAMPS)/5_6_eco.sum: $(FLOW_DIR)/5_5_antenna.odb flow/eco.tcl $(LIBRARY) FORCE
+	$(call stamp,$(ROUTE_SETTINGS) PLACE_AT_LOADS LAYOUT_THREADS)
+$(STAMPS)/5_7_antenna.sum: $(FLOW_DIR)/5_6_eco.odb $(FLOW_DIR)/reports/5_6_eco_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
 $(STAMPS)/6_final.sum: $(FLOW_DIR)/5_7_antenna.odb flow/final.tcl $(LIBRARY) FORCE
 	$(call stamp,$(FINAL_SETTINGS))
@@ -165,17 +165,19 @@ $(FLOW_DIR)/%.odb: $(STAMPS)/%.sum
 	@grep -h "^stage " $(LOGS)/$*.log || true
 
 # The antenna stages each read OpenROAD's antenna check of the stage before: the detailed route,
-# the ECO, and the first antenna stage after it, whose new wires can break the rule again. The check takes the flow platform's technology and cell LEF, as the sign-off's
+# the first antenna stage, whose new wires can break the rule again, and the ECO. The ECO's
+# repairs come after the first two, so that the buffers that those add are timed and repaired:
+# an antenna buffer added after the repairs left a bank's write data 0.10 ns late. The check takes the flow platform's technology and cell LEF, as the sign-off's
 # antenna check does: with the kit's LEF the same layout had no net over a rule where the
 # sign-off found 63.
 ANTENNA_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
                 $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_RUN)
 
 $(FLOW_DIR)/5_4_antenna.odb: export ANTENNA_FROM   = 5_3_route
-$(FLOW_DIR)/5_6_antenna.odb: export ANTENNA_FROM   = 5_5_eco
-$(FLOW_DIR)/5_7_antenna.odb: export ANTENNA_FROM   = 5_6_antenna
+$(FLOW_DIR)/5_5_antenna.odb: export ANTENNA_FROM   = 5_4_antenna
+$(FLOW_DIR)/5_7_antenna.odb: export ANTENNA_FROM   = 5_6_eco
 $(FLOW_DIR)/5_4_antenna.odb: export ANTENNA_STAGE  = 5_4_antenna
-$(FLOW_DIR)/5_6_antenna.odb: export ANTENNA_STAGE  = 5_6_antenna
+$(FLOW_DIR)/5_5_antenna.odb: export ANTENNA_STAGE  = 5_5_antenna
 $(FLOW_DIR)/5_7_antenna.odb: export ANTENNA_STAGE  = 5_7_antenna
 
 $(FLOW_DIR)/reports/%_antenna.rpt: $(FLOW_DIR)/%.odb flow/antenna_check.tcl

@@ -213,7 +213,99 @@ specification (section 3.4).
      - |shared_bcid|
      - passes at 502de80
 
-4 Open limits
+4 Floorplan review
+==================
+
+The floorplan of section 8 was reviewed in the same way after the outline runs
+(runs/layout_outline.rst), on the 6.407 mm² floorplan of run F14 at global route. The findings
+are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 16 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-20
+     - The south band, sized at 74% of its rows, cannot hold the south units: 96,500 um² of them
+       (11%) are placed in the middle band, 970 nets cross row A against the 450 counted, and
+       the worst path crosses row A twice.
+     - high
+     - The die returns to 6.598 mm² with the south band at 378.2 um (section 8.1). Holding the
+       units in the south band by a placement region overflowed global route (run G2 fenced).
+     - |density_map|, |channel_congestion|
+     - open
+   * - DR-21
+     - The row A channels run at 73 to 92% of their tracks (write 2 with 382 nets on 456 tracks,
+       read 2 with 279 on 304) against the 70% budget, since the east column's nets moved into
+       the inner channels.
+     - high
+     - The channels share 739 um at the larger die, and the east column holds the engines again
+       (section 8.4).
+     - |channel_congestion|
+     - open
+   * - DR-22
+     - The middle band's sizing counts the 205 nets between the crossbar and the engines but not
+       the 386 from the capture registers to the four engines nor the 166 from the trigger table,
+       and 524 to 585 signals cross each cut of the band east of 1,300 um.
+     - high
+     - None in the RTL, whose crossbar is frozen; the band takes the height over the south band's
+       need (252.5 um at H3) and is judged by its global-route congestion.
+     - |middle_congestion|
+     - open
+   * - DR-23
+     - Read data from bank 0's capture register travels 3.8 mm to engine 1's lane register, and
+       six banks' paths miss setup by up to 1.16 ns at global route.
+     - high
+     - None in the floorplan; routed repair buffers the wires, and the sign-off's setup check
+       decides.
+     - sign-off slack
+     - open
+   * - DR-24
+     - Clock insertion reaches 5.17 ns and 15 of the 24 bank clock pins exceed 4.0 ns. Region
+       gates stand over row A between flops on both sides, with up to 1.10 ns of slew on their
+       outputs.
+     - high
+     - The south units stay south of row A (DR-20), and each bank clock pin is clocked by one
+       clkbuf_8 beside it, a stage earlier (section 9).
+     - |clock_slew|, clock insertion script
+     - open
+   * - DR-25
+     - Only 1 of the 54 accept input registers stands within 200 um of the west pins (median
+       1.76 mm), and l1a_valid to accept_region misses setup by 0.57 ns at global route.
+     - high
+     - None in the floorplan; the port budget is met by routed repair and judged by the
+       sign-off's setup check on the accept ports.
+     - sign-off slack
+     - open
+   * - DR-26
+     - The core reset reaches every flop from one synchronizer through a chain of 37 buffers, and
+       464 recovery ends miss at global route by up to 1.17 ns.
+     - medium
+     - None; routed repair buffers the tree, and the sign-off's recovery check decides.
+     - sign-off slack
+     - open
+   * - DR-27
+     - Local density beside the ingest input registers and lane registers reaches 93 to 99% in
+       40 um bins, where the second stepping needs room for hold buffers.
+     - medium
+     - None in the first stepping; the second stepping's budget run shows whether its buffers
+       fit.
+     - second-stepping run record
+     - open
+   * - DR-28
+     - The track table of section 8.4 counts every met2 track, where the floorplan keeps 85% for
+       pin access, and the straps' via pads take about three more met2 tracks each.
+     - low
+     - The channel widths are judged by global-route congestion, not by the table alone.
+     - |channel_congestion|
+     - open
+
+5 Open limits
 =============
 
 A region that moves by one bank from each accept to the next is not sustained at one accept every

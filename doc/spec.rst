@@ -544,10 +544,12 @@ there. Three floorplans of that outline, each of a different kind, overflowed gl
 3,763 to 4,205 gcell tracks (runs/layout_outline.rst), so the 55% target and the 5.70 mm² goal
 stand in the pending list.
 
-The die is sized instead at 41% starting utilization, the least of the runs whose global route
-had no overflow: 3,200.22 x 2,001.92 um, 6.407 mm², within the 7 mm² ceiling. Its core of
-3,191.02 x 1,991.04 um leaves 2.670 mm² beside the banks and halos, which the cells and taps fill
-to 40.9% at the floorplan.
+The die is sized instead at 38.4% starting utilization: 3,247.14 x 2,031.84 um, 6.598 mm², within
+the 7 mm² ceiling. Its core of 3,237.94 x 2,020.96 um leaves 2.861 mm² beside the banks and halos,
+which the cells and taps fill to 38.3% at the floorplan. A die of 6.407 mm² (41%) routed without
+overflow, but its south band could not hold the south units, whose paths then crossed row A twice
+and missed setup by up to 3.5 ns, and its clock gates stood over row A between their flops, with
+the latest sink at 5.5 ns. The run record gives every run between.
 
 Utilization is the standard-cell area, taps included, over the core area less the banks and their
 halos. The starting target is 55%, measured by the project's own script. This is not the
@@ -584,8 +586,8 @@ a bank run along its short edges once it is turned.
 -----------
 
 The regions below are those of the routed floorplan, from south to north and from west to east.
-Widths along the die add to 3,191 um (6 x 416.54 um of banks and 692 um of channels) and heights
-to 1,991 um (368.5 + 683.1 + 232.4 + 683.1 + 24.0).
+Widths along the die add to 3,238 um (6 x 416.54 um of banks and 739 um of channels) and heights
+to 2,021 um (378.2 + 683.1 + 252.5 + 683.1 + 24.0).
 
 .. list-table::
    :header-rows: 1
@@ -595,47 +597,46 @@ to 1,991 um (368.5 + 683.1 + 232.4 + 683.1 + 24.0).
      - Size (um)
      - Contents
    * - South band
-     - 3,191 x 368.5
+     - 3,238 x 378.2
      - ingest pins and registers, writers, all 24 indexes under their bank columns, trigger table
        and ``l1a_port`` at the west end
    * - Row A
      - 683.1 tall
      - banks 0 to 5
    * - Middle band
-     - 3,191 x 232.4
+     - 3,238 x 252.5
      - per-engine address buses with per-bank selects, the 4 x 32-bit read data bus to the east,
-       the read crossbar, register file at the west end, gather engines and lane registers at the
-       east end
+       the read crossbar, register file at the west end, engine spill at the east end
    * - Row B
      - 683.1 tall
      - banks 6 to 11
    * - North channel
-     - 3,191 x 24.0
+     - 3,238 x 24.0
      - test pins, row B's short-edge pins
    * - West read channel
-     - 63.9 wide
+     - 63.1 wide
      - read edge and capture registers of column 1
    * - Write channels
-     - 120.3, 148.2 and 98.5 wide
+     - 118.8, 146.3 and 97.2 wide
      - write pins of four banks each and row B's write buses on their way north
    * - Read channels
-     - 98.0 and 99.0 wide
+     - 96.8 and 97.7 wide
      - read edges and capture registers of four banks each
-   * - East read channel
-     - 63.9 wide
-     - read edge and capture registers of column 6
+   * - East column
+     - 118.8 wide
+     - read edge and capture registers of column 6, gather engines, lane registers
 
-The channels hold no cells but the capture registers and the repair buffers that their nets
-need, so that their tracks stay free for the nets across the bank rows.
+The channels between the bank columns hold no cells but the capture registers, the buffers at the
+bank inputs and the repair buffers that their nets need, so that their tracks stay free for the
+nets across the bank rows.
 
 8.4 Density and routing tracks
 ------------------------------
 
-The channels share the 692 um beside the banks in proportion to the tracks that global routing
+The channels share the 739 um beside the banks in proportion to the tracks that global routing
 used in each across row A on the routed layout of 810282a, read from its congestion report as
 the share of met2 and met4 in use times the channel's tracks. The table below gives those
-figures and the widths that follow. The east channel is taken at the west one's figure, since
-the gather engines that stood in it at 810282a now stand in the middle band.
+figures and the widths that follow. The east column holds the gather engines as at 810282a.
 
 .. list-table::
    :header-rows: 1
@@ -647,44 +648,44 @@ the gather engines that stood in it at 810282a now stand in the middle band.
      - Tracks offered
    * - west
      - 135
-     - 63.9
-     - 196
+     - 63.1
+     - 194
    * - write 1
      - 254
-     - 120.3
-     - 370
+     - 118.8
+     - 365
    * - read 1
      - 207
-     - 98.0
-     - 301
+     - 96.8
+     - 298
    * - write 2
      - 313
-     - 148.2
-     - 456
+     - 146.3
+     - 450
    * - read 2
      - 209
-     - 99.0
-     - 304
+     - 97.7
+     - 300
    * - write 3
      - 208
-     - 98.5
-     - 303
+     - 97.2
+     - 299
    * - east
-     - 135
-     - 63.9
-     - 196
+     - 254
+     - 118.8
+     - 365
 
 Tracks are counted at 0.46 um on met2 and 0.92 um on met4, across the full width of a channel,
 since the halos bar cells and not wires, with each met4 strap taking its width and a track on
-either side (83% of met4 left). The widths give each channel about 1.46 times the tracks that it used at 810282a, where
-the channels were wider and the router spread its nets more.
+either side (83% of met4 left). The widths give each channel about 1.44 times the tracks that it
+used at 810282a.
 
 The middle band needs 173 um for its 205 bus nets at 60% of its met1 and met3 tracks, and the
-south band is sized for its units at 74% of its rows. The placer spreads the south units into the
-middle band's west end, so that the placed densities are 65.6% in the south band and 61.1% in
-the middle band (run F14 of runs/layout_outline.rst), and the height over these least sizes goes
-to the middle band. Local density beside the port and bank registers stays under 70%, so that
-the second stepping finds room for hold buffers.
+south band is sized for its units at 71% of its rows. The height over these least sizes goes to
+the middle band, 252.5 um, since a band of 219 um overflowed where the met4 straps' via stacks
+cross its east end. The placed densities are 58.2% in the south band and 56.4% in the middle band
+(run H3 of runs/layout_outline.rst). Local density beside the port and bank registers stays under
+70%, so that the second stepping finds room for hold buffers.
 
 8.5 Pins
 --------

@@ -91,6 +91,12 @@ global_route -end_incremental
 puts "antenna: $resized gates made larger, $buffered buffers added"
 if {$resized + $buffered} { detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 0 }
 
+# A buffer at a bank input adds 0.3 ns to a path that the last repair may have left with less, so
+# the paths are repaired again on the new wires, as after the detailed route
+if {$buffered} {
+    hook routed_repair [setting ROUTE_SETUP_MARGIN] [setting ROUTE_HOLD_MARGIN] [list -ext_model_file [setting RCX_SLOW]]
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -34,18 +34,19 @@ SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) \
 # Utilization counts cells and taps over the core less the banks and their halos. The
 # specification's target is FLOOR_UTILIZATION, whose outline is FLOOR_MAX_AREA_UM2 at 1.6:1; three
 # floorplans of kinds that differ overflowed global route at that outline (runs/layout_outline.rst),
-# so the die is sized at FLOOR_DIE_UTILIZATION, the least that routed, within the ceiling of
-# FLOOR_CEILING_UM2. The middle band takes its buses on 60% of its tracks, under the
-# specification's 70%. The channels share the width beside the banks in proportion to the tracks
-# that global routing used across row A in each (met2 and met4) on the routed layout of 810282a;
-# the east channel is taken at the west one's figure, since the gather engines that filled it
-# there now stand in the middle band.
+# so the die is sized at FLOOR_DIE_UTILIZATION within the ceiling of FLOOR_CEILING_UM2: at 41% the
+# layout routed but the south units spilled north of row A and their paths crossed it twice. The
+# middle band takes its buses on 60% of its tracks, under the specification's 70%, and the height
+# over the south band's need at FLOOR_LOCAL_DENSITY; a band of 219 um overflowed at the strap
+# columns of its east end. The channels share the width beside the banks in proportion to the
+# tracks that global routing used across row A in each (met2 and met4) on the routed layout of
+# 810282a, whose east column holds the gather engines as there.
 FLOOR_UTILIZATION   = 0.55
-FLOOR_DIE_UTILIZATION = 0.41
+FLOOR_DIE_UTILIZATION = 0.384
 FLOOR_ASPECT        = 1.6
 FLOOR_MAX_AREA_UM2  = 5700000
 FLOOR_CEILING_UM2   = 7000000
-FLOOR_CHANNEL_DEMAND = west 135 write_1 254 read_1 207 write_2 313 read_2 209 write_3 208 east 135
+FLOOR_CHANNEL_DEMAND = west 135 write_1 254 read_1 207 write_2 313 read_2 209 write_3 208 east 254
 FLOOR_MIDDLE_UM     = 0
 FLOOR_ROW_B_CONTROL = north
 FLOOR_REGISTER_BAND = middle
@@ -55,7 +56,7 @@ FLOOR_MARGIN_Y_UM   = 5.44
 FLOOR_HALO_UM       = 10
 FLOOR_ROW_MIN_UM    = 14
 FLOOR_TRACK_SHARE   = 0.60
-FLOOR_LOCAL_DENSITY = 0.74
+FLOOR_LOCAL_DENSITY = 0.71
 FLOOR_TAP_DISTANCE  = 14
 
 # ----------------------------------------------------------------------------
@@ -71,7 +72,8 @@ POWER_MET5_PITCH    = 60
 PLACE_DENSITY       = 0.60
 PLACE_ROUTABILITY   = 1
 PLACE_MOUTH_UM      = 40
-PLACE_CELL_ROWS     =
+PLACE_CELL_CHANNELS = east_a east_b
+PLACE_BANK_REACH_UM = 60
 SCAN_CORE_CHAINS    = 16
 
 # Flops that copy another flop and stand at their loads (place.tcl)

@@ -134,10 +134,16 @@ foreach gate $gates {
     # the gate moves to the middle of its flops, so that its own net stays short
     lassign [centre $behind] x y
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    lappend items [list $x $y [lindex $gate 2] [expr {[llength $leaves] > 4}]]
+    set xs [lmap leaf $leaves { lindex $leaf 0 }]
+    set ys [lmap leaf $leaves { lindex $leaf 1 }]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set fanned [expr {[llength $leaves] > 4 || $spread > 4 * $leaf_span}]
+    lappend items [list $x $y [lindex $gate 2] $fanned]
 
-    # its fan-out buffers stand beside it, each driving one wire to its leaves
-    if {[llength $leaves] > 4} {
+    # its fan-out buffers stand beside it, each driving one wire to its leaves; a gate whose
+    # few leaves lie far apart gets them too, since its own output reached 1.05 ns of slew
+    if {$fanned} {
         foreach leaf $leaves { [lindex $leaf 2] disconnect }
         foreach group [groups $leaves 4 [expr {1e12}]] {
             set net [clock_buffer clock_fan_$fan_count clkbuf_16 $x $y $gated]

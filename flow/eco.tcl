@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/regions.tcl
 source flow/reports.tcl
 
-load_stage 5_4_antenna
+load_stage 5_5_antenna
 read_units [setting UNITS_MAP]
 set ::clock_tree_built 1
 read_constraints
@@ -73,6 +73,19 @@ proc tree_source {net} {
     }
 }
 
+# The flop that drives a net straight or through plain buffers, or none
+proc source_flop {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} { return $inst }
+        if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
 # The reset and scan enable of a moved flop come from the nearest net of the same tree
 proc nearest_tree_net {pin x y} {
     set source [tree_source [$pin getNet]]
@@ -110,6 +123,23 @@ foreach inst $far {
     set y [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex [$load getLocation] 1 }]] / double([llength $loads]))}]
     lassign [$inst getLocation] old_x old_y
     if {abs($x - $old_x) + abs($y - $old_y) < 500 * $dbu} continue
+
+    # The flop moves only as a pipeline stage whose input and scan input come from flops near its
+    # new place: the first layout of the 6.6 mm2 floorplan moved flops with a logic input and a
+    # scan neighbour 2.4 to 3.5 mm away, and left those nets unbuffered at 0.6 to 0.8 pF.
+    set stays 0
+    foreach name {D SCD} {
+        set pin [$inst findITerm $name]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set source [source_flop [$pin getNet]]
+        if {$source eq ""} { set stays 1; break }
+        lassign [$source getLocation] source_x source_y
+        if {abs($x - $source_x) + abs($y - $source_y) > 500 * $dbu} { set stays 1; break }
+    }
+    if {$stays} {
+        puts "eco: [$inst getName] stays, its input or scan input would be over 500 um away"
+        continue
+    }
 
     foreach item [list $inst {*}$buffers] {
         $item setLocation $x $y
@@ -175,7 +205,7 @@ while {[check_antennas] && $rounds < 3} {
 }
 puts "eco: antenna repair took $rounds rounds"
 
-set drc_file $reports_dir/5_5_eco_drc.rpt
+set drc_file $reports_dir/5_6_eco_drc.rpt
 file delete $drc_file
 detailed_route -check_only -output_drc $drc_file
 set violations 0
@@ -187,4 +217,4 @@ if {[file exists $drc_file]} {
     close $file
 }
 puts "eco: $violations violations left"
-save_stage 5_5_eco
+save_stage 5_6_eco

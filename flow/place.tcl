@@ -20,8 +20,8 @@ set density [setting PLACE_DENSITY]
 # and the north channel the only way along row B's control edges. The bands cannot hold every
 # cell at this outline, so the channels take cells along their length, but their mouths, where
 # every net into the channel turns, are left free for PLACE_MOUTH_UM, and so is the north
-# channel. Only the channels of the bank rows in PLACE_CELL_ROWS (a for row A, b for row B)
-# take cells.
+# channel. Only the channels named in PLACE_CELL_CHANNELS (each for one bank row) take cells:
+# the east column, beside the lane pins, holds the gather engines.
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set regions [regions]
@@ -33,7 +33,7 @@ proc soft_blockage {x0 y0 x1 y1} {
 foreach name {west_a west_b write_1_a write_1_b read_1_a read_1_b write_2_a write_2_b read_2_a read_2_b \
                write_3_a write_3_b east_a east_b} {
     lassign [dict get $regions $name] x0 y0 x1 y1
-    if {[string index $name end] ni [setting PLACE_CELL_ROWS] || $mouth * 2 >= $y1 - $y0} {
+    if {$name ni [setting PLACE_CELL_CHANNELS] || $mouth * 2 >= $y1 - $y0} {
         soft_blockage $x0 $y0 $x1 $y1
         continue
     }

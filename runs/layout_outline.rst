@@ -150,14 +150,77 @@ where every net from a channel turns into the band, and a taller middle band cle
 F14 is a narrow pass and the spread of these figures from one placement to the next is about
 100 gcell tracks.
 
-F14 is taken for the layout: 3,200.22 x 2,001.92 um (6.407 mm², 1.599:1), 40.9% starting
-utilization, channels of 63.9, 120.3, 98.0, 148.2, 99.0, 98.5 and 63.9 um, south band 368.5 um,
-middle band 232.4 um, north channel 24.0 um. Its placed densities are 65.6% in the south band and
-61.1% in the middle band, and its channels beside row A run at 44 to 103% of their met4. The die
-is 0.18 mm² smaller than that of 810282a. The 55% outline and the 5.70 mm² goal stay open in the
+F14 was routed to the end. It routed with no violations, but its final timing, extracted as the
+sign-off extracts, missed setup by 3.5 ns, and its clock tree reached 5.5 ns of insertion and
+1.26 ns of slew. The south band, sized at 74% of its rows, did not hold the south units: about a
+tenth of them went north of row A, so that paths of one index crossed the bank row twice, and
+clock gates stood over row A between flops on both sides of it.
+
+4 The die of the layout
+-----------------------
+
+The last runs go back to the size of 810282a, with the south band sized for its units and the
+middle band given the rest. They are listed below, each routed to the end unless it overflowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 12 17 17
+
+   * - Run
+     - Change and reason
+     - Overflow
+     - Global route WNS (ns)
+     - Final setup, hold (ns)
+   * - G1
+     - 6.598 mm², south band at 65% (412 um), middle 218.6 um, channels as 810282a's demand with
+       the east column closed to cells
+     - 295
+     - -2.17
+     - not routed
+   * - G2
+     - as G1, east channel at the west one's demand and the engines in the middle band
+     - 0
+     - -3.24
+     - -3.55, -0.11
+   * - G2 fenced
+     - as G2, the south units held in the south band by a placement region, since G2's worst
+       path crossed row A twice
+     - 4,278
+     - -5.56
+     - not routed
+   * - H1
+     - G1 with the east column open to cells, as at 810282a
+     - 270
+     - -1.50
+     - not routed
+   * - H2
+     - H1 with the south band at 68% (394.5 um) and the middle band 236.3 um
+     - 0
+     - -1.50
+     - -0.32, -0.02
+   * - H3
+     - H1 with the south band at 71% (378.2 um) and the middle band 252.5 um
+     - 0
+     - -0.69
+     - -0.10, -0.03
+
+G2's final miss came from one index whose logic the placer had split across row A. Holding the
+south units in the south band (G2 fenced) made it far worse, since the trigger table's nets to the
+engines and the register file's to the indexes then all crossed row A, at 150 to 170% of the
+channels' met4. H1's overflow lay in columns of the middle band's east end at the met4 straps,
+where the read data converge on the engines; the taller middle bands of H2 and H3 cleared it.
+G2 also showed that the ECO stage's moves of the register file's increment flops, 2.4 to 3.5 mm
+to their loads, left their logic input and scan input unbuffered at 0.6 to 0.8 pF (-13.5 ns at
+first); the stage now moves a flop only when both come from flops within 500 um of its new place.
+
+H3 is taken for the layout: 3,247.14 x 2,031.84 um (6.598 mm², 1.598:1), 38.3% starting
+utilization, channels of 63.1, 118.8, 96.8, 146.3, 97.7, 97.2 and 118.8 um, south band 378.2 um,
+middle band 252.5 um, north channel 24.0 um. Its small final misses came from an antenna buffer
+added after the last repair, and the ECO stage now follows the first two antenna stages. The die
+is 0.011 mm² larger than that of 810282a. The 55% outline and the 5.70 mm² goal stay open in the
 pending list with this figure.
 
-4 Not run
+5 Not run
 ---------
 
 A floorplan with the banks turned back to R0 does not fit (four banks take 2,732 um of the 3,010
