@@ -18,7 +18,7 @@ EQUIV_RUN = python3 tools/equiv.py --top $(TOP) --files rtl/files.f \
                 --clock core_clk --clock reg_clk --hold scan_en=0 --hold test_mode=0 \
                 --remove-port scan_out --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
 
-.PHONY: equiv equiv-negative
+.PHONY: equiv equiv-negative equiv-stepping2 equiv-stepping2-negative
 
 equiv:
 	@$(EQUIV_RUN) --out $(BUILD)/equiv/proof
@@ -27,3 +27,20 @@ equiv:
 # of its named registers, is turned into an OR. EQUIV_NET names another net.
 equiv-negative:
 	@$(EQUIV_RUN) --out $(BUILD)/equiv/negative --swap-gate-on $(EQUIV_NET) --expect different
+
+# ----------------------------------------------------------------------------
+# Second stepping
+# ----------------------------------------------------------------------------
+# The ECO's netlist against the first stepping's routed netlist, register by register and with
+# scan as it stands, since both have the same registers and chains
+EQUIV_STEPPING2_RUN = python3 tools/equiv.py --top $(TOP) --golden $(FLOW_DIR)/6_final.v --netlist $(ECO_DIR)/roir_eco.v \
+                          --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB) --clock core_clk --clock reg_clk \
+                          --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
+
+equiv-stepping2: $$(FLOW_DIR)/6_final.odb $(ECO_DIR)/roir_eco.v
+	@$(EQUIV_STEPPING2_RUN) --out $(BUILD)/equiv/stepping2
+
+# The same proof must find the difference where one AND on the register file's read select is
+# turned into an OR in the ECO's netlist
+equiv-stepping2-negative: $$(FLOW_DIR)/6_final.odb $(ECO_DIR)/roir_eco.v
+	@$(EQUIV_STEPPING2_RUN) --out $(BUILD)/equiv/stepping2-negative --swap-gate-on $(EQUIV_NET) --expect different

@@ -23,8 +23,9 @@ VERDICTS = {
     5: "eqcheck could not run",
 }
 
-# Cells without logic, which the layout adds
+# Cells without logic, which the layout adds, and of them the antenna diodes
 PHYSICAL = re.compile(r"^\s*sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap|diode)_\d+\s", flags=re.M)
+DIODES = re.compile(r"^\s*sky130_fd_sc_hd__diode_\d+\s", flags=re.M)
 
 # Stages of the flow, last first; the final stage writes its own netlist
 STAGES = [
@@ -168,17 +169,22 @@ def quoted(items):
 # Registers are matched by behaviour, not one to one (mode replace), since synthesis may merge
 # equal ones. With two clocks the control rule is off, so glitches and crossings are not judged
 # here; the sign-off's crossing check covers them.
+# Against a golden netlist, both sides have the same registers and banks as library cells, so
+# they are compared register by register (mode strict), with scan as it is.
 def write_job(args, folder):
     holds = ", ".join(f"{name}: {value}" for name, value in
                       (hold.split("=") for hold in args.hold))
+    if args.golden:
+        inputs = ["  - 'in/ref.v'", "  - 'in/net.v'"]
+    else:
+        inputs = ["  - ['in/ref.v', 'in/ref.v.boxes']", "  - ['in/net.v', 'in/ref.v.boxes']"]
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
+        *inputs,
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
-        "mode: replace",
+        f"mode: {'strict' if args.golden else 'replace'}",
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
@@ -200,13 +206,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--files", required=True)
+    parser.add_argument("--files")
+    parser.add_argument("--golden", help="a netlist to prove against, in place of the RTL")
+    parser.add_argument("--netlist", help="the netlist to prove, in place of the flow's last")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--parameter", action="append", default=[])
-    parser.add_argument("--flow-dir", required=True)
-    parser.add_argument("--synth-netlist", required=True)
+    parser.add_argument("--flow-dir")
+    parser.add_argument("--synth-netlist")
     parser.add_argument("--stage", default="auto")
-    parser.add_argument("--stage-writer", required=True)
+    parser.add_argument("--stage-writer")
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
@@ -215,6 +223,10 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=1800)
     args = parser.parse_args()
+    if args.netlist is None and None in (args.flow_dir, args.synth_netlist, args.stage_writer):
+        parser.error("the flow's netlist needs --flow-dir, --synth-netlist and --stage-writer")
+    if args.golden is None and args.files is None:
+        parser.error("the RTL reference needs --files")
 
     # eqcheck refuses paths through links and inputs in its own folder
     folder = os.path.realpath(args.out)
@@ -225,9 +237,15 @@ def main():
 
     # netlist
     begin = time.time()
-    stage, kind, netlist = choose_netlist(args)
-    chosen = "the last that the flow wrote" if args.stage == "auto" else "as asked"
-    say(f"netlist of stage {stage} ({kind}), {chosen}: {netlist}, written {stamp(netlist)}")
+    if args.netlist:
+        netlist = args.netlist
+        if not os.path.isfile(netlist):
+            sys.exit(f"equiv: FAIL  no netlist {netlist}")
+        say(f"netlist {netlist}, written {stamp(netlist)}")
+    else:
+        stage, kind, netlist = choose_netlist(args)
+        chosen = "the last that the flow wrote" if args.stage == "auto" else "as asked"
+        say(f"netlist of stage {stage} ({kind}), {chosen}: {netlist}, written {stamp(netlist)}")
     if netlist.endswith(".odb"):
         netlist = netlist_of_database(args, os.path.realpath(netlist), folder)
     with open(netlist) as source:
@@ -239,10 +257,21 @@ def main():
         copy.write(text)
 
     # reference, job
-    write_reference(args, inputs, folder)
+    golden_text = ""
+    if args.golden:
+        if not os.path.isfile(args.golden):
+            sys.exit(f"equiv: FAIL  no golden netlist {args.golden}")
+        with open(args.golden) as source:
+            golden_text = remove_ports(source.read(), args.remove_port)
+        with open(os.path.join(inputs, "ref.v"), "w") as copy:
+            copy.write(golden_text)
+        say(f"reference: the netlist {args.golden}, written {stamp(args.golden)}")
+    else:
+        write_reference(args, inputs, folder)
+        say(f"reference from {args.files}")
     write_job(args, folder)
-    say(f"reference from {args.files}, outputs {' '.join(args.remove_port)} removed from both, "
-        f"{' '.join(args.hold)} held; job {folder}/job.yaml")
+    say(f"outputs {' '.join(args.remove_port) or 'none'} removed from both, "
+        f"{' '.join(args.hold) or 'nothing'} held; job {folder}/job.yaml")
 
     # eqcheck
     start = time.time()
@@ -279,14 +308,22 @@ def main():
         sys.exit(1)
 
     # A proof holds only if what eqcheck left out of the netlist is the layout's fill, tap and
-    # decap cells (dropped) and antenna diodes (loads only), never a cell with logic.
+    # decap cells (dropped) and antenna diodes (loads only), never a cell with logic. Against a
+    # golden netlist, the diodes that both hold are compared as they stand, so only the diodes
+    # that the netlist adds may be left out.
     if status == 0:
         dropped = counted.get("instances_dropped", [0, 0])
         loads = counted.get("sinks_let_off", 0)
         physical = len(PHYSICAL.findall(text))
-        if dropped[0] != 0 or dropped[1] + loads != physical:
+        golden_physical = 0
+        if args.golden:
+            golden_diodes = len(DIODES.findall(golden_text))
+            golden_physical = len(PHYSICAL.findall(golden_text)) - golden_diodes
+            physical -= min(golden_diodes, len(DIODES.findall(text)))
+        if dropped[0] != golden_physical or dropped[1] + loads != physical:
             say(f"FAIL  eqcheck left out {dropped[0]} reference and {dropped[1] + loads} netlist "
-                f"instances, where the netlist has {physical} fill, tap, decap and diode cells")
+                f"instances, where the reference has {golden_physical} and the netlist {physical} "
+                f"fill, tap, decap and diode cells to leave out")
             sys.exit(1)
     say(f"PASS  {verdict}, as expected, {time.time() - begin:.0f} s in all")
 

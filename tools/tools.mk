@@ -25,6 +25,10 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(
 # openroad's own antenna check, which finds nets over the rule that laypnr's passes
 ANTENNA_CHECK_RUN = openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
+# openroad's extraction, which gives the sign-off's parasitics; laypnr's own read the routed
+# first stepping 0.07 ns faster on its worst setup path
+EXTRACT_RUN = openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+
 # Layout steps that need laypnr's own commands, which the flow's scripts call as hooks
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
