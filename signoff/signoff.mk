@@ -15,29 +15,40 @@ POWER_SOURCES := signoff/roir.power.toml
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The layout is rebuilt up to the GDS where its inputs changed, then the sign-off command judges
-# every group in both modes at every corner, and the project's own checks follow, each against
-# its limit with no pending row taken into account. Every part runs whatever the others gave;
-# only a sign-off PASS with every own check passed ends with success. SIGNOFF_ARGS=--record writes
-# the run's figures to runs/signoff.csv.
-SIGNOFF_CHECKS := utilization clocks hold-share scan-shift reset-x
+# Both steppings are rebuilt up to the GDS where their inputs changed. For each, the sign-off
+# command then judges every group in both modes at every corner, and the project's own checks
+# follow, each against its limit with no pending row taken into account. Every part runs whatever
+# the others gave; only a sign-off PASS of both steppings with every own check passed ends with
+# success. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_CHECKS     := utilization clocks hold-share scan-shift reset-x
+SIGNOFF_ECO_OUT    := build/signoff/roir_eco
+SIGNOFF_ECO_CHECKS := clocks-stepping2 hold-share-stepping2 equiv-stepping2 scan-shift reset-x
 
-signoff: gds
-	@mkdir -p $(SIGNOFF_OUT)-own
-	@: > $(SIGNOFF_OUT)-own/no_pending
-	@failed=0; \
-	signoff run signoff/roir.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT)-own/signoff.log 2>&1; \
-	verdict=$$(grep -h "^SIGNOFF " $(SIGNOFF_OUT)-own/signoff.log | tail -1); \
-	echo "$${verdict:-SIGNOFF ERROR: no verdict, see $(SIGNOFF_OUT)-own/signoff.log}"; \
+# One stepping: configuration, output folder, own checks and the make settings that point them at
+# its layout
+define signoff_stepping
+	mkdir -p $(2)-own; \
+	: > $(2)-own/no_pending; \
+	signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(2) > $(2)-own/signoff.log 2>&1; \
+	verdict=$$(grep -h "^SIGNOFF " $(2)-own/signoff.log | tail -1); \
+	echo "$${verdict:-SIGNOFF ERROR: no verdict, see $(2)-own/signoff.log}"; \
 	test "$$verdict" = "SIGNOFF PASS" || failed=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check CLOCK_PENDING=$(SIGNOFF_OUT)-own/no_pending \
-	        FLOOR_PENDING=$(SIGNOFF_OUT)-own/no_pending > $(SIGNOFF_OUT)-own/$$check.log 2>&1; then \
+	for check in $(3); do \
+	    if $(MAKE) --no-print-directory $$check $(4) CLOCK_PENDING=$(2)-own/no_pending \
+	        FLOOR_PENDING=$(2)-own/no_pending > $(2)-own/$$check.log 2>&1; then \
 	        echo "PASS  $$check"; \
 	    else \
-	        echo "FAIL  $$check, see $(SIGNOFF_OUT)-own/$$check.log"; failed=1; \
+	        echo "FAIL  $$check, see $(2)-own/$$check.log"; failed=1; \
 	    fi; \
-	done; \
+	done
+endef
+
+signoff: gds stepping2
+	@failed=0; \
+	echo "First stepping"; \
+	$(call signoff_stepping,signoff/roir.toml,$(SIGNOFF_OUT),$(SIGNOFF_CHECKS),); \
+	echo "Second stepping"; \
+	$(call signoff_stepping,signoff/roir_eco.toml,$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_CHECKS),NETLIST_SIM=$(ECO_DIR)/roir_eco.v); \
 	test $$failed -eq 0
 
 # Starting utilization of the placed layout against the floorplan's 55%

@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------------
+# repair.tcl: slew and hold repairs on the sign-off's wires
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source eco/common.tcl
+
+set stage [setting ECO_STAGE]
+read_db [setting ECO_FROM]
+read_libraries
+set ::clock_tree_built 1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+hook settings
+read_second_stepping slow [setting ECO_SPEF]_slow.spef fast [setting ECO_SPEF]_fast.spef
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+lassign [split [setting ROUTE_LAYERS] -] lowest highest
+
+read_start_cells [setting ECO_START_DEF]
+report_step $stage start
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+# The stage before repairs by the router's own extraction, which reads some nets faster than the
+# sign-off does; here the sign-off's parasitics pick the nets left over the slew target and the
+# hold ends under the margin over the 0.06 ns of uncertainty. Every net that is changed is routed
+# again, and in the crowded middle band a few hundred of them at once went round through the
+# north channel (a net of 0.4 mm took 2.3 mm), so this stage is kept to the few that are left.
+set slew_target   [setting ECO_SLEW_TARGET]
+set hold_margin   [setting ECO_HOLD_MARGIN]
+set setup_margin  [setting ECO_SETUP_MARGIN]
+set setup_floor   [expr {min([sta::worst_slack -max], $setup_margin)}]
+
+remove_fillers
+lock_cells
+set_routing_layers -signal [setting ROUTE_LAYERS] -clock met3-met4
+global_route -start_incremental
+build_rows
+
+# ----------------------------------------------------------------------------
+# Stronger drivers
+# ----------------------------------------------------------------------------
+# Each net over the target, worst first, gets the smallest stronger twin of its driver that brings
+# it under the target without taking the driver's own inputs over it or setup below its floor.
+# The twin must fit in the driver's place, since no cell of the first stepping moves.
+set sized   0
+set unsized {}
+foreach {net slew} [slow_nets $slew_target] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isSequential]} {
+        lappend unsized $net
+        continue
+    }
+    set cell        [sta::db_to_sta_inst $driver]
+    set original    [[$driver getMaster] getName]
+    set input_limit [expr {max($slew_target, [input_slew $driver])}]
+    set best_slew   $slew
+    set best_master $original
+    foreach master [stronger_masters $original] {
+        if {![fits_in_place $driver $master]} break
+        replace_cell $cell $master
+        if {[input_slew $driver] > $input_limit || [sta::worst_slack -max] < $setup_floor} continue
+        set now [net_slew $net]
+        if {$now < $best_slew - 0.01} {
+            set best_slew   $now
+            set best_master $master
+        }
+        if {$now <= $slew_target} break
+    }
+    replace_cell $cell $best_master
+    if {$best_master ne $original} {
+        occupy $driver
+        touch $driver
+        incr sized
+    }
+    if {$best_slew > $slew_target} { lappend unsized $net }
+}
+puts "eco: $sized drivers made stronger, [llength $unsized] nets left over the target"
+report_step $stage drivers
+
+# ----------------------------------------------------------------------------
+# Repeaters
+# ----------------------------------------------------------------------------
+# A net that a stronger driver does not bring under the target is cut where it is longest: its
+# loads beyond half the distance to the farthest one go behind a repeater on its route halfway
+# between the driver and them, which legalisation moves to the nearest free site. The repeater
+# takes the smallest drive that serves both halves and leaves the paths through it a quarter of
+# a nanosecond of setup, else the drive that leaves them the most.
+set repeaters 0
+foreach net $unsized {
+    if {[net_slew $net] <= $slew_target} continue
+    lassign [cut_point $net] x y loads
+    if {![llength $loads]} continue
+    if {$repeaters >= [budget_left]} {
+        puts "eco: budget spent, [llength $unsized] nets not cut"
+        break
+    }
+
+    # a clock gate's enable is a data pin, so the gate is opened for the change alone
+    set kept {}
+    foreach load $loads {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend kept $inst
+        }
+    }
+    set repeater [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location [list $x $y] \
+                      -buffer_name eco_repeater -net_name eco_repeater_net]
+    foreach inst $kept { $inst setDoNotTouch 1 }
+    set inst [sta::sta_to_db_inst $repeater]
+    replace_cell $repeater [repeater_master $inst $slew_target]
+    touch $inst
+    incr repeaters
+}
+puts "eco: $repeaters repeaters added"
+report_step $stage repeaters
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# Only the ends under the margin are padded, since the router's repair would otherwise give every
+# end near it some slack in hand (932 buffers for 2 ends under the margin on the layout of
+# 810282a). Hold buffers may take what the repeaters left of the budget, and no cell of the clock
+# tree changes, since its nets and cells are kept as built.
+set before [added_cells]
+set limit  [expr {max(0, [budget_left])}]
+if {[sta::worst_slack -min] < $hold_margin && $limit > 0} {
+    set share [expr {100.0 * $limit / [llength [$block getInsts]]}]
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_last_gasp -skip_size_down \
+        -skip_cell_moves -skip_placing_again -max_buffer_percent $share
+}
+foreach inst [added_cells] { if {$inst ni $before} { touch $inst } }
+foreach inst [resized_cells] { touch $inst }
+report_step $stage hold
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+# A resized cell that no longer fits in its place, which hold repair can leave, goes back to its
+# size; the added cells then take the nearest free sites.
+restore_misfits
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -skip_antennas -verbose 0
+report_step $stage routed
+
+set drc_file [setting FLOW_DIR]/reports/${stage}_drc.rpt
+file delete $drc_file
+detailed_route -check_only -output_drc $drc_file
+puts "eco: [count_violations $drc_file] violations left"
+unlock_cells
+save_stage $stage
