@@ -194,7 +194,10 @@ the installed tools, into the build tree (``build/handoff/``). They are build pr
 never committed. That target does not exist yet. Of the first stepping, ``make gds`` builds the GDS
 (``build/flow/6_final.gds``), the routed netlist (``build/flow/6_final.v``) and the SPEF at the
 slow, typical and fast corners (``build/flow/6_final_*.spef``), and the SDC stands in
-``constraints/``. The LEF abstract and the Liberty views are not built.
+``constraints/``. Of the second stepping, ``make stepping2`` builds the GDS
+(``build/eco/roir_eco.gds``), the routed netlist (``build/eco/roir_eco.v``) and the SPEF at the
+same three corners (``build/eco/roir_eco_*.spef``), and its SDC is each mode file followed by
+``eco/roir_eco.sdc``. The LEF abstract and the Liberty views are not built.
 
 =============  ==============================================================================
 View           Contents

@@ -841,8 +841,37 @@ of slack at the fast corner, so the transition limit rather than the hold margin
 budget. At about one repeater a net, the 216 nets take 7% of the 3,116 instances that the budget
 allows.
 
+The ECO is a scripted stage on the routed first-stepping database, kept in ``eco/`` and built
+by ``make stepping2`` into ``build/eco``. It times every repair on the sign-off's own extraction
+(OpenROAD's, with the platform LEF and the sign-off's cut resistances), since the router's
+extraction reads the routed first stepping faster. The stages are listed below in their order.
+No cell of the first stepping moves: its cells are locked, and a stronger driver is taken only
+where it fits in the driver's place.
+
+=============  ================================================================================
+Stage          Work
+=============  ================================================================================
+7_0_start      the sign-off's parasitics of the first stepping at the slow and fast corners
+7_1_design     repeaters and stronger drivers on every net over 1.0 ns, in the router's own
+               routed rounds, which put repeaters where the wires run
+7_2_repair     on the sign-off's parasitics, stronger drivers and repeaters on the nets left
+               over 0.95 ns, hold buffers at the ends under 20 ps, incremental routing
+7_3, 7_4       antenna stages on OpenROAD's check: diodes beside the named gates, joined to the
+               wires that the nets keep, or a buf_8 where more than eight diodes would be needed
+roir_eco       fill, database, DEF, netlist, GDS and SPEF at the slow, typical and fast corners
+=============  ================================================================================
+
+The sign-off configuration ``signoff/roir_eco.toml`` adds a small constraint file
+(``eco/roir_eco.sdc``) to each mode, which sets the 0.06 ns of hold uncertainty and the 1.0 ns
+transition limit, and freezes against the first stepping's DEF the ports, pins, outline, clock
+tree, logic and placement. Its ``equiv`` check proves the second stepping equal to the
+synthesized netlist, and ``make equiv-stepping2`` proves it equal to the first stepping's routed
+netlist register by register, with scan. On the layout of 810282a the ECO added 667 instances
+(628 cells and 39 diodes), resized 6 and moved none, and left no net over 1.0 ns, setup at
++0.165 ns and hold at +0.016 ns (run record ``eco_second``).
+
 An RTL or test change, if one is needed, is a patch in ``eco/`` that make applies to a copy, so
-the frozen design's RTL and scripts stay as they are. To keep the ECO within these rules, the
+the frozen design's RTL and scripts stay as they are. None was needed. To keep the ECO within these rules, the
 first stepping builds its clock network to 1.0 ns (section 9) and keeps local density under 70%
 beside the port and bank registers (section 8.4). Every layout run reports how many nets exceed
 1.0 ns and how many hold endpoints have under 20 ps of slack at the fast corner.

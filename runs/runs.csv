@@ -22,3 +22,4 @@ layout_effort_h,2026-12-25,f4a172d,final,-0.164,-0.403,0.051,0,0,90835,910698
 layout_raised_i,2026-12-25,f002506,final,-0.495,-7.619,0.056,0,0,90835,910698
 layout_closure,2026-12-25,810282a,final,0.227,0.000,0.105,0,0,90835,910698
 signoff_second,2026-12-25,810282a,sign-off,0.156,0.000,0.029,0,0,90835,910698
+eco_second,2026-12-26,19a9978,eco,0.165,0.000,0.016,0,0,90835,910698

@@ -1,0 +1,158 @@
+.. ----------------------------------------------------------------------------
+.. eco_second.rst: second-stepping ECO on the routed layout of 810282a
+.. ----------------------------------------------------------------------------
+
+===================================================
+Second-stepping ECO on the routed layout of 810282a
+===================================================
+
+1 Starting point
+================
+
+The second stepping tightens hold uncertainty from 0.04 to 0.06 ns and the transition limit on
+core nets from 1.5 to 1.0 ns (Implementation Specification, section 12). Its ECO was run on the
+routed first stepping of commit 810282a, the layout of the run of record ``signoff_second``, with
+the scripts of commit 19a9978 (``make stepping2 LAYOUT_THREADS=4``, the first stepping's database
+taken as built). Every figure below is read on the sign-off's own parasitics: OpenROAD's
+extraction of the DEF with the platform LEF and the sign-off's cut resistances, which reproduced
+the sign-off's SPEF of 810282a byte for byte.
+
+On those parasitics the first stepping had 225 nets over 1.0 ns at the slow corner in either
+mode (243 in the flow's constraints, which leave the scan enable free), the worst at 1.542 ns
+at the end of a 1.1 mm wire along the middle band. Most were long wires of the middle band and
+the channels between the bank rows, driven by the repair buffers of the first stepping. With
+0.06 ns of uncertainty, hold kept +0.009 ns at the fast corner and +0.015 ns at the typical one,
+so the added 20 ps exposed no failing end, and setup stood at +0.156 ns.
+
+2 Cause and fix
+===============
+
+The router's own extraction reads the routed first stepping faster than the sign-off's (setup
++0.227 against +0.156 ns, 216 nets over 1.0 ns against 243), so every decision of the ECO is made
+or checked on the sign-off's parasitics, extracted afresh after each routed stage.
+
+The first trials routed the repairs with the incremental global route. A repair of all 440 nets
+over 0.9 ns at once (205 stronger drivers and 434 repeaters at the nets' midpoints) left 50 nets
+over 1.0 ns, up to 1.86 ns, and setup at -1.35 ns once routed. The middle band has two or three
+free horizontal tracks in a global-route cell, and the incremental route of some 550 nets at once
+sent them round through the north channel: a net of 0.4 mm came back as 2.3 mm of wire, most of it
+on met4. A trial with the router's own design repair and a plain detailed route did no better
+(setup -1.27 ns, 27 nets up to 2.28 ns), since the detailed route's antenna cure hung load gates
+on the nets up to 310 um away from them. The router's own routed repair rounds, which place
+repeaters where the wires run and take a round back that loses, left 36 nets over the limit with
+no margin and 3 (up to 1.023 ns) with a quarter of the slew limit and a tenth of the
+capacitance limit in hand, for 617 cells. That is the first stage of the ECO.
+
+The second stage works on the sign-off's parasitics alone and touches only what is left: stronger
+drivers where they fit in their place, repeaters on the net's route by its global-route guides
+(a repeater at the plain midpoint had landed in a channel off the route and made its net longer),
+and hold buffers only at the ends under 20 ps of slack. The router's hold repair otherwise pads
+every end near the margin: it added 932 buffers for two ends under it. The antenna stages then
+put diodes beside the gates that OpenROAD's check names and let the router join them to the
+wires that the nets keep. Routing the named nets again whole took the count from 17 to 10, 4 and
+5 over three stages, since every stage moved other wires over the rule; keeping the wires took it
+to 0 in one stage, the first stepping's last net at bank 0's ``addr1[5]`` included. No cell of
+the first stepping moves in any stage: they are locked, and a stronger driver is taken only where
+it fits in the driver's place.
+
+3 Steps
+=======
+
+Each stage prints one line for each step, of which these are the main ones. The slack is the
+worst over the slow and fast corners in the flow's constraints with the second stepping's
+uncertainty, on the parasitics that the stage reads.
+
+::
+
+    eco 7_1_design start      setup   0.155 ns  hold   0.009 ns  over 1.0 ns  243 nets  added     0  moved   0  resized     0  budget 3116
+    eco 7_1_design repaired   setup   0.195 ns  hold   0.101 ns  over 1.0 ns    0 nets  added   617  moved   0  resized     0  budget 3116
+    eco 7_2_repair start      setup   0.164 ns  hold   0.010 ns  over 1.0 ns    3 nets  added   617  moved   0  resized     0  budget 3116
+    eco: 6 drivers made stronger, 18 nets left over the target
+    eco 7_2_repair repeaters  setup   0.164 ns  hold   0.010 ns  over 1.0 ns    0 nets  added   635  moved   0  resized     6  budget 3116
+    eco 7_2_repair hold       setup   0.164 ns  hold   0.022 ns  over 1.0 ns    0 nets  added   636  moved   0  resized     6  budget 3116
+    eco: 17 gate pins over the rule in the antenna report
+    eco: 29 diodes and 2 buffers added
+    eco roir_eco   final      added   667  moved   0  resized     6  budget 3116
+
+The line ``7_1_design repaired`` is read on the router's extraction, and the next stage's start
+line on the sign-off's, which is why 0 nets became 3.
+
+4 Results
+=========
+
+The table below gives the figures before and after the ECO, on the sign-off's parasitics, with
+0.06 ns of hold uncertainty and the 1.0 ns limit. Before, they were measured with the router's
+timer on the sign-off's SPEF of 810282a, in the sign-off's modes, but for setup, which is the
+sign-off's own figure of run ``signoff_second``; after, they are the sign-off's
+own, from ``signoff run signoff/roir_eco.toml --only slack,electrical,frozen,equiv -j 4 --out
+build/signoff/eco-check`` and ``--only placement,antenna,routing,clocks`` on the layout of the
+scripts of 19a9978. Of these only ``clocks`` failed (section 6).
+
+=====================================  ====================  ====================  ==========
+Figure                                 First stepping        Second stepping       Limit
+=====================================  ====================  ====================  ==========
+Nets over 1.0 ns, slow corner          225 (worst 1.542 ns)  0 (worst 0.946 ns)    0
+Setup WNS, slow corner                 +0.156 ns             +0.165 ns             0
+Hold WNS, fast corner, func and shift  +0.009 ns             +0.022 ns             0
+Hold WNS, typical corner               +0.015 ns             +0.016 ns             0
+Hold WNS, slow corner                  +0.162 ns             +0.163 ns             0
+Instances added                        \-                    667 (628 cells, 39    \-
+                                                             diodes)
+Instances moved                        \-                    0                     \-
+Added and moved, of 155,813            \-                    667, 0.43%            3,116 (2%)
+Instances resized                      \-                    6                     \-
+Hold buffers added                     \-                    1                     \-
+Hold-buffer share of cell area         0.64% (1,625)         0.64% (1,626)         2%
+Antenna nets over the rule             1                     0                     0
+Equivalence with the first stepping    \-                    proved                proved
+=====================================  ====================  ====================  ==========
+
+The sign-off's report lines are these.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 84 s
+    PASS  frozen       7 of 7 items passed, 151 s
+    PASS  electrical   19 of 19 items passed, 313 s
+    PASS  slack        48 of 48 items passed, 315 s
+    figures: period_ns=9.26 setup_slack_ns=0.16475 hold_slack_ns=0.015861
+    cells_added 628, cells_removed 0, cells_resized 6, cells_moved 0, nets_rerouted 3262
+    slew/func/ss_100C_1v60: 0 pins over; worst g_bank[1].u_bank.u_sram/addr0[1] 0.9462 ns (at most 1)
+    hold/func/tt_025C_1v80: 0.015861 ns, g_channel[15].u_ingest.in_data[7]$_DFFE_PP_/Q to
+        g_channel[15].u_index.g_entry[0].bcid[7]$_DFF_P_/D
+    PASS  placement    4 of 4 items passed, 99 s
+    PASS  antenna      1 of 1 items passed, 180 s
+    PASS  routing      6 of 6 items passed, 654 s
+    FAIL  clocks       15 of 16 items passed, 994 s
+            fail port_skew/func/ss_100C_1v60/core_clk: 0.57359 ns (at most 0.5)
+
+The sign-off counts 628 added cells, since it leaves the 39 diodes out with the other cells
+without logic. The project's own proof (``make equiv-stepping2``) found the second stepping's
+netlist equal to the first stepping's routed netlist register by register, with scan, in 2 s, and
+``make equiv-stepping2-negative`` found the changed gate. The clock report of the second stepping
+(``make clocks-stepping2``) reads an insertion of 5.157 ns and a tree slew of at most 0.840 ns at
+the slow corner; the first stepping reads 5.159 ns and 0.837 ns on the same parasitics.
+
+5 Run time
+==========
+
+On 4 threads, ``make stepping2`` took 14 minutes from the routed first stepping, with the
+corners extracted one after the other. Run again from an empty ``build/eco`` with the corners
+side by side, the stages up to the figures took 9 minutes: 1.5 minutes for each of the three
+extractions, 50 s for the routed repair, 33 s for the repair on the sign-off's parasitics, 12 to
+13 s for each antenna stage, 9 s for fill and 40 s for each of the four antenna checks. The GDS
+takes 2 minutes more. ``make ci-stepping2``, which stops at the figures and adds the equivalence
+proof with its failing case, the figures' failing case and the hold-buffer share, took 9 minutes
+20 seconds. That rerun gave the same DEF as the run that was signed off, byte for byte.
+
+6 Not run or open
+=================
+
+The sign-off's clock check fails on the port skew of the first stepping's frozen tree, 0.574 ns
+against 0.5 ns on 6 of 1,706 port registers, as in the first stepping; it stands in
+``signoff/pending``. The clock insertion of 5.16 ns stays over the 4.0 ns limit for the same
+reason. The whole sign-off of the second stepping was not run, so its function, power, IR, DRC
+and LVS checks, its goals and its record are unmeasured, and ``make signoff`` with both steppings
+has not been run. The ECO was run on the layout of 810282a, not on the new floorplan. The hold
+margin at the typical corner, +0.016 ns, is the thinnest figure: the hold repair aims at the fast
+and slow corners only, and the typical corner followed them.
