@@ -31,9 +31,3 @@ proc hook_extract {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
 
-# Second stepping's repair of slew and capacitance on the routed design, routed again and taken
-# back if it loses; hold is left to the ECO's own repair on the sign-off's wires
-proc hook_eco_design_repair {setup_margin slew_margin cap_margin extract_args} {
-    repair_routed_timing -rounds 2 -skip_hold -setup_margin $setup_margin -extract_args $extract_args \
-        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
-}

@@ -33,6 +33,11 @@ EXTRACT_RUN = openroad -no_init -no_splash -threads 1 -exit
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 
+# The second stepping's own laypnr steps, kept apart so that the first stepping's stages, which
+# read LAYOUT_HOOKS, are not rebuilt when they change
+ECO_HOOKS := tools/eco_hooks.tcl
+export ECO_HOOKS
+
 # klayout merges the final DEF with the cells' and banks' GDS, its variables given by -rd
 GDS_RUN     = klayout -zz -r
 

@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# eco_hooks.tcl: laypnr steps of the second stepping's ECO
+# ----------------------------------------------------------------------------
+
+# Second stepping's repair of slew and capacitance on the routed design, routed again and taken
+# back if it loses; hold is left to the ECO's own repair on the sign-off's wires
+proc hook_eco_design_repair {setup_margin slew_margin cap_margin extract_args} {
+    repair_routed_timing -rounds 2 -skip_hold -setup_margin $setup_margin -extract_args $extract_args \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+}
