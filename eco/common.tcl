@@ -2,6 +2,8 @@
 # common.tcl: constraints, budget and places of the second stepping
 # ----------------------------------------------------------------------------
 
+source [setting ECO_HOOKS]
+
 # ----------------------------------------------------------------------------
 # Constraints and wires
 # ----------------------------------------------------------------------------

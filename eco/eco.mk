@@ -33,7 +33,7 @@ export ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SLEW_TARGET ECO_HOLD_
 .SECONDEXPANSION:
 
 ECO_START   = $(FLOW_DIR)/6_final
-ECO_LIBRARY = flow/setup.tcl eco/common.tcl eco/roir_eco.sdc $(LAYOUT_HOOKS) $(SDC_FILES) $(KIT_COPIES)
+ECO_LIBRARY = flow/setup.tcl eco/common.tcl eco/roir_eco.sdc $(LAYOUT_HOOKS) $(ECO_HOOKS) $(SDC_FILES) $(KIT_COPIES)
 
 stepping2: $(ECO_DIR)/roir_eco.gds $(ECO_DIR)/reports/roir_eco_figures.txt
 
