@@ -30,4 +30,3 @@ proc hook_eco_repair {setup_margin hold_margin extract_args} {
 proc hook_extract {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
-
