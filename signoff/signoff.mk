@@ -2,7 +2,7 @@
 # signoff.mk: sign-off of the layout and the project's own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff hold-share hold-share-negative power-sources
+.PHONY: signoff signoff-first signoff-second hold-share hold-share-negative power-sources
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
@@ -48,6 +48,17 @@ signoff: gds stepping2
 	echo "First stepping"; \
 	$(call signoff_stepping,signoff/roir.toml,$(SIGNOFF_OUT),$(SIGNOFF_CHECKS),); \
 	echo "Second stepping"; \
+	$(call signoff_stepping,signoff/roir_eco.toml,$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_CHECKS),NETLIST_SIM=$(ECO_DIR)/roir_eco.v); \
+	test $$failed -eq 0
+
+# Each stepping alone, for work between layouts
+signoff-first: gds
+	@failed=0; \
+	$(call signoff_stepping,signoff/roir.toml,$(SIGNOFF_OUT),$(SIGNOFF_CHECKS),); \
+	test $$failed -eq 0
+
+signoff-second: stepping2
+	@failed=0; \
 	$(call signoff_stepping,signoff/roir_eco.toml,$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_CHECKS),NETLIST_SIM=$(ECO_DIR)/roir_eco.v); \
 	test $$failed -eq 0
 
