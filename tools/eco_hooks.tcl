@@ -8,3 +8,12 @@ proc hook_eco_design_repair {setup_margin slew_margin cap_margin extract_args} {
     repair_routed_timing -rounds 2 -skip_hold -setup_margin $setup_margin -extract_args $extract_args \
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
+
+# Setup repair of the second stepping on the sign-off's wires: no cell moves, no buffer of the
+# first stepping goes, no cone is rebuilt and the clock tree stays; area is priced low, since the
+# budget counts cells, not area
+proc hook_eco_setup_repair {setup_margin} {
+    set_opt_config -area_per_period 30
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_buffer_removal \
+        -skip_remap -skip_last_gasp
+}
