@@ -51,7 +51,10 @@ puts "eco: [dict size $excess] gate pins over the rule in the antenna report"
 # its wires and the router only joins the diodes to them: routed again whole, the nets of one
 # stage put 10 new nets over the rule on the layout of 810282a, and kept, none. A gate that would
 # need more than eight diodes gets a buf_8 at its pin instead, which legalisation moves to the
-# nearest free site, so that the long wire ends on the buffer's larger gate.
+# nearest free site, so that the long wire ends on the buffer's larger gate. So does a bank's pin,
+# where diodes land in the rows beside the bank and their joins lengthen the wire on the pin. Only
+# the buffer's nets are routed again: with the bank's own, every net of the bank was routed anew
+# and put further pins of banks 6 and 8 over the rule.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diode_name   eco_diode_[regsub {_antenna$} $stage {}]
 remove_fillers
@@ -73,7 +76,7 @@ dict for {pin over} $excess {
     } else {
         set count [expr {int(ceil(($ratio - $allowed) / 150.0))}]
     }
-    if {$count <= 8} {
+    if {$count <= 8 && ![[$inst getMaster] isBlock]} {
         for {set index 0} {$index < $count} {incr index} {
             set diode [odb::dbInst_create $block $diode_master ${diode_name}_$diodes]
             [$diode findITerm DIODE] connect $net
@@ -94,7 +97,6 @@ dict for {pin over} $excess {
         continue
     }
     touch [sta::sta_to_db_inst $buffer]
-    touch $inst
     incr buffered
 }
 global_connect

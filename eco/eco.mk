@@ -75,8 +75,10 @@ $(ECO_DIR)/roir_eco_typical.spef: $(ECO_DIR)/roir_eco_slow.spef ;
 # Stages
 # ----------------------------------------------------------------------------
 # Transition repair on the router's rounds, the repair of what is left on the sign-off's wires,
-# two antenna stages on OpenROAD's antenna check of the stage before, and fill. Each stage reads
-# the one before; the script is named by the last word of the stage.
+# two antenna stages on OpenROAD's antenna check of the stage before, the repair again for the
+# transition and setup that the diodes' joins and antenna buffers cost, a last antenna stage for
+# the nets it routed again, and fill. Each stage reads the one before; the script is named by the
+# last word of the stage.
 $(ECO_STAMPS)/7_1_design.sum: $$(ECO_START).odb $(ECO_DIR)/7_0_start_slow.spef eco/design.tcl $$(ECO_LIBRARY) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 $(ECO_STAMPS)/7_2_repair.sum: $(ECO_DIR)/7_1_design.odb $(ECO_DIR)/7_1_design_slow.spef eco/repair.tcl $$(ECO_LIBRARY) FORCE
@@ -87,7 +89,12 @@ $(ECO_STAMPS)/7_3_antenna.sum: $(ECO_DIR)/7_2_repair.odb $(ECO_DIR)/reports/7_2_
 $(ECO_STAMPS)/7_4_antenna.sum: $(ECO_DIR)/7_3_antenna.odb $(ECO_DIR)/reports/7_3_antenna_antenna.rpt eco/antenna.tcl \
                                $$(ECO_LIBRARY) FORCE
 	$(call stamp,$(ECO_SETTINGS))
-$(ECO_STAMPS)/roir_eco.sum: $(ECO_DIR)/7_4_antenna.odb $(ECO_DIR)/reports/7_4_antenna_antenna.rpt eco/final.tcl \
+$(ECO_STAMPS)/7_5_repair.sum: $(ECO_DIR)/7_4_antenna.odb $(ECO_DIR)/7_4_antenna_slow.spef eco/repair.tcl $$(ECO_LIBRARY) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+$(ECO_STAMPS)/7_6_antenna.sum: $(ECO_DIR)/7_5_repair.odb $(ECO_DIR)/reports/7_5_repair_antenna.rpt eco/antenna.tcl \
+                               $$(ECO_LIBRARY) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+$(ECO_STAMPS)/roir_eco.sum: $(ECO_DIR)/7_6_antenna.odb $(ECO_DIR)/reports/7_6_antenna_antenna.rpt eco/final.tcl \
                             $$(ECO_LIBRARY) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
@@ -95,11 +102,15 @@ $(ECO_DIR)/7_1_design.odb:  export ECO_FROM = $(ECO_START).odb
 $(ECO_DIR)/7_2_repair.odb:  export ECO_FROM = $(ECO_DIR)/7_1_design.odb
 $(ECO_DIR)/7_3_antenna.odb: export ECO_FROM = $(ECO_DIR)/7_2_repair.odb
 $(ECO_DIR)/7_4_antenna.odb: export ECO_FROM = $(ECO_DIR)/7_3_antenna.odb
-$(ECO_DIR)/roir_eco.odb:    export ECO_FROM = $(ECO_DIR)/7_4_antenna.odb
+$(ECO_DIR)/7_5_repair.odb:  export ECO_FROM = $(ECO_DIR)/7_4_antenna.odb
+$(ECO_DIR)/7_6_antenna.odb: export ECO_FROM = $(ECO_DIR)/7_5_repair.odb
+$(ECO_DIR)/roir_eco.odb:    export ECO_FROM = $(ECO_DIR)/7_6_antenna.odb
 $(ECO_DIR)/7_1_design.odb:  export ECO_SPEF = $(ECO_DIR)/7_0_start
 $(ECO_DIR)/7_2_repair.odb:  export ECO_SPEF = $(ECO_DIR)/7_1_design
+$(ECO_DIR)/7_5_repair.odb:  export ECO_SPEF = $(ECO_DIR)/7_4_antenna
 $(ECO_DIR)/7_3_antenna.odb: export ECO_ANTENNA_REPORT = $(ECO_DIR)/reports/7_2_repair_antenna.rpt
 $(ECO_DIR)/7_4_antenna.odb: export ECO_ANTENNA_REPORT = $(ECO_DIR)/reports/7_3_antenna_antenna.rpt
+$(ECO_DIR)/7_6_antenna.odb: export ECO_ANTENNA_REPORT = $(ECO_DIR)/reports/7_5_repair_antenna.rpt
 export ECO_START_DEF = $(ECO_START).def
 
 # A stage's log lines that begin with "eco" count the nets, slack and budget after each step

@@ -118,6 +118,19 @@ puts "eco: $repeaters repeaters added"
 report_step $stage repeaters
 
 # ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+# The transition repair only keeps setup from getting worse. Late paths that the first stepping
+# brings with it, or that the antenna stage before made late, are repaired here on the sign-off's
+# wires, without moving a cell or changing the clock tree.
+set before [added_cells]
+if {[sta::worst_slack -max] < $setup_margin} {
+    hook eco_setup_repair $setup_margin
+}
+foreach inst [added_cells] { if {$inst ni $before} { touch $inst } }
+report_step $stage setup
+
+# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 # Only the ends under the margin are padded, since the router's repair would otherwise give every
