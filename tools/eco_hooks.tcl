@@ -9,11 +9,11 @@ proc hook_eco_design_repair {setup_margin slew_margin cap_margin extract_args} {
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
 
-# Setup repair of the second stepping on the sign-off's wires: no cell moves, no buffer of the
-# first stepping goes, no cone is rebuilt and the clock tree stays; area is priced low, since the
-# budget counts cells, not area
+# Setup repair of the second stepping on the sign-off's wires, by sizes and copies of gates alone:
+# no cell moves, no buffer goes in or out, no cone is rebuilt and the clock tree stays. With
+# buffering, on the layout of 6.598 mm2 it added 3,774 buffers for 0.027 ns, over the budget.
 proc hook_eco_setup_repair {setup_margin} {
     set_opt_config -area_per_period 30
-    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_buffer_removal \
-        -skip_remap -skip_last_gasp
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_buffering \
+        -skip_buffer_removal -skip_remap -skip_last_gasp
 }
