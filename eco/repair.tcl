@@ -86,8 +86,11 @@ report_step $stage drivers
 # loads beyond half the distance to the farthest one go behind a repeater on its route halfway
 # between the driver and them, which legalisation moves to the nearest free site. The repeater
 # takes the smallest drive that serves both halves and leaves the paths through it a quarter of
-# a nanosecond of setup, else the drive that leaves them the most.
+# a nanosecond of setup, else the drive that leaves them the most. A repeater that still takes
+# setup below its floor is taken out again: after the antenna stages, one of nine took it from
+# -0.144 to -0.654 ns on the layout of 6.598 mm2.
 set repeaters 0
+set late      {}
 foreach net $unsized {
     if {[net_slew $net] <= $slew_target} continue
     lassign [cut_point $net] x y loads
@@ -111,9 +114,15 @@ foreach net $unsized {
     foreach inst $kept { $inst setDoNotTouch 1 }
     set inst [sta::sta_to_db_inst $repeater]
     replace_cell $repeater [repeater_master $inst $slew_target]
+    if {[sta::worst_slack -max] < $setup_floor - 0.005} {
+        remove_buffers [list $repeater]
+        lappend late $net
+        continue
+    }
     touch $inst
     incr repeaters
 }
+puts "eco: [llength $late] repeaters taken out again, which took setup below [format %.3f $setup_floor] ns"
 puts "eco: $repeaters repeaters added"
 report_step $stage repeaters
 
