@@ -156,3 +156,83 @@ and LVS checks, its goals and its record are unmeasured, and ``make signoff`` wi
 has not been run. The ECO was run on the layout of 810282a, not on the new floorplan. The hold
 margin at the typical corner, +0.016 ns, is the thinnest figure: the hold repair aims at the fast
 and slow corners only, and the typical corner followed them.
+
+7 Layout of 6.598 mm2
+=====================
+
+The ECO was run again on the routed first stepping of the 6.598 mm2 floorplan (commit 97f9ec3),
+with ``LAYOUT_THREADS=8``. The scripts of commit 7de79fa missed setup, transition and antenna
+targets on it. The router's routed repair rounds of the first stage are all taken back there,
+since each round took setup from -0.131 to -0.66 ns, so the first stage adds nothing and the
+repair on the sign-off's parasitics does the whole transition repair. The first stepping itself
+misses setup by 0.093 ns on the register file's increment to counter paths, a ripple of seven
+full adders behind a long inverter chain into a scan flop with 0.634 ns of setup time, with the
+capture clock 0.34 ns earlier than the launch.
+
+The antenna stages caused most of what was left. An antenna buffer at a bank's pin routed every
+net of the bank again, because the bank was passed to the reroute with the buffer, and put 15
+more pins of banks 6 and 8 over the rule. The diodes that the first antenna stage put on one
+repeater's net (``eco_repeater93977``, nine loads in the trigger table) lengthened it to 0.72 pF,
+1.49 ns of slew, and took setup to -0.144 ns. Nothing repaired transition or setup after the
+antenna stages.
+
+Commits bd125a5 to 43bd5ec change three things. An antenna buffer reroutes only
+its own nets, and a bank's pin takes a buffer and no diodes. A repair stage on the sign-off's
+parasitics (``7_5_repair``) follows the two antenna stages, and a third antenna stage
+(``7_6_antenna``) follows it. A repeater that takes setup below the stage's floor is taken out
+again, since one of the nine repeaters of ``7_5_repair`` took setup from -0.144 to -0.654 ns. A
+setup repair step was added to the repair stage. With buffering it added 3,774 buffers for
+0.027 ns, over the budget, so it runs without buffering, and then it changes nothing.
+
+The table below compares the first run with the run of commit 43bd5ec (``make stepping2``), on
+the sign-off's parasitics.
+
+========================================  ================  ================  ==========
+Figure                                    Scripts 7de79fa   Scripts 43bd5ec   Limit
+========================================  ================  ================  ==========
+Setup WNS, slow corner                    -0.144 ns         -0.138 ns         0
+Hold WNS, fast corner                     +0.022 ns         +0.022 ns         0
+Hold WNS, slow corner                     +0.221 ns         +0.221 ns         0
+Nets over 1.0 ns                          11                1 (1.488 ns)      0
+Antenna nets, OpenROAD's check            20                3                 0
+Instances added                           238               227               \-
+Instances moved                           0                 0                 \-
+Added and moved, of 157,487               238               227, 0.14%        3,149 (2%)
+Instances resized                         67                70                \-
+========================================  ================  ================  ==========
+
+The sign-off's report lines of ``signoff run signoff/roir_eco.toml --only
+slack,electrical,antenna,frozen,equiv -j 4 --out build/signoff/eco2-check`` on that run are these.
+
+::
+
+    PASS  frozen       7 of 7 items passed, 187 s
+    FAIL  antenna      0 of 1 items passed, 200 s
+            fail nets: 3 nets break an antenna rule: g_channel[23].u_index._1189_ on met1 (ratio
+            448.86, at most 400.00), net20070 on met1 (476.22), net29923 on met1 (404.22)
+    PASS  equiv        6 of 6 items passed, 219 s
+    FAIL  electrical   15 of 19 items passed, 354 s
+            fail slew/func/ss_100C_1v60: 16 pins over; worst u_trigger_table._22339_/B1 1.485 ns
+            fail slew/func/tt_025C_1v80: 6 pins over; worst u_trigger_table._22339_/B1 1.013 ns
+    FAIL  slack        47 of 48 items passed, 355 s
+            fail setup/func/ss_100C_1v60: -0.13598 ns, u_trigger_table.wait_head[0]$_DFFE_PP0P_/Q
+            to u_trigger_table.oldest_region[1]$_DFFE_PP_/D; 3 of 44344 endpoints miss
+    figures: period_ns=9.26 setup_slack_ns=-0.13598 hold_slack_ns=0.022056
+
+8 Open on this layout
+=====================
+
+The second stepping does not meet its targets on this layout. The setup miss and the one net
+over 1.0 ns have one cause: the net of ``eco_repeater93977`` (a buf_16 with nine loads in the
+trigger table), which the repair stage cut and routed again, took six diodes in the first
+antenna stage, and their joins raised its load to 0.72 pF. The repair after the antenna stages
+cannot cut that net again without taking setup further down, so a cure must keep diodes off a
+repeater's net, for example by a buffer at the pin, or size the loads' paths. Under it, the
+first stepping's own increment to counter paths miss by 0.071 to 0.093 ns, which sizing alone
+does not mend and buffering mends only with thousands of buffers.
+
+The three antenna nets left are met1 segments at a flop's input with no diffusion counted, so
+the diodes joined to those nets in three stages land on other pieces of met1 and do not count
+for the pin. The first stage of the ECO, the router's routed repair, adds nothing on this layout
+and costs two minutes and an extraction. Hold at the typical corner, clocks, routing, placement
+and the whole sign-off of the second stepping were not run on this layout.
