@@ -238,7 +238,7 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - The die returns to 6.598 mm² with the south band at 378.2 um (section 8.1). Holding the
        units in the south band by a placement region overflowed global route (run G2 fenced).
      - |density_map|, |channel_congestion|
-     - open
+     - passes at 97f9ec3: no path of a south unit misses; two register-file ends stay open
    * - DR-21
      - The row A channels run at 73 to 92% of their tracks (write 2 with 382 nets on 456 tracks,
        read 2 with 279 on 304) against the 70% budget, since the east column's nets moved into
@@ -247,7 +247,7 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - The channels share 739 um at the larger die, and the east column holds the engines again
        (section 8.4).
      - |channel_congestion|
-     - open
+     - passes at 97f9ec3: no overflow at global route
    * - DR-22
      - The middle band's sizing counts the 205 nets between the crossbar and the engines but not
        the 386 from the capture registers to the four engines nor the 166 from the trigger table,
@@ -256,7 +256,7 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - None in the RTL, whose crossbar is frozen; the band takes the height over the south band's
        need (252.5 um at H3) and is judged by its global-route congestion.
      - |middle_congestion|
-     - open
+     - passes at 97f9ec3: no overflow at global route
    * - DR-23
      - Read data from bank 0's capture register travels 3.8 mm to engine 1's lane register, and
        six banks' paths miss setup by up to 1.16 ns at global route.
@@ -264,7 +264,7 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - None in the floorplan; routed repair buffers the wires, and the sign-off's setup check
        decides.
      - sign-off slack
-     - open
+     - passes at 97f9ec3: the sign-off misses no bank read path
    * - DR-24
      - Clock insertion reaches 5.17 ns and 15 of the 24 bank clock pins exceed 4.0 ns. Region
        gates stand over row A between flops on both sides, with up to 1.10 ns of slew on their
@@ -273,7 +273,7 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - The south units stay south of row A (DR-20), and each bank clock pin is clocked by one
        clkbuf_8 beside it, a stage earlier (section 9).
      - |clock_slew|, clock insertion script
-     - open
+     - open: 4.50 ns of insertion and 1.012 ns of slew on 5 gate clock pins at 97f9ec3
    * - DR-25
      - Only 1 of the 54 accept input registers stands within 200 um of the west pins (median
        1.76 mm), and l1a_valid to accept_region misses setup by 0.57 ns at global route.
@@ -281,14 +281,14 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - None in the floorplan; the port budget is met by routed repair and judged by the
        sign-off's setup check on the accept ports.
      - sign-off slack
-     - open
+     - passes at 97f9ec3: the sign-off misses no accept path
    * - DR-26
      - The core reset reaches every flop from one synchronizer through a chain of 37 buffers, and
        464 recovery ends miss at global route by up to 1.17 ns.
      - medium
      - None; routed repair buffers the tree, and the sign-off's recovery check decides.
      - sign-off slack
-     - open
+     - passes at 97f9ec3: recovery slack +0.143 ns
    * - DR-27
      - Local density beside the ingest input registers and lane registers reaches 93 to 99% in
        40 um bins, where the second stepping needs room for hold buffers.
@@ -296,14 +296,14 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - None in the first stepping; the second stepping's budget run shows whether its buffers
        fit.
      - second-stepping run record
-     - open
+     - open: the second stepping added 227 instances at 97f9ec3 but misses its targets
    * - DR-28
      - The track table of section 8.4 counts every met2 track, where the floorplan keeps 85% for
        pin access, and the straps' via pads take about three more met2 tracks each.
      - low
      - The channel widths are judged by global-route congestion, not by the table alone.
      - |channel_congestion|
-     - open
+     - passes at 97f9ec3: no overflow at global route
 
 5 Open limits
 =============

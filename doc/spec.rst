@@ -548,7 +548,7 @@ The die is sized instead at 38.4% starting utilization: 3,247.14 x 2,031.84 um, 
 the 7 mm² ceiling. Its core of 3,237.94 x 2,020.96 um leaves 2.861 mm² beside the banks and halos,
 which the cells and taps fill to 38.3% at the floorplan. A die of 6.407 mm² (41%) routed without
 overflow, but its south band could not hold the south units, whose paths then crossed row A twice
-and missed setup by up to 3.5 ns, and its clock gates stood over row A between their flops, with
+and missed setup by 0.51 ns, and its clock gates stood over row A between their flops, with
 the latest sink at 5.5 ns. The run record gives every run between.
 
 Utilization is the standard-cell area, taps included, over the core area less the banks and their
@@ -841,17 +841,17 @@ hold uncertainty                            0.06 ns, 20 ps more than the first s
 maximum transition on core nets             1.0 ns
 frozen                                      macros, pins and the clock tree
 allowed changes                             cells added or resized
-instances added or moved                    at most 2%, 3,116 of the 155,813 without fill
+instances added or moved                    at most 2%, 3,149 of the 157,487 without fill
 hold buffers                                under 2% of cell area
 setup                                       WNS 0
 equivalence                                 proved equal to the frozen netlist
 ==========================================  =====================================================
 
-The routed first stepping of commit 810282a (run record ``signoff_second``) sets the size of that
-ECO: 216 nets stand over 1.0 ns of transition at the slow corner, and no hold end has under 20 ps
-of slack at the fast corner, so the transition limit rather than the hold margin takes the
-budget. At about one repeater a net, the 216 nets take 7% of the 3,116 instances that the budget
-allows.
+The routed first stepping of commit 97f9ec3 (run record ``signoff_third``) sets the size of that
+ECO: 95 nets stand over 1.0 ns of transition on the sign-off's wires, and no hold end has under
+20 ps of slack at the fast corner, so the transition limit rather than the hold margin takes the
+budget. At about one repeater a net, the 95 nets take 3% of the 3,149 instances that the budget
+allows. The layout of 810282a had 216 such nets.
 
 The ECO is a scripted stage on the routed first-stepping database, kept in ``eco/`` and built
 by ``make stepping2`` into ``build/eco``. It times every repair on the sign-off's own extraction
@@ -880,7 +880,9 @@ tree, logic and placement. Its ``equiv`` check proves the second stepping equal 
 synthesized netlist, and ``make equiv-stepping2`` proves it equal to the first stepping's routed
 netlist register by register, with scan. On the layout of 810282a the ECO added 667 instances
 (628 cells and 39 diodes), resized 6 and moved none, and left no net over 1.0 ns, setup at
-+0.165 ns and hold at +0.016 ns (run record ``eco_second``).
++0.165 ns and hold at +0.016 ns. On the layout of 97f9ec3 it added 227 instances and moved none,
+but left setup at -0.136 ns, one net at 1.485 ns and three antenna nets, which stand open (run
+record ``eco_second``, sections 7 and 8).
 
 An RTL or test change, if one is needed, is a patch in ``eco/`` that make applies to a copy, so
 the frozen design's RTL and scripts stay as they are. None was needed. To keep the ECO within these rules, the

@@ -150,9 +150,9 @@ where every net from a channel turns into the band, and a taller middle band cle
 F14 is a narrow pass and the spread of these figures from one placement to the next is about
 100 gcell tracks.
 
-F14 was routed to the end. It routed with no violations, but its final timing, extracted as the
-sign-off extracts, missed setup by 3.5 ns, and its clock tree reached 5.5 ns of insertion and
-1.26 ns of slew. The south band, sized at 74% of its rows, did not hold the south units: about a
+F14 was routed to the end. It routed with no violations, but its final timing, on the router's
+own extraction, missed setup by 0.51 ns (71.9 ns in all), and its clock tree reached 5.5 ns of
+insertion and 1.26 ns of slew. The south band, sized at 74% of its rows, did not hold the south units: about a
 tenth of them went north of row A, so that paths of one index crossed the bank row twice, and
 clock gates stood over row A between flops on both sides of it.
 

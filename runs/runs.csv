@@ -24,3 +24,11 @@ layout_closure,2026-12-25,810282a,final,0.227,0.000,0.105,0,0,90835,910698
 signoff_second,2026-12-25,810282a,sign-off,0.156,0.000,0.029,0,0,90835,910698
 timing_correlation,2026-12-25,95b3962,final,0.155,0.000,0.029,0,0,90835,910698
 eco_second,2026-12-26,19a9978,eco,0.165,0.000,0.016,0,0,90835,910698
+outline_a1,2026-12-25,7037ed6,groute,-3.101,-304.365,-0.194,4205,,91122,
+outline_a2,2026-12-25,7037ed6,groute,-2.657,-158.282,0.067,4017,,91122,
+outline_a3,2026-12-25,7037ed6,groute,-1.856,-196.075,0.005,3763,,91122,
+outline_f14,2026-12-25,7037ed6,final,-0.513,-71.897,0.006,0,0,91122,
+layout_h3,2026-12-26,97f9ec3,final,-0.093,-0.159,0.042,0,0,91122,
+signoff_third,2026-12-26,d26e573,sign-off,-0.092,-0.158,0.041,0,0,91110,
+eco_second_h3,2026-12-26,43bd5ec,eco,-0.136,,0.022,0,,91110,
+layout_g2,2026-12-26,97f9ec3,final,-3.545,-229.311,-0.114,0,0,91122,
