@@ -18,21 +18,25 @@ are derived in the Glacier-ROIR Region-of-Interest Readout Router: Implementatio
 cited below as the implementation specification.
 
 The block routes signals on met1 to met4 and its power grid on met4 and met5, so the chip routes
-nothing over it. Every figure of the layout below comes from the routed layout of commit 810282a,
-the run of record ``signoff_second``, and is kept in tables so that it can be replaced when a new
-floorplan lands. The layout's outline is given below.
+nothing over it. Every figure of the layout below comes from the routed layout of commit 97f9ec3,
+the floorplan of run record ``layout_outline``, and from the whole sign-off of the first stepping
+at that commit. The figures are kept in tables so that they can be replaced when a new floorplan
+lands. A figure that was not measured again on 97f9ec3 is marked as such. The layout's outline is
+given below.
 
 ==================================  =========================  ==========
 Figure                              Value                      Layout
 ==================================  =========================  ==========
-outline                             3,246.22 x 2,029.12 um     810282a
-area                                6.587 mm²                  810282a
-signal pins                         1,125                      810282a
-supply pin shapes, VDD and VSS      66 and 66, met5            810282a
+outline                             3,247.14 x 2,031.84 um     97f9ec3
+area                                6.598 mm²                  97f9ec3
+signal pins                         1,125                      97f9ec3
+supply pin shapes, VDD and VSS      66 and 66, met5            97f9ec3
 ==================================  =========================  ==========
 
-The block is not signed off. The misses of the run of record stand in ``signoff/pending`` with
-their causes, and those that touch the chip are named in the sections below.
+The block is not signed off. The whole sign-off of the first stepping at 97f9ec3 fails on its
+clock checks and leaves setup at the slow corner and the area goal open. The misses stand in
+``signoff/pending`` with their causes, and those that touch the chip are named in the sections
+below and in section 11.
 
 2 Hand-off views
 ================
@@ -84,11 +88,12 @@ jumper on each of 101 nets into the block's inputs of its test parent (section 2
 2.2 Building
 ------------
 
-The views and their checks are built by the targets below. From an empty ``build/handoff``,
-``make -j2 handoff handoff-check handoff-negative`` took 12 min 41 s for the first stepping, with
-4 threads a session (``HANDOFF_THREADS``), on the layout of 810282a and the hand-off scripts of
-fcb1837. The views took about 7 min of it, the two constraint sessions 2 min each and every other
-session about 1 min.
+The views and their checks are built by the targets below. On the layout of 97f9ec3,
+``make handoff handoff-check`` built the first stepping's views and passed all 422 checks in
+24 min 52 s, with 4 threads a session (``HANDOFF_THREADS``), while a whole sign-off ran on the
+same machine. The time is therefore no measure of a build on an idle machine. Each extraction took
+63 to 72 s, each Liberty view 60 to 71 s and the two constraint sessions 114 and 125 s. The log of
+that run holds no negative read-back, so ``make handoff-negative`` was not run on 97f9ec3.
 
 =========================  ==========================================================================
 Target                     Result
@@ -113,11 +118,13 @@ technology and cell LEF and the banks' run-time LEF, as the sign-off reads the l
 The SPEF is extracted by OpenROAD with the kit's RC rules of each corner (``max``, ``nom`` and
 ``min`` from the ``*.calibre`` rules) and the cut resistances of the kit's nominal technology LEF
 (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm), which the platform's LEF lacks. These are
-the sign-off's extraction settings, and on the layout of 810282a the three SPEF files are
-identical to the sign-off's apart from their date line. The flow's own SPEF
-(``build/flow/6_final_*.spef``) is not used, since it comes from the router's extraction for
-timing: at the slow corner it holds 2,061 pF of wire against the sign-off's 1,984 pF, and it reads
-some routed paths up to 0.2 ns faster (run record ``layout_closure``).
+the sign-off's extraction settings. On the layout of 810282a the three SPEF files were identical
+to the sign-off's apart from their date line, and this comparison was not repeated on 97f9ec3.
+The flow's own SPEF (``build/flow/6_final_*.spef``) is not used, since it comes from the router's
+extraction for timing. On the layout of 810282a it held 2,061 pF of wire at the slow corner against
+the sign-off's 1,984 pF, and it read some routed paths up to 0.2 ns faster (run record
+``layout_closure``). On 97f9ec3 the sign-off's extraction holds 1,957 pF of wire at the slow
+corner, and the flow's own SPEF was not compared with it.
 
 Each Liberty view is written by ``write_timing_model`` in a process of its own, with one corner
 loaded, since with several loaded the fast view takes the slow delays and hides hold misses. The
@@ -163,20 +170,21 @@ the register nearest that mean at every corner as ``-reference_pin``.
      - one top cell ``roir`` of the abstract's size, and every pin rectangle of the abstract on
        its layer's pin and drawing datatypes with its label
 
-The timing read-back of the hand-off netlist, SPEF and SDC of 810282a gave the slack below. The
-sign-off of the same layout read the same figures within 4 ps. The difference lies on port paths
-only, because the written SDC names one reference register for all three corners where the
-sign-off picks one at each corner.
+The timing read-back of the hand-off netlist, SPEF and SDC of 97f9ec3 gave the slack below. The
+sign-off of the same layout read the same figures within 4 ps. The written SDC names one reference
+register for all three corners where the sign-off picks one at each corner, which moves port paths
+only. The small differences were not traced path by path on 97f9ec3. The setup miss at the slow
+corner lies on two internal ends of the register file and stands in section 11.
 
 ==========  ========  ============  ===========  ==========
 Mode        Corner    Setup (ns)    Hold (ns)    Layout
 ==========  ========  ============  ===========  ==========
-func        slow      +0.156        +0.181       810282a
-func        typical   +2.007        +0.034       810282a
-func        fast      +2.732        +0.029       810282a
-shift       slow      +10.751       +0.181       810282a
-shift       typical   +16.598       +0.034       810282a
-shift       fast      +19.045       +0.029       810282a
+func        slow      **-0.092**    +0.243       97f9ec3
+func        typical   +1.944        +0.082       97f9ec3
+func        fast      +2.666        +0.039       97f9ec3
+shift       slow      +11.159       +0.243       97f9ec3
+shift       typical   +16.736       +0.082       97f9ec3
+shift       fast      +19.119       +0.039       97f9ec3
 ==========  ========  ============  ===========  ==========
 
 2.5 Liberty views against the routed timing
@@ -199,43 +207,46 @@ shift    inputs ``scan_in[0]``, ``scan_in[15]``, ``scan_in[16]``, ``ing_data[0]`
          ``scan_out[0]``, ``scan_out[15]``, ``scan_out[16]``, ``lane_tvalid[0]``
 =======  ==========================================================================================
 
-The comparison on the layout of 810282a gave the largest differences below, each on an output at
-20 fF, where the view takes the load from its driver's table.
+The comparison on the layout of 97f9ec3 gave the largest differences below, each on an output at
+20 fF, where the view takes the load from its driver's table. No arc failed.
 
 ==========  ========  =====  =====================  ===========================  ==========
 Mode        Corner    Arcs   Largest difference     At                           Layout
 ==========  ========  =====  =====================  ===========================  ==========
-func        slow      76     1.8 ps                 ``lane_tvalid[0]``, early    810282a
-func        typical   76     1.3 ps                 ``lane_tvalid[0]``, early    810282a
-func        fast      76     1.1 ps                 ``lane_tvalid[0]``, late     810282a
-shift       slow      48     3.1 ps                 ``scan_out[15]``, early      810282a
-shift       typical   48     2.5 ps                 ``scan_out[15]``, late       810282a
-shift       fast      48     2.0 ps                 ``scan_out[15]``, late       810282a
+func        slow      76     2.5 ps                 ``lane_tdata[127]``, late    97f9ec3
+func        typical   76     1.9 ps                 ``lane_tdata[127]``, early   97f9ec3
+func        fast      76     1.6 ps                 ``lane_tdata[127]``, early   97f9ec3
+shift       slow      48     5.3 ps                 ``scan_out[0]``, early       97f9ec3
+shift       typical   48     3.3 ps                 ``scan_out[0]``, early       97f9ec3
+shift       fast      48     2.7 ps                 ``scan_out[0]``, early       97f9ec3
 ==========  ========  =====  =====================  ===========================  ==========
 
 Some arcs of the func views are given below as the view states them, with the routed figure.
 Setup and hold are the constraint at the port against the rising clock edge at ``core_clk``, and
-clock-to-output is the delay from that edge at 20 fF.
+clock-to-output is the delay from that edge at 20 fF. The comparison reports slack, so the setup
+figures are the 9.26 ns period less the setup slack and the hold figures the hold slack with its
+sign turned. They equal the views' scalar constraints.
 
 =========================================  ========  =============  ===========  ==========
 Arc                                        Corner    Routed (ns)    View (ns)    Layout
 =========================================  ========  =============  ===========  ==========
-``ing_data[0]`` setup, rising data         slow      -2.0591        -2.0591      810282a
-``ing_data[0]`` hold, rising data          slow      2.1413         2.1413       810282a
-``lane_tdata[127]`` clock to rising data   slow      5.1664         5.1668       810282a
-``ing_data[0]`` setup, rising data         typical   -1.2141        -1.2141      810282a
-``ing_data[0]`` hold, rising data          typical   1.2438         1.2438       810282a
-``lane_tdata[127]`` clock to rising data   typical   2.7849         2.7847       810282a
-``ing_data[0]`` setup, rising data         fast      -0.8319        -0.8319      810282a
-``ing_data[0]`` hold, rising data          fast      0.8463         0.8462       810282a
-``lane_tdata[127]`` clock to rising data   fast      1.7938         1.7935       810282a
+``ing_data[0]`` setup, rising data         slow      -1.9368        -1.9368      97f9ec3
+``ing_data[0]`` hold, rising data          slow      2.0685         2.0685       97f9ec3
+``lane_tdata[127]`` clock to rising data   slow      5.4173         5.4148       97f9ec3
+``ing_data[0]`` setup, rising data         typical   -1.2136        -1.2136      97f9ec3
+``ing_data[0]`` hold, rising data          typical   1.2749         1.2749       97f9ec3
+``lane_tdata[127]`` clock to rising data   typical   2.9656         2.9637       97f9ec3
+``ing_data[0]`` setup, rising data         fast      -0.8462        -0.8462      97f9ec3
+``ing_data[0]`` hold, rising data          fast      0.8783         0.8783       97f9ec3
+``lane_tdata[127]`` clock to rising data   fast      1.9051         1.9035       97f9ec3
 =========================================  ========  =============  ===========  ==========
 
 The check fails when any arc lies outside the tolerance, is missing from either side or has no
-path. ``make handoff-negative`` compares the fast view with the slow routed timing, which fails on
-all 76 arcs by up to 3.4 ns. OpenSTA keeps the wires that it has reduced, so a load set on an
-output after the first timing report does not reach that output's delay. The comparison therefore
-sets every load before it asks for a figure, and a chip-level session should do the same.
+path. ``make handoff-negative`` compares the fast view with the slow routed timing, which failed on
+all 76 arcs by up to 3.4 ns on the layout of 810282a and was not run on 97f9ec3. OpenSTA keeps the
+wires that it has reduced, so a load set on an output after the first timing report does not reach
+that output's delay. The comparison therefore sets every load before it asks for a figure, and a
+chip-level session should do the same.
 
 3 Pins
 ======
@@ -245,25 +256,25 @@ sets every load before it asks for a figure, and a chip-level session should do 
 
 The pins lie by edge as below, placed by the floorplan script (``flow/floorplan.tcl``). Positions
 are pin centres along the edge in um, from the south-west corner, read from the routed DEF of
-810282a (``pin_map.txt``). Pins on the south and north edges are on met2, and pins on the west
+97f9ec3 (``pin_map.txt``). Pins on the south and north edges are on met2, and pins on the west
 and east edges on met3.
 
 =====  ======================================  =======================  =====  ==================  =======
 Edge   Pins                                    Neighbour                Count  From to (um)        Layout
 =====  ======================================  =======================  =====  ==================  =======
-south  ``ing_*``                               channel front-end block  816    250.01 to 2975.05   810282a
-south  ``core_clk``                            front-end clock spine    1      1622.88             810282a
-south  ``core_rst_n``                          chip reset               1      1627.48             810282a
-west   ``l1a_*``                               trigger interface        54     343.06 to 415.14    810282a
-west   ``reg_*``, ``reg_clk``, ``reg_rst_n``   register master          77     1100.58 to 1203.94  810282a
-east   ``lane_*``                              serializer block         140    1111.46 to 1300.50  810282a
-north  ``test_mode``, ``scan_en``, ``scan_*``  chip test logic          36     1609.77 to 1641.97  810282a
+south  ``ing_*``                               channel front-end block  816    243.57 to 2952.97   97f9ec3
+south  ``core_clk``                            front-end clock spine    1      1623.34             97f9ec3
+south  ``core_rst_n``                          chip reset               1      1627.94             97f9ec3
+west   ``l1a_*``                               trigger interface        54     310.42 to 382.50    97f9ec3
+west   ``reg_*``, ``reg_clk``, ``reg_rst_n``   register master          77     1067.94 to 1171.30  97f9ec3
+east   ``lane_*``                              serializer block         140    1115.54 to 1304.58  97f9ec3
+north  ``test_mode``, ``scan_en``, ``scan_*``  chip test logic          36     1599.65 to 1631.85  97f9ec3
 =====  ======================================  =======================  =====  ==================  =======
 
-The accept pins sit beside the south band, where the accept registers stand within 200 um of
-them. The register and lane pins sit beside the middle band. The test pins are grouped in order
-near the middle of the north edge. The supply pins are the ends of the met5 straps on the west and
-east edges (section 8).
+The accept pins sit beside the south band, which holds the accept registers. Their distance to
+those registers was not measured on 97f9ec3. The register and lane pins sit beside the middle band.
+The test pins are grouped in order near the middle of the north edge. The supply pins are the ends
+of the met5 straps on the west and east edges (section 8).
 
 3.2 Ingest channels
 -------------------
@@ -277,17 +288,17 @@ channel to its place below. Each channel has 34 pins (``ing_valid``, ``ing_ready
 =======  ==================  =======  ==================  =======  ==================
 Channel  From to (um)        Channel  From to (um)        Channel  From to (um)
 =======  ==================  =======  ==================  =======  ==================
-0        250.01 to 280.37    8        2366.93 to 2397.29  16       1514.09 to 1544.45
-1        281.29 to 311.65    9        2398.21 to 2428.57  17       1545.37 to 1575.73
-2        796.49 to 826.85    10       2913.41 to 2943.77  18       1628.17 to 1658.53
-3        827.77 to 858.13    11       2944.69 to 2975.05  19       1659.45 to 1689.81
-4        1289.61 to 1319.97  12       491.97 to 522.33    20       2559.21 to 2589.57
-5        1320.89 to 1351.25  13       523.25 to 553.61    21       2590.49 to 2620.85
-6        1871.05 to 1901.41  14       581.21 to 611.57    22       2678.81 to 2709.17
-7        1902.33 to 1932.69  15       612.49 to 642.85    23       2710.09 to 2740.45
+0        243.57 to 273.93    8        2364.17 to 2394.53  16       1519.61 to 1549.97
+1        274.85 to 305.21    9        2395.45 to 2425.81  17       1550.89 to 1581.25
+2        781.77 to 812.13    10       2891.33 to 2921.69  18       1629.09 to 1659.45
+3        813.05 to 843.41    11       2922.61 to 2952.97  19       1660.37 to 1690.73
+4        1293.29 to 1323.65  12       460.69 to 491.05    20       2547.25 to 2577.61
+5        1324.57 to 1354.93  13       491.97 to 522.33    21       2578.53 to 2608.89
+6        1850.81 to 1881.17  14       605.13 to 635.49    22       2663.17 to 2693.53
+7        1882.09 to 1912.45  15       636.41 to 666.77    23       2694.45 to 2724.81
 =======  ==================  =======  ==================  =======  ==================
 
-The positions are those of the layout of 810282a, on the south edge.
+The positions are those of the layout of 97f9ec3, on the south edge.
 
 4 Clocks
 ========
@@ -307,18 +318,19 @@ The insertion delay from each clock pin to the registers of the first stepping i
 each corner, from the project's clock report of the routed layout
 (``build/flow/reports/clocks_6_final_func_*.txt``), which drives the clock pin with the
 constraints' sky130_fd_sc_hd__buf_4 and times the flow's own extraction. The limit is 4.0 ns at
-the slow corner. The latest sink misses it, and the miss stands in the pending list as
-``clock_insertion``. The mean is the reference of the port budgets (section 6).
+the slow corner. The latest sink, an index flop of channel 19, misses it, and the miss stands in
+the pending list as ``clock_insertion``. The mean is the reference of the port budgets (section 6).
+The reports of the func and shift modes give the same figures.
 
 ============  ========  ==============  =============  ==============  ==========
 Clock         Corner    Earliest (ns)   Mean (ns)      Latest (ns)     Layout
 ============  ========  ==============  =============  ==============  ==========
-``core_clk``  slow      3.025           3.519          **5.012**       810282a
-``core_clk``  typical   1.679           1.925          2.750           810282a
-``core_clk``  fast      1.105           1.259          1.767           810282a
-``reg_clk``   slow      0.658           0.668          0.674           810282a
-``reg_clk``   typical   0.362           0.368          0.372           810282a
-``reg_clk``   fast      0.244           0.248          0.251           810282a
+``core_clk``  slow      2.933           3.578          **4.504**       97f9ec3
+``core_clk``  typical   1.610           1.993          2.545           97f9ec3
+``core_clk``  fast      1.056           1.302          1.644           97f9ec3
+``reg_clk``   slow      0.702           0.710          0.714           97f9ec3
+``reg_clk``   typical   0.390           0.394          0.396           97f9ec3
+``reg_clk``   fast      0.262           0.265          0.266           97f9ec3
 ============  ========  ==============  =============  ==============  ==========
 
 The Liberty views carry the insertion from an ideal edge at the clock pin on the sign-off's
@@ -328,20 +340,26 @@ driver's delay to these figures. The table holds rising-edge figures.
 ============  ========  ======================  ======================  ==========
 Clock         Corner    min_clock_tree_path     max_clock_tree_path     Layout
 ============  ========  ======================  ======================  ==========
-``core_clk``  slow      2.844 ns                4.840 ns                810282a
-``core_clk``  typical   1.591 ns                2.703 ns                810282a
-``core_clk``  fast      1.046 ns                1.735 ns                810282a
-``reg_clk``   slow      0.546 ns                0.559 ns                810282a
-``reg_clk``   typical   0.306 ns                0.314 ns                810282a
-``reg_clk``   fast      0.208 ns                0.214 ns                810282a
+``core_clk``  slow      2.705 ns                4.200 ns                97f9ec3
+``core_clk``  typical   1.486 ns                2.377 ns                97f9ec3
+``core_clk``  fast      0.976 ns                1.534 ns                97f9ec3
+``reg_clk``   slow      0.563 ns                0.573 ns                97f9ec3
+``reg_clk``   typical   0.314 ns                0.320 ns                97f9ec3
+``reg_clk``   fast      0.213 ns                0.217 ns                97f9ec3
 ============  ========  ======================  ======================  ==========
 
 The second stepping freezes the clock tree, so its insertion is expected to stay within a few
-picoseconds of the first stepping's. Its figures are filled in here from its own views and clock
-report when its routed database exists. The front-end and serializer blocks are balanced against
-the mean at the slow corner, 3.52 ns on the layout of 810282a, since their ports' budgets count
-from it. The chip's tree should reach ``core_clk`` with an edge no slower than the buf_4 of the
-constraints gives, because the clock pin's slew moves every figure above.
+picoseconds of the first stepping's. Its clocks were not measured on 97f9ec3, and its figures are
+filled in here from its own views and clock report once they are built (section 10). The
+front-end and serializer blocks are balanced against the mean at the slow corner, 3.58 ns on the
+layout of 97f9ec3, since their ports' budgets count from it. The sign-off, on its own extraction,
+reads that mean as 3.41 ns, and the port register skew of section 6 counts from it. The chip's
+tree should reach ``core_clk`` with an edge no slower than the buf_4 of the constraints gives,
+because the clock pin's slew moves every figure above.
+
+Inside the block the tree's slew reaches 1.012 ns against the 1.0 ns limit at five region gates
+of the trigger table at the slow corner, and 0.153 ns against 0.150 ns at one index flop's clock
+pin at the typical corner. Both misses stand in section 11.
 
 ``reg_clk`` is asynchronous to the core and needs no balance. Both clocks run at 25 MHz from their
 own pins in shift.
@@ -386,8 +404,8 @@ hold check. In shift each reset pin has the 16 ns budget of the other ports.
 Each interface has the budget below outside the block, as the constraints and the
 specification's limits (``signoff/roir.limits.toml``) give it. A budget counts from the mean clock
 arrival at the block's registers, which the written SDC names as the register
-``u_trigger_table.header_equal[121]`` for ``core_clk`` and ``u_reg_port.reg_rdata[0]`` for
-``reg_clk`` on the layout of 810282a. The same budget applies to the handshake signal in the
+``g_channel[3].u_index.hit_start[7]`` for ``core_clk`` and ``u_reg_port.reg_rdata[1]`` for
+``reg_clk`` on the layout of 97f9ec3. The same budget applies to the handshake signal in the
 other direction. The chip must deliver inputs and take outputs within it, its own repeaters
 included. Minimum delays are 0, and hold at the port registers is closed inside the block.
 
@@ -409,10 +427,13 @@ chip level must be timed again with the Liberty views. The register port's addre
 held stable by its four-phase protocol, as the Interface Specification, section 7.2, requires.
 
 The port registers' clocks spread about the mean, so the budget holds only as far as each port
-register stands near it. The sign-off's limit on that skew is 0.5 ns at the slow corner, and on
-the layout of 810282a 6 of the 1,706 port registers miss it, the worst an ingest input register
-at 0.576 ns (pending row ``roir:clocks:port_skew/*``). The sign-off's port timing includes that
-spread and passes, so the budgets above hold as stated.
+register stands near it. The sign-off's limit on that skew is 0.5 ns in function. On the layout of
+97f9ec3, 45 of the 1,706 port registers miss it at the slow corner, the worst the accept port's
+``u_l1a_port.index_bcid[29]``, clocked at 4.27 ns against a mean of 3.41 ns (0.86 ns). At the
+typical corner 2 of them miss it by up to 0.51 ns, and at the fast corner none does. The misses
+stand as pending row ``roir:clocks:port_skew/*``. The sign-off's port timing includes that spread
+and passes at every corner, since its only setup miss lies on two internal ends of the register
+file, so the budgets above hold as stated.
 
 7 Scan and test
 ===============
@@ -428,16 +449,15 @@ shift      1              1            scan shift, both clocks at 25 MHz from th
 
 Chain n shifts from ``scan_in[n]`` to ``scan_out[n]``. Each chain lies in one clock domain, so no
 lock-up latch is needed, and every flop captures on the rising edge. The chains of the first
-stepping are listed below from the scan report of the placed layout
-(``build/flow/reports/4_place_scan.txt``). The project's scan shift simulation passes through all
-17 chains on the routed netlist at these lengths.
+stepping are listed below as the project's scan shift simulation found them on the routed netlist
+of 97f9ec3, in the sign-off's own checks. It passes through all 17 chains at these lengths.
 
 ==========================================  ==========  ==============  ==========
 Chains                                      Clock       Length (flops)  Layout
 ==========================================  ==========  ==============  ==========
-0, 4, 8, 12                                 core_clk    1,355           810282a
-1 to 3, 5 to 7, 9 to 11, 13 to 15           core_clk    1,354           810282a
-16                                          reg_clk     71              810282a
+0, 4, 8, 12                                 core_clk    1,355           97f9ec3
+1 to 3, 5 to 7, 9 to 11, 13 to 15           core_clk    1,354           97f9ec3
+16                                          reg_clk     71              97f9ec3
 ==========================================  ==========  ==============  ==========
 
 The chains hold 21,739 flops in all. In function ``scan_out`` carries no data. The shift views
@@ -458,23 +478,23 @@ analysis assumed ideal supplies at those ends and nowhere else. The feed points 
 =======  =============================  ===============================  =========  ==========
 Rail     Layer and x (um)               y (um)                           Points     Layout
 =======  =============================  ===============================  =========  ==========
-VDD      met5, 1.600 and 3244.620       33 straps, 33.420 to 1993.950    66         810282a
-VSS      met5, 1.600 and 3244.620       33 straps, 38.620 to 1934.540    66         810282a
+VDD      met5, 1.600 and 3245.540       33 straps, 33.460 to 1996.670    66         97f9ec3
+VSS      met5, 1.600 and 3245.540       33 straps, 38.660 to 1937.140    66         97f9ec3
 =======  =============================  ===============================  =========  ==========
 
 The workload run of the testbench gave the power and the drop below at the typical corner, in
-the whole sign-off of 810282a (run record ``signoff_second``). The drop is static.
+the whole sign-off of the first stepping at 97f9ec3. The drop is static.
 
 =======================================  =====================================  ==========
 Figure                                   Value                                  Run
 =======================================  =====================================  ==========
-power on the workload                    249.5 mW                               810282a
-of it, the twelve banks                  131.8 mW                               810282a
-of it, clock network                     48.1 mW                                810282a
-of it, sequential and combinational      53.0 and 16.6 mW                       810282a
-leakage                                  0.2 mW                                 810282a
-static drop, VDD                         2.70% (48.6 mV) at bank 9              810282a
-static drop, VSS                         2.25% (40.5 mV) at bank 3              810282a
+power on the workload                    250.4 mW                               97f9ec3
+of it, the twelve banks                  131.8 mW                               97f9ec3
+of it, clock network                     48.2 mW                                97f9ec3
+of it, sequential and combinational      53.0 and 17.4 mW                       97f9ec3
+leakage                                  0.2 mW                                 97f9ec3
+static drop, VDD                         2.61% (47.1 mV) at bank 9              97f9ec3
+static drop, VSS                         2.22% (40.0 mV) at bank 3              97f9ec3
 =======================================  =====================================  ==========
 
 The block keeps its static drop to 3% of the supply on each rail, measured from the strap ends.
@@ -500,11 +520,11 @@ below therefore remain estimates.
      - the banks' read access, setup and hold are typical values. The sign-off derates the banks'
        own delays by 10% (0.90 early, 1.10 late) in place of slow and fast data.
    * - Liberty views
-     - no port arc of the views passes through a bank (checked on the routed netlist of 810282a),
-       so the views' arcs do not rest on the typical view. The views leave out every derate, so
-       the banks' 10% does not appear in them.
+     - no port arc of the views passes through a bank (checked on the routed netlist of 810282a
+       and not checked again on 97f9ec3), so the views' arcs do not rest on the typical view.
+       The views leave out every derate, so the banks' 10% does not appear in them.
    * - power and IR drop
-     - the banks' 131.8 mW of the workload's 249.5 mW comes from the typical view and the 5 mW a
+     - the banks' 131.8 mW of the workload's 250.4 mW comes from the typical view and the 5 mW a
        bank that the sign-off configuration states, at any corner. The drop of section 8
        follows it.
    * - banks' address and mask pins
@@ -519,23 +539,61 @@ hold margin (60 ps) and a tighter transition limit (1.0 ns) to the first steppin
 Macros, pins and the clock tree are frozen, so the outline, pin positions and abstract LEF are the
 same in both steppings, and only cells inside the block are added or resized. The chip takes the
 second stepping's GDS, netlists, Liberty views and SPEF, and keeps its floorplan and clock
-balance. Both steppings are delivered. Once the second stepping's database exists and its line is
-added (section 2.2), its views are built into ``build/handoff/roir_eco``. Its abstract should then
-equal the first stepping's, which ``cmp build/handoff/roir/roir.lef build/handoff/roir_eco/roir.lef``
-shows, and the tables of sections 2.4, 2.5 and 4 get a row for it.
+balance. Both steppings are delivered.
+
+The second stepping was run on the first stepping's layout of 97f9ec3 with the ECO scripts of
+43bd5ec (run record ``eco_second``, sections 7 and 8), and it does not yet meet its targets. Its
+figures on the sign-off's parasitics are listed below. The sign-off's frozen and equivalence
+checks pass on that run. Hold at the typical corner, its clocks and its whole sign-off were not
+run, and its views are not built.
+
+==================================  ==================  ==========  ==========
+Figure                              Value               Limit       Layout
+==================================  ==================  ==========  ==========
+setup, slow corner                  **-0.138 ns**       0           97f9ec3
+hold, fast corner                   +0.022 ns           0           97f9ec3
+hold, slow corner                   +0.221 ns           0           97f9ec3
+nets over 1.0 ns of transition      **1 (1.488 ns)**    0           97f9ec3
+nets over an antenna rule           **3**               0           97f9ec3
+instances added and resized         227 and 70          \-          97f9ec3
+==================================  ==================  ==========  ==========
+
+The setup miss and the slow net come from one repeater's net in the trigger table, whose load the
+antenna diodes raised to 0.72 pF. Under it lie the first stepping's own misses on the register
+file's increment to counter paths (section 11). Once the second stepping meets its targets and its
+line is added (section 2.2), its views are built into ``build/handoff/roir_eco``. Its abstract
+should then equal the first stepping's, which
+``cmp build/handoff/roir/roir.lef build/handoff/roir_eco/roir.lef`` shows, and the tables of
+sections 2.4, 2.5 and 4 get a row for it.
 
 11 Open items
 =============
 
-The items below touch the chip and are open on the layout of 810282a.
+The items below are open on the layout of 97f9ec3. Each names its row of the pending list
+(``signoff/pending``) where it has one.
 
-=======================================  ===================================================
+=======================================  ============================================================
 Item                                     State
-=======================================  ===================================================
-clock insertion at the slow corner       5.012 ns at the latest sink against 4.0 ns,
-                                         pending row ``clock_insertion``
-port register skew                       0.576 ns against 0.5 ns on 6 port registers,
-                                         pending row ``roir:clocks:port_skew/*``
-second stepping's views                  not built, its routed database does not exist yet
+=======================================  ============================================================
+outline and area                         3,247 x 2,032 um (6.598 mm², 38.3% starting utilization)
+                                         against the specification's 5.70 mm² goal at 55%, rows
+                                         ``outline``, ``utilization`` and ``roir:goals:die_area_um2``
+clock insertion at the slow corner       4.504 ns at the latest sink against 4.0 ns (mean 3.58 ns),
+                                         row ``clock_insertion``
+clock tree slew at the slow corner       1.012 ns against 1.0 ns at 5 region gates of the trigger
+                                         table, row ``clock_slew``
+clock pin slew at the typical corner     0.153 ns against 0.150 ns at one index flop in the clock
+                                         report, and 152 ps on 14 of 21,739 clock pins in the
+                                         sign-off, rows ``clock_pin_slew`` and ``roir:clocks:slew/*``
+port register skew                       0.86 ns against 0.5 ns on 45 of 1,706 port registers at
+                                         the slow corner, row ``roir:clocks:port_skew/*``
+setup at the slow corner                 -0.092 ns on 2 of 44,344 ends, from the register file's
+                                         increment flops to their counters, row
+                                         ``roir:slack:setup/func/ss_100C_1v60``
+second stepping's port register skew     not measured on 97f9ec3. Row
+                                         ``roir_eco:clocks:port_skew/*`` gives 0.574 ns on 6 port
+                                         registers, a figure of the floorplan before 97f9ec3
+second stepping                          misses setup, transition and antenna targets (section 10),
+                                         views not built
 antenna values in the abstract           none, the chip protects its nets into the block
-=======================================  ===================================================
+=======================================  ============================================================
