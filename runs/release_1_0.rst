@@ -1,10 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``roir`` is commit 55e5e36. Its layout is that of commit 97f9ec3, and the commits
-after it until 55e5e36 change no layout input: they add the second stepping's scripts, the
+Release 1.0 of ``roir`` is commit a4c3ce8. Its layout is that of commit 97f9ec3, and the commits
+after it until a4c3ce8 change no layout input: they add the second stepping's scripts, the
 drop analysis's feed points for the new floorplan, the pending list and the records. The commits
-after 55e5e36 change documents and records alone.
+after a4c3ce8 change documents and records alone.
 
 1 What was run
 --------------
@@ -24,8 +24,7 @@ hand-off views of the first stepping at d26e573   422 checks passed
 clocks, slack and goals of the first stepping     clocks and slack OPEN, goals could
 with the pending list of e1ab125                  not run (section 1)
 ``make ci`` in a clean clone at 55e5e36           11 passed, 1 failed (route check)
-``make ci`` in a clean clone at the commit that   see the closing note of this stop
-lists the route check's setup miss
+``make ci`` in a clean clone at a4c3ce8           12 passed, 0 failed, 20.9 minutes
 ================================================  ==================================
 
 The first stepping's sign-off ended with this line (run record ``signoff_third``).
