@@ -164,5 +164,77 @@ foreach port {core_clk reg_clk} {
             $port $mode $corner {*}[lindex $clock_pin_slews 0] $pin_slew_limit]
     }
 }
+# ----------------------------------------------------------------------------
+# Levels of the core clock's tree
+# ----------------------------------------------------------------------------
+# Each stage's delay runs from its input pin to the latest input pin of its loads, its cell and
+# its wire together; the stages are grouped into the levels that cts.tcl builds, by name.
+proc level_of {name master} {
+    set base [regsub -all {_s[0-9]+} $name {}]
+    if {[string match *sdlclkp* $master]}             { return "6 clock gate" }
+    if {$base eq "clock_root"}                        { return "0 root at the pin" }
+    if {$base eq "clock_trunk"}                       { return "1 trunk" }
+    if {[regexp {^clock_branch((_[0-9]+)+)$} $base -> indices]} {
+        return "[expr {1 + [llength [split [string trim $indices _] _]]}] quarter level [llength [split [string trim $indices _] _]]"
+    }
+    if {[string match clock_late_* $base]}            { return "5 late stage" }
+    if {[string match clock_fan_* $base]}             { return "7 gate fan-out" }
+    if {[string match clock_item_* $base]}            { return "6 item buffer" }
+    if {[string match clock_leaf_* $base]}            { return "8 leaf" }
+    if {[string match *_feed $base]}                  { return "8 bank feed" }
+    return "9 other"
+}
+
+proc tree_stages {port} {
+    set stages {}
+    set seen [dict create]
+    set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || ![passes_clock $iterm]} continue
+                lappend stages $iterm
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    return $stages
+}
+
+if {$corner eq "slow"} {
+    set levels [dict create]
+    foreach input [tree_stages core_clk] {
+        set inst [$input getInst]
+        set input_arrival [get_property [get_pins [get_full_name_of $input]] arrival_max_rise]
+        set latest $input_arrival
+        set output_slew 0.0
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set output_slew [get_property [get_pins [get_full_name_of $output]] slew_max]
+            foreach load [[$output getNet] getITerms] {
+                if {![$load isInputSignal] || [$load getSigType] in {POWER GROUND}} continue
+                set latest [expr {max($latest, [get_property [get_pins [get_full_name_of $load]] arrival_max_rise])}]
+            }
+        }
+        set level [level_of [$inst getName] [[$inst getMaster] getName]]
+        dict lappend levels $level [list [expr {$latest - $input_arrival}] $output_slew]
+    }
+    puts $file "core_clk levels, mode $mode, corner $corner: stage delay from a stage's input to its loads' inputs"
+    puts $file [format "  %-22s %6s %10s %10s %10s" level stages "mean ns" "max ns" "slew ns"]
+    foreach level [lsort [dict keys $levels]] {
+        set stages [dict get $levels $level]
+        set total 0.0
+        foreach stage $stages { set total [expr {$total + [lindex $stage 0]}] }
+        puts $file [format "  %-22s %6d %10.3f %10.3f %10.3f" [string range $level 2 end] [llength $stages] \
+            [expr {$total / [llength $stages]}] [tcl::mathfunc::max {*}[lmap stage $stages { lindex $stage 0 }]] \
+            [tcl::mathfunc::max {*}[lmap stage $stages { lindex $stage 1 }]]]
+    }
+}
 close $file
 if {$failed} { exit 1 }

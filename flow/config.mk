@@ -94,6 +94,17 @@ PLACE_AT_LOADS      = u_reg_file.increment*
 CLOCK_LEAF_SIZE     = 16
 CLOCK_LEAF_SPAN     = 150
 CLOCK_SINK_SLEW     = 0.25
+
+# A buffer of the core clock's tree is copied and its loads halved by place where its estimated
+# load passes CLOCK_SPLIT_CAP (trunk and fan-out buffers, clkbuf_16) or CLOCK_ITEM_SPLIT_CAP (item
+# buffers, clkbuf_8), or where its leaf's furthest clock pin passes CLOCK_LEAF_SPLIT_SLEW at the
+# slow corner (cts.tcl). The register file's counter gates that hang on a trunk net are clocked
+# CLOCK_LATE_STAGES clkbuf_2 later, for their increment paths.
+CLOCK_SPLIT_CAP       = 0.18
+CLOCK_ITEM_SPLIT_CAP  = 0.10
+CLOCK_LEAF_SPLIT_SLEW = 0.20
+CLOCK_LATE_GATES      = u_reg_file.g_counter*.u_gate.u_gate
+CLOCK_LATE_STAGES     = 2
 HOLD_MARGIN         = 0.05
 ROUTE_HOLD_MARGIN   = 0.13
 

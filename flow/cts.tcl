@@ -229,6 +229,137 @@ foreach iterm $bank_pins {
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from [$driver getName],\
           [format %.0f [um $distance]] um away"
 }
+# ----------------------------------------------------------------------------
+# Heavy nets of the tree
+# ----------------------------------------------------------------------------
+# A trunk net that also carries fanned clock gates spread over its quarter reached 0.61 pF on the
+# routed layout of 97f9ec3, where its clkbuf_16 took 1.06 ns and passed 0.93 ns of slew to the next
+# stage, so that the flops below it were clocked 0.9 ns after the rest; item nets of 0.23 pF cost
+# their clkbuf_8 0.8 ns. A buffer of the tree whose estimated load is over its limit therefore
+# gets a copy, driven from the same net, and its loads are halved between the two by place: a
+# trunk buffer or a gate's fan-out buffer over CLOCK_SPLIT_CAP (the copy beside it; for the trunk
+# only with more than four loads, since the four children of a quarter stand together at the end
+# of one wire, which a copy would only repeat),
+# an item buffer over CLOCK_ITEM_SPLIT_CAP, and a leaf whose furthest clock pin has an estimated
+# slew over CLOCK_LEAF_SPLIT_SLEW at the slow corner (each half with its buffer at its middle).
+# The wide trunk rule and the router's detours made the routed load of a trunk net up to 2.5 times
+# its estimate.
+proc split_buffer {inst at_middle suffix} {
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [pin_place $iterm] }
+    }
+    if {[llength $loads] < 2} { return "" }
+    set xs [lsort -real [lmap place $loads { lindex $place 0 }]]
+    set ys [lsort -real [lmap place $loads { lindex $place 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    lassign [halves $loads $axis] first second
+    lassign [$inst getLocation] x y
+    if {$at_middle} {
+        lassign [centre $first] first_x first_y
+        $inst setLocation [expr {round($first_x)}] [expr {round($first_y)}]
+        lassign [centre $second] x y
+    }
+    set master [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+    set copy [clock_buffer [$inst getName]_$suffix $master $x $y [[$inst findITerm A] getNet]]
+    foreach place $second {
+        set iterm [lindex $place 2]
+        $iterm disconnect
+        $iterm connect $copy
+    }
+    return $copy
+}
+
+proc load_of {inst} {
+    set net [get_nets -of_objects [get_pins [$inst getName]/X]]
+    expr {[sta::Net_capacitance $net [sta::find_corner slow] max] * 1e12}
+}
+
+proc worst_sink_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# estimates of the propagated tree need the constraints that come behind it
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set split_cap  [setting CLOCK_SPLIT_CAP]
+set item_cap   [setting CLOCK_ITEM_SPLIT_CAP]
+set split_slew [setting CLOCK_LEAF_SPLIT_SLEW]
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set split {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clock_* $name] || [string match clock_root $name]} continue
+        set loads 0
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {$loads < 2} continue
+        set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$name eq "clock_trunk" || [string match clock_branch_* $name]} {
+            if {$loads > 4 && [load_of $inst] > $split_cap} { lappend split [list $inst 0] }
+        } elseif {[string match clock_fan_* $name]} {
+            if {$loads > 1 && [load_of $inst] > $split_cap} { lappend split [list $inst 0] }
+        } elseif {[string match clock_item_* $name]} {
+            if {$loads > 1 && [load_of $inst] > $item_cap} { lappend split [list $inst 1] }
+        } elseif {[string match clock_leaf_* $name]} {
+            if {$loads > 1 && [worst_sink_slew $inst] > $split_slew} { lappend split [list $inst 1] }
+        }
+    }
+    if {[llength $split] == 0} break
+    foreach item $split {
+        lassign $item inst at_middle
+        set input [[$inst findITerm X] getNet]
+        set copy [split_buffer $inst $at_middle s$round]
+        if {$copy ne "" && [lsearch -exact $trunk_nets $input] >= 0} { lappend trunk_nets $copy }
+    }
+    puts "cts: round $round split [llength $split] heavy tree nets"
+}
+
+# ----------------------------------------------------------------------------
+# Late clock gates
+# ----------------------------------------------------------------------------
+# The register file's counters add each increment, registered beside its source in the south band
+# or the middle band's east end, into a low byte by an 8-bit ripple of full adders (0.77 ns each
+# at the slow corner) across the middle band: 2 ends missed setup by 0.092 ns on the routed layout
+# of 97f9ec3, both on counters whose gate has fan-out buffers and hangs on a trunk net, and whose
+# clock comes earlier still once the trunk's heavy nets are split. Those of the gates named by
+# CLOCK_LATE_GATES that hang on a trunk net take their clock through CLOCK_LATE_STAGES clkbuf_2
+# beside them, so that their counters capture later. Their flops launch only into their own
+# counters and the register read path, which the timing repair sees with the same clock.
+set late 0
+foreach inst [$block getInsts] {
+    if {![string match [setting CLOCK_LATE_GATES] [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {[lsearch -exact $trunk_nets $net] < 0} continue
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < [setting CLOCK_LATE_STAGES]} {incr stage} {
+        set name clock_late_${late}_$stage
+        $clock disconnect
+        set net [clock_buffer $name clkbuf_2 $x $y $net]
+        $clock connect $net
+    }
+    incr late
+}
+puts "cts: $late clock gates clocked [setting CLOCK_LATE_STAGES] stages later"
+
 global_connect
 detailed_placement
 
