@@ -49,10 +49,10 @@ endef
 # ----------------------------------------------------------------------------
 # Arguments: stepping, its database folder, corner
 define handoff_corner
-$(HANDOFF_DIR)/$(1)/roir_$(handoff_pvt_$(3)).spef: $(2)/6_final.odb handoff/extract.tcl handoff/setup.tcl $$(SRAM_LEF_RUN)
+$(HANDOFF_DIR)/$(1)/roir_$(handoff_pvt_$(3)).spef: $(2).odb handoff/extract.tcl handoff/setup.tcl $$(SRAM_LEF_RUN)
 	@mkdir -p $$(@D)/logs
 	@start=$$$$(date +%s); \
-	$$(call handoff_session,HANDOFF_DEF=$(2)/6_final.def HANDOFF_CORNER=$(3) HANDOFF_SPEF=$$@ \
+	$$(call handoff_session,HANDOFF_DEF=$(2).def HANDOFF_CORNER=$(3) HANDOFF_SPEF=$$@ \
 	    $$(HANDOFF_RUN) handoff/extract.tcl,$$(@D)/logs/extract_$(3).log,$$@); \
 	echo "$(1) extraction $(3) took $$$$(( $$$$(date +%s) - start )) s"
 
@@ -65,7 +65,7 @@ define handoff_view
 $(HANDOFF_DIR)/$(1)/roir_$(4)_$(handoff_pvt_$(3)).lib: $(HANDOFF_DIR)/$(1)/roir_$(handoff_pvt_$(3)).spef \
         $(HANDOFF_DIR)/$(1)/model/roir_$(4).sdc handoff/timing_model.tcl handoff/setup.tcl $$(SRAM_LIB_RUN)
 	@start=$$$$(date +%s); \
-	$$(call handoff_session,HANDOFF_DEF=$(2)/6_final.def HANDOFF_CORNER=$(3) HANDOFF_SPEF=$$< \
+	$$(call handoff_session,HANDOFF_DEF=$(2).def HANDOFF_CORNER=$(3) HANDOFF_SPEF=$$< \
 	    HANDOFF_MODEL_SDC=$(HANDOFF_DIR)/$(1)/model/roir_$(4).sdc HANDOFF_LIBRARY=roir_$(4)_$(handoff_pvt_$(3)) \
 	    HANDOFF_LIB=$$@ $$(HANDOFF_RUN) handoff/timing_model.tcl,$$(@D)/logs/model_$(4)_$(3).log,$$@); \
 	echo "$(1) Liberty view $(4) $(3) took $$$$(( $$$$(date +%s) - start )) s"
@@ -121,24 +121,25 @@ endef
 # ----------------------------------------------------------------------------
 # Views of one stepping
 # ----------------------------------------------------------------------------
-# Arguments: stepping, and the folder of its routed database, which holds 6_final.odb, .def and
-# .gds. A stepping is added by one call below.
+# Arguments: stepping, the path of its routed database without extension (the .odb, .def and .gds
+# lie beside each other), and constraints that the stepping adds to each mode's. A stepping is
+# added by one call below.
 define handoff_stepping
 HANDOFF_STEPPINGS += $(1)
 
-$(HANDOFF_DIR)/$(1)/roir.gds: $(2)/6_final.gds
+$(HANDOFF_DIR)/$(1)/roir.gds: $(2).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # Pins by edge and interface, for the integration notes
-$(HANDOFF_DIR)/$(1)/pin_map.txt: $(2)/6_final.odb handoff/pin_map.py
+$(HANDOFF_DIR)/$(1)/pin_map.txt: $(2).odb handoff/pin_map.py
 	@mkdir -p $$(@D)
-	python3 handoff/pin_map.py $(2)/6_final.def $$@
+	python3 handoff/pin_map.py $(2).def $$@
 
 # Abstract and netlists come out of one session
-$(HANDOFF_DIR)/$(1)/roir.lef: $(2)/6_final.odb handoff/views.tcl handoff/setup.tcl $$(SRAM_LEF_RUN)
+$(HANDOFF_DIR)/$(1)/roir.lef: $(2).odb handoff/views.tcl handoff/setup.tcl $$(SRAM_LEF_RUN)
 	@mkdir -p $$(@D)/logs
-	@$$(call handoff_session,HANDOFF_DEF=$(2)/6_final.def HANDOFF_OUT=$$(@D) $$(HANDOFF_RUN) handoff/views.tcl,$$(@D)/logs/views.log,$$@)
+	@$$(call handoff_session,HANDOFF_DEF=$(2).def HANDOFF_OUT=$$(@D) $$(HANDOFF_RUN) handoff/views.tcl,$$(@D)/logs/views.log,$$@)
 	@echo "$(1) abstract and netlists written"
 $(HANDOFF_DIR)/$(1)/roir.v $(HANDOFF_DIR)/$(1)/roir.pg.v: $(HANDOFF_DIR)/$(1)/roir.lef ;
 
@@ -150,15 +151,15 @@ $(HANDOFF_DIR)/$(1)/model/roir_common.sdc: constraints/roir_common.sdc
 	sed -e '/^set_driving_cell/d' -e '/^set_load/d' $$< > $$@
 	@! grep -h -e "set_driving_cell" -e "set_load" $$@
 
-$(HANDOFF_DIR)/$(1)/model/roir_%.sdc: constraints/roir_%.sdc $(HANDOFF_DIR)/$(1)/model/roir_common.sdc
-	sed -e 's|constraints/roir_common.sdc|$$(@D)/roir_common.sdc|' $$< > $$@
+$(HANDOFF_DIR)/$(1)/model/roir_%.sdc: constraints/roir_%.sdc $(HANDOFF_DIR)/$(1)/model/roir_common.sdc $(3)
+	sed -e 's|constraints/roir_common.sdc|$$(@D)/roir_common.sdc|' $$< $(3) > $$@
 	@grep -q "$$(@D)/roir_common.sdc" $$@
 
 # Each mode's constraints as read on the routed layout at every corner
-$(HANDOFF_DIR)/$(1)/roir_%.sdc: constraints/roir_%.sdc constraints/roir_common.sdc handoff/sdc.tcl handoff/setup.tcl \
+$(HANDOFF_DIR)/$(1)/roir_%.sdc: constraints/roir_%.sdc constraints/roir_common.sdc handoff/sdc.tcl handoff/setup.tcl $(3) \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/roir_$(handoff_pvt_$(corner)).spef)
 	@start=$$$$(date +%s); \
-	$$(call handoff_session,HANDOFF_DEF=$(2)/6_final.def HANDOFF_MODE_SDC=$$< HANDOFF_SDC=$$@ \
+	$$(call handoff_session,HANDOFF_DEF=$(2).def HANDOFF_MODE_SDC="$$< $(3)" HANDOFF_SDC=$$@ \
 	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(handoff_key_$(corner))=$(HANDOFF_DIR)/$(1)/roir_$(handoff_pvt_$(corner)).spef) \
 	    $$(HANDOFF_RUN) handoff/sdc.tcl,$$(@D)/logs/sdc_$$*.log,$$@); \
 	echo "$(1) constraints $$* took $$$$(( $$$$(date +%s) - start )) s"
@@ -187,7 +188,7 @@ $(HANDOFF_DIR)/$(1)/check/router.rpt: $(HANDOFF_DIR)/$(1)/roir.lef $(HANDOFF_DIR
 	    mkdir -p $$(@D)/$$$$router; \
 	    if [ $$$$router = router ]; then run="$$(HANDOFF_ROUTER_RUN)"; else run="$$(HANDOFF_RUN)"; fi; \
 	    HANDOFF_LEF=$$< HANDOFF_PARENT=$(HANDOFF_DIR)/$(1)/check/roir_parent.v HANDOFF_CHECK_DIR=$$(@D)/$$$$router \
-	    HANDOFF_DIE="$$$$(awk '/^DIEAREA/ {printf "%.3f %.3f", ($$$$7 - $$$$3) / 1000, ($$$$8 - $$$$4) / 1000; exit}' $(2)/6_final.def)" \
+	    HANDOFF_DIE="$$$$(awk '/^DIEAREA/ {printf "%.3f %.3f", ($$$$7 - $$$$3) / 1000, ($$$$8 - $$$$4) / 1000; exit}' $(2).def)" \
 	    HANDOFF_PARENT_MARGIN=$(HANDOFF_PARENT_MARGIN) \
 	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIB_$(handoff_key_$(corner))=$(HANDOFF_DIR)/$(1)/roir_func_$(handoff_pvt_$(corner)).lib \
 	        HANDOFF_LIBRARY_$(handoff_key_$(corner))=roir_func_$(handoff_pvt_$(corner))) \
@@ -215,7 +216,8 @@ endef
 # ----------------------------------------------------------------------------
 # Steppings
 # ----------------------------------------------------------------------------
-$(eval $(call handoff_stepping,roir,build/flow))
+$(eval $(call handoff_stepping,roir,build/flow/6_final,))
+$(eval $(call handoff_stepping,roir_eco,$(ECO_DIR)/roir_eco,eco/roir_eco.sdc))
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -27,5 +27,5 @@ foreach corner {slow typical fast} {
 # Written as the timer holds them, so that the file stands alone: the reference registers are
 # named, and no helper script is sourced.
 set ::clock_tree_built 1
-read_sdc [setting HANDOFF_MODE_SDC]
+foreach file [setting HANDOFF_MODE_SDC] { read_sdc $file }
 write_sdc -no_timestamp -digits 4 [setting HANDOFF_SDC]
