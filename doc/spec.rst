@@ -725,23 +725,93 @@ and pins on the west and east edges use met3.
 ============
 
 ``core_clk`` enters at the middle of the south edge, where the clock spine of the neighbouring
-front-end block runs. The trunk runs north from there through the middle write channel to the
-middle band and the north channel, and branches east and west in the bands. The tree reaches the
-twelve bank sites, the bands and the channels, with the 24 SRAM clock pins balanced against the
-flops and not ahead of them. The RW port's clock pin of a row-B bank lies in the north channel,
-and the R port's on the read edge.
+front-end block runs. The tree reaches the twelve bank sites, the bands and the channels, with the
+24 SRAM clock pins balanced against the flops and not ahead of them. The RW port's clock pin of a
+row-B bank lies in the north channel, and the R port's on the read edge.
 
-The insertion delay is held at or below 3.5 ns at the slow corner, against the 4.0 ns limit that
+The insertion delay is held at or below 4.0 ns at the slow corner at every sink, the limit that
 balances the block with the front-end and serializer blocks. The farthest sinks lie about 3.3 mm
-of Manhattan distance from the root, and a lower bound for this die is about 3.2 ns. The trunk is
-therefore designed, with its buffer sizes chosen and met3 and met4 at wider rules, and not left
-to stock settings. The project's own script measures the insertion delay.
+of Manhattan distance from the root, and a stage of clkbuf_16 costs about 0.45 ns at the slow
+corner, so a tree that halves its loads at each level would need twelve stages, 4.5 ns. The core
+clock's tree is therefore built by the project's script (``flow/cts.tcl``), with four loads a
+trunk buffer, and every flop stands the same seven stages from the pin.
+
+9.1 Levels
+----------
+
+=====================  ===============  ==============================================================
+Level                  Cell             Fan-out, place and wires
+=====================  ===============  ==============================================================
+Root                   clkbuf_16        at the pin, one wire north to the middle of all sinks
+Trunk                  clkbuf_16        at the middle of all items, four quarter buffers beside it
+Quarter levels 1 to 3  clkbuf_16        each beside its parent, one wire to the middle of its own
+                                        items, where its four children stand; levels 1 and 2 at
+                                        twice the width and spacing on met3 and met4
+Item                   clock gate or    a gate at the middle of its flops, or a clkbuf_8 for up to
+                       clkbuf_8         48 ungated flops within 600 um; all nets above the leaves
+                                        on met3 and met4
+Gate fan-out           clkbuf_16        beside a gate whose flops take more than four leaves or
+                                        spread over 600 um, one for each four leaves; such a gate
+                                        hangs on the net of its last quarter's parent, one level up
+Late stage             2 x clkbuf_2     ahead of each register-file counter gate that hangs on a
+                                        trunk net, for the increment-to-counter paths (run record
+                                        ``clock_tree``)
+Leaf                   clkbuf_8         up to 16 flops within 150 um (width and height added)
+Bank feed              clkbuf_8         beside each SRAM clock pin, fed from the input of the
+                                        nearest leaf of ungated flops, so the bank is clocked at the
+                                        stage of that leaf's flops
+=====================  ===============  ==============================================================
+
+A buffer whose estimated load passes its limit gets a copy beside it, driven from the same net,
+and its loads are halved between the two by place: trunk and fan-out buffers over 0.18 pF (trunk
+buffers only with more than four loads), item buffers over 0.10 pF, and leaves whose furthest
+clock pin passes 0.20 ns of estimated slew at the slow corner (each half with its leaf at its
+middle). The placement estimate reads the wide-rule trunk nets 1.5 to 2.5 times under their
+routed load, hence the low limits.
+
+9.2 Insertion budget
+--------------------
+
+Each level's stage delay runs from its input pin to the latest input pin of its loads, the cell
+and its wire together, at the slow corner. The budget is the delay that the level is built to;
+the routed figures are those of the clock report (``make clocks``) on the layout of commit
+788620d (run record ``clock_tree``, run B).
+
+=====================  ========  ===============  ===============
+Level                  Budget    Routed mean      Routed max
+=====================  ========  ===============  ===============
+Root                   0.40 ns   0.365 ns         0.365 ns
+Trunk                  0.45 ns   0.436 ns         0.436 ns
+Quarter level 1        0.70 ns   0.735 ns         0.796 ns
+Quarter level 2        0.70 ns   0.692 ns         1.047 ns
+Quarter level 3        0.55 ns   0.512 ns         0.663 ns
+Item buffer            0.45 ns   0.396 ns         0.598 ns
+Clock gate             0.50 ns   0.478 ns         0.771 ns
+Gate fan-out           0.40 ns   0.355 ns         0.660 ns
+Leaf                   0.35 ns   0.313 ns         0.486 ns
+Bank feed              0.35 ns   0.283 ns         0.355 ns
+Late stage             0.25 ns   0.241 ns         0.312 ns
+=====================  ========  ===============  ===============
+
+The budget from the pin to a flop is 3.60 ns through an item buffer, 3.65 ns through a gate at the
+item level, 3.50 ns through a fanned gate and 4.00 ns through a late counter gate, against the
+4.0 ns limit. On the routed layout the
+mean was 3.49 ns and the latest sink 4.24 ns, on 88 of 21,692 sinks: the flops of three
+trigger-table entries whose gates lie near the middle of the die, on the net of a level-2 buffer
+that stands 1,160 um away and that reached 0.463 pF against 0.317 pF estimated (1.05 ns). This
+miss stands in ``signoff/pending`` (row ``clock_insertion``); run record ``clock_tree`` lists the
+attempts and what limits them.
+
+9.3 Slew
+--------
 
 The clock network is frozen in the second stepping, so in the first it is built to the second
 stepping's 1.0 ns of transition at the slow corner, gated nets included. The project's clock
 slew script reads the slew at every pin of the tree, buffers, gates and clock pins, at each
 corner and mode on every routed layout, and fails above 1.0 ns. The sign-off limit of 150 ps at
-every clock pin at the typical corner applies as well (section 7).
+every clock pin at the typical corner applies as well (section 7). On the layout of commit
+788620d the tree's slew reached 0.757 ns at the slow corner and the clock pins 128 ps at the
+typical corner.
 
 10 Power grid and IR drop
 =========================

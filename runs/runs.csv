@@ -32,3 +32,5 @@ layout_h3,2026-12-26,97f9ec3,final,-0.093,-0.159,0.042,0,0,91122,
 signoff_third,2026-12-26,d26e573,sign-off,-0.092,-0.158,0.041,0,0,91110,
 eco_second_h3,2026-12-26,43bd5ec,eco,-0.136,,0.022,0,,91110,
 layout_g2,2026-12-26,97f9ec3,final,-3.545,-229.311,-0.114,0,0,91122,
+clock_b,2026-12-26,788620d,final,0.138,0.000,0.073,,0,,
+signoff_fourth,2026-12-26,788620d,sign-off,0.140,0.000,0.073,,0,91110,

@@ -1,0 +1,124 @@
+.. ----------------------------------------------------------------------------
+.. clock_tree.rst: the core clock's tree on the layout of 97f9ec3, its heavy nets and its tail
+.. ----------------------------------------------------------------------------
+
+=====================================
+Core clock tree: heavy nets and tail
+=====================================
+
+1 Starting point
+================
+
+On the routed layout of commit 97f9ec3 the core clock's insertion delay reached 4.50 ns at the
+slow corner against the specification's 4.0 ns (mean 3.58 ns), its slew reached 1.012 ns at five
+clock-gate pins against 1.0 ns, the clock-pin slew at the typical corner reached 153 ps against
+150 ps, and the sign-off's clocks check found 45 port registers more than 0.5 ns from the mean
+(run record ``signoff_third``). Two register-file ends missed setup by 0.092 ns.
+
+The timing of the routed layout at the slow corner on its extracted wires (the flow's own
+reading, identical to the sign-off's extraction) showed the cause of the tail:
+
+- The quarter-level buffer ``clock_branch_1_2`` drove 0.612 pF: its four children and ten fanned
+  trigger-table gates that hang on its net spread over its quarter. It took 1.06 ns and passed
+  0.93 ns of slew to its children, which then took 1.05 ns each. The flops under it were clocked
+  up to 4.50 ns, the rest of the die at 3.4 to 3.9 ns.
+- The loads of the 84 trunk and quarter nets ranged from 0.035 to 0.612 pF, and their buffers'
+  delays from 0.34 to 1.06 ns; the placement estimate of each load was 10 to 50% under the routed
+  one, and up to 2.5 times under for nets to gates far from their buffer.
+- The worst clock pin at the typical corner sat at the far end of one leaf of 16 flops
+  (estimated slew 0.238 ns at the slow corner; the next leaf 0.231 ns).
+- The two setup ends run from ``u_reg_file.increment`` flops, registered beside their sources in
+  the south band or the middle band's east end, through an 8-bit ripple of full adders (0.77 ns
+  each at the slow corner) to their counters in the middle band's west. Their counters' gates
+  have fan-out buffers and hang on a trunk net, so their flops are clocked early.
+
+2 Changes
+=========
+
+Each run below rebuilt the layout from the placement of 97f9ec3 (clock tree, routing, antenna and
+ECO stages, extraction) at 8 threads unless named; all other settings as 97f9ec3.
+
+===  ==========================================================================================
+Run  Change of the clock tree stage (``flow/cts.tcl``)
+===  ==========================================================================================
+A    a trunk buffer with more than four loads and over 0.25 pF of estimated load gets a copy
+     beside it, driven from the same net, its loads halved by place; a leaf whose furthest pin
+     has over 0.20 ns of estimated slew is halved, each half with its leaf at its middle; all 29
+     counter gates clocked through two clkbuf_2
+B    as A, with the trunk's limit at 0.18 pF, gate fan-out buffers at 0.18 pF and item buffers at
+     0.10 pF split too, and only the 24 counter gates that hang on a trunk net clocked later
+     (commit 788620d)
+C    as B, with the limit at 0.13 pF, trunk buffers split wherever their loads spread over
+     150 um (not only with more than four loads), five rounds of splitting
+D    as B, with trunk buffers also split where their loads spread over 600 um, five rounds
+     (7 threads)
+E    as B, with fanned gates over 400 um from their quarter's buffer, and nearer the buffer one
+     level up, clocked from a clkbuf_16 beside them on that higher net (9 such buffers)
+===  ==========================================================================================
+
+3 Figures
+=========
+
+Routed layout, slow corner on the extracted wires unless named; the clock figures come from the
+project's clock report (``make clocks``), the setup and hold figures from the flow's final timing.
+
+=====================================  =========  =========  =========  =========  =========  =========
+Figure                                 97f9ec3    A          B          C          D          E
+=====================================  =========  =========  =========  =========  =========  =========
+Setup WNS                              -0.093     +0.017     +0.138     -0.526     -1.864     -0.013
+Hold WNS, fast corner                  +0.042     +0.077     +0.073     +0.059     n/r        +0.070
+Insertion, latest sink (ns)            4.504      4.348      4.239      4.390      4.330      4.296
+Insertion, mean (ns)                   3.578      3.503      3.491      3.553      n/r        3.563
+Insertion, earliest sink (ns)          2.933      2.944      2.979      2.974      n/r        2.571
+Tree slew, slow corner (ns)            1.012      0.759      0.757      0.893      n/r        n/r
+Clock-pin slew, typical corner (ps)    153        123        128        127        n/r        n/r
+Nets over 1.0 ns of transition         95         135        124        185        n/r        24
+=====================================  =========  =========  =========  =========  =========  =========
+
+n/r: not read; the run was set aside on its setup figure or insertion first. The latest sink of
+run A was a counter flop (the late stages on every counter gate overshot, 4.35 ns), of run B a
+trigger-table entry flop behind ``clock_branch_3_0_s2``, whose net to five gates 1,160 um away
+reached 0.463 pF against 0.317 pF estimated, of run E an index entry flop of channel 19.
+
+Stage delay by level of run B, from a stage's input to its loads' inputs (``make clocks``, the
+table at the end of ``clocks_6_final_func_slow.txt``):
+
+=========================  ======  ========  ========  ==========
+Level                      Stages  Mean ns   Max ns    Slew ns
+=========================  ======  ========  ========  ==========
+Root at the pin            1       0.365     0.365     0.213
+Trunk                      1       0.436     0.436     0.217
+Quarter level 1            14      0.735     0.796     0.621
+Quarter level 2            63      0.692     1.047     0.707
+Quarter level 3            111     0.512     0.663     0.455
+Late stage                 48      0.241     0.312     0.100
+Clock gate                 469     0.478     0.771     0.522
+Item buffer                405     0.396     0.598     0.353
+Gate fan-out               373     0.355     0.660     0.552
+Bank feed                  24      0.283     0.355     0.065
+Leaf                       3235    0.313     0.486     0.206
+=========================  ======  ========  ========  ==========
+
+The sign-off's clocks check alone on the layout of run B (``signoff run --only clocks``, 1,063 s)
+found no port register more than 0.5 ns from the mean and no clock pin over 150 ps at the typical
+corner: both pending rows were reported as matching nothing.
+
+4 Result
+========
+
+Run B is the layout of record from commit 788620d on. It met setup (+0.138 ns), the tree's slew
+(0.757 ns), the clock-pin slew (128 ps) and the port skew, and took the insertion from 4.50 to
+4.24 ns. 88 of 21,692 sinks stay over 4.0 ns, the flops of three trigger-table entries whose gates
+lie near the middle of the die, on the net of a quarter-level buffer that stands 1,160 um away.
+
+The two runs that split more (C, D) loaded the four first-level buffers with the copies below
+them (0.825 ns mean at level 1 in run C) and lost 0.5 to 1.9 ns of setup. Run E, which clocks
+far gates from a buffer beside them one level up, cut the second level's worst stage from 1.047
+to 0.863 ns, but the tail moved to an index entry (4.296 ns), the earliest sink fell to 2.571 ns
+and setup missed by 0.013 ns; it was not taken. With the clock-gate split of the RTL (section 2.3
+of the Implementation Specification, 5.01 to 4.50 ns), these are the attempts at the 4.0 ns
+insertion on this die; the row ``clock_insertion`` in ``signoff/pending`` holds the figure of
+run B. What limits it: the first two quarter levels carry the clock 1.3 to 1.6 mm from the
+middle of the die on single clkbuf_16 stages of 0.7 to 1.0 ns at the slow corner, whose loads the
+placement estimate reads 1.5 to 2.5 times low; a deeper fix is a tree whose long wires are
+repeated at the midpoint.
