@@ -18,23 +18,32 @@ are derived in the Glacier-ROIR Region-of-Interest Readout Router: Implementatio
 cited below as the implementation specification.
 
 The block routes signals on met1 to met4 and its power grid on met4 and met5, so the chip routes
-nothing over it. Every figure of the layout below comes from the routed layout of commit 97f9ec3,
-the floorplan of run record ``layout_outline``, and from the whole sign-off of the first stepping
-at that commit. The figures are kept in tables so that they can be replaced when a new floorplan
-lands. A figure that was not measured again on 97f9ec3 is marked as such. The layout's outline is
-given below.
+nothing over it. The figures below come from the routed layout of commit 788620d, from the whole
+sign-off of the first stepping on it (run record ``signoff_fourth``), and from the hand-off views
+of both steppings built on it. The layout of 788620d keeps the floorplan, pins and power feed
+points of 97f9ec3 (run record ``layout_outline``) and changes the clock tree alone (run record
+``clock_tree``). The second stepping is the ECO run on the routed layout of 788620d, which the
+tables name as "788620d ECO". The figures are kept in tables so that they can be replaced when a
+new layout lands. A figure that was not measured again on 788620d names the layout it comes from.
+The layout's outline is given below.
 
 ==================================  =========================  ==========
 Figure                              Value                      Layout
 ==================================  =========================  ==========
-outline                             3,247.14 x 2,031.84 um     97f9ec3
-area                                6.598 mm²                  97f9ec3
-signal pins                         1,125                      97f9ec3
-supply pin shapes, VDD and VSS      66 and 66, met5            97f9ec3
+outline                             3,247.14 x 2,031.84 um     788620d
+area                                6.598 mm²                  788620d
+signal pins                         1,125                      788620d
+supply pin shapes, VDD and VSS      66 and 66, met5            788620d
 ==================================  =========================  ==========
 
-The block is not signed off. The whole sign-off of the first stepping at 97f9ec3 fails on its
-clock checks and leaves setup at the slow corner and the area goal open. The misses stand in
+The second stepping's abstract is identical to the first stepping's, byte for byte, on the layout
+of 788620d and its ECO (section 2.1).
+
+The block is not signed off. The whole sign-off of the first stepping on 788620d ends SIGNOFF OPEN
+with 28 checks passed, and only the die-area goal is open. Two of the project's own checks fail on
+the same layout. The starting utilization is 38.3% against 55%, and the core clock's insertion
+delay reaches 4.24 ns against 4.0 ns at the slow corner. The second stepping's whole sign-off is
+not given here, and its figures follow from run record ``signoff_fourth``. The misses stand in
 ``signoff/pending`` with their causes, and those that touch the chip are named in the sections
 below and in section 11.
 
@@ -81,19 +90,25 @@ holds their checksums.
      - pins by edge and interface and the ingest pins by channel, from the routed DEF
        (``handoff/pin_map.py``)
 
+The second stepping's constraints add ``eco/roir_eco.sdc`` to each mode's file, which sets
+0.06 ns of hold uncertainty and a 1.0 ns transition limit, so its written SDC files carry both.
+On the layout of 788620d and its ECO, the two steppings' ``roir.lef`` and ``pin_map.txt`` are
+identical, and every other view differs.
+
 The abstract gives its pins no antenna gate area, so the chip protects its own long nets into the
-block as it would any gate input. The project's router, reading the abstract, added an antenna
-jumper on each of 101 nets into the block's inputs of its test parent (section 2.4).
+block as it would any gate input. The project's router, reading the abstract of either stepping
+of 788620d, added an antenna jumper on each of 101 nets into the block's inputs of its test parent
+(section 2.4).
 
 2.2 Building
 ------------
 
-The views and their checks are built by the targets below. On the layout of 97f9ec3,
-``make handoff handoff-check`` built the first stepping's views and passed all 422 checks in
-24 min 52 s, with 4 threads a session (``HANDOFF_THREADS``), while a whole sign-off ran on the
-same machine. The time is therefore no measure of a build on an idle machine. Each extraction took
-63 to 72 s, each Liberty view 60 to 71 s and the two constraint sessions 114 and 125 s. The log of
-that run holds no negative read-back, so ``make handoff-negative`` was not run on 97f9ec3.
+The views and their checks are built by the targets below. On the layout of 788620d and its ECO,
+``make -j4 handoff handoff-check`` built the views of both steppings, with 4 threads a session
+(``HANDOFF_THREADS``), and passed all 422 checks of each stepping. The time of that build was not
+recorded. On the layout of 97f9ec3 the first stepping alone took 24 min 52 s, while a whole
+sign-off ran on the same machine. The build of 788620d holds no negative read-back, so
+``make handoff-negative`` was not run on 788620d.
 
 =========================  ==========================================================================
 Target                     Result
@@ -103,11 +118,12 @@ Target                     Result
 ``make handoff-negative``  each read-back seen to fail on a bad input of the first stepping
 =========================  ==========================================================================
 
-Each stepping is one line of ``handoff/handoff.mk``, which names the folder of its routed
-database. That folder must hold ``6_final.odb`` and ``6_final.gds`` as targets of the build, and
-``6_final.def`` beside them. The first stepping is
-``$(eval $(call handoff_stepping,roir,build/flow))``, and the second stepping is added as
-``$(eval $(call handoff_stepping,roir_eco,build/eco))``.
+Each stepping is one line of ``handoff/handoff.mk``, which names the path of its routed database
+without extension and the constraints that the stepping adds to each mode. The ``.odb`` and
+``.gds`` at that path must be targets of the build, and the ``.def`` must lie beside them. The
+first stepping is ``$(eval $(call handoff_stepping,roir,build/flow/6_final,))``, and the second
+is ``$(eval $(call handoff_stepping,roir_eco,$(ECO_DIR)/roir_eco,eco/roir_eco.sdc))``, with
+``ECO_DIR`` set to ``build/eco``.
 
 2.3 How the views are made
 --------------------------
@@ -118,22 +134,22 @@ technology and cell LEF and the banks' run-time LEF, as the sign-off reads the l
 The SPEF is extracted by OpenROAD with the kit's RC rules of each corner (``max``, ``nom`` and
 ``min`` from the ``*.calibre`` rules) and the cut resistances of the kit's nominal technology LEF
 (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm), which the platform's LEF lacks. These are
-the sign-off's extraction settings. On the layout of 810282a the three SPEF files were identical
-to the sign-off's apart from their date line, and this comparison was not repeated on 97f9ec3.
-The flow's own SPEF (``build/flow/6_final_*.spef``) is not used, since it comes from the router's
-extraction for timing. On the layout of 810282a it held 2,061 pF of wire at the slow corner against
-the sign-off's 1,984 pF, and it read some routed paths up to 0.2 ns faster (run record
-``layout_closure``). On 97f9ec3 the sign-off's extraction holds 1,957 pF of wire at the slow
-corner, and the flow's own SPEF was not compared with it.
+the sign-off's extraction settings. On the layout of 788620d the first stepping's three SPEF
+files were identical to the sign-off's apart from their date line, and so were the flow's own
+final SPEF files (``build/flow/6_final_*.spef``). The sign-off's extraction of 788620d holds
+1,979 pF of wire at the slow corner. The second stepping's three SPEF files were identical to the
+ECO's own final extraction (``build/eco/roir_eco_*.spef``) apart from their date line, and were
+not compared with those of its sign-off.
 
 Each Liberty view is written by ``write_timing_model`` in a process of its own, with one corner
 loaded, since with several loaded the fast view takes the slow delays and hides hold misses. The
 constraints of its mode are read without ``set_driving_cell`` and ``set_load``. A driving cell on
 the clock ports would add its delay into every arc, and the loads would be counted once in the
 arcs and again in the chip's own. The views leave out the constraints' port delays, derates and
-clock uncertainty, so the chip applies its own. Setup and hold arcs are scalars. Clock-to-output
-arcs are tables over the load, taken from each output's driver. The views carry the clock
-insertion of each clock port as ``min_clock_tree_path`` and ``max_clock_tree_path`` (section 4).
+clock uncertainty, so the chip applies its own. The two steppings' views therefore differ by
+their layouts alone. Setup and hold arcs are scalars. Clock-to-output arcs are tables over the
+load, taken from each output's driver. The views carry the clock insertion of each clock port as
+``min_clock_tree_path`` and ``max_clock_tree_path`` (section 4).
 
 Each mode's SDC is read on the routed layout with all three corners loaded and written back by
 ``write_sdc``, so that it stands alone. The port budgets count from the mean clock arrival at the
@@ -170,22 +186,30 @@ the register nearest that mean at every corner as ``-reference_pin``.
      - one top cell ``roir`` of the abstract's size, and every pin rectangle of the abstract on
        its layer's pin and drawing datatypes with its label
 
-The timing read-back of the hand-off netlist, SPEF and SDC of 97f9ec3 gave the slack below. The
-sign-off of the same layout read the same figures within 4 ps. The written SDC names one reference
-register for all three corners where the sign-off picks one at each corner, which moves port paths
-only. The small differences were not traced path by path on 97f9ec3. The setup miss at the slow
-corner lies on two internal ends of the register file and stands in section 11.
+The timing read-back of each stepping's hand-off netlist, SPEF and SDC gave the slack below. The
+second stepping's hold slack counts 0.06 ns of uncertainty, where the first stepping's counts
+0.04 ns. For the first stepping, the sign-off of 788620d read the same figures within 3 ps. The
+written SDC names one reference register for all three corners where the sign-off picks one at
+each corner, which moves port paths only. For the second stepping, the ECO's own timing on the
+same extraction reads setup at the slow corner as +0.001 ns and hold at the fast corner as
++0.052 ns (section 10).
 
-==========  ========  ============  ===========  ==========
+==========  ========  ============  ===========  ===============
 Mode        Corner    Setup (ns)    Hold (ns)    Layout
-==========  ========  ============  ===========  ==========
-func        slow      **-0.092**    +0.243       97f9ec3
-func        typical   +1.944        +0.082       97f9ec3
-func        fast      +2.666        +0.039       97f9ec3
-shift       slow      +11.159       +0.243       97f9ec3
-shift       typical   +16.736       +0.082       97f9ec3
-shift       fast      +19.119       +0.039       97f9ec3
-==========  ========  ============  ===========  ==========
+==========  ========  ============  ===========  ===============
+func        slow      +0.140        +0.347       788620d
+func        typical   +1.904        +0.154       788620d
+func        fast      +2.650        +0.073       788620d
+shift       slow      +8.497        +0.318       788620d
+shift       typical   +15.411       +0.154       788620d
+shift       fast      +18.292       +0.073       788620d
+func        slow      +0.003        +0.343       788620d ECO
+func        typical   +1.846        +0.132       788620d ECO
+func        fast      +2.630        +0.052       788620d ECO
+shift       slow      +8.313        +0.298       788620d ECO
+shift       typical   +15.328       +0.132       788620d ECO
+shift       fast      +18.250       +0.052       788620d ECO
+==========  ========  ============  ===========  ===============
 
 2.5 Liberty views against the routed timing
 -------------------------------------------
@@ -207,46 +231,62 @@ shift    inputs ``scan_in[0]``, ``scan_in[15]``, ``scan_in[16]``, ``ing_data[0]`
          ``scan_out[0]``, ``scan_out[15]``, ``scan_out[16]``, ``lane_tvalid[0]``
 =======  ==========================================================================================
 
-The comparison on the layout of 97f9ec3 gave the largest differences below, each on an output at
-20 fF, where the view takes the load from its driver's table. No arc failed.
+The comparison on the layout of 788620d and its ECO gave the largest differences below, each on
+an output at 20 fF, where the view takes the load from its driver's table. No arc failed.
 
-==========  ========  =====  =====================  ===========================  ==========
+==========  ========  =====  =====================  ===========================  ===============
 Mode        Corner    Arcs   Largest difference     At                           Layout
-==========  ========  =====  =====================  ===========================  ==========
-func        slow      76     2.5 ps                 ``lane_tdata[127]``, late    97f9ec3
-func        typical   76     1.9 ps                 ``lane_tdata[127]``, early   97f9ec3
-func        fast      76     1.6 ps                 ``lane_tdata[127]``, early   97f9ec3
-shift       slow      48     5.3 ps                 ``scan_out[0]``, early       97f9ec3
-shift       typical   48     3.3 ps                 ``scan_out[0]``, early       97f9ec3
-shift       fast      48     2.7 ps                 ``scan_out[0]``, early       97f9ec3
-==========  ========  =====  =====================  ===========================  ==========
+==========  ========  =====  =====================  ===========================  ===============
+func        slow      76     1.6 ps                 ``lane_tvalid[0]``, late     788620d
+func        typical   76     0.9 ps                 ``lane_tvalid[0]``, late     788620d
+func        fast      76     0.7 ps                 ``lane_tvalid[0]``, late     788620d
+shift       slow      48     4.3 ps                 ``scan_out[16]``, late       788620d
+shift       typical   48     3.1 ps                 ``scan_out[16]``, early      788620d
+shift       fast      48     2.4 ps                 ``scan_out[16]``, late       788620d
+func        slow      76     1.4 ps                 ``lane_tvalid[0]``, late     788620d ECO
+func        typical   76     1.0 ps                 ``lane_tvalid[0]``, late     788620d ECO
+func        fast      76     0.8 ps                 ``lane_tvalid[0]``, late     788620d ECO
+shift       slow      48     4.4 ps                 ``scan_out[16]``, early      788620d ECO
+shift       typical   48     3.0 ps                 ``scan_out[16]``, late       788620d ECO
+shift       fast      48     2.4 ps                 ``scan_out[16]``, late       788620d ECO
+==========  ========  =====  =====================  ===========================  ===============
 
 Some arcs of the func views are given below as the view states them, with the routed figure.
 Setup and hold are the constraint at the port against the rising clock edge at ``core_clk``, and
 clock-to-output is the delay from that edge at 20 fF. The comparison reports slack, so the setup
-figures are the 9.26 ns period less the setup slack and the hold figures the hold slack with its
-sign turned. They equal the views' scalar constraints.
+figures are the 9.26 ns period less the setup slack, the hold figures the hold slack with its sign
+turned, and the clock-to-output figures the period less the late slack. The setup and hold
+figures equal the views' scalar constraints.
 
-=========================================  ========  =============  ===========  ==========
+=========================================  ========  =============  ===========  ===============
 Arc                                        Corner    Routed (ns)    View (ns)    Layout
-=========================================  ========  =============  ===========  ==========
-``ing_data[0]`` setup, rising data         slow      -1.9368        -1.9368      97f9ec3
-``ing_data[0]`` hold, rising data          slow      2.0685         2.0685       97f9ec3
-``lane_tdata[127]`` clock to rising data   slow      5.4173         5.4148       97f9ec3
-``ing_data[0]`` setup, rising data         typical   -1.2136        -1.2136      97f9ec3
-``ing_data[0]`` hold, rising data          typical   1.2749         1.2749       97f9ec3
-``lane_tdata[127]`` clock to rising data   typical   2.9656         2.9637       97f9ec3
-``ing_data[0]`` setup, rising data         fast      -0.8462        -0.8462      97f9ec3
-``ing_data[0]`` hold, rising data          fast      0.8783         0.8783       97f9ec3
-``lane_tdata[127]`` clock to rising data   fast      1.9051         1.9035       97f9ec3
-=========================================  ========  =============  ===========  ==========
+=========================================  ========  =============  ===========  ===============
+``ing_data[0]`` setup, rising data         slow      -1.6825        -1.6825      788620d
+``ing_data[0]`` hold, rising data          slow      1.8093         1.8093       788620d
+``lane_tdata[127]`` clock to rising data   slow      5.4556         5.4550       788620d
+``ing_data[0]`` setup, rising data         typical   -1.0913        -1.0913      788620d
+``ing_data[0]`` hold, rising data          typical   1.1474         1.1474       788620d
+``lane_tdata[127]`` clock to rising data   typical   2.9749         2.9740       788620d
+``ing_data[0]`` setup, rising data         fast      -0.7845        -0.7845      788620d
+``ing_data[0]`` hold, rising data          fast      0.8125         0.8125       788620d
+``lane_tdata[127]`` clock to rising data   fast      1.9213         1.9206       788620d
+``ing_data[0]`` setup, rising data         slow      -1.6807        -1.6807      788620d ECO
+``ing_data[0]`` hold, rising data          slow      1.8075         1.8075       788620d ECO
+``lane_tdata[127]`` clock to rising data   slow      5.4677         5.4669       788620d ECO
+``ing_data[0]`` setup, rising data         typical   -1.0904        -1.0904      788620d ECO
+``ing_data[0]`` hold, rising data          typical   1.1464         1.1465       788620d ECO
+``lane_tdata[127]`` clock to rising data   typical   2.9805         2.9796       788620d ECO
+``ing_data[0]`` setup, rising data         fast      -0.7842        -0.7842      788620d ECO
+``ing_data[0]`` hold, rising data          fast      0.8122         0.8122       788620d ECO
+``lane_tdata[127]`` clock to rising data   fast      1.9242         1.9236       788620d ECO
+=========================================  ========  =============  ===========  ===============
 
 The check fails when any arc lies outside the tolerance, is missing from either side or has no
 path. ``make handoff-negative`` compares the fast view with the slow routed timing, which failed on
-all 76 arcs by up to 3.4 ns on the layout of 810282a and was not run on 97f9ec3. OpenSTA keeps the
-wires that it has reduced, so a load set on an output after the first timing report does not reach
-that output's delay. The comparison therefore sets every load before it asks for a figure, and a
-chip-level session should do the same.
+all 76 arcs by up to 3.4 ns on the layout of 810282a and was not run on 97f9ec3 or 788620d.
+OpenSTA keeps the wires that it has reduced, so a load set on an output after the first timing
+report does not reach that output's delay. The comparison therefore sets every load before it
+asks for a figure, and a chip-level session should do the same.
 
 3 Pins
 ======
@@ -256,25 +296,25 @@ chip-level session should do the same.
 
 The pins lie by edge as below, placed by the floorplan script (``flow/floorplan.tcl``). Positions
 are pin centres along the edge in um, from the south-west corner, read from the routed DEF of
-97f9ec3 (``pin_map.txt``). Pins on the south and north edges are on met2, and pins on the west
-and east edges on met3.
+788620d (``pin_map.txt``), whose pins the second stepping keeps. Pins on the south and north edges
+are on met2, and pins on the west and east edges on met3.
 
 =====  ======================================  =======================  =====  ==================  =======
 Edge   Pins                                    Neighbour                Count  From to (um)        Layout
 =====  ======================================  =======================  =====  ==================  =======
-south  ``ing_*``                               channel front-end block  816    243.57 to 2952.97   97f9ec3
-south  ``core_clk``                            front-end clock spine    1      1623.34             97f9ec3
-south  ``core_rst_n``                          chip reset               1      1627.94             97f9ec3
-west   ``l1a_*``                               trigger interface        54     310.42 to 382.50    97f9ec3
-west   ``reg_*``, ``reg_clk``, ``reg_rst_n``   register master          77     1067.94 to 1171.30  97f9ec3
-east   ``lane_*``                              serializer block         140    1115.54 to 1304.58  97f9ec3
-north  ``test_mode``, ``scan_en``, ``scan_*``  chip test logic          36     1599.65 to 1631.85  97f9ec3
+south  ``ing_*``                               channel front-end block  816    243.57 to 2952.97   788620d
+south  ``core_clk``                            front-end clock spine    1      1623.34             788620d
+south  ``core_rst_n``                          chip reset               1      1627.94             788620d
+west   ``l1a_*``                               trigger interface        54     310.42 to 382.50    788620d
+west   ``reg_*``, ``reg_clk``, ``reg_rst_n``   register master          77     1067.94 to 1171.30  788620d
+east   ``lane_*``                              serializer block         140    1115.54 to 1304.58  788620d
+north  ``test_mode``, ``scan_en``, ``scan_*``  chip test logic          36     1599.65 to 1631.85  788620d
 =====  ======================================  =======================  =====  ==================  =======
 
 The accept pins sit beside the south band, which holds the accept registers. Their distance to
-those registers was not measured on 97f9ec3. The register and lane pins sit beside the middle band.
-The test pins are grouped in order near the middle of the north edge. The supply pins are the ends
-of the met5 straps on the west and east edges (section 8).
+those registers was not measured on 788620d. The register and lane pins sit beside the middle
+band. The test pins are grouped in order near the middle of the north edge. The supply pins are
+the ends of the met5 straps on the west and east edges (section 8).
 
 3.2 Ingest channels
 -------------------
@@ -298,7 +338,7 @@ Channel  From to (um)        Channel  From to (um)        Channel  From to (um)
 7        1882.09 to 1912.45  15       636.41 to 666.77    23       2694.45 to 2724.81
 =======  ==================  =======  ==================  =======  ==================
 
-The positions are those of the layout of 97f9ec3, on the south edge.
+The positions are those of the layout of 788620d and its ECO, on the south edge.
 
 4 Clocks
 ========
@@ -315,51 +355,70 @@ Clock         Frequency           Source
 ============  ==================  =========================================
 
 The insertion delay from each clock pin to the registers of the first stepping is given below at
-each corner, from the project's clock report of the routed layout
-(``build/flow/reports/clocks_6_final_func_*.txt``), which drives the clock pin with the
-constraints' sky130_fd_sc_hd__buf_4 and times the flow's own extraction. The limit is 4.0 ns at
-the slow corner. The latest sink, an index flop of channel 19, misses it, and the miss stands in
-the pending list as ``clock_insertion``. The mean is the reference of the port budgets (section 6).
-The reports of the func and shift modes give the same figures.
+each corner, from the project's clock report of the routed layout of 788620d
+(``build/flow/reports/clocks_6_final_func_*.txt``). The report drives the clock pin with the
+constraints' sky130_fd_sc_hd__buf_4 and times the final extraction, which on 788620d equals the
+sign-off's. The limit is 4.0 ns at the slow corner. The latest sink, a flop of trigger-table
+entry 5, misses it by 0.24 ns, and 88 of the 21,692 sinks of ``core_clk`` lie over it. They are
+the flops of three trigger-table entries whose gates stand far from the buffer that feeds them.
+The miss stands in the pending list as ``clock_insertion``, and the project's own clock check
+fails on it. The mean is the reference of the port budgets (section 6). The reports of the func
+and shift modes give the same figures.
 
 ============  ========  ==============  =============  ==============  ==========
 Clock         Corner    Earliest (ns)   Mean (ns)      Latest (ns)     Layout
 ============  ========  ==============  =============  ==============  ==========
-``core_clk``  slow      2.933           3.578          **4.504**       97f9ec3
-``core_clk``  typical   1.610           1.993          2.545           97f9ec3
-``core_clk``  fast      1.056           1.302          1.644           97f9ec3
-``reg_clk``   slow      0.702           0.710          0.714           97f9ec3
-``reg_clk``   typical   0.390           0.394          0.396           97f9ec3
-``reg_clk``   fast      0.262           0.265          0.266           97f9ec3
+``core_clk``  slow      2.979           3.491          **4.239**       788620d
+``core_clk``  typical   1.633           1.947          2.357           788620d
+``core_clk``  fast      1.076           1.285          1.534           788620d
+``reg_clk``   slow      0.705           0.710          0.713           788620d
+``reg_clk``   typical   0.390           0.393          0.394           788620d
+``reg_clk``   fast      0.261           0.263          0.265           788620d
 ============  ========  ==============  =============  ==============  ==========
+
+The tree of 788620d splits its heavy nets by place, and the register file's counter gates that
+hang on a trunk net take their clock through two clkbuf_2 (Implementation Specification,
+section 9.1). The clock report gives the stage delay of each level of the tree at the slow corner,
+which the Implementation Specification, section 9.2, sets against each level's budget.
 
 The Liberty views carry the insertion from an ideal edge at the clock pin on the sign-off's
 extraction, as below, which is what a chip-level tree balances against. The chip adds its own
-driver's delay to these figures. The table holds rising-edge figures.
+driver's delay to these figures. The table holds rising-edge figures of the views of both
+steppings.
 
-============  ========  ======================  ======================  ==========
+============  ========  ======================  ======================  ===============
 Clock         Corner    min_clock_tree_path     max_clock_tree_path     Layout
-============  ========  ======================  ======================  ==========
-``core_clk``  slow      2.705 ns                4.200 ns                97f9ec3
-``core_clk``  typical   1.486 ns                2.377 ns                97f9ec3
-``core_clk``  fast      0.976 ns                1.534 ns                97f9ec3
-``reg_clk``   slow      0.563 ns                0.573 ns                97f9ec3
-``reg_clk``   typical   0.314 ns                0.320 ns                97f9ec3
-``reg_clk``   fast      0.213 ns                0.217 ns                97f9ec3
-============  ========  ======================  ======================  ==========
+============  ========  ======================  ======================  ===============
+``core_clk``  slow      2.769 ns                3.970 ns                788620d
+``core_clk``  typical   1.519 ns                2.208 ns                788620d
+``core_clk``  fast      1.001 ns                1.437 ns                788620d
+``reg_clk``   slow      0.554 ns                0.561 ns                788620d
+``reg_clk``   typical   0.310 ns                0.314 ns                788620d
+``reg_clk``   fast      0.210 ns                0.214 ns                788620d
+``core_clk``  slow      2.767 ns                3.975 ns                788620d ECO
+``core_clk``  typical   1.518 ns                2.212 ns                788620d ECO
+``core_clk``  fast      1.001 ns                1.439 ns                788620d ECO
+``reg_clk``   slow      0.554 ns                0.561 ns                788620d ECO
+``reg_clk``   typical   0.310 ns                0.314 ns                788620d ECO
+``reg_clk``   fast      0.210 ns                0.214 ns                788620d ECO
+============  ========  ======================  ======================  ===============
 
-The second stepping freezes the clock tree, so its insertion is expected to stay within a few
-picoseconds of the first stepping's. Its clocks were not measured on 97f9ec3, and its figures are
-filled in here from its own views and clock report once they are built (section 10). The
-front-end and serializer blocks are balanced against the mean at the slow corner, 3.58 ns on the
-layout of 97f9ec3, since their ports' budgets count from it. The sign-off, on its own extraction,
-reads that mean as 3.41 ns, and the port register skew of section 6 counts from it. The chip's
-tree should reach ``core_clk`` with an edge no slower than the buf_4 of the constraints gives,
-because the clock pin's slew moves every figure above.
+The second stepping freezes the clock tree, and its views' insertion lies within 6 ps of the
+first stepping's at every corner. No clock report of the second stepping was made on 788620d, so
+its earliest, mean and latest sinks are not given here. They follow from its own clock check in
+run record ``signoff_fourth``.
 
-Inside the block the tree's slew reaches 1.012 ns against the 1.0 ns limit at five region gates
-of the trigger table at the slow corner, and 0.153 ns against 0.150 ns at one index flop's clock
-pin at the typical corner. Both misses stand in section 11.
+The front-end and serializer blocks are balanced against the mean at the slow corner, 3.49 ns in
+the clock report of 788620d, since their ports' budgets count from it. The sign-off reads that
+mean as 3.32 ns on the same extracted wires, and the port register skew of section 6 counts from
+it. The 0.17 ns between the two readings was not traced. The chip's tree should reach
+``core_clk`` with an edge no slower than the buf_4 of the constraints gives, because the clock
+pin's slew moves every figure above.
+
+Inside the block the tree's slew reaches 0.757 ns against the 1.0 ns limit at the slow corner, at
+three region gates of the trigger table. The slew at the clock pins reaches 0.128 ns against
+0.150 ns at the typical corner, and the sign-off reads the same 128 ps with none of the 21,739
+clock pins over. All three figures are those of the layout of 788620d.
 
 ``reg_clk`` is asynchronous to the core and needs no balance. Both clocks run at 25 MHz from their
 own pins in shift.
@@ -404,10 +463,11 @@ hold check. In shift each reset pin has the 16 ns budget of the other ports.
 Each interface has the budget below outside the block, as the constraints and the
 specification's limits (``signoff/roir.limits.toml``) give it. A budget counts from the mean clock
 arrival at the block's registers, which the written SDC names as the register
-``g_channel[3].u_index.hit_start[7]`` for ``core_clk`` and ``u_reg_port.reg_rdata[1]`` for
-``reg_clk`` on the layout of 97f9ec3. The same budget applies to the handshake signal in the
-other direction. The chip must deliver inputs and take outputs within it, its own repeaters
-included. Minimum delays are 0, and hold at the port registers is closed inside the block.
+``u_trigger_table.g_entry[1].g_region[0].row_a[1]`` for ``core_clk`` and
+``u_reg_port.reg_rdata[31]`` for ``reg_clk``, in both steppings on the layout of 788620d. The
+same budget applies to the handshake signal in the other direction. The chip must deliver inputs
+and take outputs within it, its own repeaters included. Minimum delays are 0, and hold at the port
+registers is closed inside the block.
 
 =================  =========================  ================  ==============================
 Interface          Neighbour                  Budget in / out   Clock
@@ -428,12 +488,12 @@ held stable by its four-phase protocol, as the Interface Specification, section 
 
 The port registers' clocks spread about the mean, so the budget holds only as far as each port
 register stands near it. The sign-off's limit on that skew is 0.5 ns in function. On the layout of
-97f9ec3, 45 of the 1,706 port registers miss it at the slow corner, the worst the accept port's
-``u_l1a_port.index_bcid[29]``, clocked at 4.27 ns against a mean of 3.41 ns (0.86 ns). At the
-typical corner 2 of them miss it by up to 0.51 ns, and at the fast corner none does. The misses
-stand as pending row ``roir:clocks:port_skew/*``. The sign-off's port timing includes that spread
-and passes at every corner, since its only setup miss lies on two internal ends of the register
-file, so the budgets above hold as stated.
+788620d none of the 1,706 port registers misses it. The worst, at each corner, is the accept
+port's ``u_l1a_port.accept_id[8]``, clocked at 3.73 ns against a mean of 3.32 ns at the slow
+corner (0.405 ns), and 0.260 ns and 0.166 ns from the mean at the typical and fast corners. The
+sign-off's port timing includes that spread and passes at every corner, so the budgets above hold
+as stated for the first stepping. The second stepping keeps the frozen tree, and its port register
+skew follows from run record ``signoff_fourth``.
 
 7 Scan and test
 ===============
@@ -450,21 +510,24 @@ shift      1              1            scan shift, both clocks at 25 MHz from th
 Chain n shifts from ``scan_in[n]`` to ``scan_out[n]``. Each chain lies in one clock domain, so no
 lock-up latch is needed, and every flop captures on the rising edge. The chains of the first
 stepping are listed below as the project's scan shift simulation found them on the routed netlist
-of 97f9ec3, in the sign-off's own checks. It passes through all 17 chains at these lengths.
+of 788620d, in the own checks of its whole sign-off. It passes through all 17 chains at these
+lengths.
 
 ==========================================  ==========  ==============  ==========
 Chains                                      Clock       Length (flops)  Layout
 ==========================================  ==========  ==============  ==========
-0, 4, 8, 12                                 core_clk    1,355           97f9ec3
-1 to 3, 5 to 7, 9 to 11, 13 to 15           core_clk    1,354           97f9ec3
-16                                          reg_clk     71              97f9ec3
+0, 4, 8, 12                                 core_clk    1,355           788620d
+1 to 3, 5 to 7, 9 to 11, 13 to 15           core_clk    1,354           788620d
+16                                          reg_clk     71              788620d
 ==========================================  ==========  ==============  ==========
 
-The chains hold 21,739 flops in all. In function ``scan_out`` carries no data. The shift views
+The chains hold 21,739 flops in all. The second stepping's ECO adds no flop. Its own scan shift
+simulation runs on its routed netlist with its whole sign-off, and its result follows from run
+record ``signoff_fourth``. In function ``scan_out`` carries no data. The shift views
 (``roir_shift_*.lib``) carry the setup, hold and clock-to-output arcs of the scan ports. The func
-views have no setup arc on the scan inputs, which the constraints leave untimed in function. Neither
-view has an arc on ``test_mode`` or ``scan_en``, which each mode holds constant, so the chip must
-hold them static within a mode.
+views have no setup arc on the scan inputs, which the constraints leave untimed in function.
+Neither view has an arc on ``test_mode`` or ``scan_en``, which each mode holds constant, so the
+chip must hold them static within a mode.
 
 8 Power and IR drop
 ===================
@@ -478,23 +541,24 @@ analysis assumed ideal supplies at those ends and nowhere else. The feed points 
 =======  =============================  ===============================  =========  ==========
 Rail     Layer and x (um)               y (um)                           Points     Layout
 =======  =============================  ===============================  =========  ==========
-VDD      met5, 1.600 and 3245.540       33 straps, 33.460 to 1996.670    66         97f9ec3
-VSS      met5, 1.600 and 3245.540       33 straps, 38.660 to 1937.140    66         97f9ec3
+VDD      met5, 1.600 and 3245.540       33 straps, 33.460 to 1996.670    66         788620d
+VSS      met5, 1.600 and 3245.540       33 straps, 38.660 to 1937.140    66         788620d
 =======  =============================  ===============================  =========  ==========
 
 The workload run of the testbench gave the power and the drop below at the typical corner, in
-the whole sign-off of the first stepping at 97f9ec3. The drop is static.
+the whole sign-off of the first stepping on 788620d. The drop is static. The second stepping's
+power and drop follow from run record ``signoff_fourth``.
 
 =======================================  =====================================  ==========
 Figure                                   Value                                  Run
 =======================================  =====================================  ==========
-power on the workload                    250.4 mW                               97f9ec3
-of it, the twelve banks                  131.8 mW                               97f9ec3
-of it, clock network                     48.2 mW                                97f9ec3
-of it, sequential and combinational      53.0 and 17.4 mW                       97f9ec3
-leakage                                  0.2 mW                                 97f9ec3
-static drop, VDD                         2.61% (47.1 mV) at bank 9              97f9ec3
-static drop, VSS                         2.22% (40.0 mV) at bank 3              97f9ec3
+power on the workload                    257.8 mW                               788620d
+of it, the twelve banks                  131.8 mW                               788620d
+of it, clock network                     56.0 mW                                788620d
+of it, sequential and combinational      53.0 and 17.0 mW                       788620d
+leakage                                  0.2 mW                                 788620d
+static drop, VDD                         2.63% (47.3 mV) at bank 9              788620d
+static drop, VSS                         2.27% (40.8 mV) at bank 3              788620d
 =======================================  =====================================  ==========
 
 The block keeps its static drop to 3% of the supply on each rail, measured from the strap ends.
@@ -521,15 +585,16 @@ below therefore remain estimates.
        own delays by 10% (0.90 early, 1.10 late) in place of slow and fast data.
    * - Liberty views
      - no port arc of the views passes through a bank (checked on the routed netlist of 810282a
-       and not checked again on 97f9ec3), so the views' arcs do not rest on the typical view.
-       The views leave out every derate, so the banks' 10% does not appear in them.
+       and not checked again on 97f9ec3 or 788620d), so the views' arcs do not rest on the
+       typical view. The views leave out every derate, so the banks' 10% does not appear in them.
    * - power and IR drop
-     - the banks' 131.8 mW of the workload's 250.4 mW comes from the typical view and the 5 mW a
-       bank that the sign-off configuration states, at any corner. The drop of section 8
-       follows it.
+     - the banks' 131.8 mW of the workload's 257.8 mW on 788620d comes from the typical view and
+       the 5 mW a bank that the sign-off configuration states, at any corner. The drop of
+       section 8 follows it.
    * - banks' address and mask pins
      - the typical view limits their slew to 0.04 ns, which no cell meets. They are held to the
-       block's 1.5 ns and listed with that reason.
+       block's transition limit (1.5 ns, 1.0 ns in the second stepping) and listed with that
+       reason. On 788620d the worst of them reaches 1.072 ns at the slow corner.
 
 10 Second stepping
 ==================
@@ -541,59 +606,56 @@ same in both steppings, and only cells inside the block are added or resized. Th
 second stepping's GDS, netlists, Liberty views and SPEF, and keeps its floorplan and clock
 balance. Both steppings are delivered.
 
-The second stepping was run on the first stepping's layout of 97f9ec3 with the ECO scripts of
-43bd5ec (run record ``eco_second``, sections 7 and 8), and it does not yet meet its targets. Its
-figures on the sign-off's parasitics are listed below. The sign-off's frozen and equivalence
-checks pass on that run. Hold at the typical corner, its clocks and its whole sign-off were not
-run, and its views are not built.
+The second stepping was run on the first stepping's layout of 788620d with the ECO scripts of
+43bd5ec, which no later commit changes. Its figures on the sign-off's extraction are listed below
+from the ECO's report (``build/eco/reports/roir_eco_figures.txt``), with the hold at the typical
+corner from the hand-off's read-back (section 2.4). It meets every target in the table.
 
-==================================  ==================  ==========  ==========
-Figure                              Value               Limit       Layout
-==================================  ==================  ==========  ==========
-setup, slow corner                  **-0.138 ns**       0           97f9ec3
-hold, fast corner                   +0.022 ns           0           97f9ec3
-hold, slow corner                   +0.221 ns           0           97f9ec3
-nets over 1.0 ns of transition      **1 (1.488 ns)**    0           97f9ec3
-nets over an antenna rule           **3**               0           97f9ec3
-instances added and resized         227 and 70          \-          97f9ec3
-==================================  ==================  ==========  ==========
+==========================================  ==================  ==============  ===============
+Figure                                      Value               Limit           Layout
+==========================================  ==================  ==============  ===============
+setup, slow corner                          +0.001 ns           0               788620d ECO
+hold with 0.06 ns, fast corner              +0.052 ns           0               788620d ECO
+hold with 0.06 ns, slow corner              +0.298 ns           0               788620d ECO
+hold with 0.06 ns, typical corner           +0.132 ns           0               788620d ECO
+hold ends under 20 ps, fast corner          0                   \-              788620d ECO
+nets over 1.0 ns of transition              0                   0               788620d ECO
+nets over an antenna rule                   0                   0               788620d ECO
+instances added, moved and resized          407, 0 and 11       \-              788620d ECO
+added and moved, of 157,754                 407 (0.26%)         3,155 (2%)      788620d ECO
+hold buffers added                          0                   \-              788620d ECO
+==========================================  ==================  ==============  ===============
 
-The setup miss and the slow net come from one repeater's net in the trigger table, whose load the
-antenna diodes raised to 0.72 pF. Under it lie the first stepping's own misses on the register
-file's increment to counter paths (section 11). Once the second stepping meets its targets and its
-line is added (section 2.2), its views are built into ``build/handoff/roir_eco``. Its abstract
-should then equal the first stepping's, which
-``cmp build/handoff/roir/roir.lef build/handoff/roir_eco/roir.lef`` shows, and the tables of
-sections 2.4, 2.5 and 4 get a row for it.
+The setup slack of 1 ps leaves nothing in hand. The ECO adds buffers and antenna diodes and
+resizes cells, and its hand-off netlist holds as many flops of each cell as the first stepping's.
+Its views are built into ``build/handoff/roir_eco`` and pass all 422 read-back checks (sections
+2.4 and 2.5). Its abstract equals the first stepping's, which
+``cmp build/handoff/roir/roir.lef build/handoff/roir_eco/roir.lef`` shows. The second stepping's
+whole sign-off, with its frozen and equivalence checks, clocks, port register skew, power and
+drop, is not given here, and its figures follow from run record ``signoff_fourth``.
 
 11 Open items
 =============
 
-The items below are open on the layout of 97f9ec3. Each names its row of the pending list
-(``signoff/pending``) where it has one.
+The items below are open on the layout of 788620d and its ECO. Each names its row of the pending
+list (``signoff/pending``) where it has one.
 
 =======================================  ============================================================
 Item                                     State
 =======================================  ============================================================
 outline and area                         3,247 x 2,032 um (6.598 mm², 38.3% starting utilization)
                                          against the specification's 5.70 mm² goal at 55%, rows
-                                         ``outline``, ``utilization`` and ``roir:goals:die_area_um2``
-clock insertion at the slow corner       4.504 ns at the latest sink against 4.0 ns (mean 3.58 ns),
-                                         row ``clock_insertion``
-clock tree slew at the slow corner       1.012 ns against 1.0 ns at 5 region gates of the trigger
-                                         table, row ``clock_slew``
-clock pin slew at the typical corner     0.153 ns against 0.150 ns at one index flop in the clock
-                                         report, and 152 ps on 14 of 21,739 clock pins in the
-                                         sign-off, rows ``clock_pin_slew`` and ``roir:clocks:slew/*``
-port register skew                       0.86 ns against 0.5 ns on 45 of 1,706 port registers at
-                                         the slow corner, row ``roir:clocks:port_skew/*``
-setup at the slow corner                 -0.092 ns on 2 of 44,344 ends, from the register file's
-                                         increment flops to their counters, row
-                                         ``roir:slack:setup/func/ss_100C_1v60``
-second stepping's port register skew     not measured on 97f9ec3. Row
-                                         ``roir_eco:clocks:port_skew/*`` gives 0.574 ns on 6 port
-                                         registers, a figure of the floorplan before 97f9ec3
-second stepping                          misses setup, transition and antenna targets (section 10),
-                                         views not built
+                                         ``outline``, ``utilization`` and ``roir:goals:die_area_um2``.
+                                         The die-area goal is the only item open in the first
+                                         stepping's sign-off, and the project's starting-utilization
+                                         check fails at 38.3%.
+clock insertion at the slow corner       4.239 ns at the latest sink against 4.0 ns (mean 3.491 ns),
+                                         on 88 of 21,692 sinks, row ``clock_insertion``. The
+                                         project's own clock check fails on it.
+second stepping's whole sign-off         not given here, its figures follow from run record
+                                         ``signoff_fourth``
+second stepping's clock report           not made on 788620d. Its views' insertion lies within 6 ps
+                                         of the first stepping's (section 4).
+hand-off failing cases                   ``make handoff-negative`` not run on 788620d
 antenna values in the abstract           none, the chip protects its nets into the block
 =======================================  ============================================================
