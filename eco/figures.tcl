@@ -37,7 +37,10 @@ set hold 0
 foreach inst [added_cells] { if {[string match hold* [$inst getName]]} { incr hold } }
 puts $file [format "hold ends under 20 ps at the fast corner  %d" $narrow]
 set slew_limit [setting ECO_FIGURES_SLEW]
+# nets that test_mode alone drives are judged too, with the pin free
+unset_case_analysis [get_ports test_mode]
 set over [llength [dict keys [slow_nets $slew_limit]]]
+set_case_analysis 0 [get_ports test_mode]
 puts $file [format "nets over %.1f ns of transition           %d" $slew_limit $over]
 puts $file [format "instances of the first stepping          %d" [dict size $::start_cells]]
 puts $file [format "instances added                          %d" $added]

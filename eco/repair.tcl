@@ -39,6 +39,57 @@ global_route -start_incremental
 build_rows
 
 # ----------------------------------------------------------------------------
+# Nets behind the test-mode pin
+# ----------------------------------------------------------------------------
+# Functional mode holds test_mode low, so the nets that it alone drives carry no slew in this
+# session, but the sign-off judges their transition: two buffers of its tree reached 1.49 ns on
+# the layout of 788620d. These nets are found and repaired with test_mode free; setup is not
+# looked at for them, since the pin is held in both modes.
+unset_case_analysis [get_ports test_mode]
+set free [slow_nets $slew_target]
+set_case_analysis 0 [get_ports test_mode]
+set held [slow_nets $slew_target]
+set static {}
+foreach {net slew} $free { if {![dict exists $held $net]} { lappend static $net } }
+
+unset_case_analysis [get_ports test_mode]
+set static_met 0
+foreach net $static {
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isSequential]} continue
+    set cell     [sta::db_to_sta_inst $driver]
+    set original [[$driver getMaster] getName]
+    set met      0
+    foreach master [stronger_masters $original] {
+        if {![fits_in_place $driver $master]} break
+        replace_cell $cell $master
+        if {[net_slew $net] <= $slew_target} {
+            set met 1
+            break
+        }
+    }
+    if {$met} {
+        occupy $driver
+        touch $driver
+    } else {
+        replace_cell $cell $original
+        lassign [cut_point $net] x y loads
+        if {[llength $loads] && [budget_left] > 0} {
+            set repeater [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location [list $x $y] \
+                              -buffer_name eco_static -net_name eco_static_net]
+            set inst [sta::sta_to_db_inst $repeater]
+            replace_cell $repeater [repeater_master $inst $slew_target]
+            touch $inst
+            set met [expr {[net_slew $net] <= $slew_target}]
+        }
+    }
+    incr static_met $met
+}
+set_case_analysis 0 [get_ports test_mode]
+puts "eco: $static_met of [llength $static] nets behind test_mode brought under the target"
+report_step $stage test_mode
+
+# ----------------------------------------------------------------------------
 # Stronger drivers
 # ----------------------------------------------------------------------------
 # Each net over the target, worst first, gets the smallest stronger twin of its driver that brings
