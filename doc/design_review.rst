@@ -273,7 +273,8 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - The south units stay south of row A (DR-20), and each bank clock pin is clocked by one
        clkbuf_8 beside it, a stage earlier (section 9).
      - |clock_slew|, clock insertion script
-     - open: 4.50 ns of insertion and 1.012 ns of slew on 5 gate clock pins at 97f9ec3
+     - open: slew 0.757 ns and port skew 0.405 ns pass at 788620d; insertion 4.24 ns on 88 sinks
+       (run record ``clock_tree``)
    * - DR-25
      - Only 1 of the 54 accept input registers stands within 200 um of the west pins (median
        1.76 mm), and l1a_valid to accept_region misses setup by 0.57 ns at global route.
@@ -296,7 +297,8 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - None in the first stepping; the second stepping's budget run shows whether its buffers
        fit.
      - second-stepping run record
-     - open: the second stepping added 227 instances at 97f9ec3 but misses its targets
+     - passes at 788620d: the second stepping's ECO added 407 instances (0.26%) and met its
+       targets by its own figures (run record ``eco_second``, section 9)
    * - DR-28
      - The track table of section 8.4 counts every met2 track, where the floorplan keeps 85% for
        pin access, and the straps' via pads take about three more met2 tracks each.

@@ -103,12 +103,12 @@ of 788620d, added an antenna jumper on each of 101 nets into the block's inputs 
 2.2 Building
 ------------
 
-The views and their checks are built by the targets below. On the layout of 788620d and its ECO,
-``make -j4 handoff handoff-check`` built the views of both steppings, with 4 threads a session
-(``HANDOFF_THREADS``), and passed all 422 checks of each stepping. The time of that build was not
-recorded. On the layout of 97f9ec3 the first stepping alone took 24 min 52 s, while a whole
-sign-off ran on the same machine. The build of 788620d holds no negative read-back, so
-``make handoff-negative`` was not run on 788620d.
+The views and their checks are built by the targets below. On the layout of 788620d and its ECO
+of scripts 5b27ebd, ``make -j4 handoff handoff-check HANDOFF_THREADS=2`` built the views of both
+steppings and passed all 422 checks of each stepping. The time of that build was not recorded. On
+the layout of 97f9ec3 the first stepping alone took 24 min 52 s, while a whole sign-off ran on the
+same machine. ``make handoff-negative`` on 788620d saw every read-back fail on its bad input, in
+52 s.
 
 =========================  ==========================================================================
 Target                     Result
@@ -404,9 +404,10 @@ Clock         Corner    min_clock_tree_path     max_clock_tree_path     Layout
 ============  ========  ======================  ======================  ===============
 
 The second stepping freezes the clock tree, and its views' insertion lies within 6 ps of the
-first stepping's at every corner. No clock report of the second stepping was made on 788620d, so
-its earliest, mean and latest sinks are not given here. They follow from its own clock check in
-run record ``signoff_fourth``.
+first stepping's at every corner. The second stepping's clock report (``make clocks-stepping2``
+on its ECO of 5b27ebd) gives ``core_clk`` from 2.977 to 4.245 ns with a mean of 3.497 ns at the
+slow corner, 1.632 to 2.360 ns (mean 1.949 ns) at the typical corner and 1.076 to 1.536 ns
+(mean 1.286 ns) at the fast corner, and ``reg_clk`` from 0.705 to 0.713 ns at the slow corner.
 
 The front-end and serializer blocks are balanced against the mean at the slow corner, 3.49 ns in
 the clock report of 788620d, since their ports' budgets count from it. The sign-off reads that
@@ -607,7 +608,7 @@ second stepping's GDS, netlists, Liberty views and SPEF, and keeps its floorplan
 balance. Both steppings are delivered.
 
 The second stepping was run on the first stepping's layout of 788620d with the ECO scripts of
-43bd5ec, which no later commit changes. Its figures on the sign-off's extraction are listed below
+5b27ebd, which repair the nets that ``test_mode`` alone drives with the pin free. Its figures on the sign-off's extraction are listed below
 from the ECO's report (``build/eco/reports/roir_eco_figures.txt``), with the hold at the typical
 corner from the hand-off's read-back (section 2.4). It meets every target in the table.
 
@@ -621,8 +622,8 @@ hold with 0.06 ns, typical corner           +0.132 ns           0               
 hold ends under 20 ps, fast corner          0                   \-              788620d ECO
 nets over 1.0 ns of transition              0                   0               788620d ECO
 nets over an antenna rule                   0                   0               788620d ECO
-instances added, moved and resized          407, 0 and 11       \-              788620d ECO
-added and moved, of 157,754                 407 (0.26%)         3,155 (2%)      788620d ECO
+instances added, moved and resized          413, 0 and 11       \-              788620d ECO
+added and moved, of 157,754                 413 (0.26%)         3,155 (2%)      788620d ECO
 hold buffers added                          0                   \-              788620d ECO
 ==========================================  ==================  ==============  ===============
 
@@ -631,8 +632,13 @@ resizes cells, and its hand-off netlist holds as many flops of each cell as the 
 Its views are built into ``build/handoff/roir_eco`` and pass all 422 read-back checks (sections
 2.4 and 2.5). Its abstract equals the first stepping's, which
 ``cmp build/handoff/roir/roir.lef build/handoff/roir_eco/roir.lef`` shows. The second stepping's
-whole sign-off, with its frozen and equivalence checks, clocks, port register skew, power and
-drop, is not given here, and its figures follow from run record ``signoff_fourth``.
+whole sign-off ended SIGNOFF OPEN with 29 checks passed and the die-area goal open (run record
+``signoff_fourth``): setup +0.003 ns, hold +0.052 ns at the fast corner with 0.06 ns of
+uncertainty, no pin over 1.0 ns (worst 0.941 ns at a bank address pin), frozen banks, pins and
+clock tree, equivalence with the first stepping, port register skew 0.415 ns, clock-pin slew
+128 ps, drop 2.63% and 2.27%, 257.9 mW, DRC and LVS clean. The project's clock report of the
+second stepping (``make clocks-stepping2``) gives an insertion of up to 4.245 ns at the slow
+corner and a tree slew of 0.762 ns.
 
 11 Open items
 =============
@@ -652,10 +658,7 @@ outline and area                         3,247 x 2,032 um (6.598 mm², 38.3% sta
 clock insertion at the slow corner       4.239 ns at the latest sink against 4.0 ns (mean 3.491 ns),
                                          on 88 of 21,692 sinks, row ``clock_insertion``. The
                                          project's own clock check fails on it.
-second stepping's whole sign-off         not given here, its figures follow from run record
-                                         ``signoff_fourth``
-second stepping's clock report           not made on 788620d. Its views' insertion lies within 6 ps
-                                         of the first stepping's (section 4).
-hand-off failing cases                   ``make handoff-negative`` not run on 788620d
+second stepping's clock insertion        4.245 ns at the slow corner against 4.0 ns, the first
+                                         stepping's frozen tree (``make clocks-stepping2``)
 antenna values in the abstract           none, the chip protects its nets into the block
 =======================================  ============================================================

@@ -236,3 +236,66 @@ the diodes joined to those nets in three stages land on other pieces of met1 and
 for the pin. The first stage of the ECO, the router's routed repair, adds nothing on this layout
 and costs two minutes and an extraction. Hold at the typical corner, clocks, routing, placement
 and the whole sign-off of the second stepping were not run on this layout.
+
+9 Layout of 788620d
+===================
+
+The same scripts (commit 43bd5ec) ran on the routed first stepping of commit 788620d, whose clock
+tree splits its heavy nets and clocks the register file's fanned counter gates later (run record
+``clock_tree``), with ``make stepping2`` at ``LAYOUT_THREADS=8`` in 14 minutes. The first stepping
+met setup by 0.138 ns there, so the transition repair of the first stage had room: it took the
+124 nets over 1.0 ns to none with 363 buffers, for 0.075 ns of setup. The stages' lines are
+these.
+
+::
+
+    eco 7_1_design start      setup   0.138 ns  hold   0.053 ns  over 1.0 ns  124 nets  added     0
+    eco 7_1_design repaired   setup   0.063 ns  hold   0.101 ns  over 1.0 ns    0 nets  added   363
+    eco 7_2_repair start      setup   0.009 ns  hold   0.052 ns  over 1.0 ns    1 nets  added   363
+    eco 7_2_repair repeaters  setup   0.009 ns  hold   0.052 ns  over 1.0 ns    0 nets  added   377
+    eco 7_3_antenna antennas   added   407  moved   0  resized    11
+    eco 7_5_repair start      setup   0.006 ns  hold   0.052 ns  over 1.0 ns    0 nets  added   407
+    eco roir_eco   final      added   407  moved   0  resized    11  budget 3155
+    PASS  eco_figures  no negative slack, no net over 1.0 ns, 407 of 3155 instances added or moved
+
+The table below gives the ECO's figures on the sign-off's parasitics (``roir_eco_figures.txt``)
+against those on 97f9ec3.
+
+========================================  ================  ================  ==========
+Figure                                    97f9ec3           788620d           Limit
+========================================  ================  ================  ==========
+Setup WNS, slow corner                    -0.138 ns         +0.001 ns         0
+Hold WNS, fast corner, 0.06 ns            +0.022 ns         +0.052 ns         0
+Hold WNS, slow corner, 0.06 ns            +0.221 ns         +0.298 ns         0
+Nets over 1.0 ns                          1 (1.488 ns)      0                 0
+Antenna nets, OpenROAD's check            3                 0                 0
+Instances added                           227               407               \-
+Instances moved                           0                 0                 \-
+Added and moved, of the first stepping    227, 0.14%        407, 0.26%        3,155 (2%)
+Instances resized                         70                11                \-
+Hold buffers added                        0                 0                 \-
+========================================  ================  ================  ==========
+
+The setup slack of 0.001 ns leaves nothing in hand: the register file's increment to counter
+paths bind, as in the first stepping.
+
+The whole sign-off of that run failed its transition check on two buffers of the ``test_mode``
+tree, ``load_slew83666`` and ``load_slew83667``, at 1.31 and 1.491 ns against 1.0 ns. Functional
+mode holds ``test_mode`` low by case analysis, so those nets carry no slew in the ECO's sessions,
+and neither its repair nor its figures saw them; the first stepping passes them under its 1.5 ns
+limit. Commit 5b27ebd adds a step to the repair stages that finds the nets over the target that
+only ``test_mode`` drives, with the pin free, and sizes their drivers or cuts them with a
+repeater, and the figures count transition with the pin free. Its run (``make stepping2``, the
+first stage kept, 8 minutes) gave these lines.
+
+::
+
+    eco: 1 of 2 nets behind test_mode brought under the target
+    eco 7_2_repair test_mode  setup   0.009 ns  hold   0.052 ns  over 1.0 ns    1 nets  added   365
+    eco: 0 of 0 nets behind test_mode brought under the target
+    eco roir_eco   final      added   413  moved   0  resized    11  budget 3155
+    PASS  eco_figures  no negative slack, no net over 1.0 ns, 413 of 3155 instances added or moved
+
+The one net that the step did not bring under the target in its own count met it behind the
+other's repeater. Setup, hold and the counts are those of the table above but 413 instances added
+(0.26%). The whole sign-off of this run is in run record ``signoff_fourth``.

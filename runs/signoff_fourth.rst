@@ -76,3 +76,66 @@ verdict                                FAIL, 26 passed         OPEN, 28 passed
 The clock insertion and tree slew come from the project's clock report, the rest from the
 sign-off. Power rose by 7.4 mW with the larger tree; the clock network takes 56.0 mW of the
 257.8 mW on this layout, and the earlier run's share was not recorded.
+
+3 Second stepping
+-----------------
+
+The first whole sign-off of the second stepping, on the ECO of scripts 43bd5ec, ended with the
+lines below after 41 minutes.
+
+::
+
+    SIGNOFF FAIL roir_eco (not signed off): 28 passed; failed: electrical, goals
+    FAIL  electrical   17 of 19 items passed
+      fail slew/func/ss_100C_1v60: 3 pins over; worst load_slew83667/A 1.491 ns (at most 1),
+           load_slew83666/X 1.31 ns (at most 1)
+
+Both pins lie on the ``test_mode`` tree, which functional mode holds low by case analysis, so the
+ECO's sessions read no slew there (run record ``eco_second``, section 9). The goals check failed
+on the die area, since only the first stepping's pending row named it. Commit 5b27ebd repairs and
+counts those nets with the pin free and adds the second stepping's die-area row. Its ECO
+(413 instances added) went through ``make signoff-second SIGNOFF_ARGS=--record`` in 40 minutes,
+which ended with the lines below.
+
+::
+
+    SIGNOFF OPEN roir_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt,
+        levels, faults, record
+    OPEN  goals        die_area_um2: 6.5977e+06 (at most 5.7e+06); passed eco_changed_cells 370 (at most 3116)
+    PASS  electrical   19 of 19 items passed; worst slew g_bank[7].u_bank.u_sram/addr0[8] 0.9408 ns
+    PASS  slack        48 of 48 items passed; setup 0.003286 ns, hold 0.051858 ns
+    PASS  frozen       ports, pins, pin order, outline, clock tree, logic, placement: 0 changes
+    PASS  equiv        21739 of 21739 registers' next states proved equal to the synthesised netlist
+    PASS  clocks       port_skew/func/ss_100C_1v60/core_clk 0.41541 ns; slew/func/tt_025C_1v80 127.78 ps
+    PASS  ir           drop/VDD 2.6289 %, drop/VSS 2.2677 % (at most 3)
+    PASS  drc, lvs     3 of 3 and 10 of 10 items passed
+
+    FAIL  clocks-stepping2      core_clk func slow insertion up to 4.245 ns, limit 4.000 ns
+    PASS  hold-share-stepping2  1.19% of cell area in 3090 hold buffers, limit 2.0%
+    PASS  equiv-stepping2
+    PASS  scan-shift
+    PASS  reset-x
+    PASS  clock-gates
+
+The table below sets the second stepping on 788620d against its checks on 97f9ec3 (run record
+``eco_second``, section 8), where no whole sign-off was run.
+
+=====================================  ======================  ======================
+Figure                                 97f9ec3, 43bd5ec        788620d, 5b27ebd
+=====================================  ======================  ======================
+setup WNS, slow corner                 -0.136 ns, 3 ends       +0.003 ns
+hold WNS with 0.06 ns, fast corner     +0.022 ns               +0.052 ns
+pins over 1.0 ns of transition         16                      0
+antenna nets                           3                       0
+instances added, moved                 227, 0                  413, 0
+cells changed, the sign-off's count    not run                 370 of 3,116
+frozen and equivalence                 pass                    pass
+port register skew, slow corner        0.86 ns (first)         0.415 ns
+verdict                                not run                 OPEN, 29 passed
+=====================================  ======================  ======================
+
+4 Not run
+---------
+
+``make signoff`` over both steppings was not run from a clean checkout: each stepping's part ran
+in the working tree's build of 788620d and its ECO, as listed above. ``signoff run --release`` is listed in run record ``release_1_0``.
