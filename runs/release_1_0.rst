@@ -1,64 +1,70 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``roir`` is commit a4c3ce8. Its layout is that of commit 97f9ec3, and the commits
-after it until a4c3ce8 change no layout input: they add the second stepping's scripts, the
-drop analysis's feed points for the new floorplan, the pending list and the records. The commits
-after a4c3ce8 change documents and records alone.
+Release 1.0 of ``roir`` is commit d284a2a. Its first stepping is the layout of commit 788620d,
+and its second stepping the ECO of scripts 5b27ebd on that layout. The commits after 788620d until
+d284a2a change the hand-off makefile, the second stepping's repair stage, the pending list and the
+records; the commits after d284a2a change records alone. Release 1.0 of commit a4c3ce8, on the
+layout of 97f9ec3, is replaced by it.
 
 1 What was run
 --------------
 
-The runs below were made for the release, each on the layout of 97f9ec3.
+The runs below were made for the release, each on the layout of 788620d.
 
-================================================  ==================================
-Run                                               Result
-================================================  ==================================
-whole sign-off of the first stepping at d26e573   SIGNOFF FAIL, 26 checks passed
-(``make signoff-first SIGNOFF_ARGS=--record``)
-second stepping (``make stepping2``) and its      setup -0.136 ns, 1 net over 1.0 ns,
-checks slack, electrical, antenna, frozen and     3 antenna nets, frozen and
-equiv (43bd5ec)                                   equivalence pass
-hand-off views of the first stepping at d26e573   422 checks passed
-(``make handoff handoff-check``)
-clocks, slack and goals of the first stepping     clocks and slack OPEN, goals could
-with the pending list of e1ab125                  not run (section 1)
-``make ci`` in a clean clone at 55e5e36           11 passed, 1 failed (route check)
-``make ci`` in a clean clone at a4c3ce8           12 passed, 0 failed, 20.9 minutes
-================================================  ==================================
+====================================================  ======================================
+Run                                                   Result
+====================================================  ======================================
+whole sign-off of the first stepping                  SIGNOFF OPEN, 28 passed, die-area goal
+(``make signoff-first SIGNOFF_ARGS=--record``)        open; own checks: utilization and clock
+                                                      insertion fail, four pass
+second stepping (``make stepping2``, 5b27ebd)         setup +0.001 ns, no net over 1.0 ns,
+                                                      413 added, 0 moved
+whole sign-off of the second stepping                 SIGNOFF OPEN, 29 passed, die-area goal
+(``make signoff-second SIGNOFF_ARGS=--record``)       open; own checks: clock insertion fails,
+                                                      five pass
+hand-off views of both steppings                      422 checks passed for each
+(``make -j4 handoff handoff-check``)
+``make handoff-negative``                             every read-back failed on its bad input
+``make ci`` in a clean clone at d66447b               12 passed, 0 failed, 25.9 minutes
+``make ci`` in a clean clone at d284a2a               12 passed, 0 failed, 25.4 minutes
+``signoff run signoff/roir.toml --release``           SIGNOFF FAIL, 29 passed, the die-area
+(in the build of d284a2a, 39 minutes)                 goal failed, record passed
+====================================================  ======================================
 
-The first stepping's sign-off ended with this line (run record ``signoff_third``).
-
-::
-
-    SIGNOFF FAIL roir (not signed off): 26 passed; failed: clocks; open: slack, goals
-
-Its clock check failed on 14 clock pins at 152 ps against 150 ps at the typical corner and on a
-port skew of 0.86 ns, which the pending list named with the figure of the earlier layout. Both
-rows now carry this layout's figures. The clock, slack and goal checks run alone with the present
-pending list ended as below: the clock check is open on its rows, and the goals check could not
-run, since a run of selected checks measures no die area.
+The two whole sign-offs ended with these lines (run record ``signoff_fourth``).
 
 ::
 
-    SIGNOFF FAIL roir (not signed off): 0 passed; failed: goals; open: slack, clocks
-      error die_area_um2: this run measured no figure die_area_um2
+    SIGNOFF OPEN roir (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt,
+        levels, faults, record
+    SIGNOFF OPEN roir_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt,
+        levels, faults, record
 
-The clean-clone CI of 55e5e36 failed its route check on the same two setup ends, which its
-pending rows did not name for the route check; the row ``route_setup`` was added for them.
+The release run of the first stepping, in which nothing may stay open, ended with the lines
+below. Its record check found the figures of ``runs/signoff.csv`` again.
+
+::
+
+    FAIL  goals        4 of 5 items passed
+            fail die_area_um2: 6.5977e+06 (at most 5.7e+06) [open: ...]
+    PASS  record       20 of 20 items passed
+    SIGNOFF FAIL roir (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt,
+        levels, faults
 
 2 What was not run
 ------------------
 
-``make signoff`` over both steppings and ``signoff run --release`` for either configuration were
-not run. Neither stepping passes, the second stepping's whole sign-off has not been run on this
-layout, and ``--release`` fails wherever anything is open. The second stepping's hand-off views
-were not built, since its ECO does not meet its targets.
+``make signoff`` was not run as one command from a clean checkout. Its two parts, the first and
+the second stepping's sign-off with their own checks, ran one after the other in the working
+tree's build of 788620d, whose inputs are those of d284a2a. ``signoff run --release`` was not
+run for the second stepping's configuration, since one whole sign-off runs at a time and the
+session's time ran out; it would meet the same open die-area goal.
 
 3 Open
 ------
 
-The open items are those of ``signoff/pending``: the 55% outline and its die-area goal, the
-clock insertion (4.50 ns), tree slew (1.012 ns on 5 pins), clock-pin slew (152 ps on 14 pins)
-and port skew (0.86 ns), two setup ends of the first stepping (-0.092 ns), and the second
-stepping's setup, transition and antenna misses (run record ``eco_second``, section 8).
+The open items are those of ``signoff/pending``: the 55% outline, its starting utilization and
+the die-area goal of both steppings (three floorplans missed, run record ``layout_outline``), and
+the clock insertion of 4.24 ns against 4.0 ns (run record ``clock_tree``). Neither stepping is
+signed off.
