@@ -30,6 +30,8 @@ hand-off views of both steppings                      422 checks passed for each
 ``make ci`` in a clean clone at d284a2a               12 passed, 0 failed, 25.4 minutes
 ``signoff run signoff/roir.toml --release``           SIGNOFF FAIL, 29 passed, the die-area
 (in the build of d284a2a, 39 minutes)                 goal failed, record passed
+``signoff run signoff/roir_eco.toml --release``       SIGNOFF FAIL, 30 passed, the die-area
+(in the build of d284a2a, 40 minutes)                 goal failed, record passed
 ====================================================  ======================================
 
 The two whole sign-offs ended with these lines (run record ``signoff_fourth``).
@@ -41,8 +43,10 @@ The two whole sign-offs ended with these lines (run record ``signoff_fourth``).
     SIGNOFF OPEN roir_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt,
         levels, faults, record
 
-The release run of the first stepping, in which nothing may stay open, ended with the lines
-below. Its record check found the figures of ``runs/signoff.csv`` again.
+The release runs, in which nothing may stay open, failed on the die-area goal alone, and their
+record checks found the figures of ``runs/signoff.csv`` again. The first stepping's ended with the
+lines below; the second stepping's ended ``SIGNOFF FAIL roir_eco (not signed off): 30 passed;
+failed: goals``, with its record check 21 of 21 passed.
 
 ::
 
@@ -57,9 +61,7 @@ below. Its record check found the figures of ``runs/signoff.csv`` again.
 
 ``make signoff`` was not run as one command from a clean checkout. Its two parts, the first and
 the second stepping's sign-off with their own checks, ran one after the other in the working
-tree's build of 788620d, whose inputs are those of d284a2a. ``signoff run --release`` was not
-run for the second stepping's configuration, since one whole sign-off runs at a time and the
-session's time ran out; it would meet the same open die-area goal.
+tree's build of 788620d, whose inputs are those of d284a2a.
 
 3 Open
 ------
