@@ -54,6 +54,9 @@ D    as B, with trunk buffers also split where their loads spread over 600 um, f
      (7 threads)
 E    as B, with fanned gates over 400 um from their quarter's buffer, and nearer the buffer one
      level up, clocked from a clkbuf_16 beside them on that higher net (9 such buffers)
+F    as B, with a split trunk buffer whose half holds clock gates alone (no buffer of the tree)
+     standing at the middle of that half, fed by a branch of its parent's wire (run on the
+     placement of 788620d, 2026-12-26; the change was not committed)
 ===  ==========================================================================================
 
 3 Figures
@@ -62,23 +65,35 @@ E    as B, with fanned gates over 400 um from their quarter's buffer, and nearer
 Routed layout, slow corner on the extracted wires unless named; the clock figures come from the
 project's clock report (``make clocks``), the setup and hold figures from the flow's final timing.
 
-=====================================  =========  =========  =========  =========  =========  =========
-Figure                                 97f9ec3    A          B          C          D          E
-=====================================  =========  =========  =========  =========  =========  =========
-Setup WNS                              -0.093     +0.017     +0.138     -0.526     -1.864     -0.013
-Hold WNS, fast corner                  +0.042     +0.077     +0.073     +0.059     n/r        +0.070
-Insertion, latest sink (ns)            4.504      4.348      4.239      4.390      4.330      4.296
-Insertion, mean (ns)                   3.578      3.503      3.491      3.553      n/r        3.563
-Insertion, earliest sink (ns)          2.933      2.944      2.979      2.974      n/r        2.571
-Tree slew, slow corner (ns)            1.012      0.759      0.757      0.893      n/r        n/r
-Clock-pin slew, typical corner (ps)    153        123        128        127        n/r        n/r
-Nets over 1.0 ns of transition         95         135        124        185        n/r        24
-=====================================  =========  =========  =========  =========  =========  =========
+=====================================  =========  =========  =========  =========  =========  =========  =========
+Figure                                 97f9ec3    A          B          C          D          E          F
+=====================================  =========  =========  =========  =========  =========  =========  =========
+Setup WNS                              -0.093     +0.017     +0.138     -0.526     -1.864     -0.013     +0.153
+Hold WNS, fast corner                  +0.042     +0.077     +0.073     +0.059     n/r        +0.070     +0.073
+Insertion, latest sink (ns)            4.504      4.348      4.239      4.390      4.330      4.296      4.397
+Insertion, mean (ns)                   3.578      3.503      3.491      3.553      n/r        3.563      3.607
+Insertion, earliest sink (ns)          2.933      2.944      2.979      2.974      n/r        2.571      2.918
+Tree slew, slow corner (ns)            1.012      0.759      0.757      0.893      n/r        n/r        1.052
+Clock-pin slew, typical corner (ps)    153        123        128        127        n/r        n/r        127
+Nets over 1.0 ns of transition         95         135        124        185        n/r        24         119
+=====================================  =========  =========  =========  =========  =========  =========  =========
 
 n/r: not read; the run was set aside on its setup figure or insertion first. The latest sink of
 run A was a counter flop (the late stages on every counter gate overshot, 4.35 ns), of run B a
 trigger-table entry flop behind ``clock_branch_3_0_s2``, whose net to five gates 1,160 um away
 reached 0.463 pF against 0.317 pF estimated, of run E an index entry flop of channel 19.
+
+Run F came from a reading of run B's tail on its routed layout (slow corner, extracted wires).
+The five late gates sit at (1,658, 734) and (2,115, 750) um, 170 um from the first-level buffer
+``clock_branch_3`` at (1,635, 573) that feeds their quarter, but they were clocked through its
+wire to the quarter's middle at (2,465, 1,077) and back on ``clock_branch_3_0_s2``'s net, 2,067 um
+of routed wire and 1.015 ns. After them came an index entry of channel 19 (4.019 ns, its gate
+stage 0.771 ns on 0.113 pF) and a trigger-table entry under ``clock_branch_3_0_s1`` (3.976 ns);
+327 sinks were over 3.9 ns. Run F moved the split buffers of gates alone to their gates. It cut
+the second level's worst stage to 0.902 ns, but the buffers so moved turned each first-level
+wire into a tree across its quarter: ``clock_branch_1``'s net grew to 2,946 um and 0.624 pF, the
+first level's worst stage to 1.069 ns, and the tree's slew to 1.052 ns at seven pins, over the
+1.0 ns limit. Its latest sink, a register-file counter flop, stood at 4.397 ns; F was not taken.
 
 Stage delay by level of run B, from a stage's input to its loads' inputs (``make clocks``, the
 table at the end of ``clocks_6_final_func_slow.txt``):
@@ -115,10 +130,16 @@ The two runs that split more (C, D) loaded the four first-level buffers with the
 them (0.825 ns mean at level 1 in run C) and lost 0.5 to 1.9 ns of setup. Run E, which clocks
 far gates from a buffer beside them one level up, cut the second level's worst stage from 1.047
 to 0.863 ns, but the tail moved to an index entry (4.296 ns), the earliest sink fell to 2.571 ns
-and setup missed by 0.013 ns; it was not taken. With the clock-gate split of the RTL (section 2.3
+and setup missed by 0.013 ns; it was not taken. Run F, which moved buffers of gates alone to
+their gates, lost more on the first level than it gained on the second (4.397 ns). With the
+clock-gate split of the RTL (section 2.3
 of the Implementation Specification, 5.01 to 4.50 ns), these are the attempts at the 4.0 ns
 insertion on this die; the row ``clock_insertion`` in ``signoff/pending`` holds the figure of
 run B. What limits it: the first two quarter levels carry the clock 1.3 to 1.6 mm from the
 middle of the die on single clkbuf_16 stages of 0.7 to 1.0 ns at the slow corner, whose loads the
-placement estimate reads 1.5 to 2.5 times low; a deeper fix is a tree whose long wires are
-repeated at the midpoint.
+placement estimate reads 1.5 to 2.5 times low. The routed wires of those levels carry about
+0.24 fF per um. By the slow corner's Liberty table (input slew 0.22 ns), a clkbuf_16 takes about
+0.29 ns plus 1.03 ns per pF, so a repeater at the middle of a long wire costs more than it saves:
+two stages of 0.18 pF take 0.95 ns, one of 0.36 pF 0.66 ns. What is left is to shorten the wires
+that run to a quarter's middle and back to gates near their parent without adding branches to
+the first level's wires, which runs E and F each did only in part.

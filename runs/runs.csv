@@ -34,3 +34,4 @@ eco_second_h3,2026-12-26,43bd5ec,eco,-0.136,,0.022,0,,91110,
 layout_g2,2026-12-26,97f9ec3,final,-3.545,-229.311,-0.114,0,0,91122,
 clock_b,2026-12-26,788620d,final,0.138,0.000,0.073,,0,,
 signoff_fourth,2026-12-26,788620d,sign-off,0.140,0.000,0.073,,0,91110,
+clock_f,2026-12-26,4c96a03,final,0.153,0.000,0.073,,,,
