@@ -273,8 +273,9 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - The south units stay south of row A (DR-20), and each bank clock pin is clocked by one
        clkbuf_8 beside it, a stage earlier (section 9).
      - |clock_slew|, clock insertion script
-     - open: slew 0.757 ns and port skew 0.405 ns pass at 788620d; insertion 4.24 ns on 88 sinks
-       (run record ``clock_tree``)
+     - open: slew 0.757 ns and port skew 0.405 ns pass at 788620d; insertion 4.24 ns on 88 sinks;
+       a tree without the trunk stage met 3.96 ns, but the second stepping's ECO on it missed
+       setup (run record ``clock_tree``, run I)
    * - DR-25
      - Only 1 of the 54 accept input registers stands within 200 um of the west pins (median
        1.76 mm), and l1a_valid to accept_region misses setup by 0.57 ns at global route.

@@ -800,7 +800,9 @@ mean was 3.49 ns and the latest sink 4.24 ns, on 88 of 21,692 sinks: the flops o
 trigger-table entries whose gates lie near the middle of the die, on the net of a level-2 buffer
 that stands 1,160 um away and that reached 0.463 pF against 0.317 pF estimated (1.05 ns). This
 miss stands in ``signoff/pending`` (row ``clock_insertion``); run record ``clock_tree`` lists the
-attempts and what limits them.
+attempts and what limits them. Of those, a tree without the trunk stage, whose root drives the
+first level, met the limit at 3.96 ns (mean 3.24 ns), but the second stepping's ECO did not hold
+setup on that layout, and it was not taken.
 
 9.3 Slew
 --------

@@ -55,9 +55,18 @@ D    as B, with trunk buffers also split where their loads spread over 600 um, f
 E    as B, with fanned gates over 400 um from their quarter's buffer, and nearer the buffer one
      level up, clocked from a clkbuf_16 beside them on that higher net (9 such buffers)
 F    as B, with a split trunk buffer whose half holds clock gates alone (no buffer of the tree)
-     standing at the middle of that half, fed by a branch of its parent's wire (run on the
-     placement of 788620d, 2026-12-26; the change was not committed)
+     standing at the middle of that half, fed by a branch of its parent's wire
+G    as B, with the fanned gates that lie over 800 um from their second-level buffer but within
+     150 um of the box of the first-level net above it clocked from a clkbuf_16 at their own
+     middle on that first-level net (24 gates, as many stages from the pin as before)
+H    as G, with the gates that the leaf splits left with more than four leaves given fan-out
+     buffers and hung one level higher (10 gates)
+I    as G, without the trunk buffer: the root at the pin drives the first-level buffers at the
+     middle of all items itself, one stage fewer for every sink
 ===  ==========================================================================================
+
+Runs F to I started from the placement of 788620d on 2026-12-26, at 8 threads; their changes
+were not committed to the project's scripts.
 
 3 Figures
 =========
@@ -65,18 +74,18 @@ F    as B, with a split trunk buffer whose half holds clock gates alone (no buff
 Routed layout, slow corner on the extracted wires unless named; the clock figures come from the
 project's clock report (``make clocks``), the setup and hold figures from the flow's final timing.
 
-=====================================  =========  =========  =========  =========  =========  =========  =========
-Figure                                 97f9ec3    A          B          C          D          E          F
-=====================================  =========  =========  =========  =========  =========  =========  =========
-Setup WNS                              -0.093     +0.017     +0.138     -0.526     -1.864     -0.013     +0.153
-Hold WNS, fast corner                  +0.042     +0.077     +0.073     +0.059     n/r        +0.070     +0.073
-Insertion, latest sink (ns)            4.504      4.348      4.239      4.390      4.330      4.296      4.397
-Insertion, mean (ns)                   3.578      3.503      3.491      3.553      n/r        3.563      3.607
-Insertion, earliest sink (ns)          2.933      2.944      2.979      2.974      n/r        2.571      2.918
-Tree slew, slow corner (ns)            1.012      0.759      0.757      0.893      n/r        n/r        1.052
-Clock-pin slew, typical corner (ps)    153        123        128        127        n/r        n/r        127
-Nets over 1.0 ns of transition         95         135        124        185        n/r        24         119
-=====================================  =========  =========  =========  =========  =========  =========  =========
+=====================================  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Figure                                 97f9ec3  A        B        C        D        E        F        G        H        I
+=====================================  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Setup WNS                              -0.093   +0.017   +0.138   -0.526   -1.864   -0.013   +0.153   +0.086   +0.163   +0.237
+Hold WNS, fast corner                  +0.042   +0.077   +0.073   +0.059   n/r      +0.070   +0.073   +0.067   +0.059   +0.051
+Insertion, latest sink (ns)            4.504    4.348    4.239    4.390    4.330    4.296    4.397    4.001    4.798    3.961
+Insertion, mean (ns)                   3.578    3.503    3.491    3.553    n/r      3.563    3.607    3.490    3.519    3.240
+Insertion, earliest sink (ns)          2.933    2.944    2.979    2.974    n/r      2.571    2.918    2.874    2.873    2.638
+Tree slew, slow corner (ns)            1.012    0.759    0.757    0.893    n/r      n/r      1.052    0.662    1.571    0.735
+Clock-pin slew, typical corner (ps)    153      123      128      127      n/r      n/r      127      124      n/r      133
+Nets over 1.0 ns of transition         95       135      124      185      n/r      24       119      117      195      138
+=====================================  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
 n/r: not read; the run was set aside on its setup figure or insertion first. The latest sink of
 run A was a counter flop (the late stages on every counter gate overshot, 4.35 ns), of run B a
@@ -94,6 +103,26 @@ the second level's worst stage to 0.902 ns, but the buffers so moved turned each
 wire into a tree across its quarter: ``clock_branch_1``'s net grew to 2,946 um and 0.624 pF, the
 first level's worst stage to 1.069 ns, and the tree's slew to 1.052 ns at seven pins, over the
 1.0 ns limit. Its latest sink, a register-file counter flop, stood at 4.397 ns; F was not taken.
+
+Run G moved only the fanned gates that lie beside a first-level wire (within 150 um of the box
+of its buffer and loads) and far from their second-level buffer (over 800 um), 24 of them, onto
+a clkbuf_16 of their own on that wire. The trigger-table tail went (second level's worst stage
+0.871 ns), the tree's slew fell to 0.662 ns, and the latest sink became the index entry of
+channel 19 at 4.001 ns, 1 ps over: its gate drove five leaves, the fifth from a leaf split after
+the gate was judged, on 0.109 pF in 0.761 ns. Run H gave such gates fan-out buffers and hung
+them a level higher; channel 19 fell to 3.946 ns, but the ten gates so moved loaded their
+second-level nets (an index entry of channel 4 rose to 4.051 ns), and one fan-out buffer of a
+trigger-table gate was legalised 450 um from its gate, which left that gate driving 0.350 pF at
+1.571 ns of slew (4.798 ns); H was not taken.
+
+The tail that G left is spread over many branches (the latest sinks of the next nine branches
+lay within 0.1 ns of it), so run I took the same time from every sink instead: the trunk buffer at the
+middle of the die took 0.438 ns on a net of 0.129 pF, and the root's wire to it 0.366 ns. In I
+the root drives the first-level buffers itself, 0.237 pF in 0.496 ns with 0.371 ns of slew,
+which costs the first level 0.07 ns (0.802 ns mean) and saves every sink about 0.25 ns: mean
+3.240 ns, latest 3.961 ns (an index entry of channel 19 behind a first-level net of 0.461 pF),
+setup +0.237 ns, hold +0.051 ns at the fast corner, tree slew 0.735 ns and clock pins 133 ps at
+the typical corner.
 
 Stage delay by level of run B, from a stage's input to its loads' inputs (``make clocks``, the
 table at the end of ``clocks_6_final_func_slow.txt``):
@@ -131,15 +160,41 @@ them (0.825 ns mean at level 1 in run C) and lost 0.5 to 1.9 ns of setup. Run E,
 far gates from a buffer beside them one level up, cut the second level's worst stage from 1.047
 to 0.863 ns, but the tail moved to an index entry (4.296 ns), the earliest sink fell to 2.571 ns
 and setup missed by 0.013 ns; it was not taken. Run F, which moved buffers of gates alone to
-their gates, lost more on the first level than it gained on the second (4.397 ns). With the
+their gates, lost more on the first level than it gained on the second (4.397 ns).
+
+Run I met the limit on the first stepping (3.961 ns) with more setup in hand (+0.237 ns), but the
+second stepping's ECO (``make stepping2``) on it did not close, in three tries:
+
+=========================================================  ==========  ==========  ===========  =========
+ECO on run I                                               Setup WNS   Fast hold   Nets over    Added
+                                                                                   1.0 ns
+=========================================================  ==========  ==========  ===========  =========
+scripts of 5b27ebd (0.05 ns of setup in hand)              -0.079      +0.042      0            490
+0.25 ns in hand in every stage                             +0.170      +0.033      7            426
+0.25 ns in the transition repair, 0.05 ns after            -0.337      +0.039      3            440
+=========================================================  ==========  ==========  ===========  =========
+
+In the first, the transition repair on the router's extraction left setup at +0.084 ns, which
+the sign-off's wires read as -0.079 ns, on a path from ``u_trigger_table.oldest_first`` to an
+engine's ``info_length`` through two of its repeaters (buf_16 on 0.378 and 0.327 pF); the setup
+step, by sizes alone, found nothing to gain. In the second, the later stages took out the
+repeaters that cost setup below 0.25 ns and left seven nets over the limit. In the third, the
+last routing took setup to -0.337 ns. Run G's ECO closed with the scripts of 5b27ebd (setup
++0.090 ns, hold +0.033 ns at the fast corner, no net over 1.0 ns, 421 instances added, 0 moved).
+
+Neither G nor I became the layout of record: I needs an ECO that holds setup on its layout, and
+G, whose insertion stays 1 ps over the limit, would have meant building and signing off both
+steppings again for a figure that still misses. Their changes, as the table of section 2 gives
+them, are not in this release's scripts. With the
 clock-gate split of the RTL (section 2.3
 of the Implementation Specification, 5.01 to 4.50 ns), these are the attempts at the 4.0 ns
 insertion on this die; the row ``clock_insertion`` in ``signoff/pending`` holds the figure of
-run B. What limits it: the first two quarter levels carry the clock 1.3 to 1.6 mm from the
+run B and names run I. What limits it: the first two quarter levels carry the clock 1.3 to 1.6 mm from the
 middle of the die on single clkbuf_16 stages of 0.7 to 1.0 ns at the slow corner, whose loads the
 placement estimate reads 1.5 to 2.5 times low. The routed wires of those levels carry about
 0.24 fF per um. By the slow corner's Liberty table (input slew 0.22 ns), a clkbuf_16 takes about
 0.29 ns plus 1.03 ns per pF, so a repeater at the middle of a long wire costs more than it saves:
-two stages of 0.18 pF take 0.95 ns, one of 0.36 pF 0.66 ns. What is left is to shorten the wires
-that run to a quarter's middle and back to gates near their parent without adding branches to
-the first level's wires, which runs E and F each did only in part.
+two stages of 0.18 pF take 0.95 ns, one of 0.36 pF 0.66 ns. What served was to shorten the
+wires that run to a quarter's middle and back to gates near their parent (run G) and to take the
+trunk stage out of every path (run I); what is left is a second-stepping ECO that keeps setup on
+that layout.

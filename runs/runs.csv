@@ -35,3 +35,6 @@ layout_g2,2026-12-26,97f9ec3,final,-3.545,-229.311,-0.114,0,0,91122,
 clock_b,2026-12-26,788620d,final,0.138,0.000,0.073,,0,,
 signoff_fourth,2026-12-26,788620d,sign-off,0.140,0.000,0.073,,0,91110,
 clock_f,2026-12-26,4c96a03,final,0.153,0.000,0.073,,,,
+clock_g,2026-12-26,4c96a03,final,0.086,0.000,0.067,,,,
+clock_h,2026-12-26,4c96a03,final,0.163,0.000,0.059,,,,
+clock_i,2026-12-26,4c96a03,final,0.237,0.000,0.051,,,,
