@@ -179,7 +179,8 @@ the sign-off's wires read as -0.079 ns, on a path from ``u_trigger_table.oldest_
 engine's ``info_length`` through two of its repeaters (buf_16 on 0.378 and 0.327 pF); the setup
 step, by sizes alone, found nothing to gain. In the second, the later stages took out the
 repeaters that cost setup below 0.25 ns and left seven nets over the limit. In the third, the
-last routing took setup to -0.337 ns. Run G's ECO closed with the scripts of 5b27ebd (setup
+last repair stage ended at +0.065 ns with one net over, and the last antenna stage's 15 diodes
+and routing took setup to -0.337 ns. Run G's ECO closed with the scripts of 5b27ebd (setup
 +0.090 ns, hold +0.033 ns at the fast corner, no net over 1.0 ns, 421 instances added, 0 moved).
 
 Neither G nor I became the layout of record: I needs an ECO that holds setup on its layout, and

@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 of ``roir`` is commit d284a2a. Its first stepping is the layout of commit 788620d,
 and its second stepping the ECO of scripts 5b27ebd on that layout. The commits after 788620d until
 d284a2a change the hand-off makefile, the second stepping's repair stage, the pending list and the
-records; the commits after d284a2a change records alone. Release 1.0 of commit a4c3ce8, on the
-layout of 97f9ec3, is replaced by it.
+records; the commits after d284a2a change records, documents and the wording of one pending row
+alone. Release 1.0 of commit a4c3ce8, on the layout of 97f9ec3, is replaced by it.
 
 1 What was run
 --------------
@@ -32,7 +32,46 @@ hand-off views of both steppings                      422 checks passed for each
 (in the build of d284a2a, 39 minutes)                 goal failed, record passed
 ``signoff run signoff/roir_eco.toml --release``       SIGNOFF FAIL, 30 passed, the die-area
 (in the build of d284a2a, 40 minutes)                 goal failed, record passed
+``make signoff`` in a clean checkout of d284a2a,      both steppings rebuilt from the RTL;
+with an empty build folder (2026-12-26, 1 h 59 min,   first: SIGNOFF OPEN, 29 passed, die-area
+peak 18.8 GB)                                         goal open, record 20 of 20; own checks:
+                                                      utilization and clocks fail, four pass;
+                                                      second: SIGNOFF OPEN, 30 passed,
+                                                      die-area goal open; own checks:
+                                                      clocks-stepping2 fails, five pass; exit
+                                                      status 2, since neither is PASS
+``signoff run signoff/roir.toml --release``           SIGNOFF FAIL, 29 passed, the die-area
+(in that clean checkout, 41 minutes)                  goal failed, record 20 of 20 passed
+``signoff run signoff/roir_eco.toml --release``       SIGNOFF FAIL, 30 passed, the die-area
+(in that clean checkout, 43 minutes)                  goal failed, record 21 of 21 passed
 ====================================================  ======================================
+
+The clean checkout's figures equal those of the working tree's build: the first stepping's
+record check found every figure of ``runs/signoff.csv`` again (setup +0.13951 ns, hold
++0.072621 ns, 257.77 mW, die 6.5977e+06 um2), and the own checks gave the same insertion
+(4.239 ns, 4.245 ns for the second stepping) and hold-buffer share (1.20%); the second
+stepping's record check passed 21 of 21. ``make signoff`` in the clean checkout printed:
+
+::
+
+    First stepping
+    SIGNOFF OPEN roir (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt,
+        levels, faults
+    FAIL  utilization, see build/signoff/roir-own/utilization.log
+    FAIL  clocks, see build/signoff/roir-own/clocks.log
+    PASS  hold-share
+    PASS  scan-shift
+    PASS  reset-x
+    PASS  clock-gates
+    Second stepping
+    SIGNOFF OPEN roir_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt,
+        levels, faults
+    FAIL  clocks-stepping2, see build/signoff/roir_eco-own/clocks-stepping2.log
+    PASS  hold-share-stepping2
+    PASS  equiv-stepping2
+    PASS  scan-shift
+    PASS  reset-x
+    PASS  clock-gates
 
 The two whole sign-offs ended with these lines (run record ``signoff_fourth``).
 
@@ -43,8 +82,9 @@ The two whole sign-offs ended with these lines (run record ``signoff_fourth``).
     SIGNOFF OPEN roir_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt,
         levels, faults, record
 
-The release runs, in which nothing may stay open, failed on the die-area goal alone, and their
-record checks found the figures of ``runs/signoff.csv`` again. The first stepping's ended with the
+The release runs, in which nothing may stay open, failed on the die-area goal alone, in the
+working tree's build and in the clean checkout alike, and their record checks found the figures
+of ``runs/signoff.csv`` again. The first stepping's ended with the
 lines below; the second stepping's ended ``SIGNOFF FAIL roir_eco (not signed off): 30 passed;
 failed: goals``, with its record check 21 of 21 passed.
 
@@ -59,9 +99,9 @@ failed: goals``, with its record check 21 of 21 passed.
 2 What was not run
 ------------------
 
-``make signoff`` was not run as one command from a clean checkout. Its two parts, the first and
-the second stepping's sign-off with their own checks, ran one after the other in the working
-tree's build of 788620d, whose inputs are those of d284a2a.
+Every run that the release asks for was made. ``make signoff`` ends with a failure by design
+while a stepping is not SIGNOFF PASS, and so it did here: both steppings' sign-offs are OPEN on
+the die-area goal alone.
 
 3 Open
 ------
