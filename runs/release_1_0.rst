@@ -28,6 +28,8 @@ hand-off views of both steppings                      422 checks passed for each
 ``make handoff-negative``                             every read-back failed on its bad input
 ``make ci`` in a clean clone at d66447b               12 passed, 0 failed, 25.9 minutes
 ``make ci`` in a clean clone at d284a2a               12 passed, 0 failed, 25.4 minutes
+``make ci`` in a clean clone at e28c777 (records      12 passed, 0 failed, 25.0 minutes
+after the release)
 ``signoff run signoff/roir.toml --release``           SIGNOFF FAIL, 29 passed, the die-area
 (in the build of d284a2a, 39 minutes)                 goal failed, record passed
 ``signoff run signoff/roir_eco.toml --release``       SIGNOFF FAIL, 30 passed, the die-area
