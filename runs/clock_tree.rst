@@ -163,7 +163,7 @@ and setup missed by 0.013 ns; it was not taken. Run F, which moved buffers of ga
 their gates, lost more on the first level than it gained on the second (4.397 ns).
 
 Run I met the limit on the first stepping (3.961 ns) with more setup in hand (+0.237 ns), but the
-second stepping's ECO (``make stepping2``) on it did not close, in three tries:
+second stepping's ECO (``make stepping2``) on it did not close, in four tries:
 
 =========================================================  ==========  ==========  ===========  =========
 ECO on run I                                               Setup WNS   Fast hold   Nets over    Added
@@ -172,6 +172,8 @@ ECO on run I                                               Setup WNS   Fast hold
 scripts of 5b27ebd (0.05 ns of setup in hand)              -0.079      +0.042      0            490
 0.25 ns in hand in every stage                             +0.170      +0.033      7            426
 0.25 ns in the transition repair, 0.05 ns after            -0.337      +0.039      3            440
+scripts of 5b27ebd, transition repair keeping 0.5% of the    -0.527      +0.034      5            723
+period in hand for fill
 =========================================================  ==========  ==========  ===========  =========
 
 In the first, the transition repair on the router's extraction left setup at +0.084 ns, which
@@ -180,10 +182,14 @@ engine's ``info_length`` through two of its repeaters (buf_16 on 0.378 and 0.327
 step, by sizes alone, found nothing to gain. In the second, the later stages took out the
 repeaters that cost setup below 0.25 ns and left seven nets over the limit. In the third, the
 last repair stage ended at +0.065 ns with one net over, and the last antenna stage's 15 diodes
-and routing took setup to -0.337 ns. Run G's ECO closed with the scripts of 5b27ebd (setup
+and routing took setup to -0.337 ns. In the fourth, which read the wires heavier while repairing,
+the last repair stage ended at +0.058 ns and the last antenna stage took setup to -0.527 ns. That
+stage routes after the last timing repair and is not timed before the figures; on this layout it
+decided the result twice. Run G's ECO closed with the scripts of 5b27ebd (setup
 +0.090 ns, hold +0.033 ns at the fast corner, no net over 1.0 ns, 421 instances added, 0 moved).
 
-Neither G nor I became the layout of record: I needs an ECO that holds setup on its layout, and
+Neither G nor I became the layout of record: I needs an ECO that holds setup on its layout (a
+timed repair after the last antenna stage, at the least), and
 G, whose insertion stays 1 ps over the limit, would have meant building and signing off both
 steppings again for a figure that still misses. Their changes, as the table of section 2 gives
 them, are not in this release's scripts. With the
