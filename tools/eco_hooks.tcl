@@ -3,9 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Second stepping's repair of slew and capacitance on the routed design, routed again and taken
-# back if it loses; hold is left to the ECO's own repair on the sign-off's wires
+# back if it loses; hold is left to the ECO's own repair on the sign-off's wires. With 0.15 ns of
+# setup in hand on run I's layout it ran nine rounds, undid those that lost and left no pin over
+# its targets; at 0.05 and 0.25 ns these further rounds gave the same result as two.
 proc hook_eco_design_repair {setup_margin slew_margin cap_margin extract_args} {
-    repair_routed_timing -rounds 2 -skip_hold -setup_margin $setup_margin -extract_args $extract_args \
+    repair_routed_timing -rounds 6 -more_rounds -skip_hold -setup_margin $setup_margin -extract_args $extract_args \
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
 
