@@ -111,7 +111,7 @@ FLOOR_SETTINGS := DONT_USE_CELLS FLOOR_DIE_UTILIZATION FLOOR_ASPECT FLOOR_CEILIN
 POWER_SETTINGS := FLOOR_HALO_UM POWER_STRAP_WIDTH POWER_MET4_PITCH POWER_MET5_PITCH
 PLACE_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM PLACE_DENSITY PLACE_ROUTABILITY PLACE_MOUTH_UM PLACE_CELL_CHANNELS PLACE_BANK_REACH_UM PLACE_AT_LOADS SCAN_CORE_CHAINS \
                   ROUTE_LAYERS SLEW_MARGIN RCX_SLOW
-CTS_SETTINGS   := DONT_USE_CELLS FLOOR_HALO_UM CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_SINK_SLEW CLOCK_SPLIT_CAP CLOCK_ITEM_SPLIT_CAP CLOCK_LEAF_SPLIT_SLEW CLOCK_LATE_GATES CLOCK_LATE_STAGES HOLD_MARGIN SLEW_MARGIN ROUTE_LAYERS \
+CTS_SETTINGS   := DONT_USE_CELLS FLOOR_HALO_UM CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_SINK_SLEW CLOCK_SPLIT_CAP CLOCK_ITEM_SPLIT_CAP CLOCK_LEAF_SPLIT_SLEW CLOCK_LATE_GATES CLOCK_LATE_STAGES CLOCK_NEAR_FAR CLOCK_NEAR_DIST HOLD_MARGIN SLEW_MARGIN ROUTE_LAYERS \
                   RCX_SLOW
 ROUTE_SETTINGS := DONT_USE_CELLS ROUTE_DONT_USE_CELLS FLOOR_HALO_UM HOLD_MARGIN ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN SLEW_MARGIN ROUTE_LAYERS ANTENNA_MARGIN RCX_SLOW
 FINAL_SETTINGS := DONT_USE_CELLS ROUTE_DONT_USE_CELLS FLOOR_HALO_UM ROUTE_LAYERS
@@ -238,12 +238,16 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 # corner and mode, for the final layout or the stage named by CLOCK_STAGE.
 CLOCK_STAGE            ?= 6_final
 CLOCK_INSERTION_LIMIT  ?= 4.0
+# The latest sink is held this far under the limit: the second stepping moved it by 6 ps on the
+# layout of 788620d and by 12 ps on that of run I, and two builds of one tree from one placement
+# gave the same figure (run record clock_tree)
+CLOCK_INSERTION_MARGIN ?= 0.02
 CLOCK_SLEW_LIMIT       ?= 1.0
 CLOCK_PIN_SLEW_TYPICAL ?= 0.15
 CLOCK_PENDING          ?= signoff/pending
 CLOCK_REPORT = $(LAYOUT_RUN) flow/clock_report.tcl
 CLOCK_SPEFS  = $(filter $(FLOW_DIR)/$(CLOCK_STAGE)_%,$(FINAL_SPEFS))
-export CLOCK_STAGE CLOCK_INSERTION_LIMIT CLOCK_SLEW_LIMIT CLOCK_PIN_SLEW_TYPICAL CLOCK_PENDING
+export CLOCK_STAGE CLOCK_INSERTION_LIMIT CLOCK_INSERTION_MARGIN CLOCK_SLEW_LIMIT CLOCK_PIN_SLEW_TYPICAL CLOCK_PENDING
 
 clocks: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEFS) flow/clock_report.tcl $(CLOCK_PENDING)
 	@failed=0; \
@@ -264,6 +268,10 @@ clocks-negative: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEFS) flow/clock_report
 	    $(CLOCK_REPORT) > $(FLOW_DIR)/check/clocks_limit.log 2>&1; then \
 	    echo "clocks-negative: the clock report passed an insertion limit of 2.0 ns"; exit 1; fi
 	@grep "^FAIL  clock_insertion  core_clk func slow insertion" $(FLOW_DIR)/check/clocks_limit.log
+	@if CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_MARGIN=2.0 CLOCK_PENDING=$(FLOW_DIR)/check/no_pending \
+	    $(CLOCK_REPORT) > $(FLOW_DIR)/check/clocks_margin.log 2>&1; then \
+	    echo "clocks-negative: the clock report passed a margin of 2.0 ns under the 4.0 ns limit"; exit 1; fi
+	@grep "^FAIL  clock_insertion  core_clk func slow insertion .*less a margin of 2.000 ns" $(FLOW_DIR)/check/clocks_margin.log
 
 # ----------------------------------------------------------------------------
 # Picture, early sign-off and floorplan check

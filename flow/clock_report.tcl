@@ -8,6 +8,7 @@ set stage  [setting CLOCK_STAGE]
 set mode   [setting CLOCK_MODE]
 set corner [setting CLOCK_CORNER]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT]
+set insertion_margin [setting CLOCK_INSERTION_MARGIN]
 set slew_limit      [setting CLOCK_SLEW_LIMIT]
 set pin_slew_limit  [setting CLOCK_PIN_SLEW_TYPICAL]
 
@@ -154,8 +155,11 @@ foreach port {core_clk reg_clk} {
     foreach slew [lrange $slews 0 9] { puts $file [format "    %.3f  %s" {*}$slew] }
 
     if {$corner eq "slow"} {
-        verdict clock_insertion [expr {$latest <= $insertion_limit}] [format "%s %s %s insertion up to %.3f ns (%s), limit %.3f ns" \
-            $port $mode $corner $latest $latest_pin $insertion_limit]
+        # the latest sink keeps a margin under the limit for what the second stepping's cells,
+        # wires and fill change around the frozen tree
+        verdict clock_insertion [expr {$latest <= $insertion_limit - $insertion_margin}] \
+            [format "%s %s %s insertion up to %.3f ns (%s), limit %.3f ns less a margin of %.3f ns" \
+            $port $mode $corner $latest $latest_pin $insertion_limit $insertion_margin]
     }
     verdict clock_slew [expr {$over == 0}] [format "%s %s %s slew up to %.3f ns over %d tree pins (%s), %d over the %.3f ns limit" \
         $port $mode $corner [lindex $slews 0 0] [llength $slews] [lindex $slews 0 1] $over $slew_limit]

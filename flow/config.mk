@@ -105,6 +105,10 @@ CLOCK_ITEM_SPLIT_CAP  = 0.10
 CLOCK_LEAF_SPLIT_SLEW = 0.20
 CLOCK_LATE_GATES      = u_reg_file.g_counter*.u_gate.u_gate
 CLOCK_LATE_STAGES     = 2
+# A fanned gate over CLOCK_NEAR_FAR um from its second-level buffer but within CLOCK_NEAR_DIST um
+# of the box of its first-level wire takes its clock from a buffer of its own on that wire.
+CLOCK_NEAR_FAR        = 800
+CLOCK_NEAR_DIST       = 150
 HOLD_MARGIN         = 0.05
 ROUTE_HOLD_MARGIN   = 0.13
 

@@ -17,10 +17,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # A stage of clkbuf_16 costs about 0.45 ns at the slow corner, and a tree that halves its loads at
 # each level needs twelve of them across this die, 4.5 ns. The core clock's tree is therefore
-# built here with four loads a trunk buffer, and every flop sits the same seven stages from the
-# pin: the root at the pin, a trunk buffer at the middle of all sinks, three levels of quarters,
+# built here with four loads a trunk buffer, and every flop sits the same six stages from the
+# pin: the root at the pin, whose wire runs to the middle of all sinks, three levels of quarters,
 # an item stage (a clock gate, or a clkbuf_8 in place of one for ungated flops) and a clkbuf_8
-# leaf for at most CLOCK_LEAF_SIZE flops.
+# leaf for at most CLOCK_LEAF_SIZE flops. A buffer at the middle between the root and the first
+# level took 0.44 ns on the layout of 788620d; the root drives the first level's 0.24 pF itself in
+# 0.50 ns, with the second stage gone.
 set leaf_size   [setting CLOCK_LEAF_SIZE]
 set leaf_span   [expr {[setting CLOCK_LEAF_SPAN] * $dbu}]
 set item_size   [expr {3 * $leaf_size}]
@@ -167,9 +169,11 @@ foreach group [groups $flops $item_size [expr {4 * $leaf_span}]] {
     incr item_count
 }
 
-# Trunk: the root at the pin, one buffer at the middle of all items, then quarters down to the
-# items. A quarter's buffer stands beside its parent and drives one wire to the middle of its own
-# items, where its four children stand in turn, so that no buffer drives more than one long wire.
+# Trunk: the root at the pin, whose wire runs to the middle of all items, where the four
+# first-level buffers stand, then quarters down to the items. A quarter's buffer stands beside its
+# parent, or for the first level at the end of the root's wire, and drives one wire to the middle
+# of its own items, where its four children stand in turn, so that no buffer drives more than one
+# long wire.
 # A gate with fan-out buffers behind it hangs one level higher, on the net of its last quarter's
 # parent, so that its flops are not a stage later than the rest.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -177,8 +181,7 @@ lassign [lindex [lsort -integer -index 1 [lmap row [$block getRows] { list 0 [[$
 set root [clock_buffer clock_root clkbuf_16 [$pin_box xMin] $lowest_row $root_net]
 set trunk_nets [list $root_net $root]
 lassign [centre $items] x y
-set top [clock_buffer clock_trunk clkbuf_16 $x $y $root]
-lappend trunk_nets $top
+set top $root
 
 proc quarter_tree {items input name depth x y} {
     global trunk_nets
@@ -194,6 +197,63 @@ proc quarter_tree {items input name depth x y} {
     }
 }
 quarter_tree $items $top clock_branch $quarterings $x $y
+
+# Gates near the first level: a gate with fan-out buffers hangs on a second-level net, whose
+# buffer stands at the middle of its first-level quarter. Such a gate that lies over
+# CLOCK_NEAR_FAR um from that buffer, but beside the first-level wire above it, was clocked through
+# that wire to the quarter's middle and back: 2,067 um of routed wire and 1.015 ns on the layout of
+# 788620d, whose latest flops were behind five such gates. These gates take their clock from a
+# clkbuf_16 at their own middle on the first-level net instead, as many stages from the pin as
+# before, where they lie within CLOCK_NEAR_DIST um of the box of that net's buffer and loads, so
+# that the net's new branch stays short.
+set near_far  [expr {[setting CLOCK_NEAR_FAR] * $dbu}]
+set near_dist [expr {[setting CLOCK_NEAR_DIST] * $dbu}]
+set near_count 0
+foreach first [$block getInsts] {
+    if {![regexp {^clock_branch_([0-9]+)$} [$first getName] -> quarter]} continue
+    lassign [$first getLocation] first_x first_y
+    set first_net [[$first findITerm X] getNet]
+    # the box of the first-level wire: its buffer and the second-level buffers that it feeds
+    set xs [list $first_x]
+    set ys [list $first_y]
+    foreach second_in [$first_net getITerms] {
+        if {![$second_in isInputSignal]} continue
+        lassign [[$second_in getInst] getLocation] second_x second_y
+        lappend xs $second_x
+        lappend ys $second_y
+    }
+    lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+                  [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] box_x0 box_x1 box_y0 box_y1
+    set near {}
+    foreach second_in [$first_net getITerms] {
+        if {![$second_in isInputSignal]} continue
+        set second [$second_in getInst]
+        lassign [$second getLocation] second_x second_y
+        foreach iterm [[[$second findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal] || ![string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [[$iterm getInst] getLocation] gate_x gate_y
+            set from_second [expr {abs($gate_x - $second_x) + abs($gate_y - $second_y)}]
+            set from_first  [expr {max(0, $box_x0 - $gate_x, $gate_x - $box_x1) \
+                                   + max(0, $box_y0 - $gate_y, $gate_y - $box_y1)}]
+            if {$from_second > $near_far && $from_first < $near_dist} { lappend near [pin_place $iterm] }
+        }
+    }
+    if {[llength $near] == 0} continue
+    set index 4
+    foreach group [groups $near 6 [expr {2 * $leaf_span}]] {
+        if {[llength $group] == 0} continue
+        lassign [centre $group] x y
+        set net [clock_buffer clock_branch_${quarter}_$index clkbuf_16 $x $y $first_net]
+        lappend trunk_nets $net
+        foreach place $group {
+            [lindex $place 2] disconnect
+            [lindex $place 2] connect $net
+        }
+        incr index
+        incr near_count [llength $group]
+    }
+}
+puts "cts: $near_count fanned gates near their first-level buffer clocked from their own second-level buffer"
 puts "cts: core clock over [llength $gates] clock gates ($fan_count fan-out buffers behind them) and $item_count item buffers to $leaf_count leaves"
 
 # ----------------------------------------------------------------------------
@@ -312,7 +372,7 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$loads < 2} continue
         set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$name eq "clock_trunk" || [string match clock_branch_* $name]} {
+        if {[string match clock_branch_* $name]} {
             if {$loads > 4 && [load_of $inst] > $split_cap} { lappend split [list $inst 0] }
         } elseif {[string match clock_fan_* $name]} {
             if {$loads > 1 && [load_of $inst] > $split_cap} { lappend split [list $inst 0] }
