@@ -48,7 +48,7 @@ RTL_FILES     = $(shell sed -e 's/[#].*//' rtl/files.f)
 export TOP FLOW_DIR NETLIST UNITS_MAP SDC_FUNC TECH_LEF CELL_LEF CELL_LIB_SLOW CELL_LIB_FAST SRAM_LEF SRAM_LIB
 export SRAM_LEF_RUN SRAM_LIB_RUN DONT_USE_CELLS ROUTE_DONT_USE_CELLS
 
-.PHONY: all synth floorplan scan power place cts groute route eco final gds clocks clocks-negative picture picture-routed \
+.PHONY: all synth floorplan scan power place cts groute route eco final final-negative gds clocks clocks-negative picture picture-routed \
         early check check-negative route-check route-check-negative clean-flow FORCE
 .DEFAULT_GOAL := all
 all: gds clocks
@@ -128,7 +128,7 @@ place:     $(FLOW_DIR)/4_place.odb
 cts:       $(FLOW_DIR)/5_1_cts.odb
 groute:    $(FLOW_DIR)/5_2_groute.odb
 route:     $(FLOW_DIR)/5_3_route.odb
-eco:       $(FLOW_DIR)/5_7_antenna.odb
+eco:       $(FLOW_DIR)/5_8_antenna.odb
 final:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_figures.txt
 
 $(STAMPS)/1_floorplan.sum: $(NETLIST) $(UNITS_MAP) flow/floorplan.tcl flow/scan_chains.tcl $(LIBRARY) FORCE
@@ -153,7 +153,9 @@ $(STAMPS)/5_6_eco.sum: $(FLOW_DIR)/5_5_antenna.odb flow/eco.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) PLACE_AT_LOADS LAYOUT_THREADS)
 $(STAMPS)/5_7_antenna.sum: $(FLOW_DIR)/5_6_eco.odb $(FLOW_DIR)/reports/5_6_eco_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
-$(STAMPS)/6_final.sum: $(FLOW_DIR)/5_7_antenna.odb flow/final.tcl $(LIBRARY) FORCE
+$(STAMPS)/5_8_antenna.sum: $(FLOW_DIR)/5_7_antenna.odb $(FLOW_DIR)/reports/5_7_antenna_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
+	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
+$(STAMPS)/6_final.sum: $(FLOW_DIR)/5_8_antenna.odb flow/final.tcl $(LIBRARY) FORCE
 	$(call stamp,$(FINAL_SETTINGS))
 
 # The script of a stage is named by the last word of the stage
@@ -165,9 +167,13 @@ $(FLOW_DIR)/%.odb: $(STAMPS)/%.sum
 	@grep -h "^stage " $(LOGS)/$*.log || true
 
 # The antenna stages each read OpenROAD's antenna check of the stage before: the detailed route,
-# the first antenna stage, whose new wires can break the rule again, and the ECO. The ECO's
+# the first antenna stage, whose new wires can break the rule again, the ECO, and the third
+# antenna stage, whose repair after its antenna buffers can undo a gate it made larger (on run I's
+# layout it sized the buffer at scan_in[8] back down, and that net stayed over the rule). The ECO's
 # repairs come after the first two, so that the buffers that those add are timed and repaired:
-# an antenna buffer added after the repairs left a bank's write data 0.10 ns late. The check takes the flow platform's technology and cell LEF, as the sign-off's
+# an antenna buffer added after the repairs left a bank's write data 0.10 ns late. Every stage is
+# timed on the sign-off's wires below, and the final figures fail on a net left over a rule. The
+# check takes the flow platform's technology and cell LEF, as the sign-off's
 # antenna check does: with the kit's LEF the same layout had no net over a rule where the
 # sign-off found 63.
 ANTENNA_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -176,9 +182,11 @@ ANTENNA_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 $(FLOW_DIR)/5_4_antenna.odb: export ANTENNA_FROM   = 5_3_route
 $(FLOW_DIR)/5_5_antenna.odb: export ANTENNA_FROM   = 5_4_antenna
 $(FLOW_DIR)/5_7_antenna.odb: export ANTENNA_FROM   = 5_6_eco
+$(FLOW_DIR)/5_8_antenna.odb: export ANTENNA_FROM   = 5_7_antenna
 $(FLOW_DIR)/5_4_antenna.odb: export ANTENNA_STAGE  = 5_4_antenna
 $(FLOW_DIR)/5_5_antenna.odb: export ANTENNA_STAGE  = 5_5_antenna
 $(FLOW_DIR)/5_7_antenna.odb: export ANTENNA_STAGE  = 5_7_antenna
+$(FLOW_DIR)/5_8_antenna.odb: export ANTENNA_STAGE  = 5_8_antenna
 
 $(FLOW_DIR)/reports/%_antenna.rpt: $(FLOW_DIR)/%.odb flow/antenna_check.tcl
 	@mkdir -p $(LOGS)
@@ -213,9 +221,80 @@ $(FINAL_SPEFS) &: $(FLOW_DIR)/6_final.odb flow/extract.tcl $(TECH_LEF) $(SRAM_LE
 	if [ $$failed -ne 0 ]; then tail -20 $(LOGS)/extract_*.log; rm -f $(FINAL_SPEFS); exit 1; fi; \
 	echo "extraction took $$(( $$(date +%s) - start )) s"
 
-$(FLOW_DIR)/reports/6_final_figures.txt: $(FLOW_DIR)/6_final.odb $(FINAL_SPEFS) flow/final_timing.tcl $(LIBRARY)
+# ----------------------------------------------------------------------------
+# Every routed stage on the sign-off's wires
+# ----------------------------------------------------------------------------
+# Each stage from detailed routing on changes wires or cells, so each is extracted as the final
+# layout is, checked for antennas and timed, and the final figures wait for all of them. The
+# stages' lines make the table reports/stages.txt. The extractions and timings of different
+# stages are independent, so they run side by side under make -j.
+ROUTED_STAGES := 5_3_route 5_4_antenna 5_5_antenna 5_6_eco 5_7_antenna 5_8_antenna 6_final
+STAGE_LINES   := $(foreach stage,$(ROUTED_STAGES),$(FLOW_DIR)/reports/$(stage)_stage.txt)
+
+$(FLOW_DIR)/timing/%_slow.spef $(FLOW_DIR)/timing/%_fast.spef: $(FLOW_DIR)/%.odb flow/extract.tcl $(TECH_LEF) $(SRAM_LEF_RUN)
+	@mkdir -p $(LOGS) $(@D)
+	@failed=0; pids=; \
+	for pair in slow:$(RCX_SLOW) fast:$(RCX_FAST); do \
+	    corner=$${pair%%:*}; \
+	    EXTRACT_LEFS="$(ANTENNA_LEFS)" EXTRACT_DEF=$(FLOW_DIR)/$*.def EXTRACT_CORNER=$$corner \
+	    EXTRACT_RULES=$${pair#*:} EXTRACT_SPEF=$(@D)/$*_$$corner.spef \
+	    $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/$*_extract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in slow fast; do test -s $(@D)/$*_$$corner.spef || { echo "extraction: $*_$$corner.spef not written"; failed=1; }; done; \
+	if [ $$failed -ne 0 ]; then tail -20 $(LOGS)/$*_extract_*.log; rm -f $(@D)/$*_*.spef; exit 1; fi
+
+$(FLOW_DIR)/reports/%_stage.txt: $(FLOW_DIR)/%.odb $(FLOW_DIR)/timing/%_slow.spef $(FLOW_DIR)/reports/%_antenna.rpt \
+                                 flow/stage_timing.tcl $(LIBRARY)
 	@mkdir -p $(LOGS)
-	$(LAYOUT_RUN) flow/final_timing.tcl > $(LOGS)/6_final_timing.log 2>&1 || { tail -30 $(LOGS)/6_final_timing.log; exit 1; }
+	@rm -f $@
+	TIMING_STAGE=$* TIMING_SPEFS=$(FLOW_DIR)/timing/$* TIMING_ANTENNA_REPORT=$(FLOW_DIR)/reports/$*_antenna.rpt \
+	    $(LAYOUT_RUN) flow/stage_timing.tcl > $(LOGS)/$*_stage.log 2>&1 || { tail -20 $(LOGS)/$*_stage.log; exit 1; }
+	@test -s $@ || { echo "stage timing: $@ not written"; exit 1; }
+
+# The final stage is timed on the extraction of the figures
+$(FLOW_DIR)/reports/6_final_stage.txt: $(FLOW_DIR)/6_final.odb $(FINAL_SPEFS) $(FLOW_DIR)/reports/6_final_antenna.rpt \
+                                       flow/stage_timing.tcl $(LIBRARY)
+	@mkdir -p $(LOGS)
+	@rm -f $@
+	TIMING_STAGE=6_final TIMING_SPEFS=$(FLOW_DIR)/6_final TIMING_ANTENNA_REPORT=$(FLOW_DIR)/reports/6_final_antenna.rpt \
+	    $(LAYOUT_RUN) flow/stage_timing.tcl > $(LOGS)/6_final_stage.log 2>&1 || { tail -20 $(LOGS)/6_final_stage.log; exit 1; }
+	@test -s $@ || { echo "stage timing: $@ not written"; exit 1; }
+
+STAGE_JOBS ?= 3
+
+$(FLOW_DIR)/reports/stages.txt: $(foreach stage,$(ROUTED_STAGES),$(FLOW_DIR)/$(stage).odb) $(FINAL_SPEFS) \
+                                flow/stage_timing.tcl flow/extract.tcl flow/antenna_check.tcl $(LIBRARY)
+	@rm -f $@
+	$(MAKE) --no-print-directory -j$(STAGE_JOBS) $(STAGE_LINES)
+	cat $(STAGE_LINES) > $@
+	@cat $@
+
+# The figures are the last step of the first stepping: setup or hold under FINAL_SLACK_FLOOR at
+# either corner on the sign-off's wires, or a net over an antenna rule, stops the build here
+FINAL_SLACK_FLOOR ?= 0.0
+export FINAL_SLACK_FLOOR
+
+$(FLOW_DIR)/reports/6_final_figures.txt: $(FLOW_DIR)/6_final.odb $(FINAL_SPEFS) flow/final_timing.tcl $(LIBRARY) \
+                                         $(FLOW_DIR)/reports/stages.txt $(FLOW_DIR)/reports/6_final_antenna.rpt
+	@mkdir -p $(LOGS)
+	@rm -f $@
+	FINAL_ANTENNA_REPORT=$(FLOW_DIR)/reports/6_final_antenna.rpt $(LAYOUT_RUN) flow/final_timing.tcl \
+	    > $(LOGS)/6_final_timing.log 2>&1 || { tail -30 $(LOGS)/6_final_timing.log; rm -f $@; exit 1; }
+	@grep -h -e "^PASS" -e "^FAIL" $(LOGS)/6_final_timing.log
+
+# The final timing must stop the build where the floor is set to 10 ns, which no path has in hand,
+# and where the antenna report names a net
+final-negative: $(FLOW_DIR)/6_final.odb $(FINAL_SPEFS) flow/final_timing.tcl $(FLOW_DIR)/reports/6_final_antenna.rpt
+	@mkdir -p $(FLOW_DIR)/check/final/reports
+	@for file in 6_final.odb 6_final_slow.spef 6_final_fast.spef; do \
+	    ln -sf $(abspath $(FLOW_DIR))/$$file $(FLOW_DIR)/check/final/$$file; done
+	@printf 'Net: final_check_net\n  Pin:   final_check/A (sky130_fd_sc_hd__buf_1)\n' > $(FLOW_DIR)/check/final/antenna.rpt
+	@if FLOW_DIR=$(FLOW_DIR)/check/final FINAL_SLACK_FLOOR=10.0 FINAL_ANTENNA_REPORT=$(FLOW_DIR)/check/final/antenna.rpt \
+	    $(LAYOUT_RUN) flow/final_timing.tcl > $(FLOW_DIR)/check/final/timing.log 2>&1; then \
+	    echo "final-negative: the final timing passed a slack floor of 10 ns and a net over an antenna rule"; exit 1; fi
+	@grep "^FAIL  final_timing  slow setup WNS .*under 10.000 ns" $(FLOW_DIR)/check/final/timing.log
+	@grep "^FAIL  final_timing  1 nets over an antenna rule" $(FLOW_DIR)/check/final/timing.log
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -59,10 +59,14 @@ set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diode_name   eco_diode_[regsub {_antenna$} $stage {}]
 remove_fillers
 lock_cells
+fix_clock_wires
 set_routing_layers -signal [setting ROUTE_LAYERS] -clock met3-met4
 global_route -start_incremental
+build_rows
 set diodes   0
 set buffered 0
+set enlarged 0
+set joined   {}
 dict for {pin over} $excess {
     lassign $over ratio allowed
     set net [$pin getNet]
@@ -76,10 +80,35 @@ dict for {pin over} $excess {
     } else {
         set count [expr {int(ceil(($ratio - $allowed) / 150.0))}]
     }
+    # a net that an earlier stage's diode did not bring under the rule: the diode's join does not
+    # reach the piece of wire that the gate sees (on the layout of release 1.1 two diodes, one a
+    # stage, left a buf_2's input at a side ratio of 933 against 400), so the gate grows or gets
+    # a buffer of its own instead
+    set had_diode 0
+    foreach iterm [$net getITerms] {
+        if {[string match eco_diode_* [[$iterm getInst] getName]]} { set had_diode 1 }
+    }
+    if {$had_diode && ![[$inst getMaster] isBlock]} {
+        set larger ""
+        if {[regexp {^sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive] \
+                && $drive < 8} {
+            set larger [expr {[string match *inv $kind] ? "sky130_fd_sc_hd__inv_8" : "sky130_fd_sc_hd__buf_8"}]
+        }
+        if {$larger ne "" && ![$inst isDoNotTouch] && [fits_in_place $inst $larger]} {
+            replace_cell [sta::db_to_sta_inst $inst] $larger
+            occupy $inst
+            touch $inst
+            incr enlarged
+            puts "eco: [$inst getName] made $larger for the rule on [$net getName], which a diode did not mend"
+            continue
+        }
+        set count 9
+    }
     if {$count <= 8 && ![[$inst getMaster] isBlock]} {
         for {set index 0} {$index < $count} {incr index} {
             set diode [odb::dbInst_create $block $diode_master ${diode_name}_$diodes]
             [$diode findITerm DIODE] connect $net
+            lappend joined [$net getName]
             $diode setLocation $x $y
             $diode setPlacementStatus PLACED
             incr diodes
@@ -102,9 +131,9 @@ dict for {pin over} $excess {
 global_connect
 detailed_placement
 global_route -end_incremental
-puts "eco: $diodes diodes and $buffered buffers added"
-if {$diodes + $buffered} {
-    detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -skip_antennas -verbose 0
+puts "eco: $diodes diodes and $buffered buffers added, $enlarged gates made larger"
+if {$diodes + $buffered + $enlarged} {
+    route_stage_nets $lowest $highest
 }
 
 # ----------------------------------------------------------------------------
@@ -117,4 +146,5 @@ file delete $drc_file
 detailed_route -check_only -output_drc $drc_file
 puts "eco: [count_violations $drc_file] violations left, [check_wiring] wiring faults"
 unlock_cells
+free_clock_wires
 save_stage $stage

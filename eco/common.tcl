@@ -108,7 +108,7 @@ proc report_step {stage step} {
 # Every signal net with a pin over the limit at either corner, with its worst slew, worst first.
 # The clock tree's nets are kept as built and left out.
 proc slow_nets {limit} {
-    set report [setting FLOW_DIR]/reports/slew_check.txt
+    set report [expr {[info exists ::slew_report] ? $::slew_report : "[setting FLOW_DIR]/reports/slew_check.txt"}]
     set_max_transition $limit [current_design]
     report_check_types -max_slew -violators -no_line_splits -digits 4 > $report
     set_max_transition $::slew_limit [current_design]
@@ -231,9 +231,17 @@ proc cut_point {net} {
     set load_x [expr {$sum_x / [llength $cut]}]
     set load_y [expr {$sum_y / [llength $cut]}]
 
+    set guides [[sta::sta_to_db_net $net] getGuides]
+    set along [along_boxes [wire_boxes [sta::sta_to_db_net $net]] $source_x $source_y $load_x $load_y]
+    if {$along eq ""} {
+        set along [along_boxes [guide_boxes $guides] $source_x $source_y $load_x $load_y]
+    }
+    if {$along ne ""} {
+        return [list [expr {[lindex $along 0] / $dbu}] [expr {[lindex $along 1] / $dbu}] $cut]
+    }
     set best [list [expr {($source_x + $load_x) / 2.0}] [expr {($source_y + $load_y) / 2.0}]]
     set best_gap ""
-    foreach guide [[sta::sta_to_db_net $net] getGuides] {
+    foreach guide $guides {
         set box [$guide getBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -245,6 +253,106 @@ proc cut_point {net} {
         }
     }
     list [expr {[lindex $best 0] / $dbu}] [expr {[lindex $best 1] / $dbu}] $cut
+}
+
+# The middle of a net's route: the shapes of its routed wire, or else the guides of its global
+# route, that touch form a graph, the shortest way through it from the shape nearest the driver to
+# the shape nearest the cut loads is walked, and the shape at half its length, passing over those on
+# a bank, gives the place. On a net that goes round a bank this is the middle of its wire, where
+# the Manhattan middle may lie off the route in a full channel: on run I's layout a repeater put
+# there had its output routed 3.3 mm round. Empty where the shapes do not join the two ends.
+# A box is {x0 y0 x1 y1 layers}; an empty list of layers joins any layer.
+proc wire_boxes {db_net} {
+    set wire [$db_net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set boxes {}
+    set itr   [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    odb::dbWireShapeItr_begin $itr $wire
+    while {[odb::dbWireShapeItr_next $itr $shape]} {
+        if {[odb::dbShape_isVia $shape]} {
+            set via [odb::dbShape_getTechVia $shape]
+            if {$via eq "NULL"} continue
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            set layers [list [[odb::dbShape_getTechLayer $shape] getName]]
+        }
+        lappend boxes [list [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] \
+                           [odb::dbShape_yMax $shape] $layers]
+    }
+    odb::delete_dbWireShapeItr $itr
+    odb::delete_dbShape $shape
+    return $boxes
+}
+
+proc guide_boxes {guides} {
+    set boxes {}
+    foreach guide $guides {
+        set box [$guide getBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {}]
+    }
+    return $boxes
+}
+
+proc along_boxes {boxes source_x source_y load_x load_y} {
+    set count [llength $boxes]
+    if {$count < 2} { return "" }
+    set start ""
+    set end ""
+    set start_gap ""
+    set end_gap ""
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $boxes $i] x0 y0 x1 y1
+        set to_start [expr {max(0, $x0 - $source_x, $source_x - $x1) + max(0, $y0 - $source_y, $source_y - $y1)}]
+        set to_end   [expr {max(0, $x0 - $load_x, $load_x - $x1) + max(0, $y0 - $load_y, $load_y - $y1)}]
+        if {$start_gap eq "" || $to_start < $start_gap} { set start_gap $to_start; set start $i }
+        if {$end_gap eq "" || $to_end < $end_gap} { set end_gap $to_end; set end $i }
+    }
+    # shortest way between the two by the distance of the boxes' middles
+    set dist [lrepeat $count ""]
+    set from [lrepeat $count -1]
+    set done [lrepeat $count 0]
+    lset dist $start 0.0
+    while {1} {
+        set best ""
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $done $i] || [lindex $dist $i] eq ""} continue
+            if {$best eq "" || [lindex $dist $i] < [lindex $dist $best]} { set best $i }
+        }
+        if {$best eq "" || $best == $end} break
+        lset done $best 1
+        lassign [lindex $boxes $best] ax0 ay0 ax1 ay1 alayers
+        set acx [expr {($ax0 + $ax1) / 2.0}]
+        set acy [expr {($ay0 + $ay1) / 2.0}]
+        for {set j 0} {$j < $count} {incr j} {
+            if {[lindex $done $j]} continue
+            lassign [lindex $boxes $j] bx0 by0 bx1 by1 blayers
+            if {$bx0 > $ax1 || $bx1 < $ax0 || $by0 > $ay1 || $by1 < $ay0} continue
+            if {[llength $alayers] && [llength $blayers]} {
+                set shared 0
+                foreach layer $alayers { if {$layer in $blayers} { set shared 1 } }
+                if {!$shared} continue
+            }
+            set through [expr {[lindex $dist $best] + abs($acx - ($bx0 + $bx1) / 2.0) + abs($acy - ($by0 + $by1) / 2.0)}]
+            if {[lindex $dist $j] eq "" || $through < [lindex $dist $j]} {
+                lset dist $j $through
+                lset from $j $best
+            }
+        }
+    }
+    if {[lindex $dist $end] eq "" || $start == $end} { return "" }
+    set way {}
+    for {set i $end} {$i >= 0} {set i [lindex $from $i]} { set way [linsert $way 0 $i] }
+    set half [expr {[lindex $dist $end] / 2.0}]
+    set chosen ""
+    foreach i $way {
+        lassign [lindex $boxes $i] x0 y0 x1 y1
+        if {[over_bank [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]} continue
+        if {$chosen eq "" || abs([lindex $dist $i] - $half) < abs([lindex $dist $chosen] - $half)} { set chosen $i }
+    }
+    if {$chosen eq ""} { return "" }
+    lassign [lindex $boxes $chosen] x0 y0 x1 y1
+    list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
 }
 
 proc over_bank {x y} {
@@ -332,6 +440,31 @@ proc unlock_cells {} {
 # ----------------------------------------------------------------------------
 # Wires
 # ----------------------------------------------------------------------------
+# The clock tree's wires are fixed while a stage routes: the detailed router otherwise tears up
+# the nets beside the ones it routes, clock nets included, and routes them again without the
+# jumpers that broke their long runs for the antenna rules (on run I's layout the first repair
+# stage put two clock nets over the rule that way, whose diodes the kept nets then refused).
+proc fix_clock_wires {} {
+    set ::fixed_clock_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWireType] ne "ROUTED"} continue
+        $net setWireType FIXED
+        lappend ::fixed_clock_nets $net
+    }
+}
+
+proc free_clock_wires {} {
+    foreach net $::fixed_clock_nets { $net setWireType ROUTED }
+}
+
+# The stage's nets are routed with the router's own antenna repair, which puts back the jumpers
+# that it takes out of the neighbours it tears up: with it skipped, on the layout of release 1.1
+# each repair and antenna stage put 4 to 62 nets over the rule, most of them nets that the stage
+# had not changed, and three rounds of diodes did not end.
+proc route_stage_nets {lowest highest} {
+    detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 0
+}
+
 # The signal nets of a changed cell are routed again; the clock tree's are kept
 proc touch {inst} {
     foreach iterm [$inst getITerms] {

@@ -32,7 +32,7 @@ report_step $stage start
 remove_fillers
 lock_cells
 set_routing_layers -signal [setting ROUTE_LAYERS] -clock met3-met4
-hook eco_design_repair [setting ECO_SETUP_MARGIN] [setting ECO_SLEW_MARGIN] [setting ECO_CAP_MARGIN] \
+hook eco_design_repair [setting ECO_DESIGN_SETUP_MARGIN] [setting ECO_SLEW_MARGIN] [setting ECO_CAP_MARGIN] \
     [list -ext_model_file [setting RCX_SLOW]]
 report_step $stage repaired
 

@@ -11,22 +11,36 @@ ECO_LOGS   := $(ECO_DIR)/logs
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-# The transition repair keeps 0.05 ns of setup in hand, and aims a quarter under the limit of
-# slew and a tenth under that of capacitance by the router's extraction. The repair on the
-# sign-off's wires takes every net over 0.95 ns and pads only the hold ends under 0.02 ns, so
+# The transition repair on the router's extraction keeps ECO_DESIGN_SETUP_MARGIN of setup in
+# hand, and aims a quarter under the limit of slew and a tenth under that of capacitance. On run
+# I's layout the sign-off's wires read its result 0.05 to 0.16 ns worse than the router did: with
+# 0.05 ns in hand setup came to -0.078 ns with 6 nets over 1.0 ns, with 0.15 ns +0.134 ns with 15,
+# and with 0.25 ns +0.237 ns with 55 (run record stage_timing). The repairs on the sign-off's wires
+# keep ECO_SETUP_MARGIN, take every net over 0.95 ns and pad only the hold ends under 0.02 ns, so
 # that few nets are routed again.
+ECO_DESIGN_SETUP_MARGIN = 0.15
 ECO_SETUP_MARGIN = 0.05
 ECO_SLEW_MARGIN  = 25
 ECO_CAP_MARGIN   = 10
 ECO_SLEW_TARGET  = 0.95
 ECO_HOLD_MARGIN  = 0.02
 
+# A repeater of a repair stage that leaves a path under the setup floor on its routed wires, by
+# the router's extraction, is taken out again, in up to this many rounds. Before routing, the
+# session reads the cut net with its old wires whole, which on run I's layout put two repeaters at
+# the middle of their routed nets 0.2 ns under the floor that their routed wires met by 0.19 ns; a
+# repeater is taken out there only where it reads more than ECO_REPEATER_DOUBT under the floor.
+ECO_TAKE_BACK_ROUNDS = 2
+ECO_REPEATER_DOUBT   = 0.5
+
 # The figures of the result are held to the specification's transition limit
 ECO_FIGURES_SLEW = 1.0
 
 ECO_SETTINGS := DONT_USE_CELLS ROUTE_DONT_USE_CELLS ROUTE_LAYERS LAYOUT_THREADS \
-                ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SLEW_TARGET ECO_HOLD_MARGIN
-export ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SLEW_TARGET ECO_HOLD_MARGIN ECO_FIGURES_SLEW
+                ECO_DESIGN_SETUP_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SLEW_TARGET ECO_HOLD_MARGIN \
+                ECO_TAKE_BACK_ROUNDS ECO_REPEATER_DOUBT
+export ECO_DESIGN_SETUP_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SLEW_TARGET ECO_HOLD_MARGIN ECO_TAKE_BACK_ROUNDS \
+       ECO_REPEATER_DOUBT ECO_FIGURES_SLEW
 
 # FLOW_DIR and the kit are set after the Makefile reads its includes, so the first stepping's
 # files are named at second expansion
@@ -76,9 +90,13 @@ $(ECO_DIR)/roir_eco_typical.spef: $(ECO_DIR)/roir_eco_slow.spef ;
 # ----------------------------------------------------------------------------
 # Transition repair on the router's rounds, the repair of what is left on the sign-off's wires,
 # two antenna stages on OpenROAD's antenna check of the stage before, the repair again for the
-# transition and setup that the diodes' joins and antenna buffers cost, a last antenna stage for
-# the nets it routed again, and fill. Each stage reads the one before; the script is named by the
-# last word of the stage.
+# transition and setup that the diodes' joins and antenna buffers cost, an antenna stage for the
+# nets it routed again, then the same repair and antenna stage once more, and fill. Each stage
+# reads the one before; the script is named by the last word of the stage. The second round of
+# repair and antenna stages is the loop's fixed bound: the figures below fail if the last stage
+# leaves a net over an antenna rule or a miss on the sign-off's wires.
+ECO_STAGES := 7_1_design 7_2_repair 7_3_antenna 7_4_antenna 7_5_repair 7_6_antenna 7_7_repair 7_8_antenna roir_eco
+
 $(ECO_STAMPS)/7_1_design.sum: $$(ECO_START).odb $(ECO_DIR)/7_0_start_slow.spef eco/design.tcl $$(ECO_LIBRARY) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 $(ECO_STAMPS)/7_2_repair.sum: $(ECO_DIR)/7_1_design.odb $(ECO_DIR)/7_1_design_slow.spef eco/repair.tcl $$(ECO_LIBRARY) FORCE
@@ -94,7 +112,12 @@ $(ECO_STAMPS)/7_5_repair.sum: $(ECO_DIR)/7_4_antenna.odb $(ECO_DIR)/7_4_antenna_
 $(ECO_STAMPS)/7_6_antenna.sum: $(ECO_DIR)/7_5_repair.odb $(ECO_DIR)/reports/7_5_repair_antenna.rpt eco/antenna.tcl \
                                $$(ECO_LIBRARY) FORCE
 	$(call stamp,$(ECO_SETTINGS))
-$(ECO_STAMPS)/roir_eco.sum: $(ECO_DIR)/7_6_antenna.odb $(ECO_DIR)/reports/7_6_antenna_antenna.rpt eco/final.tcl \
+$(ECO_STAMPS)/7_7_repair.sum: $(ECO_DIR)/7_6_antenna.odb $(ECO_DIR)/7_6_antenna_slow.spef eco/repair.tcl $$(ECO_LIBRARY) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+$(ECO_STAMPS)/7_8_antenna.sum: $(ECO_DIR)/7_7_repair.odb $(ECO_DIR)/reports/7_7_repair_antenna.rpt eco/antenna.tcl \
+                               $$(ECO_LIBRARY) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+$(ECO_STAMPS)/roir_eco.sum: $(ECO_DIR)/7_8_antenna.odb $(ECO_DIR)/reports/7_8_antenna_antenna.rpt eco/final.tcl \
                             $$(ECO_LIBRARY) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
@@ -104,13 +127,17 @@ $(ECO_DIR)/7_3_antenna.odb: export ECO_FROM = $(ECO_DIR)/7_2_repair.odb
 $(ECO_DIR)/7_4_antenna.odb: export ECO_FROM = $(ECO_DIR)/7_3_antenna.odb
 $(ECO_DIR)/7_5_repair.odb:  export ECO_FROM = $(ECO_DIR)/7_4_antenna.odb
 $(ECO_DIR)/7_6_antenna.odb: export ECO_FROM = $(ECO_DIR)/7_5_repair.odb
-$(ECO_DIR)/roir_eco.odb:    export ECO_FROM = $(ECO_DIR)/7_6_antenna.odb
+$(ECO_DIR)/7_7_repair.odb:  export ECO_FROM = $(ECO_DIR)/7_6_antenna.odb
+$(ECO_DIR)/7_8_antenna.odb: export ECO_FROM = $(ECO_DIR)/7_7_repair.odb
+$(ECO_DIR)/roir_eco.odb:    export ECO_FROM = $(ECO_DIR)/7_8_antenna.odb
 $(ECO_DIR)/7_1_design.odb:  export ECO_SPEF = $(ECO_DIR)/7_0_start
 $(ECO_DIR)/7_2_repair.odb:  export ECO_SPEF = $(ECO_DIR)/7_1_design
 $(ECO_DIR)/7_5_repair.odb:  export ECO_SPEF = $(ECO_DIR)/7_4_antenna
+$(ECO_DIR)/7_7_repair.odb:  export ECO_SPEF = $(ECO_DIR)/7_6_antenna
 $(ECO_DIR)/7_3_antenna.odb: export ECO_ANTENNA_REPORT = $(ECO_DIR)/reports/7_2_repair_antenna.rpt
 $(ECO_DIR)/7_4_antenna.odb: export ECO_ANTENNA_REPORT = $(ECO_DIR)/reports/7_3_antenna_antenna.rpt
 $(ECO_DIR)/7_6_antenna.odb: export ECO_ANTENNA_REPORT = $(ECO_DIR)/reports/7_5_repair_antenna.rpt
+$(ECO_DIR)/7_8_antenna.odb: export ECO_ANTENNA_REPORT = $(ECO_DIR)/reports/7_7_repair_antenna.rpt
 export ECO_START_DEF = $(ECO_START).def
 
 # A stage's log lines that begin with "eco" count the nets, slack and budget after each step
@@ -141,24 +168,57 @@ $(ECO_DIR)/reports/%_antenna.rpt: $(ECO_DIR)/%.odb flow/antenna_check.tcl
 	@grep -h "ANT-0002" $(ECO_LOGS)/$*_antenna_check.log || { echo "antenna check: no count of nets"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Figures and GDS
+# Every stage on the sign-off's wires
 # ----------------------------------------------------------------------------
-$(ECO_DIR)/reports/roir_eco_figures.txt: $(ECO_DIR)/roir_eco.odb $(ECO_DIR)/roir_eco_slow.spef eco/figures.tcl \
-                                         $(ECO_DIR)/reports/roir_eco_antenna.rpt
+# Each stage changes cells or wires, so each is extracted as the sign-off extracts it, checked for
+# antennas and timed (eco/timing.tcl), and the figures wait for all of them. The stages' lines make
+# the table reports/stages.txt.
+ECO_STAGE_LINES := $(foreach stage,$(ECO_STAGES),$(ECO_DIR)/reports/$(stage)_stage.txt)
+
+$(ECO_DIR)/reports/%_stage.txt: $(ECO_DIR)/%.odb $(ECO_DIR)/%_slow.spef $(ECO_DIR)/reports/%_antenna.rpt eco/timing.tcl \
+                                $$(ECO_LIBRARY)
 	@mkdir -p $(ECO_LOGS)
 	@rm -f $@
-	FLOW_DIR=$(ECO_DIR) $(LAYOUT_RUN) eco/figures.tcl > $(ECO_LOGS)/figures.log 2>&1 \
+	FLOW_DIR=$(ECO_DIR) ECO_STAGE=$* ECO_ANTENNA_REPORT=$(ECO_DIR)/reports/$*_antenna.rpt $(LAYOUT_RUN) eco/timing.tcl \
+	    > $(ECO_LOGS)/$*_stage.log 2>&1 || { tail -20 $(ECO_LOGS)/$*_stage.log; exit 1; }
+	@test -s $@ || { echo "stage timing: $@ not written"; exit 1; }
+
+$(ECO_DIR)/reports/stages.txt: $(foreach stage,$(ECO_STAGES),$(ECO_DIR)/$(stage).odb) eco/timing.tcl eco/extract.tcl \
+                               flow/antenna_check.tcl $$(ECO_LIBRARY)
+	@rm -f $@
+	$(MAKE) --no-print-directory -j$(STAGE_JOBS) $(ECO_STAGE_LINES)
+	cat $(ECO_STAGE_LINES) > $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Figures and GDS
+# ----------------------------------------------------------------------------
+# The figures are the last step of the second stepping: a miss on the sign-off's wires, a net
+# over an antenna rule or over the transition limit, or the budget passed stops the build here.
+$(ECO_DIR)/reports/roir_eco_figures.txt: $(ECO_DIR)/roir_eco.odb $(ECO_DIR)/roir_eco_slow.spef eco/figures.tcl \
+                                         $(ECO_DIR)/reports/roir_eco_antenna.rpt $(ECO_DIR)/reports/stages.txt
+	@mkdir -p $(ECO_LOGS)
+	@rm -f $@
+	FLOW_DIR=$(ECO_DIR) ECO_FIGURES_ANTENNA=$(ECO_DIR)/reports/roir_eco_antenna.rpt $(LAYOUT_RUN) eco/figures.tcl \
+	    > $(ECO_LOGS)/figures.log 2>&1 \
 	    || { cat $@ 2>/dev/null; grep -h -e "^FAIL" -e "^Error" $(ECO_LOGS)/figures.log; rm -f $@; exit 1; }
 	@cat $@
 	@grep -h "^PASS" $(ECO_LOGS)/figures.log
 
-# The figures must fail where the transition limit is set to 0.5 ns, which some nets exceed
-figures-stepping2-negative: $(ECO_DIR)/roir_eco.odb $(ECO_DIR)/roir_eco_slow.spef eco/figures.tcl
+# The figures must fail where the transition limit is set to 0.5 ns, which some nets exceed, and
+# where the antenna report names a net
+figures-stepping2-negative: $(ECO_DIR)/roir_eco.odb $(ECO_DIR)/roir_eco_slow.spef eco/figures.tcl \
+                            $(ECO_DIR)/reports/roir_eco_antenna.rpt
 	@mkdir -p $(ECO_DIR)/check/reports
 	@for file in roir_eco.odb roir_eco_slow.spef roir_eco_fast.spef; do ln -sf $(abspath $(ECO_DIR))/$$file $(ECO_DIR)/check/$$file; done
-	@if FLOW_DIR=$(ECO_DIR)/check ECO_FIGURES_SLEW=0.5 $(LAYOUT_RUN) eco/figures.tcl > $(ECO_DIR)/check/figures.log 2>&1; then \
+	@if FLOW_DIR=$(ECO_DIR)/check ECO_FIGURES_SLEW=0.5 ECO_FIGURES_ANTENNA=$(ECO_DIR)/reports/roir_eco_antenna.rpt $(LAYOUT_RUN) eco/figures.tcl > $(ECO_DIR)/check/figures.log 2>&1; then \
 	    echo "figures-stepping2-negative: the figures passed a transition limit of 0.5 ns"; exit 1; fi
 	@grep "^FAIL  eco_figures .*nets over 0.5 ns" $(ECO_DIR)/check/figures.log
+	@printf 'Net: eco_check_net\n  Pin:   eco_check/A (sky130_fd_sc_hd__buf_1)\n' > $(ECO_DIR)/check/antenna.rpt
+	@if FLOW_DIR=$(ECO_DIR)/check ECO_FIGURES_ANTENNA=$(ECO_DIR)/check/antenna.rpt $(LAYOUT_RUN) eco/figures.tcl \
+	    > $(ECO_DIR)/check/figures_antenna.log 2>&1; then \
+	    echo "figures-stepping2-negative: the figures passed an antenna report with a net over a rule"; exit 1; fi
+	@grep "^FAIL  eco_figures  1 nets over an antenna rule" $(ECO_DIR)/check/figures_antenna.log
 
 $(ECO_DIR)/roir_eco.gds: $(ECO_DIR)/roir_eco.odb flow/gds.py
 	$(GDS_RUN) flow/gds.py -rd tech=$(GDS_TECH) -rd "lefs=$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF_RUN))" \

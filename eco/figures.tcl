@@ -48,6 +48,14 @@ puts $file [format "instances moved                          %d" $moved]
 puts $file [format "instances resized                        %d" $resized]
 puts $file [format "hold buffers added                       %d" $hold]
 puts $file [format "budget of added and moved (2%%)           %d" $::budget]
+# nets over an antenna rule by OpenROAD's check of the same DEF
+set antenna_report [setting ECO_FIGURES_ANTENNA]
+if {![file exists $antenna_report]} { error "figures.tcl: no antenna report $antenna_report" }
+set antenna 0
+set antenna_file [open $antenna_report]
+foreach line [split [read $antenna_file] "\n"] { if {[regexp {^Net:} $line]} { incr antenna } }
+close $antenna_file
+puts $file [format "nets over an antenna rule                %d" $antenna]
 close $file
 set file [open $flow_dir/reports/roir_eco_figures.txt]
 puts [read $file]
@@ -57,7 +65,8 @@ close $file
 # Verdict
 # ----------------------------------------------------------------------------
 if {$over} { lappend misses "$over nets over $slew_limit ns" }
+if {$antenna} { lappend misses "$antenna nets over an antenna rule" }
 if {$added + $moved > $::budget} { lappend misses "[expr {$added + $moved}] instances added or moved, over $::budget" }
 foreach miss $misses { puts "FAIL  eco_figures  $miss" }
 if {[llength $misses]} { error "figures.tcl: [llength $misses] figures miss their limits" }
-puts "PASS  eco_figures  no negative slack, no net over $slew_limit ns, [expr {$added + $moved}] of $::budget instances added or moved"
+puts "PASS  eco_figures  no negative slack, no net over $slew_limit ns or an antenna rule, [expr {$added + $moved}] of $::budget instances added or moved"

@@ -34,6 +34,7 @@ set setup_floor   [expr {min([sta::worst_slack -max], $setup_margin)}]
 
 remove_fillers
 lock_cells
+fix_clock_wires
 set_routing_layers -signal [setting ROUTE_LAYERS] -clock met3-met4
 global_route -start_incremental
 build_rows
@@ -50,6 +51,7 @@ set free [slow_nets $slew_target]
 set_case_analysis 0 [get_ports test_mode]
 set held [slow_nets $slew_target]
 set static {}
+set stage_repeaters {}
 foreach {net slew} $free { if {![dict exists $held $net]} { lappend static $net } }
 
 unset_case_analysis [get_ports test_mode]
@@ -80,6 +82,7 @@ foreach net $static {
             set inst [sta::sta_to_db_inst $repeater]
             replace_cell $repeater [repeater_master $inst $slew_target]
             touch $inst
+            lappend stage_repeaters [$inst getName]
             set met [expr {[net_slew $net] <= $slew_target}]
         }
     }
@@ -126,6 +129,8 @@ foreach {net slew} [slow_nets $slew_target] {
         incr sized
     }
     if {$best_slew > $slew_target} { lappend unsized $net }
+    puts [format "eco: driver %s of %s from %s to %s, %.3f to %.3f ns" [$driver getName] [get_full_name $net] \
+        $original $best_master $slew $best_slew]
 }
 puts "eco: $sized drivers made stronger, [llength $unsized] nets left over the target"
 report_step $stage drivers
@@ -134,12 +139,13 @@ report_step $stage drivers
 # Repeaters
 # ----------------------------------------------------------------------------
 # A net that a stronger driver does not bring under the target is cut where it is longest: its
-# loads beyond half the distance to the farthest one go behind a repeater on its route halfway
-# between the driver and them, which legalisation moves to the nearest free site. The repeater
-# takes the smallest drive that serves both halves and leaves the paths through it a quarter of
-# a nanosecond of setup, else the drive that leaves them the most. A repeater that still takes
-# setup below its floor is taken out again: after the antenna stages, one of nine took it from
-# -0.144 to -0.654 ns on the layout of 6.598 mm2.
+# loads beyond half the distance to the farthest one go behind a repeater at the middle of its
+# routed wire between the driver and them (common.tcl, cut_point), which legalisation moves to the
+# nearest free site. The repeater takes the smallest drive that serves both halves and leaves the
+# paths through it a quarter of a nanosecond of setup, else the drive that leaves them the most.
+# A repeater that reads setup more than ECO_REPEATER_DOUBT below its floor is taken out at once:
+# after the antenna stages, one of nine took it from -0.144 to -0.654 ns on the layout of
+# 6.598 mm2. The others are judged again on their routed wires below.
 set repeaters 0
 set late      {}
 foreach net $unsized {
@@ -165,15 +171,19 @@ foreach net $unsized {
     foreach inst $kept { $inst setDoNotTouch 1 }
     set inst [sta::sta_to_db_inst $repeater]
     replace_cell $repeater [repeater_master $inst $slew_target]
-    if {[sta::worst_slack -max] < $setup_floor - 0.005} {
+    if {[sta::worst_slack -max] < $setup_floor - [setting ECO_REPEATER_DOUBT]} {
+        puts [format "eco: repeater on %s taken out, setup %.3f ns" [get_full_name $net] [sta::worst_slack -max]]
         remove_buffers [list $repeater]
         lappend late $net
         continue
     }
     touch $inst
+    lappend stage_repeaters [$inst getName]
     incr repeaters
+    puts [format "eco: repeater %s (%s) at %.0f, %.0f um on %s for %d loads" [$inst getName] [[$inst getMaster] getName] \
+        $x $y [get_full_name $net] [llength $loads]]
 }
-puts "eco: [llength $late] repeaters taken out again, which took setup below [format %.3f $setup_floor] ns"
+puts "eco: [llength $late] repeaters taken out again, which took setup over [setting ECO_REPEATER_DOUBT] ns below [format %.3f $setup_floor] ns"
 puts "eco: $repeaters repeaters added"
 report_step $stage repeaters
 
@@ -217,12 +227,58 @@ restore_misfits
 detailed_placement
 global_connect
 global_route -end_incremental
-detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -skip_antennas -verbose 0
+route_stage_nets $lowest $highest
 report_step $stage routed
+
+# ----------------------------------------------------------------------------
+# Repeaters on their routed wires
+# ----------------------------------------------------------------------------
+# A repeater is judged above on the session's parasitics, which hold the cut net's old wires whole
+# and estimate the new net, but the router may take its nets far round a bank or through a crowded
+# channel between banks: on run I's layout the output of one repeater of the last repair ran
+# 3.3 mm for loads 0.7 mm away, 0.68 pF against the 0.15 pF estimated, and took setup from +0.24
+# to -0.53 ns. So the routed stage is extracted by the router, and each repeater of this stage that
+# leaves a path through it under the setup floor is taken out again and its net routed anew, in up
+# to ECO_TAKE_BACK_ROUNDS rounds. Its net is then left over the slew target, which the stage's
+# timing line counts.
+set taken_back 0
+define_process_corner -ext_model_index 0 [setting RCX_SLOW]
+for {set round 1} {$round <= [setting ECO_TAKE_BACK_ROUNDS]} {incr round} {
+    hook extract [setting RCX_SLOW]
+    set late {}
+    foreach name $stage_repeaters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set output [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "direction==output"]
+        if {[get_property $output slack_max] < $setup_floor - 0.005} {
+            puts [format "eco: repeater %s at %.3f ns on its routed wires" $name [get_property $output slack_max]]
+            lappend late $inst
+        }
+    }
+    report_step $stage extracted
+    puts "eco: round $round, [llength $late] repeaters of this stage under the setup floor on their routed wires"
+    if {![llength $late]} break
+    global_route -start_incremental
+    foreach inst $late {
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        remove_buffers [list [sta::db_to_sta_inst $inst]]
+        if {$driver ne "" && [$driver getNet] ne "NULL" && [[$driver getNet] getWire] ne "NULL"} {
+            odb::dbWire_destroy [[$driver getNet] getWire]
+        }
+        incr taken_back
+    }
+    global_route -end_incremental
+    route_stage_nets $lowest $highest
+}
+puts "eco: $taken_back repeaters taken out again on their routed wires"
 
 set drc_file [setting FLOW_DIR]/reports/${stage}_drc.rpt
 file delete $drc_file
 detailed_route -check_only -output_drc $drc_file
 puts "eco: [count_violations $drc_file] violations left"
 unlock_cells
+free_clock_wires
 save_stage $stage

@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/regions.tcl
 source flow/reports.tcl
 
-load_stage 5_7_antenna
+load_stage 5_8_antenna
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

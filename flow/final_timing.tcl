@@ -85,3 +85,28 @@ close $file
 set file [open $figures]
 puts [read $file]
 close $file
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+# The first stepping ends here: a miss of setup or hold at either corner, or a net over an antenna
+# rule by OpenROAD's check of the final DEF, stops the build before the clock report, the hand-off
+# and the sign-off read the layout.
+set floor [setting FINAL_SLACK_FLOOR]
+set misses {}
+foreach corner {slow fast} {
+    foreach {delay label} {max setup min hold} {
+        set worst [lindex [corner_slack $corner $delay] 0]
+        if {$worst < $floor} { lappend misses "$corner $label WNS [format %.3f $worst] ns, under [format %.3f $floor] ns" }
+    }
+}
+set antenna_report [setting FINAL_ANTENNA_REPORT]
+if {![file exists $antenna_report]} { error "final_timing.tcl: no antenna report $antenna_report" }
+set antenna 0
+set file [open $antenna_report]
+foreach line [split [read $file] "\n"] { if {[regexp {^Net:} $line]} { incr antenna } }
+close $file
+if {$antenna} { lappend misses "$antenna nets over an antenna rule" }
+foreach miss $misses { puts "FAIL  final_timing  $miss" }
+if {[llength $misses]} { error "final_timing.tcl: [llength $misses] figures miss their limits" }
+puts "PASS  final_timing  setup and hold met at the slow and fast corners on the sign-off's wires, no net over an antenna rule"

@@ -43,7 +43,7 @@ define signoff_stepping
 	done
 endef
 
-signoff: gds stepping2
+signoff: gds final stepping2
 	@failed=0; \
 	echo "First stepping"; \
 	$(call signoff_stepping,signoff/roir.toml,$(SIGNOFF_OUT),$(SIGNOFF_CHECKS),); \
@@ -52,7 +52,7 @@ signoff: gds stepping2
 	test $$failed -eq 0
 
 # Each stepping alone, for work between layouts
-signoff-first: gds
+signoff-first: gds final
 	@failed=0; \
 	$(call signoff_stepping,signoff/roir.toml,$(SIGNOFF_OUT),$(SIGNOFF_CHECKS),); \
 	test $$failed -eq 0

@@ -35,9 +35,11 @@ ci-function:
 ci-model:
 	$(MAKE) --no-print-directory model
 
-# Full-size flow through detailed routing, fill and extraction
+# Full-size flow through detailed routing, fill and extraction, every routed stage timed on the
+# sign-off's wires, and the final timing's own failing case
 ci-flow:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory final-negative
 
 # Routed layout against its gate: router violations, slack, supplies, nets and constraints
 ci-route: ci-flow
