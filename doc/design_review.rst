@@ -273,9 +273,10 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - The south units stay south of row A (DR-20), and each bank clock pin is clocked by one
        clkbuf_8 beside it, a stage earlier (section 9).
      - |clock_slew|, clock insertion script
-     - open: slew 0.757 ns and port skew 0.405 ns pass at 788620d; insertion 4.24 ns on 88 sinks;
-       a tree without the trunk stage met 3.96 ns, but the second stepping's ECO on it missed
-       setup (run record ``clock_tree``, run I)
+     - closed in the flow's clock report: the tree without the trunk stage (run record
+       ``clock_tree``, run I) reaches 3.961 ns in the first stepping and 3.973 ns in the second,
+       against 4.0 ns less a margin of 0.02 ns; tree slew 0.735 ns, clock pins 133 ps at the
+       typical corner
    * - DR-25
      - Only 1 of the 54 accept input registers stands within 200 um of the west pins (median
        1.76 mm), and l1a_valid to accept_region misses setup by 0.57 ns at global route.

@@ -18,7 +18,11 @@ are derived in the Glacier-ROIR Region-of-Interest Readout Router: Implementatio
 cited below as the implementation specification.
 
 The block routes signals on met1 to met4 and its power grid on met4 and met5, so the chip routes
-nothing over it. The figures below come from the routed layout of commit 788620d, from the whole
+nothing over it. Release 1.1 rebuilt the layout from the placement of 788620d with a new clock tree
+and ECO (commit 7c19731; run records ``clock_tree`` and ``stage_timing``): its clock insertion
+(section 7) and its second stepping's figures (section 10) are given below and name that layout
+as "7c19731" and "7c19731 ECO". Its floorplan, pins, power grid and placement are those of
+788620d. The other figures below come from the routed layout of commit 788620d, from the whole
 sign-off of the first stepping on it (run record ``signoff_fourth``), and from the hand-off views
 of both steppings built on it. The layout of 788620d keeps the floorplan, pins and power feed
 points of 97f9ec3 (run record ``layout_outline``) and changes the clock tree alone (run record
@@ -40,12 +44,12 @@ The second stepping's abstract is identical to the first stepping's, byte for by
 of 788620d and its ECO (section 2.1).
 
 The block is not signed off. The whole sign-off of the first stepping on 788620d ends SIGNOFF OPEN
-with 28 checks passed, and only the die-area goal is open. Two of the project's own checks fail on
-the same layout. The starting utilization is 38.3% against 55%, and the core clock's insertion
-delay reaches 4.24 ns against 4.0 ns at the slow corner. The second stepping's whole sign-off is
-not given here, and its figures follow from run record ``signoff_fourth``. The misses stand in
-``signoff/pending`` with their causes, and those that touch the chip are named in the sections
-below and in section 11.
+with 28 checks passed, and only the die-area goal is open; two of the project's own checks failed
+on that layout, the starting utilization (38.3% against 55%) and the core clock's insertion
+(4.24 ns against 4.0 ns at the slow corner). On the layout of release 1.1 the insertion reaches
+3.961 ns in the first stepping and 3.973 ns in the second, within the limit; its whole sign-off is
+recorded in run record ``release_1_1`` once run. The misses stand in ``signoff/pending`` with their
+causes, and those that touch the chip are named in the sections below and in section 11.
 
 2 Hand-off views
 ================
@@ -354,31 +358,42 @@ Clock         Frequency           Source
                                   to ``core_clk``
 ============  ==================  =========================================
 
-The insertion delay from each clock pin to the registers of the first stepping is given below at
-each corner, from the project's clock report of the routed layout of 788620d
-(``build/flow/reports/clocks_6_final_func_*.txt``). The report drives the clock pin with the
-constraints' sky130_fd_sc_hd__buf_4 and times the final extraction, which on 788620d equals the
-sign-off's. The limit is 4.0 ns at the slow corner. The latest sink, a flop of trigger-table
-entry 5, misses it by 0.24 ns, and 88 of the 21,692 sinks of ``core_clk`` lie over it. They are
-the flops of three trigger-table entries whose gates stand far from the buffer that feeds them.
-The miss stands in the pending list as ``clock_insertion``, and the project's own clock check
-fails on it. The mean is the reference of the port budgets (section 6). The reports of the func
-and shift modes give the same figures.
+The insertion delay from each clock pin to the registers is given below at each corner for both
+steppings of release 1.1, from the project's clock report of the routed layout
+(``build/flow/reports/clocks_6_final_func_*.txt`` and ``build/eco/reports/clocks_roir_eco_func_*.txt``).
+The report drives the clock pin with the constraints' sky130_fd_sc_hd__buf_4 and times the final
+extraction, which equals the sign-off's. The limit is 4.0 ns at the slow corner, and the report
+holds the latest sink 0.02 ns under it, for what the second stepping changes around the frozen
+tree (12 ps on this layout). The mean is the reference of the port budgets (section 6). The
+reports of the func and shift modes give the same figures. The last rows are those of release 1.0,
+whose latest sink, a flop of trigger-table entry 5, missed the limit by 0.24 ns on 88 of the
+21,692 sinks.
 
-============  ========  ==============  =============  ==============  ==========
+============  ========  ==============  =============  ==============  ===============
 Clock         Corner    Earliest (ns)   Mean (ns)      Latest (ns)     Layout
-============  ========  ==============  =============  ==============  ==========
+============  ========  ==============  =============  ==============  ===============
+``core_clk``  slow      2.638           3.240          3.961           7c19731
+``core_clk``  typical   1.429           1.805          2.201           7c19731
+``core_clk``  fast      0.934           1.186          1.419           7c19731
+``reg_clk``   slow      0.721           0.726          0.732           7c19731
+``reg_clk``   typical   0.397           0.401          0.405           7c19731
+``reg_clk``   fast      0.266           0.268          0.271           7c19731
+``core_clk``  slow      2.638           3.242          3.973           7c19731 ECO
+``core_clk``  typical   1.429           1.806          2.207           7c19731 ECO
+``core_clk``  fast      0.934           1.186          1.422           7c19731 ECO
+``reg_clk``   slow      0.721           0.726          0.732           7c19731 ECO
+``reg_clk``   typical   0.397           0.400          0.405           7c19731 ECO
+``reg_clk``   fast      0.266           0.268          0.271           7c19731 ECO
 ``core_clk``  slow      2.979           3.491          **4.239**       788620d
 ``core_clk``  typical   1.633           1.947          2.357           788620d
 ``core_clk``  fast      1.076           1.285          1.534           788620d
-``reg_clk``   slow      0.705           0.710          0.713           788620d
-``reg_clk``   typical   0.390           0.393          0.394           788620d
-``reg_clk``   fast      0.261           0.263          0.265           788620d
-============  ========  ==============  =============  ==============  ==========
+============  ========  ==============  =============  ==============  ===============
 
-The tree of 788620d splits its heavy nets by place, and the register file's counter gates that
-hang on a trunk net take their clock through two clkbuf_2 (Implementation Specification,
-section 9.1). The clock report gives the stage delay of each level of the tree at the slow corner,
+The tree of release 1.1 has no trunk stage: the root at the pin drives the four first-level
+buffers at the middle of all sinks, the fanned gates beside a first-level wire take their clock
+from a buffer of their own on it, heavy nets are split by place, and the register file's counter
+gates that hang on a quarter-level net take their clock through two clkbuf_2 (Implementation
+Specification, section 9.1). The clock report gives the stage delay of each level of the tree at the slow corner,
 which the Implementation Specification, section 9.2, sets against each level's budget.
 
 The Liberty views carry the insertion from an ideal edge at the clock pin on the sign-off's
@@ -607,10 +622,29 @@ same in both steppings, and only cells inside the block are added or resized. Th
 second stepping's GDS, netlists, Liberty views and SPEF, and keeps its floorplan and clock
 balance. Both steppings are delivered.
 
-The second stepping was run on the first stepping's layout of 788620d with the ECO scripts of
-5b27ebd, which repair the nets that ``test_mode`` alone drives with the pin free. Its figures on the sign-off's extraction are listed below
-from the ECO's report (``build/eco/reports/roir_eco_figures.txt``), with the hold at the typical
-corner from the hand-off's read-back (section 2.4). It meets every target in the table.
+The second stepping of release 1.1 was run on the first stepping's layout of 7c19731 with the ECO
+scripts of the same commit. Its figures on the sign-off's extraction are listed below from the
+ECO's report (``build/eco/reports/roir_eco_figures.txt``) and its table of stages
+(``build/eco/reports/stages.txt``, run record ``stage_timing``). It meets every target in the
+table. The figures of the second stepping of release 1.0, on 788620d, follow the table.
+
+==========================================  ==================  ==============  ===============
+Figure                                      Value               Limit           Layout
+==========================================  ==================  ==============  ===============
+setup, slow corner                          +0.184 ns           0               7c19731 ECO
+hold with 0.06 ns, fast corner              +0.032 ns           0               7c19731 ECO
+hold with 0.06 ns, slow corner              +0.268 ns           0               7c19731 ECO
+hold ends under 20 ps, fast corner          0                   \-              7c19731 ECO
+nets over 1.0 ns of transition              0                   0               7c19731 ECO
+nets over an antenna rule                   0                   0               7c19731 ECO
+instances added, moved and resized          321, 0 and 58       \-              7c19731 ECO
+added and moved, of 156,793                 321 (0.20%)         3,135 (2%)      7c19731 ECO
+hold buffers added                          0                   \-              7c19731 ECO
+==========================================  ==================  ==============  ===============
+
+The second stepping of release 1.0 was run on the first stepping's layout of 788620d with the ECO
+scripts of 5b27ebd, which repair the nets that ``test_mode`` alone drives with the pin free. Its
+figures, with the hold at the typical corner from the hand-off's read-back (section 2.4):
 
 ==========================================  ==================  ==============  ===============
 Figure                                      Value               Limit           Layout
@@ -627,24 +661,24 @@ added and moved, of 157,754                 413 (0.26%)         3,155 (2%)      
 hold buffers added                          0                   \-              788620d ECO
 ==========================================  ==================  ==============  ===============
 
-The setup slack of 1 ps leaves nothing in hand. The ECO adds buffers and antenna diodes and
-resizes cells, and its hand-off netlist holds as many flops of each cell as the first stepping's.
-Its views are built into ``build/handoff/roir_eco`` and pass all 422 read-back checks (sections
-2.4 and 2.5). Its abstract equals the first stepping's, which
+On 788620d the setup slack of 1 ps left nothing in hand; on 7c19731 the ECO keeps 0.184 ns. The
+ECO adds buffers and antenna diodes and resizes cells, and its hand-off netlist holds as many flops
+of each cell as the first stepping's. Its views are built into ``build/handoff/roir_eco`` and pass
+all 422 read-back checks (sections 2.4 and 2.5) on both layouts. Its abstract equals the first stepping's, which
 ``cmp build/handoff/roir/roir.lef build/handoff/roir_eco/roir.lef`` shows. The second stepping's
 whole sign-off ended SIGNOFF OPEN with 29 checks passed and the die-area goal open (run record
 ``signoff_fourth``): setup +0.003 ns, hold +0.052 ns at the fast corner with 0.06 ns of
 uncertainty, no pin over 1.0 ns (worst 0.941 ns at a bank address pin), frozen banks, pins and
 clock tree, equivalence with the first stepping, port register skew 0.415 ns, clock-pin slew
 128 ps, drop 2.63% and 2.27%, 257.9 mW, DRC and LVS clean. The project's clock report of the
-second stepping (``make clocks-stepping2``) gives an insertion of up to 4.245 ns at the slow
-corner and a tree slew of 0.762 ns.
+second stepping (``make clocks-stepping2``) gave an insertion of up to 4.245 ns at the slow
+corner and a tree slew of 0.762 ns on 788620d, and gives 3.973 ns and 0.734 ns on 7c19731.
 
 11 Open items
 =============
 
-The items below are open on the layout of 788620d and its ECO. Each names its row of the pending
-list (``signoff/pending``) where it has one.
+The items below are open on the layouts of 788620d and 7c19731 and their ECOs. Each names its row
+of the pending list (``signoff/pending``) where it has one.
 
 =======================================  ============================================================
 Item                                     State
@@ -655,10 +689,9 @@ outline and area                         3,247 x 2,032 um (6.598 mm², 38.3% sta
                                          The die-area goal is the only item open in the first
                                          stepping's sign-off, and the project's starting-utilization
                                          check fails at 38.3%.
-clock insertion at the slow corner       4.239 ns at the latest sink against 4.0 ns (mean 3.491 ns),
-                                         on 88 of 21,692 sinks, row ``clock_insertion``. The
-                                         project's own clock check fails on it.
-second stepping's clock insertion        4.245 ns at the slow corner against 4.0 ns, the first
-                                         stepping's frozen tree (``make clocks-stepping2``)
+clock insertion at the slow corner       closed on 7c19731: 3.961 ns at the latest sink (mean
+                                         3.240 ns), 3.973 ns in the second stepping, against
+                                         4.0 ns less a margin of 0.02 ns; on 788620d it was
+                                         4.239 and 4.245 ns
 antenna values in the abstract           none, the chip protects its nets into the block
 =======================================  ============================================================

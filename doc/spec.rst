@@ -730,11 +730,12 @@ front-end block runs. The tree reaches the twelve bank sites, the bands and the 
 row-B bank lies in the north channel, and the R port's on the read edge.
 
 The insertion delay is held at or below 4.0 ns at the slow corner at every sink, the limit that
-balances the block with the front-end and serializer blocks. The farthest sinks lie about 3.3 mm
-of Manhattan distance from the root, and a stage of clkbuf_16 costs about 0.45 ns at the slow
-corner, so a tree that halves its loads at each level would need twelve stages, 4.5 ns. The core
-clock's tree is therefore built by the project's script (``flow/cts.tcl``), with four loads a
-trunk buffer, and every flop stands the same seven stages from the pin.
+balances the block with the front-end and serializer blocks, and the flow's clock report holds the
+latest sink 0.02 ns under it (section 9.2). The farthest sinks lie about 3.3 mm of Manhattan
+distance from the root, and a stage of clkbuf_16 costs about 0.45 ns at the slow corner, so a tree
+that halves its loads at each level would need twelve stages, 4.5 ns. The core clock's tree is
+therefore built by the project's script (``flow/cts.tcl``), with four loads a quarter buffer, and
+every flop stands the same six stages from the pin.
 
 9.1 Levels
 ----------
@@ -742,10 +743,11 @@ trunk buffer, and every flop stands the same seven stages from the pin.
 =====================  ===============  ==============================================================
 Level                  Cell             Fan-out, place and wires
 =====================  ===============  ==============================================================
-Root                   clkbuf_16        at the pin, one wire north to the middle of all sinks
-Trunk                  clkbuf_16        at the middle of all items, four quarter buffers beside it
-Quarter levels 1 to 3  clkbuf_16        each beside its parent, one wire to the middle of its own
-                                        items, where its four children stand; levels 1 and 2 at
+Root                   clkbuf_16        at the pin, one wire north to the middle of all sinks, where
+                                        the four first-level buffers stand
+Quarter levels 1 to 3  clkbuf_16        level 1 at the end of the root's wire, levels 2 and 3 each
+                                        beside its parent; each drives one wire to the middle of its
+                                        own items, where its four children stand; levels 1 and 2 at
                                         twice the width and spacing on met3 and met4
 Item                   clock gate or    a gate at the middle of its flops, or a clkbuf_8 for up to
                        clkbuf_8         48 ungated flops within 600 um; all nets above the leaves
@@ -753,9 +755,13 @@ Item                   clock gate or    a gate at the middle of its flops, or a 
 Gate fan-out           clkbuf_16        beside a gate whose flops take more than four leaves or
                                         spread over 600 um, one for each four leaves; such a gate
                                         hangs on the net of its last quarter's parent, one level up
-Late stage             2 x clkbuf_2     ahead of each register-file counter gate that hangs on a
-                                        trunk net, for the increment-to-counter paths (run record
-                                        ``clock_tree``)
+Near first level       clkbuf_16        for the fanned gates that lie over 800 um from their
+                                        second-level buffer but within 150 um of the box of the
+                                        first-level wire above it: one buffer at their middle on that
+                                        first-level net, in the second level's place (24 gates)
+Late stage             2 x clkbuf_2     ahead of each register-file counter gate that hangs on the
+                                        net of the root or of a quarter level, for the increment-to-
+                                        counter paths (run record ``clock_tree``)
 Leaf                   clkbuf_8         up to 16 flops within 150 um (width and height added)
 Bank feed              clkbuf_8         beside each SRAM clock pin, fed from the input of the
                                         nearest leaf of ungated flops, so the bank is clocked at the
@@ -763,46 +769,50 @@ Bank feed              clkbuf_8         beside each SRAM clock pin, fed from the
 =====================  ===============  ==============================================================
 
 A buffer whose estimated load passes its limit gets a copy beside it, driven from the same net,
-and its loads are halved between the two by place: trunk and fan-out buffers over 0.18 pF (trunk
-buffers only with more than four loads), item buffers over 0.10 pF, and leaves whose furthest
-clock pin passes 0.20 ns of estimated slew at the slow corner (each half with its leaf at its
-middle). The placement estimate reads the wide-rule trunk nets 1.5 to 2.5 times under their
-routed load, hence the low limits.
+and its loads are halved between the two by place: quarter and fan-out buffers over 0.18 pF
+(quarter buffers only with more than four loads), item buffers over 0.10 pF, and leaves whose
+furthest clock pin passes 0.20 ns of estimated slew at the slow corner (each half with its leaf at
+its middle). The placement estimate reads the wide-rule quarter nets 1.5 to 2.5 times under their
+routed load, hence the low limits. Up to commit 788620d a trunk buffer stood between the root and
+the first level; it took 0.44 ns, where the root drives the first level's 0.24 pF itself in
+0.50 ns (run record ``clock_tree``, run I).
 
 9.2 Insertion budget
 --------------------
 
 Each level's stage delay runs from its input pin to the latest input pin of its loads, the cell
 and its wire together, at the slow corner. The budget is the delay that the level is built to;
-the routed figures are those of the clock report (``make clocks``) on the layout of commit
-788620d (run record ``clock_tree``, run B).
+the routed figures are those of the clock report (``make clocks``) on the layout of release 1.1
+(run record ``clock_tree``, run I, rebuilt by the committed scripts).
 
 =====================  ========  ===============  ===============
 Level                  Budget    Routed mean      Routed max
 =====================  ========  ===============  ===============
-Root                   0.40 ns   0.365 ns         0.365 ns
-Trunk                  0.45 ns   0.436 ns         0.436 ns
-Quarter level 1        0.70 ns   0.735 ns         0.796 ns
-Quarter level 2        0.70 ns   0.692 ns         1.047 ns
-Quarter level 3        0.55 ns   0.512 ns         0.663 ns
-Item buffer            0.45 ns   0.396 ns         0.598 ns
-Clock gate             0.50 ns   0.478 ns         0.771 ns
-Gate fan-out           0.40 ns   0.355 ns         0.660 ns
-Leaf                   0.35 ns   0.313 ns         0.486 ns
-Bank feed              0.35 ns   0.283 ns         0.355 ns
-Late stage             0.25 ns   0.241 ns         0.312 ns
+Root                   0.50 ns   0.496 ns         0.496 ns
+Quarter level 1        0.80 ns   0.802 ns         0.924 ns
+Quarter level 2        0.70 ns   0.655 ns         0.879 ns
+Quarter level 3        0.55 ns   0.511 ns         0.713 ns
+Item buffer            0.45 ns   0.396 ns         0.599 ns
+Clock gate             0.50 ns   0.471 ns         0.754 ns
+Gate fan-out           0.40 ns   0.355 ns         0.698 ns
+Leaf                   0.35 ns   0.312 ns         0.495 ns
+Bank feed              0.35 ns   0.281 ns         0.330 ns
+Late stage             0.25 ns   0.246 ns         0.333 ns
 =====================  ========  ===============  ===============
 
-The budget from the pin to a flop is 3.60 ns through an item buffer, 3.65 ns through a gate at the
-item level, 3.50 ns through a fanned gate and 4.00 ns through a late counter gate, against the
-4.0 ns limit. On the routed layout the
-mean was 3.49 ns and the latest sink 4.24 ns, on 88 of 21,692 sinks: the flops of three
-trigger-table entries whose gates lie near the middle of the die, on the net of a level-2 buffer
-that stands 1,160 um away and that reached 0.463 pF against 0.317 pF estimated (1.05 ns). This
-miss stands in ``signoff/pending`` (row ``clock_insertion``); run record ``clock_tree`` lists the
-attempts and what limits them. Of those, a tree without the trunk stage, whose root drives the
-first level, met the limit at 3.96 ns (mean 3.24 ns), but the second stepping's ECO did not hold
-setup on that layout, and it was not taken.
+The budget from the pin to a flop is 3.35 ns through an item buffer, 3.40 ns through a gate at the
+item level and 3.25 ns through a fanned gate, against the 4.0 ns limit. On the routed layout the
+mean is 3.240 ns and the latest sink 3.961 ns (3.242 and 3.973 ns in the second stepping), an
+index flop of channel 19 behind a gate at the item level, whose path takes the maxima of the first
+level (0.924 ns on 0.461 pF and 1,645 um of wire), of the gate (0.739 ns) and of the leaf
+(0.495 ns).
+
+The flow's clock report holds the latest sink to 4.0 ns less a margin of 0.02 ns
+(``CLOCK_INSERTION_MARGIN``). The tree is frozen in the second stepping, but its repeaters, hold
+buffers, diodes and fill change the loads and coupling around it: the latest sink moved by 6 ps
+between the steppings on the layout of 788620d and by 12 ps (3.961 to 3.973 ns) on that of
+release 1.1, and two builds of run I's tree from one placement gave the same 3.961 ns. The margin
+covers the larger spread with 8 ps to spare.
 
 9.3 Slew
 --------
@@ -811,9 +821,9 @@ The clock network is frozen in the second stepping, so in the first it is built 
 stepping's 1.0 ns of transition at the slow corner, gated nets included. The project's clock
 slew script reads the slew at every pin of the tree, buffers, gates and clock pins, at each
 corner and mode on every routed layout, and fails above 1.0 ns. The sign-off limit of 150 ps at
-every clock pin at the typical corner applies as well (section 7). On the layout of commit
-788620d the tree's slew reached 0.757 ns at the slow corner and the clock pins 128 ps at the
-typical corner.
+every clock pin at the typical corner applies as well (section 7). On the layout of release 1.1
+the tree's slew reaches 0.735 ns at the slow corner (0.734 ns in the second stepping) and the
+clock pins 133 ps at the typical corner in both steppings.
 
 10 Power grid and IR drop
 =========================
@@ -930,20 +940,35 @@ by ``make stepping2`` into ``build/eco``. It times every repair on the sign-off'
 (OpenROAD's, with the platform LEF and the sign-off's cut resistances), since the router's
 extraction reads the routed first stepping faster. The stages are listed below in their order.
 No cell of the first stepping moves: its cells are locked, and a stronger driver is taken only
-where it fits in the driver's place.
+where it fits in the driver's place. The clock tree's wires are fixed while a stage routes, and
+each stage routes with the router's own antenna repair, which puts back the jumpers of the
+neighbours that it tears up.
 
 =============  ================================================================================
 Stage          Work
 =============  ================================================================================
 7_0_start      the sign-off's parasitics of the first stepping at the slow and fast corners
 7_1_design     repeaters and stronger drivers on every net over 1.0 ns, in the router's own
-               routed rounds, which put repeaters where the wires run
-7_2_repair     on the sign-off's parasitics, stronger drivers and repeaters on the nets left
-               over 0.95 ns, hold buffers at the ends under 20 ps, incremental routing
+               routed rounds, which put repeaters where the wires run, with 0.15 ns of setup
+               kept in hand by the router's extraction
+7_2_repair     on the sign-off's parasitics, stronger drivers and repeaters at the middle of
+               the routed wire on the nets left over 0.95 ns, hold buffers at the ends under
+               20 ps, incremental routing; then the router's extraction, and each repeater of
+               the stage that leaves a path under the setup floor taken out again
 7_3, 7_4       antenna stages on OpenROAD's check: diodes beside the named gates, joined to the
                wires that the nets keep, or a buf_8 where more than eight diodes would be needed
+               or an earlier diode did not serve
+7_5, 7_6       the repair again on the sign-off's wires of 7_4, and an antenna stage
+7_7, 7_8       the same once more, on those of 7_6: the loop's fixed bound
 roir_eco       fill, database, DEF, netlist, GDS and SPEF at the slow, typical and fast corners
 =============  ================================================================================
+
+Every stage is then extracted as the sign-off extracts it, checked for antennas and timed
+(``eco/timing.tcl``; table ``build/eco/reports/stages.txt``), and the figures of ``roir_eco`` are
+the last step: a miss of setup or hold, a net over 1.0 ns or over an antenna rule, or more than
+2% of instances added or moved stops the build before the sign-off (run record
+``stage_timing``). The first stepping is timed the same way from its detailed route on, and its
+final figures stop the build on a miss of setup or hold or a net over an antenna rule.
 
 The sign-off configuration ``signoff/roir_eco.toml`` adds a small constraint file
 (``eco/roir_eco.sdc``) to each mode, which sets the 0.06 ns of hold uncertainty and the 1.0 ns

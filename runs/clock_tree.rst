@@ -181,22 +181,25 @@ the sign-off's wires read as -0.079 ns, on a path from ``u_trigger_table.oldest_
 engine's ``info_length`` through two of its repeaters (buf_16 on 0.378 and 0.327 pF); the setup
 step, by sizes alone, found nothing to gain. In the second, the later stages took out the
 repeaters that cost setup below 0.25 ns and left seven nets over the limit. In the third, the
-last repair stage ended at +0.065 ns with one net over, and the last antenna stage's 15 diodes
-and routing took setup to -0.337 ns. In the fourth, which read the wires heavier while repairing,
-the last repair stage ended at +0.058 ns and the last antenna stage took setup to -0.527 ns. That
-stage routes after the last timing repair and is not timed before the figures; on this layout it
-decided the result twice. Run G's ECO closed with the scripts of 5b27ebd (setup
+last repair stage read +0.065 ns with one net over, and the figures -0.337 ns after the last
+antenna stage's 15 diodes. In the fourth, which read the wires heavier while repairing, the last
+repair stage read +0.058 ns and the figures -0.527 ns. The repair stage's own reading took no
+wires for the nets that it made; timed afterwards on the sign-off's wires, the fourth try's last
+repair stage was already at -0.528 ns, made by one of its repeaters whose output the router took
+3.3 mm round bank 3, and the last antenna stage moved setup by 1 ps (run record
+``stage_timing``). The earlier reading of these two tries, that the last antenna stage decided
+them, was wrong for the fourth; the third's stages were not kept. Run G's ECO closed with the scripts of 5b27ebd (setup
 +0.090 ns, hold +0.033 ns at the fast corner, no net over 1.0 ns, 421 instances added, 0 moved).
 
-Neither G nor I became the layout of record: I needs an ECO that holds setup on its layout (a
-timed repair after the last antenna stage, at the least), and
+Up to release 1.0, neither G nor I became the layout of record: I needed an ECO that holds setup
+on its layout, and
 G, whose insertion stays 1 ps over the limit, would have meant building and signing off both
 steppings again for a figure that still misses. Their changes, as the table of section 2 gives
-them, are not in this release's scripts. With the
+them, were not in release 1.0's scripts. With the
 clock-gate split of the RTL (section 2.3
 of the Implementation Specification, 5.01 to 4.50 ns), these are the attempts at the 4.0 ns
-insertion on this die; the row ``clock_insertion`` in ``signoff/pending`` holds the figure of
-run B and names run I. What limits it: the first two quarter levels carry the clock 1.3 to 1.6 mm from the
+insertion on this die; up to release 1.1 the row ``clock_insertion`` in ``signoff/pending`` held
+the figure of run B and named run I. What limited it: the first two quarter levels carry the clock 1.3 to 1.6 mm from the
 middle of the die on single clkbuf_16 stages of 0.7 to 1.0 ns at the slow corner, whose loads the
 placement estimate reads 1.5 to 2.5 times low. The routed wires of those levels carry about
 0.24 fF per um. By the slow corner's Liberty table (input slew 0.22 ns), a clkbuf_16 takes about
@@ -205,3 +208,28 @@ two stages of 0.18 pF take 0.95 ns, one of 0.36 pF 0.66 ns. What served was to s
 wires that run to a quarter's middle and back to gates near their parent (run G) and to take the
 trunk stage out of every path (run I); what is left is a second-stepping ECO that keeps setup on
 that layout.
+
+5 Run I in the project's scripts
+================================
+
+Run I's tree is the clock tree stage of the project's scripts from release 1.1 on (``flow/cts.tcl``
+with ``CLOCK_NEAR_FAR`` = 800 um and ``CLOCK_NEAR_DIST`` = 150 um). Rebuilt by them from the
+placement of 788620d on 2026-12-26, at 8 threads, the first stepping came out as run I had:
+latest sink 3.961 ns, mean 3.240 ns, tree slew 0.735 ns at the slow corner, setup +0.237 ns and
+hold +0.051 ns on the sign-off's wires. The last antenna stage that the first stepping gained
+(run record ``stage_timing``) then moved hold at the fast corner to +0.043 ns and left the tree as
+it was.
+
+The flow's clock report holds the latest sink to 4.0 ns less 0.02 ns. The margin is for what the
+second stepping changes around the frozen tree, and for the spread between builds of one tree:
+on the layout of 788620d the latest sink moved from 4.239 to 4.245 ns between the steppings
+(6 ps), on that of release 1.1 from 3.961 to 3.973 ns (12 ps, the second stepping of run C in run
+record ``stage_timing``), and the two builds of run I's tree from one placement gave the same
+3.961 ns. 0.02 ns covers the larger spread with 8 ps to spare. Release 1.1 keeps 0.039 ns under
+4.0 ns in the first stepping and 0.027 ns in the second.
+
+The clock reports of release 1.1 (``make clocks clocks-stepping2``, slow corner): latest sink 3.961
+and 3.973 ns, mean 3.240 and 3.242 ns, tree slew 0.735 and 0.734 ns; at the typical corner the
+clock pins reach 133 ps in both steppings, against 150 ps. Every check of both reports passed in
+both modes at the three corners.
+

@@ -38,3 +38,7 @@ clock_f,2026-12-26,4c96a03,final,0.153,0.000,0.073,,,,
 clock_g,2026-12-26,4c96a03,final,0.086,0.000,0.067,,,,
 clock_h,2026-12-26,4c96a03,final,0.163,0.000,0.059,,,,
 clock_i,2026-12-26,4c96a03,final,0.237,0.000,0.051,,,,
+stage_first,2026-12-26,7c19731,final,0.237,0.000,0.043,,0,,
+stage_eco_a,2026-12-26,dcef05e,eco,0.225,,0.032,,,,
+stage_eco_b,2026-12-26,dcef05e,eco,0.183,,0.033,,,,
+stage_eco_c,2026-12-26,7c19731,eco,0.184,,0.032,,,,
