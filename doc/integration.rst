@@ -404,6 +404,18 @@ steppings.
 ============  ========  ======================  ======================  ===============
 Clock         Corner    min_clock_tree_path     max_clock_tree_path     Layout
 ============  ========  ======================  ======================  ===============
+``core_clk``  slow      2.444 ns                3.702 ns                7c19731
+``core_clk``  typical   1.324 ns                2.060 ns                7c19731
+``core_clk``  fast      0.865 ns                1.328 ns                7c19731
+``reg_clk``   slow      0.561 ns                0.572 ns                7c19731
+``reg_clk``   typical   0.313 ns                0.320 ns                7c19731
+``reg_clk``   fast      0.213 ns                0.218 ns                7c19731
+``core_clk``  slow      2.444 ns                3.714 ns                7c19731 ECO
+``core_clk``  typical   1.324 ns                2.066 ns                7c19731 ECO
+``core_clk``  fast      0.865 ns                1.330 ns                7c19731 ECO
+``reg_clk``   slow      0.561 ns                0.572 ns                7c19731 ECO
+``reg_clk``   typical   0.313 ns                0.320 ns                7c19731 ECO
+``reg_clk``   fast      0.213 ns                0.218 ns                7c19731 ECO
 ``core_clk``  slow      2.769 ns                3.970 ns                788620d
 ``core_clk``  typical   1.519 ns                2.208 ns                788620d
 ``core_clk``  fast      1.001 ns                1.437 ns                788620d
@@ -418,23 +430,25 @@ Clock         Corner    min_clock_tree_path     max_clock_tree_path     Layout
 ``reg_clk``   fast      0.210 ns                0.214 ns                788620d ECO
 ============  ========  ======================  ======================  ===============
 
-The second stepping freezes the clock tree, and its views' insertion lies within 6 ps of the
-first stepping's at every corner. The second stepping's clock report (``make clocks-stepping2``
-on its ECO of 5b27ebd) gives ``core_clk`` from 2.977 to 4.245 ns with a mean of 3.497 ns at the
-slow corner, 1.632 to 2.360 ns (mean 1.949 ns) at the typical corner and 1.076 to 1.536 ns
-(mean 1.286 ns) at the fast corner, and ``reg_clk`` from 0.705 to 0.713 ns at the slow corner.
+The views of 7c19731 were built and read back on 2026-12-26 (``make -j2 handoff handoff-check``,
+422 checks passed for each stepping; ``make handoff-negative`` saw every read-back fail on its bad
+input). The second stepping freezes the clock tree, and its views' insertion lies within 12 ps of
+the first stepping's at every corner on 7c19731 (within 6 ps on 788620d). On 788620d the second
+stepping's clock report (``make clocks-stepping2`` on its ECO of 5b27ebd) gave ``core_clk`` from
+2.977 to 4.245 ns with a mean of 3.497 ns at the slow corner.
 
-The front-end and serializer blocks are balanced against the mean at the slow corner, 3.49 ns in
-the clock report of 788620d, since their ports' budgets count from it. The sign-off reads that
-mean as 3.32 ns on the same extracted wires, and the port register skew of section 6 counts from
-it. The 0.17 ns between the two readings was not traced. The chip's tree should reach
+The front-end and serializer blocks are balanced against the mean at the slow corner, since their
+ports' budgets count from it: 3.24 ns in the clock report of 7c19731, where it was 3.49 ns on
+788620d, so the chip's balance moves by 0.25 ns with release 1.1. On 788620d the sign-off read
+that mean as 3.32 ns on the same extracted wires, and the port register skew of section 6 counts
+from it. The 0.17 ns between the two readings was not traced. The chip's tree should reach
 ``core_clk`` with an edge no slower than the buf_4 of the constraints gives, because the clock
 pin's slew moves every figure above.
 
-Inside the block the tree's slew reaches 0.757 ns against the 1.0 ns limit at the slow corner, at
-three region gates of the trigger table. The slew at the clock pins reaches 0.128 ns against
-0.150 ns at the typical corner, and the sign-off reads the same 128 ps with none of the 21,739
-clock pins over. All three figures are those of the layout of 788620d.
+Inside the block the tree's slew reaches 0.735 ns against the 1.0 ns limit at the slow corner on
+7c19731 (0.757 ns on 788620d), at the input of a second-level buffer's copy. The slew at the clock
+pins reaches 0.133 ns against 0.150 ns at the typical corner on 7c19731; on 788620d it reached
+0.128 ns, and the sign-off read the same 128 ps with none of the 21,739 clock pins over.
 
 ``reg_clk`` is asynchronous to the core and needs no balance. Both clocks run at 25 MHz from their
 own pins in shift.
