@@ -47,8 +47,9 @@ The block is not signed off. The whole sign-off of the first stepping on 788620d
 with 28 checks passed, and only the die-area goal is open; two of the project's own checks failed
 on that layout, the starting utilization (38.3% against 55%) and the core clock's insertion
 (4.24 ns against 4.0 ns at the slow corner). On the layout of release 1.1 the insertion reaches
-3.961 ns in the first stepping and 3.973 ns in the second, within the limit; its whole sign-off is
-recorded in run record ``release_1_1`` once run. The misses stand in ``signoff/pending`` with their
+3.961 ns in the first stepping and 3.973 ns in the second, within the limit. Its whole sign-off,
+from a clean checkout of release 1.1 (commit 5f7059f), ended SIGNOFF OPEN for each stepping on the
+die-area goal alone (run record ``release_1_1``). The misses stand in ``signoff/pending`` with their
 causes, and those that touch the chip are named in the sections below and in section 11.
 
 2 Hand-off views

@@ -42,3 +42,5 @@ stage_first,2026-12-26,7c19731,final,0.237,0.000,0.043,,0,,
 stage_eco_a,2026-12-26,dcef05e,eco,0.225,,0.032,,,,
 stage_eco_b,2026-12-26,dcef05e,eco,0.183,,0.033,,,,
 stage_eco_c,2026-12-26,7c19731,eco,0.184,,0.032,,,,
+release11_first,2026-12-26,5f7059f,sign-off,0.239,0.000,0.043,,0,91110,
+release11_second,2026-12-26,5f7059f,sign-off,0.184,,0.032,,0,91110,
