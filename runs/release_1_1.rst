@@ -33,6 +33,12 @@ checkout of 5f7059f (1 h 50 min, peak resident        identical, stage by stage,
                                                       since neither is PASS
 ``make ci`` in a clean clone of 5f7059f, beside the   12 passed, 0 failed, 26.2 minutes
 sign-off above
+``make ci`` in a clean clone of 09f9ae2 (records      12 passed, 0 failed, 26.8 minutes
+after the release), beside the release runs
+``signoff run signoff/roir.toml --release`` (in the   SIGNOFF FAIL, 29 passed, the die-area
+clean checkout of 5f7059f, 35 minutes)                goal failed, record 20 of 20 passed
+``signoff run signoff/roir_eco.toml --release`` (in   SIGNOFF FAIL, 30 passed, the die-area
+that clean checkout, 36 minutes)                      goal failed, record 21 of 21 passed
 hand-off views of both steppings in the working       422 checks passed for each
 tree's build (``make -j2 handoff handoff-check``)
 ``make handoff-negative``                             every read-back failed on its bad input
@@ -98,12 +104,29 @@ came 0.08 ns nearer its 0.5 ns limit with the new tree and passes in both steppi
 21 ps to spare; which port registers set it was not traced. The clean checkout's stage tables and
 second-stepping figures equal those of the working tree's build line for line.
 
+The release runs, in which nothing may stay open, failed on the die-area goal alone, and their
+record checks found every figure of ``runs/signoff.csv`` again. They ended with these lines:
+
+::
+
+    FAIL  goals        4 of 5 items passed
+            fail die_area_um2: 6.5977e+06 (at most 5.7e+06) [open: ...]
+    PASS  record       20 of 20 items passed
+    SIGNOFF FAIL roir (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt,
+        levels, faults
+
+    FAIL  goals        5 of 6 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF FAIL roir_eco (not signed off): 30 passed; failed: goals; not applicable: rebuilt,
+        levels, faults
+
 3 What was not run
 ------------------
 
-The release runs (``signoff run signoff/roir.toml --release`` and ``signoff run
-signoff/roir_eco.toml --release`` in the clean checkout) had not ended when this record was
-written; section 1 lists what had run.
+Every run that the release asks for was made. ``make signoff`` ends with a failure by design
+while a stepping is not SIGNOFF PASS, and so it did here: both steppings' sign-offs are OPEN on
+the die-area goal alone. The hand-off views were built and read back in the working tree's build,
+whose layout the clean checkout's equals stage by stage, not in the clean checkout.
 
 4 Open
 ------
