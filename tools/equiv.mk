@@ -44,3 +44,32 @@ equiv-stepping2: $$(FLOW_DIR)/6_final.odb $(ECO_DIR)/roir_eco.v
 # turned into an OR in the ECO's netlist
 equiv-stepping2-negative: $$(FLOW_DIR)/6_final.odb $(ECO_DIR)/roir_eco.v
 	@$(EQUIV_STEPPING2_RUN) --out $(BUILD)/equiv/stepping2-negative --swap-gate-on $(EQUIV_NET) --expect different
+
+# ----------------------------------------------------------------------------
+# Metal revision
+# ----------------------------------------------------------------------------
+# The released synthesized netlist against the patched RTL's finds the registers whose next
+# state the change alters; the difference is expected, and its points are listed
+METAL_EQUIV_LIBS = --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB) --clock core_clk --clock reg_clk \
+                   --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
+
+.PHONY: metal-changes equiv-metal equiv-metal-negative
+
+metal-changes: $(NETLIST) $(METAL_NETLIST)
+	@python3 tools/equiv.py --top $(TOP) --golden $(METAL_NETLIST) --netlist $(NETLIST) $(METAL_EQUIV_LIBS) \
+	    --expect different --differences $(METAL_DIR)/changed_registers.txt --out $(BUILD)/equiv/metal-changes
+
+# The metal revision's netlist against the patched RTL's synthesized netlist, register by
+# register with scan held off, scan_out, which layout alone drives, taken off both and the spare
+# flops, which no register of the synthesized netlist pairs with, left out
+EQUIV_METAL_RUN = python3 tools/equiv.py --top $(TOP) --golden $(METAL_NETLIST) --netlist $(METAL_DIR)/roir_eco_metal.v \
+                      $(METAL_EQUIV_LIBS) --hold scan_en=0 --hold test_mode=0 --remove-port scan_out \
+                      --drop-spare-flops
+
+equiv-metal: $(METAL_NETLIST) $(METAL_DIR)/roir_eco_metal.v
+	@$(EQUIV_METAL_RUN) --out $(BUILD)/equiv/metal
+
+# The same proof must find the difference where one AND on the register file's read select is
+# turned into an OR in the metal revision's netlist
+equiv-metal-negative: $(METAL_NETLIST) $(METAL_DIR)/roir_eco_metal.v
+	@$(EQUIV_METAL_RUN) --out $(BUILD)/equiv/metal-negative --swap-gate-on $(EQUIV_NET) --expect different

@@ -101,6 +101,23 @@ def remove_ports(text, ports):
     return header + body
 
 
+# Spare flops, which the layout adds and stitches into the scan chains alone, leave the netlist;
+# their outputs, which with scan held off only the next flop's unselected scan input reads, are
+# tied low in their place
+SPARE_FLOP = re.compile(r"^(\s*)sky130_fd_sc_hd__s?df\w*\s+spare_\d+_\w+\s*\((.*?)\);\n", flags=re.M | re.S)
+
+
+def drop_spare_flops(text):
+    def tie(match):
+        output = dict(PIN.findall(match.group(2))).get("Q")
+        return f"{match.group(1)}assign {output} = 1'b0;\n" if output else ""
+    text, count = SPARE_FLOP.subn(tie, text)
+    if count == 0:
+        sys.exit("equiv: FAIL  the netlist has no spare flop to drop")
+    say(f"{count} spare flops left out of the netlist, their outputs tied low")
+    return text
+
+
 # The first AND or NAND that reads the named net, directly or through buffers that layout added,
 # becomes the OR or NOR of the same size and drive, which has the same pins.
 SWAPS = {"and": "or", "nand": "nor"}
@@ -220,6 +237,8 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--swap-gate-on", default=None)
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
+    parser.add_argument("--differences", help="file for the compare points that eqcheck found different")
+    parser.add_argument("--drop-spare-flops", action="store_true", help="leave the spare flops out of the netlist")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=1800)
     args = parser.parse_args()
@@ -251,6 +270,8 @@ def main():
     with open(netlist) as source:
         text = source.read()
     text = remove_ports(text, args.remove_port)
+    if args.drop_spare_flops:
+        text = drop_spare_flops(text)
     if args.swap_gate_on:
         text = swap_gate(text, args.swap_gate_on)
     with open(os.path.join(inputs, "net.v"), "w") as copy:
@@ -300,6 +321,17 @@ def main():
                 print("  " + line.split("Verdict:", 1)[1].strip())
     if why:
         print("  " + why)
+
+    # The points found different, one a line; eqcheck reports the first few alone
+    if args.differences:
+        comparison = result.get("comparison", {}) if os.path.isfile(report) else {}
+        found = [difference.get("golden", "") for difference in comparison.get("differences", [])]
+        with open(args.differences, "w") as file:
+            for point in found:
+                file.write(point + "\n")
+            if comparison.get("differences_truncated"):
+                file.write("# truncated: eqcheck reports the first %d differences alone\n" % len(found))
+        say(f"{len(found)} differences written to {args.differences}")
 
     # Only a proof passes; a changed gate must give a difference, not a refusal or no answer.
     wanted = 0 if args.expect == "equivalent" else 1

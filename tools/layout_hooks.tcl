@@ -30,3 +30,13 @@ proc hook_eco_repair {setup_margin hold_margin extract_args} {
 proc hook_extract {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Registers that paths from the given ports end at, and those that paths to the given ports
+# start from
+proc hook_fanout_registers {ports} {
+    get_fanout -from $ports -endpoints_only -only_cells
+}
+
+proc hook_fanin_registers {ports} {
+    get_fanin -to $ports -startpoints_only -only_cells
+}

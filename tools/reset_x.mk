@@ -15,7 +15,8 @@ RESET_X_BENCH   := tb/netlist/reset_x_tb.sv
 # clock to output, with the project's SRAM model.
 RESET_X_SIM = timeout $(RESET_X_WALL_S) poppy sim --timescale 1ns/1ps --threads $(RESET_X_THREADS) \
                   --build-threads $(RESET_X_THREADS) --seed $(RESET_X_SEED) --top reset_x_tb
-RESET_X_RTL = $(shell sed -e 's/[#].*//' rtl/files.f) $(wildcard tb/models/*.v)
+RESET_X_FILES  ?= rtl/files.f
+RESET_X_RTL = $(shell sed -e 's/[#].*//' $(RESET_X_FILES)) $(wildcard tb/models/*.v)
 RESET_X_GATES = -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 \
                 $(KIT)/sky130_fd_sc_hd/verilog/primitives.v \
                 $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \

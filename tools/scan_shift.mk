@@ -7,7 +7,7 @@ SCAN_SHIFT_SEED    ?= 1
 SCAN_SHIFT_WALL_S  ?= 900
 SCAN_SHIFT_CHAIN   ?= 5
 NETLIST_SIM        ?= $(FLOW_DIR)/6_final.v
-SCAN_REPORT        ?= $(FLOW_DIR)/reports/4_place_scan.txt
+SCAN_REPORT        ?= $(FLOW_DIR)/reports/4_1_spares_scan.txt
 SCAN_SHIFT_DIR      = $(BUILD)/scan_shift
 
 # The kit's cell models, functional and one time unit from clock to output, with the project's

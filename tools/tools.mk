@@ -44,7 +44,8 @@ GDS_RUN     = klayout -zz -r
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-SIGNOFF_EARLY = signoff run signoff/roir.toml --early
+# The early sign-off of a configuration, given before its layout
+SIGNOFF_EARLY = signoff run
 
 # ----------------------------------------------------------------------------
 # Hand-off views
