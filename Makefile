@@ -48,7 +48,7 @@ RTL_FILES     = $(shell sed -e 's/[#].*//' rtl/files.f)
 export TOP FLOW_DIR NETLIST UNITS_MAP SDC_FUNC TECH_LEF CELL_LEF CELL_LIB_SLOW CELL_LIB_FAST SRAM_LEF SRAM_LIB
 export SRAM_LEF_RUN SRAM_LIB_RUN DONT_USE_CELLS ROUTE_DONT_USE_CELLS
 
-.PHONY: all synth floorplan scan power place cts groute route eco final final-negative gds clocks clocks-negative picture picture-routed \
+.PHONY: all synth floorplan scan power place spares spare-map cts groute route eco final final-negative gds clocks clocks-negative picture picture-routed \
         early check check-negative route-check route-check-negative clean-flow FORCE
 .DEFAULT_GOAL := all
 all: gds clocks
@@ -111,12 +111,15 @@ FLOOR_SETTINGS := DONT_USE_CELLS FLOOR_DIE_UTILIZATION FLOOR_ASPECT FLOOR_CEILIN
 POWER_SETTINGS := FLOOR_HALO_UM POWER_STRAP_WIDTH POWER_MET4_PITCH POWER_MET5_PITCH
 PLACE_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM PLACE_DENSITY PLACE_ROUTABILITY PLACE_MOUTH_UM PLACE_CELL_CHANNELS PLACE_BANK_REACH_UM PLACE_AT_LOADS SCAN_CORE_CHAINS \
                   ROUTE_LAYERS SLEW_MARGIN RCX_SLOW
+SPARE_SETTINGS := DONT_USE_CELLS PLACE_MOUTH_UM SPARE_MIX SPARE_CLUSTER_CELLS SPARE_REACH_UM SPARE_SELECTS SPARE_FLOP_CLEAR_UM \
+                  SPARE_GATE_ROOM_UM \
+                  SCAN_CORE_CHAINS
 CTS_SETTINGS   := DONT_USE_CELLS FLOOR_HALO_UM CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_SINK_SLEW CLOCK_SPLIT_CAP CLOCK_ITEM_SPLIT_CAP CLOCK_LEAF_SPLIT_SLEW CLOCK_LATE_GATES CLOCK_LATE_STAGES CLOCK_NEAR_FAR CLOCK_NEAR_DIST HOLD_MARGIN SLEW_MARGIN ROUTE_LAYERS \
                   RCX_SLOW
 ROUTE_SETTINGS := DONT_USE_CELLS ROUTE_DONT_USE_CELLS FLOOR_HALO_UM HOLD_MARGIN ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN SLEW_MARGIN ROUTE_LAYERS ANTENNA_MARGIN RCX_SLOW
 FINAL_SETTINGS := DONT_USE_CELLS ROUTE_DONT_USE_CELLS FLOOR_HALO_UM ROUTE_LAYERS
 
-export $(FLOOR_SETTINGS) $(POWER_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
+export $(FLOOR_SETTINGS) $(POWER_SETTINGS) $(PLACE_SETTINGS) $(SPARE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
 export LAYOUT_THREADS RCX_SLOW RCX_FAST RCX_TYPICAL CELL_LIB_TYPICAL
 
 LIBRARY := flow/setup.tcl flow/regions.tcl flow/reports.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(KIT_COPIES)
@@ -125,6 +128,7 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan:      $(FLOW_DIR)/2_scan.odb
 power:     $(FLOW_DIR)/3_power.odb
 place:     $(FLOW_DIR)/4_place.odb
+spares:    $(FLOW_DIR)/4_1_spares.odb
 cts:       $(FLOW_DIR)/5_1_cts.odb
 groute:    $(FLOW_DIR)/5_2_groute.odb
 route:     $(FLOW_DIR)/5_3_route.odb
@@ -139,11 +143,13 @@ $(STAMPS)/3_power.sum: $(FLOW_DIR)/2_scan.odb flow/power.tcl $(LIBRARY) FORCE
 	$(call stamp,$(POWER_SETTINGS))
 $(STAMPS)/4_place.sum: $(FLOW_DIR)/3_power.odb flow/place.tcl flow/scan_chains.tcl $(LIBRARY) FORCE
 	$(call stamp,$(PLACE_SETTINGS))
-$(STAMPS)/5_1_cts.sum: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(LIBRARY) FORCE
+$(STAMPS)/4_1_spares.sum: $(FLOW_DIR)/4_place.odb flow/spares.tcl flow/port_registers.tcl $(UNITS_MAP) $(LIBRARY) FORCE
+	$(call stamp,$(SPARE_SETTINGS))
+$(STAMPS)/5_1_cts.sum: $(FLOW_DIR)/4_1_spares.odb flow/cts.tcl flow/port_registers.tcl $(LIBRARY) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 $(STAMPS)/5_2_groute.sum: $(FLOW_DIR)/5_1_cts.odb flow/groute.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
-$(STAMPS)/5_3_route.sum: $(FLOW_DIR)/5_2_groute.odb flow/route.tcl $(LIBRARY) FORCE
+$(STAMPS)/5_3_route.sum: $(FLOW_DIR)/5_2_groute.odb flow/route.tcl flow/stubs.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
 $(STAMPS)/5_4_antenna.sum: $(FLOW_DIR)/5_3_route.odb $(FLOW_DIR)/reports/5_3_route_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
@@ -271,17 +277,19 @@ $(FLOW_DIR)/reports/stages.txt: $(foreach stage,$(ROUTED_STAGES),$(FLOW_DIR)/$(s
 	@cat $@
 
 # The figures are the last step of the first stepping: setup or hold under FINAL_SLACK_FLOOR at
-# either corner on the sign-off's wires, or a net over an antenna rule, stops the build here
+# either corner on the sign-off's wires, a net over 1.5 ns that FINAL_PENDING does not list, or a
+# net over an antenna rule, stops the build here
 FINAL_SLACK_FLOOR ?= 0.0
-export FINAL_SLACK_FLOOR
+FINAL_PENDING     ?= signoff/pending
+export FINAL_SLACK_FLOOR FINAL_PENDING
 
 $(FLOW_DIR)/reports/6_final_figures.txt: $(FLOW_DIR)/6_final.odb $(FINAL_SPEFS) flow/final_timing.tcl $(LIBRARY) \
-                                         $(FLOW_DIR)/reports/stages.txt $(FLOW_DIR)/reports/6_final_antenna.rpt
+                                         $(FLOW_DIR)/reports/stages.txt $(FLOW_DIR)/reports/6_final_antenna.rpt $(FINAL_PENDING)
 	@mkdir -p $(LOGS)
 	@rm -f $@
 	FINAL_ANTENNA_REPORT=$(FLOW_DIR)/reports/6_final_antenna.rpt $(LAYOUT_RUN) flow/final_timing.tcl \
 	    > $(LOGS)/6_final_timing.log 2>&1 || { tail -30 $(LOGS)/6_final_timing.log; rm -f $@; exit 1; }
-	@grep -h -e "^PASS" -e "^FAIL" $(LOGS)/6_final_timing.log
+	@grep -h -e "^PASS" -e "^OPEN" -e "^FAIL" $(LOGS)/6_final_timing.log
 
 # The final timing must stop the build where the floor is set to 10 ns, which no path has in hand,
 # and where the antenna report names a net
@@ -362,32 +370,76 @@ $(FLOW_DIR)/roir_routed.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_FILE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1 \
 	    || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 
+# The spare clusters on the placed layout, drawn without the layout tools
+spare-map: $(FLOW_DIR)/spare_map.png
+
+$(FLOW_DIR)/spare_map.png: $(FLOW_DIR)/4_1_spares.odb flow/spare_map.py
+	python3 flow/spare_map.py $(FLOW_DIR)/4_1_spares.def $(SRAM_LEF_RUN) $@
+
 $(FLOW_DIR)/roir_placed.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_FILE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	    || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-early: $(FLOW_DIR)/4_place.odb
-	$(SIGNOFF_EARLY) $(FLOW_DIR)/4_place.def --out $(FLOW_DIR)/early
+# Every configuration: both steppings on the placed layout with its spares, and the metal
+# revision on its patched RTL's synthesized netlist
+early: $(FLOW_DIR)/4_1_spares.odb $(METAL_NETLIST) metal-source
+	$(SIGNOFF_EARLY) signoff/roir.toml --early $(FLOW_DIR)/4_1_spares.def --out $(FLOW_DIR)/early
+	$(SIGNOFF_EARLY) signoff/roir_eco.toml --early $(FLOW_DIR)/4_1_spares.def --out $(FLOW_DIR)/early-eco
+	$(SIGNOFF_EARLY) signoff/roir_eco_metal.toml --early $(METAL_NETLIST) --out $(FLOW_DIR)/early-metal
 
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py flow/config.mk
 
-check: $(FLOW_DIR)/4_place.odb flow/check_floorplan.py signoff/pending
-	$(CHECK_FLOORPLAN) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/4_place.def $(CELL_LEF) $(SRAM_LEF_RUN)
+check: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py signoff/pending
+	$(CHECK_FLOORPLAN) --units $(UNITS_MAP) --selects-table $(FLOW_DIR)/reports/4_1_spares_selects.txt \
+	    $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/4_1_spares.def $(CELL_LEF) $(SRAM_LEF_RUN)
 
 # The check must fail on a layout whose bank 1 is turned like bank 0, its write edge away from
-# its write channel, and on a utilization miss that no pending row lists.
-check-negative: $(FLOW_DIR)/4_place.odb flow/check_floorplan.py
+# its write channel, on a utilization miss that no pending row lists, on a layout without spare
+# cluster 007, its cells and nets, and on a spare input moved from its own cluster's tie to the
+# next cluster's.
+check-negative: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py
 	@mkdir -p $(FLOW_DIR)/check
-	sed -e '/^    - g_bank\\\[1\\\]\.u_bank\.u_sram /s/ FW ;$$/ W ;/' $(FLOW_DIR)/4_place.def > $(FLOW_DIR)/check/turned_bank.def
-	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/check/turned_bank.def $(CELL_LEF) $(SRAM_LEF_RUN) \
+	sed -e '/^    - g_bank\\\[1\\\]\.u_bank\.u_sram /s/ FW ;$$/ W ;/' $(FLOW_DIR)/4_1_spares.def > $(FLOW_DIR)/check/turned_bank.def
+	@if $(CHECK_FLOORPLAN) --units $(UNITS_MAP) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/check/turned_bank.def $(CELL_LEF) $(SRAM_LEF_RUN) \
 	    > $(FLOW_DIR)/check/turned_bank.log; then \
 	    echo "check-negative: the floorplan check passed a turned bank"; exit 1; fi
 	@grep "FAIL  bank orientation" $(FLOW_DIR)/check/turned_bank.log
 	@: > $(FLOW_DIR)/check/no_pending
-	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/4_place.def $(CELL_LEF) $(SRAM_LEF_RUN) \
+	@if $(CHECK_FLOORPLAN) --units $(UNITS_MAP) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/4_1_spares.def $(CELL_LEF) $(SRAM_LEF_RUN) \
 	    $(FLOW_DIR)/check/no_pending > $(FLOW_DIR)/check/no_pending.log; then \
 	    echo "check-negative: the floorplan check passed a utilization miss that no pending row lists"; exit 1; fi
 	@grep "FAIL  utilization" $(FLOW_DIR)/check/no_pending.log
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text = re.sub(r"(?m)^    - spare_007_[^;]*;\n", "", text); \
+	    open(sys.argv[2], "w").write(re.sub(r" \( spare_007_\S+ \S+ \)", "", text))' \
+	    $(FLOW_DIR)/4_1_spares.def $(FLOW_DIR)/check/missing_cluster.def
+	@if $(CHECK_FLOORPLAN) --units $(UNITS_MAP) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/check/missing_cluster.def $(CELL_LEF) $(SRAM_LEF_RUN) \
+	    > $(FLOW_DIR)/check/missing_cluster.log; then \
+	    echo "check-negative: the floorplan check passed a layout without spare cluster 007"; exit 1; fi
+	@grep "^FAIL  spare clusters .*missing 007" $(FLOW_DIR)/check/missing_cluster.log
+	sed -e 's/ ( spare_007_nand2_0 A )//' -e 's/^\(    - spare_008_tie\) /\1 ( spare_007_nand2_0 A ) /' \
+	    $(FLOW_DIR)/4_1_spares.def > $(FLOW_DIR)/check/untied_input.def
+	@if $(CHECK_FLOORPLAN) --units $(UNITS_MAP) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/check/untied_input.def $(CELL_LEF) $(SRAM_LEF_RUN) \
+	    > $(FLOW_DIR)/check/untied_input.log; then \
+	    echo "check-negative: the floorplan check passed a spare input on another cluster's tie"; exit 1; fi
+	@grep "^FAIL  spare ties .*spare_007_nand2_0/A on spare_008_tie" $(FLOW_DIR)/check/untied_input.log
+
+# Spare cells alone on routed layouts, named in SPARE_LAYOUTS: the first stepping's
+# $(FLOW_DIR)/6_final.def, the second stepping's $(ECO_DIR)/roir_eco.def or both. Neither is built
+# here, and a layout that is named but missing fails. SPARE_USED names the record of the spares
+# that a metal change uses, which leave their ties and stubs.
+.PHONY: check-spares
+check-spares: flow/check_floorplan.py
+	@test -n "$(SPARE_LAYOUTS)" || { \
+	    echo "check-spares: name the layouts, as SPARE_LAYOUTS=\"$(FLOW_DIR)/6_final.def $(ECO_DIR)/roir_eco.def\""; exit 1; }
+	@failed=0; for layout in $(SPARE_LAYOUTS); do \
+	    echo "$$layout"; \
+	    reports=$$(dirname $$layout)/reports; \
+	    if [ -f $$layout ]; then mkdir -p $$reports; fi; \
+	    $(CHECK_FLOORPLAN) --spares-only --units $(UNITS_MAP) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	        --selects-table $$reports/$$(basename $$layout .def)_spare_selects.txt \
+	        $$layout $(CELL_LEF) $(SRAM_LEF_RUN) || failed=1; \
+	done; exit $$failed
 
 # ----------------------------------------------------------------------------
 # Route check

@@ -80,6 +80,22 @@ SCAN_CORE_CHAINS    = 16
 PLACE_AT_LOADS      = u_reg_file.increment*
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters of a fixed mix (master and count) in free sites after placement, one for each part of
+# a region that holds at most SPARE_CLUSTER_CELLS cells within SPARE_REACH_UM of its centre, with
+# more where a unit has fewer than SPARE_SELECTS two-input selects within that reach. Spares keep
+# SPARE_GATE_ROOM_UM round the places of the clock gates, and spare flops SPARE_FLOP_CLEAR_UM from
+# every register at a port (Implementation Specification, section 13).
+SPARE_MIX           = conb_1 1 inv_2 2 buf_8 1 nand2_1 2 nor2_1 2 a21o_1 2 a21oi_1 1 o21ai_1 1 \
+                      mux2_1 4 xor2_1 1 sdfxtp_1 2 diode_2 2
+SPARE_CLUSTER_CELLS = 3000
+SPARE_REACH_UM      = 200
+SPARE_SELECTS       = 32
+SPARE_FLOP_CLEAR_UM = 150
+SPARE_GATE_ROOM_UM  = 20
+
+# ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 # A clkbuf_8 leaf drives at most CLOCK_LEAF_SIZE flops of the core clock within CLOCK_LEAF_SPAN

@@ -5,8 +5,9 @@
 source flow/setup.tcl
 source flow/regions.tcl
 source flow/reports.tcl
+source flow/port_registers.tcl
 
-load_stage 4_place
+load_stage 4_1_spares
 read_units [setting UNITS_MAP]
 
 set block [ord::get_db_block]
@@ -91,13 +92,17 @@ foreach bank [banks] {
     }
 }
 
-# Sinks of the core clock's pin: ungated flops, and the clock gates with their flops behind them
+# Sinks of the core clock's pin: ungated flops, spare flops, and the clock gates with their flops
+# behind them
 set root_net [[$block findBTerm core_clk] getNet]
 set gates {}
 set flops {}
+set spares {}
 foreach iterm [$root_net getITerms] {
     if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
         lappend gates [pin_place $iterm]
+    } elseif {[string match spare_* [[$iterm getInst] getName]]} {
+        lappend spares [pin_place $iterm]
     } else {
         lappend flops [pin_place $iterm]
     }
@@ -168,6 +173,41 @@ foreach group [groups $flops $item_size [expr {4 * $leaf_span}]] {
     lappend items [list $x $y [$inst findITerm A] 0]
     incr item_count
 }
+
+# Spare flops get leaves of their own, each fed from the nearest item buffer that clocks no
+# register at a port, so that a later change that uses them never loads a branch that the port
+# skew counts
+set at_ports [dict create]
+foreach inst [port_registers] { dict set at_ports $inst 1 }
+set free_items {}
+foreach item $items {
+    set inst [[lindex $item 2] getInst]
+    if {![string match clock_item_* [$inst getName]]} continue
+    set clean 1
+    foreach leaf_input [[[$inst findITerm X] getNet] getITerms] {
+        if {![$leaf_input isInputSignal]} continue
+        foreach sink [[[[$leaf_input getInst] findITerm X] getNet] getITerms] {
+            if {[$sink isInputSignal] && [dict exists $at_ports [$sink getInst]]} { set clean 0; break }
+        }
+        if {!$clean} break
+    }
+    if {$clean} { lappend free_items [list {*}[$inst getLocation] $inst] }
+}
+if {[llength $spares] > 0 && [llength $free_items] == 0} { error "cts.tcl: no item buffer free of registers at ports" }
+set spare_count 0
+foreach group [groups $spares $leaf_size $leaf_span] {
+    lassign [centre $group] x y
+    set best {}
+    foreach item $free_items {
+        lassign $item item_x item_y inst
+        set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    }
+    set net [clock_buffer clock_spare_$spare_count clkbuf_8 $x $y [[[lindex $best 1] findITerm X] getNet]]
+    foreach place $group { [lindex $place 2] connect $net }
+    incr spare_count
+}
+puts "cts: [llength $spares] spare flops on $spare_count leaves of their own, fed from [llength $free_items] items free of registers at ports"
 
 # Trunk: the root at the pin, whose wire runs to the middle of all items, where the four
 # first-level buffers stand, then quarters down to the items. A quarter's buffer stands beside its
@@ -463,7 +503,7 @@ $root_net setDoNotTouch 1
 foreach inst [$block getInsts] {
     if {![string match clock_* [$inst getName]] && ![string match *_feed [$inst getName]]
         && ![string match *sdlclkp* [[$inst getMaster] getName]]} continue
-    if {[string match clock_leaf_* [$inst getName]]} continue
+    if {[string match clock_leaf_* [$inst getName]] || [string match clock_spare_* [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL"} {
             lappend upper_nets [get_nets [string map {\\ {}} [$net getName]]]

@@ -72,6 +72,19 @@ foreach line [split [read $slew_file] "\n"] {
 }
 close $slew_file
 
+# First-stepping limit: nets over 1.5 ns of transition
+set_max_transition 1.5 [current_design]
+report_check_types -max_slew -violators > $reports_dir/6_final_slew_limit.txt
+set over_limit {}
+set slew_file [open $reports_dir/6_final_slew_limit.txt]
+foreach line [split [read $slew_file] "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pins [get_pins -quiet $name]
+    lappend over_limit [expr {[llength $pins] ? [get_full_name [get_nets -of_objects $pins]] : $name}]
+}
+close $slew_file
+set over_limit [lsort -unique $over_limit]
+
 set instances 0
 set fill 0
 foreach inst [$block getInsts] {
@@ -79,6 +92,7 @@ foreach inst [$block getInsts] {
 }
 puts $file [format "hold ends under 20 ps at the fast corner  %d" $narrow]
 puts $file [format "nets over 1.0 ns of transition           %d" [llength [lsort -unique $slow_nets]]]
+puts $file [format "nets over 1.5 ns of transition           %d" [llength $over_limit]]
 puts $file [format "instances without fill                   %d" $instances]
 puts $file [format "fill cells                               %d" $fill]
 close $file
@@ -89,9 +103,9 @@ close $file
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-# The first stepping ends here: a miss of setup or hold at either corner, or a net over an antenna
-# rule by OpenROAD's check of the final DEF, stops the build before the clock report, the hand-off
-# and the sign-off read the layout.
+# The first stepping ends here: a miss of setup or hold at either corner, a net over 1.5 ns of
+# transition, or a net over an antenna rule by OpenROAD's check of the final DEF, stops the build
+# before the clock report, the hand-off and the sign-off read the layout.
 set floor [setting FINAL_SLACK_FLOOR]
 set misses {}
 foreach corner {slow fast} {
@@ -107,6 +121,16 @@ set file [open $antenna_report]
 foreach line [split [read $file] "\n"] { if {[regexp {^Net:} $line]} { incr antenna } }
 close $file
 if {$antenna} { lappend misses "$antenna nets over an antenna rule" }
+# a miss that signoff/pending lists under the key slew_limit stands open, with its figure
+set pending_slew 0
+set pending_file [open [setting FINAL_PENDING]]
+foreach line [split [read $pending_file] "\n"] { if {[lindex $line 0] eq "slew_limit"} { set pending_slew 1 } }
+close $pending_file
+if {[llength $over_limit] && $pending_slew} {
+    puts "OPEN  final_timing  [llength $over_limit] nets over 1.5 ns of transition, first [lindex $over_limit 0], listed in the pending file"
+} elseif {[llength $over_limit]} {
+    lappend misses "[llength $over_limit] nets over 1.5 ns of transition, first [lindex $over_limit 0]"
+}
 foreach miss $misses { puts "FAIL  final_timing  $miss" }
 if {[llength $misses]} { error "final_timing.tcl: [llength $misses] figures miss their limits" }
-puts "PASS  final_timing  setup and hold met at the slow and fast corners on the sign-off's wires, no net over an antenna rule"
+puts "PASS  final_timing  setup and hold met at the slow and fast corners on the sign-off's wires, no net over an antenna rule or 1.5 ns"

@@ -5,6 +5,7 @@
 source flow/setup.tcl
 source flow/regions.tcl
 source flow/reports.tcl
+source flow/stubs.tcl
 
 load_stage 5_2_groute
 read_units [setting UNITS_MAP]
@@ -16,6 +17,7 @@ puts "route: [bar_route_cells] barred cells swapped for their twins"
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+puts "route: [stub_spare_pins] open spare pins brought up to met1 stubs"
 lassign [split [setting ROUTE_LAYERS] -] lowest highest
 set drc_file $reports_dir/5_3_route_drc.rpt
 file delete $drc_file

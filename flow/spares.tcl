@@ -1,0 +1,472 @@
+# ----------------------------------------------------------------------------
+# spares.tcl: spare cell clusters in free sites
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/regions.tcl
+source flow/reports.tcl
+source flow/port_registers.tcl
+
+load_stage 4_place
+read_units [setting UNITS_MAP]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {[setting SPARE_REACH_UM] * $dbu}]
+
+# ----------------------------------------------------------------------------
+# Free sites
+# ----------------------------------------------------------------------------
+# Each row keeps the gaps that placed cells and taps leave. Spares go only into those gaps, so
+# that no placed cell moves.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taken [dict create]
+foreach row [$block getRows] { dict set taken $row {} }
+set rows_at [dict create]
+foreach row [$block getRows] { dict lappend rows_at [[$row getBBox] yMin] $row }
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {![dict exists $rows_at [$box yMin]]} continue
+    foreach row [dict get $rows_at [$box yMin]] {
+        set row_box [$row getBBox]
+        if {[$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} continue
+        dict lappend taken $row [list [$box xMin] [$box xMax]]
+    }
+}
+# The channels' mouths, where every net into a channel turns, stay free for routing, as in
+# placement, and so do the places of the clock tree's gates
+set keep_free {}
+set mouth [setting PLACE_MOUTH_UM]
+dict for {name box} [regions] {
+    lassign $box x0 y0 x1 y1
+    if {![regexp {_[ab]$} $name]} continue
+    lappend keep_free [list $x0 $y0 $x1 [expr {$y0 + $mouth}]] [list $x0 [expr {$y1 - $mouth}] $x1 $y1]
+}
+# The clock tree moves each clock gate to the middle of its flops and stands its fan-out buffers
+# beside it; in a read channel, spares on those sites sent a fan-out buffer 447 um away, where
+# its gate's net passed 1.5 ns of slew. So the spares keep SPARE_GATE_ROOM_UM around each such
+# place.
+set gate_room [setting SPARE_GATE_ROOM_UM]
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] fx fy
+        lappend xs $fx
+        lappend ys $fy
+    }
+    if {![llength $xs]} continue
+    set gx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set gy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    lappend keep_free [list [expr {$gx - $gate_room}] [expr {$gy - $gate_room}] [expr {$gx + $gate_room}] [expr {$gy + $gate_room}]]
+}
+
+foreach box $keep_free {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= $y1 || [$row_box yMax] <= $y0 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+        dict lappend taken $row [list $x0 $x1]
+    }
+}
+
+set gaps [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [$box xMin]
+    set free {}
+    foreach span [lsort -integer -index 0 [dict get $taken $row]] {
+        if {[lindex $span 0] > $left} { lappend free [list $left [lindex $span 0]] }
+        set left [expr {max($left, [lindex $span 1])}]
+    }
+    if {$left < [$box xMax]} { lappend free [list $left [$box xMax]] }
+    dict set gaps $row $free
+}
+set row_list [lsort -integer -index 0 [lmap row [$block getRows] { list [[$row getBBox] yMin] $row }]]
+
+# The free place nearest to a point for a cell of this width with pad sites kept free each side,
+# in rows within limit dbu. A test, given the place, can refuse it.
+proc nearest_free {x y width pad limit {test ""}} {
+    global gaps row_list site_width
+    set best {}
+    set rows [lsort -integer -index 0 [lmap item $row_list {
+        set dy [expr {abs([lindex $item 0] - $y)}]
+        if {$dy > $limit} continue
+        list $dy [lindex $item 1]
+    }]]
+    foreach item $rows {
+        lassign $item dy row
+        if {$best ne "" && $dy >= [lindex $best 0]} break
+        set origin [[$row getBBox] xMin]
+        foreach gap [dict get $gaps $row] {
+            lassign $gap left right
+            set low  [expr {$origin + $site_width * int(ceil(double($left - $origin) / $site_width)) + $pad * $site_width}]
+            set high [expr {$origin + $site_width * int(floor(double($right - $origin - $width) / $site_width)) \
+                            - $pad * $site_width}]
+            if {$high < $low} continue
+            set want [expr {$origin + $site_width * round(double($x - $width / 2 - $origin) / $site_width)}]
+            set places [list [expr {min(max($want, $low), $high)}]]
+            if {$test ne ""} {
+                for {set place $low} {$place <= $high} {incr place [expr {20 * $site_width}]} { lappend places $place }
+            }
+            foreach place $places {
+                set cost [expr {$dy + abs($place + $width / 2 - $x)}]
+                if {$best ne "" && $cost >= [lindex $best 0]} continue
+                if {$test ne "" && ![{*}$test [expr {$place + $width / 2}] [expr {[[$row getBBox] yMin] + [[$row getBBox] dy] / 2}]]} continue
+                set best [list $cost $place $row]
+            }
+        }
+    }
+    return $best
+}
+
+# A placed cell splits the gap that it stands in
+proc take {row x width} {
+    global gaps
+    set free {}
+    foreach gap [dict get $gaps $row] {
+        lassign $gap left right
+        if {$x >= $right || $x + $width <= $left} { lappend free $gap; continue }
+        if {$x > $left} { lappend free [list $left $x] }
+        if {$x + $width < $right} { lappend free [list [expr {$x + $width}] $right] }
+    }
+    dict set gaps $row $free
+}
+
+# The outermost unit on a cell's path
+proc unit_path {name} {
+    set found ""
+    set path [string map {\\ {}} $name]
+    while {[set cut [string last . $path]] > 0} {
+        set path [string range $path 0 $cut-1]
+        if {[dict exists $::unit_of $path] && [dict exists $::unit_region [dict get $::unit_of $path]]} { set found $path }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Cells to be served
+# ----------------------------------------------------------------------------
+# Every placed standard cell but taps, with the unit that it belongs to
+set points {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                         [unit_path [$inst getName]]]
+}
+
+# ----------------------------------------------------------------------------
+# Cluster sites
+# ----------------------------------------------------------------------------
+# Each region that holds rows is halved across its longer side at the median of its cells until
+# a part holds at most SPARE_CLUSTER_CELLS cells and every one of them lies within
+# SPARE_REACH_UM of the part's centre of cells. Each part then gets a cluster at that centre, so
+# that the clusters follow the logic's density and reach every cell.
+proc centre_of {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc furthest {points x y} {
+    set far 0.0
+    foreach point $points {
+        set far [expr {max($far, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+    }
+    return $far
+}
+
+proc parts {points} {
+    global reach
+    if {[llength $points] == 0} { return {} }
+    lassign [centre_of $points] x y
+    if {[llength $points] <= [setting SPARE_CLUSTER_CELLS] && [furthest $points $x $y] <= $reach} {
+        return [list $points]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set cut [expr {[llength $points] / 2}]
+    concat [parts [lrange $points 0 [expr {$cut - 1}]]] [parts [lrange $points $cut end]]
+}
+
+set regions [regions]
+set parts {}
+foreach name [dict keys $regions] {
+    lassign [lmap value [dict get $regions $name] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set inside {}
+    foreach point $points {
+        lassign $point x y
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { lappend inside $point }
+    }
+    lappend parts {*}[parts $inside]
+}
+
+# ----------------------------------------------------------------------------
+# Selects within reach of every unit
+# ----------------------------------------------------------------------------
+# The spares within SPARE_REACH_UM of any cell of a unit must build SPARE_SELECTS two-input
+# selects (one MUX2 each) with a strong buffer for the select line. A unit short of them gets the
+# part nearest to its cells with the most cells halved again, until every unit has its selects.
+set mix [setting SPARE_MIX]
+set selects_per_cluster 0
+foreach {master count} $mix { if {[string match mux2_* $master]} { incr selects_per_cluster $count } }
+
+# A unit's cells as 25 um bins, measured from their middles less half a diagonal so that the
+# count never exceeds what the exact distances give
+set bin [expr {25 * $dbu}]
+set unit_bins [dict create]
+foreach point $points {
+    lassign $point x y unit
+    if {$unit eq ""} continue
+    dict set unit_bins $unit [list [expr {int($x / $bin)}] [expr {int($y / $bin)}]] 1
+}
+
+proc within_reach {unit sites} {
+    global unit_bins bin reach
+    set count 0
+    foreach site $sites {
+        lassign $site x y
+        foreach key [dict keys [dict get $unit_bins $unit]] {
+            lassign $key bx by
+            if {hypot(($bx + 0.5) * $bin - $x, ($by + 0.5) * $bin - $y) <= $reach - $bin * 0.71} { incr count; break }
+        }
+    }
+    return $count
+}
+
+set needed [expr {int(ceil(double([setting SPARE_SELECTS]) / $selects_per_cluster))}]
+for {set round 0} {$round < 200} {incr round} {
+    set sites [lmap part $parts { centre_of $part }]
+    set short ""
+    foreach unit [lsort [dict keys $unit_bins]] {
+        if {[within_reach $unit $sites] < $needed} { set short $unit; break }
+    }
+    if {$short eq ""} break
+
+    # the part with most cells among those nearest the unit
+    set best {}
+    foreach part $parts site $sites {
+        if {[llength $part] < 2} continue
+        set near 1e18
+        foreach key [dict keys [dict get $unit_bins $short]] {
+            lassign $key bx by
+            set near [expr {min($near, hypot(($bx + 0.5) * $bin - [lindex $site 0], ($by + 0.5) * $bin - [lindex $site 1]))}]
+        }
+        set score [expr {$near > $reach ? $near : $reach - [llength $part]}]
+        if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $part] }
+    }
+    if {$best eq ""} { error "spares.tcl: no part left to halve for $short" }
+    set part [lindex $best 1]
+    set index [lsearch -exact $parts $part]
+    set points_sorted [lsort -integer -index 0 $part]
+    set cut [expr {[llength $points_sorted] / 2}]
+    set parts [lreplace $parts $index $index [lrange $points_sorted 0 [expr {$cut - 1}]] [lrange $points_sorted $cut end]]
+}
+if {$short ne ""} { error "spares.tcl: $short still has too few selects within reach" }
+puts "spares: [llength $parts] clusters after $round halvings for selects"
+
+# ----------------------------------------------------------------------------
+# Registers at ports
+# ----------------------------------------------------------------------------
+# Spare flops keep SPARE_FLOP_CLEAR_UM from every register on a path from or to a data port,
+# whose clock arrivals the port skew counts, so that their leaves never load those registers'
+# branches.
+# Legalization after the clock tree and repairs moved registers at ports by up to 9 um on the
+# layout of release 1.2's first run, so the flops keep 20 um more
+set clear [expr {([setting SPARE_FLOP_CLEAR_UM] + 20) * $dbu}]
+set port_bins [dict create]
+set port_registers [port_registers]
+foreach inst $port_registers {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend port_bins [list [expr {int($x / $clear)}] [expr {int($y / $clear)}]] [list $x $y]
+}
+puts "spares: [llength $port_registers] registers at ports"
+
+proc clear_of_ports {x y} {
+    global port_bins clear
+    set bx [expr {int($x / $clear)}]
+    set by [expr {int($y / $clear)}]
+    for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+            set key [list [expr {$bx + $i}] [expr {$by + $j}]]
+            if {![dict exists $port_bins $key]} continue
+            foreach place [dict get $port_bins $key] {
+                if {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) < $clear} { return 0 }
+            }
+        }
+    }
+    return 1
+}
+
+# ----------------------------------------------------------------------------
+# Clusters
+# ----------------------------------------------------------------------------
+# A cluster's cells go to the free sites nearest its centre, the largest first, and stay there
+# through the later repairs. Every input is
+# tied low by the cluster's own conb_1, which keeps a free site each side for the npc rule. Every
+# output and diode pin gets a net of its own, brought up to met1 before detailed routing. Spare flops
+# stand at the free site nearest the centre that is clear of the registers at ports, take the
+# core clock and the scan enable, and are stitched into the chains below.
+set scan_en   [[$block findBTerm scan_en] getNet]
+set core_clk  [[$block findBTerm core_clk] getNet]
+set order {}
+foreach {master count} $mix {
+    set width [[[ord::get_db] findMaster sky130_fd_sc_hd__$master] getWidth]
+    lappend order [list $width $master $count]
+}
+set order [lsort -integer -decreasing -index 0 $order]
+
+proc spare_name {cluster master index} {
+    format "spare_%03d_%s_%d" $cluster [regsub {_[0-9]+$} $master {}] $index
+}
+
+set spare_flops {}
+set cluster 0
+foreach part $parts {
+    lassign [lmap value [centre_of $part] { expr {round($value)} }] x y
+    set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+    set cells {}
+    foreach item $order {
+        lassign $item width master count
+        for {set index 0} {$index < $count} {incr index} {
+            set pad [expr {$master eq "conb_1" ? 1 : 0}]
+            set flop [expr {[string match sdf* $master]}]
+            set test [expr {$flop ? "clear_of_ports" : ""}]
+            set limit [expr {$flop ? 1500 * $dbu : 400 * $dbu}]
+            set place [nearest_free $x $y $width $pad $limit $test]
+            if {$place eq ""} { error "spares.tcl: no free site for $master of cluster $cluster" }
+            lassign $place cost site_x row
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] \
+                          [spare_name $cluster $master $index]]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $site_x [[$row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            take $row [expr {$site_x - $pad * $site_width}] [expr {$width + 2 * $pad * $site_width}]
+            lappend cells $inst
+        }
+    }
+
+    set tie [lsearch -inline -glob [lmap inst $cells { list [[$inst getMaster] getName] $inst }] *conb_1*]
+    set tie [lindex $tie 1]
+    set tie_net [odb::dbNet_create $block [format spare_%03d_tie $cluster]]
+    [$tie findITerm LO] connect $tie_net
+
+    foreach inst $cells {
+        if {$inst eq $tie} { $inst setDoNotTouch 1; continue }
+        set flop [[$inst getMaster] isSequential]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$flop && $pin eq "CLK"} { $iterm connect $core_clk; continue }
+            if {$flop && $pin eq "SCE"} { $iterm connect $scan_en; continue }
+            if {$flop && $pin eq "SCD"} continue
+            if {[$iterm isInputSignal] && ![string match *diode* [[$inst getMaster] getName]]} {
+                $iterm connect $tie_net
+                continue
+            }
+            $iterm connect [odb::dbNet_create $block [$inst getName]_$pin]
+        }
+        if {$flop} { lappend spare_flops $inst } else { $inst setDoNotTouch 1 }
+    }
+    $tie_net setDoNotTouch 1
+    incr cluster
+}
+puts "spares: $cluster clusters of [expr {[llength $order] ? [tcl::mathop::+ {*}[lmap item $order { lindex $item 2 }]] : 0}] cells"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The core clock's chains are traced from their scan_in ports. The spare flops, taken west to
+# east, are shared out over the chains in the same order so that every chain ends within one flop
+# of the others, and each goes into its chain just ahead of the chain's flop nearest to it.
+# Repair can put buffers and inverter pairs on a link, so the search goes through them
+proc next_in_chain {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf|dlygate|inv|clkinv)_} $master]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set found [next_in_chain [$output getNet]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+
+proc chain_of {index} {
+    set chain {}
+    set net [[[ord::get_db_block] findBTerm scan_in\[$index\]] getNet]
+    while {[set next [next_in_chain $net]] ne ""} {
+        lappend chain $next
+        set net [[$next findITerm Q] getNet]
+    }
+    return $chain
+}
+
+set core_chains [setting SCAN_CORE_CHAINS]
+set chains {}
+set total [llength $spare_flops]
+for {set index 0} {$index < $core_chains} {incr index} {
+    set chain [chain_of $index]
+    lappend chains $chain
+    incr total [llength $chain]
+}
+set spare_flops [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $spare_flops]
+set next 0
+for {set index 0} {$index < $core_chains} {incr index} {
+    set chain [lindex $chains $index]
+    set target [expr {$total / $core_chains + ($index < $total % $core_chains ? 1 : 0)}]
+    set count [expr {$target - [llength $chain]}]
+    for {set added 0} {$added < $count} {incr added} {
+        set flop [lindex $spare_flops $next]
+        incr next
+        lassign [$flop getLocation] fx fy
+        set best {}
+        foreach member $chain {
+            lassign [$member getLocation] mx my
+            set distance [expr {abs($mx - $fx) + abs($my - $fy)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $member] }
+        }
+        set member [lindex $best 1]
+        set scan_input [$member findITerm SCD]
+        set before [$scan_input getNet]
+        $scan_input disconnect
+        [$flop findITerm SCD] connect $before
+        $scan_input connect [[$flop findITerm Q] getNet]
+        set position [lsearch -exact $chain $member]
+        set chain [linsert $chain $position $flop]
+    }
+    lset chains $index $chain
+}
+if {$next != [llength $spare_flops]} { error "spares.tcl: $next of [llength $spare_flops] spare flops stitched" }
+
+set report [open $reports_dir/4_1_spares_scan.txt w]
+puts $report "chain  flops"
+for {set index 0} {$index < $core_chains} {incr index} {
+    puts $report [format "%5d  %5d" $index [llength [chain_of $index]]]
+}
+close $report
+
+estimate_parasitics -placement
+report_stage 4_1_spares
+save_stage 4_1_spares
