@@ -48,7 +48,7 @@ RTL_FILES     = $(shell sed -e 's/[#].*//' rtl/files.f)
 export TOP FLOW_DIR NETLIST UNITS_MAP SDC_FUNC TECH_LEF CELL_LEF CELL_LIB_SLOW CELL_LIB_FAST SRAM_LEF SRAM_LIB
 export SRAM_LEF_RUN SRAM_LIB_RUN DONT_USE_CELLS ROUTE_DONT_USE_CELLS
 
-.PHONY: all synth floorplan scan power place spares spare-map cts groute route eco final final-negative gds clocks clocks-negative picture picture-routed \
+.PHONY: all synth floorplan scan power place spares spare-map port-skew cts groute route eco final final-negative gds clocks clocks-negative picture picture-routed \
         early check check-negative route-check route-check-negative clean-flow FORCE
 .DEFAULT_GOAL := all
 all: gds clocks
@@ -345,6 +345,15 @@ clocks: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEFS) flow/clock_report.tcl $(CL
 	        || { echo "FAIL  no figures in $(LOGS)/clocks_$${mode}_$$corner.log"; failed=1; }; \
 	done; done; \
 	test $$failed -eq 0
+
+# The registers at data ports by their clock arrival, furthest from their mean first, at the slow
+# and fast corners
+port-skew: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEFS) flow/port_skew.tcl flow/port_registers.tcl
+	@for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner $(LAYOUT_RUN) flow/port_skew.tcl > $(LOGS)/port_skew_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/port_skew_$$corner.log; exit 1; }; \
+	    grep -h "^port_skew" $(LOGS)/port_skew_$$corner.log; \
+	done
 
 # The report must fail on an insertion limit set below what the tree measures, with a pending
 # list that lacks the insertion row.

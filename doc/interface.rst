@@ -244,6 +244,16 @@ The word count is the number of words of the event from its event header to its 
 inclusive. Bit c of the timeout mask is set for each channel c that was closed. ``tlast`` is high
 with the second trailer word only.
 
+Bits 27:16 of the first trailer word depend on the revision of the router, as listed below.
+
+==================  ====================  ==============================
+Revision            Configuration         Trailer 1 bits 27:16
+==================  ====================  ==============================
+First stepping      ``roir``              zero
+Second stepping     ``roir_eco``          zero
+Metal revision      ``roir_eco_metal``    bits 11:0 of the event's L1 ID
+==================  ====================  ==============================
+
 6.4 Latency and throughput
 --------------------------
 

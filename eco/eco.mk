@@ -33,14 +33,16 @@ ECO_HOLD_MARGIN  = 0.02
 ECO_TAKE_BACK_ROUNDS = 2
 ECO_REPEATER_DOUBT   = 0.5
 
-# The figures of the result are held to the specification's transition limit
+# The figures of the result are held to the specification's transition limit; only the metal
+# revision holds every cell as it stands
 ECO_FIGURES_SLEW = 1.0
+ECO_FIGURES_METAL_ONLY = 0
 
 ECO_SETTINGS := DONT_USE_CELLS ROUTE_DONT_USE_CELLS ROUTE_LAYERS LAYOUT_THREADS \
                 ECO_DESIGN_SETUP_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SLEW_TARGET ECO_HOLD_MARGIN \
                 ECO_TAKE_BACK_ROUNDS ECO_REPEATER_DOUBT
 export ECO_DESIGN_SETUP_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SLEW_TARGET ECO_HOLD_MARGIN ECO_TAKE_BACK_ROUNDS \
-       ECO_REPEATER_DOUBT ECO_FIGURES_SLEW
+       ECO_REPEATER_DOUBT ECO_FIGURES_SLEW ECO_FIGURES_METAL_ONLY
 
 # FLOW_DIR and the kit are set after the Makefile reads its includes, so the first stepping's
 # files are named at second expansion
@@ -199,7 +201,7 @@ $(ECO_DIR)/reports/roir_eco_figures.txt: $(ECO_DIR)/roir_eco.odb $(ECO_DIR)/roir
                                          $(ECO_DIR)/reports/roir_eco_antenna.rpt $(ECO_DIR)/reports/stages.txt
 	@mkdir -p $(ECO_LOGS)
 	@rm -f $@
-	FLOW_DIR=$(ECO_DIR) ECO_FIGURES_ANTENNA=$(ECO_DIR)/reports/roir_eco_antenna.rpt $(LAYOUT_RUN) eco/figures.tcl \
+	FLOW_DIR=$(ECO_DIR) ECO_DESIGN=roir_eco ECO_FIGURES_ANTENNA=$(ECO_DIR)/reports/roir_eco_antenna.rpt $(LAYOUT_RUN) eco/figures.tcl \
 	    > $(ECO_LOGS)/figures.log 2>&1 \
 	    || { cat $@ 2>/dev/null; grep -h -e "^FAIL" -e "^Error" $(ECO_LOGS)/figures.log; rm -f $@; exit 1; }
 	@cat $@
@@ -211,11 +213,11 @@ figures-stepping2-negative: $(ECO_DIR)/roir_eco.odb $(ECO_DIR)/roir_eco_slow.spe
                             $(ECO_DIR)/reports/roir_eco_antenna.rpt
 	@mkdir -p $(ECO_DIR)/check/reports
 	@for file in roir_eco.odb roir_eco_slow.spef roir_eco_fast.spef; do ln -sf $(abspath $(ECO_DIR))/$$file $(ECO_DIR)/check/$$file; done
-	@if FLOW_DIR=$(ECO_DIR)/check ECO_FIGURES_SLEW=0.5 ECO_FIGURES_ANTENNA=$(ECO_DIR)/reports/roir_eco_antenna.rpt $(LAYOUT_RUN) eco/figures.tcl > $(ECO_DIR)/check/figures.log 2>&1; then \
+	@if FLOW_DIR=$(ECO_DIR)/check ECO_DESIGN=roir_eco ECO_FIGURES_SLEW=0.5 ECO_FIGURES_ANTENNA=$(ECO_DIR)/reports/roir_eco_antenna.rpt $(LAYOUT_RUN) eco/figures.tcl > $(ECO_DIR)/check/figures.log 2>&1; then \
 	    echo "figures-stepping2-negative: the figures passed a transition limit of 0.5 ns"; exit 1; fi
 	@grep "^FAIL  eco_figures .*nets over 0.5 ns" $(ECO_DIR)/check/figures.log
 	@printf 'Net: eco_check_net\n  Pin:   eco_check/A (sky130_fd_sc_hd__buf_1)\n' > $(ECO_DIR)/check/antenna.rpt
-	@if FLOW_DIR=$(ECO_DIR)/check ECO_FIGURES_ANTENNA=$(ECO_DIR)/check/antenna.rpt $(LAYOUT_RUN) eco/figures.tcl \
+	@if FLOW_DIR=$(ECO_DIR)/check ECO_DESIGN=roir_eco ECO_FIGURES_ANTENNA=$(ECO_DIR)/check/antenna.rpt $(LAYOUT_RUN) eco/figures.tcl \
 	    > $(ECO_DIR)/check/figures_antenna.log 2>&1; then \
 	    echo "figures-stepping2-negative: the figures passed an antenna report with a net over a rule"; exit 1; fi
 	@grep "^FAIL  eco_figures  1 nets over an antenna rule" $(ECO_DIR)/check/figures_antenna.log

@@ -6,10 +6,11 @@ source flow/setup.tcl
 source eco/common.tcl
 
 set flow_dir [setting FLOW_DIR]
-read_db $flow_dir/roir_eco.odb
+set design   [setting ECO_DESIGN]
+read_db $flow_dir/$design.odb
 read_libraries
 set ::clock_tree_built 1
-read_second_stepping slow $flow_dir/roir_eco_slow.spef fast $flow_dir/roir_eco_fast.spef
+read_second_stepping slow $flow_dir/${design}_slow.spef fast $flow_dir/${design}_fast.spef
 read_start_cells [setting ECO_START_DEF]
 
 # ----------------------------------------------------------------------------
@@ -17,7 +18,7 @@ read_start_cells [setting ECO_START_DEF]
 # ----------------------------------------------------------------------------
 # Slack of each corner with the second stepping's uncertainty, the nets over 1.0 ns and the hold
 # ends under 20 ps, and the instances added, moved and resized against the first stepping.
-set file [open $flow_dir/reports/roir_eco_figures.txt w]
+set file [open $flow_dir/reports/${design}_figures.txt w]
 set misses {}
 foreach corner {slow fast} {
     foreach {delay label} {max setup min hold} {
@@ -57,7 +58,7 @@ foreach line [split [read $antenna_file] "\n"] { if {[regexp {^Net:} $line]} { i
 close $antenna_file
 puts $file [format "nets over an antenna rule                %d" $antenna]
 close $file
-set file [open $flow_dir/reports/roir_eco_figures.txt]
+set file [open $flow_dir/reports/${design}_figures.txt]
 puts [read $file]
 close $file
 
@@ -67,6 +68,10 @@ close $file
 if {$over} { lappend misses "$over nets over $slew_limit ns" }
 if {$antenna} { lappend misses "$antenna nets over an antenna rule" }
 if {$added + $moved > $::budget} { lappend misses "[expr {$added + $moved}] instances added or moved, over $::budget" }
+# a change in metal alone keeps every cell as it stands
+if {[setting ECO_FIGURES_METAL_ONLY] && $added + $moved + $resized > 0} {
+    lappend misses "$added instances added, $moved moved and $resized resized in a change of metal alone"
+}
 foreach miss $misses { puts "FAIL  eco_figures  $miss" }
 if {[llength $misses]} { error "figures.tcl: [llength $misses] figures miss their limits" }
 puts "PASS  eco_figures  no negative slack, no net over $slew_limit ns or an antenna rule, [expr {$added + $moved}] of $::budget instances added or moved"

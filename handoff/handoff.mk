@@ -218,6 +218,7 @@ endef
 # ----------------------------------------------------------------------------
 $(eval $(call handoff_stepping,roir,build/flow/6_final,))
 $(eval $(call handoff_stepping,roir_eco,$(ECO_DIR)/roir_eco,eco/roir_eco.sdc))
+$(eval $(call handoff_stepping,roir_eco_metal,$(METAL_DIR)/roir_eco_metal,eco/roir_eco.sdc))
 
 # ----------------------------------------------------------------------------
 # Targets

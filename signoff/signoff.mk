@@ -2,7 +2,7 @@
 # signoff.mk: sign-off of the layout and the project's own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-first signoff-second hold-share hold-share-negative power-sources
+.PHONY: signoff signoff-first signoff-second signoff-metal hold-share hold-share-negative power-sources
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
@@ -15,14 +15,24 @@ POWER_SOURCES := signoff/roir.power.toml
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both steppings are rebuilt up to the GDS where their inputs changed. For each, the sign-off
-# command then judges every group in both modes at every corner, and the project's own checks
-# follow, each against its limit with no pending row taken into account. Every part runs whatever
-# the others gave; only a sign-off PASS of both steppings with every own check passed ends with
-# success. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
-SIGNOFF_CHECKS     := utilization clocks hold-share scan-shift reset-x clock-gates
-SIGNOFF_ECO_OUT    := build/signoff/roir_eco
-SIGNOFF_ECO_CHECKS := clocks-stepping2 hold-share-stepping2 equiv-stepping2 scan-shift reset-x clock-gates
+# Both steppings and the metal revision are rebuilt up to the GDS where their inputs changed. For
+# each, the sign-off command then judges every group in both modes at every corner, and the
+# project's own checks follow, each against its limit with no pending row taken into account.
+# Every part runs whatever the others gave; only a sign-off PASS of all three with every own check
+# passed ends with success. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_CHECKS       := utilization clocks hold-share check-spares scan-shift reset-x clock-gates
+SIGNOFF_ECO_OUT      := build/signoff/roir_eco
+SIGNOFF_ECO_CHECKS   := clocks-stepping2 hold-share-stepping2 equiv-stepping2 check-spares scan-shift reset-x clock-gates
+SIGNOFF_METAL_OUT    := build/signoff/roir_eco_metal
+SIGNOFF_METAL_CHECKS := clocks-metal hold-share-metal equiv-metal equiv-metal-negative figures-metal-negative check-spares \
+                        scan-shift reset-x clock-gates
+
+# Make settings that point the own checks at each stepping's layout, and for the metal revision
+# at its patched RTL
+SIGNOFF_FIRST_SETTINGS  = SPARE_LAYOUTS=$(FLOW_DIR)/6_final.def
+SIGNOFF_SECOND_SETTINGS = NETLIST_SIM=$(ECO_DIR)/roir_eco.v SPARE_LAYOUTS=$(ECO_DIR)/roir_eco.def
+SIGNOFF_METAL_SETTINGS  = NETLIST_SIM=$(METAL_DIR)/roir_eco_metal.v SPARE_LAYOUTS=$(METAL_DIR)/roir_eco_metal.def \
+                          SPARE_USED=$(METAL_DIR)/reports/roir_eco_metal_spares.txt RESET_X_FILES=$(METAL_DIR)/files.f
 
 # One stepping: configuration, output folder, own checks and the make settings that point them at
 # its layout
@@ -43,28 +53,41 @@ define signoff_stepping
 	done
 endef
 
-signoff: gds final stepping2
+# The metal revision is built in the recipe, so that a miss of its figures, which stops its build
+# after the layout is written, still lets the two steppings and its own layout be judged.
+signoff: gds final stepping2 metal-source
 	@failed=0; \
 	echo "First stepping"; \
-	$(call signoff_stepping,signoff/roir.toml,$(SIGNOFF_OUT),$(SIGNOFF_CHECKS),); \
+	$(call signoff_stepping,signoff/roir.toml,$(SIGNOFF_OUT),$(SIGNOFF_CHECKS),$(SIGNOFF_FIRST_SETTINGS)); \
 	echo "Second stepping"; \
-	$(call signoff_stepping,signoff/roir_eco.toml,$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_CHECKS),NETLIST_SIM=$(ECO_DIR)/roir_eco.v); \
+	$(call signoff_stepping,signoff/roir_eco.toml,$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_CHECKS),$(SIGNOFF_SECOND_SETTINGS)); \
+	echo "Metal revision"; \
+	$(MAKE) --no-print-directory metal > build/signoff/metal-build.log 2>&1 \
+	    && echo "PASS  metal build" || { echo "FAIL  metal build, see build/signoff/metal-build.log"; failed=1; }; \
+	$(MAKE) --no-print-directory $(METAL_DIR)/roir_eco_metal.gds >> build/signoff/metal-build.log 2>&1; \
+	$(call signoff_stepping,signoff/roir_eco_metal.toml,$(SIGNOFF_METAL_OUT),$(SIGNOFF_METAL_CHECKS),$(SIGNOFF_METAL_SETTINGS)); \
 	test $$failed -eq 0
 
 # Each stepping alone, for work between layouts
 signoff-first: gds final
 	@failed=0; \
-	$(call signoff_stepping,signoff/roir.toml,$(SIGNOFF_OUT),$(SIGNOFF_CHECKS),); \
+	$(call signoff_stepping,signoff/roir.toml,$(SIGNOFF_OUT),$(SIGNOFF_CHECKS),$(SIGNOFF_FIRST_SETTINGS)); \
 	test $$failed -eq 0
 
 signoff-second: stepping2
 	@failed=0; \
-	$(call signoff_stepping,signoff/roir_eco.toml,$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_CHECKS),NETLIST_SIM=$(ECO_DIR)/roir_eco.v); \
+	$(call signoff_stepping,signoff/roir_eco.toml,$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_CHECKS),$(SIGNOFF_SECOND_SETTINGS)); \
+	test $$failed -eq 0
+
+signoff-metal: metal metal-source
+	@failed=0; \
+	$(call signoff_stepping,signoff/roir_eco_metal.toml,$(SIGNOFF_METAL_OUT),$(SIGNOFF_METAL_CHECKS),$(SIGNOFF_METAL_SETTINGS)); \
 	test $$failed -eq 0
 
 # Starting utilization of the placed layout against the floorplan's 55%
-utilization: $$(FLOW_DIR)/4_place.odb flow/check_floorplan.py
-	$(CHECK_FLOORPLAN) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/4_place.def $(CELL_LEF) $(SRAM_LEF_RUN) $(FLOOR_PENDING)
+utilization: $$(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py
+	$(CHECK_FLOORPLAN) --units $(UNITS_MAP) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/4_1_spares.def $(CELL_LEF) $(SRAM_LEF_RUN) \
+	    $(FLOOR_PENDING)
 
 # ----------------------------------------------------------------------------
 # Hold buffers
