@@ -8,6 +8,7 @@ SCAN_SHIFT_WALL_S  ?= 900
 SCAN_SHIFT_CHAIN   ?= 5
 NETLIST_SIM        ?= $(FLOW_DIR)/6_final.v
 SCAN_REPORT        ?= $(FLOW_DIR)/reports/4_1_spares_scan.txt
+SCAN_BASE_REPORT   ?= $(FLOW_DIR)/reports/4_place_scan.txt
 SCAN_SHIFT_DIR      = $(BUILD)/scan_shift
 
 # The kit's cell models, functional and one time unit from clock to output, with the project's
@@ -16,8 +17,10 @@ SCAN_SHIFT_MODELS = -DFUNCTIONAL -DUNIT_DELAY=\#1 -DSKY130_FD_SC_HD__SDLCLKP_4_V
                     $(KIT)/sky130_fd_sc_hd/verilog/primitives.v \
                     $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(wildcard tb/models/*.v)
 
-# Each chain's length as the flow stitched it, one plusarg a chain
-SCAN_SHIFT_LENGTHS = $$(awk 'NR > 1 { printf "+length_%d=%d ", $$1, $$2 }' $(SCAN_REPORT))
+# Each chain's length as the flow stitched it, the spare stage's figure first, one plusarg a chain
+SCAN_SHIFT_LENGTHS = $$(awk 'FNR > 1 && !($$1 in flops) { flops[$$1] = $$2 } \
+                          END { for (chain in flops) printf "+length_%d=%d ", chain, flops[chain] }' \
+                          $(SCAN_REPORT) $(SCAN_BASE_REPORT))
 
 # Verdict lines of the bench
 SCAN_SHIFT_LINES = -e "^chain  length" -e "^ *[0-9]* *-*[0-9]* *[0-9]*  \(pass\|FAIL\)" -e "SCAN SHIFT"
@@ -35,7 +38,7 @@ scan_shift_run = timeout $(SCAN_SHIFT_WALL_S) poppy sim --timescale 1ns/1ps --th
 
 # Every chain of the netlist shifts a pattern longer than itself from its scan input to its scan
 # output in exactly its stitched length. Only a run that ends with the bench's pass line passes.
-scan-shift: $$(NETLIST_SIM) $$(SCAN_REPORT) tb/netlist/scan_shift_tb.sv
+scan-shift: $$(NETLIST_SIM) $$(SCAN_REPORT) $$(SCAN_BASE_REPORT) tb/netlist/scan_shift_tb.sv
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	@start=$$(date +%s); \
 	$(call scan_shift_run,$(NETLIST_SIM),$(SCAN_SHIFT_DIR)/scan_shift.log); status=$$?; \
