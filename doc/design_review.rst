@@ -309,7 +309,173 @@ are listed below, and the floorplan of the routed layout (run H3, 6.598 mm²) an
      - |channel_congestion|
      - passes at 97f9ec3: no overflow at global route
 
-5 Open limits
+5 Spare cell review
+===================
+
+The plan for spare cells and the second stepping's metal revision was reviewed in the same way
+before its scripts were written. Its findings are listed below, and section 13 of the
+specification carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 16 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-29
+     - The change needs 12 selects in each of the four engines. At 1% to 2% of instances spread
+       by area, 8 to 16 clusters lie within 200 um of the engines' column and give 24 to 48
+       selects, and a select 300 um away exceeds 1.0 ns at about 68 fF from an sdfxtp_1.
+     - high
+     - Spare density follows the logic: regions are halved at the median of their cells, and
+       again until the MUX2 spares within 200 um of every unit build a word-wide two-input
+       select with a buf_8 for its select line. The mix holds a21o and o21ai.
+     - |spare_selects|
+     - |spare_selects_status|
+   * - DR-30
+     - Rerouting tears up neighbours' jumpers, and the router's antenna repair adds diodes, which
+       break the base layers.
+     - high
+     - Every unchanged net is held as fixed wiring and only the changed nets are routed, with
+       antenna cures by metal bridges or spare diodes alone.
+     - |metal_frozen|
+     - |metal_frozen_status|
+   * - DR-31
+     - Output and diode pins are on li1, so connecting an open output adds an mcon, which a
+       met1-to-met4 layer list forbids.
+     - medium
+     - mcon is among the layers that may change, and every open spare output and diode pin is
+       brought to a met1 stub before detailed routing.
+     - |metal_frozen|, |spare_stubs|
+     - |spare_stubs_status|
+   * - DR-32
+     - The chain check requires every scan flop to be stitched, so unchained spares fail it, and
+       a used spare could be neither loaded nor observed.
+     - medium
+     - Spare flops are stitched into the core clock's chains, which stay within one flop of each
+       other.
+     - |spare_chains|
+     - |spare_chains_status|
+   * - DR-33
+     - 11 ps of port skew is left (0.489 ns of 0.5 ns), and two flop pins and 30 um of wire on a
+       port register's clkbuf_8 leaf add about 17 ps.
+     - medium
+     - Spare flops stand on leaves of their own, fed from items that clock no register at a port,
+       and 150 um or more from every register at a port. The registers that set the skew are
+       traced in the run record.
+     - |spare_skew|
+     - |spare_skew_status|
+
+The spare rule and the metal revision's scripts were then read against the requirements by a
+reviewer who had no part in them, before the release runs. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 16 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-34
+     - The stage took the net that a bit's three stage registers read to be 0 in trailer 1 and
+       ORed the identity into it. Simulated from the cells' functions, 30 of the 48 nets carry
+       the bit's complement, so those bits would stay 0.
+     - high
+     - ``eco/metal_plan.py`` evaluates each net in trailer 1 and gives its polarity; a
+       complement net is ANDed with a NAND of the select and the identity.
+     - |equiv_metal|
+     - |equiv_metal_status|
+   * - DR-35
+     - Hold buffers ahead of a stage register (three on two bits of engine 2) put the word net
+       four cells back, beyond the search's three, and the stage stopped.
+     - high
+     - Buffers and delay cells are not counted in the search.
+     - |metal_plan|
+     - |metal_plan_status|
+   * - DR-36
+     - The selects are counted for each unit alone, and the four engines lie together: about 28
+       a21o and mux2 stand within 200 um of their word drivers, where the change needs 48 bits.
+     - high
+     - None in this release: the change takes spares further away, and its timing and
+       transition are judged on the routed wires. Joint counting is left open.
+     - |metal_paths|
+     - open
+   * - DR-37
+     - The stage edited the netlist before opening the global router's incremental session, so
+       nets that only gained pins got no new route.
+     - medium
+     - Every edit is made inside the session. Holding every unchanged net still left 2,013
+       violations, so only the clock nets are held.
+     - |metal_frozen|
+     - |metal_frozen_status|
+   * - DR-38
+     - The documents said that every unchanged net is held as fixed wiring, where only the clock
+       nets are, and no script counted the nets that made way.
+     - medium
+     - The specification says so; ``eco/metal_nets.py`` counts the nets that made way and fails
+       if a clock net moved.
+     - |metal_nets|
+     - |metal_nets_status|
+   * - DR-39
+     - The ``[frozen]`` table listed the layers that change, where the check holds the layers it
+       names: every routed change would fail it, and met5 went unchecked.
+     - medium
+     - The table names via4 and met5. li1 is not named, since the check counts each new mcon's
+       li1 landing there (1,634 such changes on a trial layout).
+     - |metal_frozen|
+     - |metal_frozen_status|
+   * - DR-40
+     - The spare check on a routed layout fails every spare that a metal change uses, since its
+       inputs leave the tie and its output the stub.
+     - medium
+     - The check takes the change's record of used spares and leaves those out.
+     - |spare_check_metal|
+     - |spare_check_metal_status|
+   * - DR-41
+     - The sign-off's utilization check ran the whole floorplan check on the layout before the
+       spares, whose spare checks then failed.
+     - medium
+     - It reads the layout with its spares.
+     - |utilization_check|
+     - |utilization_check_status|
+   * - DR-42
+     - The list of changed registers holds the comparison's first 16 differences alone, yet read
+       as the whole change.
+     - low
+     - The documents say so; completeness rests on the proof against the patched netlist.
+     - |equiv_metal|
+     - |equiv_metal_status|
+   * - DR-43
+     - The metal revision's failing cases were run by neither the sign-off nor CI, the stage went
+       on with routing violations left, and the spare share was printed without a bound.
+     - low
+     - Both failing cases run with the metal revision's own checks, and the stage stops on a
+       violation left. The share is not bounded.
+     - |metal_negative|
+     - |metal_negative_status|
+   * - DR-44
+     - Review section 5 used substitutions that no line defined, and cited records that did not
+       exist yet.
+     - low
+     - Defined, and the records written.
+     - this file, run records ``spare_cells`` and ``metal_revision``
+     - closed
+   * - DR-45
+     - A cluster's tie net also reaches its two flops, up to 500 um away, so that cutting one tie
+       input routes that long net again.
+     - low
+     - None in this release: the flops could be tied from the conb_1's other output.
+     - run record ``spare_cells``
+     - open
+
+6 Open limits
 =============
 
 A region that moves by one bank from each accept to the next is not sustained at one accept every
@@ -338,3 +504,29 @@ fixed region (65.00 cycles per accept) and with a late fragment (64.79).
 .. |density_map|        replace:: placement density map for each region
 .. |channel_congestion| replace:: global-route congestion for each channel
 .. |middle_congestion|  replace:: global-route congestion of the middle band
+.. |spare_selects|      replace:: selects table of the floorplan check, run record ``spare_cells``
+.. |spare_stubs|        replace:: stubs line of the floorplan check on every routed layout
+.. |spare_chains|       replace:: chain lines of the floorplan check, scan shift simulation of all three configurations
+.. |spare_skew|         replace:: the sign-off's clocks check and the clock report of every configuration
+.. |metal_frozen|       replace:: the metal revision's ``frozen`` and ``antenna`` checks, run record ``metal_revision``
+.. |equiv_metal|        replace:: ``make equiv-metal`` and the sign-off's ``equiv`` check of the metal revision
+.. |metal_plan|         replace:: ``eco/metal_plan.py`` on the second stepping's netlist
+.. |metal_paths|        replace:: paths through the used spares, run record ``metal_revision``
+.. |metal_nets|         replace:: ``eco/metal_nets.py`` in ``make metal``
+.. |spare_check_metal|  replace:: ``make check-spares`` on the metal revision
+.. |utilization_check|  replace:: ``make utilization``
+.. |metal_negative|     replace:: ``equiv-metal-negative`` and ``figures-metal-negative``
+
+.. Status of the rows of sections 5, from the build of the scripts of 539404b and c86522b
+
+.. |spare_selects_status|       replace:: passes on the placed layout, the fewest 32 MUX2 at the register port; too few for the four engines together (DR-36)
+.. |spare_stubs_status|         replace:: passes on the three routed layouts
+.. |spare_chains_status|        replace:: passes: chains of 1,372 to 1,373 flops; scan shift of 17 chains and 22,037 flops in the first stepping
+.. |spare_skew_status|          replace:: passes by the clock report; registers at ports 0.405 ns from their mean at the slow corner
+.. |metal_frozen_status|        replace:: open: the whole sign-off of the metal revision was not run; a trial of its ``frozen`` check with li1 held failed on 1,634 mcon landings
+.. |equiv_metal_status|         replace:: passes: 22,208 registers paired, and the failing case found
+.. |metal_plan_status|          replace:: passes on the second stepping's netlist: 48 bits, 30 of them inverted
+.. |metal_nets_status|          replace:: 4,116 signal nets made way, no clock net
+.. |spare_check_metal_status|   replace:: passes, the 103 used spares left out
+.. |utilization_check_status|   replace:: fails on the starting utilization alone (38.3%), as listed in the pending file
+.. |metal_negative_status|      replace:: both fail on their bad inputs

@@ -986,3 +986,141 @@ the frozen design's RTL and scripts stay as they are. None was needed. To keep t
 first stepping builds its clock network to 1.0 ns (section 9) and keeps local density under 70%
 beside the port and bank registers (section 8.4). Every layout run reports how many nets exceed
 1.0 ns and how many hold endpoints have under 20 ps of slack at the fast corner.
+
+13 Spare cells and the metal revision
+=====================================
+
+13.1 Spare cells
+----------------
+
+From release 1.2 the first stepping carries spare cells, which the second stepping inherits, so
+that a change of function after the base layers are released needs new metal masks alone. The
+spares stand in clusters of one fixed mix, chosen for what late fixes usually need before any
+change is known. The mix is set by ``SPARE_MIX`` in the flow's settings and is listed below.
+
+==================  =====  ====================================================================
+Cell                Count  Use
+==================  =====  ====================================================================
+conb_1              1      tie cell of the cluster: every input of the cluster's other spares
+                           is tied low by its LO output
+inv_2               2      inversions, select lines
+buf_8               1      strong buffer for a long wire or a select line
+nand2_1, nor2_1     2, 2   decodes of a state or a condition
+a21o_1              2      AND-OR: a term ORed into a bit, or an AND with B1 left tied low
+a21oi_1, o21ai_1    1, 1   inverting AND-OR and OR-AND
+mux2_1              4      two-input selects, one bit each
+xor2_1              1      parity and compares
+sdfxtp_1            2      scan flops of the design's commonest register type
+diode_2             2      antenna diodes for the changed nets
+==================  =====  ====================================================================
+
+The clusters are placed by ``flow/spares.tcl`` in the stage ``4_1_spares``, after placement
+and before the clock tree. Each region that holds rows (the south band, the middle band, the
+channels of both bank rows and the north channel, found from the placed banks) is halved across
+its longer side at the median of its cells until each part holds at most 3,000 cells
+(``SPARE_CLUSTER_CELLS``) and every cell of the part lies within 200 um (``SPARE_REACH_UM``) of
+the part's centre of cells. Each part gets one cluster at that centre, so that the clusters
+follow the density of the logic and reach every placed cell. A part is then halved again where a
+unit (an instance of one of the units of section 2.1) has too few selects within reach: the
+MUX2 spares within 200 um of any cell of every unit must build a word-wide (32-bit) two-input
+select (``SPARE_SELECTS``), with a buf_8 for its select line, so at least eight clusters must
+lie within reach of each unit. The reach is measured from 25 um bins of the unit's cells, less
+half a bin's diagonal, so that it never counts more than the exact distances give.
+
+On the placed layout of commit 539404b the rule gives 149 clusters, 107 of them from the reach and
+the cell count and 42 more from the selects, which are 3,129 spares, 1.94% of the first
+stepping's 161,464 standard-cell instances without fill (run record ``spare_cells``). The
+selects are counted for each unit alone, so units that lie together share clusters: the four
+gather engines draw on about ten, which did not suffice for the metal revision's first attempt
+(section 13.2).
+
+A cluster's cells take the free sites nearest its centre, the largest first, between the cells
+that placement left, and keep them through every later stage; no placed cell moves. The
+channels' 40 um mouths stay free as in placement, and so does a square of 40 um round the middle
+of each clock gate's flops, where the clock tree puts the gate and its fan-out buffers: in a read
+channel a cluster on those sites sent a fan-out buffer 447 um from its gate, whose net then
+passed 1.5 ns of slew. The conb_1 keeps a free site on each side for the npc spacing rule. Spares
+other than the flops are marked dont_touch, so that no repair sizes or buffers them.
+
+Every output and diode pin of a spare is on a net of its own. Before detailed routing,
+``flow/stubs.tcl`` brings each of them up to a met1 stub: an mcon at the middle of the pin's
+largest li1 shape and 0.27 um of met1 toward the middle of the row. A metal change then reaches
+the pin from met1. The stubs go in after global routing, since the global router takes each
+pre-routed wire for a whole track of its gcell: with the stubs in place before it, 32,945 gcell
+tracks stood over 115% of their capacity against 13,720 without them. The detailed router keeps
+the stubs and routes around them.
+
+The spare flops take the core clock and the scan enable, and are stitched into the core clock's
+scan chains at placement, each just ahead of the flop of its chain nearest to it, with the spare
+flops shared out from west to east so that the sixteen chains end within one flop of each
+other. Each spare flop stands at the free site nearest its cluster's centre that lies at least
+150 um (``SPARE_FLOP_CLEAR_UM``), centre to centre, from every register on a path from or to a
+data port, whose clock arrivals the port skew counts; placement keeps 20 um more, since later
+legalization moved registers at ports by up to 9 um. The clock tree gives the spare flops leaves of their own
+(``clock_spare_*``), each fed from the nearest item buffer that clocks no register at a port,
+so that a change that uses them loads no branch of the port registers.
+
+13.2 Metal revision of the second stepping
+------------------------------------------
+
+The metal revision carries the event's identity in trailer 1: bits 27:16 of trailer 1 hold bits
+11:0 of the event's L1 ID, which are zero in both steppings (the interface document gives the
+three configurations). The first and second steppings keep the released function. The RTL,
+model and testbench changes are one patch, ``eco/trailer_id.patch``, which ``make metal-source``
+applies to a copy in ``build/metal/src``; the released files are not edited. The patched
+testbench checks the new field on every event of every run and fails on the released RTL
+(``make metal-bench-negative``). Its accepts are numbered from 0xFFE0, so that every run wraps
+the L1 ID and sees each bit of the field at both values.
+
+The change is one stage, ``eco/metal.tcl``, on the second stepping's final routed database, and
+writes ``build/metal/roir_eco_metal``. It works as follows.
+
+1. The patched copy is synthesized by the released script and settings, and compared with the
+   released synthesized netlist register by register (``make metal-changes``). The registers
+   that differ are stage registers of bits 27:16 of the engines' issued word. The comparison
+   reports its first 16 differences alone, so the stage checks that each of those is among the
+   registers it patches, and the completeness of the change rests on the proof in step 6.
+2. Each engine forms the word that it issues once and loads it into one of its three stage
+   registers. ``eco/metal_plan.py`` reads the second stepping's netlist and finds, for each bit
+   from 16 to 27, the net that the bit's three stage registers all read, tracing their inputs
+   back through at most three cells, buffers not counted. It evaluates that net from the
+   cells' Liberty functions with the engine in trailer 1 (state TRAIL1, 3'b101, with
+   ``local_ok`` set) and every other register and input random: the net must be constant, and
+   its value gives the bit's polarity. 30 of the 48 nets carry the bit's complement.
+3. A net that is 0 in trailer 1 becomes ``net | (trailer_1 & current_id[bit - 16])`` on a spare
+   a21o or mux2; one that is 1 becomes ``net & !(trailer_1 & current_id[bit - 16])`` on a spare
+   NAND (nand2, or a21oi or o21ai with one input left tied low) and an AND (a21o or mux2 with one
+   input left tied low). The spares nearest the net's driver are taken, and the net's loads move
+   to the new output. The plan also checks that every stage register loads the bit through
+   that net in trailer 1; synthesis folded the known zero of a few bits into a register's select
+   logic instead, and such a register takes ``input | (trailer_1 & position & current_id)`` at
+   its own input.
+4. ``trailer_1`` is decoded on a spare inv_2, two nand2_1 and a nor2_1 beside the engine's word
+   drivers, and driven to its loads by a spare buf_8. Every used spare input leaves its
+   cluster's tie; inputs that the function does not use stay tied low.
+5. Every net whose pins changed is routed: one that lost a pin anew, one that only gained pins
+   from its wires (a spare's output from its met1 stub), inside the global router's incremental
+   session. The clock nets are held as fixed wiring. With every unchanged net held, the router
+   routed the changed nets over one another and stopped after no round of repair (2,013
+   violations), so the signal nets beside the change may make way; ``eco/metal_nets.py`` counts
+   them against the second stepping's DEF and fails if a clock net moved. Routing runs on met1
+   to met4, with antenna violations cured by metal bridges alone, so that no cell is added,
+   removed, moved or resized, fill included, and the stage stops if a routing violation is left.
+6. The result is extracted as the sign-off extracts it, checked for antennas and timed against
+   the second stepping's limits, with the paths through every used spare reported, and proved
+   equal to the patched RTL's synthesized netlist, register by register with scan held off
+   (``make equiv-metal``; the spare flops, which only the scan chains read, are left out of the
+   proof and their outputs tied low).
+
+The first attempt made the change on the layout of 539404b with 103 spares and proved it equal,
+but 62 of its spares lay over 200 um from the logic they serve, and its new wires missed setup by
+9.755 ns (run record ``metal_revision``). The metal revision stays open until the spare rule
+counts the clusters near all instances of a module together.
+
+The sign-off configuration ``signoff/roir_eco_metal.toml`` includes the locked limits of the
+metal revision, names the patched copy's design description, so that the bench, coverage and
+mutants run on the patched RTL, and takes the patched RTL's synthesized netlist for its
+equivalence check. Its ``[frozen]`` table starts from the second stepping's final DEF, keeps the
+ports, pins, pin order, outline, clock tree and base layers (the same cells in the same places,
+fill included), and holds via4 and the met5 grid as they are. li1 is not held, since every new
+mcon contact lands on a cell's li1 pin and the check counts that landing on li1.

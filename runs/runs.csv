@@ -44,3 +44,11 @@ stage_eco_b,2026-12-26,dcef05e,eco,0.183,,0.033,,,,
 stage_eco_c,2026-12-26,7c19731,eco,0.184,,0.032,,,,
 release11_first,2026-12-26,5f7059f,sign-off,0.239,0.000,0.043,,0,91110,
 release11_second,2026-12-26,5f7059f,sign-off,0.184,,0.032,,0,91110,
+spares_a,2026-12-26,uncommitted,global route,,,,4272,,,
+spares_b,2026-12-26,uncommitted,final,0.074,,0.068,0,0,,
+spares_c,2026-12-26,uncommitted,final,-0.338,-4.376,0.084,0,0,,
+spares_d,2026-12-26,uncommitted,final,-0.094,,0.078,0,0,,
+spares_e_first,2026-12-27,539404b,final,0.105,0.000,0.076,0,0,161464,
+spares_f,2026-12-27,uncommitted,final,0.032,,0.074,0,0,161569,
+spares_e_second,2026-12-27,539404b,eco,0.105,,0.056,,,161848,
+metal_attempt1,2026-12-27,c86522b,eco,-9.755,,0.056,,,161848,
