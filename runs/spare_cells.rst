@@ -134,6 +134,25 @@ on release 1.1's layout it named the same register as the sign-off, g_channel[13
 figure of release 1.1 at the slow corner was 0.441 ns in function, and 0.489 ns the largest of
 its items.
 
+One whole run of the sign-off on the first stepping, in the working tree's build (not a clean
+checkout), ended as below. The record check compares with ``runs/signoff.csv``, which still holds
+release 1.1's figures: the spares raise the cell area by 2.1%, over its 2%.
+
+::
+
+    SIGNOFF FAIL roir (not signed off): 27 passed; failed: record; open: electrical, goals
+    fail cell_area_um2: 1.2822e+06, recorded as 1.2552e+06 (within 2.51e+04)
+    fail excepted_endpoints: 4592, recorded as 4590 (within 0.02)
+    port_skew/func/ss_100C_1v60/core_clk 0.35961 ns (at most 0.5), g_channel[13].u_ingest.arrived$_DFF_PP0_/CLK
+    drop/VDD 2.6517 % (at most 3), drop/VSS 2.2888 % (at most 3)
+
+Setup is +0.105 ns and hold +0.075 ns there, DRC has no violation and LVS passes. The sign-off's
+figure ``port_skew_ns`` is the largest of its items, which is the shift mode's at its limit of
+1.2 ns (0.423 ns here); in function mode, against 0.5 ns, the spread is 0.360 ns. The 0.489 ns
+that release 1.1's README gave against 0.5 ns was that figure too, and its function-mode spread
+was 0.441 ns, so release 1.1 had 59 ps in hand, not 11. The second stepping and the metal
+revision have not had a whole sign-off run.
+
 5 Open
 ------
 
