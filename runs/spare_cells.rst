@@ -153,6 +153,10 @@ that release 1.1's README gave against 0.5 ns was that figure too, and its funct
 was 0.441 ns, so release 1.1 had 59 ps in hand, not 11. The second stepping and the metal
 revision have not had a whole sign-off run.
 
+``make ci`` in a clean clone of 7b0942a passed its 13 checks in 39.8 minutes, beside a whole
+sign-off that ran at the same time; an earlier clone of bcc1a98 failed only the early sign-off of
+the metal revision on its synthesized netlist, which 7b0942a moved to the placed layout.
+
 5 Open
 ------
 
