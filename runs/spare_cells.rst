@@ -150,8 +150,12 @@ Setup is +0.105 ns and hold +0.075 ns there, DRC has no violation and LVS passes
 figure ``port_skew_ns`` is the largest of its items, which is the shift mode's at its limit of
 1.2 ns (0.423 ns here); in function mode, against 0.5 ns, the spread is 0.360 ns. The 0.489 ns
 that release 1.1's README gave against 0.5 ns was that figure too, and its function-mode spread
-was 0.441 ns, so release 1.1 had 59 ps in hand, not 11. The second stepping and the metal
-revision have not had a whole sign-off run.
+was 0.441 ns, so release 1.1 had 59 ps in hand, not 11. The second stepping's whole run in the
+working tree ended SIGNOFF FAIL with 29 passed, the record failed for the same reason (and 358
+ECO cells against 304) and the die-area goal open; setup +0.105 ns, hold +0.055 ns with 0.06 ns
+of uncertainty, DRC 0, LVS pass, IR 2.65% and 2.29%, port-register spread 0.361 ns in function
+mode. Its 358 added cells leave out the 26 antenna diodes that the stage table's 384 counts. The
+metal revision has not had a whole sign-off run.
 
 ``make ci`` in a clean clone of 7b0942a passed its 13 checks in 39.8 minutes, beside a whole
 sign-off that ran at the same time; an earlier clone of bcc1a98 failed only the early sign-off of
