@@ -111,7 +111,7 @@ FLOOR_SETTINGS := DONT_USE_CELLS FLOOR_DIE_UTILIZATION FLOOR_ASPECT FLOOR_CEILIN
 POWER_SETTINGS := FLOOR_HALO_UM POWER_STRAP_WIDTH POWER_MET4_PITCH POWER_MET5_PITCH
 PLACE_SETTINGS := DONT_USE_CELLS FLOOR_HALO_UM PLACE_DENSITY PLACE_ROUTABILITY PLACE_MOUTH_UM PLACE_CELL_CHANNELS PLACE_BANK_REACH_UM PLACE_AT_LOADS SCAN_CORE_CHAINS \
                   ROUTE_LAYERS SLEW_MARGIN RCX_SLOW
-SPARE_SETTINGS := DONT_USE_CELLS PLACE_MOUTH_UM SPARE_MIX SPARE_CLUSTER_CELLS SPARE_REACH_UM SPARE_SELECTS SPARE_FLOP_CLEAR_UM \
+SPARE_SETTINGS := DONT_USE_CELLS PLACE_MOUTH_UM SPARE_MIX SPARE_CLUSTER_CELLS SPARE_REACH_UM SPARE_SELECTS SPARE_PART_UM SPARE_PART_BITS SPARE_FLOP_CLEAR_UM \
                   SPARE_GATE_ROOM_UM \
                   SCAN_CORE_CHAINS
 CTS_SETTINGS   := DONT_USE_CELLS FLOOR_HALO_UM CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_SINK_SLEW CLOCK_SPLIT_CAP CLOCK_ITEM_SPLIT_CAP CLOCK_LEAF_SPLIT_SLEW CLOCK_LATE_GATES CLOCK_LATE_STAGES CLOCK_NEAR_FAR CLOCK_NEAR_DIST HOLD_MARGIN SLEW_MARGIN ROUTE_LAYERS \
@@ -405,8 +405,10 @@ check: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py signoff/pending
 
 # The check must fail on a layout whose bank 1 is turned like bank 0, its write edge away from
 # its write channel, on a utilization miss that no pending row lists, on a layout without spare
-# cluster 007, its cells and nets, and on a spare input moved from its own cluster's tie to the
-# next cluster's.
+# cluster 007, its cells and nets, on a spare input moved from its own cluster's tie to the
+# next cluster's, and on the placed layout judged against twice the bits of either polarity
+# that the spare rule gives every part of a unit's registers (SPARE_PART_BITS 16 for 8): the
+# shared parts alone must fail.
 check-negative: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py
 	@mkdir -p $(FLOW_DIR)/check
 	sed -e '/^    - g_bank\\\[1\\\]\.u_bank\.u_sram /s/ FW ;$$/ W ;/' $(FLOW_DIR)/4_1_spares.def > $(FLOW_DIR)/check/turned_bank.def
@@ -433,6 +435,13 @@ check-negative: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py
 	    > $(FLOW_DIR)/check/untied_input.log; then \
 	    echo "check-negative: the floorplan check passed a spare input on another cluster's tie"; exit 1; fi
 	@grep "^FAIL  spare ties .*spare_007_nand2_0/A on spare_008_tie" $(FLOW_DIR)/check/untied_input.log
+	sed -e 's/^SPARE_PART_BITS *=.*/SPARE_PART_BITS = 16/' flow/config.mk > $(FLOW_DIR)/check/part_bits.mk
+	@if python3 flow/check_floorplan.py $(FLOW_DIR)/check/part_bits.mk --units $(UNITS_MAP) $(FLOW_DIR)/2_scan.def \
+	    $(FLOW_DIR)/4_1_spares.def $(CELL_LEF) $(SRAM_LEF_RUN) > $(FLOW_DIR)/check/part_bits.log; then \
+	    echo "check-negative: the floorplan check passed spares placed for 8 bits against a rule of 16"; exit 1; fi
+	@grep "^FAIL  spare parts shared .* short" $(FLOW_DIR)/check/part_bits.log
+	@test "$$(grep -c '^FAIL' $(FLOW_DIR)/check/part_bits.log)" = 1 || { \
+	    echo "check-negative: a rule of 16 bits failed more than the shared parts"; exit 1; }
 
 # Spare cells alone on routed layouts, named in SPARE_LAYOUTS: the first stepping's
 # $(FLOW_DIR)/6_final.def, the second stepping's $(ECO_DIR)/roir_eco.def or both. Neither is built

@@ -84,16 +84,20 @@ PLACE_AT_LOADS      = u_reg_file.increment*
 # ----------------------------------------------------------------------------
 # Clusters of a fixed mix (master and count) in free sites after placement, one for each part of
 # a region that holds at most SPARE_CLUSTER_CELLS cells within SPARE_REACH_UM of its centre, with
-# more where a unit has fewer than SPARE_SELECTS two-input selects within that reach. Spares keep
-# SPARE_GATE_ROOM_UM round the places of the clock gates, and spare flops SPARE_FLOP_CLEAR_UM from
-# every register at a port (Implementation Specification, section 13).
-SPARE_MIX           = conb_1 1 inv_2 2 buf_8 1 nand2_1 2 nor2_1 2 a21o_1 2 a21oi_1 1 o21ai_1 1 \
-                      mux2_1 4 xor2_1 1 sdfxtp_1 2 diode_2 2
+# more until every unit has SPARE_SELECTS two-input selects within that reach, and until every
+# part of a unit's registers (at most SPARE_PART_UM from its centre) in all instances of the unit
+# at once has SPARE_PART_BITS bits of either polarity within that reach, no spare counted twice.
+# Spares keep SPARE_GATE_ROOM_UM round the places of the clock gates, and spare flops
+# SPARE_FLOP_CLEAR_UM from every register at a port (Implementation Specification, section 13).
+SPARE_MIX           = conb_1 1 inv_2 2 buf_8 1 nand2_1 2 nor2_1 1 a21o_1 1 a21oi_1 1 o21ai_1 1 \
+                      mux2_1 6 xor2_1 1 sdfxtp_1 2 diode_2 1
 SPARE_CLUSTER_CELLS = 3000
 SPARE_REACH_UM      = 200
 SPARE_SELECTS       = 32
+SPARE_PART_UM       = 150
+SPARE_PART_BITS     = 8
 SPARE_FLOP_CLEAR_UM = 150
-SPARE_GATE_ROOM_UM  = 20
+SPARE_GATE_ROOM_UM  = 60
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair

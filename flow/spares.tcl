@@ -217,14 +217,35 @@ foreach name [dict keys $regions] {
 }
 
 # ----------------------------------------------------------------------------
-# Selects within reach of every unit
+# Selects within reach of every unit, and of every part of its logic in all instances at once
 # ----------------------------------------------------------------------------
-# The spares within SPARE_REACH_UM of any cell of a unit must build SPARE_SELECTS two-input
-# selects (one MUX2 each) with a strong buffer for the select line. A unit short of them gets the
-# part nearest to its cells with the most cells halved again, until every unit has its selects.
+# Two demands, both from spares within SPARE_REACH_UM:
+# - each unit alone: SPARE_SELECTS two-input selects (one MUX2 each) with a buf_8 for the select
+#   line, anywhere within reach of its cells;
+# - each part of a unit's logic, in all instances of the unit at once: a change to a unit's RTL
+#   lands on the same registers in every instance, and those may lie anywhere in each. The
+#   registers of a unit's first instance are halved at the median until every part lies within
+#   SPARE_PART_UM of its centre; the same registers in every instance give that part's place
+#   there. Each place must get SPARE_PART_BITS bits of either polarity, an AND-OR (mux2 or a21o)
+#   and a NAND (nand2, a21oi or o21ai) a bit, and a buf_8, with no spare counted for two places.
+# Whether the spares can be shared out so is a flow problem (places on one side, clusters on the
+# other, a cluster within reach of a place joining the two), solved exactly for each part. A part
+# of the layout near a short unit or place is halved again until every demand is met.
 set mix [setting SPARE_MIX]
-set selects_per_cluster 0
-foreach {master count} $mix { if {[string match mux2_* $master]} { incr selects_per_cluster $count } }
+set supply [dict create select 0 strong 0 and_or 0 nand 0 logic 0]
+foreach {master count} $mix {
+    if {[regexp {^mux2_} $master]}             { dict incr supply select $count }
+    if {$master eq "buf_8"}                    { dict incr supply strong $count }
+    if {[regexp {^(mux2|a21o)_} $master]}      { dict incr supply and_or $count }
+    if {[regexp {^(nand2|a21oi|o21ai)_} $master]} { dict incr supply nand $count }
+    if {[regexp {^(mux2|a21o|nand2|a21oi|o21ai)_} $master]} { dict incr supply logic $count }
+}
+set selects   [setting SPARE_SELECTS]
+set part_bits [setting SPARE_PART_BITS]
+set part_um   [expr {[setting SPARE_PART_UM] * $dbu}]
+# A cluster's cells stand round its site, most within 25 um; the places count a site only that
+# much within reach, so that the floorplan check, which measures each cell, finds them in reach
+set spread    [expr {25 * $dbu}]
 
 # A unit's cells as 25 um bins, measured from their middles less half a diagonal so that the
 # count never exceeds what the exact distances give
@@ -235,50 +256,233 @@ foreach point $points {
     if {$unit eq ""} continue
     dict set unit_bins $unit [list [expr {int($x / $bin)}] [expr {int($y / $bin)}]] 1
 }
+set module_units [dict create]
+foreach unit [lsort -dictionary [dict keys $unit_bins]] { dict lappend module_units [dict get $::unit_of $unit] $unit }
 
-proc within_reach {unit sites} {
-    global unit_bins bin reach
-    set count 0
-    foreach site $sites {
-        lassign $site x y
-        foreach key [dict keys [dict get $unit_bins $unit]] {
+# The units within reach of a site, kept for each site as parts are halved
+set reach_cache [dict create]
+proc units_in_reach {site} {
+    global unit_bins bin reach reach_cache
+    if {[dict exists $reach_cache $site]} { return [dict get $reach_cache $site] }
+    lassign $site x y
+    set found {}
+    dict for {unit keys} $unit_bins {
+        foreach key [dict keys $keys] {
             lassign $key bx by
-            if {hypot(($bx + 0.5) * $bin - $x, ($by + 0.5) * $bin - $y) <= $reach - $bin * 0.71} { incr count; break }
+            if {hypot(($bx + 0.5) * $bin - $x, ($by + 0.5) * $bin - $y) <= $reach - $bin * 0.71} {
+                lappend found $unit
+                break
+            }
         }
     }
-    return $count
+    dict set reach_cache $site $found
+    return $found
 }
 
-set needed [expr {int(ceil(double([setting SPARE_SELECTS]) / $selects_per_cluster))}]
-for {set round 0} {$round < 200} {incr round} {
-    set sites [lmap part $parts { centre_of $part }]
-    set short ""
-    foreach unit [lsort [dict keys $unit_bins]] {
-        if {[within_reach $unit $sites] < $needed} { set short $unit; break }
-    }
-    if {$short eq ""} break
+# Registers of each unit by their name within it
+set unit_registers [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    set unit [unit_path [$inst getName]]
+    if {$unit eq ""} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set local [string range $name [string length $unit]+1 end]
+    regsub {\$_[A-Z0-9_]+$} $local {} local
+    set box [$inst getBBox]
+    dict set unit_registers $unit $local [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
-    # the part with most cells among those nearest the unit
+# Parts of the first instance's registers, each a list of names
+proc register_parts {places} {
+    global part_um
+    lassign [centre_of [dict values $places]] x y
+    if {[dict size $places] < 2 || [furthest [dict values $places] $x $y] <= $part_um} { return [list [dict keys $places]] }
+    set xs [lmap place [dict values $places] { lindex $place 0 }]
+    set ys [lmap place [dict values $places] { lindex $place 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -integer -index 1 [lsort -dictionary -index 0 [lmap {name place} $places { list $name [lindex $place $axis] }]]]
+    set cut [expr {[llength $order] / 2}]
+    set low [dict create]
+    set high [dict create]
+    foreach item [lrange $order 0 [expr {$cut - 1}]] { dict set low [lindex $item 0] [dict get $places [lindex $item 0]] }
+    foreach item [lrange $order $cut end] { dict set high [lindex $item 0] [dict get $places [lindex $item 0]] }
+    concat [register_parts $low] [register_parts $high]
+}
+
+# Groups: for each part of each unit, the part's place in every instance
+set groups {}
+dict for {module units} $module_units {
+    set first [lindex $units 0]
+    if {![dict exists $unit_registers $first]} continue
+    set common [dict get $unit_registers $first]
+    foreach unit [lrange $units 1 end] {
+        set others [expr {[dict exists $unit_registers $unit] ? [dict get $unit_registers $unit] : {}}]
+        set common [dict filter $common script {name place} { dict exists $others $name }]
+    }
+    if {![dict size $common]} continue
+    foreach part [register_parts $common] {
+        # a part's place in an instance is its register nearest the centre of the part's
+        # registers there, since an instance may lay the same registers out on both sides of a
+        # bank, with their centre inside it
+        set places {}
+        foreach unit $units {
+            set registers [dict get $unit_registers $unit]
+            set at [lmap name $part { dict get $registers $name }]
+            lassign [centre_of $at] cx cy
+            set best {}
+            foreach place $at {
+                set distance [expr {hypot([lindex $place 0] - $cx, [lindex $place 1] - $cy)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$place] }
+            }
+            lappend places [list $unit {*}[lrange $best 1 2]]
+        }
+        lappend groups [list $module [llength $part] $places]
+    }
+}
+puts "spares: [llength $groups] parts of the registers of [dict size $module_units] units"
+
+# Largest flow from the places (each wanting demand) to the sites (each giving supply) along the
+# pairs in reach. Returns each place's shortfall. Augmenting paths are found breadth first from
+# a place still short: place to site, and from a full site back to a place that draws on it.
+proc shortfall {units adjacency demand supply} {
+    set want [dict create]
+    foreach unit $units { dict set want $unit $demand }
+    set left [dict create]
+    set flow [dict create]
+    dict for {unit sites} $adjacency { foreach site $sites { dict set left $site $supply } }
+    foreach unit $units {
+        while {[dict get $want $unit] > 0} {
+            set came [dict create $unit {}]
+            set queue [list $unit]
+            set end ""
+            while {[llength $queue] && $end eq ""} {
+                set current [lindex $queue 0]
+                set queue [lrange $queue 1 end]
+                foreach site [dict get $adjacency $current] {
+                    if {[dict exists $came S$site]} continue
+                    dict set came S$site $current
+                    if {[dict get $left $site] > 0} { set end $site; break }
+                    foreach other $units {
+                        if {[dict exists $came $other]} continue
+                        if {![dict exists $flow $other $site] || [dict get $flow $other $site] == 0} continue
+                        dict set came $other S$site
+                        lappend queue $other
+                    }
+                }
+            }
+            if {$end eq ""} break
+            set path {}
+            set node S$end
+            while {$node ne $unit} {
+                set from [dict get $came $node]
+                lappend path [list $from $node]
+                set node $from
+            }
+            set amount [expr {min([dict get $want $unit], [dict get $left $end])}]
+            foreach step $path {
+                lassign $step from to
+                if {[string index $from 0] eq "S"} {
+                    set amount [expr {min($amount, [dict get $flow $to [string range $from 1 end]])}]
+                }
+            }
+            foreach step $path {
+                lassign $step from to
+                if {[string index $to 0] eq "S"} {
+                    set site [string range $to 1 end]
+                    set before [expr {[dict exists $flow $from $site] ? [dict get $flow $from $site] : 0}]
+                    dict set flow $from $site [expr {$before + $amount}]
+                } else {
+                    set site [string range $from 1 end]
+                    dict set flow $to $site [expr {[dict get $flow $to $site] - $amount}]
+                }
+            }
+            dict set left $end [expr {[dict get $left $end] - $amount}]
+            dict set want $unit [expr {[dict get $want $unit] - $amount}]
+        }
+    }
+    return $want
+}
+
+# The first unit or place short of its demand, as {unit x y}, x and y empty for a whole unit
+proc short_place {sites} {
+    global module_units selects supply groups reach part_bits
+    # sites are known by their index, since two clusters may stand at one place
+    set in_reach [dict create]
+    set key 0
+    foreach site $sites {
+        foreach unit [units_in_reach $site] { dict lappend in_reach $unit $key }
+        incr key
+    }
+    foreach module [lsort [dict keys $module_units]] {
+        foreach unit [dict get $module_units $module] {
+            set near [expr {[dict exists $in_reach $unit] ? [llength [dict get $in_reach $unit]] : 0}]
+            if {$near * [dict get $supply select] < $selects || $near * [dict get $supply strong] < 1} {
+                return [list $unit {} {}]
+            }
+        }
+    }
+    foreach group $groups {
+        lassign $group module count places
+        set adjacency [dict create]
+        set ids {}
+        foreach place $places {
+            lassign $place unit px py
+            set near {}
+            set key 0
+            foreach site $sites {
+                if {hypot([lindex $site 0] - $px, [lindex $site 1] - $py) <= $reach - $::spread} { lappend near $key }
+                incr key
+            }
+            dict set adjacency $unit $near
+            lappend ids $unit
+        }
+        foreach {demand kind} [list $part_bits and_or [expr {2 * $part_bits}] logic 1 strong] {
+            dict for {unit missing} [shortfall $ids $adjacency $demand [dict get $supply $kind]] {
+                if {$missing > 0} {
+                    foreach place $places { if {[lindex $place 0] eq $unit} { return $place } }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# A unit short of selects gets the part of the layout nearest to its cells with the most cells
+# halved again; a place short of spares gets a cluster of its own at its register.
+set halvings 0
+set extra {}
+for {set round 0} {$round < 400} {incr round} {
+    set sites [concat [lmap part $parts { centre_of $part }] $extra]
+    set short [short_place $sites]
+    if {$short eq ""} break
+    lassign $short unit px py
+    if {$px ne ""} {
+        lappend extra [list $px $py]
+        continue
+    }
     set best {}
     foreach part $parts site $sites {
         if {[llength $part] < 2} continue
         set near 1e18
-        foreach key [dict keys [dict get $unit_bins $short]] {
+        foreach key [dict keys [dict get $unit_bins $unit]] {
             lassign $key bx by
             set near [expr {min($near, hypot(($bx + 0.5) * $bin - [lindex $site 0], ($by + 0.5) * $bin - [lindex $site 1]))}]
         }
         set score [expr {$near > $reach ? $near : $reach - [llength $part]}]
         if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $part] }
     }
-    if {$best eq ""} { error "spares.tcl: no part left to halve for $short" }
+    if {$best eq "" || [lindex $best 0] > $reach} { error "spares.tcl: no part of the layout within reach to halve for $unit" }
     set part [lindex $best 1]
     set index [lsearch -exact $parts $part]
     set points_sorted [lsort -integer -index 0 $part]
     set cut [expr {[llength $points_sorted] / 2}]
     set parts [lreplace $parts $index $index [lrange $points_sorted 0 [expr {$cut - 1}]] [lrange $points_sorted $cut end]]
+    incr halvings
 }
-if {$short ne ""} { error "spares.tcl: $short still has too few selects within reach" }
-puts "spares: [llength $parts] clusters after $round halvings for selects"
+set sites [concat [lmap part $parts { centre_of $part }] $extra]
+if {[set short [short_place $sites]] ne ""} { error "spares.tcl: [lindex $short 0] still short of spares within reach at {[lrange $short 1 2]}" }
+puts "spares: [llength $sites] clusters, [llength $parts] of them for parts of the layout after $halvings halvings for selects, [llength $extra] for parts of the logic"
 
 # ----------------------------------------------------------------------------
 # Registers at ports
@@ -339,8 +543,8 @@ proc spare_name {cluster master index} {
 
 set spare_flops {}
 set cluster 0
-foreach part $parts {
-    lassign [lmap value [centre_of $part] { expr {round($value)} }] x y
+foreach site $sites {
+    lassign [lmap value $site { expr {round($value)} }] x y
     set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
     set cells {}
     foreach item $order {
