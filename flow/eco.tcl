@@ -195,6 +195,39 @@ if {$moved} { detailed_route -bottom_routing_layer $lowest -top_routing_layer $h
 hook eco_repair [setting ROUTE_SETUP_MARGIN] [setting ROUTE_HOLD_MARGIN] [list -ext_model_file [setting RCX_SLOW]]
 
 # ----------------------------------------------------------------------------
+# Buffers that only add delay on late reset paths
+# ----------------------------------------------------------------------------
+# Timing repair mends setup paths, not the recovery checks of the asynchronous resets. The reset
+# from the core's synchronizer reaches the trigger table through some thirty buffers, among them
+# buffers of earlier repairs that drive one load beside them: with the spare rule of
+# Implementation Specification section 13.1 that path missed recovery by 0.048 ns on the
+# sign-off's wires. On every recovery path with less than ROUTE_SETUP_MARGIN of slack, each
+# buffer that drives a single load within 20 um is taken out, and the nets are routed again.
+set single {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max [setting ROUTE_SETUP_MARGIN]] {
+    if {![regexp {/(RESET_B|SET_B)$} [get_full_name [get_property $path endpoint]]]} continue
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![regexp {^sky130_fd_sc_hd__buf_[0-9]+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} continue
+        lassign [$inst getLocation] bx by
+        lassign [[[lindex $loads 0] getInst] getLocation] lx ly
+        if {abs($lx - $bx) + abs($ly - $by) > 20 * $dbu} continue
+        if {[lsearch -exact $single [$inst getName]] < 0} { lappend single [$inst getName] }
+    }
+}
+puts "eco: [llength $single] buffers with one load beside them on late reset paths: $single"
+if {[llength $single]} {
+    global_route -start_incremental
+    remove_buffers {*}$single
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 0
+}
+
+# ----------------------------------------------------------------------------
 # Antennas and reports
 # ----------------------------------------------------------------------------
 set rounds 0
