@@ -57,7 +57,7 @@ export METAL_HOLD
 
 $(METAL_DIR)/stamps/$(METAL_STAGE).sum: $(ECO_DIR)/roir_eco.odb $(METAL_DIR)/changed_registers.txt $(METAL_DIR)/plan.tsv \
                                         eco/metal.tcl $$(METAL_LIBRARY) FORCE
-	$(call stamp,METAL_ENGINES METAL_HOLD LAYOUT_THREADS)
+	$(call stamp,METAL_ENGINES METAL_HOLD SPARE_REACH_UM LAYOUT_THREADS)
 
 $(METAL_DIR)/$(METAL_STAGE).odb: $(METAL_DIR)/stamps/$(METAL_STAGE).sum
 	@mkdir -p $(METAL_LOGS) $(METAL_DIR)/reports

@@ -53,20 +53,15 @@ proc spare_output {inst} {
     error "metal.tcl: [$inst getName] has no output"
 }
 
+# The spares are chosen for all requests of the change at once (below, before any edit); each
+# use then takes the spare chosen for its purpose and records it with its distance.
 proc take_spare {kinds x y purpose} {
-    set best {}
-    foreach inst $::spares {
-        if {[dict exists $::used $inst]} continue
-        set master [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
-        if {$master ni $kinds} continue
-        if {[llength [[[spare_output $inst] getNet] getITerms]] != 1} continue
-        lassign [$inst getLocation] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
-    }
-    if {$best eq ""} { error "metal.tcl: no free spare of [join $kinds {, }] for $purpose" }
-    lassign $best distance inst
-    dict set ::used $inst [list $purpose [expr {$distance / double($::dbu)}]]
+    if {![dict exists $::chosen $purpose]} { error "metal.tcl: no spare chosen for $purpose" }
+    set inst [dict get $::chosen $purpose]
+    set master [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+    if {$master ni $kinds} { error "metal.tcl: [$inst getName] chosen for $purpose is not one of $kinds" }
+    lassign [$inst getLocation] sx sy
+    dict set ::used $inst [list $purpose [expr {hypot($sx - $x, $sy - $y) / double($::dbu)}]]
     return $inst
 }
 
@@ -154,10 +149,165 @@ proc inst_of {name} {
     return $inst
 }
 
+# ----------------------------------------------------------------------------
+# The choice of spares
+# ----------------------------------------------------------------------------
+# Every spare that the change needs is a request: the kinds that can serve it, the point that
+# it serves (a word net's driver, a stage register, the middle of an engine's word drivers for
+# the decode) and its purpose. The requests of all engines are matched to free spares at once,
+# each spare to one request, within a radius that starts at the spare rule's reach and grows
+# only if no match serves every request there (Implementation Specification, section 13.2). A
+# bit whose net carries its complement takes a NAND (nand2, a21oi or o21ai) and an AND (a21o or
+# mux2); where no NAND is left within the radius, it takes two mux2 instead: one forms
+# trailer_1 & current_id with its A0 tied low, the other passes the net or, with that as its
+# select, its tied-low A1.
+proc decode_place {unit} {
+    place_of [list [flop $unit.state\[0\]] [flop $unit.state\[1\]] [flop $unit.state\[2\]] [flop $unit.local_ok]]
+}
+
+set engines [setting METAL_ENGINES]
+set form [dict create]
+proc requests {} {
+    global plan direct engines form
+    set list {}
+    for {set engine 0} {$engine < $engines} {incr engine} {
+        set unit g_engine\[$engine\].u_engine
+        if {![dict exists $plan $engine] || [llength [dict get $plan $engine]] != 12} {
+            error "metal.tcl: the plan has no twelve bits for $unit"
+        }
+        # the decode beside the state registers that it reads, its buffer amid the word drivers
+        lassign [decode_place $unit] x y
+        foreach {kinds purpose} [list {inv_2} "$unit state\[1\] inverted" {nand2_1} "$unit state\[2\] and state\[0\]" \
+                                      {nand2_1} "$unit local_ok and not state\[1\]" {nor2_1} "$unit trailer 1 issued"] {
+            lappend list [list $kinds $x $y $purpose]
+        }
+        lassign [place_of [lmap item [dict get $plan $engine] { inst_of [lindex $item 2] }]] x y
+        lappend list [list {buf_8} $x $y "$unit trailer 1 select line"]
+        foreach item [dict get $plan $engine] {
+            lassign $item bit word_name driver_name level
+            lassign [[inst_of $driver_name] getLocation] dx dy
+            if {$level == 0} {
+                lappend list [list {a21o_1 mux2_1} $dx $dy "$unit word bit $bit, OR"]
+            } elseif {[dict exists $form "$unit $bit"] && [dict get $form "$unit $bit"] eq "mux"} {
+                lappend list [list {mux2_1} $dx $dy "$unit word bit $bit, NAND"]
+                lappend list [list {mux2_1} $dx $dy "$unit word bit $bit, AND"]
+            } else {
+                lappend list [list {nand2_1 a21oi_1 o21ai_1} $dx $dy "$unit word bit $bit, NAND"]
+                lappend list [list {a21o_1 mux2_1} $dx $dy "$unit word bit $bit, AND"]
+            }
+        }
+        if {![dict exists $direct $engine]} continue
+        set positions [dict create]
+        foreach item [dict get $direct $engine] {
+            lassign $item bit flop_name data_name position
+            lassign [[inst_of $flop_name] getLocation] fx fy
+            if {![dict exists $positions $position]} {
+                dict set positions $position 1
+                switch $position {
+                    1 { lappend list [list {nor2_1} $fx $fy "$unit stage 1 free"] }
+                    2 { lappend list [list {mux2_1} $fx $fy "$unit stage 2 next"] }
+                }
+                lappend list [list {a21o_1 mux2_1} $fx $fy "$unit trailer 1 into stage $position"]
+            }
+            lappend list [list {a21o_1 mux2_1} $fx $fy "$unit stage_word input, bit $bit at stage $position"]
+        }
+    }
+    return $list
+}
+
+# Free spares of each kind with their places
+set free_spares [dict create]
+foreach inst $spares {
+    set master [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+    if {[regexp {^(conb|diode)_} $master]} continue
+    set output [[spare_output $inst] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] != 1} continue
+    lassign [$inst getLocation] sx sy
+    dict lappend free_spares $master [list $inst $sx $sy]
+}
+
+# A largest match of requests to spares within radius (dbu): augmenting paths, each request's
+# candidates nearest first. Returns the indexes of requests left unserved.
+proc match {requests radius} {
+    global free_spares candidates holder served
+    set candidates [dict create]
+    set index 0
+    foreach request $requests {
+        lassign $request kinds x y
+        set near {}
+        foreach kind $kinds {
+            if {![dict exists $free_spares $kind]} continue
+            foreach item [dict get $free_spares $kind] {
+                lassign $item inst sx sy
+                set distance [expr {hypot($sx - $x, $sy - $y)}]
+                if {$distance <= $radius} { lappend near [list $distance $inst] }
+            }
+        }
+        dict set candidates $index [lmap item [lsort -real -index 0 $near] { lindex $item 1 }]
+        incr index
+    }
+    set holder [dict create]
+    set served [dict create]
+    set unserved {}
+    for {set index 0} {$index < [llength $requests]} {incr index} {
+        set ::seen [dict create]
+        if {![augment $index]} { lappend unserved $index }
+    }
+    return $unserved
+}
+
+proc augment {index} {
+    global candidates holder served
+    foreach inst [dict get $candidates $index] {
+        if {[dict exists $::seen $inst]} continue
+        dict set ::seen $inst 1
+        if {![dict exists $holder $inst] || [augment [dict get $holder $inst]]} {
+            dict set holder $inst $index
+            dict set served $index $inst
+            return 1
+        }
+    }
+    return 0
+}
+
+set reach_um [setting SPARE_REACH_UM]
+set chosen [dict create]
+foreach radius_um [list 50 75 100 125 150 $reach_um [expr {1.25 * $reach_um}] [expr {1.5 * $reach_um}] [expr {2 * $reach_um}] \
+                        [expr {3 * $reach_um}]] {
+    # each radius starts again from the NAND forms, so that a bit put on two mux2 at a smaller
+    # radius takes no mux2 that a larger one could give to another bit
+    set form [dict create]
+    while 1 {
+        set list [requests]
+        set unserved [match $list [expr {$radius_um * $dbu}]]
+        # a complemented bit without a NAND within the radius takes two mux2
+        set switched 0
+        foreach index $unserved {
+            set purpose [lindex $list $index 3]
+            if {[regexp {^(.*) word bit (\d+), (NAND|AND)$} $purpose -> unit bit]} {
+                if {![dict exists $form "$unit $bit"]} { dict set form "$unit $bit" mux; incr switched }
+            }
+        }
+        if {!$switched} break
+    }
+    puts "metal: [llength $list] requests, [expr {[llength $list] - [llength $unserved]}] served within $radius_um um, [dict size $form] complemented bits on two mux2"
+    if {![llength $unserved]} break
+}
+if {[llength $unserved]} {
+    error "metal.tcl: no spares for [lmap index $unserved { lindex $list $index 3 }]"
+}
+set request_radius_um $radius_um
+dict for {index inst} $served { dict set chosen [lindex $list $index 3] $inst }
+
 # The edits are made inside the global router's incremental session, so that every net that
 # they touch gets its new route at the session's end
 global_route -start_incremental
-set engines [setting METAL_ENGINES]
+
+# The engines draw on clusters that they share, so each round of requests goes to every engine in
+# turn: first the select lines, then bit by bit, then the stage registers. The engine that came
+# first no longer takes the nearest spares of all four (on the first attempt's layout, engines 2
+# and 3 then took theirs up to 597 um away).
+set trailer_of [dict create]
 for {set engine 0} {$engine < $engines} {incr engine} {
     set unit g_engine\[$engine\].u_engine
     if {![dict exists $plan $engine] || [llength [dict get $plan $engine]] != 12} {
@@ -167,19 +317,24 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     lassign [place_of $drivers] x y
 
     # trailer 1 issued: state 101 and local_ok, buffered for the twelve bits
+    lassign [decode_place $unit] sx sy
     set state0 [output_of $unit.state\[0\]]
     set state1 [output_of $unit.state\[1\]]
     set state2 [output_of $unit.state\[2\]]
     set ok     [output_of $unit.local_ok]
-    set not_state1 [wire_spare [take_spare {inv_2} $x $y "$unit state\[1\] inverted"] [list A $state1]]
-    set state_low  [wire_spare [take_spare {nand2_1} $x $y "$unit state\[2\] and state\[0\]"] [list A $state0 B $state2]]
-    set ok_low     [wire_spare [take_spare {nand2_1} $x $y "$unit local_ok and not state\[1\]"] [list A $ok B $not_state1]]
-    set issue      [wire_spare [take_spare {nor2_1} $x $y "$unit trailer 1 issued"] [list A $state_low B $ok_low]]
-    set trailer    [wire_spare [take_spare {buf_8} $x $y "$unit trailer 1 select line"] [list A $issue]]
+    set not_state1 [wire_spare [take_spare {inv_2} $sx $sy "$unit state\[1\] inverted"] [list A $state1]]
+    set state_low  [wire_spare [take_spare {nand2_1} $sx $sy "$unit state\[2\] and state\[0\]"] [list A $state0 B $state2]]
+    set ok_low     [wire_spare [take_spare {nand2_1} $sx $sy "$unit local_ok and not state\[1\]"] [list A $ok B $not_state1]]
+    set issue      [wire_spare [take_spare {nor2_1} $sx $sy "$unit trailer 1 issued"] [list A $state_low B $ok_low]]
+    dict set trailer_of $engine [wire_spare [take_spare {buf_8} $x $y "$unit trailer 1 select line"] [list A $issue]]
+}
 
-    # each bit of the word
-    foreach item [dict get $plan $engine] {
-        lassign $item bit word_name driver_name level
+# each bit of the word, engine by engine within a bit
+for {set index 0} {$index < 12} {incr index} {
+    for {set engine 0} {$engine < $engines} {incr engine} {
+        set unit g_engine\[$engine\].u_engine
+        set trailer [dict get $trailer_of $engine]
+        lassign [lindex [dict get $plan $engine] $index] bit word_name driver_name level
         set word     [net_of $word_name]
         set driver   [inst_of $driver_name]
         set identity [output_of $unit.current_id\[[expr {$bit - 16}]\]]
@@ -193,6 +348,11 @@ for {set engine 0} {$engine < $engines} {incr engine} {
             } else {
                 set new [wire_spare $cell [list S $trailer A1 $identity A0 $word]]
             }
+        } elseif {[dict exists $form "$unit $bit"]} {
+            # trailer_1 & current_id on a mux2 with A0 tied low, then the net or, in trailer 1
+            # with the identity bit set, the second mux2's tied-low A1
+            set both [wire_spare [take_spare {mux2_1} $dx $dy "$unit word bit $bit, NAND"] [list S $trailer A1 $identity]]
+            set new  [wire_spare [take_spare {mux2_1} $dx $dy "$unit word bit $bit, AND"] [list S $both A0 $word]]
         } else {
             set cell [take_spare {nand2_1 a21oi_1 o21ai_1} $dx $dy "$unit word bit $bit, NAND"]
             switch -glob [[$cell getMaster] getName] {
@@ -214,11 +374,15 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         }
         mark_changed $word lost
     }
+}
 
-    # Stage registers whose select logic holds the bit's known zero in trailer 1 take the
-    # identity at their own input, in trailer 1 and their own position alone:
-    #     input = input_released | (trailer_1 & position & current_id[bit - 16])
+# Stage registers whose select logic holds the bit's known zero in trailer 1 take the
+# identity at their own input, in trailer 1 and their own position alone:
+#     input = input_released | (trailer_1 & position & current_id[bit - 16])
+for {set engine 0} {$engine < $engines} {incr engine} {
     if {![dict exists $direct $engine]} continue
+    set unit g_engine\[$engine\].u_engine
+    set trailer [dict get $trailer_of $engine]
     set valid2 [output_of $unit.stage_valid\[2\]]
     set valid3 [output_of $unit.stage_valid\[3\]]
     set selects [dict create]
