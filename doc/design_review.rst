@@ -403,10 +403,10 @@ reviewer who had no part in them, before the release runs. The findings are list
      - The selects are counted for each unit alone, and the four engines lie together: about 28
        a21o and mux2 stand within 200 um of their word drivers, where the change needs 48 bits.
      - high
-     - None in this release: the change takes spares further away, and its timing and
-       transition are judged on the routed wires. Joint counting is left open.
-     - |metal_paths|
-     - open
+     - The third spare rule shares the spares out to every part of a unit's registers in all
+       instances at once (DR-46, DR-47).
+     - |spare_parts|, |metal_paths|
+     - |spare_parts_status|
    * - DR-37
      - The stage edited the netlist before opening the global router's incremental session, so
        nets that only gained pins got no new route.
@@ -475,6 +475,81 @@ reviewer who had no part in them, before the release runs. The findings are list
      - run record ``spare_cells``
      - open
 
+The metal revision's first attempt took spares up to 597 um from its logic, and the rule was
+designed again: a word-wide select shared out to all instances of a unit at once, measured from
+any cell of each instance, with twelve MUX2 to a cluster, and a stage that takes spares for the
+engines in turn. A reviewer who had no part in it read that design and the stage against the
+requirements before any metal run on it, and simulated the stage's choice of spares on its
+placed layout. The findings below led to the rule of section 13.1 of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 16 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-46
+     - A unit's reach is measured from any of its cells, and an engine's cells spread over
+       1.5 mm: the check gave engine 3 120 MUX2 within reach, while one cluster stood within
+       200 um of its word drivers, where the change lands.
+     - high
+     - Each part of a unit's registers (within 150 um of its centre) has its place in every
+       instance, and the spares are shared out to those places, in all instances at once.
+     - |spare_parts|
+     - |spare_parts_status|
+   * - DR-47
+     - Only MUX2 and buf_8 were counted, but a complemented bit takes a NAND-type mask as well:
+       a joint match of the change's requests left 18 of 98 without a spare within 200 um, all
+       of them masks of engines 1 to 3.
+     - high
+     - A place's demand is in bits of either polarity: 8 AND-OR cells and 16 logic cells in all;
+       the stage may build a complemented bit from two mux2 where no NAND is left within reach.
+     - |spare_parts|, |metal_assignment|
+     - |spare_parts_status|
+   * - DR-48
+     - The stage took the nearest free spare request by request, with no bound, and an engine
+       served late could be starved where a match within reach existed (two drivers 300 um apart,
+       one spare between them).
+     - high
+     - All requests are matched at once by augmenting paths within the spare rule's reach; the
+       radius widens only if no match serves all, and the stage stops on a request left.
+     - |metal_assignment|
+     - |metal_assignment_status|
+   * - DR-49
+     - The share had grown to 3,886 spares, 2.4% of the instances and 3.4% of the logic cells,
+       against about 1% to 2%, with no bound.
+     - medium
+     - The rule of section 13.1 gives 3,400 spares, 2.13% of the instances and 2.98% of the logic cells. The share is printed by the check but
+       still not bounded by it.
+     - |spare_cells_check|
+     - open
+   * - DR-50
+     - Only the clock nets are held in the metal revision, against the plan's rule that every
+       unchanged net is held (DR-30, DR-38).
+     - medium
+     - |metal_hold_fix|
+     - |metal_frozen|
+     - |metal_hold_status|
+   * - DR-51
+     - The negative case for the shared selects deleted 17 clusters and failed eight checks, so
+       that its exit status showed nothing about the new check.
+     - low
+     - The negative case judges the placed layout against twice the bits a part, and must fail
+       the shared parts alone.
+     - ``make check-negative``
+     - closed
+   * - DR-52
+     - The stage counted a cluster's cells at its site, while the check measures each cell, so
+       that the check could fail a layout that the stage passed.
+     - low
+     - The stage counts a site only where it lies 25 um inside the reach.
+     - |spare_parts|
+     - |spare_parts_status|
+
 6 Open limits
 =============
 
@@ -516,17 +591,25 @@ fixed region (65.00 cycles per accept) and with a late fragment (64.79).
 .. |spare_check_metal|  replace:: ``make check-spares`` on the metal revision
 .. |utilization_check|  replace:: ``make utilization``
 .. |metal_negative|     replace:: ``equiv-metal-negative`` and ``figures-metal-negative``
+.. |spare_parts|        replace:: shared parts line of the floorplan check and ``make check-negative``, run record ``spare_cells``
+.. |metal_assignment|   replace:: the metal stage's record of used spares, run record ``metal_revision``
+.. |spare_cells_check|  replace:: clusters line of the floorplan check
+.. |metal_hold_fix|     replace:: Tried again on the third attempt's layout: with every unchanged net held the router left 2,745 violations after three routing calls, so the clock nets alone are held and the nets that make way are counted.
 
-.. Status of the rows of sections 5, from the build of the scripts of 539404b and c86522b
+.. Status of the rows of section 5, from the build of the scripts of 10717ee (steppings) and 543b160
+.. (the metal revision's third attempt); a row not run again on that build says so
 
-.. |spare_selects_status|       replace:: passes on the placed layout, the fewest 32 MUX2 at the register port; too few for the four engines together (DR-36)
+.. |spare_selects_status|       replace:: passes on the placed layout, the fewest 36 MUX2 at the register port; the shared parts are DR-46
 .. |spare_stubs_status|         replace:: passes on the three routed layouts
 .. |spare_chains_status|        replace:: passes: chains of 1,372 to 1,373 flops; scan shift of 17 chains and 22,037 flops in the first stepping
 .. |spare_skew_status|          replace:: passes by the clock report; registers at ports 0.405 ns from their mean at the slow corner
-.. |metal_frozen_status|        replace:: open: the whole sign-off of the metal revision was not run; a trial of its ``frozen`` check with li1 held failed on 1,634 mcon landings
-.. |equiv_metal_status|         replace:: passes: 22,208 registers paired, and the failing case found
-.. |metal_plan_status|          replace:: passes on the second stepping's netlist: 48 bits, 30 of them inverted
-.. |metal_nets_status|          replace:: 4,116 signal nets made way, no clock net
-.. |spare_check_metal_status|   replace:: passes, the 103 used spares left out
+.. |metal_frozen_status|        replace:: open: the whole sign-off of the metal revision was not run; a trial of its ``frozen`` check with li1 held failed on 1,634 mcon landings (first attempt)
+.. |equiv_metal_status|         replace:: passed on the first attempt's netlist (22,208 registers paired), and the failing case found; not run on the third attempt's
+.. |metal_plan_status|          replace:: passes on the second stepping's netlist: 48 bits, 30 of them inverted, 3 stage registers patched at their input
+.. |metal_nets_status|          replace:: 2,004 signal nets made way on the third attempt (4,116 on the first), no clock net
+.. |spare_check_metal_status|   replace:: passed on the first attempt's layout, the 103 used spares left out; not run on the third attempt's
 .. |utilization_check_status|   replace:: fails on the starting utilization alone (38.3%), as listed in the pending file
-.. |metal_negative_status|      replace:: both fail on their bad inputs
+.. |metal_negative_status|      replace:: both failed on their bad inputs on the first attempt's layout; not run on the third attempt's
+.. |spare_parts_status|         replace:: passes on the placed layout: 296 parts, the least margin 0; at 16 bits a part the shared parts alone fail
+.. |metal_assignment_status|    replace:: 103 requests served within 200 um, 91 within 100 um; the third attempt still misses setup by 2.002 ns, and the metal revision stays open
+.. |metal_hold_status|          replace:: open

@@ -43,15 +43,16 @@ supply pin shapes, VDD and VSS      66 and 66, met5            788620d
 The second stepping's abstract is identical to the first stepping's, byte for byte, on the layout
 of 788620d and its ECO (section 2.1).
 
-From release 1.2 the block carries 149 clusters of spare cells (3,129 instances named
+From release 1.2 the block carries 170 clusters of spare cells (3,400 instances named
 ``spare_*``) in its base layers, for changes of function in metal alone (implementation
 specification, section 13). Unused spares have their inputs tied low and their outputs on nets of
-their own, and the 298 spare flops sit on the core clock's scan chains, so they add no port and no
-path that the chip sees; the chains are 1,372 to 1,373 flops long. The layout with spares keeps the
+their own, and the 340 spare flops sit on the core clock's scan chains, so they add no port and no
+path that the chip sees; the chains are 1,375 to 1,376 flops long. The layout with spares keeps the
 outline, pins and power grid of release 1.1. Its hand-off views have not been built again yet, so
 the views and their figures below are those of release 1.1's layout. The second stepping's metal
 revision (``roir_eco_metal``), which carries the event's identity in trailer 1, missed its timing
-in its first attempt (run record ``metal_revision``), and no view of it is delivered.
+in all three of its attempts (run record ``metal_revision``), and no view of it is delivered: a
+chip that needs trailer 1's identity field needs a change of the base layers.
 
 The block is not signed off. The whole sign-off of the first stepping on 788620d ends SIGNOFF OPEN
 with 28 checks passed, and only the die-area goal is open; two of the project's own checks failed

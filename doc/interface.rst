@@ -254,6 +254,9 @@ Second stepping     ``roir_eco``          zero
 Metal revision      ``roir_eco_metal``    bits 11:0 of the event's L1 ID
 ==================  ====================  ==============================
 
+The metal revision is the function of the patched RTL; its layout has not met the second
+stepping's timing and is not delivered (run record ``metal_revision``).
+
 6.4 Latency and throughput
 --------------------------
 

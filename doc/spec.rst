@@ -1005,13 +1005,13 @@ conb_1              1      tie cell of the cluster: every input of the cluster's
                            is tied low by its LO output
 inv_2               2      inversions, select lines
 buf_8               1      strong buffer for a long wire or a select line
-nand2_1, nor2_1     2, 2   decodes of a state or a condition
-a21o_1              2      AND-OR: a term ORed into a bit, or an AND with B1 left tied low
-a21oi_1, o21ai_1    1, 1   inverting AND-OR and OR-AND
-mux2_1              4      two-input selects, one bit each
+nand2_1, nor2_1     2, 1   decodes of a state or a condition, a bit's mask
+a21o_1              1      AND-OR: a term ORed into a bit, or an AND with B1 left tied low
+a21oi_1, o21ai_1    1, 1   inverting AND-OR and OR-AND, a bit's mask
+mux2_1              6      two-input selects, one bit each; with an input tied low, an AND
 xor2_1              1      parity and compares
 sdfxtp_1            2      scan flops of the design's commonest register type
-diode_2             2      antenna diodes for the changed nets
+diode_2             1      antenna diode for a changed net
 ==================  =====  ====================================================================
 
 The clusters are placed by ``flow/spares.tcl`` in the stage ``4_1_spares``, after placement
@@ -1020,24 +1020,58 @@ channels of both bank rows and the north channel, found from the placed banks) i
 its longer side at the median of its cells until each part holds at most 3,000 cells
 (``SPARE_CLUSTER_CELLS``) and every cell of the part lies within 200 um (``SPARE_REACH_UM``) of
 the part's centre of cells. Each part gets one cluster at that centre, so that the clusters
-follow the density of the logic and reach every placed cell. A part is then halved again where a
-unit (an instance of one of the units of section 2.1) has too few selects within reach: the
-MUX2 spares within 200 um of any cell of every unit must build a word-wide (32-bit) two-input
-select (``SPARE_SELECTS``), with a buf_8 for its select line, so at least eight clusters must
-lie within reach of each unit. The reach is measured from 25 um bins of the unit's cells, less
-half a bin's diagonal, so that it never counts more than the exact distances give.
+follow the density of the logic and reach every placed cell.
 
-On the placed layout of commit 539404b the rule gives 149 clusters, 107 of them from the reach and
-the cell count and 42 more from the selects, which are 3,129 spares, 1.94% of the first
-stepping's 161,464 standard-cell instances without fill (run record ``spare_cells``). The
-selects are counted for each unit alone, so units that lie together share clusters: the four
-gather engines draw on about ten, which did not suffice for the metal revision's first attempt
-(section 13.2).
+Two demands then add clusters, both met from spares within 200 um:
+
+1. Each unit alone (an instance of one of the units of section 2.1) must have a word-wide
+   (32-bit) two-input select, 32 MUX2 (``SPARE_SELECTS``), and a buf_8 for its select line
+   within reach of its cells. A unit short of them gets the part of the layout nearest to its
+   cells with the most cells halved again. The reach is measured from 25 um bins of the unit's
+   cells, less half a bin's diagonal, so that it never counts more than the exact distances
+   give.
+2. A change to a unit's RTL lands on the same registers in every instance of the unit, and the
+   logic that it changes lies beside them, wherever each instance has placed them. The registers
+   of a unit's first instance are halved at the median across the longer side until every part
+   lies within 150 um (``SPARE_PART_UM``) of its centre; the same registers give the part's place
+   in every instance, at the register nearest their centre there (an instance may lay a part's
+   registers out on both sides of a bank, with their centre inside it). Every place, in all
+   instances of the unit at once and with no spare counted for two places, must find a change of
+   8 bits (``SPARE_PART_BITS``) of either polarity within reach: 8 AND-OR cells (mux2 or a21o),
+   16 logic cells in all (mux2, a21o, nand2, a21oi, o21ai: a bit that is complemented takes a
+   mask and an AND) and a buf_8. Whether the spares can be shared out so is a bipartite
+   assignment, places on one side and clusters on the other, which the stage solves exactly for
+   each part of each unit by augmenting paths. A place that is short gets a cluster of its own
+   at its register. The stage counts a cluster only where its site lies 25 um inside the reach,
+   since a cluster's cells stand round its site.
+
+The floorplan check counts both demands again from the placed cells themselves, each spare
+measured on its own (``spare selects`` and ``spare parts shared``), and ``make
+check-negative`` shows the second failing, alone, when the same layout is judged against 16
+bits a part.
+
+On the placed layout of this release the rule gives 170 clusters: 127 from the reach, the cell
+count and the selects of each unit (20 halvings), and 43 at places of the logic. They are 3,400
+spares, 2.13% of the first stepping's 159,543 standard-cell instances without fill (taps
+counted) and 2.98% of its logic cells (run record ``spare_cells``). The share is printed by the
+floorplan check but not bounded by it.
+
+The rule took three designs (run records ``spare_cells`` and ``metal_revision``). The first
+counted the selects of each unit alone, with four MUX2 to a cluster: the four gather engines,
+whose cells spread over the east half of the middle band, drew on about ten clusters between
+them, and the metal revision's first attempt took spares up to 597 um from its logic. The second
+shared a word-wide select out to all instances of a unit at once, measured from any cell of each
+instance, with twelve MUX2 to a cluster: 134 clusters, 3,886 spares. It broke the first
+stepping (setup -0.217 ns, 24 nets over 1.5 ns, a clock gate's fan-out at 1.6 ns), and it still
+left the change's logic short: a unit as wide as an engine (1.5 mm) counts spares at its far end
+as within reach, so engine 3's word drivers had one cluster within 200 um. The rule above
+measures from the places of each part of the logic instead, asks for the cells that a bit of
+either polarity takes rather than MUX2 alone, and keeps the spares near their 2% share.
 
 A cluster's cells take the free sites nearest its centre, the largest first, between the cells
 that placement left, and keep them through every later stage; no placed cell moves. The
-channels' 40 um mouths stay free as in placement, and so does a square of 40 um round the middle
-of each clock gate's flops, where the clock tree puts the gate and its fan-out buffers: in a read
+channels' 40 um mouths stay free as in placement, and so does a square of 60 um
+(``SPARE_GATE_ROOM_UM`` each way) round the middle of each clock gate's flops, where the clock tree puts the gate and its fan-out buffers: in a read
 channel a cluster on those sites sent a fan-out buffer 447 um from its gate, whose net then
 passed 1.5 ns of slew. The conb_1 keeps a free site on each side for the npc spacing rule. Spares
 other than the flops are marked dont_touch, so that no repair sizes or buffers them.
@@ -1090,8 +1124,17 @@ writes ``build/metal/roir_eco_metal``. It works as follows.
 3. A net that is 0 in trailer 1 becomes ``net | (trailer_1 & current_id[bit - 16])`` on a spare
    a21o or mux2; one that is 1 becomes ``net & !(trailer_1 & current_id[bit - 16])`` on a spare
    NAND (nand2, or a21oi or o21ai with one input left tied low) and an AND (a21o or mux2 with one
-   input left tied low). The spares nearest the net's driver are taken, and the net's loads move
-   to the new output. The plan also checks that every stage register loads the bit through
+   input left tied low); where no NAND is left within reach, it takes two mux2 instead, one
+   forming ``trailer_1 & current_id[bit - 16]`` with its A0 tied low and one passing the net or
+   its own tied-low A1. The net's loads move to the new output. Every spare that the change needs
+   is a request with the point that it serves (the net's driver, a stage register, the middle of
+   an engine's word drivers for the decode); the requests of all four engines are matched to free
+   spares at once, each spare to one request, by augmenting paths with the nearest candidates
+   first, within the spare rule's reach of 200 um. The stage widens the radius only if no match
+   serves every request (to 250, 300, 400 and 600 um) and stops with the requests it cannot
+   serve; the record gives every spare's distance from its point. The first attempt took the
+   nearest free spare request by request, engine by engine, and its later engines went up to
+   597 um. The plan also checks that every stage register loads the bit through
    that net in trailer 1; synthesis folded the known zero of a few bits into a register's select
    logic instead, and such a register takes ``input | (trailer_1 & position & current_id)`` at
    its own input.
@@ -1102,7 +1145,8 @@ writes ``build/metal/roir_eco_metal``. It works as follows.
    from its wires (a spare's output from its met1 stub), inside the global router's incremental
    session. The clock nets are held as fixed wiring. With every unchanged net held, the router
    routed the changed nets over one another and stopped after no round of repair (2,013
-   violations), so the signal nets beside the change may make way; ``eco/metal_nets.py`` counts
+   violations on the first attempt's layout, 2,745 on the third's), so the signal nets beside
+   the change may make way; ``eco/metal_nets.py`` counts
    them against the second stepping's DEF and fails if a clock net moved. Routing runs on met1
    to met4, with antenna violations cured by metal bridges alone, so that no cell is added,
    removed, moved or resized, fill included, and the stage stops if a routing violation is left.
@@ -1112,10 +1156,14 @@ writes ``build/metal/roir_eco_metal``. It works as follows.
    (``make equiv-metal``; the spare flops, which only the scan chains read, are left out of the
    proof and their outputs tied low).
 
-The first attempt made the change on the layout of 539404b with 103 spares and proved it equal,
-but 62 of its spares lay over 200 um from the logic they serve, and its new wires missed setup by
-9.755 ns (run record ``metal_revision``). The metal revision stays open until the spare rule
-counts the clusters near all instances of a module together.
+The change was tried on three bases (run record ``metal_revision``). The first, on the first
+spare rule, proved equal but took spares up to 597 um away and missed setup by 9.755 ns. The
+second rule broke the first stepping, and the change was not made on it. The third, on the rule
+of section 13.1, found all 103 spares within 200 um of their logic and routed clean, but missed
+setup by 2.002 ns with 38 nets over 1.0 ns: the change's inputs come from scan flops and gates
+of the lowest drives, which a wire to a spare 100 to 200 um away takes over 1.0 ns of
+transition, and a metal change can neither size them nor add a buffer. The metal revision stays
+open in ``signoff/pending`` after the three attempts that the requirements allow.
 
 The sign-off configuration ``signoff/roir_eco_metal.toml`` includes the locked limits of the
 metal revision, names the patched copy's design description, so that the bench, coverage and

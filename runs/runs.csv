@@ -52,3 +52,9 @@ spares_e_first,2026-12-27,539404b,final,0.105,0.000,0.076,0,0,161464,
 spares_f,2026-12-27,uncommitted,final,0.032,,0.074,0,0,161569,
 spares_e_second,2026-12-27,539404b,eco,0.105,,0.056,,,161848,
 metal_attempt1,2026-12-27,c86522b,eco,-9.755,,0.056,,,161848,
+spares_g_first,2026-12-27,uncommitted,final,-0.217,-8.331,0.078,0,0,159130,
+spares_h_first,2026-12-27,uncommitted,final,0.034,0.000,0.073,0,0,159275,
+spares_i_first,2026-12-27,uncommitted,final,-0.048,-0.074,0.050,0,0,159550,
+spares_j_first,2026-12-27,10717ee,final,0.196,0.000,0.053,0,0,159543,
+spares_j_second,2026-12-27,10717ee,eco,0.208,,0.031,,,159753,
+metal_attempt3,2026-12-27,543b160,eco,-2.002,,0.033,,,159753,

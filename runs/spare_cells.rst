@@ -5,35 +5,42 @@
 Spare cells
 ===========
 
-From release 1.2 the first stepping carries 149 clusters of spare cells, which the second
+From release 1.2 the first stepping carries 170 clusters of spare cells, which the second
 stepping inherits, so that a change of function after the base layers are released needs new
 metal masks alone. The rule that places them is in the Implementation Specification, section
-13.1; this record gives the runs that settled it, the spare map, the selects within reach of
-every unit, and both steppings against release 1.1. The layouts are those of the working tree's
-build at commit 539404b (scripts of the first and second steppings; the metal revision's of c86522b) (first stepping run E below, second stepping on it).
+13.1; this record gives the runs that settled it (three designs), the spare map, the selects
+within reach of every unit and of every part of its registers, and both steppings against
+release 1.1. The layouts are those of the working tree's build at commit 10717ee (run J below,
+second stepping on it); the figures of the first design, whose layouts were built by the scripts
+of 539404b, are kept where this record compares them.
 
 1 The clusters
 --------------
 
-Each cluster holds one conb_1, two inv_2, a buf_8, two nand2_1, two nor2_1, two a21o_1, an
-a21oi_1, an o21ai_1, four mux2_1, an xor2_1, two sdfxtp_1 and two diode_2, 21 cells. The
-placed layout's floorplan check (``make check``) read the following.
+Each cluster holds one conb_1, two inv_2, a buf_8, two nand2_1, a nor2_1, an a21o_1, an a21oi_1,
+an o21ai_1, six mux2_1, an xor2_1, two sdfxtp_1 and a diode_2, 20 cells. The placed layout's
+floorplan check (``make check``) read the following.
 
 ::
 
-    PASS  spare clusters     149 clusters 000-148 of 21 cells, 3129 spares, 2.75% of 113933 cells less taps and fill
-    PASS  spare reach        110804 cells, the furthest 179.4 um from a cluster (rebuffer7455)
-    PASS  spare selects      81 units, each with 32 or more mux2 and a buf_8 within 200 um, the fewest 32 at u_reg_port (reg_port)
-    PASS  spare ties         5811 inputs on their own cluster's tie cell, alone in driving it
-    PASS  spare stubs        2682 output and diode pins each alone on a net of its own, in a layout without wiring
-    PASS  spare flop chains  298 of 298 spare flops on core chains 0-15 of 1372 to 1373 flops
-    PASS  spare flop clearance  1773 registers at data ports, the nearest 170.1 um from spare_011_sdfxtp_0
+    PASS  spare clusters             170 clusters 000-169 of 20 cells, 3400 spares, 2.98% of 114204 cells less taps and fill
+    PASS  spare names                3400 spare_* instances named by cluster, kind and index, each in a whole cluster
+    PASS  spare reach                110804 cells, the furthest 180.9 um from a cluster (g_bank[11].u_bank.u_sram_24154)
+    PASS  spare selects              81 units, each with 32 or more mux2 and a buf_8 within 200 um, the fewest 36 at u_reg_port (reg_port)
+    PASS  spare parts shared         296 parts of the registers of 81 units, each in all instances at once with 8 bits of either polarity and a buf_8 within 200 um, the least margin 0 (g_bank[0].u_bank at read_data[8], AND-OR 8 of 8)
+    PASS  spare ties                 6800 inputs on their own cluster's tie cell, alone in driving it
+    PASS  spare stubs                2890 output and diode pins each alone on a net of its own, in a layout without wiring
+    PASS  spare flop chains          340 of 340 spare flops on core chains 0-15 of 1375 to 1376 flops
+    PASS  spare flop pins            CLK on core_clk directly, SCE on scan_en
+    PASS  spare flop clearance       1773 registers at data ports, the nearest 170.1 um from spare_008_sdfxtp_0 (u_l1a_port.accept_region[9]$_DFFE_PP_)
 
-The 3,129 spares are 1.94% of the first stepping's 161,464 standard-cell instances without fill
-(taps counted), and 2.75% of its logic cells. The count is set by the selects: regions halved
-until every part holds 3,000 cells or fewer within 200 um gave 107 clusters, and 42 more
-halvings brought every unit to eight clusters within reach. The clock tree gives the 298 spare
-flops 150 leaves of their own, fed from 213 item buffers that clock no register at a port.
+The 3,400 spares are 2.13% of the first stepping's 159,543 standard-cell instances without fill
+(taps counted), and 2.98% of its logic cells; the first design's 3,129 were 1.94% and 2.75%. The
+stage made 127 clusters from the reach, the cell count and the selects of each unit (20
+halvings) and 43 more at places of the logic, for the shared parts. ``make check-negative``
+judged the same layout against 16 bits a part and failed the shared parts alone (245 places
+short). The clock tree gives the 340 spare flops leaves of their own, fed from items that clock
+no register at a port.
 
 The spare map below is drawn by ``make spare-map`` (``flow/spare_map.py``) from the placed DEF:
 banks grey, placed cells green, spare clusters red and spare flops blue. The flops stand apart
@@ -50,27 +57,27 @@ The MUX2 and buf_8 spares within 200 um of any cell of each unit are listed in
 ``build/flow/reports/4_1_spares_selects.txt``; the table below gives the fewest of each kind of
 unit. Every unit has at least the 32 MUX2 of a word-wide select and a buf_8 for its select line.
 
-=================  =====  =================  ==========  ===========
-Unit               Count  Fewest MUX2        Most MUX2   Fewest buf_8
-=================  =====  =================  ==========  ===========
-bank               12     59 (g_bank[1])     124         15
-bank_writer        12     34 (g_bank[1])     88          8
-channel_index      24     33 (channel 16)    113         8
-ingest_channel     24     35 (channel 3)     72          9
-gather_engine      4      39 (engine 3)      70          10
-read_crossbar      1      36                 36          8
-reg_port           1      32                 32          8
-reg_file           1      372                372         92
-l1a_port           1      302                302         76
-trigger_table      1      364                364         92
-=================  =====  =================  ==========  ===========
+=================  =====  ===================  ==========  ===========
+Unit               Count  Fewest MUX2          Most MUX2   Fewest buf_8
+=================  =====  ===================  ==========  ===========
+bank               12     106 (g_bank[1])      195         17
+bank_writer        12     50 (g_bank[1])       132         7
+channel_index      24     58 (channel 16)      196         9
+ingest_channel     24     41 (channel 7)       133         7
+gather_engine      4      115 (engine 3)       180         19
+read_crossbar      1      113                  113         18
+reg_port           1      36                   36          6
+reg_file           1      616                  616         102
+l1a_port           1      528                  528         84
+trigger_table      1      633                  633         106
+=================  =====  ===================  ==========  ===========
 
-The count is per unit, so neighbouring units share the same clusters. The four gather engines
-lie together in the east half of the middle band, where about ten clusters stand: a change that
-touches all four engines at once draws on one pool of about 40 MUX2 and 20 a21o there. The
-metal revision (run record ``metal_revision``) needed 103 spares across the four engines and
-took some from up to 597 um away; the rule does not count demand jointly, which stands as a
-weakness.
+These counts are for each unit alone, and from any of its cells. The shared parts are the
+stronger demand: the 296 parts of the units' registers (14 parts of the gather engine, 8 of the
+channel index, 6 of the bank, 156 of the trigger table and so on) each find 8 AND-OR cells, 16
+logic cells and a buf_8 within 200 um of their register in every instance at once, the least
+margin 0 at bank 0's ``read_data[8]``. The metal revision's third attempt found its 103 spares
+within 200 um of the points they serve (run record ``metal_revision``).
 
 3 Runs that settled the rule
 ----------------------------
@@ -95,7 +102,7 @@ Run D held the spares again but let them move during the clock tree's legalizati
 moved each cluster up to 60 um toward the freest rows near its centre: setup -0.094 ns and two
 nets over 1.5 ns, one of them the same clock gate's net.
 
-Run E, the layout of this release, holds the spares in place from placement on, keeps a square of
+Run E, the layout of the first rule, holds the spares in place from placement on, keeps a square of
 40 um free round the middle of each clock gate's flops, where the tree puts the gate, keeps the
 channels' mouths free, and snaps every spare to the row's sites (an unaligned gap edge had left
 42 cells off the site grid, which ``check_placement`` refused, DPL-0033). It met setup and hold
@@ -104,6 +111,53 @@ in the middle band drives 850 um of wire up to a repair buffer in the north chan
 the router's antenna diodes on it. Run F added a transition repair on the routed wires to the
 first stepping's ECO stage: it took setup to -1.844 ns in that stage and left the net, so it was
 taken out again.
+
+Runs of the second and third designs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal revision's first attempt showed the first rule short where four instances of a unit
+lie together (run record ``metal_revision``). The designs that followed were judged first by
+trial runs of the spare stage alone on the same placed layout (``build/flow/4_place.odb``), with
+scratch copies of ``flow/spares.tcl`` and the settings below, and by a transcription in Python
+of the metal stage's requests (its decode, bits and masks at the word drivers of the first
+attempt's plan) matched at once to the spares of each trial within 200 um. Neither the trial
+scripts nor the transcription are in the repository; the figures are those that they printed.
+
+=====================================================  ========  ======  ==================
+Trial (mix, cells a part, demand)                      Clusters  Spares  Requests within
+                                                                         200 um (of 98)
+=====================================================  ========  ======  ==================
+first rule: 4 MUX2, 3,000, each unit alone             149       3,129   57
+joint word-wide select, 4 MUX2, 3,000                  286       6,006  n/a
+joint word-wide select, 8 MUX2, 4,500                  168       4,200  n/a
+joint word-wide select, 12 MUX2, 4,500 (second design) 134       3,886   80 (94 with two
+                                                                         MUX2 for a mask)
+joint word-wide select, 16 MUX2, 10,000                114       3,762  n/a
+parts of the logic, 12 bits a part alone, 6 MUX2       136       3,672   82
+parts of the registers in all instances, 12 bits,      206       4,944   98
+100 um parts, 6 MUX2
+parts of the registers in all instances, 8 bits,       159       3,180   95 (98 with two
+150 um parts, 6 MUX2 (third design)                                      MUX2 for a mask)
+=====================================================  ========  ======  ==================
+
+The second design (a word-wide select shared out to all instances of each unit at once, measured
+from any cell of each instance, twelve MUX2 to a cluster) was built through the first stepping,
+run G: 134 clusters, 3,886 spares, and the floorplan check passed. The first stepping missed
+setup by 0.217 ns and left 24 nets over 1.5 ns, among them a clock gate's output in the trigger
+table (entry 5) at 1.59 ns, whose fan-out buffer the legalizer had put 446 um away; the spares
+had taken the free sites beside its other fan-out buffers. Its review (design review DR-46 to
+DR-52) found it measured from the wrong place, and the metal stage was not run on it.
+
+The third design, the rule of the specification, was built in three runs. Run H, with 30 um kept
+round each clock gate's middle, met setup (+0.034 ns) and hold (+0.073 ns) but left the same
+clock gate's output at 1.56 ns: the tree's copy of a fan-out buffer again stood 446 um from it.
+Run I kept 60 um (``SPARE_GATE_ROOM_UM``): the copy stood beside its original and no net passed
+1.5 ns, but the reset from the core's synchronizer to the trigger table's ``header_claims``
+registers missed recovery by 0.048 ns, through a chain of some thirty buffers that timing repair
+does not mend, since it leaves recovery checks alone. Run J, the layout of this release, adds a
+step to the first stepping's ECO stage: on every recovery path with less than 0.22 ns of slack
+(``ROUTE_SETUP_MARGIN``), each buffer that drives one load within 20 um is taken out and the nets
+are routed again. It took out seven buffers, and setup came to +0.196 ns.
 
 4 Both steppings against release 1.1
 ------------------------------------
