@@ -218,7 +218,13 @@ endef
 # ----------------------------------------------------------------------------
 $(eval $(call handoff_stepping,roir,build/flow/6_final,))
 $(eval $(call handoff_stepping,roir_eco,$(ECO_DIR)/roir_eco,eco/roir_eco.sdc))
+# The metal revision has not met the second stepping's timing in any of its three attempts
+# (run record metal_revision), so its views are not delivered: HANDOFF_METAL=1 builds and reads
+# them back all the same
+HANDOFF_METAL ?= 0
+ifeq ($(HANDOFF_METAL),1)
 $(eval $(call handoff_stepping,roir_eco_metal,$(METAL_DIR)/roir_eco_metal,eco/roir_eco.sdc))
+endif
 
 # ----------------------------------------------------------------------------
 # Targets
