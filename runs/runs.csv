@@ -58,3 +58,4 @@ spares_i_first,2026-12-27,uncommitted,final,-0.048,-0.074,0.050,0,0,159550,
 spares_j_first,2026-12-27,10717ee,final,0.196,0.000,0.053,0,0,159543,
 spares_j_second,2026-12-27,10717ee,eco,0.208,,0.031,,,159753,
 metal_attempt3,2026-12-27,543b160,eco,-2.002,,0.033,,,159753,
+spares_k_first,2026-12-27,uncommitted,final,-0.198,-3.056,0.092,0,0,160693,

@@ -162,65 +162,85 @@ are routed again. It took out seven buffers, and setup came to +0.196 ns.
 4 Both steppings against release 1.1
 ------------------------------------
 
-The figures of release 1.1 are those of its run record; those of release 1.2 are the stage
-tables and clock reports of the build named above, on the sign-off's wires.
+The figures of release 1.1 are those of its run record. Those of release 1.2 are, for the first
+stepping, the stage tables and the whole sign-off run below (run J, scripts of 10717ee), and for
+the second, its stage table on the sign-off's wires; the first design's figures (scripts of
+539404b) stand beside them.
 
-=======================================  ==========  ==========  ==========  ==========
-Figure                                   1.1 first   1.2 first   1.1 second  1.2 second
-=======================================  ==========  ==========  ==========  ==========
-setup WNS, slow corner                   +0.237 ns   +0.105 ns   +0.184 ns   +0.105 ns
-hold WNS, fast corner                    +0.043 ns   +0.076 ns   +0.032 ns   +0.056 ns
-nets over 1.5 ns / 1.0 ns                0 / 138     1 / 114     0 / 0       0 / 0
-antenna nets                             0           0           0           0
-latest core-clock sink, slow corner      3.961 ns    3.847 ns    3.973 ns    3.848 ns
-mean core-clock sink, slow corner        3.240 ns    3.260 ns    3.242 ns    3.260 ns
-tree slew, slow corner                   0.735 ns    0.655 ns    0.734 ns    0.655 ns
-clock-pin slew, typical corner           132 ps      128 ps      132 ps      128 ps
-registers at ports, furthest from mean   0.496 ns    0.405 ns    0.488 ns    0.407 ns
-instances without fill                   156,793     161,464     157,114     161,848
-ECO instances added, moved               n/a         n/a         321, 0      384, 0
-=======================================  ==========  ==========  ==========  ==========
+=======================================  ==========  ==========  ==========  ==========  ==========
+Figure                                   1.1 first   first rule  1.2 first   1.1 second  1.2 second
+=======================================  ==========  ==========  ==========  ==========  ==========
+setup WNS, slow corner                   +0.237 ns   +0.105 ns   +0.198 ns   +0.184 ns   +0.208 ns
+hold WNS, fast corner                    +0.043 ns   +0.076 ns   +0.052 ns   +0.032 ns   +0.031 ns
+nets over 1.5 ns / 1.0 ns                0 / 138     1 / 114     0 / 128     0 / 0       0 / 0
+antenna nets                             0           0           0           0           0
+latest core-clock sink, slow corner      3.961 ns    3.847 ns    **4.093 ns**  3.973 ns  not run
+tree slew, slow corner                   0.735 ns    0.655 ns    0.651 ns    0.734 ns    not run
+clock-pin slew, typical corner           132 ps      128 ps      136 ps      132 ps      not run
+registers at ports, spread (function)    0.441 ns    0.360 ns    0.442 ns    n/a         not run
+instances without fill                   156,793     161,464     159,543     157,114     159,753
+ECO instances added, moved, resized      n/a         n/a         n/a         321, 0      210, 0, 102
+=======================================  ==========  ==========  ==========  ==========  ==========
 
-The port registers' spread is ``make port-skew`` (``flow/port_skew.tcl``), at the slow corner
-without the sign-off's OCV: it reads the same 1,706 registers as the sign-off's clocks check, and
-on release 1.1's layout it named the same register as the sign-off, g_channel[13]'s ingest
-``arrived`` flop, which sets the spread in both releases and both steppings. The sign-off's own
-figure of release 1.1 at the slow corner was 0.441 ns in function, and 0.489 ns the largest of
-its items.
-
-One whole run of the sign-off on the first stepping, in the working tree's build (not a clean
-checkout), ended as below. The record check compares with ``runs/signoff.csv``, which still holds
-release 1.1's figures: the spares raise the cell area by 2.1%, over its 2%.
+One whole run of the sign-off on the first stepping of run J, in the working tree's build (not a
+clean checkout), ended as below, with the project's own checks after it. The record check
+compares with ``runs/signoff.csv``, which still holds release 1.1's figures: the spares add 2.4%
+of wire and two excepted endpoints.
 
 ::
 
-    SIGNOFF FAIL roir (not signed off): 27 passed; failed: record; open: electrical, goals
-    fail cell_area_um2: 1.2822e+06, recorded as 1.2552e+06 (within 2.51e+04)
+    SIGNOFF OPEN roir (not signed off): 28 passed; open: goals, record; not applicable: frozen, rebuilt, levels, faults
     fail excepted_endpoints: 4592, recorded as 4590 (within 0.02)
-    port_skew/func/ss_100C_1v60/core_clk 0.35961 ns (at most 0.5), g_channel[13].u_ingest.arrived$_DFF_PP0_/CLK
-    drop/VDD 2.6517 % (at most 3), drop/VSS 2.2888 % (at most 3)
+    fail wire_length_um: 9.1925e+06, recorded as 8.9782e+06 (within 1.8e+05)
+    port_skew/func/ss_100C_1v60/core_clk 0.44221 ns (at most 0.5), g_channel[13].u_ingest.arrived$_DFF_PP0_/CLK
+    drop/VDD 2.6549 % (at most 3), drop/VSS 2.2889 % (at most 3)
+    FAIL  utilization, see build/signoff/roir-own/utilization.log
+    FAIL  clocks, see build/signoff/roir-own/clocks.log
+    PASS  hold-share
+    PASS  check-spares
+    PASS  scan-shift
+    PASS  reset-x
+    PASS  clock-gates
 
-Setup is +0.105 ns and hold +0.075 ns there, DRC has no violation and LVS passes. The sign-off's
-figure ``port_skew_ns`` is the largest of its items, which is the shift mode's at its limit of
-1.2 ns (0.423 ns here); in function mode, against 0.5 ns, the spread is 0.360 ns. The 0.489 ns
-that release 1.1's README gave against 0.5 ns was that figure too, and its function-mode spread
-was 0.441 ns, so release 1.1 had 59 ps in hand, not 11. The second stepping's whole run in the
-working tree ended SIGNOFF FAIL with 29 passed, the record failed for the same reason (and 358
-ECO cells against 304) and the die-area goal open; setup +0.105 ns, hold +0.055 ns with 0.06 ns
-of uncertainty, DRC 0, LVS pass, IR 2.65% and 2.29%, port-register spread 0.361 ns in function
-mode. Its 358 added cells leave out the 26 antenna diodes that the stage table's 384 counts. The
-metal revision has not had a whole sign-off run.
+Setup is +0.198 ns and hold +0.052 ns there, DRC has no violation, LVS passes, and the cell area
+(1.271 mm2) lies within 2% of release 1.1's. The own checks fail on the starting utilization,
+which is listed, and on the core clock's latest sink:
 
-``make ci`` in a clean clone of 7b0942a passed its 13 checks in 39.8 minutes, beside a whole
-sign-off that ran at the same time; an earlier clone of bcc1a98 failed only the early sign-off of
-the metal revision on its synthesized netlist, which 7b0942a moved to the placed layout.
+::
+
+    FAIL  clock_insertion  core_clk func slow insertion up to 4.093 ns (spare_124_sdfxtp_1/CLK), limit 4.000 ns less a margin of 0.020 ns
+
+Spare flops of clusters 122 to 124 take their clock from a leaf beside them, fed from
+``clock_item_319_s1``, which the tree builder chose as the nearest item that clocks no register
+at a port. The same item also feeds a spare leaf 460 um away (``clock_spare_144``), whose wire
+loads the item's net, so that its sinks come 4.093 ns after the pin. Run K gave each group of
+spare flops whose nearest such item lay over 200 um away an item of its own on the trunk (49
+groups): the sinks then came in time, but the 49 new items changed the tree and the placement's
+legalization enough that setup fell to -0.198 ns with 12 nets over 1.5 ns, so run K was not
+kept. The miss stands in ``signoff/pending`` (``clock_insertion``) for the next base. The spread of
+the registers at ports is 0.442 ns in function mode (58 ps in hand), again set by g_channel[13]'s
+ingest ``arrived`` flop. The scan shift passed through 17 chains and 22,079 flops, the spare
+check on the routed layout passed its seven lines, and the hold buffers are 1.02% of the cell
+area.
+
+The second stepping, the metal revision and the second stepping's own checks had no whole
+sign-off run on this base. The first design's runs, for comparison: the first stepping ended
+SIGNOFF FAIL with 27 passed (record on the cell area, +2.1%; one net at 1.501 ns), the second
+SIGNOFF FAIL with 29 passed (record; 358 added cells, which leave out the 26 antenna diodes that
+its stage table's 384 counts).
+
+``make ci`` in a clean clone of 92c2c83 passed 12 of its 13 checks in 47.3 minutes, beside a
+whole sign-off: ``ci-clocks`` failed on the same clock insertion, which no pending row then
+listed.
 
 5 Open
 ------
 
-- One net of the first stepping is at 1.50 ns against 1.5 ns (``slew_limit`` in the pending
-  list); the second stepping's ECO takes it under 1.0 ns.
-- The selects are counted for each unit alone, and the gather engines share one pool.
+- The core clock reaches the spare flops of clusters 122 to 124 4.093 ns after the pin, over
+  4.0 ns less the clock report's margin (``clock_insertion`` in the pending list); a tree that
+  feeds distant spare leaves from items of their own is left to the next base.
+- The metal revision misses timing after three attempts (run record ``metal_revision``).
+- The share of spares is printed by the floorplan check but not bounded.
 - Each cluster's tie net also reaches its two flops, which stand up to 500 um away where the
   cluster lies near registers at ports, so that a change that frees a tie input routes that long
-  net again. Tying the flops from the conb_1's other output would keep the tie nets short.
+  net again.
