@@ -602,7 +602,7 @@ fixed region (65.00 cycles per accept) and with a late fragment (64.79).
 .. |spare_selects_status|       replace:: passes on the placed layout, the fewest 36 MUX2 at the register port; the shared parts are DR-46
 .. |spare_stubs_status|         replace:: passes on the placed layout and on the first stepping's routed layout; not run on the second stepping's or the metal revision's of this base
 .. |spare_chains_status|        replace:: passes: chains of 1,375 to 1,376 flops; scan shift of 17 chains and 22,079 flops in the first stepping
-.. |spare_skew_status|          replace:: passes: registers at ports 0.442 ns apart in function mode at the slow corner (sign-off, first stepping); but a spare leaf's item is late, 4.093 ns against 4.0 ns (listed as ``clock_insertion``)
+.. |spare_skew_status|          replace:: passes: registers at ports 0.442 ns apart in function mode at the slow corner (sign-off, first stepping); but a spare leaf's item is late, 4.093 ns against 4.0 ns, 4.118 ns in the second stepping (listed as ``clock_insertion``)
 .. |metal_frozen_status|        replace:: open: the whole sign-off of the metal revision was not run; a trial of its ``frozen`` check with li1 held failed on 1,634 mcon landings (first attempt)
 .. |equiv_metal_status|         replace:: passed on the first attempt's netlist (22,208 registers paired), and the failing case found; not run on the third attempt's
 .. |metal_plan_status|          replace:: passes on the second stepping's netlist: 48 bits, 30 of them inverted, 3 stage registers patched at their input

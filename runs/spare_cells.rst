@@ -174,9 +174,9 @@ setup WNS, slow corner                   +0.237 ns   +0.105 ns   +0.198 ns   +0.
 hold WNS, fast corner                    +0.043 ns   +0.076 ns   +0.052 ns   +0.032 ns   +0.031 ns
 nets over 1.5 ns / 1.0 ns                0 / 138     1 / 114     0 / 128     0 / 0       0 / 0
 antenna nets                             0           0           0           0           0
-latest core-clock sink, slow corner      3.961 ns    3.847 ns    **4.093 ns**  3.973 ns  not run
-tree slew, slow corner                   0.735 ns    0.655 ns    0.651 ns    0.734 ns    not run
-clock-pin slew, typical corner           132 ps      128 ps      136 ps      132 ps      not run
+latest core-clock sink, slow corner      3.961 ns    3.847 ns    **4.093 ns**  3.973 ns  **4.118 ns**
+tree slew, slow corner                   0.735 ns    0.655 ns    0.651 ns    0.734 ns    0.648 ns
+clock-pin slew, typical corner           132 ps      128 ps      136 ps      132 ps      137 ps
 registers at ports, spread (function)    0.441 ns    0.360 ns    0.442 ns    n/a         not run
 instances without fill                   156,793     161,464     159,543     157,114     159,753
 ECO instances added, moved, resized      n/a         n/a         n/a         321, 0      210, 0, 102
@@ -223,8 +223,10 @@ ingest ``arrived`` flop. The scan shift passed through 17 chains and 22,079 flop
 check on the routed layout passed its seven lines, and the hold buffers are 1.02% of the cell
 area.
 
-The second stepping, the metal revision and the second stepping's own checks had no whole
-sign-off run on this base. The first design's runs, for comparison: the first stepping ended
+The second stepping's clock report (``make clocks-stepping2``) finds the same spare flops at
+4.118 ns, with the tree slew at 0.648 ns and the clock pins at 137 ps. The second stepping and the
+metal revision had no whole sign-off run on this base, and the second stepping's other own checks
+were not run. The first design's runs, for comparison: the first stepping ended
 SIGNOFF FAIL with 27 passed (record on the cell area, +2.1%; one net at 1.501 ns), the second
 SIGNOFF FAIL with 29 passed (record; 358 added cells, which leave out the 26 antenna diodes that
 its stage table's 384 counts).
@@ -236,8 +238,8 @@ listed.
 5 Open
 ------
 
-- The core clock reaches the spare flops of clusters 122 to 124 4.093 ns after the pin, over
-  4.0 ns less the clock report's margin (``clock_insertion`` in the pending list); a tree that
+- The core clock reaches the spare flops of clusters 122 to 124 4.093 ns after the pin (4.118 ns
+  in the second stepping), over 4.0 ns less the clock report's margin (``clock_insertion`` in the pending list); a tree that
   feeds distant spare leaves from items of their own is left to the next base.
 - The metal revision misses timing after three attempts (run record ``metal_revision``).
 - The share of spares is printed by the floorplan check but not bounded.
