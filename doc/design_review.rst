@@ -604,7 +604,7 @@ fixed region (65.00 cycles per accept) and with a late fragment (64.79).
 .. |spare_chains_status|        replace:: passes: chains of 1,375 to 1,376 flops; scan shift of 17 chains and 22,079 flops in the first stepping
 .. |spare_skew_status|          replace:: passes: registers at ports 0.442 ns apart in function mode at the slow corner (sign-off, first stepping); but a spare leaf's item is late, 4.093 ns against 4.0 ns, 4.118 ns in the second stepping (listed as ``clock_insertion``)
 .. |metal_frozen_status|        replace:: open: the whole sign-off of the metal revision was not run; a trial of its ``frozen`` check with li1 held failed on 1,634 mcon landings (first attempt)
-.. |equiv_metal_status|         replace:: passed on the first attempt's netlist (22,208 registers paired), and the failing case found; not run on the third attempt's
+.. |equiv_metal_status|         replace:: passes on the third attempt's netlist (22,208 registers paired); the failing case was found on the first attempt's and not run on the third's
 .. |metal_plan_status|          replace:: passes on the second stepping's netlist: 48 bits, 30 of them inverted, 3 stage registers patched at their input
 .. |metal_nets_status|          replace:: 2,004 signal nets made way on the third attempt (4,116 on the first), no clock net
 .. |spare_check_metal_status|   replace:: passed on the first attempt's layout, the 103 used spares left out; not run on the third attempt's

@@ -184,7 +184,9 @@ nets alone are held, as before. The figures, on the sign-off's wires:
     FAIL  eco_figures  slow setup WNS -2.002 ns
     FAIL  eco_figures  38 nets over 1.0 ns
 
-25 of the 103 spares lie on a path that misses setup. The worst, -2.002 ns, runs through engine
+``make equiv-metal`` proved the third attempt's netlist equal to the patched RTL's synthesized
+netlist, register by register with scan held off and the 340 spare flops left out (22,208
+registers paired). 25 of the 103 spares lie on a path that misses setup. The worst, -2.002 ns, runs through engine
 3's decode (spare_158_inv_1, spare_063_nand2_1, spare_158_nor2_0, spare_168_buf_0), whose spares
 stand up to 195 um from the state registers that they read. The transition misses are on nets
 whose drivers were sized for a few local loads and now also drive a wire to a spare: word nets
@@ -215,8 +217,8 @@ First attempt: the patched copy's bench, coverage, mutants and failing case, the
 the plan, the stage, its extraction, antenna check, figures, paths and moved nets, the
 equivalence proof and its failing case, the spare check. Second attempt: the first stepping
 alone. Third attempt: the plan, the stage (with every unchanged net held, and with the clock
-nets alone held), its extraction, antenna check, figures, paths and moved nets. The equivalence
-proof of the third attempt's netlist, its scan shift and spare check, and the sign-off
-command's whole run of ``roir_eco_metal`` were not run for this record, and no hand-off views
+nets alone held), its extraction, antenna check, figures, paths and moved nets, and the equivalence
+proof. The proof's failing case, the scan shift and spare check of the third attempt's layout,
+and the sign-off command's whole run of ``roir_eco_metal`` were not run for this record, and no hand-off views
 of the metal revision were built: its figures already miss.
 

@@ -233,7 +233,8 @@ its stage table's 384 counts).
 
 ``make ci`` in a clean clone of 92c2c83 passed 12 of its 13 checks in 47.3 minutes, beside a
 whole sign-off: ``ci-clocks`` failed on the same clock insertion, which no pending row then
-listed.
+listed. A clean clone of 0d35385, with the row, passed all 13 in 42.5 minutes, beside a rebuild
+of both steppings and the metal revision.
 
 5 Open
 ------
