@@ -123,22 +123,18 @@ of the metal stage's requests (its decode, bits and masks at the word drivers of
 attempt's plan) matched at once to the spares of each trial within 200 um. Neither the trial
 scripts nor the transcription are in the repository; the figures are those that they printed.
 
-=====================================================  ========  ======  ==================
-Trial (mix, cells a part, demand)                      Clusters  Spares  Requests within
-                                                                         200 um (of 98)
-=====================================================  ========  ======  ==================
-first rule: 4 MUX2, 3,000, each unit alone             149       3,129   57
-joint word-wide select, 4 MUX2, 3,000                  286       6,006  n/a
-joint word-wide select, 8 MUX2, 4,500                  168       4,200  n/a
-joint word-wide select, 12 MUX2, 4,500 (second design) 134       3,886   80 (94 with two
-                                                                         MUX2 for a mask)
-joint word-wide select, 16 MUX2, 10,000                114       3,762  n/a
-parts of the logic, 12 bits a part alone, 6 MUX2       136       3,672   82
-parts of the registers in all instances, 12 bits,      206       4,944   98
-100 um parts, 6 MUX2
-parts of the registers in all instances, 8 bits,       159       3,180   95 (98 with two
-150 um parts, 6 MUX2 (third design)                                      MUX2 for a mask)
-=====================================================  ========  ======  ==================
+======================================================================  ========  ======  ===============================
+Trial (mix, cells a part, demand)                                       Clusters  Spares  Requests within 200 um (of 98)
+======================================================================  ========  ======  ===============================
+first rule: 4 MUX2, 3,000, each unit alone                              149       3,129   57
+joint word-wide select, 4 MUX2, 3,000                                   286       6,006   not run
+joint word-wide select, 8 MUX2, 4,500                                   168       4,200   not run
+joint word-wide select, 12 MUX2, 4,500 (second design)                  134       3,886   80; 94 with two MUX2 for a mask
+joint word-wide select, 16 MUX2, 10,000                                 114       3,762   not run
+parts of the logic alone, 12 bits, 6 MUX2                               136       3,672   82
+parts of the registers in all instances, 12 bits, 100 um                206       4,944   98
+parts of the registers in all instances, 8 bits, 150 um (third design)  159       3,180   95; 98 with two MUX2 for a mask
+======================================================================  ========  ======  ===============================
 
 The second design (a word-wide select shared out to all instances of each unit at once, measured
 from any cell of each instance, twelve MUX2 to a cluster) was built through the first stepping,
@@ -167,20 +163,20 @@ stepping, the stage tables and the whole sign-off run below (run J, scripts of 1
 the second, its stage table on the sign-off's wires; the first design's figures (scripts of
 539404b) stand beside them.
 
-=======================================  ==========  ==========  ==========  ==========  ==========
-Figure                                   1.1 first   first rule  1.2 first   1.1 second  1.2 second
-=======================================  ==========  ==========  ==========  ==========  ==========
-setup WNS, slow corner                   +0.237 ns   +0.105 ns   +0.198 ns   +0.184 ns   +0.208 ns
-hold WNS, fast corner                    +0.043 ns   +0.076 ns   +0.052 ns   +0.032 ns   +0.031 ns
-nets over 1.5 ns / 1.0 ns                0 / 138     1 / 114     0 / 128     0 / 0       0 / 0
-antenna nets                             0           0           0           0           0
-latest core-clock sink, slow corner      3.961 ns    3.847 ns    **4.093 ns**  3.973 ns  **4.118 ns**
-tree slew, slow corner                   0.735 ns    0.655 ns    0.651 ns    0.734 ns    0.648 ns
-clock-pin slew, typical corner           132 ps      128 ps      136 ps      132 ps      137 ps
-registers at ports, spread (function)    0.441 ns    0.360 ns    0.442 ns    n/a         not run
-instances without fill                   156,793     161,464     159,543     157,114     159,753
-ECO instances added, moved, resized      n/a         n/a         n/a         321, 0      210, 0, 102
-=======================================  ==========  ==========  ==========  ==========  ==========
+=====================================  =========  ==========  ============  ==========  ============
+Figure                                 1.1 first  first rule  1.2 first     1.1 second  1.2 second
+=====================================  =========  ==========  ============  ==========  ============
+setup WNS, slow corner                 +0.237 ns  +0.105 ns   +0.198 ns     +0.184 ns   +0.208 ns
+hold WNS, fast corner                  +0.043 ns  +0.076 ns   +0.052 ns     +0.032 ns   +0.031 ns
+nets over 1.5 ns / 1.0 ns              0 / 138    1 / 114     0 / 128       0 / 0       0 / 0
+antenna nets                           0          0           0             0           0
+latest core-clock sink, slow corner    3.961 ns   3.847 ns    **4.093 ns**  3.973 ns    **4.118 ns**
+tree slew, slow corner                 0.735 ns   0.655 ns    0.651 ns      0.734 ns    0.648 ns
+clock-pin slew, typical corner         132 ps     128 ps      136 ps        132 ps      137 ps
+registers at ports, spread (function)  0.441 ns   0.360 ns    0.442 ns      n/a         not run
+instances without fill                 156,793    161,464     159,543       157,114     159,753
+ECO instances added, moved, resized    n/a        n/a         n/a           321, 0      210, 0, 102
+=====================================  =========  ==========  ============  ==========  ============
 
 One whole run of the sign-off on the first stepping of run J, in the working tree's build (not a
 clean checkout), ended as below, with the project's own checks after it. The record check
