@@ -107,6 +107,28 @@ def remove_ports(text, ports):
 SPARE_FLOP = re.compile(r"^(\s*)sky130_fd_sc_hd__s?df\w*\s+spare_\d+_\w+\s*\((.*?)\);\n", flags=re.M | re.S)
 
 
+# A spare antenna diode sits alone on a net of its own, which nothing drives: eqcheck takes that
+# net for an open bit and gives no answer where both netlists hold the diode. Having no logic and
+# loading no other net, such diodes are left out of both netlists.
+SPARE_DIODE = re.compile(r"^\s*sky130_fd_sc_hd__diode_\d+\s+spare_\d+_diode_\d+\s*\(\.DIODE\((spare_\d+_diode_\d+_DIODE)\)\);\n",
+                         flags=re.M)
+
+
+def drop_spare_diodes(text, name):
+    kept = []
+    def drop(match):
+        # the diode's net must be its own: named after it, and on no other pin
+        if len(re.findall(r"\b%s\b" % re.escape(match.group(1)), text)) > 2:
+            kept.append(match.group(1))
+            return match.group(0)
+        return ""
+    text, count = SPARE_DIODE.subn(drop, text)
+    if count:
+        say(f"{count - len(kept)} spare diodes on nets of their own left out of the {name}"
+            + (f", {len(kept)} on a changed net kept" if kept else ""))
+    return text
+
+
 def drop_spare_flops(text):
     def tie(match):
         output = dict(PIN.findall(match.group(2))).get("Q")
@@ -269,7 +291,7 @@ def main():
         netlist = netlist_of_database(args, os.path.realpath(netlist), folder)
     with open(netlist) as source:
         text = source.read()
-    text = remove_ports(text, args.remove_port)
+    text = drop_spare_diodes(remove_ports(text, args.remove_port), "netlist")
     if args.drop_spare_flops:
         text = drop_spare_flops(text)
     if args.swap_gate_on:
@@ -283,7 +305,7 @@ def main():
         if not os.path.isfile(args.golden):
             sys.exit(f"equiv: FAIL  no golden netlist {args.golden}")
         with open(args.golden) as source:
-            golden_text = remove_ports(source.read(), args.remove_port)
+            golden_text = drop_spare_diodes(remove_ports(source.read(), args.remove_port), "reference")
         with open(os.path.join(inputs, "ref.v"), "w") as copy:
             copy.write(golden_text)
         say(f"reference: the netlist {args.golden}, written {stamp(args.golden)}")
