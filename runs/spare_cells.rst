@@ -220,9 +220,14 @@ check on the routed layout passed its seven lines, and the hold buffers are 1.02
 area.
 
 The second stepping's clock report (``make clocks-stepping2``) finds the same spare flops at
-4.118 ns, with the tree slew at 0.648 ns and the clock pins at 137 ps. The second stepping and the
-metal revision had no whole sign-off run on this base, and the second stepping's other own checks
-were not run. The first design's runs, for comparison: the first stepping ended
+4.118 ns, with the tree slew at 0.648 ns and the clock pins at 137 ps. ``make equiv-stepping2`` first gave no
+answer: each spare antenna diode sits alone on a net that nothing drives, which the equivalence
+checker took for an open bit in both netlists. The equivalence script now leaves such diodes out
+of both netlists (they hold no logic and load no other net), and the second stepping is proved
+equal to the first, register by register (22,548 registers paired); ``make equiv`` (the first
+stepping against its RTL) and the metal revision's proof and failing cases pass with it. The
+second stepping and the metal revision had no whole sign-off run on this base, and the second
+stepping's other own checks were not run. The first design's runs, for comparison: the first stepping ended
 SIGNOFF FAIL with 27 passed (record on the cell area, +2.1%; one net at 1.501 ns), the second
 SIGNOFF FAIL with 29 passed (record; 358 added cells, which leave out the 26 antenna diodes that
 its stage table's 384 counts).
