@@ -235,7 +235,9 @@ its stage table's 384 counts).
 ``make ci`` in a clean clone of 92c2c83 passed 12 of its 13 checks in 47.3 minutes, beside a
 whole sign-off: ``ci-clocks`` failed on the same clock insertion, which no pending row then
 listed. A clean clone of 0d35385, with the row, passed all 13 in 42.5 minutes, beside a rebuild
-of both steppings and the metal revision.
+of both steppings and the metal revision, and a clean clone of 2124053 (the equivalence script
+with the spare diodes left out) passed all 13 in 45.2 minutes, 21.5 of them in ``ci-flow``: over
+the half hour that CI aims at.
 
 5 Open
 ------
