@@ -77,7 +77,7 @@ figure = "bench_accept_interval"        # cycles per accept, 8 channels of 32-wo
 max = 65
 
 [[goal]]
-figure = "bench_l1a_latency"            # accept to first payload word, no contention
+figure = "bench_l1a_latency"            # accept to first payload word, transfer to transfer, no contention
 max = 7
 
 [[goal]]
