@@ -64,16 +64,18 @@ reset, so no port accepts or offers a transfer during its reset.
 
 Each channel is a 32-bit valid/ready stream. A sender holds ``ing_valid`` and ``ing_data`` stable
 until the transfer. The router drops ``ing_ready`` in the cycle after each transfer, so a channel
-moves at most one word every other cycle. ``ing_ready`` may also be low while the channel makes
-ring or index space for a header (section 5.4), and during core reset. Making space takes up to 4
-cycles plus one cycle for each entry evicted and one for each accept compared meanwhile, and lasts
-longer only while a claim holds the space. Every channel transfers whenever its sender
-is ready and space is free, whatever the other channels and the lanes are doing.
+moves at most one word every other cycle. ``ing_ready`` may also be low while the channel makes ring
+or index space for a header (section 5.4), and during core reset. Making space takes up to 4 cycles
+after the cycle in which ``ing_ready`` drops after the header, plus one cycle for each entry evicted
+and one for each accept compared meanwhile, and lasts longer only while a claim holds the space.
+Every channel transfers whenever its sender is ready and space is free, whatever the other channels
+and the lanes are doing.
 
 3.2 Fragment format
 -------------------
 
-A fragment is a header word followed by ``length`` payload words. The header fields are listed below.
+A fragment is a header word followed by ``length`` payload words. The header fields are listed
+below.
 
 ===========  =======  ==================================================
 Bits         Field    Meaning
@@ -113,7 +115,8 @@ enabled is dropped whole.
 An accept is a valid/ready transfer of ``l1a_id``, ``l1a_bcid`` and ``l1a_mask``. ``l1a_ready`` is a
 register that is high only while a trigger-table entry stays free after this cycle's transfer. The
 table holds eight outstanding accepts, counted from the accept's transfer until its event's last
-trailer word has been transferred on its lane.
+trailer word has been transferred on its lane. With the table full, ``l1a_ready`` rises at the
+second edge after an event's last trailer word transfers.
 
 4.2 Region of an accept
 -----------------------
@@ -151,8 +154,8 @@ first found         A channel of an accept is found by the first matching header
 shared fragments    Two or more outstanding accepts with one BCID each read the fragment. Each claim is
                     counted, and the entry's words are kept until every claim has been read.
 lifetime            An entry is live from its header until it has aged past the lifetime (section 5.3).
-                    An entry older than the lifetime is never matched, so that an accept does not take
-                    a fragment from an earlier turn of the 12-bit BCID.
+                    An entry older than the lifetime is never matched, so that an accept does not
+                    take a fragment from an earlier turn of the 12-bit BCID.
 ==================  ==================================================================================
 
 An accept's compare sees every entry whose header transferred at least 2 cycles before the accept,
@@ -173,7 +176,8 @@ header's victims, and a claim on a victim then holds the header as section 5.4 s
 A free-running age counter ticks once every ``AGE_PERIOD`` cycles. Each entry counts ticks from its
 header up to 3. An entry is live while its count is below 3, so its lifetime lies between two and
 three age periods. The phase of the ticks is not part of the interface. The age counter restarts at
-core reset, and a write to ``AGE_PERIOD`` takes effect within one old period. With the reset value of 2048 cycles the lifetime is 4,096 to 6,144 cycles
+core reset, and a write to ``AGE_PERIOD`` takes effect within one old period or, after a period of
+0, within one new period. With the reset value of 2048 cycles the lifetime is 4,096 to 6,144 cycles
 (38 to 57 us), well inside one turn of the BCID (4,096 crossings at 25 ns, 102 us). An
 ``AGE_PERIOD`` of 0 stops the age counter, so that entries never age.
 
@@ -189,11 +193,14 @@ is not zero is never evicted.
 
 A header is always taken at its transfer, since its length is needed to know the space. When the
 space is held by a claimed entry, the channel then holds ``ing_ready`` low until the claim has been
-read or closed, and the header is indexed once the space is free. Until it is indexed, the header
-is not seen by an accept's compare, so an accept of its BCID takes an older live entry of the same
-BCID if there is one, and is otherwise matched by the header check when the header is indexed. While a channel's enable bit is 0, each of its complete entries that is not claimed is
-freed. A fragment in progress is still stored whole, and may be claimed by an outstanding accept
-that was taken while the channel was enabled.
+read or closed, and the header is indexed once the space is free. A claim of an accept that waits
+for an engine is read only once that accept has one, so accepts on the engines that wait for later
+fragments of the same channel can be closed at their expiry. Until it is indexed, the header is not
+seen by an accept's compare, so an accept of its BCID takes an older live entry of the same BCID if
+there is one, and is otherwise matched by the header check when the header is indexed. While a
+channel's enable bit is 0, each of its complete entries that is not claimed is freed. A fragment in
+progress is still stored whole, and may be claimed by an outstanding accept that was taken while the
+channel was enabled.
 
 5.5 Timeout
 -----------
@@ -201,9 +208,11 @@ that was taken while the channel was enabled.
 Each accept's timer runs from its transfer, whether it is waiting or on a lane. When ``TIMEOUT``
 cycles have passed, every channel of its region that is not yet found, or is found but not yet
 complete, is closed. A closed channel gives an empty fragment with the timeout flag set, its claim
-(if any) is released, and no later header is claimed for it. A header or a last payload word that
-transfers more than 4 cycles before the expiry is counted as found or complete, one that transfers
-at or after the expiry is not, and in the cycles between either outcome may occur, but only one.
+(if any) is released when its engine reaches the channel, and no later header is claimed for it. A
+header or a last payload word that transfers more than 4 cycles before the expiry is counted as
+found or complete, one that transfers at or after the expiry is not, and in the cycles between
+either outcome may occur, but only one. ``TIMEOUT`` values 0 and 1 act as 2, and no value turns the
+timer off.
 
 6 Output lanes
 ==============
@@ -262,10 +271,10 @@ stepping's timing and is not delivered (run record ``metal_revision``).
 
 An accept that transfers at edge 0, whose first region channel is stored complete and whose lane and
 bank are free, presents its first payload word on the lane at edge 7 at the latest. The word is then
-on ``lane_tdata`` with ``lane_tvalid`` high from edge 7, and transfers at edge 8 with ``tready`` high.
-The accept latency is counted to the edge at which the word is presented, so it is at most 7 cycles. With an
-8-channel region of 32-word fragments (header and 31 payload words), the router sustains one accept
-every 65 cycles on the four lanes with ``tready`` high.
+on ``lane_tdata`` with ``lane_tvalid`` high from edge 7, and transfers at edge 8 with ``tready``
+high. The accept latency is counted to the edge at which the word is presented, so it is at most 7
+cycles. With an 8-channel region of 32-word fragments (header and 31 payload words), the router
+sustains one accept every 65 cycles on the four lanes with ``tready`` high.
 
 7 Registers
 ===========

@@ -191,8 +191,8 @@ The oldest waiting table entry goes to the lowest-numbered free engine. An engin
 holds no event or has issued the last payload read of its current event, since it keeps two event
 contexts. It sends the event header, then for each channel of the region in ascending order a
 fragment header rebuilt from the index and the payload read through the crossbar, then the two
-trailer words. Each claim is released after its fragment's last read, or when its channel is
-closed. The entry itself stays stored (rule R2).
+trailer words. Each claim is released after its fragment's last read, or when its engine sends the
+channel's closed fragment. The entry itself stays stored (rule R2).
 
 3.4 Design rules
 ----------------
@@ -217,9 +217,9 @@ Design Review.
        after it is read. It leaves only by eviction, oldest first, when a new header needs an index
        entry or ring space, or when its channel is disabled (R8). An entry with a claim is never
        evicted, and a claim made in the cycle of the eviction counts. While the oldest entry is
-       claimed, the channel holds ``ing_ready`` low until that claim is read or closed. Entries
-       that give up their place to a header waiting for a claim stay matchable until that header is
-       indexed, and a claim on one of them holds the header too.
+       claimed, the channel holds ``ing_ready`` low until that claim is read or closed. Entries that
+       give up their index place alone to a header waiting for a claim stay matchable until that
+       header is indexed, and a claim on one of them holds the header too.
    * - R3 claim count
      - Each entry counts its claims in 4 bits, up to ``TRIGGER_ENTRIES``. The compare and the
        header check raise the count. The last read of the fragment for an accept, or the close of
@@ -228,11 +228,11 @@ Design Review.
    * - R4 progress
      - Each table entry's timer runs from the accept's transfer, on an engine or not. At expiry
        every channel of the region that is not found, or is found but not complete, is closed with
-       an empty flagged fragment, and its claim is released. A front end that stops in mid-fragment
-       cannot hang an engine or hold other channels' rings, and a ring held by claims clears within
-       the timeout plus one event's gather time. Expiry and the header check are decided in one
-       place. In the cycle that the timer expires, a missing channel is closed and no header is
-       claimed for it.
+       an empty flagged fragment, and its claim is released when its engine reaches the channel. A
+       front end that stops in mid-fragment cannot hang an engine or hold other channels' rings, and
+       a ring held by claims clears within the timeout plus one event's gather time. Expiry and the
+       header check are decided in one place. In the cycle that the timer expires, a missing channel
+       is closed and no header is claimed for it.
    * - R5 whole fragments
      - An engine reads a claimed fragment only once the writer has stored its last word.
    * - R6 pick
@@ -342,14 +342,13 @@ latency and an event takes exactly 259 lane cycles.
 
 Bank b holds channels 2b and 2b+1, so an engine makes 62 reads of each bank and spends 64 lane
 cycles there. In the throughput case each bank is busy 62 of every 65 cycles. Each bank grants its
-read port to the oldest event by accept order, kept as an age matrix of the trigger-table
-entries, since an event held on its lane can be passed by any number of later accepts and a
-wrapping accept number would then misjudge the order. A request that only releases a claim, for an
-empty or closed fragment, uses no read and goes ahead of reads. A late fragment then delays the older engine, and
-the younger one waits behind it and follows it from bank to bank, one bank apart. Round robin
-fails here. A late fragment on channel 0 holds one engine on bank 0 until the next engine
-arrives, and alternating grants then halve both engines on every bank for the rest of their
-regions.
+read port to the oldest event by accept order, kept as an age matrix of the trigger-table entries,
+since an event held on its lane can be passed by any number of later accepts and a wrapping accept
+number would then misjudge the order. A request that only releases a claim, for an empty or closed
+fragment, uses no read and goes ahead of reads. A late fragment then delays the older engine, and
+the younger one waits behind it and follows it from bank to bank, one bank apart. Round robin fails
+here. A late fragment on channel 0 holds one engine on bank 0 until the next engine arrives, and
+alternating grants then halve both engines on every bank for the rest of their regions.
 
 Each channel delivers its 32 words in 64 cycles at one word every other cycle, within the
 65-cycle interval. The testbench reports the interval as ``bench_accept_interval``.
@@ -757,8 +756,8 @@ Gate fan-out           clkbuf_16        beside a gate whose flops take more than
                                         hangs on the net of its last quarter's parent, one level up
 Near first level       clkbuf_16        for the fanned gates that lie over 800 um from their
                                         second-level buffer but within 150 um of the box of the
-                                        first-level wire above it: one buffer at their middle on that
-                                        first-level net, in the second level's place (24 gates)
+                                        first-level wire above it: one buffer at their middle on
+                                        that first-level net, in the second level's place (24 gates)
 Late stage             2 x clkbuf_2     ahead of each register-file counter gate that hangs on the
                                         net of the root or of a quarter level, for the increment-to-
                                         counter paths (run record ``clock_tree``)
@@ -981,11 +980,11 @@ netlist register by register, with scan. On the layout of 810282a the ECO added 
 but left setup at -0.136 ns, one net at 1.485 ns and three antenna nets, which stand open (run
 record ``eco_second``, sections 7 and 8).
 
-An RTL or test change, if one is needed, is a patch in ``eco/`` that make applies to a copy, so
-the frozen design's RTL and scripts stay as they are. None was needed. To keep the ECO within these rules, the
-first stepping builds its clock network to 1.0 ns (section 9) and keeps local density under 70%
-beside the port and bank registers (section 8.4). Every layout run reports how many nets exceed
-1.0 ns and how many hold endpoints have under 20 ps of slack at the fast corner.
+An RTL or test change, if one is needed, is a patch in ``eco/`` that make applies to a copy, so the
+frozen design's RTL and scripts stay as they are. None was needed. To keep the ECO within these
+rules, the first stepping builds its clock network to 1.0 ns (section 9) and keeps local density
+under 70% beside the port and bank registers (section 8.4). Every layout run reports how many nets
+exceed 1.0 ns and how many hold endpoints have under 20 ps of slack at the fast corner.
 
 13 Spare cells and the metal revision
 =====================================
@@ -1068,13 +1067,13 @@ as within reach, so engine 3's word drivers had one cluster within 200 um. The r
 measures from the places of each part of the logic instead, asks for the cells that a bit of
 either polarity takes rather than MUX2 alone, and keeps the spares near their 2% share.
 
-A cluster's cells take the free sites nearest its centre, the largest first, between the cells
-that placement left, and keep them through every later stage; no placed cell moves. The
-channels' 40 um mouths stay free as in placement, and so does a square of 60 um
-(``SPARE_GATE_ROOM_UM`` each way) round the middle of each clock gate's flops, where the clock tree puts the gate and its fan-out buffers: in a read
-channel a cluster on those sites sent a fan-out buffer 447 um from its gate, whose net then
-passed 1.5 ns of slew. The conb_1 keeps a free site on each side for the npc spacing rule. Spares
-other than the flops are marked dont_touch, so that no repair sizes or buffers them.
+A cluster's cells take the free sites nearest its centre, the largest first, between the cells that
+placement left, and keep them through every later stage; no placed cell moves. The channels' 40 um
+mouths stay free as in placement, and so does a square of 60 um (``SPARE_GATE_ROOM_UM`` each way)
+round the middle of each clock gate's flops, where the clock tree puts the gate and its fan-out
+buffers: in a read channel a cluster on those sites sent a fan-out buffer 447 um from its gate,
+whose net then passed 1.5 ns of slew. The conb_1 keeps a free site on each side for the npc spacing
+rule. Spares other than the flops are marked dont_touch, so that no repair sizes or buffers them.
 
 Every output and diode pin of a spare is on a net of its own. Before detailed routing,
 ``flow/stubs.tcl`` brings each of them up to a met1 stub: an mcon at the middle of the pin's
@@ -1084,15 +1083,15 @@ pre-routed wire for a whole track of its gcell: with the stubs in place before i
 tracks stood over 115% of their capacity against 13,720 without them. The detailed router keeps
 the stubs and routes around them.
 
-The spare flops take the core clock and the scan enable, and are stitched into the core clock's
-scan chains at placement, each just ahead of the flop of its chain nearest to it, with the spare
-flops shared out from west to east so that the sixteen chains end within one flop of each
-other. Each spare flop stands at the free site nearest its cluster's centre that lies at least
-150 um (``SPARE_FLOP_CLEAR_UM``), centre to centre, from every register on a path from or to a
-data port, whose clock arrivals the port skew counts; placement keeps 20 um more, since later
-legalization moved registers at ports by up to 9 um. The clock tree gives the spare flops leaves of their own
-(``clock_spare_*``), each fed from the nearest item buffer that clocks no register at a port,
-so that a change that uses them loads no branch of the port registers.
+The spare flops take the core clock and the scan enable, and are stitched into the core clock's scan
+chains at placement, each just ahead of the flop of its chain nearest to it, with the spare flops
+shared out from west to east so that the sixteen chains end within one flop of each other. Each
+spare flop stands at the free site nearest its cluster's centre that lies at least 150 um
+(``SPARE_FLOP_CLEAR_UM``), centre to centre, from every register on a path from or to a data port,
+whose clock arrivals the port skew counts; placement keeps 20 um more, since later legalization
+moved registers at ports by up to 9 um. The clock tree gives the spare flops leaves of their own
+(``clock_spare_*``), each fed from the nearest item buffer that clocks no register at a port, so
+that a change that uses them loads no branch of the port registers.
 
 13.2 Metal revision of the second stepping
 ------------------------------------------
