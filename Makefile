@@ -356,18 +356,34 @@ port-skew: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEFS) flow/port_skew.tcl flow
 	done
 
 # The report must fail on an insertion limit set below what the tree measures, with a pending
-# list that lacks the insertion row.
+# list that lacks the insertion row, and with the pending list's own row, which names only some
+# sinks. A row that names every sink fails 1 ps under the latest one and is open 1 ps over it.
 clocks-negative: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEFS) flow/clock_report.tcl
 	@mkdir -p $(FLOW_DIR)/check
 	@: > $(FLOW_DIR)/check/no_pending
-	@if CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_LIMIT=2.0 CLOCK_PENDING=$(FLOW_DIR)/check/no_pending \
+	@if CLOCK_REPORT_DIR=$(FLOW_DIR)/check CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_LIMIT=2.0 CLOCK_PENDING=$(FLOW_DIR)/check/no_pending \
 	    $(CLOCK_REPORT) > $(FLOW_DIR)/check/clocks_limit.log 2>&1; then \
 	    echo "clocks-negative: the clock report passed an insertion limit of 2.0 ns"; exit 1; fi
 	@grep "^FAIL  clock_insertion  core_clk func slow insertion" $(FLOW_DIR)/check/clocks_limit.log
-	@if CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_MARGIN=2.0 CLOCK_PENDING=$(FLOW_DIR)/check/no_pending \
+	@if CLOCK_REPORT_DIR=$(FLOW_DIR)/check CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_MARGIN=2.0 CLOCK_PENDING=$(FLOW_DIR)/check/no_pending \
 	    $(CLOCK_REPORT) > $(FLOW_DIR)/check/clocks_margin.log 2>&1; then \
 	    echo "clocks-negative: the clock report passed a margin of 2.0 ns under the 4.0 ns limit"; exit 1; fi
 	@grep "^FAIL  clock_insertion  core_clk func slow insertion .*less a margin of 2.000 ns" $(FLOW_DIR)/check/clocks_margin.log
+	@if CLOCK_REPORT_DIR=$(FLOW_DIR)/check CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_LIMIT=2.0 \
+	    $(CLOCK_REPORT) > $(FLOW_DIR)/check/clocks_row.log 2>&1; then \
+	    echo "clocks-negative: with $(CLOCK_PENDING) the clock report passed sinks that its rows do not name"; exit 1; fi
+	@grep "^FAIL  clock_insertion  core_clk func slow insertion .* not in the pending row" $(FLOW_DIR)/check/clocks_row.log
+	@latest=$$(sed -n 's/^FAIL  clock_insertion  core_clk func slow insertion up to \([0-9.]*\) ns.*/\1/p' \
+	    $(FLOW_DIR)/check/clocks_limit.log); \
+	echo "clock_insertion  $(CLOCK_STAGE) * <= $$(echo "$$latest - 0.001" | bc) ns" > $(FLOW_DIR)/check/row_below; \
+	echo "clock_insertion  $(CLOCK_STAGE) * <= $$(echo "$$latest + 0.001" | bc) ns" > $(FLOW_DIR)/check/row_above; \
+	if CLOCK_REPORT_DIR=$(FLOW_DIR)/check CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_LIMIT=2.0 CLOCK_PENDING=$(FLOW_DIR)/check/row_below \
+	    $(CLOCK_REPORT) > $(FLOW_DIR)/check/clocks_row_below.log 2>&1; then \
+	    echo "clocks-negative: a row 1 ps under the latest sink passed it"; exit 1; fi; \
+	grep "^FAIL  clock_insertion  core_clk func slow insertion .* not in the pending row" $(FLOW_DIR)/check/clocks_row_below.log; \
+	CLOCK_REPORT_DIR=$(FLOW_DIR)/check CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_INSERTION_LIMIT=2.0 CLOCK_PENDING=$(FLOW_DIR)/check/row_above \
+	    $(CLOCK_REPORT) > $(FLOW_DIR)/check/clocks_row_above.log 2>&1; \
+	grep "^OPEN  clock_insertion  core_clk func slow insertion .*within the pending row's figure" $(FLOW_DIR)/check/clocks_row_above.log
 
 # ----------------------------------------------------------------------------
 # Picture, early sign-off and floorplan check

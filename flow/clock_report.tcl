@@ -88,16 +88,39 @@ proc get_full_name_of {iterm} {
 # Keys of the project's own open items in the pending list: those without a colon. A miss whose
 # key is listed is reported OPEN with its figure and does not fail.
 set pending {}
+set insertion_rows {}
 if {[file exists [setting CLOCK_PENDING]]} {
     set pending_file [open [setting CLOCK_PENDING]]
     foreach line [split [read $pending_file] "\n"] {
         set key [lindex [regexp -inline {^\S+} $line] 0]
         if {$key ne "" && ![string match "#*" $key] && [string first : $key] < 0} { lappend pending $key }
+        if {$key eq "clock_insertion"} { lappend insertion_rows $line }
     }
     close $pending_file
 }
 
+# An insertion row covers only the sinks that it names, each as "STAGE PIN <= FIGURE ns" (PIN
+# may hold wildcards), up to that figure and in that stage's layout; any other sink over the
+# limit fails.
+set insertion_open {}
+foreach line $insertion_rows {
+    foreach {-> row_stage row_pin row_figure} [regexp -all -inline {(\S+) (\S+) <= ([0-9.]+) ns} $line] {
+        if {$row_stage eq $stage} { lappend insertion_open [list $row_pin $row_figure] }
+    }
+}
+
+proc insertion_covered {name delay} {
+    global insertion_open
+    foreach item $insertion_open {
+        lassign $item pattern figure
+        if {[string match $pattern $name] && $delay <= $figure} { return 1 }
+    }
+    return 0
+}
+
 set failed 0
+# Checks on a bad input write their reports elsewhere, so that the layout's own stay
+if {[info exists ::env(CLOCK_REPORT_DIR)]} { set reports_dir $::env(CLOCK_REPORT_DIR) }
 set file [open $reports_dir/clocks_${stage}_${mode}_$corner.txt w]
 proc verdict {key condition text} {
     global failed file pending
@@ -157,9 +180,33 @@ foreach port {core_clk reg_clk} {
     if {$corner eq "slow"} {
         # the latest sink keeps a margin under the limit for what the second stepping's cells,
         # wires and fill change around the frozen tree
-        verdict clock_insertion [expr {$latest <= $insertion_limit - $insertion_margin}] \
-            [format "%s %s %s insertion up to %.3f ns (%s), limit %.3f ns less a margin of %.3f ns" \
-            $port $mode $corner $latest $latest_pin $insertion_limit $insertion_margin]
+        set over_pins {}
+        set uncovered {}
+        foreach delay $delays {
+            lassign $delay value name
+            if {$value <= $insertion_limit - $insertion_margin} continue
+            lappend over_pins $name
+            if {![insertion_covered $name $value]} { set uncovered $delay }
+        }
+        set listed [expr {min(100, [llength $over_pins])}]
+        foreach delay [lrange $delays [expr {[llength $delays] - $listed}] end] {
+            puts $file [format "  over the limit %.3f  %s" {*}$delay]
+        }
+        set text [format "%s %s %s insertion up to %.3f ns (%s), limit %.3f ns less a margin of %.3f ns, %d sinks over" \
+            $port $mode $corner $latest $latest_pin $insertion_limit $insertion_margin [llength $over_pins]]
+        if {[llength $uncovered] > 0} {
+            append text [format ", %.3f ns at %s not in the pending row" {*}$uncovered]
+            set state FAIL
+            incr failed
+        } elseif {[llength $over_pins] > 0} {
+            append text ", each within the pending row's figure"
+            set state OPEN
+        } else {
+            set state PASS
+        }
+        set line [format "%s  %-16s %s" $state clock_insertion $text]
+        puts $line
+        puts $file $line
     }
     verdict clock_slew [expr {$over == 0}] [format "%s %s %s slew up to %.3f ns over %d tree pins (%s), %d over the %.3f ns limit" \
         $port $mode $corner [lindex $slews 0 0] [llength $slews] [lindex $slews 0 1] $over $slew_limit]
