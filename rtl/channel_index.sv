@@ -76,6 +76,7 @@ module channel_index #(
   logic [SLOT_BITS-1:0] open_slot;
   logic                 tick;
   logic [1:0]           waiting_age;
+  logic                 enable_last;
 
   // ==========================================================================
   // Accept compare and newest pick
@@ -277,9 +278,12 @@ module channel_index #(
 
   // Disabled channel frees its complete unclaimed entries, one a cycle, also while a header waits
   // for space. An eviction in the same cycle goes first, and the free follows a cycle later.
+  // Freeing starts one cycle after the disable lands, because an accept that transferred at that
+  // edge took the channel as enabled and compares only in the cycle after. It stops as soon as the
+  // enable is set again.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      free_candidate[i] = !enable && !compare_valid && !leaving[i]
+      free_candidate[i] = !enable && !enable_last && !compare_valid && !leaving[i]
                           && entry_valid[i] && entry_complete[i] && (entry_claims[i] == '0)
                           && !(fresh && (new_slot == SLOT_BITS'(i)))
                           && !(open_valid && (open_slot == SLOT_BITS'(i)));
@@ -323,8 +327,10 @@ module channel_index #(
       evict_pulse      <= 1'b0;
       tick             <= 1'b0;
       waiting_age      <= '0;
+      enable_last      <= 1'b1;
     end else begin
       tick        <= age_tick;
+      enable_last <= enable;
       new_valid   <= alloc_grant;
       evict_pulse <= evict || (free_pick != '0);
 

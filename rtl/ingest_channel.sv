@@ -37,6 +37,7 @@ module ingest_channel (
   logic        fragment_enabled;
   logic        waiting;
   logic        arrived;
+  logic        enable_last;
 
   logic transfer;
   logic is_header;
@@ -47,9 +48,10 @@ module ingest_channel (
   assign transfer  = ing_valid && ing_ready;
   assign is_header = payload_left == 8'd0;
 
-  // Once a header waits for space its enable is settled, so a later
-  // change of the enable bit applies to the next header only.
-  assign header_enabled = waiting || enable;
+  // A header is judged in the cycle after its transfer, by the enable of its transfer cycle, as an
+  // accept's region is. Once it waits for space its enable is settled, so a later change of the
+  // enable bit applies to the next header only.
+  assign header_enabled = waiting || enable_last;
 
   assign alloc_request = in_valid && is_header && header_enabled;
   assign alloc_bcid    = in_data[11:0];
@@ -83,11 +85,13 @@ module ingest_channel (
       ing_ready    <= 1'b0;
       payload_left <= 8'd0;
       waiting      <= 1'b0;
+      enable_last  <= 1'b1;
     end else begin
-      in_valid  <= in_valid_next;
-      arrived   <= transfer;
-      ing_ready <= !in_valid_next;
-      waiting   <= alloc_request && !alloc_grant;
+      in_valid    <= in_valid_next;
+      arrived     <= transfer;
+      ing_ready   <= !in_valid_next;
+      waiting     <= alloc_request && !alloc_grant;
+      enable_last <= enable;
 
       if (consume) begin
         if (is_header) begin
