@@ -331,8 +331,11 @@ module channel_index #(
     end else begin
       tick        <= age_tick;
       enable_last <= enable;
-      new_valid   <= alloc_grant;
       evict_pulse <= evict || (free_pick != '0);
+
+      // A header that waited for space past the lifetime makes an entry that no accept may match,
+      // so it is not offered to the header check either.
+      new_valid <= alloc_grant && (waiting_age != 2'd3);
 
       if (head_advance) begin
         head <= head_next;
