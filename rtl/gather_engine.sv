@@ -23,6 +23,7 @@ module gather_engine #(
   input  logic [7:0]            assign_info_start,
   input  logic [7:0]            assign_info_length,
   output logic                  engine_free,
+  output logic                  engine_idle,
 
   // channel fetch
   output logic                  fetch_request,
@@ -316,6 +317,19 @@ module gather_engine #(
   assign engine_free = !pending_valid
                        && ((state == IDLE) || (state == TRAIL1) || (state == TRAIL2));
 
+  // Idle with no word of the last event left, so that a new event starts at once. The flag is
+  // registered, since the table's choice of engine starts from it. An idle engine that is not
+  // assigned issues nothing, so it is empty after this edge when nothing is in flight or its one
+  // word is sent now.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_idle <= 1'b1;
+    end else begin
+      engine_idle <= (state == IDLE) && !assign_load
+                     && ((in_flight == 3'd0)
+                         || ((in_flight == 3'd1) && lane_tvalid && lane_tready));
+    end
+  end
 
   // ==========================================================================
   // Event and channel registers

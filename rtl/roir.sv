@@ -138,6 +138,7 @@ module roir #(
 
   // engines
   logic [3:0]                  engine_free;
+  logic [3:0]                  engine_idle;
   logic [3:0]                  assign_load;
   logic [ENTRY_BITS-1:0]       assign_entry;
   logic [15:0]                 assign_id;
@@ -333,6 +334,7 @@ module roir #(
     .open_valid           (table_open_valid),
     .open_slot            (table_open_slot),
     .engine_free          (engine_free),
+    .engine_idle          (engine_idle),
     .assign_load          (assign_load),
     .assign_entry         (assign_entry),
     .assign_id            (assign_id),
@@ -413,6 +415,7 @@ module roir #(
       .assign_info_start    (assign_info_start),
       .assign_info_length   (assign_info_length),
       .engine_free          (engine_free[n]),
+      .engine_idle          (engine_idle[n]),
       .fetch_request        (fetch_request[n]),
       .fetch_entry          (fetch_entry[n]),
       .fetch_channel        (fetch_channel[n]),

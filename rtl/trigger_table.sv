@@ -47,6 +47,7 @@ module trigger_table #(
 
   // engine assignment
   input  logic [3:0]                      engine_free,
+  input  logic [3:0]                      engine_idle,
   output logic [3:0]                      assign_load,
   output logic [ENTRY_BITS-1:0]           assign_entry,
   output logic [15:0]                     assign_id,
@@ -435,13 +436,19 @@ module trigger_table #(
 
   logic                  assign_any;
   logic [1:0]            assign_engine;
+  logic [3:0]            engine_choice;
 
   assign assign_any = oldest_ready && (engine_free != 4'b0000);
+
+  // An idle engine with an empty lane is taken first, and a busy engine's second context only
+  // when there is none. An idle engine is always free too, so engine_free alone decides whether
+  // the oldest entry is assigned.
+  assign engine_choice = (engine_idle != 4'b0000) ? engine_idle : engine_free;
 
   always_comb begin
     assign_engine = 2'd0;
     for (int n = 3; n >= 0; n--) begin
-      if (engine_free[n]) begin
+      if (engine_choice[n]) begin
         assign_engine = 2'(n);
       end
     end
