@@ -76,6 +76,7 @@ module channel_index #(
   logic [SLOT_BITS-1:0] open_slot;
   logic                 tick;
   logic [1:0]           waiting_age;
+  logic [1:0]           written_age;
   logic                 enable_last;
 
   // ==========================================================================
@@ -335,7 +336,7 @@ module channel_index #(
 
       // A header that waited for space past the lifetime makes an entry that no accept may match,
       // so it is not offered to the header check either.
-      new_valid <= alloc_grant && (waiting_age != 2'd3);
+      new_valid <= alloc_grant && (written_age != 2'd3);
 
       if (head_advance) begin
         head <= head_next;
@@ -383,6 +384,10 @@ module channel_index #(
       end
     end
   end
+
+  // A tick in the cycle that the entry is written counts too, or a header that waited would
+  // live one age period longer.
+  assign written_age = (tick && (waiting_age != 2'd3)) ? waiting_age + 1'b1 : waiting_age;
 
   // new entry, held for the header check and its claims
   always_ff @(posedge clk) begin
@@ -457,7 +462,7 @@ module channel_index #(
       if (write) begin
         entry_complete[i] <= alloc_length == 8'd0;
         entry_claims[i]   <= '0;
-        entry_age[i]      <= waiting_age;
+        entry_age[i]      <= written_age;
       end else begin
         if (last_stored && open_valid && (open_slot == SLOT_BITS'(i))) begin
           entry_complete[i] <= 1'b1;
