@@ -179,7 +179,6 @@ module roir_scoreboard
   int          lane_release  [LANES];
   int          lane_last_acc [LANES];
   bit          lane_held     [LANES];
-  int          lane_shown    [LANES];
   logic [31:0] lane_held_data[LANES];
   logic        lane_held_last[LANES];
 
@@ -502,7 +501,6 @@ module roir_scoreboard
       lane_acc[lane]   = -1;
       lane_phase[lane] = PHASE_EVENT;
       lane_held[lane]  = 1'b0;
-      lane_shown[lane] = 0;
     end
     for (int register = 0; register < RW_REGISTERS; register++)
       push_epoch(register, cycle, cycle, reset_value(register), 1'b1);
@@ -1193,9 +1191,8 @@ module roir_scoreboard
     accept = lane_acc[lane];
     key    = accept * CHANNELS + lane_channel[lane];
     match  = lane_match[lane];
-    // the word was presented at the edge before the one at which it was first seen
     if (acc_first_payload[accept] < 0)
-      acc_first_payload[accept] = lane_shown[lane] - 1;
+      acc_first_payload[accept] = cycle;
     for (int index = 0; index < cand_count[key]; index++)
       if (match[index] && word_pool[entry_base[cand[key][index]] + lane_position[lane]] != word)
         match &= ~(1 << index);
@@ -1643,8 +1640,6 @@ module roir_scoreboard
         else if (lane_tdata[32*lane +: 32] != lane_held_data[lane] || lane_tlast[lane] != lane_held_last[lane])
           fail($sformatf("lane %0d: tdata or tlast changed before the transfer", lane));
       end
-      if (lane_tvalid[lane] && !lane_held[lane])
-        lane_shown[lane] = cycle;
       lane_held[lane]      = lane_tvalid[lane] && !lane_tready[lane];
       lane_held_data[lane] = lane_tdata[32*lane +: 32];
       lane_held_last[lane] = lane_tlast[lane];

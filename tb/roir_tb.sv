@@ -636,7 +636,7 @@ module roir_tb;
       drain();
       latency = u_scoreboard.acc_first_payload[accept] - u_scoreboard.acc_time[accept];
       check(u_scoreboard.acc_first_payload[accept] >= 0, "latency accept gave no payload");
-      if (latency > LATENCY_LIMIT)
+      if (latency > PIPELINE_LATENCY)
         $display("latency: %0d cycles for mask %06x, first channel %0d, lane %0d", latency, mask, first,
                  u_scoreboard.acc_lane[accept]);
       if (latency > worst)
@@ -673,7 +673,7 @@ module roir_tb;
           continue;
         latency = u_scoreboard.acc_first_payload[accept] - u_scoreboard.acc_time[accept];
         check(u_scoreboard.acc_first_payload[accept] >= 0, "latency accept gave no payload");
-        if (latency > LATENCY_LIMIT)
+        if (latency > PIPELINE_LATENCY)
           $display("latency: %0d cycles for accept %0d of %0d, %0d cycles apart, lane %0d", latency,
                    accept - first_accept, count, spacing, u_scoreboard.acc_lane[accept]);
         if (latency > worst)
@@ -684,7 +684,8 @@ module roir_tb;
     end
     $display("latency: %0d accepts, worst %0d cycles", measured, worst);
     $display("FIGURE l1a_latency %0d", worst);
-    check(worst <= LATENCY_LIMIT, $sformatf("accept to first payload word took %0d cycles", worst));
+    check(worst <= PIPELINE_LATENCY,
+          $sformatf("accept to first payload word took %0d cycles, the pipeline gives %0d", worst, PIPELINE_LATENCY));
   endtask
 
   // ==========================================================================

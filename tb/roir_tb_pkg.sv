@@ -77,7 +77,7 @@ package roir_tb_pkg;
   localparam int REG_ACK_LIMIT       = 12;  // register cycles from request to acknowledge
   localparam int REG_RELEASE_LIMIT   = 8;   // register cycles from request fall to acknowledge fall
   localparam int RESET_MINIMUM       = 4;   // cycles of its clock for either reset
-  localparam int LATENCY_LIMIT       = 7;   // accept to first payload word presented
+  localparam int PIPELINE_LATENCY    = 8;   // accept's transfer to first payload word's transfer, idle lane
   localparam int COUNT_SLACK         = 4;   // cycles from an event to its counter
   localparam int INDEX_SLACK         = 2;   // cycles from a waiting header's indexing to ing_ready
   localparam int SPACE_CYCLES        = 4;   // cycles to make space for a header, and one for each entry evicted
