@@ -645,8 +645,8 @@ module roir_tb;
       wait_cycles(8);
     end
 
-    // Two to four accepts one or two cycles apart, each on its own bank. An accept is held to the
-    // limit when no earlier event of its group is still on its lane.
+    // Two to four accepts one or two cycles apart, each on its own bank, so that each finds an
+    // idle lane
     for (int group = 0; group < 12; group++) begin
       int count;
       int spacing;
@@ -663,14 +663,6 @@ module roir_tb;
       drain();
       for (int accept = first_accept; accept < first_accept + count; accept++) begin
         int latency;
-        bit lane_busy;
-        lane_busy = 1'b0;
-        for (int earlier = first_accept; earlier < accept; earlier++)
-          if (u_scoreboard.acc_lane[earlier] == u_scoreboard.acc_lane[accept]
-              && u_scoreboard.acc_done_time[earlier] >= u_scoreboard.acc_time[accept])
-            lane_busy = 1'b1;
-        if (lane_busy)
-          continue;
         latency = u_scoreboard.acc_first_payload[accept] - u_scoreboard.acc_time[accept];
         check(u_scoreboard.acc_first_payload[accept] >= 0, "latency accept gave no payload");
         if (latency > PIPELINE_LATENCY)
@@ -682,6 +674,41 @@ module roir_tb;
       end
       wait_cycles(8);
     end
+
+    // An accept that comes while an event sends its last payload words goes to an idle lane, not
+    // behind that event. It is swept over the cycles around the event's last payload read.
+    send_fragment(0, 'h140, 100);
+    send_fragment(10, 'h141, 20);
+    wait_ingest();
+    wait_cycles(10);
+    for (int offset = 96; offset <= 110; offset++) begin
+      int at;
+      int first_accept;
+      int second_accept;
+      int latency;
+      at           = cycle + 4;
+      first_accept = u_scoreboard.accept_total;
+      void'(offer_accept('h140, 24'h000001, at));
+      void'(offer_accept('h141, 24'h000400, at + offset));
+      wait_accepts_taken();
+      drain();
+      second_accept = first_accept + 1;
+      check(u_scoreboard.acc_time[second_accept] - u_scoreboard.acc_time[first_accept] == offset,
+            $sformatf("second accept transferred %0d cycles after the first, planned %0d",
+                      u_scoreboard.acc_time[second_accept] - u_scoreboard.acc_time[first_accept], offset));
+      for (int accept = first_accept; accept <= second_accept; accept++) begin
+        latency = u_scoreboard.acc_first_payload[accept] - u_scoreboard.acc_time[accept];
+        check(u_scoreboard.acc_first_payload[accept] >= 0, "latency accept gave no payload");
+        if (latency > worst)
+          worst = latency;
+        measured++;
+      end
+      latency = u_scoreboard.acc_first_payload[second_accept] - u_scoreboard.acc_time[second_accept];
+      check(latency <= PIPELINE_LATENCY,
+            $sformatf("accept %0d cycles after a 100-word event took %0d cycles on lane %0d, that event's lane %0d",
+                      offset, latency, u_scoreboard.acc_lane[second_accept], u_scoreboard.acc_lane[first_accept]));
+    end
+
     $display("latency: %0d accepts, worst %0d cycles", measured, worst);
     $display("FIGURE l1a_latency %0d", worst);
     check(worst <= PIPELINE_LATENCY,
