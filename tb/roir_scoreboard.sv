@@ -43,6 +43,7 @@ module roir_scoreboard
   localparam int MAX_CAND      = 8;
   localparam int MAX_ERRORS    = 30;
   localparam int STATUS_SLACK  = 4;     // cycles from a transfer to the table count
+  localparam int WRITE_CYCLES  = 64;    // core cycles from a register request to its acknowledge, at most
 
   localparam int LIVE          = 0;
   localparam int MAYBE         = 1;
@@ -1109,6 +1110,34 @@ module roir_scoreboard
     lane_phase[lane]    = PHASE_CHANNEL;
   endfunction
 
+  // Channels that an event leaves out before the given one. One that may have been disabled at the
+  // accept was not in its region, so its entries were never claimed for it, and a channel still
+  // disabled has freed them since.
+  function automatic void skip_channels(input int lane, input int channel);
+    int accept;
+    accept = lane_acc[lane];
+    enable_bits(cycle, cycle);
+    for (int skipped = lane_next[lane]; skipped < channel; skipped++) begin
+      int key;
+      key = accept * CHANNELS + skipped;
+      if (acc_region_sure[accept][skipped])
+        fail($sformatf("lane %0d: L1 ID %04x has no fragment for channel %0d", lane, acc_l1id[accept],
+                       skipped));
+      if (!acc_region_maybe[accept][skipped] || resolved[key])
+        continue;
+      resolved[key] = 1'b1;
+      for (int index = 0; index < cand_count[key]; index++) begin
+        int entry;
+        entry = cand[key][index];
+        entry_claims[entry]--;
+        update_gone(entry);
+        if (!enable_maybe[skipped] && !entry_left[entry] && entry_complete[entry] >= 0
+            && entry_claims[entry] == 0)
+          free_entry(entry, acc_time[accept] - WRITE_CYCLES, cycle + 6);
+      end
+    end
+  endfunction
+
   function automatic void fragment_header(input int lane, input logic [31:0] word);
     int accept;
     int channel;
@@ -1127,10 +1156,7 @@ module roir_scoreboard
       lane_phase[lane] = PHASE_SKIP;
       return;
     end
-    for (int skipped = lane_next[lane]; skipped < channel; skipped++)
-      if (acc_region_sure[accept][skipped])
-        fail($sformatf("lane %0d: L1 ID %04x has no fragment for channel %0d", lane, acc_l1id[accept],
-                       skipped));
+    skip_channels(lane, channel);
     lane_next[lane] = channel + 1;
     key = accept * CHANNELS + channel;
 
@@ -1254,10 +1280,7 @@ module roir_scoreboard
         if (word[31:28] == TYPE_FRAGMENT_HEADER) begin
           fragment_header(lane, word);
         end else if (word[31:28] == TYPE_WORD_COUNT) begin
-          for (int skipped = lane_next[lane]; skipped < channel_count; skipped++)
-            if (acc_region_sure[accept][skipped])
-              fail($sformatf("lane %0d: L1 ID %04x has no fragment for channel %0d", lane,
-                             acc_l1id[accept], skipped));
+          skip_channels(lane, channel_count);
           if (word[27:16] != 0 || int'(word[15:0]) != lane_event_words[lane] + 1)
             fail($sformatf("lane %0d: L1 ID %04x word count %08x, expected %0d", lane, acc_l1id[accept],
                            word, lane_event_words[lane] + 1));

@@ -413,6 +413,21 @@ module roir_tb;
     u_ingest.hold_header &= ~changed;
   endtask
 
+  // Returns where a request submitted now rises in the given part of the core period, since the
+  // master raises it at its next register edge
+  task automatic wait_request_phase(input int part, input int parts);
+    forever begin
+      real since_edge;
+      @(posedge reg_clk);
+      since_edge = $realtime + reg_period_ns - core_period_ns / 2.0;
+      since_edge = since_edge - core_period_ns * $floor(since_edge / core_period_ns);
+      if (int'($floor(since_edge * parts / core_period_ns)) == part) begin
+        #(reg_period_ns * 0.3);
+        return;
+      end
+    end
+  endtask
+
   task automatic core_reset_pulse(input int length);
     @(posedge core_clk);
     #(core_period_ns * 0.3);
@@ -1225,6 +1240,48 @@ module roir_tb;
           send_fragment(target, bcid, 2, expiry + offset);
         drain();
       end
+
+    // A disable that lands as an accept transfers. The accept takes the enables of its transfer
+    // cycle, so it either leaves the channel out or takes its stored fragment, and never closes it.
+    // Seven channels hold a fragment each, and seven accepts of one channel each transfer on
+    // consecutive cycles from a start that is swept across the write up to its acknowledge. The
+    // request rises in each third of the core period in turn, since that sets the core edge at
+    // which the write lands. Seven accepts leave a table entry free, so none waits.
+    reg_write(ADDR_TIMEOUT, 100);
+    for (int phase = 0; phase < 3; phase++)
+      for (int start = 1; start < 48; start += 7) begin
+        int rise;
+        int bcid;
+        int first_accept;
+        bcid = 'hA80 + 8 * phase + start / 7;
+        for (int number = 0; number < 7; number++)
+          send_fragment(16 + number, bcid, 3);
+        wait_ingest();
+        wait_cycles(12);
+        wait_request_phase(phase, 3);
+        void'(u_reg.submit(1'b1, ADDR_CHANNEL_ENABLE, {8'h00, ENABLE_RESET[23:0] & ~24'h7F0000}));
+        while (!reg_req)
+          @(posedge core_clk);
+        rise         = cycle;
+        first_accept = u_scoreboard.accept_total;
+        for (int number = 0; number < 7; number++)
+          void'(offer_accept(bcid, 24'h010000 << number, rise + start + number));
+        wait_registers();
+        enables = ENABLE_RESET[23:0] & ~24'h7F0000;
+        drain();
+        for (int number = 0; number < 7; number++) begin
+          int accept;
+          accept = first_accept + number;
+          check(u_scoreboard.acc_time[accept] == rise + start + number,
+                $sformatf("accept %0d of the disable sweep transferred %0d cycles after the request, planned %0d",
+                          number, u_scoreboard.acc_time[accept] - rise, start + number));
+          check(u_scoreboard.outcome[accept * CHANNELS + 16 + number] != -1,
+                $sformatf("accept %0d cycles after the request of a disable closed channel %0d",
+                          u_scoreboard.acc_time[accept] - rise, 16 + number));
+        end
+        write_enables(ENABLE_RESET[23:0]);
+      end
+
     reg_read(ADDR_TIMEOUT_COUNT, data);
     $display("enable: %0d channels found, %0d closed by timeout", u_scoreboard.found_seen,
              u_scoreboard.timeout_seen);
