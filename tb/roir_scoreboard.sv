@@ -608,6 +608,13 @@ module roir_scoreboard
         update_gone(present_list[channel][position]);
   endfunction
 
+  // A header is checked against the accepts as it is indexed, so its age counts up to then, and a
+  // header that waited for space may be indexed past its lifetime
+  function automatic bit checked_live(input int accept, input int entry);
+    return !entry_doubtful[entry] && entry_index_hi[entry] < acc_expiry_lo[accept] - EXPIRY_WINDOW
+           && age_state(entry, entry_index_hi[entry]) == LIVE;
+  endfunction
+
   // A waiting header's next word bounds its indexing, which may settle the accepts it answers
   function automatic void index_known(input int channel);
     int entry;
@@ -623,8 +630,7 @@ module roir_scoreboard
       int key;
       accept = active_accepts[position];
       key    = accept * CHANNELS + channel;
-      if (resolved[key] || settled[key] || entry_doubtful[entry]
-          || entry_index_hi[entry] >= acc_expiry_lo[accept] - EXPIRY_WINDOW)
+      if (resolved[key] || settled[key] || !checked_live(accept, entry))
         continue;
       for (int index = 0; index < cand_count[key]; index++)
         if (cand[key][index] == entry)
@@ -695,7 +701,7 @@ module roir_scoreboard
       if (settled[key] && !window)
         continue;
       add_candidate(key, entry, window ? KIND_WINDOW : KIND_LATE);
-      if (!entry_doubtful[entry] && entry_index_hi[entry] < acc_expiry_lo[accept] - EXPIRY_WINDOW)
+      if (checked_live(accept, entry))
         settled[key] = 1'b1;
     end
   endfunction
@@ -856,7 +862,7 @@ module roir_scoreboard
       if (entry_index_hi[entry] <= cycle - COMPARE_SURE || entry_bcid[entry] != acc_bcid[accept])
         continue;
       add_candidate(key, entry, KIND_WINDOW);
-      if (!entry_doubtful[entry] && entry_index_hi[entry] < acc_expiry_lo[accept] - EXPIRY_WINDOW)
+      if (checked_live(accept, entry))
         settled[key] = 1'b1;
     end
   endfunction
@@ -974,6 +980,8 @@ module roir_scoreboard
       int kind;
       entry = cand[key][index];
       kind  = cand_kind[key][index];
+      if (kind != KIND_COMPARE && age_state(entry, entry_index_lo[entry]) == DEAD)
+        continue;
       if (sure >= 0) begin
         // an entry seen for sure is found first: older entries, later headers, and a waiting
         // header indexed after the compare are not taken

@@ -1569,6 +1569,48 @@ module roir_tb;
     void'(offer_accept('h768 + INDEX_DEPTH - 1, 24'hFFFFFF));
     drain();
 
+    // A header that waits for ring space held by a claim ages from its transfer. Indexed past its
+    // lifetime, it is taken neither by the header check for an accept that came while it waited
+    // nor by the compare of an accept after it, so both accepts close the channel.
+    reg_write(ADDR_TIMEOUT, 600);
+    reg_write(ADDR_AGE_PERIOD, 100);
+    wait_cycles(200);
+    begin
+      int at;
+      int held_accept;
+      int waiting_accept;
+      int later_accept;
+      int headers;
+      int header_time;
+      at = cycle + 10;
+      lane_force_low = '1;
+      headers = u_scoreboard.channel_headers[19];
+      send_fragment(19, 'h790, 200, at);
+      send_fragment(19, 'h791, 100);
+      held_accept = offer_accept('h790, 24'h080000, at + 4);
+      while (u_scoreboard.channel_headers[19] < headers + 2)
+        @(posedge core_clk);
+      header_time    = cycle;
+      waiting_accept = offer_accept('h791, 24'h080000, header_time + 450);
+      wait_accepts_taken();
+      check(!ing_ready[19], "channel 19's header no longer waits at the accept of its BCID");
+      wait_cycles(20);
+      lane_force_low = '0;
+      while (!ing_ready[19])
+        @(posedge core_clk);
+      check(cycle - header_time > 4 * 100, "channel 19's header did not wait past its lifetime");
+      later_accept = offer_accept('h791, 24'h080000, cycle + 5);
+      drain();
+      check(u_scoreboard.outcome[accept_index(held_accept) * CHANNELS + 19] >= 0,
+            "channel 19's fragment that held the ring not found");
+      for (int number = 0; number < 2; number++) begin
+        int l1id;
+        l1id = (number == 0) ? waiting_accept : later_accept;
+        check(u_scoreboard.outcome[accept_index(l1id) * CHANNELS + 19] == -1,
+              $sformatf("L1 ID %04x did not close channel 19, whose header was indexed past its lifetime", l1id));
+      end
+    end
+
     // a period of 0 stops ageing
     reg_write(ADDR_AGE_PERIOD, 0);
     wait_cycles(100);
