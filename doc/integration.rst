@@ -719,5 +719,11 @@ clock insertion at the slow corner       closed on 7c19731: 3.961 ns at the late
                                          3.240 ns), 3.973 ns in the second stepping, against
                                          4.0 ns less a margin of 0.02 ns; on 788620d it was
                                          4.239 and 4.245 ns
+accept to first payload word             8 cycles from the accept's transfer to the first payload
+                                         word's transfer with no contention, against 7 (Interface
+                                         Specification, section 6.4): a trigger or readout budget
+                                         at the chip level must allow 8. Rows
+                                         ``roir:goals:bench_l1a_latency`` and the same row of
+                                         ``roir_eco`` and ``roir_eco_metal``.
 antenna values in the abstract           none, the chip protects its nets into the block
 =======================================  ============================================================

@@ -174,12 +174,13 @@ header's victims, and a claim on a victim then holds the header as section 5.4 s
 ------------------
 
 A free-running age counter ticks once every ``AGE_PERIOD`` cycles. Each entry counts ticks from its
-header up to 3. An entry is live while its count is below 3, so its lifetime lies between two and
-three age periods. The phase of the ticks is not part of the interface. The age counter restarts at
-core reset, and a write to ``AGE_PERIOD`` takes effect within one old period or, after a period of
-0, within one new period. With the reset value of 2048 cycles the lifetime is 4,096 to 6,144 cycles
-(38 to 57 us), well inside one turn of the BCID (4,096 crossings at 25 ns, 102 us). An
-``AGE_PERIOD`` of 0 stops the age counter, so that entries never age.
+header's transfer up to 3, also while the header waits for space (section 5.4). An entry is live
+while its count is below 3, so its lifetime lies between two and three age periods. The phase of the
+ticks is not part of the interface. The age counter restarts at core reset, and a write to
+``AGE_PERIOD`` takes effect within one old period or, after a period of 0, within one new period.
+With the reset value of 2048 cycles the lifetime is 4,096 to 6,144 cycles (38 to 57 us), well inside
+one turn of the BCID (4,096 crossings at 25 ns, 102 us). An ``AGE_PERIOD`` of 0 stops the age
+counter, so that entries never age.
 
 5.4 Ring and index space
 ------------------------
@@ -197,10 +198,10 @@ read or closed, and the header is indexed once the space is free. A claim of an 
 for an engine is read only once that accept has one, so accepts on the engines that wait for later
 fragments of the same channel can be closed at their expiry. Until it is indexed, the header is not
 seen by an accept's compare, so an accept of its BCID takes an older live entry of the same BCID if
-there is one, and is otherwise matched by the header check when the header is indexed. While a
-channel's enable bit is 0, each of its complete entries that is not claimed is freed. A fragment in
-progress is still stored whole, and may be claimed by an outstanding accept that was taken while the
-channel was enabled.
+there is one, and is otherwise matched by the header check when the header is indexed. A header
+indexed past its lifetime is matched by no accept. While a channel's enable bit is 0, each of its
+complete entries that is not claimed is freed. A fragment in progress is still stored whole, and may
+be claimed by an outstanding accept that was taken while the channel was enabled.
 
 5.5 Timeout
 -----------
@@ -227,9 +228,11 @@ loses no word however long ``tready`` is held low.
 6.2 Event order and lane choice
 -------------------------------
 
-Each event goes whole on one lane. Accepts go to lanes in acceptance order, the oldest waiting
-accept to the lowest-numbered free lane, but an event's lane is not part of the interface and a
-receiver must take events from all four lanes. On one lane, events leave in acceptance order.
+Each event goes whole on one lane. Accepts go to lanes in acceptance order. The oldest waiting
+accept goes to the lowest-numbered lane that holds no word of an earlier event, and only when every
+lane holds one, to the lowest-numbered lane that is sending the last words of its one event, behind
+which it follows. An event's lane is not part of the interface, and a receiver must take events from
+all four lanes. On one lane, events leave in acceptance order.
 
 6.3 Event format
 ----------------
@@ -270,10 +273,11 @@ stepping's timing and is not delivered (run record ``metal_revision``).
 --------------------------
 
 An accept that transfers at edge 0, whose first region channel is stored complete and whose lane and
-bank are free, presents its first payload word on the lane at edge 7 at the latest. The word is then
-on ``lane_tdata`` with ``lane_tvalid`` high from edge 7, and transfers at edge 8 with ``tready``
-high. The accept latency is counted to the edge at which the word is presented, so it is at most 7
-cycles. With an 8-channel region of 32-word fragments (header and 31 payload words), the router
+bank are free, presents its first payload word on the lane from edge 7, with ``lane_tvalid`` high,
+and the word transfers at edge 8 with ``tready`` high. The accept latency is counted from the
+accept's transfer to the word's transfer, so it is 8 cycles. That is one cycle over the block's
+limit of 7 cycles (Implementation Specification, section 11), a miss that stands open in the
+sign-off. With an 8-channel region of 32-word fragments (header and 31 payload words), the router
 sustains one accept every 65 cycles on the four lanes with ``tready`` high.
 
 7 Registers

@@ -187,8 +187,10 @@ by the timer.
 3.3 Gather
 ----------
 
-The oldest waiting table entry goes to the lowest-numbered free engine. An engine is free when it
-holds no event or has issued the last payload read of its current event, since it keeps two event
+The oldest waiting table entry goes to the lowest-numbered idle engine, one that holds no event and
+whose lane holds no word of its last event (a register, ``engine_idle``). Only when there is none
+does it go to the lowest-numbered free engine, as a second context. An engine is free when it holds
+no event or has issued the last payload read of its current event, since it keeps two event
 contexts. It sends the event header, then for each channel of the region in ascending order a
 fragment header rebuilt from the index and the payload read through the crossbar, then the two
 trailer words. Each claim is released after its fragment's last read, or when its engine sends the
@@ -243,9 +245,11 @@ Design Review.
        cycle's transfer, and the accept takes its entry at its transfer edge.
    * - R8 enables
      - A change of a channel enable takes effect at the channel's next header, so a fragment in
-       progress is stored whole or dropped whole. An accept latches the enables at its transfer,
-       so a later change never strands a claim. While a channel's enable is 0, each of its complete
-       entries without a claim is freed.
+       progress is stored whole or dropped whole. An accept latches the enables at its transfer, so
+       a later change never strands a claim. A header is judged by the enable of its own transfer
+       cycle in the same way. While a channel's enable is 0, each of its complete entries without a
+       claim is freed, from one cycle after the disable lands, so that an accept taken at that edge
+       compares first.
    * - R9 reset
      - ``ing_ready``, ``l1a_ready``, ``lane_tvalid`` and ``reg_ack`` come from registers that are
        0 in reset, so no port accepts a transfer while the logic behind it is in reset.
@@ -253,9 +257,10 @@ Design Review.
      - Each engine issues a bank read only while its 4-word output FIFO has a free place for the
        word, so a held ``lane_tready`` loses no word. The FIFO is bypassed when empty.
    * - R11 lifetime
-     - Each entry counts age ticks from its header in 2 bits, up to 3, with one tick every
-       ``AGE_PERIOD`` cycles. An entry three ticks old is not matched, so an accept never takes a
-       fragment from an earlier turn of the 12-bit BCID. A claim already made is read whatever the
+     - Each entry counts age ticks from its header's transfer in 2 bits, up to 3, with one tick
+     every ``AGE_PERIOD`` cycles, also while the header waits for space. An entry three ticks old is
+     matched neither by the compare nor by the header check, so an accept never takes a fragment
+     from an earlier turn of the 12-bit BCID. A claim already made is read whatever the
        entry's age.
    * - R12 framing after core reset
      - A core reset makes every channel expect a header. Senders abandon any fragment in progress
@@ -297,9 +302,12 @@ Edge    Stage
 7       read data bus to the lane register, first payload word on the lane
 ======  ================================================================================
 
-The event header leaves at edge 4 or 5 and the fragment header at edge 6. That meets the limit of
-7 cycles with no spare stage, so a stage that misses timing is split in the RTL before placement
-and the cycle is recovered elsewhere. The testbench reports the latency as ``bench_l1a_latency``.
+The event header leaves at edge 4 or 5 and the fragment header at edge 6. The first payload word is
+in the lane register from edge 7 and transfers at edge 8, so the latency from the accept's transfer
+to the word's transfer is 8 cycles, one over the limit of 7 (section 11). Meeting the limit takes
+one stage out of this path. That has not been done, and the miss stands open in the sign-off. The
+path has no spare stage, so a stage that misses timing is split in the RTL before placement and the
+cycle is recovered elsewhere. The testbench reports the latency as ``bench_l1a_latency``.
 
 4.2 Header-check edges
 ----------------------
@@ -893,7 +901,7 @@ measure are measured by the project's own scripts.
    * - static IR drop
      - 3% on each rail
      - sign-off IR
-   * - accept to first payload word, no contention
+   * - accept to first payload word, no contention, transfer to transfer
      - 7 cycles
      - testbench, ``bench_l1a_latency``
    * - accept interval, 8 channels of 32-word fragments
