@@ -16,10 +16,10 @@ index bda5956..80e0eb7 100755
      return words
  
 diff --git a/rtl/gather_engine.sv b/rtl/gather_engine.sv
-index 79fb4bf..192529e 100644
+index d7e3c8c..06c3ab2 100644
 --- a/rtl/gather_engine.sv
 +++ b/rtl/gather_engine.sv
-@@ -284,7 +284,7 @@ module gather_engine #(
+@@ -285,7 +285,7 @@ module gather_engine #(
        TRAIL1: begin
          if (local_ok) begin
            local_issue = 1'b1;
@@ -29,10 +29,10 @@ index 79fb4bf..192529e 100644
          end
        end
 diff --git a/tb/roir_scoreboard.sv b/tb/roir_scoreboard.sv
-index 51fe5f3..eccbdea 100644
+index 5c8ad8f..e36e5ba 100644
 --- a/tb/roir_scoreboard.sv
 +++ b/tb/roir_scoreboard.sv
-@@ -78,6 +78,7 @@ module roir_scoreboard
+@@ -79,6 +79,7 @@ module roir_scoreboard
    bit          print_trace     = 1'b0;
    int          timeout_seen    = 0;
    int          found_seen      = 0;
@@ -40,31 +40,29 @@ index 51fe5f3..eccbdea 100644
  
    // --------------------------------------------------------------------------
    // Index entries, one for each stored header
-@@ -178,6 +179,7 @@ module roir_scoreboard
+@@ -179,6 +180,7 @@ module roir_scoreboard
    int          lane_match    [LANES];
    int          lane_release  [LANES];
    int          lane_last_acc [LANES];
 +  bit          lane_trailer  [LANES];
    bit          lane_held     [LANES];
-   int          lane_shown    [LANES];
    logic [31:0] lane_held_data[LANES];
-@@ -499,10 +501,11 @@ module roir_scoreboard
+   logic        lane_held_last[LANES];
+@@ -499,9 +501,10 @@ module roir_scoreboard
        ready_seen[channel]        = 1'b0;
      end
      for (int lane = 0; lane < lane_count; lane++) begin
 -      lane_acc[lane]   = -1;
 -      lane_phase[lane] = PHASE_EVENT;
 -      lane_held[lane]  = 1'b0;
--      lane_shown[lane] = 0;
 +      lane_acc[lane]     = -1;
 +      lane_phase[lane]   = PHASE_EVENT;
 +      lane_held[lane]    = 1'b0;
-+      lane_shown[lane]   = 0;
 +      lane_trailer[lane] = 1'b0;
      end
      for (int register = 0; register < RW_REGISTERS; register++)
        push_epoch(register, cycle, cycle, reset_value(register), 1'b1);
-@@ -1074,6 +1077,8 @@ module roir_scoreboard
+@@ -1081,6 +1084,8 @@ module roir_scoreboard
        end
      outstanding--;
      event_total++;
@@ -73,7 +71,7 @@ index 51fe5f3..eccbdea 100644
      occupancy_change(-1);
      add_count(COUNT_EVENT, cycle, cycle, -1, 1'b1);
      lane_acc[lane]   = -1;
-@@ -1108,6 +1113,7 @@ module roir_scoreboard
+@@ -1115,6 +1120,7 @@ module roir_scoreboard
      lane_event_words[lane]    = 1;
      lane_next[lane]     = 0;
      lane_closed[lane]   = '0;
@@ -81,10 +79,10 @@ index 51fe5f3..eccbdea 100644
      lane_phase[lane]    = PHASE_CHANNEL;
    endfunction
  
-@@ -1261,10 +1267,16 @@ module roir_scoreboard
-             if (acc_region_sure[accept][skipped])
-               fail($sformatf("lane %0d: L1 ID %04x has no fragment for channel %0d", lane,
-                              acc_l1id[accept], skipped));
+@@ -1289,10 +1295,16 @@ module roir_scoreboard
+           fragment_header(lane, word);
+         end else if (word[31:28] == TYPE_WORD_COUNT) begin
+           skip_channels(lane, channel_count);
 -          if (word[27:16] != 0 || int'(word[15:0]) != lane_event_words[lane] + 1)
 +          if (int'(word[15:0]) != lane_event_words[lane] + 1)
              fail($sformatf("lane %0d: L1 ID %04x word count %08x, expected %0d", lane, acc_l1id[accept],
@@ -100,7 +98,7 @@ index 51fe5f3..eccbdea 100644
          end else begin
            fail($sformatf("lane %0d: L1 ID %04x has %08x where a fragment header or word count was due",
                           lane, acc_l1id[accept], word));
-@@ -1780,6 +1792,13 @@ module roir_scoreboard
+@@ -1806,6 +1818,13 @@ module roir_scoreboard
      for (int lane = 0; lane < lane_count; lane++)
        if (lane_phase[lane] != PHASE_EVENT)
          fail($sformatf("lane %0d ends inside an event", lane));
@@ -115,7 +113,7 @@ index 51fe5f3..eccbdea 100644
        print_ready_events();
    endfunction
 diff --git a/tb/roir_tb.sv b/tb/roir_tb.sv
-index dbed024..432c156 100644
+index b699c58..647c6c7 100644
 --- a/tb/roir_tb.sv
 +++ b/tb/roir_tb.sv
 @@ -174,7 +174,10 @@ module roir_tb;
