@@ -1427,6 +1427,124 @@ module roir_tb;
     end
   endtask
 
+  // An age tick in the cycle in which a waiting header is indexed counts toward its age. In each
+  // trial channels 4 and 6 hold a claimed 8-word fragment at the head of a full index, and their
+  // next headers, sent in one cycle, wait for the claims. Channel 6's claim is read at once, and an
+  // accept one period after its header must take the fragment. Channel 4's claim is read after
+  // more than two periods, and an accept more than three periods after the header must close the
+  // channel. The tick phase is not seen at the ports, so each trial starts one cycle later against
+  // the ticks, and in one trial of the period channel 4's header is indexed in the cycle of its
+  // third tick.
+  task automatic tick_at_indexing();
+    int period;
+    int spacing;
+    int first;
+    int release_early;
+    int release_late;
+    int found_at;
+    int closed_at;
+    int held   [2][$];
+    int found  [$];
+    int closed [$];
+    period        = 24;
+    spacing       = 7 * period + 1;
+    release_early = 4;
+    release_late  = 2 * period + 7;
+    found_at      = period;
+    closed_at     = 3 * period + 6;
+    lanes_ready(100, 0, 1);
+    for (int lane = 0; lane < lane_count; lane++)
+      hold_left[lane] = 0;
+    reg_write(ADDR_TIMEOUT, 8);
+    reg_write(ADDR_AGE_PERIOD, period);
+    wait_cycles(120);
+    first = cycle + 60;
+    for (int trial = 0; trial < period; trial++) begin
+      int at;
+      int bcid;
+      int lane    [2];
+      int headers [2];
+      int words   [2];
+      int indexed [2];
+      at   = first + trial * spacing;
+      bcid = 'h300 + 8 * trial;
+      check(cycle < at - 50, $sformatf("trial %0d: no time left to set up its headers at %0d", trial, at));
+      while (cycle < at - 50)
+        @(posedge core_clk);
+
+      // claimed fragment at the head of each index, then the waiting headers
+      lane_force_low = '1;
+      for (int side = 0; side < 2; side++) begin
+        send_fragment(4 + 2 * side, bcid + side, 8);
+        for (int number = 0; number < INDEX_DEPTH - 1; number++)
+          send_fragment(4 + 2 * side, bcid + 7, 0);
+        send_fragment(4 + 2 * side, bcid + 2 + side, 2, at);
+      end
+      while (u_ingest.waiting(4) > 3 || u_ingest.waiting(6) > 3)
+        @(posedge core_clk);
+      for (int side = 0; side < 2; side++)
+        held[side].push_back(offer_accept(bcid + side, 24'h000010 << (2 * side)));
+      found.push_back(offer_accept(bcid + 3, 24'h000040, at + found_at));
+      closed.push_back(offer_accept(bcid + 2, 24'h000010, at + closed_at));
+      for (int side = 0; side < 2; side++) begin
+        lane[side] = -1;
+        while (lane[side] < 0 && cycle < at - 1) begin
+          lane[side] = presenting_lane(held[side][trial]);
+          @(posedge core_clk);
+        end
+        check(lane[side] >= 0, $sformatf("trial %0d: the held event of channel %0d is not presented",
+                                         trial, 4 + 2 * side));
+      end
+
+      // headers in the scheduled cycle
+      while (cycle < at)
+        @(posedge core_clk);
+      for (int side = 0; side < 2; side++)
+        headers[side] = u_scoreboard.channel_headers[4 + 2 * side];
+      @(posedge core_clk);
+      for (int side = 0; side < 2; side++) begin
+        check(u_scoreboard.channel_headers[4 + 2 * side] == headers[side] + 1,
+              $sformatf("trial %0d: channel %0d's header did not transfer at %0d", trial, 4 + 2 * side, at));
+        words[side]   = u_scoreboard.channel_words[4 + 2 * side];
+        indexed[side] = -1;
+      end
+
+      // claims read, and each header's indexing seen at its first payload word
+      while (cycle < at + closed_at) begin
+        if (cycle == at + release_early && lane[1] >= 0)
+          lane_force_low[lane[1]] = 1'b0;
+        if (cycle == at + release_late)
+          lane_force_low = '0;
+        for (int side = 0; side < 2; side++)
+          if (indexed[side] < 0 && u_scoreboard.channel_words[4 + 2 * side] > words[side])
+            indexed[side] = cycle - at;
+        @(posedge core_clk);
+      end
+      check(indexed[1] >= 0 && indexed[1] <= found_at - COMPARE_SURE,
+            $sformatf("trial %0d: channel 6's header not indexed before the accept of its BCID", trial));
+
+      // Channel 4's header waits over two periods, and is indexed early enough that a tick lost at
+      // its indexing would keep the entry live at the closing accept's compare.
+      check(indexed[0] >= closed_at - period + 5 && indexed[0] <= 3 * period,
+            $sformatf("trial %0d: channel 4's header indexed %0d cycles after its transfer, outside %0d to %0d",
+                      trial, indexed[0], closed_at - period + 5, 3 * period));
+      drain();
+    end
+
+    // outcomes
+    for (int trial = 0; trial < period; trial++) begin
+      for (int side = 0; side < 2; side++)
+        check(u_scoreboard.outcome[accept_index(held[side][trial]) * CHANNELS + 4 + 2 * side] >= 0,
+              $sformatf("trial %0d: channel %0d's fragment that held the index not found", trial, 4 + 2 * side));
+      check(u_scoreboard.outcome[accept_index(found[trial]) * CHANNELS + 6] >= 0,
+            $sformatf("trial %0d: L1 ID %04x did not find channel 6's fragment one period after its header",
+                      trial, found[trial]));
+      check(u_scoreboard.outcome[accept_index(closed[trial]) * CHANNELS + 4] == -1,
+            $sformatf("trial %0d: L1 ID %04x did not close channel 4, %0d cycles after its header",
+                      trial, closed[trial], closed_at));
+    end
+  endtask
+
   task automatic test_storage();
     logic [31:0] data;
     int start;
@@ -1610,6 +1728,8 @@ module roir_tb;
               $sformatf("L1 ID %04x did not close channel 19, whose header was indexed past its lifetime", l1id));
       end
     end
+
+    tick_at_indexing();
 
     // a period of 0 stops ageing
     reg_write(ADDR_AGE_PERIOD, 0);
