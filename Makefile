@@ -298,11 +298,23 @@ final-negative: $(FLOW_DIR)/6_final.odb $(FINAL_SPEFS) flow/final_timing.tcl $(F
 	@for file in 6_final.odb 6_final_slow.spef 6_final_fast.spef; do \
 	    ln -sf $(abspath $(FLOW_DIR))/$$file $(FLOW_DIR)/check/final/$$file; done
 	@printf 'Net: final_check_net\n  Pin:   final_check/A (sky130_fd_sc_hd__buf_1)\n' > $(FLOW_DIR)/check/final/antenna.rpt
+	@: > $(FLOW_DIR)/check/final/no_pending
 	@if FLOW_DIR=$(FLOW_DIR)/check/final FINAL_SLACK_FLOOR=10.0 FINAL_ANTENNA_REPORT=$(FLOW_DIR)/check/final/antenna.rpt \
+	    FINAL_PENDING=$(FLOW_DIR)/check/final/no_pending \
 	    $(LAYOUT_RUN) flow/final_timing.tcl > $(FLOW_DIR)/check/final/timing.log 2>&1; then \
 	    echo "final-negative: the final timing passed a slack floor of 10 ns and a net over an antenna rule"; exit 1; fi
 	@grep "^FAIL  final_timing  slow setup WNS .*under 10.000 ns" $(FLOW_DIR)/check/final/timing.log
 	@grep "^FAIL  final_timing  1 nets over an antenna rule" $(FLOW_DIR)/check/final/timing.log
+	@worst=$$(sed -n 's/^FAIL  final_timing  slow setup WNS \(-*[0-9.]*\) ns.*/\1/p' $(FLOW_DIR)/check/final/timing.log); \
+	echo "route_setup  setup down to $$(echo "$$worst + 0.001" | bc) ns" > $(FLOW_DIR)/check/final/row_above; \
+	echo "route_setup  setup down to $$(echo "$$worst - 0.001" | bc) ns" > $(FLOW_DIR)/check/final/row_below; \
+	for row in above below; do \
+	    FLOW_DIR=$(FLOW_DIR)/check/final FINAL_SLACK_FLOOR=10.0 FINAL_ANTENNA_REPORT=$(FLOW_DIR)/check/final/antenna.rpt \
+	    FINAL_PENDING=$(FLOW_DIR)/check/final/row_$$row \
+	    $(LAYOUT_RUN) flow/final_timing.tcl > $(FLOW_DIR)/check/final/timing_$$row.log 2>&1; \
+	done; \
+	grep "^FAIL  final_timing  slow setup WNS .*under 10.000 ns" $(FLOW_DIR)/check/final/timing_above.log && \
+	grep "^OPEN  final_timing  slow setup WNS .*listed in the pending file" $(FLOW_DIR)/check/final/timing_below.log
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -518,6 +530,12 @@ route-check-negative: $(ROUTE_FIGURES) flow/route_check.py
 	@if $(ROUTE_COMPARE) $(FLOW_DIR)/check/route_missing.txt > $(FLOW_DIR)/check/route_missing.log; then \
 	    echo "route-check-negative: the route check passed without the slow corner's setup slack"; exit 1; fi
 	@grep "^FAIL  route_setup .*cannot be read" $(FLOW_DIR)/check/route_missing.log
+	@worst=$$(awk '$$1 == "setup_func_slow" { print $$2 }' $(ROUTE_FIGURES)); \
+	echo "route_setup  setup down to $$(echo "$$worst + 0.001" | bc) ns" > $(FLOW_DIR)/check/route_row; \
+	if $(ROUTE_COMPARE) $(ROUTE_FIGURES) $(FLOW_DIR)/check/route_row --slack-limit 0.5 \
+	    > $(FLOW_DIR)/check/route_row.log; then \
+	    echo "route-check-negative: the route check passed a setup slack 1 ps under its pending row"; exit 1; fi
+	@grep "^FAIL  route_setup .*func slow" $(FLOW_DIR)/check/route_row.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -99,13 +99,14 @@ if {[file exists [setting CLOCK_PENDING]]} {
     close $pending_file
 }
 
-# An insertion row covers only the sinks that it names, each as "STAGE PIN <= FIGURE ns" (PIN
-# may hold wildcards), up to that figure and in that stage's layout; any other sink over the
-# limit fails.
+# An insertion row covers only the sinks that it names, each as "STAGE PIN <= FIGURE ns" (a * in
+# PIN stands for any text, every other character for itself), up to that figure and in that
+# stage's layout; any other sink over the limit fails.
 set insertion_open {}
 foreach line $insertion_rows {
     foreach {-> row_stage row_pin row_figure} [regexp -all -inline {(\S+) (\S+) <= ([0-9.]+) ns} $line] {
-        if {$row_stage eq $stage} { lappend insertion_open [list $row_pin $row_figure] }
+        set pattern "^[string map {\\* .*} [regsub -all {[][\\.^$+?(){}|*]} $row_pin {\\&}]]\$"
+        if {$row_stage eq $stage} { lappend insertion_open [list $pattern $row_figure] }
     }
 }
 
@@ -113,7 +114,7 @@ proc insertion_covered {name delay} {
     global insertion_open
     foreach item $insertion_open {
         lassign $item pattern figure
-        if {[string match $pattern $name] && $delay <= $figure} { return 1 }
+        if {[regexp $pattern $name] && [format %.3f $delay] <= $figure} { return 1 }
     }
     return 0
 }

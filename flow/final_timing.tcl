@@ -106,12 +106,29 @@ close $file
 # The first stepping ends here: a miss of setup or hold at either corner, a net over 1.5 ns of
 # transition, or a net over an antenna rule by OpenROAD's check of the final DEF, stops the build
 # before the clock report, the hand-off and the sign-off read the layout.
+# A setup miss that signoff/pending lists under the key route_setup, as "setup down to FIGURE ns",
+# stands open down to that figure alone; a slew miss under slew_limit stands open with its figure.
+set pending_slew 0
+set pending_setup ""
+set pending_file [open [setting FINAL_PENDING]]
+foreach line [split [read $pending_file] "\n"] {
+    if {[lindex $line 0] eq "slew_limit"} { set pending_slew 1 }
+    if {[lindex $line 0] eq "route_setup"} { regexp {setup down to (-?[0-9.]+) ns} $line -> pending_setup }
+}
+close $pending_file
+
 set floor [setting FINAL_SLACK_FLOOR]
 set misses {}
 foreach corner {slow fast} {
     foreach {delay label} {max setup min hold} {
         set worst [lindex [corner_slack $corner $delay] 0]
-        if {$worst < $floor} { lappend misses "$corner $label WNS [format %.3f $worst] ns, under [format %.3f $floor] ns" }
+        if {$worst >= $floor} continue
+        set text "$corner $label WNS [format %.3f $worst] ns, under [format %.3f $floor] ns"
+        if {$label eq "setup" && $pending_setup ne "" && $worst >= $pending_setup} {
+            puts "OPEN  final_timing  $text, listed in the pending file down to $pending_setup ns"
+        } else {
+            lappend misses $text
+        }
     }
 }
 set antenna_report [setting FINAL_ANTENNA_REPORT]
@@ -121,11 +138,6 @@ set file [open $antenna_report]
 foreach line [split [read $file] "\n"] { if {[regexp {^Net:} $line]} { incr antenna } }
 close $file
 if {$antenna} { lappend misses "$antenna nets over an antenna rule" }
-# a miss that signoff/pending lists under the key slew_limit stands open, with its figure
-set pending_slew 0
-set pending_file [open [setting FINAL_PENDING]]
-foreach line [split [read $pending_file] "\n"] { if {[lindex $line 0] eq "slew_limit"} { set pending_slew 1 } }
-close $pending_file
 if {[llength $over_limit] && $pending_slew} {
     puts "OPEN  final_timing  [llength $over_limit] nets over 1.5 ns of transition, first [lindex $over_limit 0], listed in the pending file"
 } elseif {[llength $over_limit]} {
@@ -133,4 +145,4 @@ if {[llength $over_limit] && $pending_slew} {
 }
 foreach miss $misses { puts "FAIL  final_timing  $miss" }
 if {[llength $misses]} { error "final_timing.tcl: [llength $misses] figures miss their limits" }
-puts "PASS  final_timing  setup and hold met at the slow and fast corners on the sign-off's wires, no net over an antenna rule or 1.5 ns"
+puts "PASS  final_timing  setup and hold at the slow and fast corners on the sign-off's wires, antenna rules and 1.5 ns met or open"

@@ -5,10 +5,12 @@
 """usage: route_check.py FIGURES [PENDING] [--slack-limit NS]
 
 FIGURES holds the lines that flow/route_check.tcl writes, one figure a line. An item whose key
-stands in PENDING (default signoff/pending) is reported OPEN with its figure and does not fail.
+stands in PENDING (default signoff/pending) is reported OPEN with its figure and does not fail,
+down to the figure that its row gives, if any.
 A figure that is missing or cannot be read fails whatever PENDING says.
 """
 
+import re
 import sys
 
 MODES = ("func", "shift")
@@ -28,8 +30,9 @@ def read_figures(path):
 
 
 def read_pending(path):
-    """Keys of the project's own open items: those without a colon."""
-    keys = set()
+    """Keys of the project's own open items (those without a colon), each with the figure down to
+    which its row holds it open, where the row gives one as "setup down to FIGURE ns"."""
+    keys = {}
     try:
         lines = open(path).read().splitlines()
     except FileNotFoundError:
@@ -37,7 +40,8 @@ def read_pending(path):
     for line in lines:
         words = line.split()
         if words and not words[0].startswith("#") and ":" not in words[0]:
-            keys.add(words[0])
+            found = re.search(r"setup down to (-?[0-9.]+) ns", line)
+            keys[words[0]] = float(found.group(1)) if found else None
     return keys
 
 
@@ -71,7 +75,7 @@ class Items:
         text = "%s %g%s (%s)" % (label, value, unit, where)
         if passes(value):
             self.report("PASS", key, text)
-        elif key in self.pending:
+        elif key in self.pending and (self.pending[key] is None or value >= self.pending[key]):
             self.report("OPEN", key, text)
         else:
             self.report("FAIL", key, text)
