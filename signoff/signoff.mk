@@ -15,11 +15,13 @@ POWER_SOURCES := signoff/roir.power.toml
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both steppings and the metal revision are rebuilt up to the GDS where their inputs changed. For
-# each, the sign-off command then judges every group in both modes at every corner, and the
-# project's own checks follow, each against its limit with no pending row taken into account.
-# Every part runs whatever the others gave; only a sign-off PASS of all three with every own check
-# passed ends with success. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+# Both steppings are rebuilt up to the GDS where their inputs changed. For each, the sign-off
+# command then judges every group in both modes at every corner, and the project's own checks
+# follow, each against its limit with no pending row taken into account. Every part runs whatever
+# the others gave; only a sign-off PASS of both with every own check passed ends with success.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv. The metal revision's layout
+# is that of commit d79f44b, on the second stepping of the earlier RTL, and signoff-metal builds
+# and judges it only at that commit.
 SIGNOFF_CHECKS       := utilization clocks hold-share check-spares scan-shift reset-x clock-gates
 SIGNOFF_ECO_OUT      := build/signoff/roir_eco
 SIGNOFF_ECO_CHECKS   := clocks-stepping2 hold-share-stepping2 equiv-stepping2 check-spares scan-shift reset-x clock-gates
@@ -53,19 +55,12 @@ define signoff_stepping
 	done
 endef
 
-# The metal revision is built in the recipe, so that a miss of its figures, which stops its build
-# after the layout is written, still lets the two steppings and its own layout be judged.
-signoff: gds final stepping2 metal-source
+signoff: gds final stepping2
 	@failed=0; \
 	echo "First stepping"; \
 	$(call signoff_stepping,signoff/roir.toml,$(SIGNOFF_OUT),$(SIGNOFF_CHECKS),$(SIGNOFF_FIRST_SETTINGS)); \
 	echo "Second stepping"; \
 	$(call signoff_stepping,signoff/roir_eco.toml,$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_CHECKS),$(SIGNOFF_SECOND_SETTINGS)); \
-	echo "Metal revision"; \
-	$(MAKE) --no-print-directory metal > build/signoff/metal-build.log 2>&1 \
-	    && echo "PASS  metal build" || { echo "FAIL  metal build, see build/signoff/metal-build.log"; failed=1; }; \
-	$(MAKE) --no-print-directory $(METAL_DIR)/roir_eco_metal.gds >> build/signoff/metal-build.log 2>&1; \
-	$(call signoff_stepping,signoff/roir_eco_metal.toml,$(SIGNOFF_METAL_OUT),$(SIGNOFF_METAL_CHECKS),$(SIGNOFF_METAL_SETTINGS)); \
 	test $$failed -eq 0
 
 # Each stepping alone, for work between layouts
