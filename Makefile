@@ -464,8 +464,9 @@ check-negative: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py
 	    echo "check-negative: the floorplan check passed a spare input on another cluster's tie"; exit 1; fi
 	@grep "^FAIL  spare ties .*spare_007_nand2_0/A on spare_008_tie" $(FLOW_DIR)/check/untied_input.log
 	sed -e 's/^SPARE_PART_BITS *=.*/SPARE_PART_BITS = 16/' flow/config.mk > $(FLOW_DIR)/check/part_bits.mk
+	grep -v '^spare_parts_shared ' signoff/pending > $(FLOW_DIR)/check/part_pending
 	@if python3 flow/check_floorplan.py $(FLOW_DIR)/check/part_bits.mk --units $(UNITS_MAP) $(FLOW_DIR)/2_scan.def \
-	    $(FLOW_DIR)/4_1_spares.def $(CELL_LEF) $(SRAM_LEF_RUN) > $(FLOW_DIR)/check/part_bits.log; then \
+	    $(FLOW_DIR)/4_1_spares.def $(CELL_LEF) $(SRAM_LEF_RUN) $(FLOW_DIR)/check/part_pending > $(FLOW_DIR)/check/part_bits.log; then \
 	    echo "check-negative: the floorplan check passed spares placed for 8 bits against a rule of 16"; exit 1; fi
 	@grep "^FAIL  spare parts shared .* short" $(FLOW_DIR)/check/part_bits.log
 	@test "$$(grep -c '^FAIL' $(FLOW_DIR)/check/part_bits.log)" = 1 || { \

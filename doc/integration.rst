@@ -43,13 +43,15 @@ supply pin shapes, VDD and VSS      66 and 66, met5            788620d
 The second stepping's abstract is identical to the first stepping's, byte for byte, on the layout
 of 788620d and its ECO (section 2.1).
 
-From release 1.2 the block carries 170 clusters of spare cells (3,400 instances named
-``spare_*``) in its base layers, for changes of function in metal alone (implementation
-specification, section 13). Unused spares have their inputs tied low and their outputs on nets of
-their own, and the 340 spare flops sit on the core clock's scan chains, so they add no port and no
-path that the chip sees; the chains are 1,375 to 1,376 flops long. The layout with spares keeps the
-outline, pins and power grid of release 1.1. Its hand-off views have not been built again yet, so
-the views and their figures below are those of release 1.1's layout. The second stepping's metal
+The block now carries clusters of spare cells (instances named ``spare_*``, 173 clusters and
+3,460 instances on the layout of the mended RTL) in its base layers, for changes of function in
+metal alone (implementation specification, section 13). Unused spares have their inputs tied low
+and their outputs on nets of their own, and the spare flops sit on the core clock's scan chains,
+so they add no port and no path that the chip sees. The RTL has also been mended for four
+functional faults that change no port, format or register (run record ``rtl_faults``). The layout
+of the mended RTL keeps the outline, pins and power grid of release 1.1 but misses setup by
+0.706 ns and the insertion limit by 0.286 ns, and its hand-off views have not been built, so the
+views and their figures below are those of release 1.1's layout. The second stepping's metal
 revision (``roir_eco_metal``), which carries the event's identity in trailer 1, missed its timing
 in all three of its attempts (run record ``metal_revision``), and no view of it is delivered: a
 chip that needs trailer 1's identity field needs a change of the base layers.
@@ -372,14 +374,14 @@ Clock         Frequency           Source
 
 The insertion delay from each clock pin to the registers is given below at each corner for both
 steppings of release 1.1, from the project's clock report of the routed layout
-(``build/flow/reports/clocks_6_final_func_*.txt`` and ``build/eco/reports/clocks_roir_eco_func_*.txt``).
-The report drives the clock pin with the constraints' sky130_fd_sc_hd__buf_4 and times the final
-extraction, which equals the sign-off's. The limit is 4.0 ns at the slow corner, and the report
-holds the latest sink 0.02 ns under it, for what the second stepping changes around the frozen
-tree (12 ps on this layout). The mean is the reference of the port budgets (section 6). The
-reports of the func and shift modes give the same figures. The last rows are those of release 1.0,
-whose latest sink, a flop of trigger-table entry 5, missed the limit by 0.24 ns on 88 of the
-21,692 sinks.
+(``build/flow/reports/clocks_6_final_func_*.txt`` and
+``build/eco/reports/clocks_roir_eco_func_*.txt``). The report drives the clock pin with the
+constraints' sky130_fd_sc_hd__buf_4 and times the final extraction, which equals the sign-off's. The
+limit is 4.0 ns at the slow corner, and the report holds the latest sink 0.02 ns under it, for what
+the second stepping changes around the frozen tree (12 ps on this layout). The mean is the reference
+of the port budgets (section 6). The reports of the func and shift modes give the same figures. The
+last rows are those of release 1.0, whose latest sink, a flop of trigger-table entry 5, missed the
+limit by 0.24 ns on 88 of the 21,692 sinks.
 
 ============  ========  ==============  =============  ==============  ===============
 Clock         Corner    Earliest (ns)   Mean (ns)      Latest (ns)     Layout
@@ -401,11 +403,11 @@ Clock         Corner    Earliest (ns)   Mean (ns)      Latest (ns)     Layout
 ``core_clk``  fast      1.076           1.285          1.534           788620d
 ============  ========  ==============  =============  ==============  ===============
 
-The tree of release 1.1 has no trunk stage: the root at the pin drives the four first-level
-buffers at the middle of all sinks, the fanned gates beside a first-level wire take their clock
-from a buffer of their own on it, heavy nets are split by place, and the register file's counter
-gates that hang on a quarter-level net take their clock through two clkbuf_2 (Implementation
-Specification, section 9.1). The clock report gives the stage delay of each level of the tree at the slow corner,
+The tree of release 1.1 has no trunk stage: the root at the pin drives the four first-level buffers
+at the middle of all sinks, the fanned gates beside a first-level wire take their clock from a
+buffer of their own on it, heavy nets are split by place, and the register file's counter gates that
+hang on a quarter-level net take their clock through two clkbuf_2 (Implementation Specification,
+section 9.1). The clock report gives the stage delay of each level of the tree at the slow corner,
 which the Implementation Specification, section 9.2, sets against each level's budget.
 
 The Liberty views carry the insertion from an ideal edge at the clock pin on the sign-off's
@@ -687,38 +689,42 @@ added and moved, of 157,754                 413 (0.26%)         3,155 (2%)      
 hold buffers added                          0                   \-              788620d ECO
 ==========================================  ==================  ==============  ===============
 
-On 788620d the setup slack of 1 ps left nothing in hand; on 7c19731 the ECO keeps 0.184 ns. The
-ECO adds buffers and antenna diodes and resizes cells, and its hand-off netlist holds as many flops
-of each cell as the first stepping's. Its views are built into ``build/handoff/roir_eco`` and pass
-all 422 read-back checks (sections 2.4 and 2.5) on both layouts. Its abstract equals the first stepping's, which
-``cmp build/handoff/roir/roir.lef build/handoff/roir_eco/roir.lef`` shows. The second stepping's
-whole sign-off ended SIGNOFF OPEN with 29 checks passed and the die-area goal open (run record
-``signoff_fourth``): setup +0.003 ns, hold +0.052 ns at the fast corner with 0.06 ns of
-uncertainty, no pin over 1.0 ns (worst 0.941 ns at a bank address pin), frozen banks, pins and
-clock tree, equivalence with the first stepping, port register skew 0.415 ns, clock-pin slew
-128 ps, drop 2.63% and 2.27%, 257.9 mW, DRC and LVS clean. The project's clock report of the
-second stepping (``make clocks-stepping2``) gave an insertion of up to 4.245 ns at the slow
-corner and a tree slew of 0.762 ns on 788620d, and gives 3.973 ns and 0.734 ns on 7c19731.
+On 788620d the setup slack of 1 ps left nothing in hand; on 7c19731 the ECO keeps 0.184 ns. The ECO
+adds buffers and antenna diodes and resizes cells, and its hand-off netlist holds as many flops of
+each cell as the first stepping's. Its views are built into ``build/handoff/roir_eco`` and pass all
+422 read-back checks (sections 2.4 and 2.5) on both layouts. Its abstract equals the first
+stepping's, which ``cmp build/handoff/roir/roir.lef build/handoff/roir_eco/roir.lef`` shows. The
+second stepping's whole sign-off ended SIGNOFF OPEN with 29 checks passed and the die-area goal open
+(run record ``signoff_fourth``): setup +0.003 ns, hold +0.052 ns at the fast corner with 0.06 ns of
+uncertainty, no pin over 1.0 ns (worst 0.941 ns at a bank address pin), frozen banks, pins and clock
+tree, equivalence with the first stepping, port register skew 0.415 ns, clock-pin slew 128 ps, drop
+2.63% and 2.27%, 257.9 mW, DRC and LVS clean. The project's clock report of the second stepping
+(``make clocks-stepping2``) gave an insertion of up to 4.245 ns at the slow corner and a tree slew
+of 0.762 ns on 788620d, and gives 3.973 ns and 0.734 ns on 7c19731.
 
 11 Open items
 =============
 
-The items below are open on the layouts of 788620d and 7c19731 and their ECOs. Each names its row
-of the pending list (``signoff/pending``) where it has one.
+The items below are open on the layouts of 788620d and 7c19731 and their ECOs, and on the layout
+of the mended RTL. Each names its row of the pending list (``signoff/pending``) where it has one.
 
 =======================================  ============================================================
 Item                                     State
 =======================================  ============================================================
 outline and area                         3,247 x 2,032 um (6.598 mm², 38.3% starting utilization)
                                          against the specification's 5.70 mm² goal at 55%, rows
-                                         ``outline``, ``utilization`` and ``roir:goals:die_area_um2``.
-                                         The die-area goal is the only item open in the first
-                                         stepping's sign-off, and the project's starting-utilization
-                                         check fails at 38.3%.
+                                         ``outline``, ``utilization`` and
+                                         ``roir:goals:die_area_um2``. The die-area goal is the only
+                                         item open in the first stepping's sign-off, and the
+                                         project's starting-utilization check fails at 38.3%.
 clock insertion at the slow corner       closed on 7c19731: 3.961 ns at the latest sink (mean
                                          3.240 ns), 3.973 ns in the second stepping, against
                                          4.0 ns less a margin of 0.02 ns; on 788620d it was
                                          4.239 and 4.245 ns
+layout of the mended RTL                 setup missed by up to 0.706 ns and 79 sinks clocked up
+                                         to 4.286 ns after the pin (rows ``route_setup`` and
+                                         ``clock_insertion``); its second stepping and views were
+                                         not built, and release 1.1's views stand
 accept to first payload word             8 cycles from the accept's transfer to the first payload
                                          word's transfer with no contention, against 7 (Interface
                                          Specification, section 6.4): a trigger or readout budget

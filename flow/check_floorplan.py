@@ -8,8 +8,8 @@
 options: --selects-table FILE  --units UNITS_TSV (default build/synth/units.tsv)
 
 STARTING_DEF is the layout after scan replacement, for the starting utilization. A check whose
-name stands as a key in PENDING (default signoff/pending) is reported OPEN with its figure, and
-does not fail. With --spares-only only the spare cell checks run, as on a routed layout.
+name, with _ for each space, stands as a key in PENDING (default signoff/pending) is reported OPEN
+with its figure, and does not fail. With --spares-only only the spare cell checks run, as on a routed layout.
 """
 
 import argparse
@@ -185,7 +185,7 @@ class Checks:
         if condition:
             verdict = "PASS"
             self.passed += 1
-        elif name in self.pending:
+        elif name in self.pending or name.replace(" ", "_") in self.pending:
             verdict = "OPEN"
             self.open += 1
         else:

@@ -59,3 +59,7 @@ spares_j_first,2026-12-27,10717ee,final,0.196,0.000,0.053,0,0,159543,
 spares_j_second,2026-12-27,10717ee,eco,0.208,,0.031,,,159753,
 metal_attempt3,2026-12-27,543b160,eco,-2.002,,0.033,,,159753,
 spares_k_first,2026-12-27,uncommitted,final,-0.198,-3.056,0.092,0,0,160693,
+rtl_faults_a,2026-12-27,30bd078,final,-0.706,-19.266,0.052,0,0,160045,
+rtl_faults_b,2026-12-27,uncommitted,final,-0.438,-10.220,0.074,0,0,160997,
+rtl_faults_c,2026-12-27,uncommitted,final,-0.265,-3.078,0.074,0,0,160798,
+rtl_faults_d,2026-12-27,uncommitted,final,-0.685,-18.917,0.055,0,0,160031,
