@@ -137,6 +137,35 @@ The final timing, route check and clock report were run on run a with the pendin
 The last line is the clock report with the pending list's own row in place and the limit lowered
 to 2.0 ns: it fails on a sink that the row does not name.
 
+The whole sign-off of run a, in the working tree at commit 30bd078, gave the lines below.
+
+::
+
+    FAIL  slack        47 of 48 items passed
+          fail setup/func/ss_100C_1v60: -0.70491 ns (at least 0), u_reg_file.increment[88]$_DFF_PP0_/Q
+          to u_reg_file.g_counter[11].low[7]$_DFF_PP0_/D; 99 of 44794 endpoints miss, by 19.1 ns in all
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    ERROR ir           0 of 2 items passed
+          error drop/VDD: power.sources: ['met5', 1.6, 645.87] lies on no wire of VDD
+    OPEN  goals        3 of 5 items passed (bench_l1a_latency 8, die_area_um2 6.5879e+06)
+    OPEN  record       17 of 20 items passed
+    SIGNOFF FAIL roir (not signed off): 26 passed; failed: ir, slack; open: goals, record
+
+The floorplan sizes the die from the netlist's area, and the mended netlist gave a die of
+3,246.68 x 2,029.12 um against 3,247.14 x 2,031.84 um, so the committed feed points of the drop
+analysis, written for release 1.1's die, missed the straps. They were written again by ``make
+power-sources``, and the IR group alone (``signoff run --only ir``) then passed with a drop of
+2.66%.
+
+A clean clone of commit 30bd078 ran the test command in 81 minutes, beside the sign-off and three
+layout runs: 12 checks passed and the floorplan check failed, since 3 of the 279 parts of the
+registers found too few spares within 200 um (the least margin -5, at bank 4's read capture
+registers), though the spare stage had counted them served. That miss stands in
+``signoff/pending`` as ``spare_parts_shared``; the floorplan check now opens a check whose name,
+with _ for each space, stands there, and its failing case at 16 bits a part still fails with every
+other row in place.
+
 5 Not run
 =========
 
