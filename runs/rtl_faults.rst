@@ -152,6 +152,12 @@ The whole sign-off of run a, in the working tree at commit 30bd078, gave the lin
     OPEN  record       17 of 20 items passed
     SIGNOFF FAIL roir (not signed off): 26 passed; failed: ir, slack; open: goals, record
 
+The project's own checks that followed it, with no pending row taken into account, gave: starting
+utilization 38.4% (fails, as on every layout at this outline), clock insertion up to 4.286 ns
+(fails), hold buffers 1.34% of the cell area in 3,539 buffers, the spare cells of the routed layout
+(7 checks), a scan shift through 17 chains of 22,137 flops, the four-state resets and the gated
+clocks passed.
+
 The floorplan sizes the die from the netlist's area, and the mended netlist gave a die of
 3,246.68 x 2,029.12 um against 3,247.14 x 2,031.84 um, so the committed feed points of the drop
 analysis, written for release 1.1's die, missed the straps. They were written again by ``make
