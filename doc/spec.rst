@@ -258,9 +258,9 @@ Design Review.
        word, so a held ``lane_tready`` loses no word. The FIFO is bypassed when empty.
    * - R11 lifetime
      - Each entry counts age ticks from its header's transfer in 2 bits, up to 3, with one tick
-     every ``AGE_PERIOD`` cycles, also while the header waits for space. An entry three ticks old is
-     matched neither by the compare nor by the header check, so an accept never takes a fragment
-     from an earlier turn of the 12-bit BCID. A claim already made is read whatever the
+       every ``AGE_PERIOD`` cycles, also while the header waits for space. An entry three ticks
+       old is matched neither by the compare nor by the header check, so an accept never takes a
+       fragment from an earlier turn of the 12-bit BCID. A claim already made is read whatever the
        entry's age.
    * - R12 framing after core reset
      - A core reset makes every channel expect a header. Senders abandon any fragment in progress

@@ -25,14 +25,14 @@ fragment                    at that edge was judged by the new enable.
                             the enable one cycle later (48 flops).
 A header that waited for    The header check was started for every      5f8d9cf   6f4d559
 space past its lifetime is  indexed header whatever its age. It now
-matched by the header check starts only for an entry below age 3.
+still matched               starts only for an entry below age 3.
 An age tick in the cycle    The entry was written with the age of the   b41ea87   a37f5a8
 in which a waiting header   wait without that cycle's tick, and lived
 is indexed is lost          up to one age period too long. The written
                             age now counts it.
-An accept goes to an engine The lowest-numbered engine with a free      d3cc2f1   c329273
-that is still sending while context was taken. An engine idle with an
-others are idle             empty lane (a register, ``engine_idle``)
+An accept goes to a busy    The lowest-numbered engine with a free      d3cc2f1   c329273
+engine while others are     context was taken. An engine idle with an
+idle                        empty lane (a register, ``engine_idle``)
                             is now taken first.
 ==========================  ==========================================  ========  ========
 
