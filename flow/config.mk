@@ -118,13 +118,15 @@ CLOCK_SINK_SLEW     = 0.25
 # A buffer of the core clock's tree is copied and its loads halved by place where its estimated
 # load passes CLOCK_SPLIT_CAP (trunk and fan-out buffers, clkbuf_16) or CLOCK_ITEM_SPLIT_CAP (item
 # buffers, clkbuf_8), or where its leaf's furthest clock pin passes CLOCK_LEAF_SPLIT_SLEW at the
-# slow corner (cts.tcl). The register file's counter gates that hang on a trunk net are clocked
-# CLOCK_LATE_STAGES clkbuf_2 later, for their increment paths.
+# slow corner (cts.tcl). The register file's counter gates that hang on a trunk net can be clocked
+# CLOCK_LATE_STAGES clkbuf_2 later, for increments placed beside their sources; with every
+# increment placed at its counter (place.tcl) none is, and their sinks keep the insertion of the
+# rest of the tree.
 CLOCK_SPLIT_CAP       = 0.18
 CLOCK_ITEM_SPLIT_CAP  = 0.10
 CLOCK_LEAF_SPLIT_SLEW = 0.20
 CLOCK_LATE_GATES      = u_reg_file.g_counter*.u_gate.u_gate
-CLOCK_LATE_STAGES     = 2
+CLOCK_LATE_STAGES     = 0
 # A fanned gate over CLOCK_NEAR_FAR um from its second-level buffer but within CLOCK_NEAR_DIST um
 # of the box of its first-level wire takes its clock from a buffer of its own on that wire.
 CLOCK_NEAR_FAR        = 800

@@ -188,18 +188,52 @@ proc move_out_of_banks {} {
 # wire, often beside its source: the register file's increment of a channel's header count stood
 # 2.7 mm from its counter, whose 8-bit add then missed setup. Each flop named by the pattern whose
 # input is a flop's output goes to the middle of its functional loads, and design repair buffers
-# the long wire before it.
+# the long wire before it. Timing-driven placement leaves buffers and inverters of its own on the
+# flop's input and output, so the source is found through them, and the loads too, the output's
+# buffers going with the flop: left behind, they held the increments of eight channels' header
+# counts beside their sources on the mended RTL's first layout.
+proc plain_buffer {inst} {
+    expr {[regexp {^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv)_[0-9]+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
+}
+
+# Whether a net is driven by a flop's output, straight or through plain buffers and inverters
 proc flop_output {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [expr {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "Q"}]
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[plain_buffer $inst]} {
+            set input [$inst findITerm A]
+            return [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [flop_output [$input getNet]]}]
         }
+        return [expr {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "Q"}]
     }
     return 0
 }
 
+# The loads of a net through plain buffers and inverters, which are gathered into the named list;
+# scan inputs are left out, since the chains are stitched by place
+proc functional_loads {net buffers_name} {
+    upvar $buffers_name buffers
+    set loads {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] in {SCD SCE}} continue
+        set inst [$load getInst]
+        if {[plain_buffer $inst]} {
+            set output [$inst findITerm [expr {[string match *inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend buffers $inst
+                lappend loads {*}[functional_loads [$output getNet] buffers]
+                continue
+            }
+        }
+        lappend loads $inst
+    }
+    return $loads
+}
+
 proc place_stages_at_loads {pattern} {
     set moved 0
+    set carried 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
         set input  [$inst findITerm D]
@@ -207,22 +241,23 @@ proc place_stages_at_loads {pattern} {
         if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
         if {![flop_output [$input getNet]]} continue
 
-        # middle of the loads, scan inputs left out since the chains are stitched by place
+        set buffers {}
+        set loads [functional_loads [$output getNet] buffers]
+        if {[llength $loads] == 0} continue
         set xs {}
         set ys {}
-        foreach load [[$output getNet] getITerms] {
-            if {![$load isInputSignal] || [[$load getMTerm] getName] in {SCD SCE}} continue
-            lassign [[$load getInst] getLocation] x y
+        foreach load $loads {
+            lassign [$load getLocation] x y
             lappend xs $x
             lappend ys $y
         }
-        if {[llength $xs] == 0} continue
         set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
         set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
-        $inst setLocation $x $y
+        foreach cell [list $inst {*}$buffers] { $cell setLocation $x $y }
         incr moved
+        incr carried [llength $buffers]
     }
-    return $moved
+    return [list $moved $carried]
 }
 
 # ----------------------------------------------------------------------------
@@ -239,8 +274,8 @@ puts "scan: [llength $lengths] chains of [join $lengths {, }] flops"
 buffer_ports -inputs -outputs
 set routability [expr {[setting PLACE_ROUTABILITY] ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -density $density -skip_initial_place
-set staged [place_stages_at_loads [setting PLACE_AT_LOADS]]
-puts "place: $staged pipeline flops moved to their loads"
+lassign [place_stages_at_loads [setting PLACE_AT_LOADS]] staged carried
+puts "place: $staged pipeline flops moved to their loads with $carried buffers on their outputs"
 estimate_parasitics -placement
 repair_design -slew_margin [setting SLEW_MARGIN]
 set moved [move_out_of_banks]
