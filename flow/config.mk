@@ -69,7 +69,11 @@ POWER_MET5_PITCH    = 60
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_DENSITY       = 0.60
+# At a target density of 0.60 the mended RTL's placement left the global route's update after
+# the repairs 44 gcells of the middle band two tracks over (run record rtl_faults); at 0.58 it left
+# four one track over, which a whole route of the same placement cleared (groute.tcl). At 0.55 the
+# trigger table's gated flops spread past the drive of a clock gate's fan-out buffer.
+PLACE_DENSITY       = 0.58
 PLACE_ROUTABILITY   = 1
 PLACE_MOUTH_UM      = 40
 PLACE_CELL_CHANNELS = east_a east_b

@@ -38,6 +38,18 @@ set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 global_route -end_incremental -congestion_report_file $overflow_file
 
+# The update routes only the nets that the edits touched, round the wires of the rest, and can
+# leave overflow that a whole route of the same placement does not: on one layout of the mended
+# RTL it left four gcells of the middle band one track over, where routing every net again left
+# none. Where the update overflows, every net is routed again.
+if {[file exists $overflow_file] && [file size $overflow_file] > 0} {
+    puts "groute: the update overflows, so every net is routed again"
+    file delete $overflow_file
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $overflow_file
+}
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
