@@ -189,6 +189,93 @@ puts "eco: $moved flops moved"
 if {$moved} { detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 0 }
 
 # ----------------------------------------------------------------------------
+# Repeaters off the way of their nets
+# ----------------------------------------------------------------------------
+# A repeater that a repair puts where its net's tree branches over a bank goes to the nearest
+# free row, which can lie on the bank's far side: on the layout of the mended RTL a buffer of the
+# trigger table's group results stood in the north channel, 865 um above its driver and loads in
+# the middle band and row A, and its ends missed setup by 0.049 ns on the sign-off's wires, which
+# read them 0.28 ns worse than the router's extraction here. Each plain buffer or inverter on a
+# path with less than twice ROUTE_SETUP_MARGIN of slack whose way from its driver through it to
+# the middle of its loads is over 300 um longer than the straight way goes to the middle of its
+# driver and loads, unless that lies over a bank, and its nets are routed again.
+proc pin_point {term} {
+    set box [$term getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_ends {net} {
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [pin_point $iterm] } elseif {[$iterm isInputSignal]} { lappend loads [pin_point $iterm] }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set driver [pin_point $bterm] } else { lappend loads [pin_point $bterm] }
+    }
+    list $driver $loads
+}
+
+proc distance {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+
+set off_way {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max [expr {2 * [setting ROUTE_SETUP_MARGIN]}]] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {![regexp {^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv)_[0-9]+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        if {[lsearch -exact $off_way $inst] < 0} { lappend off_way $inst }
+    }
+}
+
+set halo [expr {round([setting FLOOR_HALO_UM] * $dbu)}]
+set bank_boxes [lmap bank [banks] {
+    set body [$bank getBBox]
+    list [expr {[$body xMin] - $halo}] [expr {[$body yMin] - $halo}] [expr {[$body xMax] + $halo}] [expr {[$body yMax] + $halo}]
+}]
+global_route -start_incremental
+set shifted 0
+foreach inst $off_way {
+    set input  [$inst findITerm A]
+    set output [$inst findITerm [expr {[string match *inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+    set driver [lindex [net_ends [$input getNet]] 0]
+    set loads  [lindex [net_ends [$output getNet]] 1]
+    if {$driver eq "" || [llength $loads] == 0} continue
+    set middle [list [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]}] \
+                     [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]]
+    set here [pin_point $output]
+    set extra [expr {[distance $driver $here] + [distance $here $middle] - [distance $driver $middle]}]
+    if {$extra <= 300 * $dbu} continue
+    set x [expr {([lindex $driver 0] + [lindex $middle 0]) / 2}]
+    set y [expr {([lindex $driver 1] + [lindex $middle 1]) / 2}]
+    set over_bank 0
+    foreach box $bank_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set over_bank 1 }
+    }
+    if {$over_bank} {
+        puts "eco: [$inst getName] stays, the middle of its way lies over a bank"
+        continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach net [list [$input getNet] [$output getNet]] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [$inst getName] moved from [expr {$old_x / $dbu}], [expr {$old_y / $dbu}] um to the way of its net,\
+          [format %.0f [expr {$extra / double($dbu)}]] um off it"
+    incr shifted
+}
+detailed_placement
+global_route -end_incremental
+puts "eco: $shifted repeaters moved to the way of their nets"
+if {$shifted} { detailed_route -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 0 }
+
+# ----------------------------------------------------------------------------
 # Repair of narrow misses
 # ----------------------------------------------------------------------------
 # Rounds that are routed for any gain, and that move the clocks of late registers at the end
