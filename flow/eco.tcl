@@ -22,9 +22,10 @@ hook extract [setting RCX_SLOW]
 # ----------------------------------------------------------------------------
 # Flops far from their loads
 # ----------------------------------------------------------------------------
-# A flop named by PLACE_AT_LOADS whose output was buffered before placement moved it stays beside
-# its driver, as the register file's increment of channel 21's header count, 2.7 mm from the
-# counter whose 8-bit add then misses setup. Each such flop that starts a path with less than
+# Placement takes each flop named by PLACE_AT_LOADS to its loads with the buffers on its output,
+# but a flop that it did not take, or whose loads repair moved later, can stand far from them, as
+# the register file's increment of channel 21's header count on an earlier layout, 2.7 mm from the
+# counter whose 8-bit add then missed setup. Each such flop that starts a path with less than
 # ROUTE_SETUP_MARGIN of slack, which the sign-off reads up to 0.2 ns worse, goes to
 # the middle of its loads with the buffers and inverters on its output, and its clock comes from
 # the nearest leaf of ungated flops there.
