@@ -63,3 +63,10 @@ rtl_faults_a,2026-12-27,30bd078,final,-0.706,-19.266,0.052,0,0,160045,
 rtl_faults_b,2026-12-27,uncommitted,final,-0.438,-10.220,0.074,0,0,160997,
 rtl_faults_c,2026-12-27,uncommitted,final,-0.265,-3.078,0.074,0,0,160798,
 rtl_faults_d,2026-12-27,uncommitted,final,-0.685,-18.917,0.055,0,0,160031,
+rtl_faults_e,2026-12-28,3b44f7f,global route,,,,88,,,
+rtl_faults_f,2026-12-28,uncommitted,route,-2.573,-837.503,0.079,,,,
+rtl_faults_g,2026-12-28,uncommitted,global route,,,,4,,,
+rtl_faults_h,2026-12-28,48ea890,final,-0.049,-0.180,0.052,0,,162436,
+rtl_faults_i,2026-12-28,7e1f757,final,0.110,0.000,0.051,0,,162444,
+rtl_faults_i_signoff,2026-12-28,7e1f757,sign-off,0.109,,0.052,,0,91061,
+rtl_faults_i_second,2026-12-28,7e1f757,eco,0.085,,0.035,,,163026,
