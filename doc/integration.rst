@@ -43,18 +43,28 @@ supply pin shapes, VDD and VSS      66 and 66, met5            788620d
 The second stepping's abstract is identical to the first stepping's, byte for byte, on the layout
 of 788620d and its ECO (section 2.1).
 
-The block now carries clusters of spare cells (instances named ``spare_*``, 173 clusters and
-3,460 instances on the layout of the mended RTL) in its base layers, for changes of function in
+The block now carries clusters of spare cells (instances named ``spare_*``, 165 clusters and
+3,300 instances on the layout of the mended RTL) in its base layers, for changes of function in
 metal alone (implementation specification, section 13). Unused spares have their inputs tied low
 and their outputs on nets of their own, and the spare flops sit on the core clock's scan chains,
 so they add no port and no path that the chip sees. The RTL has also been mended for four
-functional faults that change no port, format or register (run record ``rtl_faults``). The layout
-of the mended RTL keeps the outline, pins and power grid of release 1.1 but misses setup by
-0.706 ns and the insertion limit by 0.286 ns, and its hand-off views have not been built, so the
-views and their figures below are those of release 1.1's layout. The second stepping's metal
-revision (``roir_eco_metal``), which carries the event's identity in trailer 1, missed its timing
-in all three of its attempts (run record ``metal_revision``), and no view of it is delivered: a
-chip that needs trailer 1's identity field needs a change of the base layers.
+functional faults that change no port, format or register (run record ``rtl_faults``). Both
+steppings of the mended RTL were laid out again (commit 7e1f757): they keep the outline, pins and
+power grid of release 1.1, with a die of 3,246.68 x 2,029.12 um that the smaller netlist sized
+0.46 um narrower and 2.72 um lower, and meet setup by 0.109 ns (first stepping, sign-off) and
+0.085 ns (second stepping, the flow's own timing on the sign-off's wires), but miss the port
+register skew (0.542 ns against 0.5 ns on five of engine 0's fifo_word registers) and the
+insertion limit (4.289 ns against 4.0 ns at the slow corner). Their hand-off views were built (``make handoff``, 15 views a
+stepping) and read back (``make handoff-check``): every check passed but the arcs of the shift
+mode at the slow corner, where the Liberty view's arc of ``scan_out[0]`` at 20 fF differs from the
+routed timing by 10.0 ps (first stepping) and 10.1 ps (second stepping) against the read-back's
+tolerance of 10.0 ps; a chip that times its scan shift on the views should allow 10.1 ps there.
+``make handoff-negative`` did not run on them. The views and
+figures in the tables below are those of release 1.1's layout unless a table names another. The
+second stepping's metal revision (``roir_eco_metal``), which carries the event's identity in
+trailer 1, missed its timing in all three of its attempts (run record ``metal_revision``), and no
+view of it is delivered: a chip that needs trailer 1's identity field needs a change of the base
+layers.
 
 The block is not signed off. The whole sign-off of the first stepping on 788620d ends SIGNOFF OPEN
 with 28 checks passed, and only the die-area goal is open; two of the project's own checks failed
@@ -721,10 +731,13 @@ clock insertion at the slow corner       closed on 7c19731: 3.961 ns at the late
                                          3.240 ns), 3.973 ns in the second stepping, against
                                          4.0 ns less a margin of 0.02 ns; on 788620d it was
                                          4.239 and 4.245 ns
-layout of the mended RTL                 setup missed by up to 0.706 ns and 79 sinks clocked up
-                                         to 4.286 ns after the pin (rows ``route_setup`` and
-                                         ``clock_insertion``); its second stepping and views were
-                                         not built, and release 1.1's views stand
+layout of the mended RTL                 both steppings meet setup and hold; 38 sinks are
+                                         clocked up to 4.289 ns after the pin (37 up to 4.264 ns
+                                         in the second stepping), row ``clock_insertion``, and
+                                         five registers at ports 0.542 ns after the
+                                         mean (rows ``roir:clocks:port_skew/...`` and the same of
+                                         ``roir_eco``): the chip's lane timing must allow for the
+                                         0.042 ns over the skew limit
 accept to first payload word             8 cycles from the accept's transfer to the first payload
                                          word's transfer with no contention, against 7 (Interface
                                          Specification, section 6.4): a trigger or readout budget
