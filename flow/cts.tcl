@@ -57,10 +57,35 @@ proc centre {places} {
     list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
 }
 
-# Halves of a list of places by x or by y, equal in count
+# Bands: the bank rows divide the core into bands of logic, joined only by the channels between
+# the banks and the strips at the core's sides. A place's band is the number of bank-row middles
+# below it. On the layout of 7e1f757 halves equal in count mixed the bands: buffers of the tree
+# stood in the channels at the middle of places in two bands, and a clock gate of the south band
+# took its clock from the middle band and back down the east strip, 4.289 ns from the pin against
+# at most 3.98 ns for places of one band.
+set band_cuts [lsort -integer -unique [lmap bank [banks] {
+    set box [$bank getBBox]
+    expr {([$box yMin] + [$box yMax]) / 2}
+}]]
+proc band {y} {
+    set band 0
+    foreach cut $::band_cuts { if {$y > $cut} { incr band } }
+    return $band
+}
+
+# Halves of a list of places by x or by y, equal in count, but halves by y of places in more than
+# one band are cut at the band boundary nearest to the middle, so that no half mixes bands
 proc halves {places index} {
     set places [lsort -real -index $index $places]
     set cut [expr {[llength $places] / 2}]
+    if {$index == 1} {
+        set best ""
+        for {set i 1} {$i < [llength $places]} {incr i} {
+            if {[band [lindex $places $i-1 1]] == [band [lindex $places $i 1]]} continue
+            if {$best eq "" || abs($i - $cut) < abs($best - $cut)} { set best $i }
+        }
+        if {$best ne ""} { set cut $best }
+    }
     list [lrange $places 0 [expr {$cut - 1}]] [lrange $places $cut end]
 }
 
@@ -174,9 +199,9 @@ foreach group [groups $flops $item_size [expr {4 * $leaf_span}]] {
     incr item_count
 }
 
-# Spare flops get leaves of their own, each fed from the nearest item buffer that clocks no
-# register at a port, so that a later change that uses them never loads a branch that the port
-# skew counts
+# Spare flops get leaves of their own, each fed from the nearest item buffer of their band that
+# clocks no register at a port, so that a later change that uses them never loads a branch that
+# the port skew counts
 set at_ports [dict create]
 foreach inst [port_registers] { dict set at_ports $inst 1 }
 set free_items {}
@@ -201,6 +226,8 @@ foreach group [groups $spares $leaf_size $leaf_span] {
     foreach item $free_items {
         lassign $item item_x item_y inst
         set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+        # an item in another band only where the spares' own band has none
+        if {[band $item_y] != [band $y]} { set distance [expr {$distance + 1e12}] }
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
     }
     set net [clock_buffer clock_spare_$spare_count clkbuf_8 $x $y [[[lindex $best 1] findITerm X] getNet]]

@@ -261,6 +261,35 @@ proc place_stages_at_loads {pattern} {
 }
 
 # ----------------------------------------------------------------------------
+# Output buffers at their ports
+# ----------------------------------------------------------------------------
+# Each output port gets a buffer of its own, which the placer leaves anywhere along the wire from
+# its source: the buffer of scan_out[0] stood 1.1 mm from its pin on the layout of 7e1f757, so
+# that the port's load came at the far end of a long wire, and the hand-off view's slow-corner
+# arc at 20 fF read 10.0 ps off the routed timing. Each buffer that drives an output port alone
+# goes to the core's edge beside its pin, and design repair buffers the wire before it.
+proc outputs_to_ports {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "OUTPUT" || [set net [$port getNet]] eq "NULL"} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} continue
+        set inst [[lindex $iterms 0] getInst]
+        if {![plain_buffer $inst]} continue
+        set box [$port getBBox]
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    return $moved
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # A first placement, by wire length alone, gives the places by which the chains are ordered.
@@ -276,6 +305,7 @@ set routability [expr {[setting PLACE_ROUTABILITY] ? "-routability_driven" : ""}
 global_placement -timing_driven {*}$routability -density $density -skip_initial_place
 lassign [place_stages_at_loads [setting PLACE_AT_LOADS]] staged carried
 puts "place: $staged pipeline flops moved to their loads with $carried buffers on their outputs"
+puts "place: [outputs_to_ports] output buffers moved beside their ports"
 estimate_parasitics -placement
 repair_design -slew_margin [setting SLEW_MARGIN]
 set moved [move_out_of_banks]
