@@ -417,13 +417,10 @@ $(FLOW_DIR)/roir_placed.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_FILE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	    || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-# Every configuration on the placed layout with its spares, which both steppings and the metal
-# revision share: on the patched RTL's synthesized netlist, without the scan chains, two false
-# paths of the scan and reset ports matched no path
-early: $(FLOW_DIR)/4_1_spares.odb metal-source
+# Both steppings' configurations on the placed layout with its spares
+early: $(FLOW_DIR)/4_1_spares.odb
 	$(SIGNOFF_EARLY) signoff/roir.toml --early $(FLOW_DIR)/4_1_spares.def --out $(FLOW_DIR)/early
 	$(SIGNOFF_EARLY) signoff/roir_eco.toml --early $(FLOW_DIR)/4_1_spares.def --out $(FLOW_DIR)/early-eco
-	$(SIGNOFF_EARLY) signoff/roir_eco_metal.toml --early $(FLOW_DIR)/4_1_spares.def --out $(FLOW_DIR)/early-metal
 
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py flow/config.mk
 

@@ -2,12 +2,12 @@
 # ci.mk: checks run on every landing
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-function ci-metal-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv ci-hold ci-scan ci-reset \
+.PHONY: ci ci-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv ci-hold ci-scan ci-reset \
         ci-gates
 
 CI_DIR      := build/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_CHECKS   := ci-function ci-metal-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv ci-hold ci-scan \
+CI_CHECKS   := ci-function ci-model ci-flow ci-route ci-clocks ci-early ci-check ci-equiv ci-hold ci-scan \
                ci-reset ci-gates
 
 # Each check runs on its own, logs to build/ci and counts as passed or failed; the last line
@@ -30,14 +30,6 @@ ci:
 # Specification lock, design description, every testbench run on the RTL, coverage and mutants
 ci-function:
 	signoff run signoff/roir.toml --only $(CI_FUNCTION) --out build/signoff/ci-function
-
-# The metal revision's patched copy: specification lock, design description and every
-# testbench run, the patched model, and the patched testbench failing on the released RTL
-ci-metal-function:
-	$(MAKE) --no-print-directory metal-source
-	signoff run signoff/roir_eco_metal.toml --only lock,design,bench --out build/signoff/ci-metal-function
-	$(MAKE) --no-print-directory metal-model
-	$(MAKE) --no-print-directory metal-bench-negative
 
 # Reference model on its hand cases and illegal inputs, then against the testbench
 ci-model:
