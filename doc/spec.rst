@@ -1052,6 +1052,13 @@ Two demands then add clusters, both met from spares within 200 um:
    at its register. The stage counts a cluster only where its site lies 25 um inside the reach,
    since a cluster's cells stand round its site.
 
+These counts at the sites are a plan. A cluster's cells take the free sites nearest to it, and
+beside dense logic and the rooms kept round the clock gates those can lie 100 um from the site.
+After the clusters are placed, the stage therefore counts both demands again on each placed
+spare, centre to centre, exactly as the floorplan check counts them. A unit or place that is
+still short gets one more cluster, at the unit's cell nearest the centre of its cells or at the
+place's register, and the count is repeated until none is short.
+
 The floorplan check counts both demands again from the placed cells themselves, each spare
 measured on its own (``spare selects`` and ``spare parts shared``), and ``make
 check-negative`` shows the second failing, alone, when the same layout is judged against 16

@@ -243,8 +243,8 @@ foreach {master count} $mix {
 set selects   [setting SPARE_SELECTS]
 set part_bits [setting SPARE_PART_BITS]
 set part_um   [expr {[setting SPARE_PART_UM] * $dbu}]
-# A cluster's cells stand round its site, most within 25 um; the places count a site only that
-# much within reach, so that the floorplan check, which measures each cell, finds them in reach
+# A cluster's cells stand round its site, most within 25 um, so the plan counts a site for a
+# place only that much within reach. The count on the placed cells further down settles the rule.
 set spread    [expr {25 * $dbu}]
 
 # A unit's cells as 25 um bins, measured from their middles less half a diagonal so that the
@@ -282,7 +282,7 @@ proc units_in_reach {site} {
 # Registers of each unit by their name within it
 set unit_registers [dict create]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    if {![regexp {__(s?e?df|dlx|dlr|s?dlclkp)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set unit [unit_path [$inst getName]]
     if {$unit eq ""} continue
     set name [string map {\\ {}} [$inst getName]]
@@ -542,10 +542,11 @@ proc spare_name {cluster master index} {
 }
 
 set spare_flops {}
-set cluster 0
-foreach site $sites {
-    lassign [lmap value $site { expr {round($value)} }] x y
-    set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set spare_logic {}
+proc place_cluster {cluster x y} {
+    global block dbu order site_width scan_en core_clk spare_flops spare_logic
+    set x [expr {round($x)}]
+    set y [expr {round($y)}]
     set cells {}
     foreach item $order {
         lassign $item width master count
@@ -587,11 +588,179 @@ foreach site $sites {
             }
             $iterm connect [odb::dbNet_create $block [$inst getName]_$pin]
         }
-        if {$flop} { lappend spare_flops $inst } else { $inst setDoNotTouch 1 }
+        if {$flop} {
+            lappend spare_flops $inst
+            continue
+        }
+        $inst setDoNotTouch 1
+        set box [$inst getBBox]
+        lappend spare_logic [list [[$inst getMaster] getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                                 [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
     $tie_net setDoNotTouch 1
+}
+
+set cluster 0
+foreach site $sites {
+    place_cluster $cluster {*}$site
     incr cluster
 }
+
+# ----------------------------------------------------------------------------
+# Spares counted where they stand
+# ----------------------------------------------------------------------------
+# The rule (Implementation Specification, section 13): every unit finds SPARE_SELECTS mux2 and a
+# buf_8 within SPARE_REACH_UM of its cells, and every place of a part of a unit's registers, in
+# all instances at once with no spare counted twice, finds SPARE_PART_BITS AND-OR cells, twice
+# that many logic cells and a buf_8 within that reach. The sites above are only a plan: a
+# cluster's cells take the free sites nearest to it, and beside dense logic and the clock gates'
+# rooms those lay up to 110 um away on the layout of the mended RTL, where two clusters counted
+# at their sites stood out of reach. So the rule is counted again here on each placed spare,
+# centre to centre, as the floorplan check counts it, and a unit or place still short gets one
+# more cluster at a time until none is.
+set unit_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    if {[regexp {__(tapvpwrvgnd|fill|decap)_} $master]} continue
+    set unit [unit_path [$inst getName]]
+    if {$unit eq ""} continue
+    set box [$inst getBBox]
+    dict lappend unit_cells $unit [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Each unit's cells in squares as wide as the reach, so that only the nine round a spare can
+# hold one within reach of it
+set unit_squares [dict create]
+set unit_bounds [dict create]
+dict for {unit cells} $unit_cells {
+    set xs [lmap cell $cells { lindex $cell 0 }]
+    set ys [lmap cell $cells { lindex $cell 1 }]
+    dict set unit_bounds $unit [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                                     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    foreach cell $cells {
+        lassign $cell x y
+        dict lappend unit_squares [list $unit [expr {int(floor($x / $reach))}] [expr {int(floor($y / $reach))}]] $cell
+    }
+}
+
+proc near_unit {unit x y} {
+    global reach unit_squares unit_bounds
+    lassign [dict get $unit_bounds $unit] x0 y0 x1 y1
+    if {$x < $x0 - $reach || $x > $x1 + $reach || $y < $y0 - $reach || $y > $y1 + $reach} { return 0 }
+    set column [expr {int(floor($x / $reach))}]
+    set row [expr {int(floor($y / $reach))}]
+    foreach i {-1 0 1} {
+        foreach j {-1 0 1} {
+            set key [list $unit [expr {$column + $i}] [expr {$row + $j}]]
+            if {![dict exists $unit_squares $key]} continue
+            foreach cell [dict get $unit_squares $key] {
+                if {([lindex $cell 0] - $x) ** 2 + ([lindex $cell 1] - $y) ** 2 <= $reach * $reach} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+# The placed spares of a kind as {x y}
+proc spares_of {pattern} {
+    lmap spare $::spare_logic {
+        if {![regexp $pattern [lindex $spare 0]]} continue
+        lrange $spare 1 2
+    }
+}
+
+# A pool of spares in squares as wide as the reach, each spare known by its index
+proc pool_of {spares} {
+    set squares [dict create]
+    set key 0
+    foreach spare $spares {
+        lassign $spare x y
+        dict lappend squares [list [expr {int(floor($x / $::reach))}] [expr {int(floor($y / $::reach))}]] [list $key $x $y]
+        incr key
+    }
+    return $squares
+}
+
+proc near_point {squares x y} {
+    set found {}
+    set column [expr {int(floor($x / $::reach))}]
+    set row [expr {int(floor($y / $::reach))}]
+    foreach i {-1 0 1} {
+        foreach j {-1 0 1} {
+            set square [list [expr {$column + $i}] [expr {$row + $j}]]
+            if {![dict exists $squares $square]} continue
+            foreach spare [dict get $squares $square] {
+                lassign $spare key spare_x spare_y
+                if {hypot($spare_x - $x, $spare_y - $y) <= $::reach} { lappend found $key }
+            }
+        }
+    }
+    return $found
+}
+
+# The first unit or place short of its spares as {unit x y count kind}, a unit at its cell
+# nearest the centre of its cells. The fewest selects of any unit are kept in fewest.
+proc placed_short {} {
+    global unit_cells selects part_bits groups fewest
+    set muxes [spares_of {__mux2_[0-9]+$}]
+    set strong [spares_of {__buf_8$}]
+    set fewest {}
+    set short {}
+    foreach unit [lsort -dictionary [dict keys $unit_cells]] {
+        set count 0
+        foreach spare $muxes { if {[near_unit $unit {*}$spare]} { incr count } }
+        set buffers 0
+        foreach spare $strong { if {[near_unit $unit {*}$spare]} { incr buffers; break } }
+        if {$fewest eq "" || $count < [lindex $fewest 0]} { set fewest [list $count $unit] }
+        if {$short eq "" && ($count < $selects || $buffers < 1)} {
+            lassign [centre_of [dict get $unit_cells $unit]] cx cy
+            set best {}
+            foreach cell [dict get $unit_cells $unit] {
+                set distance [expr {hypot([lindex $cell 0] - $cx, [lindex $cell 1] - $cy)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$cell] }
+            }
+            set short [list $unit {*}[lrange $best 1 2] $count mux2]
+        }
+    }
+    if {$short ne ""} { return $short }
+
+    set kinds [list and_or {__(mux2|a21o)_[0-9]+$} $part_bits \
+                    logic {__(mux2|a21o|nand2|a21oi|o21ai)_[0-9]+$} [expr {2 * $part_bits}] \
+                    buf_8 {__buf_8$} 1]
+    set pools [dict create]
+    foreach {kind pattern demand} $kinds { dict set pools $kind [pool_of [spares_of $pattern]] }
+    foreach group $groups {
+        lassign $group module count places
+        foreach {kind pattern demand} $kinds {
+            set adjacency [dict create]
+            set ids {}
+            foreach place $places {
+                lassign $place unit px py
+                dict set adjacency $unit [near_point [dict get $pools $kind] $px $py]
+                lappend ids $unit
+            }
+            dict for {unit missing} [shortfall $ids $adjacency $demand 1] {
+                if {$missing == 0} continue
+                foreach place $places {
+                    if {[lindex $place 0] eq $unit} { return [list {*}$place [expr {$demand - $missing}] $kind] }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+for {set added 0} {[set short [placed_short]] ne ""} {incr added} {
+    lassign $short unit x y count kind
+    puts [format "spares: %s short (%d %s) at %.1f %.1f um, cluster %03d added there" \
+              $unit $count $kind [expr {$x / $dbu}] [expr {$y / $dbu}] $cluster]
+    if {$added == 40} { error "spares.tcl: $unit still short of spares within reach after 40 clusters added" }
+    place_cluster $cluster $x $y
+    incr cluster
+}
+puts "spares: counted as placed, the fewest mux2 within reach [lindex $fewest 0] at [lindex $fewest 1], every part served;\
+      $added clusters added"
 puts "spares: $cluster clusters of [expr {[llength $order] ? [tcl::mathop::+ {*}[lmap item $order { lindex $item 2 }]] : 0}] cells"
 
 # ----------------------------------------------------------------------------
