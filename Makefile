@@ -433,7 +433,11 @@ check: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py signoff/pending
 # cluster 007, its cells and nets, on a spare input moved from its own cluster's tie to the
 # next cluster's, and on the placed layout judged against twice the bits of either polarity
 # that the spare rule gives every part of a unit's registers (SPARE_PART_BITS 16 for 8): the
-# shared parts alone must fail.
+# shared parts alone must fail. Without the logic of the clusters that the spare stage added
+# for a unit or part still short when counted as placed (named in its log, "cluster N added
+# there"), those are short again. A pending row then opens neither when it names another part or
+# a count above the one measured, and both when it names them at their measured counts. A
+# layout to which the stage added no cluster gives no such case, and this target fails.
 check-negative: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py
 	@mkdir -p $(FLOW_DIR)/check
 	sed -e '/^    - g_bank\\\[1\\\]\.u_bank\.u_sram /s/ FW ;$$/ W ;/' $(FLOW_DIR)/4_1_spares.def > $(FLOW_DIR)/check/turned_bank.def
@@ -468,6 +472,45 @@ check-negative: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py
 	@grep "^FAIL  spare parts shared .* short" $(FLOW_DIR)/check/part_bits.log
 	@test "$$(grep -c '^FAIL' $(FLOW_DIR)/check/part_bits.log)" = 1 || { \
 	    echo "check-negative: a rule of 16 bits failed more than the shared parts"; exit 1; }
+	python3 -c 'import re, sys; added = re.findall(r"cluster (\d+) added there", open(sys.argv[1]).read()); \
+	    added or sys.exit("check-negative: the spare stage added no cluster, so no layout short of spares is made"); \
+	    print("clusters taken away:", " ".join(added)); text = open(sys.argv[2]).read(); \
+	    cells = r"spare_(%s)_(mux2|a21o|nand2|a21oi|o21ai|buf)_\d+" % "|".join(added); \
+	    text = re.sub(r"(?m)^    - %s [^;]*;\n" % cells, "", text); \
+	    open(sys.argv[3], "w").write(re.sub(r" \( %s \S+ \)" % cells, "", text))' \
+	    $(FLOW_DIR)/logs/4_1_spares.log $(FLOW_DIR)/4_1_spares.def $(FLOW_DIR)/check/short_spares.def
+	grep -v -e '^spare_selects ' -e '^spare_parts_shared ' signoff/pending > $(FLOW_DIR)/check/short_pending
+	@if $(CHECK_FLOORPLAN) --units $(UNITS_MAP) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/check/short_spares.def $(CELL_LEF) $(SRAM_LEF_RUN) \
+	    $(FLOW_DIR)/check/short_pending > $(FLOW_DIR)/check/short_spares.log; then \
+	    echo "check-negative: the floorplan check passed a unit and a part short of spares"; exit 1; fi
+	@grep "^FAIL  spare selects .*short" $(FLOW_DIR)/check/short_spares.log
+	@grep "^FAIL  spare parts shared .*short" $(FLOW_DIR)/check/short_spares.log
+	@log=$(FLOW_DIR)/check/short_spares.log; \
+	unit=$$(sed -n 's/^FAIL  spare selects .*short (mux2\/buf_8): \([^ ]*\) \([0-9]*\)\/.*/\1 >= \2 mux2/p' $$log); \
+	part=$$(sed -n 's/^FAIL  spare parts shared .*short, first \(.*\): \([0-9]*\)\/[0-9]* \([^ ;]*\).*/\1 >= \2 \3/p' $$log); \
+	test -n "$$unit" -a -n "$$part" || { echo "check-negative: no short unit and part read from $$log"; exit 1; }; \
+	above() { echo "$$1" | awk '{ $$(NF - 1) += 1; print }'; }; \
+	other=$$(python3 -c 'import re, sys; print(re.sub(r"\[(\d+)\]", lambda m: "[%d]" % (int(m.group(1)) + 1), sys.argv[1], 1))' "$$part"); \
+	test "$$other" != "$$part" || { echo "check-negative: no other part made from $$part"; exit 1; }; \
+	for case in other_part part_above measured; do \
+	    case $$case in \
+	        other_part) rows="$$(above "$$unit")|$$other";; \
+	        part_above) rows="$$unit|$$(above "$$part")";; \
+	        measured)   rows="$$unit|$$part";; \
+	    esac; \
+	    { cat $(FLOW_DIR)/check/short_pending; \
+	      echo "spare_selects  $${rows%%|*}: $$case"; echo "spare_parts_shared  $${rows#*|}: $$case"; } > $(FLOW_DIR)/check/$$case.pending; \
+	    $(CHECK_FLOORPLAN) --units $(UNITS_MAP) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/check/short_spares.def $(CELL_LEF) $(SRAM_LEF_RUN) \
+	        $(FLOW_DIR)/check/$$case.pending > $(FLOW_DIR)/check/$$case.log; \
+	done; \
+	grep "^FAIL  spare selects .*not opened by the pending row" $(FLOW_DIR)/check/other_part.log && \
+	grep "^FAIL  spare parts shared .*not opened by the pending row" $(FLOW_DIR)/check/other_part.log && \
+	grep "^OPEN  spare selects .*opened by the pending row" $(FLOW_DIR)/check/part_above.log && \
+	grep "^FAIL  spare parts shared .*not opened by the pending row" $(FLOW_DIR)/check/part_above.log && \
+	grep "^OPEN  spare selects .*opened by the pending row" $(FLOW_DIR)/check/measured.log && \
+	grep "^OPEN  spare parts shared .*opened by the pending row" $(FLOW_DIR)/check/measured.log || { \
+	    echo "check-negative: a pending row opened a spare item that it does not name at or below its count,"; \
+	    echo "or failed to open one that it does"; exit 1; }
 
 # Spare cells alone on routed layouts, named in SPARE_LAYOUTS: the first stepping's
 # $(FLOW_DIR)/6_final.def, the second stepping's $(ECO_DIR)/roir_eco.def or both. Neither is built

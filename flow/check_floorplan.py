@@ -7,9 +7,32 @@
 
 options: --selects-table FILE  --units UNITS_TSV (default build/synth/units.tsv)
 
-STARTING_DEF is the layout after scan replacement, for the starting utilization. A check whose
-name, with _ for each space, stands as a key in PENDING (default signoff/pending) is reported OPEN
-with its figure, and does not fail. With --spares-only only the spare cell checks run, as on a routed layout.
+STARTING_DEF is the layout after scan replacement, for the starting utilization. With
+--spares-only only the spare cell checks run, as on a routed layout.
+
+The spare rule (Implementation Specification, section 13): every placed cell has a cluster within
+SPARE_REACH_UM; every unit has SPARE_SELECTS mux2 and a buf_8 within that reach of its cells; and
+every part of a unit's registers, in all instances of the unit at once and with no spare counted
+twice, has SPARE_PART_BITS AND-OR cells (mux2, a21o), twice that many logic cells (mux2, a21o,
+nand2, a21oi, o21ai) and a buf_8 within that reach of its register in each instance. Distances
+run from cell centre to cell centre.
+
+Pending rows. A row of PENDING (default signoff/pending) begins with its key, a check's name with
+_ for each space. Keys that hold a colon belong to the sign-off and are skipped. A check judged on
+one figure of the layout, such as utilization or outline, is reported OPEN with its figure while
+a row with its key stands. The two spare checks judged item by item, spare selects (units) and
+spare parts shared (parts), are opened only for the items that their row names, each down to the
+least count that the row gives. Such a row lists its items, separated by commas, ahead of a
+colon and the cause:
+
+    spare_selects       u_reg_port >= 30 mux2, u_reg_port >= 0 buf_8: cause
+    spare_parts_shared  u_trigger_table at g_entry[0].g_channel[22].start[3] >= 14 logic: cause
+
+An item is a unit, or for a part the unit and the register that places the part there (UNIT at
+REGISTER), as the check prints them. The kind is mux2 or buf_8 for a unit, and AND-OR, logic or
+buf_8 for a part. The check is OPEN only while every short item and kind is named with a count at
+or below the one measured. Any other short item fails it, and so does a row that names no item
+or holds an entry of another form.
 """
 
 import argparse
@@ -174,6 +197,27 @@ def side(point, box_width, box_height):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+ITEM_CHECKS = ("spare selects", "spare parts shared")
+PENDING_ITEM = re.compile(r"(\S.*?) >= (\d+) (\S+)$")
+
+
+def pending_items(rows):
+    """The least counts that pending rows allow, by item and kind."""
+    allowed = {}
+    for row in rows:
+        head = row.split(":", 1)[0] if ":" in row else ""
+        entries = [entry.strip() for entry in head.split(",") if entry.strip()]
+        if not entries:
+            raise ValueError("a row names no item ahead of its colon")
+        for entry in entries:
+            match = PENDING_ITEM.match(entry)
+            if not match:
+                raise ValueError("'%s' is not ITEM >= COUNT KIND" % entry)
+            key = (match.group(1), match.group(3))
+            allowed[key] = max(allowed.get(key, 0), int(match.group(2)))
+    return allowed
+
+
 class Checks:
     def __init__(self, pending):
         self.pending = pending
@@ -181,17 +225,45 @@ class Checks:
         self.failed = 0
         self.open = 0
 
+    def verdict(self, verdict, name, detail):
+        self.passed += verdict == "PASS"
+        self.open += verdict == "OPEN"
+        self.failed += verdict == "FAIL"
+        print("%s  %-26s %s" % (verdict, name, detail))
+
     def expect(self, condition, name, detail):
+        if name in ITEM_CHECKS:
+            raise ValueError("%s is judged item by item" % name)
         if condition:
             verdict = "PASS"
-            self.passed += 1
-        elif name in self.pending or name.replace(" ", "_") in self.pending:
+        elif name.replace(" ", "_") in self.pending:
             verdict = "OPEN"
-            self.open += 1
         else:
             verdict = "FAIL"
-            self.failed += 1
-        print("%s  %-26s %s" % (verdict, name, detail))
+        self.verdict(verdict, name, detail)
+
+    def expect_items(self, name, shorts, detail):
+        """A check judged item by item, shorts holding (item, kind, count) of every short item."""
+        key = name.replace(" ", "_")
+        note = ""
+        if not shorts:
+            verdict = "PASS"
+        elif key not in self.pending:
+            verdict = "FAIL"
+        else:
+            try:
+                allowed = pending_items(self.pending[key])
+            except ValueError as error:
+                allowed = {}
+                note = "; pending row unreadable: %s" % error
+            closed = [short for short in shorts if short[2] < allowed.get(short[:2], math.inf)]
+            verdict = "FAIL" if closed or note else "OPEN"
+            if closed and not note:
+                note = "; not opened by the pending row: %s" % ", ".join(
+                    "%s has %d %s" % (item, count, kind) for item, kind, count in closed[:3])
+            elif not note:
+                note = "; opened by the pending row"
+        self.verdict(verdict, name, detail + note)
 
     def broken(self, name, detail):
         """A check that could not run fails, pending or not."""
@@ -207,17 +279,17 @@ class Checks:
 
 
 def read_pending(path):
-    """Keys of the project's own open items: those without a colon."""
-    keys = set()
+    """Rows of the project's own open items, by key: keys without a colon."""
+    rows = defaultdict(list)
     try:
         lines = open(path).read().splitlines()
     except FileNotFoundError:
-        return keys
+        return rows
     for line in lines:
-        words = line.split()
+        words = line.split(None, 1)
         if words and not words[0].startswith("#") and ":" not in words[0]:
-            keys.add(words[0])
-    return keys
+            rows[words[0]].append(words[1] if len(words) > 1 else "")
+    return rows
 
 
 def bank_order(design):
@@ -724,8 +796,10 @@ def check_spare_selects(checks, settings, design, spares, nearest, units_path, t
                     "%03d at %.1f um" % (cluster, distance / units) if cluster is not None else "none"))
 
     short = [row for row in rows if row[2] == 0 or row[3] < wanted or row[4] < 1]
+    items = [(row[0], "mux2", row[3]) for row in short if row[3] < wanted or row[2] == 0]
+    items += [(row[0], "buf_8", row[4]) for row in short if row[4] < 1]
     fewest = min(rows, key=lambda row: (row[3], natural(row[0])))
-    checks.expect(not short, "spare selects",
+    checks.expect_items("spare selects", items,
                   "%d units, each with %d or more mux2 and a buf_8 within %s um, the fewest %d at %s (%s)%s" % (
                       len(rows), wanted, settings["SPARE_REACH_UM"], fewest[3], fewest[0], fewest[1],
                       "; short (mux2/buf_8): " + " ".join("%s %d/%d" % (row[0], row[3], row[4]) for row in short[:4])
@@ -813,6 +887,7 @@ def check_spare_parts(checks, settings, design, sizes, spares, units_path):
     wants = {"AND-OR": bits, "logic": 2 * bits, "buf_8": 1}
     groups = 0
     short = []
+    items = []
     fewest = None
     for module, members in sorted(modules.items()):
         first = members[0]
@@ -842,9 +917,10 @@ def check_spare_parts(checks, settings, design, sizes, spares, units_path):
                         fewest = (margin, unit, places[unit][1], kind, got, want)
                     if got < want:
                         short.append("%s at %s: %d/%d %s" % (unit, places[unit][1], got, want, kind))
+                        items.append(("%s at %s" % (unit, places[unit][1]), kind, got))
     if not groups:
         raise ValueError("no parts of registers found")
-    checks.expect(not short, "spare parts shared",
+    checks.expect_items("spare parts shared", items,
                   "%d parts of the registers of %d units, each in all instances at once with %d bits of either "
                   "polarity and a buf_8 within %s um, the least margin %d (%s at %s, %s %d of %d)%s" % (
                       groups, len(unit_modules), bits, settings["SPARE_REACH_UM"], fewest[0], fewest[1], fewest[2],
