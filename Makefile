@@ -429,7 +429,8 @@ check: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py signoff/pending
 	    $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/4_1_spares.def $(CELL_LEF) $(SRAM_LEF_RUN)
 
 # The check must fail on a layout whose bank 1 is turned like bank 0, its write edge away from
-# its write channel, on a utilization miss that no pending row lists, on a layout without spare
+# its write channel, even with a pending row keyed bank_orientation (no row opens a check of
+# several words but the spare checks judged item by item), on a utilization miss that no pending row lists, on a layout without spare
 # cluster 007, its cells and nets, on a spare input moved from its own cluster's tie to the
 # next cluster's, and on the placed layout judged against twice the bits of either polarity
 # that the spare rule gives every part of a unit's registers (SPARE_PART_BITS 16 for 8): the
@@ -441,10 +442,11 @@ check: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py signoff/pending
 check-negative: $(FLOW_DIR)/4_1_spares.odb flow/check_floorplan.py
 	@mkdir -p $(FLOW_DIR)/check
 	sed -e '/^    - g_bank\\\[1\\\]\.u_bank\.u_sram /s/ FW ;$$/ W ;/' $(FLOW_DIR)/4_1_spares.def > $(FLOW_DIR)/check/turned_bank.def
+	{ cat signoff/pending; echo "bank_orientation  a key of several words: opens nothing"; } > $(FLOW_DIR)/check/turned_bank.pending
 	@if $(CHECK_FLOORPLAN) --units $(UNITS_MAP) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/check/turned_bank.def $(CELL_LEF) $(SRAM_LEF_RUN) \
-	    > $(FLOW_DIR)/check/turned_bank.log; then \
+	    $(FLOW_DIR)/check/turned_bank.pending > $(FLOW_DIR)/check/turned_bank.log; then \
 	    echo "check-negative: the floorplan check passed a turned bank"; exit 1; fi
-	@grep "FAIL  bank orientation" $(FLOW_DIR)/check/turned_bank.log
+	@grep "^FAIL  bank orientation" $(FLOW_DIR)/check/turned_bank.log
 	@: > $(FLOW_DIR)/check/no_pending
 	@if $(CHECK_FLOORPLAN) --units $(UNITS_MAP) $(FLOW_DIR)/2_scan.def $(FLOW_DIR)/4_1_spares.def $(CELL_LEF) $(SRAM_LEF_RUN) \
 	    $(FLOW_DIR)/check/no_pending > $(FLOW_DIR)/check/no_pending.log; then \

@@ -17,13 +17,13 @@ twice, has SPARE_PART_BITS AND-OR cells (mux2, a21o), twice that many logic cell
 nand2, a21oi, o21ai) and a buf_8 within that reach of its register in each instance. Distances
 run from cell centre to cell centre.
 
-Pending rows. A row of PENDING (default signoff/pending) begins with its key, a check's name with
-_ for each space. Keys that hold a colon belong to the sign-off and are skipped. A check judged on
-one figure of the layout, such as utilization or outline, is reported OPEN with its figure while
-a row with its key stands. The two spare checks judged item by item, spare selects (units) and
-spare parts shared (parts), are opened only for the items that their row names, each down to the
-least count that the row gives. Such a row lists its items, separated by commas, ahead of a
-colon and the cause:
+Pending rows. A row of PENDING (default signoff/pending) begins with its key. Keys that hold a
+colon belong to the sign-off and are skipped. A check of one word judged on one figure of the
+layout, utilization or outline, is reported OPEN with its figure while a row with its name as key
+stands; no row opens a check of several words but the two spare checks judged item by item,
+spare selects (units, key spare_selects) and spare parts shared (parts, key spare_parts_shared).
+These are opened only for the items that their row names, each down to the least count that the
+row gives. Such a row lists its items, separated by commas, ahead of a colon and the cause:
 
     spare_selects       u_reg_port >= 30 mux2, u_reg_port >= 0 buf_8: cause
     spare_parts_shared  u_trigger_table at g_entry[0].g_channel[22].start[3] >= 14 logic: cause
@@ -236,7 +236,7 @@ class Checks:
             raise ValueError("%s is judged item by item" % name)
         if condition:
             verdict = "PASS"
-        elif name.replace(" ", "_") in self.pending:
+        elif name in self.pending:
             verdict = "OPEN"
         else:
             verdict = "FAIL"
