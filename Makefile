@@ -148,7 +148,7 @@ $(STAMPS)/4_1_spares.sum: $(FLOW_DIR)/4_place.odb flow/spares.tcl flow/port_regi
 $(STAMPS)/5_1_cts.sum: $(FLOW_DIR)/4_1_spares.odb flow/cts.tcl flow/port_registers.tcl $(LIBRARY) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 $(STAMPS)/5_2_groute.sum: $(FLOW_DIR)/5_1_cts.odb flow/groute.tcl $(LIBRARY) FORCE
-	$(call stamp,$(ROUTE_SETTINGS))
+	$(call stamp,$(ROUTE_SETTINGS) PLACE_MOUTH_UM PLACE_CELL_CHANNELS)
 $(STAMPS)/5_3_route.sum: $(FLOW_DIR)/5_2_groute.odb flow/route.tcl flow/stubs.tcl $(LIBRARY) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) LAYOUT_THREADS)
 $(STAMPS)/5_4_antenna.sum: $(FLOW_DIR)/5_3_route.odb $(FLOW_DIR)/reports/5_3_route_antenna.rpt flow/antenna.tcl $(LIBRARY) FORCE

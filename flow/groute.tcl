@@ -32,6 +32,44 @@ global_route -start_incremental
 repair_design -slew_margin [setting SLEW_MARGIN]
 repair_timing -setup
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+
+# The mouths of the channels that take cells are kept free for PLACE_MOUTH_UM, since every net
+# into such a channel turns there (place.tcl), but their soft blockages bind only the global
+# placement: the buffers of the repairs above and of the tree's stage land in them as anywhere.
+# On the layout with the spare clusters added where the spare rule was still short, 70 cells
+# stood in the mouth of the east channel at bank row B's south edge, and the whole route left one
+# wire over an edge at the bank's corner there. So every movable cell in a mouth, but for the
+# tree's buffers and gates and the registers and latches that they clock, goes to the nearer
+# side of the mouth, just outside it, before the legalizer.
+set mouth_um [setting PLACE_MOUTH_UM]
+set mouths {}
+set cell_regions [regions]
+foreach name [setting PLACE_CELL_CHANNELS] {
+    lassign [dict get $cell_regions $name] x0 y0 x1 y1
+    if {$mouth_um * 2 >= $y1 - $y0} continue
+    lappend mouths [list $x0 $y0 $x1 [expr {$y0 + $mouth_um}]] [list $x0 [expr {$y1 - $mouth_um}] $x1 $y1]
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set moved_out 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [regexp {__(clk|dlclkp|sdlclkp|tap|fill|decap|diode)} [$master getName]]
+        || [string match clock_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    foreach mouth $mouths {
+        lassign $mouth x0 y0 x1 y1
+        if {$cx <= $x0 || $cx >= $x1 || $cy <= $y0 || $cy >= $y1} continue
+        set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+        set y [expr {$cy - $y0 < $y1 - $cy ? $y0 - $height - 1.0 : $y1 + 1.0}]
+        $inst setLocation [$box xMin] [expr {round($y * $dbu)}]
+        incr moved_out
+        break
+    }
+}
+puts "groute: $moved_out cells moved out of the cell channels' mouths"
 detailed_placement
 file delete $overflow_file
 set markers [[ord::get_db_block] findMarkerCategory "Global route"]
