@@ -779,7 +779,10 @@ A buffer whose estimated load passes its limit gets a copy beside it, driven fro
 and its loads are halved between the two by place: quarter and fan-out buffers over 0.18 pF
 (quarter buffers only with more than four loads), item buffers over 0.10 pF, and leaves whose
 furthest clock pin passes 0.20 ns of estimated slew at the slow corner (each half with its leaf at
-its middle). The placement estimate reads the wide-rule quarter nets 1.5 to 2.5 times under their
+its middle). A half by y of places that lie in more than one band is cut at the band boundary
+nearest to its middle, the bands lying between the middles of the two bank rows, so that no
+branch, item or leaf feeds places of another band; spare flops' leaves take the nearest item of
+their own band (run record ``clock_bands``). The placement estimate reads the wide-rule quarter nets 1.5 to 2.5 times under their
 routed load, hence the low limits. Up to commit 788620d a trunk buffer stood between the root and
 the first level; it took 0.44 ns, where the root drives the first level's 0.24 pF itself in
 0.50 ns (run record ``clock_tree``, run I).
@@ -1062,13 +1065,16 @@ place's register, and the count is repeated until none is short.
 The floorplan check counts both demands again from the placed cells themselves, each spare
 measured on its own (``spare selects`` and ``spare parts shared``), and ``make
 check-negative`` shows the second failing, alone, when the same layout is judged against 16
-bits a part.
+bits a part, and both failing when the clusters added by the count on the placed spares are taken
+away. A pending row of either check opens only the units or parts that it names, each down to the
+count that it gives.
 
-On the placed layout of this release the rule gives 170 clusters: 127 from the reach, the cell
-count and the selects of each unit (20 halvings), and 43 at places of the logic. They are 3,400
-spares, 2.13% of the first stepping's 159,543 standard-cell instances without fill (taps
-counted) and 2.98% of its logic cells (run record ``spare_cells``). The share is printed by the
-floorplan check but not bounded by it.
+On the placed layout of the mended RTL (run k, run record ``clock_bands``) the rule gives 169
+clusters: 121 from the reach, the cell count and the selects of each unit (17 halvings), 46 at
+places of the logic, and 2 added by the count on the placed spares, for ``u_reg_port`` and the
+trigger table's part at ``g_entry[0].g_channel[22].start[3]``. They are 3,380 spares, 2.96% of the
+114,157 cells less taps and fill. The share is printed by the floorplan check but not bounded by
+it.
 
 The rule took three designs (run records ``spare_cells`` and ``metal_revision``). The first
 counted the selects of each unit alone, with four MUX2 to a cluster: the four gather engines,
