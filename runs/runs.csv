@@ -70,3 +70,9 @@ rtl_faults_h,2026-12-28,48ea890,final,-0.049,-0.180,0.052,0,,162436,
 rtl_faults_i,2026-12-28,7e1f757,final,0.110,0.000,0.051,0,,162444,
 rtl_faults_i_signoff,2026-12-28,7e1f757,sign-off,0.109,,0.052,,0,91061,
 rtl_faults_i_second,2026-12-28,7e1f757,eco,0.085,,0.035,,,163026,
+clock_bands_j,2026-12-28,315623d,final,0.354,0.000,0.074,0,,157948,
+clock_bands_k1,2026-12-28,64841f8,global route,-1.703,-44.163,0.064,1,,,
+clock_bands_k,2026-12-28,83c2cc4,final,0.207,0.000,0.062,0,,159362,
+clock_bands_k_signoff,2026-12-28,08ac6a3,sign-off,0.208,,0.059,,0,91061,
+clock_bands_k_second,2026-12-28,83c2cc4,eco,0.140,,0.038,,,159883,
+clock_bands_k_signoff_second,2026-12-28,5289ebf,sign-off,0.139,,0.039,,0,91061,
