@@ -43,37 +43,39 @@ supply pin shapes, VDD and VSS      66 and 66, met5            788620d
 The second stepping's abstract is identical to the first stepping's, byte for byte, on the layout
 of 788620d and its ECO (section 2.1).
 
-The block now carries clusters of spare cells (instances named ``spare_*``, 165 clusters and
-3,300 instances on the layout of the mended RTL) in its base layers, for changes of function in
-metal alone (implementation specification, section 13). Unused spares have their inputs tied low
-and their outputs on nets of their own, and the spare flops sit on the core clock's scan chains,
-so they add no port and no path that the chip sees. The RTL has also been mended for four
-functional faults that change no port, format or register (run record ``rtl_faults``). Both
-steppings of the mended RTL were laid out again (commit 7e1f757): they keep the outline, pins and
-power grid of release 1.1, with a die of 3,246.68 x 2,029.12 um that the smaller netlist sized
-0.46 um narrower and 2.72 um lower, and meet setup by 0.109 ns (first stepping, sign-off) and
-0.085 ns (second stepping, the flow's own timing on the sign-off's wires), but miss the port
-register skew (0.542 ns against 0.5 ns on five of engine 0's fifo_word registers) and the
-insertion limit (4.289 ns against 4.0 ns at the slow corner). Their hand-off views were built (``make handoff``, 15 views a
-stepping) and read back (``make handoff-check``): every check passed but the arcs of the shift
-mode at the slow corner, where the Liberty view's arc of ``scan_out[0]`` at 20 fF differs from the
-routed timing by 10.0 ps (first stepping) and 10.1 ps (second stepping) against the read-back's
-tolerance of 10.0 ps; a chip that times its scan shift on the views should allow 10.1 ps there.
-``make handoff-negative`` did not run on them. The views and
-figures in the tables below are those of release 1.1's layout unless a table names another. The
-second stepping's metal revision (``roir_eco_metal``), which carries the event's identity in
-trailer 1, missed its timing in all three of its attempts (run record ``metal_revision``), and no
-view of it is delivered: a chip that needs trailer 1's identity field needs a change of the base
-layers.
+The block's present layout is run k of run record ``clock_bands`` (commit 83c2cc4) on the RTL
+mended for four functional faults that change no port, format or register (run record
+``rtl_faults``), and its second stepping is the ECO on it. It keeps the outline, pins and power
+grid of release 1.1, with a die of 3,246.68 x 2,029.12 um (6.588 mm²) that the smaller netlist
+sized 0.46 um narrower and 2.72 um lower. The tables below give the figures of this layout where
+they name run k; a table or figure that names another layout (788620d, 7c19731 or release 1.1)
+was not measured again on it.
 
-The block is not signed off. The whole sign-off of the first stepping on 788620d ends SIGNOFF OPEN
-with 28 checks passed, and only the die-area goal is open; two of the project's own checks failed
-on that layout, the starting utilization (38.3% against 55%) and the core clock's insertion
-(4.24 ns against 4.0 ns at the slow corner). On the layout of release 1.1 the insertion reaches
-3.961 ns in the first stepping and 3.973 ns in the second, within the limit. Its whole sign-off,
-from a clean checkout of release 1.1 (commit 5f7059f), ended SIGNOFF OPEN for each stepping on the
-die-area goal alone (run record ``release_1_1``). The misses stand in ``signoff/pending`` with their
-causes, and those that touch the chip are named in the sections below and in section 11.
+The block carries 169 clusters of spare cells (3,380 instances named ``spare_*``) in its base
+layers, for changes of function in metal alone (implementation specification, section 13).
+Unused spares have their inputs tied low and their outputs on nets of their own, and the spare
+flops sit on the core clock's scan chains, so they add no port and no path that the chip sees.
+
+On run k the first stepping meets setup by 0.208 ns and hold by 0.059 ns by its whole sign-off,
+with no pin over the transition limits and no net over an antenna rule, and its registers at data
+ports are clocked within 0.331 ns of each other at the slow corner (sign-off, limit 0.5 ns). The
+core clock reaches 45 of its 22,082 sinks later than 3.98 ns, up to 4.065 ns, against the 4.0 ns
+insertion limit (46 sinks, up to 4.077 ns, in the second stepping; section 4 and row
+``clock_insertion``). The second stepping meets setup by 0.139 ns and hold by 0.039 ns at the fast corner with 0.06 ns
+of uncertainty by its whole sign-off, with no pin over 1.0 ns of transition and its banks, pins,
+outline and clock tree frozen. The hand-off views of both steppings were built (``make handoff``)
+and read back (``make handoff-check``) with every check passed, the Liberty views' port arcs within
+1.5 ps of the routed timing against a tolerance of 10.0 ps, and ``make handoff-negative`` saw each
+read-back fail on its bad input. The second stepping's metal revision (``roir_eco_metal``), which
+carries the event's identity in trailer 1, missed its timing in all three of its attempts on the
+layout of commit d79f44b (run record ``metal_revision``), and no view of it is delivered: a chip
+that needs trailer 1's identity field needs a change of the base layers.
+
+The block is not signed off: the whole sign-off of each stepping ends SIGNOFF OPEN on the die-area
+and accept-latency goals and the record of release 1.1's figures, and the project's own checks of
+the starting utilization (38.4% against 55%) and of the clock insertion fail. These stand in
+``signoff/pending`` with their causes, and those that touch the chip are named in the sections
+below and in section 11.
 
 2 Hand-off views
 ================
@@ -383,42 +385,42 @@ Clock         Frequency           Source
 ============  ==================  =========================================
 
 The insertion delay from each clock pin to the registers is given below at each corner for both
-steppings of release 1.1, from the project's clock report of the routed layout
+steppings of run k, from the project's clock report of the routed layout
 (``build/flow/reports/clocks_6_final_func_*.txt`` and
 ``build/eco/reports/clocks_roir_eco_func_*.txt``). The report drives the clock pin with the
 constraints' sky130_fd_sc_hd__buf_4 and times the final extraction, which equals the sign-off's. The
 limit is 4.0 ns at the slow corner, and the report holds the latest sink 0.02 ns under it, for what
-the second stepping changes around the frozen tree (12 ps on this layout). The mean is the reference
-of the port budgets (section 6). The reports of the func and shift modes give the same figures. The
-last rows are those of release 1.0, whose latest sink, a flop of trigger-table entry 5, missed the
-limit by 0.24 ns on 88 of the 21,692 sinks.
+the second stepping changes around the frozen tree (12 ps on run k). The mean is the reference of
+the port budgets (section 6). The reports of the func and shift modes give the same figures. The
+latest sinks miss the limit: 45 sinks of the first stepping and 46 of the second are clocked later
+than 3.98 ns at the slow corner, four pairs of spare flops of the north strip the latest, and each
+stands in the ``clock_insertion`` row of ``signoff/pending`` at its figure (run record
+``clock_bands``, section 4).
 
 ============  ========  ==============  =============  ==============  ===============
 Clock         Corner    Earliest (ns)   Mean (ns)      Latest (ns)     Layout
 ============  ========  ==============  =============  ==============  ===============
-``core_clk``  slow      2.638           3.240          3.961           7c19731
-``core_clk``  typical   1.429           1.805          2.201           7c19731
-``core_clk``  fast      0.934           1.186          1.419           7c19731
-``reg_clk``   slow      0.721           0.726          0.732           7c19731
-``reg_clk``   typical   0.397           0.401          0.405           7c19731
-``reg_clk``   fast      0.266           0.268          0.271           7c19731
-``core_clk``  slow      2.638           3.242          3.973           7c19731 ECO
-``core_clk``  typical   1.429           1.806          2.207           7c19731 ECO
-``core_clk``  fast      0.934           1.186          1.422           7c19731 ECO
-``reg_clk``   slow      0.721           0.726          0.732           7c19731 ECO
-``reg_clk``   typical   0.397           0.400          0.405           7c19731 ECO
-``reg_clk``   fast      0.266           0.268          0.271           7c19731 ECO
-``core_clk``  slow      2.979           3.491          **4.239**       788620d
-``core_clk``  typical   1.633           1.947          2.357           788620d
-``core_clk``  fast      1.076           1.285          1.534           788620d
+``core_clk``  slow      2.830           3.316          **4.065**       run k
+``core_clk``  typical   1.539           1.847          2.293           run k
+``core_clk``  fast      1.003           1.210          1.487           run k
+``reg_clk``   slow      0.676           0.681          0.684           run k
+``reg_clk``   typical   0.374           0.377          0.379           run k
+``reg_clk``   fast      0.252           0.254          0.256           run k
+``core_clk``  slow      2.830           3.316          **4.077**       run k ECO
+``core_clk``  typical   1.540           1.847          2.300           run k ECO
+``core_clk``  fast      1.003           1.210          1.491           run k ECO
+``reg_clk``   slow      0.676           0.681          0.684           run k ECO
+``reg_clk``   typical   0.374           0.377          0.379           run k ECO
+``reg_clk``   fast      0.252           0.254          0.256           run k ECO
 ============  ========  ==============  =============  ==============  ===============
 
-The tree of release 1.1 has no trunk stage: the root at the pin drives the four first-level buffers
-at the middle of all sinks, the fanned gates beside a first-level wire take their clock from a
-buffer of their own on it, heavy nets are split by place, and the register file's counter gates that
-hang on a quarter-level net take their clock through two clkbuf_2 (Implementation Specification,
-section 9.1). The clock report gives the stage delay of each level of the tree at the slow corner,
-which the Implementation Specification, section 9.2, sets against each level's budget.
+The tree has no trunk stage: the root at the pin drives the four first-level buffers at the middle
+of all sinks, its halves by y are cut at the band boundaries between the bank rows, the fanned
+gates beside a first-level wire take their clock from a buffer of their own on it, heavy nets are
+split by place, and the register file's counter gates that hang on a quarter-level net take their
+clock through two clkbuf_2 (Implementation Specification, section 9.1). The clock report gives the
+stage delay of each level of the tree at the slow corner, which the Implementation Specification,
+section 9.2, sets against each level's budget.
 
 The Liberty views carry the insertion from an ideal edge at the clock pin on the sign-off's
 extraction, as below, which is what a chip-level tree balances against. The chip adds its own
@@ -660,89 +662,67 @@ same in both steppings, and only cells inside the block are added or resized. Th
 second stepping's GDS, netlists, Liberty views and SPEF, and keeps its floorplan and clock
 balance. Both steppings are delivered.
 
-The second stepping of release 1.1 was run on the first stepping's layout of 7c19731 with the ECO
-scripts of the same commit. Its figures on the sign-off's extraction are listed below from the
-ECO's report (``build/eco/reports/roir_eco_figures.txt``) and its table of stages
-(``build/eco/reports/stages.txt``, run record ``stage_timing``). It meets every target in the
-table. The figures of the second stepping of release 1.0, on 788620d, follow the table.
+The second stepping is the ECO on run k (``make stepping2``). Its figures on the sign-off's
+extraction are listed below from the ECO's report (``build/eco/reports/roir_eco_figures.txt``)
+and its table of stages (``build/eco/reports/stages.txt``). It meets every target in the table.
 
 ==========================================  ==================  ==============  ===============
 Figure                                      Value               Limit           Layout
 ==========================================  ==================  ==============  ===============
-setup, slow corner                          +0.184 ns           0               7c19731 ECO
-hold with 0.06 ns, fast corner              +0.032 ns           0               7c19731 ECO
-hold with 0.06 ns, slow corner              +0.268 ns           0               7c19731 ECO
-hold ends under 20 ps, fast corner          0                   \-              7c19731 ECO
-nets over 1.0 ns of transition              0                   0               7c19731 ECO
-nets over an antenna rule                   0                   0               7c19731 ECO
-instances added, moved and resized          321, 0 and 58       \-              7c19731 ECO
-added and moved, of 156,793                 321 (0.20%)         3,135 (2%)      7c19731 ECO
-hold buffers added                          0                   \-              7c19731 ECO
+setup, slow corner                          +0.140 ns           0               run k ECO
+hold with 0.06 ns, fast corner              +0.038 ns           0               run k ECO
+hold with 0.06 ns, slow corner              +0.280 ns           0               run k ECO
+hold ends under 20 ps, fast corner          0                   \-              run k ECO
+nets over 1.0 ns of transition              0                   0               run k ECO
+nets over an antenna rule                   0                   0               run k ECO
+instances added, moved and resized          521, 0 and 11       \-              run k ECO
+added and moved, of 159,362                 521 (0.33%)         3,187 (2%)      run k ECO
+hold buffers added                          0                   \-              run k ECO
 ==========================================  ==================  ==============  ===============
 
-The second stepping of release 1.0 was run on the first stepping's layout of 788620d with the ECO
-scripts of 5b27ebd, which repair the nets that ``test_mode`` alone drives with the pin free. Its
-figures, with the hold at the typical corner from the hand-off's read-back (section 2.4):
-
-==========================================  ==================  ==============  ===============
-Figure                                      Value               Limit           Layout
-==========================================  ==================  ==============  ===============
-setup, slow corner                          +0.001 ns           0               788620d ECO
-hold with 0.06 ns, fast corner              +0.052 ns           0               788620d ECO
-hold with 0.06 ns, slow corner              +0.298 ns           0               788620d ECO
-hold with 0.06 ns, typical corner           +0.132 ns           0               788620d ECO
-hold ends under 20 ps, fast corner          0                   \-              788620d ECO
-nets over 1.0 ns of transition              0                   0               788620d ECO
-nets over an antenna rule                   0                   0               788620d ECO
-instances added, moved and resized          413, 0 and 11       \-              788620d ECO
-added and moved, of 157,754                 413 (0.26%)         3,155 (2%)      788620d ECO
-hold buffers added                          0                   \-              788620d ECO
-==========================================  ==================  ==============  ===============
-
-On 788620d the setup slack of 1 ps left nothing in hand; on 7c19731 the ECO keeps 0.184 ns. The ECO
-adds buffers and antenna diodes and resizes cells, and its hand-off netlist holds as many flops of
-each cell as the first stepping's. Its views are built into ``build/handoff/roir_eco`` and pass all
-422 read-back checks (sections 2.4 and 2.5) on both layouts. Its abstract equals the first
-stepping's, which ``cmp build/handoff/roir/roir.lef build/handoff/roir_eco/roir.lef`` shows. The
-second stepping's whole sign-off ended SIGNOFF OPEN with 29 checks passed and the die-area goal open
-(run record ``signoff_fourth``): setup +0.003 ns, hold +0.052 ns at the fast corner with 0.06 ns of
-uncertainty, no pin over 1.0 ns (worst 0.941 ns at a bank address pin), frozen banks, pins and clock
-tree, equivalence with the first stepping, port register skew 0.415 ns, clock-pin slew 128 ps, drop
-2.63% and 2.27%, 257.9 mW, DRC and LVS clean. The project's clock report of the second stepping
-(``make clocks-stepping2``) gave an insertion of up to 4.245 ns at the slow corner and a tree slew
-of 0.762 ns on 788620d, and gives 3.973 ns and 0.734 ns on 7c19731.
+The ECO adds buffers and antenna diodes and resizes cells, and its hand-off netlist holds as many
+flops of each cell as the first stepping's. Its views are built into ``build/handoff/roir_eco`` and
+pass all 422 read-back checks (sections 2.4 and 2.5). Its abstract equals the first stepping's,
+which ``cmp build/handoff/roir/roir.lef build/handoff/roir_eco/roir.lef`` shows. The
+second stepping's whole sign-off ended SIGNOFF OPEN with 29 checks passed, open on the die-area and
+latency goals and the record (run record ``clock_bands``): setup +0.139 ns, hold +0.039 ns at the
+fast corner with 0.06 ns of uncertainty, no pin over 1.0 ns (worst 0.931 ns at a bank address
+pin), frozen ports, pins, outline, clock tree, logic and placement, 508 cells changed against its
+goal of 3,116, port register skew 0.331 ns, clock-pin slew 140 ps, drop 2.65% and 2.28%,
+260.6 mW, DRC and LVS clean; its equivalence with the first stepping was proved.
+The project's clock report of the second stepping (``make clocks-stepping2``) gives an insertion
+of up to 4.077 ns at the slow corner on 46 sinks over 3.98 ns (section 4) and a tree slew of
+0.906 ns.
 
 11 Open items
 =============
 
-The items below are open on the layouts of 788620d and 7c19731 and their ECOs, and on the layout
-of the mended RTL. Each names its row of the pending list (``signoff/pending``) where it has one.
+The items below are open on run k and its ECO. Each names its row of the pending list
+(``signoff/pending``).
 
 =======================================  ============================================================
 Item                                     State
 =======================================  ============================================================
-outline and area                         3,247 x 2,032 um (6.598 mm², 38.3% starting utilization)
+outline and area                         3,247 x 2,029 um (6.588 mm², 38.4% starting utilization)
                                          against the specification's 5.70 mm² goal at 55%, rows
-                                         ``outline``, ``utilization`` and
-                                         ``roir:goals:die_area_um2``. The die-area goal is the only
-                                         item open in the first stepping's sign-off, and the
-                                         project's starting-utilization check fails at 38.3%.
-clock insertion at the slow corner       closed on 7c19731: 3.961 ns at the latest sink (mean
-                                         3.240 ns), 3.973 ns in the second stepping, against
-                                         4.0 ns less a margin of 0.02 ns; on 788620d it was
-                                         4.239 and 4.245 ns
-layout of the mended RTL                 both steppings meet setup and hold; 38 sinks are
-                                         clocked up to 4.289 ns after the pin (37 up to 4.264 ns
-                                         in the second stepping), row ``clock_insertion``, and
-                                         five registers at ports 0.542 ns after the
-                                         mean (rows ``roir:clocks:port_skew/...`` and the same of
-                                         ``roir_eco``): the chip's lane timing must allow for the
-                                         0.042 ns over the skew limit
+                                         ``outline``, ``utilization`` and the ``goals:die_area_um2``
+                                         rows of both steppings
+clock insertion at the slow corner       45 sinks of the first stepping up to 4.065 ns and 46 of the
+                                         second up to 4.077 ns against 4.0 ns less a margin of
+                                         0.02 ns, row ``clock_insertion``: the registers at ports
+                                         are not among them, and their skew is 0.331 ns at the
+                                         slow corner by the sign-off (limit 0.5 ns)
 accept to first payload word             8 cycles from the accept's transfer to the first payload
                                          word's transfer with no contention, against 7 (Interface
                                          Specification, section 6.4): a trigger or readout budget
                                          at the chip level must allow 8. Rows
                                          ``roir:goals:bench_l1a_latency`` and the same row of
                                          ``roir_eco`` and ``roir_eco_metal``.
+record of release 1.1's figures          the sign-off's record holds release 1.1's figures; run k's
+                                         wire and latency differ, rows ``roir:record`` and
+                                         ``roir_eco:record``
+metal revision                           missed setup by 2.002 ns on the layout of d79f44b; no view
+                                         is delivered, rows ``roir_eco_metal:*`` and
+                                         ``metal_figures``
 antenna values in the abstract           none, the chip protects its nets into the block
 =======================================  ============================================================
